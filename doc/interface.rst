@@ -1,0 +1,159 @@
+PRACH detector image interface
+==============================
+
+This document gives every port and register of the image and what is seen at
+them. Signal formats on the links and in the datagrams are defined in the
+specification.
+
+Ports
+-----
+
+The ball of every port is in the pin plan.
+
+=======================  =====  ========  ==========  ==========================
+Port                     Width  Dir       Standard    Function
+=======================  =====  ========  ==========  ==========================
+``link_a_clk_p/n``       1      in        LVDS25      link A forwarded clock
+``link_a_frame_p/n``     1      in        LVDS25      link A frame lane
+``link_a_data_p/n``      8      in        LVDS25      link A data lanes
+``link_b_clk_p/n``       1      in        LVDS25      link B forwarded clock
+``link_b_frame_p/n``     1      in        LVDS25      link B frame lane
+``link_b_data_p/n``      8      in        LVDS25      link B data lanes
+``ref_clk``              1      in        LVCMOS33    25 MHz reference
+``sdram_clk``            1      out       LVCMOS33    SDRAM clock
+``sdram_cke``            1      out       LVCMOS33    clock enable
+``sdram_cs_n``           1      out       LVCMOS33    chip select
+``sdram_ras_n``          1      out       LVCMOS33    row strobe
+``sdram_cas_n``          1      out       LVCMOS33    column strobe
+``sdram_we_n``           1      out       LVCMOS33    write enable
+``sdram_ba``             2      out       LVCMOS33    bank address
+``sdram_a``              13     out       LVCMOS33    address
+``sdram_dqm``            4      out       LVCMOS33    byte masks
+``sdram_dq``             32     inout     LVCMOS33    data
+``rgmii_txc``            1      out       LVCMOS33    transmit clock
+``rgmii_tx_ctl``         1      out       LVCMOS33    transmit control
+``rgmii_txd``            4      out       LVCMOS33    transmit data
+``rgmii_rxc``            1      in        LVCMOS33    receive clock
+``rgmii_rx_ctl``         1      in        LVCMOS33    receive control
+``rgmii_rxd``            4      in        LVCMOS33    receive data
+``mdc``                  1      out       LVCMOS33    management clock
+``mdio``                 1      inout     LVCMOS33    management data
+``phy_reset_n``          1      out       LVCMOS33    PHY reset
+``phy_int_n``            1      in        LVCMOS33    PHY interrupt
+``spi_sclk``             1      in        LVCMOS33    host SPI clock
+``spi_cs_n``             1      in        LVCMOS33    host SPI chip select
+``spi_mosi``             1      in        LVCMOS33    host SPI data in
+``spi_miso``             1      out       LVCMOS33    host SPI data out
+``host_irq_n``           1      out       LVCMOS33    host interrupt, open drain
+``led``                  4      out       LVCMOS33    status LEDs
+``flash_cs_n``           1      out       LVCMOS33    configuration flash select
+``flash_mosi``           1      out       LVCMOS33    configuration flash data in
+``flash_miso``           1      in        LVCMOS33    configuration flash data out
+``flash_clk``            1      out       (MCLK)      through USRMCLK, no ball
+=======================  =====  ========  ==========  ==========================
+
+The LEDs show link A locked, link B locked, ``dsp_clk`` PLL locked and a
+blink on every report sent.
+
+Registers
+---------
+
+Addresses are 15-bit word addresses and every register is 32 bits. Unused bits
+read as zero and unmapped addresses read as zero. Beam and schedule registers
+write the shadow tables and read back the shadow values.
+
+General
+~~~~~~~
+
+=======  ====================  ====  =========================================
+Address  Name                  Type  Content
+=======  ====================  ====  =========================================
+0x0000   ``ID``                RO    ``0x50524348``
+0x0001   ``BUILD``             RO    bits 7:0 ``OFFSETS``, bits 15:8 format
+                                     version (1)
+0x0002   ``STATUS``            RO    bit 0 link A locked, 1 link B locked,
+                                     2 group A valid, 3 group B valid,
+                                     4 PLL 0 locked, 5 PLL 1 locked,
+                                     6 schedule running
+0x0003   ``RESET``             WO    one bit per domain, writing 1 pulses its
+                                     reset: 0 link A, 1 link B, 2
+                                     ``eth_tx_clk``, 3 ``eth_rx_clk``, 4
+                                     ``sdram_clk``, 5 ``dsp_clk``
+0x0004   ``IRQ_STATUS``        RW1C  bit 0 report sent, 1 commit done, 2
+                                     link lost, 3 occasion dropped
+0x0005   ``IRQ_ENABLE``        RW    same bits
+0x0006   ``OCCASION_MS``       RO    current ``occasion_ms``
+=======  ====================  ====  =========================================
+
+Schedule and commit
+~~~~~~~~~~~~~~~~~~~
+
+=======  ====================  ====  =========================================
+Address  Name                  Type  Content
+=======  ====================  ====  =========================================
+0x0010   ``SCHED_PERIOD``      RW    period in milliseconds, 1 to 1,024
+0x0011   ``SCHED_START``       RW    start millisecond
+0x0012   ``SCHED_LENGTH``      RW    sequence length, 1 to 16, 0 stops
+0x0013   ``COMMIT``            WO    writing 1 starts the commit checks
+0x0014   ``COMMIT_STATUS``     RO    bit 0 busy, 1 accepted, 2 rejected,
+                                     bits 7:4 failed check (1 order, 2
+                                     spacing, 3 settling, 4 record, 5 beam),
+                                     bits 31:16 occasion number of the failure
+0x0015   ``DROPPED``           RO    occasions dropped for want of a record
+0x0020   ``SEQUENCE[0..15]``   RW    beam number, bits 3:0
+=======  ====================  ====  =========================================
+
+Beam table
+~~~~~~~~~~
+
+Beam ``b`` (0 to 15) occupies addresses ``0x0100 + 16 b`` onwards.
+
+======  =====================  ===============================================
+Offset  Name                   Content
+======  =====================  ===============================================
+0       ``FREQ``               frequency word, signed
+1       ``DRIFT``              drift word, signed
+2       ``DELAY``              bits 11:0
+3       ``ROOTS``              bits 9:0 ``root0``, bits 25:16 ``root1``
+4       ``NCS``                bits 9:0
+5       ``STEP``               bits 3:0
+6       ``REPETITIONS``        bits 4:0
+7       ``THRESHOLD``          bits 15:0
+8       ``MASK_LO``            preambles 0 to 31
+9       ``MASK_HI``            preambles 32 to 63
+======  =====================  ===============================================
+
+Links
+~~~~~
+
+==============  ====================  ====  ==================================
+Address         Name                  Type  Content
+==============  ====================  ====  ==================================
+0x0200 + lane   ``LANE_DELAY_A``      RW    tap 0 to 127 of link A lane (0 to
+                                            7 data, 8 frame)
+0x0210 + lane   ``LANE_DELAY_B``      RW    same for link B
+0x0220          ``LINK_A_ERRORS``     RO    bits 15:0 bad frame words, 31:16
+                                            marker errors
+0x0221          ``LINK_A_RESYNCS``    RO    framing failures and clock losses
+0x0222          ``LINK_B_ERRORS``     RO    as link A
+0x0223          ``LINK_B_RESYNCS``    RO    as link A
+==============  ====================  ====  ==================================
+
+Network
+~~~~~~~
+
+=======  ====================  ====  =========================================
+Address  Name                  Type  Content
+=======  ====================  ====  =========================================
+0x0300   ``MAC_CTRL``          RW    bit 0 enable; the registers below can be
+                                     written only while it is 0
+0x0301   ``BOARD_MAC_HI``      RW    bits 15:0
+0x0302   ``BOARD_MAC_LO``      RW    bits 31:0
+0x0303   ``HOST_MAC_HI``       RW    bits 15:0
+0x0304   ``HOST_MAC_LO``       RW    bits 31:0
+0x0305   ``BOARD_IP``          RW    IPv4 address
+0x0306   ``HOST_IP``           RW    IPv4 address
+0x0307   ``PORTS``             RW    bits 15:0 report port, 31:16 readout
+                                     port (the same ports are the sources)
+0x0308   ``REPORTS_SENT``      RO    count
+=======  ====================  ====  =========================================

@@ -1,0 +1,104 @@
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+=================  ==========  ===============================================
+Clock              Frequency   Source
+=================  ==========  ===============================================
+``link_a_clk``     122.88 MHz  link A forwarded clock through ECLKSYNCB and
+                               CLKDIVF (edge clock 245.76 MHz)
+``link_b_clk``     122.88 MHz  link B, same structure
+``dsp_clk``        112.5 MHz   PLL 0 from the 25 MHz reference, VCO 675 MHz
+``eth_tx_clk``     125 MHz     PLL 1, VCO 500 MHz, with a 90 degree copy for
+                               ``rgmii_txc``
+``eth_rx_clk``     125 MHz     PHY receive clock ``rgmii_rxc``
+``sdram_clk``      100 MHz     PLL 1, with a phase-shifted copy forwarded to
+                               the SDRAM
+=================  ==========  ===============================================
+
+PLL 0 uses ``CLKI_DIV = 2``, ``CLKFB_DIV = 9`` and ``CLKOP_DIV = 6``. PLL 1
+uses ``CLKI_DIV = 1``, ``CLKFB_DIV = 5``, ``CLKOP_DIV = 4`` (125 MHz),
+``CLKOS_DIV = 4`` with a quarter-period phase (TXC), and ``CLKOS2_DIV = 5``
+(100 MHz). No single VCO between 400 and 800 MHz gives both 112.5 MHz and
+125 MHz.
+
+Resets
+~~~~~~
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously to its clock after two flops. The sources are the power-on
+counter, the lock of the PLL that makes the clock, and a bit of the reset
+control register. A host reset bit is a pulse of 16 ``dsp_clk`` cycles made
+by logic outside every reset but the power-on one.
+
+==============  ==============================================================
+Domain reset    Effect on the other domains
+==============  ==============================================================
+link A or B     the group's FIFO write side stops, the DSP side marks the
+                group's four streams invalid from the window in progress,
+                and the start-up sequence and replay run when it is
+                released. The other group and every other domain carry on.
+``dsp_clk``     every occasion record, window, profile and the schedule are
+                cleared, both link groups are restarted, the FIFO read sides
+                are held, and the Ethernet and SDRAM sides see no new report,
+                capture sample or command. Registers return to their reset
+                values, so the host must write and commit again.
+``eth_tx_clk``  the frame on the wire is cut short (the PHY sees a frame
+                error), queued reports stay in the report FIFO and are sent
+                after the release, and readout pauses.
+``eth_rx_clk``  received frames are dropped, and no ARP reply is requested.
+``sdram_clk``   capture stops and the capture FIFO is flushed, a readout in
+                progress ends with the last datagram flag, and the SDRAM is
+                initialized again after the release.
+==============  ==============================================================
+
+No port accepts a transfer while the logic behind it is in reset. A FIFO
+shows full on its write side while its read side is in reset and empty on its
+read side while its write side is in reset. The SPI port ignores a
+transaction that began while ``dsp_clk`` was in reset.
+
+Link clock loss and return
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flop toggles on every link clock cycle. It is outside the link reset, so it
+runs whenever the clock does. The DSP domain samples it through two flops and
+declares the clock lost when it has not changed for 64 ``dsp_clk`` cycles,
+except during the start-up sequence. A lost clock or a framing failure resets
+the link domain. When the toggle runs again, a state machine on ``dsp_clk``
+stops the edge clock with ECLKSYNCB, resets CLKDIVF, restarts the clock and
+releases the link reset. The DSP domain then replays every link-domain setting
+(lane delays from zero, the current beam's frequency advanced by its drift
+over the elapsed time, and the drift) and waits for the acknowledgment.
+
+The group's streams are valid again once the replay is acknowledged, framing
+has relocked and ``SETTLE`` decimated samples have passed, and every window
+that starts after that point is used. The group resynchronizes within
+``RESYNC_LIMIT = 10 ms`` of the clock's return, with a target of 4 ms.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+======================  ======================  =============================  =============================
+From                    To                      Data                           Method
+======================  ======================  =============================  =============================
+link A, link B          ``dsp_clk``             samples, marker, status        asynchronous FIFO, Gray pointers
+``dsp_clk``             link A, link B          retune, lane delays, replay    request and acknowledge, data held
+link A, link B          ``dsp_clk``             clock-alive toggle             two-flop synchronizer, edge detect
+``dsp_clk``             ``sdram_clk``           capture samples                asynchronous FIFO
+``dsp_clk``             ``sdram_clk``           readout command, freeze        request and acknowledge
+``sdram_clk``           ``eth_tx_clk``          readout data                   asynchronous FIFO
+``eth_tx_clk``          ``sdram_clk``           readout credit                 request and acknowledge
+``dsp_clk``             ``eth_tx_clk``          reports                        asynchronous FIFO
+``dsp_clk``             ``eth_tx_clk``,         addresses and ports            quasi-static, written while
+                        ``eth_rx_clk``                                         the MAC is held idle
+``eth_rx_clk``          ``eth_tx_clk``          ARP reply request              request and acknowledge
+``eth_rx_clk``          ``dsp_clk``             counters                       request and acknowledge
+SPI pins                ``dsp_clk``             SCLK, CS, MOSI                 three-flop synchronizers
+======================  ======================  =============================  =============================
+
+Every crossing is bounded in the routed design by the delay from its launch
+flop to its first capture flop. A Gray pointer crossing must arrive within one
+period of the faster clock so that no two pointer bits change in one capture
+window.
