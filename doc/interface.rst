@@ -8,19 +8,20 @@ specification.
 Ports
 -----
 
-The ball of every port is in the pin plan.
+The ball of every port is in the pin plan. An LVDS port is one port of the
+design on a pair of balls.
 
 =======================  =====  ========  ==========  ==========================
 Port                     Width  Dir       Standard    Function
 =======================  =====  ========  ==========  ==========================
-``link_a_clk_p/n``       1      in        LVDS25      link A forwarded clock
-``link_a_frame_p/n``     1      in        LVDS25      link A frame lane
-``link_a_data_p/n``      8      in        LVDS25      link A data lanes
-``link_b_clk_p/n``       1      in        LVDS25      link B forwarded clock
-``link_b_frame_p/n``     1      in        LVDS25      link B frame lane
-``link_b_data_p/n``      8      in        LVDS25      link B data lanes
+``link_a_fclk``          1      in        LVDS25      link A forwarded clock
+``link_a_frame``         1      in        LVDS25      link A frame lane
+``link_a_data``          8      in        LVDS25      link A data lanes
+``link_b_fclk``          1      in        LVDS25      link B forwarded clock
+``link_b_frame``         1      in        LVDS25      link B frame lane
+``link_b_data``          8      in        LVDS25      link B data lanes
 ``ref_clk``              1      in        LVCMOS33    25 MHz reference
-``sdram_clk``            1      out       LVCMOS33    SDRAM clock
+``sdram_ck``             1      out       LVCMOS33    SDRAM clock
 ``sdram_cke``            1      out       LVCMOS33    clock enable
 ``sdram_cs_n``           1      out       LVCMOS33    chip select
 ``sdram_ras_n``          1      out       LVCMOS33    row strobe
