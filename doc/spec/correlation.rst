@@ -28,11 +28,14 @@ Root sequence
 ~~~~~~~~~~~~~
 
 For root ``u`` the engine uses ``v = u^-1 mod 839`` (computed when the
-occasion record is filled) and the phase index
-``p(k) = 420 (v k^2 + k) mod 839``. It is produced in the order
-``k = 0, 1, ..., 838`` by the recurrence ``p(k+1) = p(k) + d(k)`` and
-``d(k+1) = d(k) + v`` (both modulo 839), starting from ``p(0) = 0`` and
-``d(0) = 420 (v + 1) mod 839``. Index ``k >= 420`` stands for ``k - 839``.
+occasion record is filled). The preamble's 839-point spectrum is mapped with
+its element 0 on bin ``-419``, so bin ``k`` carries element ``j = k + 419``,
+and the phase index of bin ``k`` is ``p = 420 (v j^2 + j) mod 839``. In
+transform input order (bins ``0 .. 419``, then ``-419 .. -1``) ``j`` runs
+from 419 to 838 and on from 0 to 418 without a break, so one recurrence
+``p(j+1) = p(j) + d(j)``, ``d(j+1) = d(j) + v`` (both modulo 839) of 839
+steps produces it, starting from ``p(419) = (105 v + 629) mod 839`` and
+``d(419) = 420``.
 
 The quarter-wave table holds ``qw[j] = round(32767 sin(2 pi j / 3356))`` for
 ``j = 0 .. 839``. With ``a = 4 p``, quadrant ``c = a div 839`` and remainder

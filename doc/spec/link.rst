@@ -34,10 +34,11 @@ link clock (122.88 MHz). An IDDRX2F delivers four bits per link clock cycle
 (``Q0`` is the earliest), so one word spans four cycles.
 
 The receiver keeps the last 19 bits of each lane and selects a 16-bit word at
-a bit offset ``b`` (0 to 15) once every four cycles. Alignment searches ``b``
-and the cycle phase on the frame lane. It locks after eight consecutive words
-equal to ``16'hFF00`` or ``16'hFFF0`` at the same offset and phase, and then
-waits for a marker.
+a bit offset ``b`` (0 to 3) once every four cycles, in one of four cycle
+phases. The offset and the phase together cover the 16 bit positions of a
+word. Alignment searches both on the frame lane. It locks after eight
+consecutive words equal to ``16'hFF00`` or ``16'hFFF0`` at the same offset and
+phase, and then waits for a marker.
 
 Framing checks
 ~~~~~~~~~~~~~~
@@ -85,3 +86,36 @@ Signal               Width    Meaning
 ``sample_marker``    1        first sample of a millisecond (count 0)
 ``locked``           1        alignment found and no framing failure
 ===================  =======  ===============================================
+
+Test vector files
+~~~~~~~~~~~~~~~~~
+
+Testbenches read link stimulus and expected front-end results from text files
+that the model's generator writes (``python3 -m prach.generator CASE FOLDER``,
+run in ``model/``). A case has three files per group, named
+``CASE_G_link.hex``, ``CASE_G_retune.hex`` and ``CASE_G_decimated.hex`` with
+the group ``G`` as ``a`` or ``b``. Each line holds hex words separated by
+single spaces. Lines that begin with ``//`` are comments, and the first line
+names the generator.
+
+==================  =========================  ================================
+File                One line per               Words
+==================  =========================  ================================
+``_link.hex``       link sample period         frame word, then data lanes 0
+                                               to 7, four digits each
+``_retune.hex``     retune request             millisecond (eight digits),
+                                               ``n_apply`` (four), ``f`` and
+                                               ``d`` (eight each)
+``_decimated.hex``  decimated index ``n``      ``0001`` at ``n = 0`` of a
+                                               millisecond and ``0000``
+                                               otherwise, then I and Q of
+                                               streams 0 to 3
+==================  =========================  ================================
+
+The link file begins with 128 sample periods of zero data and ``16'hFF00``
+frames, so that the receiver can lock and the filter history is flushed. The
+next line carries the first marker and is link index 0 of millisecond 0.
+Milliseconds in the retune file count from that marker, and the request for a
+retune must be accepted before its sample. The decimated file starts at
+``n = 0`` of millisecond 0 and assumes the oscillator idle until the first
+retune.

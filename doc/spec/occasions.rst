@@ -85,4 +85,4 @@ that failed and the occasion number at which it failed. The figures
 ``WINDOW_SPACING_MIN`` and ``SETTLE`` are derived in `Minimum window
 spacing`_.
 
-.. include:: spec/window_spacing.rst
+.. include:: window_spacing.rst
