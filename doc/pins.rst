@@ -96,8 +96,8 @@ Clock inputs
 ===============  ====  =============  ==========  ==========================================
 Port             Ball  Function       Frequency   Use
 ===============  ====  =============  ==========  ==========================================
-``link_a_fclk``   P6    PCLKT7_0       245.76 MHz  ECLKSYNCB and CLKDIVF, ``link_a_fclk`` domain
-``link_b_fclk``   P27   PCLKT2_0       245.76 MHz  ECLKSYNCB and CLKDIVF, ``link_b_fclk`` domain
+``link_a_fclk``  P6    PCLKT7_0       245.76 MHz  ECLKSYNCB and CLKDIVF, ``link_a_clk`` domain
+``link_b_fclk``  P27   PCLKT2_0       245.76 MHz  ECLKSYNCB and CLKDIVF, ``link_b_clk`` domain
 ``ref_clk``      B3    ULC_GPLL1T_IN  25 MHz      PLL 0 and PLL 1
 ``rgmii_rxc``    A18   PCLKT1_0       125 MHz     ``eth_rx_clk``
 ===============  ====  =============  ==========  ==========================================
