@@ -4,14 +4,17 @@ Ethernet
 Frames
 ~~~~~~
 
-The MAC sends Ethernet II frames with an IPv4 header (no options, DF set,
-TTL 64, header checksum computed) and a UDP header with the checksum field
-zero. Frames shorter than 60 bytes are padded, and every frame ends with the
-frame check sequence. Between frames the MAC keeps a gap of at least 12
-bytes. The destination MAC and IPv4 addresses, the source addresses and the
-ports are host registers, written only while the MAC is held idle.
+The MAC sends Ethernet II frames with an IPv4 header and a UDP header. The
+IPv4 header has no options, identification zero, DF set, TTL 64 and a
+computed header checksum. The UDP checksum field is zero, and the source port
+of a datagram equals its destination port. Frames shorter than 60 bytes are
+padded with zeros, and every frame ends with the frame check sequence, sent
+least significant byte first. Frames are separated by at least 12 idle bytes,
+and frames that are queued leave exactly 12 bytes apart.
 
-All multi-byte fields below are big-endian.
+The destination MAC and IPv4 addresses, the source addresses and the ports
+are host registers (see `Network settings`_). All multi-byte fields below are
+big-endian.
 
 Report datagram
 ~~~~~~~~~~~~~~~
@@ -78,9 +81,161 @@ Offset  Bytes  Field
 Arbitration
 ~~~~~~~~~~~
 
-Reports have priority over readout at frame boundaries. A frame that has
-started is always completed, so a report waits for at most one readout frame
-(12.3 us). ARP replies are sent between frames like reports.
+A report is offered to the transmitter only once all its words are in the
+report FIFO, so a report frame never runs short of data. Reports have
+priority over readout at frame boundaries. A frame that has started is always
+completed, so a report that is offered in the cycle in which the longest
+readout frame starts waits for that frame (1,526 bytes with its preamble), its
+gap (12 bytes) and one cycle of arbitration. A report therefore starts at most
+1,539 ``eth_tx_clk`` cycles (12.3 us) after it is offered.
+
+ARP replies are not built yet. The transmitter has a reserved request input
+for them, which is tied low.
+
+Report FIFO
+~~~~~~~~~~~
+
+The merge writes each report into ``report_path`` as 32-bit words in payload
+order, with a last flag on the final word. The words cross into
+``eth_tx_clk`` through a FIFO of 512 words of 33 bits, which holds 2.56
+reports of the largest size (200 words, 64 entries). One cycle after the last
+word, the word count of the report is written into a second FIFO of 16
+entries, and the transmitter sees a report only while its count is present.
+The count is 8 bits wide, and a report must also fit in the word FIFO, so
+the largest report has a wide margin on both limits.
+
+Network settings
+~~~~~~~~~~~~~~~~
+
+The board and host addresses and the two ports come from the register file
+in ``dsp_clk`` and are used in ``eth_tx_clk`` without synchronization. Only
+the enable bit of ``MAC_CTRL`` passes through a two-flop synchronizer. The
+register file accepts writes to the addresses and ports only while the
+enable bit is 0, so the paths from these registers are quasi-static and are
+excluded from timing.
+
+A frame that has started when the enable bit is cleared is completed. It
+uses the settings only in its first 50 bytes, within 0.5 us of the clearing,
+and the next register write lands at least one SPI transaction (5.6 us)
+later, so the settings can be written as soon as the enable bit is 0. While
+the bit is 0, complete reports are taken from the FIFO and dropped, so that
+the search never stalls, and readout datagrams wait.
+
+Readout source
+~~~~~~~~~~~~~~
+
+The readout framing hands datagrams to the transmitter in ``eth_tx_clk``. A
+datagram is offered by asserting ``rdo_valid`` together with its header
+fields, which stay stable until its final beat has been accepted. A beat is
+accepted in a cycle with ``rdo_valid`` and ``rdo_ready`` both high. The
+samples follow in ``rdo_words`` beats with ``rdo_last`` on the final one. A
+datagram without samples is a single beat with ``rdo_last`` set, whose
+``rdo_data`` is not sent.
+
+=====================  =====  ==================================================
+Signal                 Width  Meaning
+=====================  =====  ==================================================
+``rdo_valid``          1      a beat is offered
+``rdo_ready``          1      the beat is accepted
+``rdo_data``           32     sample word, sent most significant byte first
+``rdo_last``           1      final beat of the datagram
+``rdo_words``          9      samples in the datagram, 0 to 364
+``rdo_block``          32     block number of the header
+``rdo_first_sample``   16     first sample index of the header
+``rdo_stream_mask``    8      stream mask of the header
+``rdo_flags``          8      flags of the header
+=====================  =====  ==================================================
+
+Once asserted, ``rdo_valid`` must stay high until the final beat has been
+accepted. If it is low when the transmitter needs a word, the frame ends with
+two error bytes (``TX_EN`` and ``TX_ER`` both high), and the remaining beats
+of the datagram are accepted and dropped. The SDRAM side is not built yet,
+and the readout source is held idle at the top level.
+
+Resets
+~~~~~~
+
+An ``eth_tx_clk`` reset stops the frame on the wire at once, and the link
+partner discards it for its length or its frame check sequence. After the
+release, the rest of a report that was cut is removed from the FIFO, the
+reports queued behind it are sent whole, and the transmitter keeps the
+12-byte gap before its first frame. The report FIFO and the frame counter are
+not reset. The readout source is in the same domain and is reset with it, so
+it restarts at a datagram boundary.
+
+A ``dsp_clk`` reset flushes the report FIFO, including reports that are
+queued but not yet sent, because the merge may have left a report half
+written. A report frame on the wire ends with two error bytes at its next
+payload word, and ``REPORTS_SENT`` restarts at zero.
+
+Frame counter
+~~~~~~~~~~~~~
+
+A report frame is counted once its last check byte has been sent. Dropped
+reports and frames that were cut are not counted. The count crosses into
+``dsp_clk`` as a 4-bit Gray counter, sampled through two flops. Report frames
+are at least 84 byte times apart, so the counter moves at most one step
+between samples. The ``dsp_clk`` side adds the difference of successive
+samples to ``REPORTS_SENT`` and pulses ``report_counted`` for one cycle, which
+drives the report-sent interrupt bit and the LED blink.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+The transmit pins are driven by ODDRX1F output registers clocked by
+``eth_tx_clk``.
+
+=================  =================  ======================
+Pin                Rising edge        Falling edge
+=================  =================  ======================
+``rgmii_txd``      bits 3:0           bits 7:4
+``rgmii_tx_ctl``   ``TX_EN``          ``TX_EN xor TX_ER``
+=================  =================  ======================
+
+``rgmii_txc`` comes from an ODDRX1F driven with 1 and 0 and clocked by the
+90-degree copy of ``eth_tx_clk``. Each clock edge therefore lies 2 ns after
+the data changes and 2 ns before the next change, and the PHY's own delay on
+the transmit clock must be disabled. ``rgmii_txc`` keeps running through an
+``eth_tx_clk`` reset. The receiver model of the testbenches counts a setup or
+hold time under 1 ns at either clock edge as a timing error.
+
+Transmit units
+~~~~~~~~~~~~~~
+
+``report_path`` holds the report FIFO and the frame counter, ``eth_tx``
+builds and arbitrates the frames one byte per cycle, and ``rgmii_tx`` holds
+the output registers. ``report_path`` has no ``eth_tx_clk`` reset input. Its
+``eth_tx_clk`` side is reset by ``dsp_rst`` through a reset synchronizer, so
+that an ``eth_tx_clk`` reset leaves the queued reports in place.
+
+=====================  =====  ====  ===========================================
+``report_path``        Width  Dir   Meaning
+=====================  =====  ====  ===========================================
+``dsp_clk``            1      in    write clock
+``dsp_rst``            1      in    ``dsp_clk`` domain reset
+``eth_clk``            1      in    ``eth_tx_clk``, read clock
+``rpt_valid``          1      in    ``dsp_clk``, a report word is offered
+``rpt_data``           32     in    ``dsp_clk``, report word
+``rpt_last``           1      in    ``dsp_clk``, final word of the report
+``rpt_ready``          1      out   ``dsp_clk``, the word is accepted
+``reports_sent``       32     out   ``dsp_clk``, value of ``REPORTS_SENT``
+``report_counted``     1      out   ``dsp_clk``, strobe per counted frame
+``report_available``   1      out   a whole report is queued
+``report_words``       8      out   word count of that report
+``report_valid``       1      out   a word is at the FIFO head
+``report_data``        32     out   word at the head
+``report_last``        1      out   final word of its report
+``report_ready``       1      in    the head word is taken
+``report_open``        1      in    the transmitter is taking a report
+``report_sent``        1      in    strobe per report frame sent
+=====================  =====  ====  ===========================================
+
+``eth_tx`` takes the ``eth_tx_clk`` side of the table above with the
+directions reversed, the readout source signals, the network settings with
+``enable``, and ``arp_request``. It drives ``tx_en``, ``tx_er`` and
+``tx_data`` (8 bits), one byte per cycle including the preamble. ``rgmii_tx``
+takes these three, ``clk``, ``clk90`` and ``rst``, and drives the RGMII
+transmit pins.
 
 Receive
 ~~~~~~~

@@ -1,0 +1,383 @@
+module eth_tx (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        enable,
+    input  wire [47:0] board_mac,
+    input  wire [47:0] host_mac,
+    input  wire [31:0] board_ip,
+    input  wire [31:0] host_ip,
+    input  wire [15:0] report_port,
+    input  wire [15:0] readout_port,
+
+    input  wire        report_available,
+    input  wire [7:0]  report_words,
+    input  wire        report_valid,
+    input  wire [31:0] report_data,
+    input  wire        report_last,
+    output wire        report_ready,
+    output reg         report_open,
+    output reg         report_sent,
+
+    input  wire        rdo_valid,
+    input  wire [31:0] rdo_data,
+    input  wire        rdo_last,
+    output wire        rdo_ready,
+    input  wire [8:0]  rdo_words,
+    input  wire [31:0] rdo_block,
+    input  wire [15:0] rdo_first_sample,
+    input  wire [7:0]  rdo_stream_mask,
+    input  wire [7:0]  rdo_flags,
+
+    // reserved for the arp reply path, tied low until the receive side exists
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        arp_request,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output reg         tx_en,
+    output reg         tx_er,
+    output reg  [7:0]  tx_data
+);
+
+    localparam [1:0] IDLE = 2'd0, FRAME = 2'd1, GAP = 2'd2, DISCARD = 2'd3;
+
+    localparam [9:0] REPORT_HEADER_END  = 10'd25;
+    localparam [9:0] READOUT_HEADER_END = 10'd33;
+    localparam [9:0] MIN_DATA_END       = 10'd34;
+
+    // enable resampling
+    wire enable_sync;
+
+    sync_bits enable_bits (
+        .clk (clk),
+        .rst (rst),
+        .in  (enable),
+        .out (enable_sync)
+    );
+
+    // arbitration
+    reg [1:0] state;
+    reg       source_report;
+    reg       phase;
+
+    // requests are registered first. neither is withdrawn once raised, except a report by a flush,
+    // and that frame then ends at the underrun check.
+    reg want_report, want_readout;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            want_report  <= 1'b0;
+            want_readout <= 1'b0;
+        end else begin
+            want_report  <= report_available;
+            want_readout <= rdo_valid;
+        end
+
+    wire arbitrate     = state == IDLE;
+    wire start_report  = arbitrate && want_report && enable_sync;
+    wire drop_report   = arbitrate && want_report && !enable_sync;
+    wire start_readout = arbitrate && !want_report && want_readout && enable_sync;
+    wire start         = start_report || start_readout;
+
+    // slot decode, registered on phase 0
+    reg [9:0]  half_index;
+    reg [9:0]  payload_end;
+    reg [9:0]  data_end, fcs_end;
+    reg        slot_preamble, slot_payload, slot_pad, slot_fcs, slot_end;
+    reg        payload_high;
+
+    wire [9:0] header_end = source_report ? REPORT_HEADER_END : READOUT_HEADER_END;
+
+    // the take strobes are registered a cycle ahead, so that the fifo pops start from flops
+    reg        take_report, take_readout;
+    wire       payload_next = (half_index == header_end || slot_payload) && half_index != payload_end;
+    wire       pad_next     = (half_index == payload_end || slot_pad) && half_index != data_end;
+
+    // a readout datagram without samples is one beat, taken when its frame starts
+    assign report_ready = take_report;
+    assign rdo_ready    = take_readout || (start_readout && rdo_words == 9'd0);
+
+    wire        source_valid = source_report ? report_valid : rdo_valid;
+    wire        source_last  = source_report ? report_last  : rdo_last;
+    wire [31:0] source_data  = source_report ? report_data  : rdo_data;
+
+    // lengths and header checksum
+    reg [10:0] payload_bytes;
+    reg [10:0] ip_total, udp_length;
+    reg [16:0] board_ip_sum, host_ip_sum;
+    reg [18:0] static_sum, checksum_sum;
+    reg [16:0] checksum_fold;
+    reg [15:0] ip_checksum;
+    reg [31:0] block;
+    reg [15:0] first_sample;
+    reg [7:0]  stream_mask, readout_flags;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            ip_total      <= 11'd0;
+            udp_length    <= 11'd0;
+            board_ip_sum  <= 17'd0;
+            host_ip_sum   <= 17'd0;
+            static_sum    <= 19'd0;
+            checksum_sum  <= 19'd0;
+            checksum_fold <= 17'd0;
+            ip_checksum   <= 16'd0;
+            data_end      <= MIN_DATA_END;
+            fcs_end       <= MIN_DATA_END + 10'd1;
+        end else begin
+            ip_total      <= payload_bytes + 11'd28;
+            udp_length    <= payload_bytes + 11'd8;
+            board_ip_sum  <= board_ip[31:16] + board_ip[15:0];
+            host_ip_sum   <= host_ip[31:16] + host_ip[15:0];
+            // C511 is the sum of the fixed words 4500, 4000 and 4011
+            static_sum    <= {2'd0, board_ip_sum} + {2'd0, host_ip_sum} + 19'h0C511;
+            checksum_sum  <= static_sum + {8'd0, ip_total};
+            checksum_fold <= {1'b0, checksum_sum[15:0]} + {14'd0, checksum_sum[18:16]};
+            ip_checksum   <= ~(checksum_fold[15:0] + checksum_fold[16]);
+            data_end      <= payload_end > MIN_DATA_END ? payload_end : MIN_DATA_END;
+            fcs_end       <= data_end + 10'd1;
+        end
+
+    // header halfwords, preamble included, picked in two registered steps.
+    // lane runs one halfword ahead of half_index, so each group holds its word when the index reaches it.
+    wire [15:0] udp_port = source_report ? report_port : readout_port;
+    reg  [1:0]  lane;
+    reg  [15:0] group [0:8];
+    reg  [15:0] header_word;
+
+    function [15:0] pick;
+        input [1:0]  select;
+        input [15:0] word0, word1, word2, word3;
+        case (select)
+            2'd0: pick = word0;
+            2'd1: pick = word1;
+            2'd2: pick = word2;
+            default: pick = word3;
+        endcase
+    endfunction
+
+    always @(posedge clk) begin
+        group[0] <= pick(lane, 16'h5555, 16'h5555, 16'h5555, 16'h55D5);
+        group[1] <= pick(lane, host_mac[47:32], host_mac[31:16], host_mac[15:0], board_mac[47:32]);
+        group[2] <= pick(lane, board_mac[31:16], board_mac[15:0], 16'h0800, 16'h4500);
+        group[3] <= pick(lane, {5'd0, ip_total}, 16'h0000, 16'h4000, 16'h4011);
+        group[4] <= pick(lane, ip_checksum, board_ip[31:16], board_ip[15:0], host_ip[31:16]);
+        group[5] <= pick(lane, host_ip[15:0], udp_port, udp_port, {5'd0, udp_length});
+        group[6] <= pick(lane, 16'h0000, 16'h5052, 16'h4352, 16'h0102);
+        group[7] <= pick(lane, {5'd0, payload_bytes}, block[31:16], block[15:0], first_sample);
+        group[8] <= pick(lane, {stream_mask, readout_flags}, 16'h0000, 16'h0000, 16'h0000);
+    end
+
+    always @* begin
+        if (half_index[5:2] <= 4'd8)
+            header_word = group[half_index[5:2]];
+        else
+            header_word = 16'h0000;
+    end
+
+    // halfword stage
+    reg [15:0] header_half;
+    reg [15:0] low_hold;
+    reg [15:0] half;
+    reg        half_en, half_crc, half_fcs, half_err;
+    reg [3:0]  gap_count;
+    reg        discard_after_gap;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            // a reset may cut a frame, so the interframe gap is kept after it as well
+            state             <= GAP;
+            source_report     <= 1'b0;
+            phase             <= 1'b0;
+            half_index        <= 10'd0;
+            payload_end       <= 10'd0;
+            payload_bytes     <= 11'd0;
+            block             <= 32'd0;
+            first_sample      <= 16'd0;
+            stream_mask       <= 8'd0;
+            readout_flags     <= 8'd0;
+            slot_preamble     <= 1'b0;
+            slot_payload      <= 1'b0;
+            slot_pad          <= 1'b0;
+            slot_fcs          <= 1'b0;
+            slot_end          <= 1'b0;
+            payload_high      <= 1'b0;
+            header_half       <= 16'd0;
+            low_hold          <= 16'd0;
+            half              <= 16'd0;
+            half_en           <= 1'b0;
+            half_crc          <= 1'b0;
+            half_fcs          <= 1'b0;
+            half_err          <= 1'b0;
+            gap_count         <= 4'd0;
+            discard_after_gap <= 1'b0;
+            report_open       <= 1'b0;
+            report_sent       <= 1'b0;
+            lane              <= 2'd0;
+            take_report       <= 1'b0;
+            take_readout      <= 1'b0;
+        end else begin
+            report_sent <= 1'b0;
+            phase       <= ~phase;
+
+            case (state)
+                IDLE: begin
+                    phase <= 1'b0;
+                    lane  <= 2'd0;
+                    if (start) begin
+                        state         <= FRAME;
+                        source_report <= start_report;
+                        report_open   <= start_report;
+                        half_index    <= 10'd0;
+                        lane          <= 2'd1;
+                        slot_payload  <= 1'b0;
+                        slot_pad      <= 1'b0;
+                        payload_high  <= 1'b1;
+                        if (start_report) begin
+                            payload_bytes <= {1'b0, report_words, 2'b00};
+                            payload_end   <= REPORT_HEADER_END + {1'b0, report_words, 1'b0};
+                        end else begin
+                            payload_bytes <= {rdo_words, 2'b00} + 11'd16;
+                            payload_end   <= READOUT_HEADER_END + {rdo_words, 1'b0};
+                        end
+                        block         <= rdo_block;
+                        first_sample  <= rdo_first_sample;
+                        stream_mask   <= rdo_stream_mask;
+                        readout_flags <= rdo_flags;
+                    end else if (drop_report) begin
+                        state         <= DISCARD;
+                        source_report <= 1'b1;
+                        report_open   <= 1'b1;
+                        take_report   <= 1'b1;
+                    end
+                end
+
+                FRAME:
+                    if (!phase) begin
+                        header_half   <= header_word;
+                        slot_preamble <= half_index < 10'd4;
+                        slot_payload  <= payload_next;
+                        take_report   <= source_report && payload_next && payload_high;
+                        take_readout  <= !source_report && payload_next && payload_high;
+                        slot_pad      <= pad_next;
+                        slot_fcs      <= half_index == data_end || half_index == fcs_end;
+                        slot_end      <= half_index == fcs_end;
+                    end else begin
+                        take_report  <= 1'b0;
+                        take_readout <= 1'b0;
+                        half_index   <= half_index + 10'd1;
+                        lane         <= lane + 2'd1;
+                        half_en    <= 1'b1;
+                        half_crc   <= !slot_preamble && !slot_fcs;
+                        half_fcs   <= slot_fcs;
+                        half_err   <= 1'b0;
+
+                        if (slot_payload && payload_high) begin
+                            if (source_valid) begin
+                                half         <= source_data[31:16];
+                                low_hold     <= source_data[15:0];
+                                payload_high <= 1'b0;
+                            end else begin
+                                // an underrun ends the frame with an error code, and the rest of a readout datagram is dropped
+                                half              <= 16'd0;
+                                half_crc          <= 1'b0;
+                                half_err          <= 1'b1;
+                                state             <= GAP;
+                                gap_count         <= 4'd0;
+                                discard_after_gap <= !source_report;
+                                report_open       <= 1'b0;
+                            end
+                        end else if (slot_payload) begin
+                            half         <= low_hold;
+                            payload_high <= 1'b1;
+                        end else if (slot_pad || slot_fcs) begin
+                            half <= 16'd0;
+                        end else begin
+                            half <= header_half;
+                        end
+
+                        if (slot_end) begin
+                            state       <= GAP;
+                            gap_count   <= 4'd0;
+                            report_open <= 1'b0;
+                            report_sent <= source_report;
+                        end
+                    end
+
+                GAP: begin
+                    lane <= 2'd0;
+                    if (phase) begin
+                        half_en  <= 1'b0;
+                        half_crc <= 1'b0;
+                        half_fcs <= 1'b0;
+                        half_err <= 1'b0;
+                    end
+                    gap_count <= gap_count + 4'd1;
+                    // eleven cycles here and the arbitration cycle make the twelve idle bytes at tx_en
+                    if (gap_count == 4'd10) begin
+                        state             <= discard_after_gap ? DISCARD : IDLE;
+                        take_readout      <= discard_after_gap;
+                        discard_after_gap <= 1'b0;
+                    end
+                end
+
+                // a whole report is queued before it is taken, so a missing word means the fifo was flushed
+                DISCARD:
+                    if ((source_valid && source_last) || (source_report && !report_valid)) begin
+                        state        <= GAP;
+                        gap_count    <= 4'd0;
+                        report_open  <= 1'b0;
+                        take_report  <= 1'b0;
+                        take_readout <= 1'b0;
+                    end
+            endcase
+        end
+
+    // byte stage
+    reg [7:0] byte_data;
+    reg       byte_en, byte_crc, byte_fcs, byte_err;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            byte_data <= 8'd0;
+            byte_en   <= 1'b0;
+            byte_crc  <= 1'b0;
+            byte_fcs  <= 1'b0;
+            byte_err  <= 1'b0;
+        end else begin
+            byte_data <= phase ? half[7:0] : half[15:8];
+            byte_en   <= half_en;
+            byte_crc  <= half_crc;
+            byte_fcs  <= half_fcs;
+            byte_err  <= half_err;
+        end
+
+    // frame check sequence
+    reg  [31:0] crc;
+    wire [31:0] crc_next;
+
+    crc32_d8 crc_step (
+        .crc  (crc),
+        .data (byte_data),
+        .next (crc_next)
+    );
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            crc     <= 32'hFFFFFFFF;
+            tx_en   <= 1'b0;
+            tx_er   <= 1'b0;
+            tx_data <= 8'd0;
+        end else begin
+            tx_en <= byte_en;
+            tx_er <= byte_err;
+            if (byte_fcs) begin
+                tx_data <= ~crc[7:0];
+                crc     <= {8'hFF, crc[31:8]};
+            end else begin
+                tx_data <= byte_data;
+                crc     <= byte_crc ? crc_next : 32'hFFFFFFFF;
+            end
+        end
+
+endmodule
