@@ -1,0 +1,156 @@
+module bin_store (
+  input  wire         clk,
+  input  wire         rst,
+
+  input  wire         claim,
+  input  wire [2:0]   claim_stream,
+  input  wire [1:0]   claim_record,
+  input  wire         claim_valid,
+  input  wire         claim_last_rep,
+  input  wire         write,
+  input  wire [2:0]   write_stream,
+  input  wire [9:0]   write_address,
+  input  wire [33:0]  write_data,
+  input  wire         complete,
+  input  wire [2:0]   complete_stream,
+  output reg  [7:0]   bins_held,
+
+  output reg  [7:0]   bins_ready,
+  output reg  [15:0]  bins_record,
+  output reg  [7:0]   bins_valid,
+  output reg  [7:0]   bins_last_rep,
+  input  wire [7:0]   bins_release,
+
+  input  wire [11:0]  rd_stream,
+  input  wire [39:0]  rd_addr,
+  input  wire [3:0]   rd_active,
+  output wire [135:0] rd_data
+);
+
+  // entry status
+  integer s;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      bins_held <= 8'd0;
+      bins_ready <= 8'd0;
+      bins_valid <= 8'd0;
+      bins_last_rep <= 8'd0;
+      bins_record <= 16'd0;
+    end else begin
+      for (s = 0; s < 8; s = s + 1) begin
+        if (bins_release[s]) begin
+          bins_held[s] <= 1'b0;
+          bins_ready[s] <= 1'b0;
+        end
+        if (claim && claim_stream == s[2:0]) begin
+          bins_held[s] <= 1'b1;
+          bins_record[2*s +: 2] <= claim_record;
+          bins_valid[s] <= claim_valid;
+          bins_last_rep[s] <= claim_last_rep;
+        end
+        if (complete && complete_stream == s[2:0])
+          bins_ready[s] <= 1'b1;
+      end
+    end
+  end
+
+  // stream memories, port a shared by extraction and engines 0 and 2,
+  // port b by engines 1 and 3
+  wire [2:0] stream_0 = rd_stream[2:0];
+  wire [2:0] stream_1 = rd_stream[5:3];
+  wire [2:0] stream_2 = rd_stream[8:6];
+  wire [2:0] stream_3 = rd_stream[11:9];
+
+  reg  [11:0] stream_q, stream_q2;
+  wire [271:0] port_a_data;
+  wire [271:0] port_b_data;
+
+  genvar m;
+  generate
+    for (m = 0; m < 8; m = m + 1) begin : memory
+      wire       write_here = write && write_stream == m;
+      wire [9:0] address_a = write_here ? write_address :
+                             (rd_active[0] && stream_0 == m) ? rd_addr[9:0] : rd_addr[29:20];
+      wire [9:0] address_b = (rd_active[1] && stream_1 == m) ? rd_addr[19:10] : rd_addr[39:30];
+
+      (* no_rw_check *)
+      reg [16:0] re_cells [0:1023];
+      (* no_rw_check *)
+      reg [16:0] im_cells [0:1023];
+      reg [33:0] a_read, b_read, a_q, b_q;
+
+      // the block RAM output is slow, so it is registered once before the
+      // stream multiplexer
+      always @(posedge clk) begin
+        if (write_here) begin
+          re_cells[address_a] <= write_data[33:17];
+          im_cells[address_a] <= write_data[16:0];
+        end
+        a_read <= {re_cells[address_a], im_cells[address_a]};
+        b_read <= {re_cells[address_b], im_cells[address_b]};
+        a_q <= a_read;
+        b_q <= b_read;
+      end
+
+      assign port_a_data[34*m +: 34] = a_q;
+      assign port_b_data[34*m +: 34] = b_q;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    stream_q <= rd_stream;
+    stream_q2 <= stream_q;
+  end
+
+  assign rd_data[33:0] = port_a_data[34*stream_q2[2:0] +: 34];
+  assign rd_data[67:34] = port_b_data[34*stream_q2[5:3] +: 34];
+  assign rd_data[101:68] = port_a_data[34*stream_q2[8:6] +: 34];
+  assign rd_data[135:102] = port_b_data[34*stream_q2[11:9] +: 34];
+
+`ifndef SYNTHESIS
+  // engines share each memory pairwise and never read an entry that is
+  // being extracted or has been released
+  function integer readers(input [2:0] stream);
+    integer e;
+    begin
+      readers = 0;
+      for (e = 0; e < 4; e = e + 1)
+        if (rd_active[e] && rd_stream[3*e +: 3] == stream)
+          readers = readers + 1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (rd_active[0] && rd_active[2] && stream_0 == stream_2) begin
+        $display("%m: engines 0 and 2 both read stream %0d at %0t", stream_0, $time);
+        $fatal(1);
+      end
+      if (rd_active[1] && rd_active[3] && stream_1 == stream_3) begin
+        $display("%m: engines 1 and 3 both read stream %0d at %0t", stream_1, $time);
+        $fatal(1);
+      end
+      for (s = 0; s < 8; s = s + 1) begin
+        if (readers(s[2:0]) > 2) begin
+          $display("%m: %0d engines read stream %0d at %0t", readers(s[2:0]), s, $time);
+          $fatal(1);
+        end
+        if (readers(s[2:0]) > 0 && !bins_ready[s]) begin
+          $display("%m: stream %0d read without ready bins at %0t", s, $time);
+          $fatal(1);
+        end
+        if (write && write_stream == s[2:0] && (!bins_held[s] || bins_ready[s])) begin
+          $display("%m: write to stream %0d outside its extraction at %0t", s, $time);
+          $fatal(1);
+        end
+        if (claim && claim_stream == s[2:0] && bins_held[s] && !bins_release[s]) begin
+          $display("%m: claim of held stream %0d at %0t", s, $time);
+          $fatal(1);
+        end
+      end
+    end
+  end
+`endif
+
+endmodule

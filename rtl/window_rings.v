@@ -1,0 +1,372 @@
+module window_rings (
+  input  wire         clk,
+  input  wire         rst,
+
+  output wire [1:0]   fifo_rd_en,
+  input  wire [69:0]  fifo_rd_data,
+  input  wire [1:0]   fifo_rd_empty,
+
+  input  wire [1:0]   group_valid,
+  output reg  [1:0]   ms_marker,
+
+  input  wire [1:0]   arm_valid,
+  input  wire [23:0]  arm_delay,
+  input  wire [3:0]   arm_record,
+  input  wire [1:0]   arm_last,
+  input  wire [7:0]   arm_stream_valid,
+
+  output wire [7:0]   win_done,
+  output wire [15:0]  win_record,
+  output wire [7:0]   win_last_rep,
+  output wire [7:0]   win_valid,
+  output wire [23:0]  win_block,
+  input  wire [7:0]   win_take,
+  output reg  [1:0]   win_dropped,
+
+  input  wire [2:0]   ring_stream,
+  input  wire [2:0]   ring_block,
+  input  wire [10:0]  ring_sample,
+  output reg  [31:0]  ring_data,
+
+  output reg  [1:0]   tap_valid,
+  output reg  [3:0]   tap_stream,
+  output reg  [23:0]  tap_index,
+  output reg  [63:0]  tap_data,
+  output reg  [1:0]   tap_group_valid
+);
+
+  localparam [11:0] LAST_INDEX = 12'd2559;
+  localparam [10:0] LAST_SAMPLE = 11'd2047;
+
+  // a window still waiting when the next one of its group has written this
+  // many samples is about to be overwritten, so it is passed on as invalid
+  localparam [10:0] OVERWRITE_SAMPLE = 11'd447;
+
+  // block of a window sample, the window base moving on by four blocks
+  function [2:0] block_of(input [2:0] base, input [1:0] quarter);
+    reg [3:0] sum;
+    begin
+      sum = {1'b0, base} + {2'b00, quarter};
+      block_of = (sum >= 4'd5) ? sum[2:0] - 3'd5 : sum[2:0];
+    end
+  endfunction
+
+  // 512-word slot of a stream block within its group memory
+  function [4:0] slot_of(input [1:0] stream, input [2:0] block);
+    slot_of = {1'b0, stream, 2'b00} + {3'b000, stream} + {2'b00, block};
+  endfunction
+
+  // ring read address, shared by both groups
+  reg  [4:0]  read_slot;
+  reg  [8:0]  read_row;
+  reg  [1:0]  read_group;
+  reg         read_high;
+
+  always @(posedge clk) begin
+    read_slot <= slot_of(ring_stream[1:0], block_of(ring_block, ring_sample[10:9]));
+    read_row <= ring_sample[8:0];
+    read_group <= {read_group[0], ring_stream[2]};
+    read_high <= read_slot[4];
+  end
+
+  wire [63:0] low_data;
+  wire [63:0] high_data;
+  reg         read_group_q;
+  reg         read_high_q;
+
+  always @(posedge clk) begin
+    read_group_q <= read_group[1];
+    read_high_q <= read_high;
+    if (read_group_q)
+      ring_data <= read_high_q ? high_data[63:32] : low_data[63:32];
+    else
+      ring_data <= read_high_q ? high_data[31:0] : low_data[31:0];
+  end
+
+  assign fifo_rd_en = {2{~rst}};
+
+  genvar g, p;
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : group
+
+      // fifo head
+      wire        take = ~rst & ~fifo_rd_empty[g];
+      wire [34:0] entry = fifo_rd_data[35*g +: 35];
+      wire [1:0]  stream = entry[33:32];
+      wire        first = take && stream == 2'd0;
+      wire        marker = first & entry[34];
+      wire        closing = take && stream == 2'd3;
+      wire        valid_now = group_valid[g];
+
+      // decimated index, the next one kept ready
+      reg         synced;
+      reg  [11:0] index;
+      reg  [11:0] index_next;
+      wire [11:0] entry_index = marker ? 12'd0 : first ? index_next : index;
+      wire        synced_now = synced | marker;
+
+      // arm of the current millisecond, not yet started
+      reg         pending;
+      reg  [11:0] pending_delay;
+      reg  [1:0]  pending_record;
+      reg         pending_last;
+      reg  [3:0]  pending_streams;
+
+      wire        candidate = marker ? arm_valid[g] : pending;
+      wire [1:0]  candidate_record = marker ? arm_record[2*g +: 2] : pending_record;
+      wire        candidate_last = marker ? arm_last[g] : pending_last;
+      wire [3:0]  candidate_streams = marker ? arm_stream_valid[4*g +: 4] : pending_streams;
+
+      // running window
+      reg         active;
+      reg  [10:0] count;
+      reg  [2:0]  block;
+      reg  [2:0]  next_block;
+      reg  [1:0]  active_record;
+      reg         active_last;
+      reg  [3:0]  active_streams;
+
+      wire due = marker ? (arm_delay[12*g +: 12] == 12'd0) : (index_next == pending_delay);
+      wire start_hit = first && synced_now && candidate && due;
+      wire start = start_hit & valid_now & ~active;
+      wire refused = start_hit & valid_now & active;
+      wire abort = active & ~valid_now;
+      wire finish = active & valid_now & closing & (count == LAST_SAMPLE);
+      wire expire_old = marker & pending;
+      wire expire = pending & ~valid_now & ~active & ~marker;
+      wire overwrite = active & closing & (count == OVERWRITE_SAMPLE);
+
+      always @(posedge clk) begin
+        if (rst) begin
+          synced <= 1'b0;
+          index <= 12'd0;
+          index_next <= 12'd1;
+          pending <= 1'b0;
+          active <= 1'b0;
+          count <= 11'd0;
+          block <= 3'd0;
+          next_block <= 3'd0;
+          ms_marker[g] <= 1'b0;
+        end else begin
+          ms_marker[g] <= marker;
+
+          if (first) begin
+            index <= entry_index;
+            index_next <= (entry_index == LAST_INDEX) ? 12'd0 : entry_index + 1'b1;
+          end
+          if (marker)
+            synced <= 1'b1;
+
+          if (marker)
+            pending <= arm_valid[g] & ~(start_hit & valid_now);
+          else if (start_hit & valid_now)
+            pending <= 1'b0;
+          else if (expire)
+            pending <= 1'b0;
+
+          if (abort || finish)
+            active <= 1'b0;
+          else if (start)
+            active <= 1'b1;
+
+          if (start)
+            count <= 11'd0;
+          else if (active && closing)
+            count <= count + 1'b1;
+
+          if (start) begin
+            block <= next_block;
+            next_block <= (next_block == 3'd0) ? 3'd4 : next_block - 1'b1;
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (marker) begin
+          pending_delay <= arm_delay[12*g +: 12];
+          pending_record <= arm_record[2*g +: 2];
+          pending_last <= arm_last[g];
+          pending_streams <= arm_stream_valid[4*g +: 4];
+        end
+        if (start) begin
+          active_record <= candidate_record;
+          active_last <= candidate_last;
+          active_streams <= candidate_streams;
+        end
+      end
+
+      // events, registered, the older pending arm first when two come together
+      reg        first_push;
+      reg  [9:0] first_event;
+      reg        second_push;
+      reg  [9:0] second_event;
+      reg        overwrite_q;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          first_push <= 1'b0;
+          second_push <= 1'b0;
+          overwrite_q <= 1'b0;
+        end else begin
+          first_push <= expire_old;
+          second_push <= abort | finish | expire | refused;
+          overwrite_q <= overwrite;
+        end
+        first_event <= {3'd0, pending_record, pending_last, 4'd0};
+        if (abort)
+          second_event <= {block, active_record, active_last, 4'd0};
+        else if (finish)
+          second_event <= {block, active_record, active_last, active_streams};
+        else if (expire)
+          second_event <= {3'd0, pending_record, pending_last, 4'd0};
+        else
+          second_event <= {3'd0, candidate_record, candidate_last, 4'd0};
+      end
+
+      // queue of finished windows, shared by the four streams, each stream
+      // taking its own entries in order
+      reg  [9:0] queue [0:3];
+      reg  [2:0] write_pointer;
+      reg  [2:0] read_pointer [0:3];
+      reg  [2:0] used;
+      integer s, e;
+
+      always @(*) begin
+        used = 3'd0;
+        for (s = 0; s < 4; s = s + 1)
+          if (write_pointer - read_pointer[s] > used)
+            used = write_pointer - read_pointer[s];
+      end
+
+      // the fill level is registered and counts last cycle's pushes on
+      // top, which only overstates it
+      reg  [2:0] used_q;
+      reg  [2:0] pushed_q;
+      wire [2:0] pushes = {2'b00, first_push} + {2'b00, second_push};
+      wire       fits = ({1'b0, used_q} + {1'b0, pushed_q} + {1'b0, pushes}) <= 4'd4;
+
+      always @(posedge clk) begin
+        used_q <= used;
+        pushed_q <= fits ? pushes : 3'd0;
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
+          write_pointer <= 3'd0;
+          for (s = 0; s < 4; s = s + 1)
+            read_pointer[s] <= 3'd0;
+          win_dropped[g] <= 1'b0;
+        end else begin
+          win_dropped[g] <= (first_push | second_push) & ~fits;
+
+          for (s = 0; s < 4; s = s + 1)
+            if (win_take[4*g+s] && read_pointer[s] != write_pointer)
+              read_pointer[s] <= read_pointer[s] + 1'b1;
+
+          // the next window is about to overwrite every one still waiting
+          if (overwrite_q)
+            for (e = 0; e < 4; e = e + 1)
+              for (s = 0; s < 4; s = s + 1)
+                if ({1'b0, e[1:0] - read_pointer[s][1:0]} < write_pointer - read_pointer[s])
+                  queue[e][s] <= 1'b0;
+
+          if (fits) begin
+            if (first_push) begin
+              queue[write_pointer[1:0]] <= first_event;
+              if (second_push)
+                queue[write_pointer[1:0] + 2'd1] <= second_event;
+            end else if (second_push) begin
+              queue[write_pointer[1:0]] <= second_event;
+            end
+            write_pointer <= write_pointer + pushes;
+          end
+        end
+      end
+
+      for (p = 0; p < 4; p = p + 1) begin : head
+        wire [1:0] slot = read_pointer[p][1:0];
+        assign win_done[4*g+p] = read_pointer[p] != write_pointer;
+        assign win_block[3*(4*g+p) +: 3] = queue[slot][9:7];
+        assign win_record[2*(4*g+p) +: 2] = queue[slot][6:5];
+        assign win_last_rep[4*g+p] = queue[slot][4];
+        assign win_valid[4*g+p] = queue[slot][p];
+      end
+
+      // ring write, two cycles after the fifo read
+      reg        write_valid;
+      reg  [1:0] write_stream;
+      reg  [2:0] write_base;
+      reg [10:0] write_count;
+      reg [31:0] write_word;
+      reg        write_enable;
+      reg  [4:0] write_slot;
+      reg  [8:0] write_row;
+      reg [31:0] write_data;
+
+      always @(posedge clk) begin
+        write_valid <= take & (active | start) & ~abort;
+        write_stream <= stream;
+        write_base <= start ? next_block : block;
+        write_count <= start ? 11'd0 : count;
+        write_word <= entry[31:0];
+        write_enable <= write_valid;
+        write_slot <= slot_of(write_stream, block_of(write_base, write_count[10:9]));
+        write_row <= write_count[8:0];
+        write_data <= write_word;
+      end
+
+      // slots 0 to 15 in sixteen 8192 x 2 memories, slots 16 to 19 in 2048 words
+      reg [12:0] read_low_address;
+      reg [10:0] read_high_address;
+
+      always @(*) begin
+        read_low_address = {read_slot[3:0], read_row};
+        read_high_address = {read_slot[1:0], read_row};
+      end
+
+      for (p = 0; p < 16; p = p + 1) begin : low
+        (* no_rw_check *)
+        reg [1:0] cells [0:8191];
+        reg [1:0] cells_read;
+        reg [1:0] cells_q;
+
+        always @(posedge clk) begin
+          if (write_enable && !write_slot[4])
+            cells[{write_slot[3:0], write_row}] <= write_data[2*p +: 2];
+          cells_read <= cells[read_low_address];
+          cells_q <= cells_read;
+        end
+
+        assign low_data[32*g + 2*p +: 2] = cells_q;
+      end
+
+      (* no_rw_check *)
+      reg [31:0] high_cells [0:2047];
+      reg [31:0] high_read;
+      reg [31:0] high_q;
+
+      always @(posedge clk) begin
+        if (write_enable && write_slot[4])
+          high_cells[{write_slot[1:0], write_row}] <= write_data;
+        high_read <= high_cells[read_high_address];
+        high_q <= high_read;
+      end
+
+      assign high_data[32*g +: 32] = high_q;
+
+      // capture tap
+      always @(posedge clk) begin
+        if (rst)
+          tap_valid[g] <= 1'b0;
+        else
+          tap_valid[g] <= take & synced_now;
+        tap_stream[2*g +: 2] <= stream;
+        tap_index[12*g +: 12] <= entry_index;
+        tap_data[32*g +: 32] <= entry[31:0];
+        tap_group_valid[g] <= valid_now;
+      end
+
+    end
+  endgenerate
+
+endmodule
