@@ -58,9 +58,26 @@ Preamble ``p`` of root slot ``r`` is detected when
 with the beam threshold as an unsigned 16-bit number with eight fractional
 bits. This compares the peak with ``threshold / 256`` times the mean bin of
 the root. Every detected preamble is one report entry, in increasing ``p``.
-A physical preamble can also peak on a disabled preamble's zone through the
-shift ``-v D``. The host keeps the aliases of its enabled preambles apart, as
-with restricted cyclic-shift sets, and both models use the same rule.
+
+Aliases
+~~~~~~~
+
+A preamble of zone ``z`` received at offset ``f`` with timing ``d`` is also
+seen at every other searched offset ``f'``, with nearly full height, at
+``phi = 839 d + 1024 ((v (f - f')) mod 839)`` (modulo ``M``) in the frame of
+zone ``z``. The report gives the true offset and timing only when none of
+these aliases, widened by half a delay unit on each side, falls in zone
+``z``. It has no further entry only when none of them, widened by three delay
+units to cover the first sidelobes, falls in another enabled zone. The host
+keeps its configuration within these rules, as with restricted cyclic-shift
+sets, and both models apply the same merge.
+
+With ``Ncs = 0`` every alias falls in the single zone of its root, so the
+preamble is detected but reported with the offset and timing of its strongest
+alias. Among ``F`` searched offsets some alias always lies within
+``2 * 839 / F`` samples of the preamble, so exact offsets need zones narrower
+than that (about 9 samples at 23 offsets and step 8, and half of it for a
+preamble at the edge of the grid).
 
 Occasion end
 ~~~~~~~~~~~~

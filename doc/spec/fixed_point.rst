@@ -1,0 +1,153 @@
+Fixed-point constants
+---------------------
+
+Three constants set the level of every back-end stage. They are chosen at the
+reference input level of the front end, where the decimated noise is 2,185
+LSB rms per component, so that noise never saturates, a preamble 20 dB above
+the reference SNR fits together with an in-band tone, and every rounding
+stays far below the thermal noise.
+
+=====================  ================  ======================================
+Constant               Value             Effect
+=====================  ================  ======================================
+``EXTRACT_SCALE``      ``11111111111``   every level of the 2,048-point
+                                         transform halves
+``CORR_SCALE``         ``1100000000``    the last two levels of the 1,024-point
+                                         transform halve
+``POWER_SHIFT_BASE``   14                ``PS`` is 14, 15 or 16 for one, two to
+                                         four and five to 16 repetitions
+=====================  ================  ======================================
+
+The masks are written most significant level first, so bit 0 (the rightmost
+digit) is the first butterfly level.
+
+Levels
+~~~~~~
+
+With every level halving, the extraction transform has unit gain for a tone
+and a gain of ``1 / sqrt(2048)`` for noise. No 16-bit window can saturate it,
+and the kept bins carry 52 LSB rms of noise per component. The eleven
+roundings add 0.7 LSB rms, 37 dB below that noise.
+
+The product with the reference keeps the level of a bin. The 839 products add
+in power for noise and in amplitude for a preamble, so the correlation output
+carries ``52 sqrt(839) / 4 = 377`` LSB rms of noise per component. Halving
+only the last two levels keeps the rounding away from the early levels, where
+values are small, and the transform roundings stay 43 dB below the noise. A
+preamble has a post-correlation SNR about 29.2 dB above its SNR in the
+preamble band, so the strong preamble of the reference configuration (20 dB
+above its reference SNR) peaks at 14,700, 13 dB below full scale.
+
+A noise power of ``2 * 377^2 = 2.9e5`` gives 8.8 per accumulation at
+``PS = 15`` and a profile mean of 140 after the 16 accumulations of the
+reference configuration. The extra shift of ``PS`` follows half the logarithm
+of the repetitions, because the preamble power at the detection threshold
+falls with about the square root of the number of accumulations. The power
+rounding then adds 0.5% at two repetitions and 1.3% at 16 repetitions to the
+variance of a noise profile. A full shift per doubling of repetitions would
+add 22% at 16 repetitions.
+
+The levels below are measured on the bit-exact model in the reference
+configuration. The tone is in band on every stream, 15 dB above the
+decimated noise power. Peaks are the largest component magnitude, or the
+largest profile value.
+
+=====================  =====  =========  =========  =========  =========  ==========
+Stage                  Width  Noise rms  Noise      Strong     Strong     Full scale
+                                         peak       preamble   and tone
+=====================  =====  =========  =========  =========  =========  ==========
+decimated sample       16     2,170      9,088      10,492     27,239     32,767
+kept bin               17     52         214        259        14,904     65,535
+correlation output     17     379        1,772      14,740     16,971     65,535
+profile                18     140 mean   357        100,266    108,246    262,143
+=====================  =====  =========  =========  =========  =========  ==========
+
+The strong preamble leaves 4.2 dB of profile margin at two repetitions. With
+the reference SNR taken 1.5 dB lower for every doubling of the repetitions,
+its profile peak is 137,000 at one, four and 16 repetitions, which leaves
+2.8 dB. These other repetition counts are estimates and have not been run
+through the loss run.
+
+Reference configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The loss of the bit-exact model is judged in one configuration, run from link
+samples through both front ends.
+
+=========================  ===================================================
+Item                       Value
+=========================  ===================================================
+streams                    8, all valid
+repetitions                2
+roots                      129 (slot 0, transmitted) and 700 (slot 1)
+cyclic shift               ``Ncs = 0``, preambles 0 and 1 enabled
+grid                       21 offsets at step 8
+Doppler                    48 kHz with a drift of -300 Hz/s, removed by the
+                           beam's oscillator
+residual offset            uniform over -84 to +84 bins, including fractions
+                           of a bin
+timing                     uniform over 0 to 2,400 link samples (0 to 78 us)
+                           after the window start
+channel                    independent random phase per stream, white noise
+SNR                        preamble power over the noise power in the 839
+                           preamble bins, per stream, at 1,024 LSB rms per
+                           component of link noise
+=========================  ===================================================
+
+A false alarm is an occasion without a preamble that gives any report entry,
+so it is counted once per occasion and alias family. The threshold of each
+model is the smallest one with at most 0.1% of the noise-only occasions
+detected, in steps of 1/256 for the bit-exact model and continuous for the
+floating-point model. A preamble is detected when the entry of preamble 0
+exists, whatever its reported offset and timing, because with ``Ncs = 0`` they
+are those of its strongest alias. The SNR for 99% detection is interpolated
+on a probit scale between the two grid points around it, and the loss is the
+difference between the two models on the same captures. The 95% intervals
+come from resampling the noise-only and preamble trials together. The loss
+must not exceed 0.5 dB.
+
+``model/loss_run.py`` runs the trials in parallel and writes ``loss.json``,
+``summary.txt`` and one record per trial. It fails when the SNR grid does not
+bracket 99% detection for both models, or when the loss exceeds the limit.
+
+Test vector files
+~~~~~~~~~~~~~~~~~
+
+``python3 -m prach.vectors <kind> <folder> [--seed N] [--offsets 21|23]``,
+run from ``model/``, writes the vectors of one unit (``extraction``,
+``engine``, ``search`` or ``all``). Every file starts with a comment line
+that names the generator and its arguments. A ``.hex`` file holds one value
+per line in hexadecimal without a prefix, as two's complement at the width of
+the field, and can be read with ``$readmemh``. Complex values are packed as
+``{re[16:0], im[16:0]}``. A ``.txt`` file holds one record per line in
+decimal, and a comment line names the fields.
+
+============================  =========================================================
+File                          Content
+============================  =========================================================
+``extraction_in.hex``         window words ``{i, q}``, 2,048 per frame
+``extraction_out.hex``        transform output, 2,048 per frame in natural order of
+                              ``k``
+``extraction_bins.hex``       bin store words ``{2'b0, re, im}``, 1,024 per frame at
+                              address ``k mod 1024``
+``extraction_params.txt``     frame count, points and ``EXTRACT_SCALE``, one name and
+                              value per line
+``engine_cases.txt``          ``v``, step, offset, bin shift, ``PS`` and first flag per
+                              case
+``engine_bins.hex``           bin store contents, 1,024 words per case
+``engine_input.hex``          transform input in order of ``m``
+``engine_z.hex``              transform output in natural order of ``t``
+``engine_power.hex``          ``pow[t]``, 18 bits
+``engine_profile_in.hex``     profile before the accumulation
+``engine_profile_out.hex``    profile after it
+``search_cases.txt``          ``OFFSETS``, ``v0``, ``v1``, ``ncs``, step, threshold,
+                              mask (hexadecimal), occasion, start millisecond, beam,
+                              repetitions, stream bits and flags per case
+``search_<n>_profiles.hex``   profiles of case ``n``, hypothesis by hypothesis in
+                              order of ``h`` and ``t``
+``search_<n>_report.hex``     report payload as the 32-bit words of the report FIFO
+============================  =========================================================
+
+The search cases cover two occasions of the model with invalid streams, ties
+between hypotheses and residuals, noise only, and saturated profiles whose
+noise sum exceeds 32 bits.
