@@ -107,10 +107,13 @@ The record of a bin set selects its fields on the flat record buses
 ``rec_power_shift[5 r +: 5]`` for record ``r``). They are read when a pair
 starts the bin set.
 
-Every stream must deliver one bin set, valid or not, for every repetition
-window of an occasion. An engine counts the bin sets of each record that carry
-``bins_last_rep``. The eighth one ends the occasion for that engine, which
-then starts nothing more for the record until its next occasion.
+Because each hypothesis has a single profile, the engines take occasions one
+after another. Every bin set of an occasion must therefore become ready before
+any bin set of a later occasion. Every stream must also deliver one bin set,
+valid or not, for every repetition window of an occasion. An engine counts
+the bin sets of each record that carry ``bins_last_rep``. The eighth one ends
+the occasion for that engine, which then starts nothing more for the record
+until its next occasion.
 
 Accumulation interface
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -148,9 +151,9 @@ transform of the occasion, and also when no bin set of the occasion was valid.
 A transform with ``acc_first`` set into slot ``j`` is not started while an
 ``occ_end`` of the engine is still to come for an earlier occasion, nor in the
 four cycles after an ``occ_end``, nor in any cycle that follows a cycle with
-``slot_busy[j]`` high. The profile unit must raise ``slot_busy[j]`` no later than the cycle
-after ``occ_end`` and hold it until its search has finished reading slot
-``j``. Because the first transform of an occasion then waits for the last
+``slot_busy[j]`` high. The profile unit must raise ``slot_busy[j]`` no later
+than the cycle after ``occ_end`` and hold it until its search has finished
+reading slot ``j``. Because the first transform of an occasion then waits for the last
 powers of the previous one, each occasion boundary costs an engine up to one
 transform latency (about 1,100 cycles) plus any time that ``slot_busy`` is
 held.
