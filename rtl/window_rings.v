@@ -229,13 +229,13 @@ module window_rings (
       reg  [2:0] write_pointer;
       reg  [2:0] read_pointer [0:3];
       reg  [2:0] used;
-      integer s, e;
+      integer s, e, u;
 
       always @(*) begin
         used = 3'd0;
-        for (s = 0; s < 4; s = s + 1)
-          if (write_pointer - read_pointer[s] > used)
-            used = write_pointer - read_pointer[s];
+        for (u = 0; u < 4; u = u + 1)
+          if (write_pointer - read_pointer[u] > used)
+            used = write_pointer - read_pointer[u];
       end
 
       // the fill level is registered and counts last cycle's pushes on
