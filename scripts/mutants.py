@@ -10,8 +10,8 @@ import subprocess
 import sys
 
 TABLE = "tests/mutants.csv"
-FIELDS = ["id", "file", "anchor", "operator", "check"]
-COPY = ["rtl", "sim", "constraints", "flow", "model", "scripts", "tests", "Makefile"]
+FIELDS = ["id", "file", "anchor", "occurrence", "operator", "check"]
+COPY = ["rtl", "sim", "constraints", "flow", "model", "scripts", "tests", "doc", "Makefile"]
 
 # operator name -> (pattern, replacement); the first match on the anchor line is replaced
 OPERATORS = {
@@ -55,20 +55,23 @@ def draw(args):
     rng = random.Random(args.seed)
     candidates = []
     for path in args.files:
-        for number, line in enumerate(open(path), 1):
+        seen = {}
+        for line in open(path):
             stripped = line.strip()
+            seen[stripped] = seen.get(stripped, 0) + 1
             if not stripped or stripped.startswith("//") or stripped.startswith("#"):
                 continue
             for operator in OPERATORS:
                 if apply(operator, stripped) is not None:
-                    candidates.append((path, stripped, operator))
-    taken = {(r["file"], r["anchor"]) for r in rows}
-    pool = [c for c in candidates if (c[0], c[1]) not in taken]
+                    candidates.append((path, stripped, seen[stripped], operator))
+    taken = {(r["file"], r["anchor"], int(r["occurrence"])) for r in rows}
+    pool = [c for c in candidates if c[:3] not in taken]
     if len(pool) < args.count:
         sys.exit("mutants: not enough candidate lines")
     next_id = max([int(r["id"]) for r in rows], default=0) + 1
-    for path, anchor, operator in rng.sample(pool, args.count):
-        rows.append({"id": next_id, "file": path, "anchor": anchor, "operator": operator, "check": args.check})
+    for path, anchor, occurrence, operator in rng.sample(pool, args.count):
+        rows.append({"id": next_id, "file": path, "anchor": anchor, "occurrence": occurrence,
+                     "operator": operator, "check": args.check})
         next_id += 1
     with open(TABLE, "w", newline="") as f:
         writer = csv.DictWriter(f, FIELDS, lineterminator="\n")
@@ -95,12 +98,14 @@ def run(args):
         target = os.path.join(work, row["file"])
         lines = open(target).read().split("\n")
         hits = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
-        if len(hits) != 1:
+        occurrence = int(row["occurrence"])
+        if len(hits) < occurrence:
             sys.exit(f"mutants: row {row['id']}: anchor found {len(hits)} times in {row['file']}")
-        mutated = apply(row["operator"], lines[hits[0]])
+        line = hits[occurrence - 1]
+        mutated = apply(row["operator"], lines[line])
         if mutated is None:
             sys.exit(f"mutants: row {row['id']}: operator {row['operator']} does not apply")
-        lines[hits[0]] = mutated
+        lines[line] = mutated
         open(target, "w").write("\n".join(lines))
         os.makedirs(os.path.join(work, "build"), exist_ok=True)
         log = os.path.join("build", "mutants", row["id"] + ".log")

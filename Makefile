@@ -1,0 +1,62 @@
+PYTHON ?= python3
+OFFSETS ?= 21
+SEEDS ?= 1 2 3 4
+JOBS ?= 15
+
+RTL := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard rtl/ecp5/*.v))
+PRIMITIVES := $(sort $(wildcard sim/primitives/*.v))
+TOP := prach_top
+STAGE := $(PYTHON) scripts/stage.py
+
+export PYTHONPATH := $(CURDIR)/model
+
+.PHONY: test docs mutants lint model-test pins unit top synth pack pnr loss release clean
+
+test: docs lint pins model-test unit top synth pack mutants
+
+docs:
+	$(PYTHON) scripts/check_docs.py
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET \
+	    -Irtl/generated \
+	    --top-module $(TOP) $(PRIMITIVES) $(RTL)
+
+pins:
+	$(PYTHON) scripts/check_pins.py constraints/prach.lpf
+	$(PYTHON) -m pytest -q tests/test_check_pins.py
+
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+unit:
+	$(PYTHON) -m pytest -q --import-mode=importlib tests/unit
+
+top:
+	$(PYTHON) -m pytest -q tests/top
+
+synth: build/synth/$(TOP).json
+
+build/synth/$(TOP).json: $(RTL) rtl/generated/prach_params.vh flow/synth.tcl
+	mkdir -p build/synth
+	OFFSETS=$(OFFSETS) $(STAGE) synth-$(OFFSETS) --in $(RTL) rtl/generated/prach_params.vh \
+	    flow/synth.tcl --out $@ -- yosys -q -l build/synth/yosys.log -c flow/synth.tcl
+
+pack: build/synth/$(TOP).json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< \
+	    --lpf constraints/prach.lpf --pack-only --log build/synth/pack.log
+
+pnr: build/synth/$(TOP).json
+	$(PYTHON) scripts/pnr_seeds.py --json $< --lpf constraints/prach.lpf \
+	    --out build/pnr --seeds $(SEEDS)
+
+loss:
+	$(PYTHON) model/loss_run.py --jobs $(JOBS) --out build/loss
+
+release: test pnr loss
+
+mutants:
+	$(PYTHON) scripts/mutants.py run
+
+clean:
+	rm -rf build/*
