@@ -60,8 +60,10 @@ Registers
 ---------
 
 Addresses are 15-bit word addresses and every register is 32 bits. Unused bits
-read as zero and unmapped addresses read as zero. Beam and schedule registers
-write the shadow tables and read back the shadow values.
+read as zero, unmapped addresses read as zero and writes to them are ignored.
+Every register resets to zero in a ``dsp_clk`` reset. A read returns the value
+at the 16th rising edge of its SPI frame, and a write takes effect after the
+56th.
 
 General
 ~~~~~~~
@@ -77,37 +79,58 @@ Address  Name                  Type  Content
                                      4 PLL 0 locked, 5 PLL 1 locked,
                                      6 schedule running
 0x0003   ``RESET``             WO    one bit per domain, writing 1 pulses its
-                                     reset: 0 link A, 1 link B, 2
-                                     ``eth_tx_clk``, 3 ``eth_rx_clk``, 4
-                                     ``sdram_clk``, 5 ``dsp_clk``
+                                     reset for 16 ``dsp_clk`` cycles: 0 link
+                                     A, 1 link B, 2 ``eth_tx_clk``, 3
+                                     ``eth_rx_clk``, 4 ``sdram_clk``, 5
+                                     ``dsp_clk``
 0x0004   ``IRQ_STATUS``        RW1C  bit 0 report sent, 1 commit done, 2
                                      link lost, 3 occasion dropped
-0x0005   ``IRQ_ENABLE``        RW    same bits
+0x0005   ``IRQ_ENABLE``        RW    same bits, ``host_irq_n`` is low while
+                                     an enabled bit is set
 0x0006   ``OCCASION_MS``       RO    current ``occasion_ms``
 =======  ====================  ====  =========================================
 
 Schedule and commit
 ~~~~~~~~~~~~~~~~~~~
 
+The schedule, sequence and beam registers write the shadow tables and read
+back the shadow values. They refuse writes while a commit check runs.
+
 =======  ====================  ====  =========================================
 Address  Name                  Type  Content
 =======  ====================  ====  =========================================
-0x0010   ``SCHED_PERIOD``      RW    period in milliseconds, 1 to 1,024
+0x0010   ``SCHED_PERIOD``      RW    bits 10:0, period in milliseconds, 1 to
+                                     1,024
 0x0011   ``SCHED_START``       RW    start millisecond
-0x0012   ``SCHED_LENGTH``      RW    sequence length, 1 to 16, 0 stops
-0x0013   ``COMMIT``            WO    writing 1 starts the commit checks
-0x0014   ``COMMIT_STATUS``     RO    bit 0 busy, 1 accepted, 2 rejected,
-                                     bits 7:4 failed check (1 order, 2
-                                     spacing, 3 settling, 4 record, 5 beam),
-                                     bits 31:16 occasion number of the failure
+0x0012   ``SCHED_LENGTH``      RW    bits 4:0, sequence length, 1 to 16, 0
+                                     stops
+0x0013   ``COMMIT``            WO    writing 1 starts the commit checks,
+                                     ignored while they run
+0x0014   ``COMMIT_STATUS``     RO    see below
 0x0015   ``DROPPED``           RO    occasions dropped for want of a record
-0x0020   ``SEQUENCE[0..15]``   RW    beam number, bits 3:0
+                                     or a passed fill millisecond
+0x0020   ``SEQUENCE[0..15]``   RW    bits 3:0, beam number
 =======  ====================  ====  =========================================
+
+=========  ===================================================================
+Bits       ``COMMIT_STATUS`` content
+=========  ===================================================================
+0          busy, the checks run
+1          the last commit was accepted
+2          the last commit was rejected
+3          a shadow write was refused during the last check
+7:4        failed check: 1 order, 2 spacing, 3 settling, 4 record, 5 beam,
+           6 schedule
+11:8       beam of the occasion in bits 31:16
+31:16      occasion number, low 16 bits, of the failure, or of the first
+           occasion under the new settings when accepted
+=========  ===================================================================
 
 Beam table
 ~~~~~~~~~~
 
-Beam ``b`` (0 to 15) occupies addresses ``0x0100 + 16 b`` onwards.
+Beam ``b`` (0 to 15) occupies addresses ``0x0100 + 16 b`` to
+``0x0109 + 16 b``.
 
 ======  =====================  ===============================================
 Offset  Name                   Content
@@ -130,8 +153,8 @@ Links
 ==============  ====================  ====  ==================================
 Address         Name                  Type  Content
 ==============  ====================  ====  ==================================
-0x0200 + lane   ``LANE_DELAY_A``      RW    tap 0 to 127 of link A lane (0 to
-                                            7 data, 8 frame)
+0x0200 + lane   ``LANE_DELAY_A``      RW    bits 6:0, tap 0 to 127 of link A
+                                            lane (0 to 7 data, 8 frame)
 0x0210 + lane   ``LANE_DELAY_B``      RW    same for link B
 0x0220          ``LINK_A_ERRORS``     RO    bits 15:0 bad frame words, 31:16
                                             marker errors
@@ -140,14 +163,17 @@ Address         Name                  Type  Content
 0x0223          ``LINK_B_RESYNCS``    RO    as link A
 ==============  ====================  ====  ==================================
 
+A write to a lane delay starts the load and step sequence of its group.
+
 Network
 ~~~~~~~
+
+The address and port registers refuse writes while ``MAC_CTRL`` bit 0 is set.
 
 =======  ====================  ====  =========================================
 Address  Name                  Type  Content
 =======  ====================  ====  =========================================
-0x0300   ``MAC_CTRL``          RW    bit 0 enable; the registers below can be
-                                     written only while it is 0
+0x0300   ``MAC_CTRL``          RW    bit 0 enable
 0x0301   ``BOARD_MAC_HI``      RW    bits 15:0
 0x0302   ``BOARD_MAC_LO``      RW    bits 31:0
 0x0303   ``HOST_MAC_HI``       RW    bits 15:0
@@ -158,3 +184,80 @@ Address  Name                  Type  Content
                                      port (the same ports are the sources)
 0x0308   ``REPORTS_SENT``      RO    count
 =======  ====================  ====  =========================================
+
+Readout
+~~~~~~~
+
+=======  ====================  ====  =========================================
+Address  Name                  Type  Content
+=======  ====================  ====  =========================================
+0x0400   ``READOUT_FIRST``     RW    first block (millisecond number)
+0x0401   ``READOUT_COUNT``     RW    bits 9:0, number of blocks
+0x0402   ``READOUT_MASK``      RW    bits 7:0, streams
+0x0403   ``READOUT_CTRL``      RW    bit 0 freeze capture
+0x0404   ``READOUT_START``     WO    writing 1 requests a readout of the
+                                     three registers above
+0x0405   ``READOUT_STATE``     RO    bit 0 readout in progress, 1 the last
+                                     request was refused
+=======  ====================  ====  =========================================
+
+The request carries the values of ``READOUT_FIRST``, ``READOUT_COUNT`` and
+``READOUT_MASK`` at the write to ``READOUT_START``, so they can be written
+again during a readout. Addresses 0x0500 to 0x05FF are kept for the flash
+bridge, which is not built, and read as zero.
+
+Concurrent requests
+-------------------
+
+=================================  ===========================================
+Requests                           Outcome
+=================================  ===========================================
+host write to a beam in use        The write goes to the shadow table only.
+                                   Occasions with filled records keep their
+                                   copy, and the write reaches later
+                                   occasions at the next accepted commit.
+commit during an occasion          The running occasion and any occasion
+                                   already filled run to their end with the
+                                   old settings. The new settings start at
+                                   the first occasion whose fill is ahead and
+                                   whose first window meets the checks
+                                   against the old windows.
+commit while a commit check runs   The second write to ``COMMIT`` is ignored,
+                                   and shadow writes during the check are
+                                   refused and flagged in ``COMMIT_STATUS``
+                                   bit 3.
+commit and a fill in one           The check is repeated against the new
+millisecond                        state, so the result is the same as if the
+                                   commit had come after the fill.
+interrupt event and its clear in   The event wins and the bit stays set.
+one cycle
+record free and fill in one cycle  The free takes effect first, so the freed
+                                   record can be filled.
+lane delay write during a replay   The replay completes, then the new value
+                                   is stepped from zero.
+network write while the MAC is     Refused, the register keeps its value.
+enabled
+readout request during a readout   Refused, ``READOUT_STATE`` bit 1 is set
+                                   and the running readout continues.
+readout request during freeze      Accepted. No block is overwritten while
+                                   the freeze holds, so no block of the
+                                   request is flagged.
+freeze released during a readout   Capture resumes, and a block overwritten
+                                   before it was read is flagged.
+report and readout on the MAC      A frame that has started is completed, and
+                                   a queued report goes before the next
+                                   readout frame, so it waits at most 12.3 us.
+                                   The order between a report and an ARP
+                                   reply queued together is free.
+flash command during an update     No command can be issued, because the
+                                   bridge registers are not mapped. The
+                                   bridge rule is in the specification.
+SPI access in the first cycle      Served. A transaction whose chip select
+after a ``dsp_clk`` reset          fell before the release is ignored to its
+                                   end, and reads during the 512-cycle beam
+                                   table sweep return zero.
+SPI access during another          Served. Registers of a domain in reset
+domain's reset                     keep their values, and a ``RESET`` write
+                                   to a domain whose pulse runs restarts the
+                                   16 cycles.
+=================================  ===========================================

@@ -25,31 +25,126 @@ Beam field             Width    Meaning
 The schedule has a period of 1 to 1,024 milliseconds, a start millisecond and
 a sequence of 1 to 16 beam numbers. Occasion ``q`` starts in millisecond
 ``start + q period``, uses beam ``sequence[q mod length]`` and has one window
-per stream in each of its ``repetitions`` milliseconds.
+per stream in each of its ``repetitions`` milliseconds. A sequence length of
+0 stops the schedule.
 
 Millisecond numbering
 ~~~~~~~~~~~~~~~~~~~~~
 
 The DSP domain counts milliseconds in ``occasion_ms``, a 32-bit counter. It
 follows the markers of link A while A is locked, otherwise those of link B,
-and otherwise a free-running count of 112,500 ``dsp_clk`` cycles. Each group
-numbers its own milliseconds with its own markers and a 32-bit offset that is
-fixed at the group's first marker after lock: the group's millisecond is the
-``occasion_ms`` value nearest to the marker's arrival. The offset is decided
-again only after the group loses lock, so marker jitter or a change of the
-reference group never drops or repeats a millisecond of a group.
+and otherwise a free-running count of 112,500 ``dsp_clk`` cycles that carries
+on from the last step. Each group numbers its own milliseconds with its own
+markers. At the group's first marker after lock its number is the
+``occasion_ms`` value nearest to the marker's arrival, that is
+``occasion_ms + 1`` when 56,250 cycles or more have passed since the last step
+of ``occasion_ms`` and ``occasion_ms`` otherwise. From then on the number
+rises by one at every marker of the group and is decided again only after the
+group loses lock, so marker jitter or a change of the reference group never
+drops or repeats a millisecond of a group.
+
+At a marker of the reference group ``occasion_ms`` takes that group's number.
+It never steps back. When the new reference runs behind, ``occasion_ms`` waits
+for it, and a millisecond of ``occasion_ms`` is then longer than 1 ms.
+
+The horizon is the largest millisecond number seen so far in ``occasion_ms``
+or in a locked group. Occasions are filled against the horizon, so the group
+that runs ahead finds its records ready.
+
+Commit
+~~~~~~
+
+A write of 1 to ``COMMIT`` starts the checks on the shadow tables. Writes to
+the beam table, the schedule and the sequence are refused while they run, and
+a refused write sets a flag in ``COMMIT_STATUS``. The checks copy all 16
+beams into the unused bank of the active beam table, so an accepted commit
+switches banks without a copy. The checks take up to 500 cycles with a short
+transition (461 measured with 16 sequence entries). A transition that skips
+many occasions, and a repeat of the checks because a fill came in between,
+keep them under 2,500 cycles.
+
+The first occasion under the new settings is the first one whose fill
+millisecond (``start - 1``) is after the horizon and whose first window keeps
+the order, spacing, settling and record rules against the windows already
+filled under the old settings. Earlier occasions of the new schedule are
+skipped without being counted as dropped. A drop in window delay that is too
+large for the spacing rule is therefore applied with an idle millisecond and
+is not rejected. Occasions whose records are filled keep them and run to
+their end.
+
+A rejected commit changes nothing. ``COMMIT_STATUS`` then gives the check that
+failed, the occasion number (low 16 bits) at which it failed and that
+occasion's beam. On acceptance it gives the first occasion under the new
+settings and its beam.
+
+Schedule checks
+~~~~~~~~~~~~~~~
+
+The windows are compared on the decimated-sample time line
+``2560 ms + delay``. The checks examine one cycle of the sequence from the
+first occasion under the new settings, in increasing occasion number, and at
+each occasion in the order of their codes. The first failure is reported.
+
+====  ==========  ===========================================================
+Code  Check       Rule
+====  ==========  ===========================================================
+1     order       occasions do not overlap (``repetitions <= period``)
+2     spacing     start-to-start distance of consecutive windows at least
+                  ``WINDOW_SPACING_MIN``
+3     settling    the next window starts at least ``SETTLE`` samples after the
+                  retune that precedes it
+4     record      the record of occasion ``q`` is free before occasion
+                  ``q + 4`` is filled
+5     beam        every field in its range, and every enabled preamble
+                  ``p`` exists, ``floor(p / 2) < floor(839 / ncs)`` (``p < 2``
+                  for ``ncs = 0``)
+6     schedule    period 1 to 1,024 and length 0 to 16
+====  ==========  ===========================================================
+
+Only beams named in the sequence are checked. The rules and figures are
+derived in `Minimum window spacing`_.
+
+.. include:: window_spacing.rst
 
 Occasion records
 ~~~~~~~~~~~~~~~~
 
-One millisecond before an occasion starts, its beam is copied into one of four
-occasion records, together with the occasion number, the start millisecond,
-``v0 = root0^-1`` and ``v1 = root1^-1`` modulo 839 and the power shift. Every
-window, bin set, transform, search result and report carries the record
-number. A record is freed when its report is queued. A host write or commit
-changes only occasions whose record has not been filled. If no record is free
-when one is needed, the occasion is dropped and counted. The schedule checks
-below keep that from happening while both links are up.
+When the horizon reaches the millisecond before an occasion starts, its beam
+is copied into one of four occasion records, together with the occasion
+number, the start millisecond, ``v0 = root0^-1`` and ``v1 = root1^-1``
+modulo 839 and the power shift ``PS = POWER_SHIFT_BASE +
+ceil(log2(repetitions))``. The record taken is the first free one from the
+record after the last one filled. ``v0`` and ``v1`` are valid at most 850
+cycles after the fill, long before the first transform. A record does not
+change between fill and free.
+
+A record is freed by the report unit. If no record is free when one is
+needed, the occasion is dropped and counted in ``DROPPED``. An occasion whose
+fill millisecond has already passed when the horizon moves on (the horizon
+jumped) is dropped and counted in the same way. The schedule checks keep both
+from happening while both links are up.
+
+A window belongs to the window ring once the marker of its millisecond has
+passed with the arm set. If no group has taken the last window of an occasion
+in this way when the horizon is two milliseconds past that window's
+millisecond, the controller closes the occasion. This happens when both links
+are down, or when a group loses lock between the arm and the marker. The
+report unit then sends the report with the ``no data`` flag and frees the
+record as usual.
+
+Windows
+~~~~~~~
+
+After the marker of its millisecond ``m``, each locked group is given the arm
+for millisecond ``m + 1``: whether a window starts in it, its delay, the
+record, whether it is the last window of the occasion and the streams of the
+group that are valid at that time. The arm is set within 100 cycles of the
+marker (60 measured with a fill at the same marker) and holds until the same
+point after the next marker. When the horizon jumps and two occasions are
+filled at one marker, the second fill waits for the inverses of the first and
+the arm comes within 1,000 cycles. A group that
+loses lock has its arm cleared, so its first millisecond after relock has no
+window.
 
 Retune
 ~~~~~~
@@ -60,29 +155,86 @@ previous occasion, or at index ``RETUNE_MIN_INDEX`` of the millisecond before
 ``RETUNE_MIN_INDEX`` when the window ends before it. Between the repetitions
 of one occasion the oscillator runs on with its drift.
 
-Schedule checks
-~~~~~~~~~~~~~~~
+The request is issued at the marker of the millisecond in which the retune is
+due. A group has at most one request outstanding until the link supervisor
+acknowledges it. Two retunes can fall in one
+millisecond when the delay drops below 512 samples after an occasion that
+ends in that millisecond. The second is then issued once the first is
+acknowledged and the group has passed the first one's index, which the
+controller follows by counting ``dsp_clk`` cycles from the marker. The second
+index is at least a window later, so the request arrives long before it, and
+the front end never holds two requests whether it acknowledges on taking a
+request or on applying it. A retune that is still waiting at the next marker
+is sent at once, and older waiting ones are dropped.
 
-A commit is accepted only if every pair of consecutive windows, in the new
-schedule and from the last window under the old settings to the first under
-the new ones, satisfies the rules below. The windows are compared on the
-decimated-sample time line ``2560 ms + delay``.
+While a group is not locked no request is issued, but the retunes that fall
+due on ``occasion_ms`` are still recorded as the group's current setting.
 
-==================  ==========================================================
-Check               Rule
-==================  ==========================================================
-order               occasions do not overlap (``repetitions <= period``)
-spacing             start-to-start distance at least ``WINDOW_SPACING_MIN``
-settling            the next window starts at least ``SETTLE`` samples after
-                    the retune that precedes it
-record              at most four occasions are between record fill and report
-beam                every field is in its range and ``p < 64`` for every
-                    enabled preamble
-==================  ==========================================================
+Replay
+~~~~~~
 
-A rejected commit changes nothing, and the status register gives the check
-that failed and the occasion number at which it failed. The figures
-``WINDOW_SPACING_MIN`` and ``SETTLE`` are derived in `Minimum window
-spacing`_.
+After a link reset the link supervisor asks for the group's current
+frequency. The answer uses the latest retune of the group: its frequency
+``f``, drift ``d``, millisecond ``m_r`` and index ``n_r``. With ``m`` the
+group's current millisecond (``occasion_ms`` while the group is not
+numbered),
 
-.. include:: window_spacing.rst
+``elapsed = max(0, 30720 min(max(m - m_r, 0), 65535) - 12 n_r)``
+
+``f_now = (f + floor(d elapsed / 2^24)) mod 2^32``
+
+This is the word ``facc[55:24]`` that the oscillator would hold at the first
+sample of millisecond ``m`` had it run on, because ``facc`` starts at
+``f 2^24`` and adds ``d`` per sample. The drift is replayed unchanged, and
+before any retune both words are zero. The elapsed time saturates at 65,535
+ms, which is far longer than a period and its repetitions, so it only
+matters when the schedule has stopped. The answer comes within 40 cycles (38
+measured), or 80 when both groups ask at once.
+
+Interfaces
+~~~~~~~~~~
+
+Per group ``g`` the buses below are packed with group 0 in the low bits, and
+per record ``r`` with record 0 in the low bits.
+
+=======================  =========  ====  ===================================
+Signal                   Width      Dir   Meaning
+=======================  =========  ====  ===================================
+``ms_marker``            2          in    strobe, first sample of a group's
+                                          millisecond, from the window rings
+``group_locked``         2          in    group framing locked
+``stream_valid``         8          in    streams valid, four per group
+``arm_valid``            2          out   a window starts in the next ms
+``arm_delay``            2 x 12     out   its delay
+``arm_record``           2 x 2      out   its record
+``arm_last``             2          out   last window of the occasion
+``arm_stream_valid``     2 x 4      out   valid streams of the group
+``retune_req``           2          out   strobe, retune data below is new
+``retune_freq``          2 x 32     out   ``f``, held until the next request
+``retune_drift``         2 x 32     out   ``d``
+``retune_n_apply``       2 x 12     out   decimated index of the retune
+``retune_ack``           2          in    strobe, retune applied
+``replay_req``           2          in    strobe, replay wanted
+``replay_valid``         2          out   strobe, replay words below are new
+``replay_freq``          2 x 32     out   ``f_now``
+``replay_drift``         2 x 32     out   ``d``
+``rec_valid``            4          out   record filled and not yet freed
+``rec_fill``             1          out   strobe, record ``rec_fill_id``
+                                          filled
+``rec_free``             1          in    strobe, free record
+                                          ``rec_free_id``
+``occasion_close``       1          out   strobe, occasion of record
+                                          ``occasion_close_id`` has no last
+                                          window
+``occasion_dropped``     1          out   strobe, one occasion dropped
+``rec_v0``, ``rec_v1``   4 x 10     out   inverse roots
+``rec_ncs``              4 x 10     out   cyclic shift
+``rec_step``             4 x 4      out   grid step
+``rec_repetitions``      4 x 5      out   repetitions
+``rec_threshold``        4 x 16     out   threshold
+``rec_mask``             4 x 64     out   preamble mask
+``rec_power_shift``      4 x 5      out   power shift
+``rec_beam``             4 x 4      out   beam number
+``rec_occasion``         4 x 32     out   occasion number
+``rec_start_ms``         4 x 32     out   start millisecond
+=======================  =========  ====  ===================================

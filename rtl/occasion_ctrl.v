@@ -1,0 +1,988 @@
+module occasion_ctrl #(
+    parameter integer OFFSETS         = 21,
+    parameter integer SETTLE_OVERRIDE = 0
+) (
+    input  wire          clk,
+    input  wire          rst,
+
+    input  wire [1:0]    ms_marker,
+    input  wire [1:0]    group_locked,
+    input  wire [7:0]    stream_valid,
+
+    input  wire [10:0]   sched_period,
+    input  wire [31:0]   sched_start,
+    input  wire [4:0]    sched_length,
+    input  wire [63:0]   sched_sequence,
+    output wire [7:0]    shadow_addr,
+    input  wire          shadow_stall,
+    input  wire [31:0]   shadow_data,
+    input  wire          commit_req,
+    output wire          commit_busy,
+    output wire [31:0]   commit_status,
+    output wire          commit_done,
+
+    output wire [31:0]   occasion_ms,
+    output reg           schedule_running,
+    output reg  [31:0]   dropped_count,
+    output reg           occasion_dropped,
+
+    output reg  [3:0]    rec_valid,
+    output reg           rec_fill,
+    output reg  [1:0]    rec_fill_id,
+    input  wire          rec_free,
+    input  wire [1:0]    rec_free_id,
+    output reg           occasion_close,
+    output reg  [1:0]    occasion_close_id,
+    output wire [39:0]   rec_v0,
+    output wire [39:0]   rec_v1,
+    output wire [39:0]   rec_ncs,
+    output wire [15:0]   rec_step,
+    output wire [19:0]   rec_repetitions,
+    output wire [63:0]   rec_threshold,
+    output wire [255:0]  rec_mask,
+    output wire [19:0]   rec_power_shift,
+    output wire [15:0]   rec_beam,
+    output wire [127:0]  rec_occasion,
+    output wire [127:0]  rec_start_ms,
+
+    output reg  [1:0]    arm_valid,
+    output reg  [23:0]   arm_delay,
+    output reg  [3:0]    arm_record,
+    output reg  [1:0]    arm_last,
+    output reg  [7:0]    arm_stream_valid,
+
+    output reg  [1:0]    retune_req,
+    output reg  [63:0]   retune_freq,
+    output reg  [63:0]   retune_drift,
+    output reg  [23:0]   retune_n_apply,
+    input  wire [1:0]    retune_ack,
+
+    input  wire [1:0]    replay_req,
+    output wire [1:0]    replay_valid,
+    output wire [63:0]   replay_freq,
+    output wire [63:0]   replay_drift
+);
+
+    /* verilator lint_off UNUSEDPARAM */
+    `include "prach_params.vh"
+    /* verilator lint_on UNUSEDPARAM */
+
+    localparam integer SETTLE_SAMPLES = (SETTLE_OVERRIDE != 0) ? SETTLE_OVERRIDE : SETTLE;
+    localparam [11:0]  RETUNE_INDEX   = RETUNE_MIN_INDEX[11:0];
+    localparam [4:0]   SHIFT_BASE     = POWER_SHIFT_BASE[4:0];
+
+    localparam [4:0] SQ_IDLE      = 5'd0,
+                     SQ_HORIZON   = 5'd1,
+                     SQ_FILL_TEST = 5'd2,
+                     SQ_MISS      = 5'd3,
+                     SQ_FILL_PICK = 5'd4,
+                     SQ_FILL_READ = 5'd5,
+                     SQ_FILL_WAIT = 5'd6,
+                     SQ_FILL_END  = 5'd7,
+                     SQ_FILL_TUNE = 5'd8,
+                     SQ_FILL_DONE = 5'd9,
+                     SQ_CLOSE     = 5'd10,
+                     SQ_SCAN      = 5'd11,
+                     SQ_ACT       = 5'd12,
+                     SQ_APPLY     = 5'd13,
+                     SQ_TAKE      = 5'd14,
+                     SQ_FILL_GAP  = 5'd15,
+                     SQ_FILL_CLAMP = 5'd16;
+
+    function newer;
+        input [7:0] a;
+        input [7:0] b;
+        reg   [7:0] diff;
+        begin
+            diff  = a - b;
+            newer = !diff[7] && (diff != 8'd0);
+        end
+    endfunction
+
+    function [2:0] clamp_delta;
+        input [31:0] value;
+        begin
+            if (value[31] || value == 32'd0)
+                clamp_delta = 3'd0;
+            else if (value[30:3] != 28'd0)
+                clamp_delta = 3'd7;
+            else
+                clamp_delta = value[2:0];
+        end
+    endfunction
+
+    function [4:0] power_shift;
+        input [4:0] reps;
+        begin
+            if (reps <= 5'd1)
+                power_shift = SHIFT_BASE;
+            else if (reps <= 5'd4)
+                power_shift = SHIFT_BASE + 5'd1;
+            else
+                power_shift = SHIFT_BASE + 5'd2;
+        end
+    endfunction
+
+    // millisecond numbering
+    wire [63:0] group_ms;
+    wire [1:0]  numbered;
+    wire [1:0]  group_tick;
+    wire        ms_tick;
+
+    occasion_numbering numbering (
+        .clk          (clk),
+        .rst          (rst),
+        .ms_marker    (ms_marker),
+        .group_locked (group_locked),
+        .occasion_ms  (occasion_ms),
+        .group_ms     (group_ms),
+        .numbered     (numbered),
+        .group_tick   (group_tick),
+        .ms_tick      (ms_tick)
+    );
+
+    // commit checks
+    reg  [4:0]   state;
+    reg  [31:0]  horizon;
+    reg  [7:0]   epoch;
+    reg  [3:0]   hist_valid;
+    reg  [127:0] hist_last_ms;
+    reg  [47:0]  hist_delay;
+
+    wire         stage_we;
+    wire [7:0]   stage_addr;
+    wire [31:0]  stage_data;
+    wire         apply_req;
+    wire         apply_stop;
+    wire [7:0]   snap_epoch;
+    wire [10:0]  new_period;
+    wire [3:0]   new_last;
+    wire [63:0]  new_sequence;
+    wire [31:0]  first_occasion;
+    wire [3:0]   first_index;
+    wire [31:0]  first_start_ms;
+    reg          apply_done;
+    reg          apply_retry;
+    reg          epoch_match;
+
+    reg  [1:0]   pending_tick;
+    reg          pending_horizon;
+    wire         seq_idle = (state == SQ_IDLE) && !pending_horizon;
+
+    occasion_check #(
+        .OFFSETS        (OFFSETS),
+        .SETTLE_SAMPLES (SETTLE_SAMPLES),
+        .RETUNE_INDEX   (RETUNE_MIN_INDEX)
+    ) commit_check (
+        .clk            (clk),
+        .rst            (rst),
+        .commit_req     (commit_req),
+        .sched_period   (sched_period),
+        .sched_start    (sched_start),
+        .sched_length   (sched_length),
+        .sched_sequence (sched_sequence),
+        .shadow_addr    (shadow_addr),
+        .shadow_stall   (shadow_stall),
+        .shadow_data    (shadow_data),
+        .stage_we       (stage_we),
+        .stage_addr     (stage_addr),
+        .stage_data     (stage_data),
+        .seq_idle       (seq_idle),
+        .horizon        (horizon),
+        .hist_valid     (hist_valid),
+        .hist_last_ms   (hist_last_ms),
+        .hist_delay     (hist_delay),
+        .epoch          (epoch),
+        .apply_req      (apply_req),
+        .apply_stop     (apply_stop),
+        .snap_epoch     (snap_epoch),
+        .new_period     (new_period),
+        .new_last       (new_last),
+        .new_sequence   (new_sequence),
+        .first_occasion (first_occasion),
+        .first_index    (first_index),
+        .first_start_ms (first_start_ms),
+        .apply_done     (apply_done),
+        .apply_retry    (apply_retry),
+        .busy           (commit_busy),
+        .status         (commit_status),
+        .done           (commit_done)
+    );
+
+    // active beam tables, two banks, the checker fills the one not in use
+    reg         active_bank;
+    reg  [8:0]  table_raddr;
+    reg  [31:0] table_rdata;
+    reg  [31:0] table_data;
+    reg  [31:0] beam_table [0:511];
+
+    always @(posedge clk) begin
+        if (stage_we)
+            beam_table[{~active_bank, stage_addr}] <= stage_data;
+        table_rdata <= beam_table[table_raddr];
+        table_data  <= table_rdata;
+    end
+
+    // modular inverses of the roots
+    reg         inverse_start;
+    reg  [9:0]  root0;
+    reg  [9:0]  root1;
+    reg  [1:0]  inverse_target;
+    wire        inverse0_busy;
+    wire        inverse1_busy;
+    wire        inverse0_done;
+    wire        inverse1_done;
+    wire [9:0]  inverse0;
+    wire [9:0]  inverse1;
+
+    modinv839 inverse_root0 (
+        .clk     (clk),
+        .rst     (rst),
+        .start   (inverse_start),
+        .value   (root0),
+        .busy    (inverse0_busy),
+        .done    (inverse0_done),
+        .inverse (inverse0)
+    );
+
+    modinv839 inverse_root1 (
+        .clk     (clk),
+        .rst     (rst),
+        .start   (inverse_start),
+        .value   (root1),
+        .busy    (inverse1_busy),
+        .done    (inverse1_done),
+        .inverse (inverse1)
+    );
+
+    // record fields, one entry per record
+    reg  [9:0]   v0_r        [0:3];
+    reg  [9:0]   v1_r        [0:3];
+    reg  [9:0]   ncs_r       [0:3];
+    reg  [3:0]   step_r      [0:3];
+    reg  [4:0]   reps_r      [0:3];
+    reg  [15:0]  threshold_r [0:3];
+    reg  [63:0]  mask_r      [0:3];
+    reg  [4:0]   shift_r     [0:3];
+    reg  [3:0]   beam_r      [0:3];
+    reg  [31:0]  occasion_r  [0:3];
+    reg  [31:0]  start_r     [0:3];
+    reg  [31:0]  freq_r      [0:3];
+    reg  [31:0]  drift_r     [0:3];
+    reg  [11:0]  delay_r     [0:3];
+    reg  [31:0]  close_r     [0:3];
+    reg  [11:0]  tune_r      [0:3];
+    reg  [31:0]  tune_ms_r   [0:3];
+    reg  [7:0]   seq_r       [0:3];
+
+    genvar r;
+    generate
+        for (r = 0; r < 4; r = r + 1) begin : export_record
+            assign rec_v0[r*10 +: 10]          = v0_r[r];
+            assign rec_v1[r*10 +: 10]          = v1_r[r];
+            assign rec_ncs[r*10 +: 10]         = ncs_r[r];
+            assign rec_step[r*4 +: 4]          = step_r[r];
+            assign rec_repetitions[r*5 +: 5]   = reps_r[r];
+            assign rec_threshold[r*16 +: 16]   = threshold_r[r];
+            assign rec_mask[r*64 +: 64]        = mask_r[r];
+            assign rec_power_shift[r*5 +: 5]   = shift_r[r];
+            assign rec_beam[r*4 +: 4]          = beam_r[r];
+            assign rec_occasion[r*32 +: 32]    = occasion_r[r];
+            assign rec_start_ms[r*32 +: 32]    = start_r[r];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (inverse0_done)
+            v0_r[inverse_target] <= inverse0;
+        if (inverse1_done)
+            v1_r[inverse_target] <= inverse1;
+    end
+
+    // active schedule and fill pointer
+    reg  [10:0]  act_period;
+    reg  [3:0]   act_last;
+    reg  [63:0]  act_sequence;
+    reg  [31:0]  next_q;
+    reg  [3:0]   next_index;
+    reg  [31:0]  next_start;
+    reg  [31:0]  next_fill_ms;
+    reg  [1:0]   ring_pointer;
+    reg  [7:0]   fill_count;
+
+    reg  [3:0]   rec_tune_late;
+    reg  [7:0]   rec_tuned;
+
+    // filled_before[4 i + j] is set when record i was filled before record j
+    reg  [15:0]  filled_before;
+    reg  [3:0]   rec_armed_last;
+    reg  [3:0]   rec_closed;
+
+    // fill
+    reg  [1:0]   fill_id;
+    reg  [3:0]   fill_beam;
+    reg  [3:0]   fill_word;
+    reg  [4:0]   fill_tag_1;
+    reg  [4:0]   fill_tag_2;
+    reg  [4:0]   fill_tag_3;
+    reg  [31:0]  fill_gap;
+    reg  [31:0]  hz_source;
+    reg  [4:0]   fill_reps;
+    reg  [11:0]  fill_delay;
+    reg  [31:0]  fill_last_ms;
+    reg  [2:0]   fill_delta;
+    reg  [31:0]  fill_tail;
+    reg  [11:0]  fill_tune;
+
+    reg  [3:0]   hz_step;
+    reg          hz_present;
+    reg          hz_ahead;
+    reg          hz_changed;
+
+    // group scan
+    reg          grp;
+    reg          grp_issue;
+    reg          grp_arm;
+    reg  [31:0]  grp_next_ms;
+    reg  [2:0]   scan_r;
+    reg  [3:0]   scan_missed;
+    reg  [3:0]   scan_due;
+    reg          newest_valid;
+    reg  [1:0]   newest_id;
+    reg          missed_valid;
+    reg  [1:0]   missed_id;
+    reg          due_valid;
+    reg  [1:0]   due_id;
+    reg          hit;
+    reg  [1:0]   hit_id;
+    reg          hit_last;
+
+    reg  [1:0]   pending_marker;
+    reg  [1:0]   pending_rescan;
+    reg  [1:0]   outstanding;
+
+    // sample position of each group in its millisecond, counted on dsp_clk from the marker,
+    // so that a second retune in one ms waits until the first one's index has passed
+    reg  [13:0]  position_fraction [0:1];
+    reg  [11:0]  position          [0:1];
+    reg  [11:0]  guard_index       [0:1];
+    reg  [1:0]   guard_valid;
+    reg  [1:0]   guard_clear;
+    wire [1:0]   guard_passed = ~guard_valid | guard_clear;
+    integer      gp;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (gp = 0; gp < 2; gp = gp + 1) begin
+                position_fraction[gp] <= 14'd0;
+                position[gp]          <= 12'd0;
+            end
+            guard_clear <= 2'b00;
+        end else begin
+            for (gp = 0; gp < 2; gp = gp + 1) begin
+                if (ms_marker[gp]) begin
+                    position_fraction[gp] <= 14'd0;
+                    position[gp]          <= 12'd0;
+                end else if (position_fraction[gp] >= 14'd10994) begin
+                    position_fraction[gp] <= position_fraction[gp] - 14'd10994;
+                    if (position[gp] != 12'hfff)
+                        position[gp] <= position[gp] + 12'd1;
+                end else begin
+                    position_fraction[gp] <= position_fraction[gp] + 14'd256;
+                end
+                guard_clear[gp] <= guard_valid[gp] && (position[gp] > guard_index[gp] + 12'd2);
+            end
+        end
+    end
+
+    // current retune of each group, kept for the replay
+    reg  [1:0]   cur_valid;
+    reg  [63:0]  cur_freq;
+    reg  [63:0]  cur_drift;
+    reg  [63:0]  cur_retune_ms;
+    reg  [23:0]  cur_retune_index;
+    reg  [15:0]  cur_seq;
+
+    // window offset of the next ms into each record, one record per cycle
+    reg          scan_step;
+    reg  [1:0]   scan_id;
+    reg  [31:0]  scan_win;
+    wire         scan_late = rec_tune_late[scan_id];
+    wire         scan_open = rec_valid[scan_id] && !rec_tuned[scan_id*2 + grp];
+    wire         scan_is_due    = scan_open && (scan_win == {31'd0, scan_late});
+    wire         scan_is_missed = scan_open && !scan_win[31] && ((scan_win[30:1] != 30'd0) || (scan_win[0] && !scan_late));
+    wire [4:0]   scan_reps = reps_r[scan_id];
+    wire         scan_hit  = rec_valid[scan_id] && (scan_win[31:5] == 27'd0) && (scan_win[4:0] < scan_reps);
+
+    wire [31:0]  hz_diff    = hz_source - horizon;
+    wire [31:0]  tail_gap   = next_start - hist_last_ms[31:0];
+    reg  [2:0]   close_step;
+    reg  [1:0]   close_slot;
+    reg  [31:0]  close_ms;
+    wire         close_due  = $signed(horizon - close_ms) >= 32'sd0;
+    wire [3:0]   free_slots = ~rec_valid;
+    wire [1:0]   pick_0 = ring_pointer;
+    wire [1:0]   pick_1 = ring_pointer + 2'd1;
+    wire [1:0]   pick_2 = ring_pointer + 2'd2;
+    wire [1:0]   pick_3 = ring_pointer + 2'd3;
+    wire [3:0]   next_index_wrap = (next_index == act_last) ? 4'd0 : next_index + 4'd1;
+
+    wire         tail_carry = (hist_delay[11:0] >= 12'd512);
+    wire [11:0]  tail_end   = tail_carry ? hist_delay[11:0] - 12'd512 : hist_delay[11:0] + 12'd2048;
+    wire [11:0]  tail_tune  = (tail_end > RETUNE_INDEX) ? tail_end : RETUNE_INDEX;
+
+    wire [31:0]  grp_now_ms = numbered[grp] ? group_ms[grp*32 +: 32] : occasion_ms;
+
+    // the one record the act step works on
+    reg  [1:0]   act_id;
+    reg          act_issue;
+    reg          act_take;
+    wire [31:0]  act_freq  = freq_r[act_id];
+    wire [31:0]  act_drift = drift_r[act_id];
+    wire [11:0]  act_tune  = tune_r[act_id];
+    wire [31:0]  act_tune_ms = tune_ms_r[act_id];
+
+    // record mask to the tuned bits of the group in hand
+    function [7:0] spread;
+        input [3:0] records;
+        begin
+            spread = grp ? {records[3], 1'b0, records[2], 1'b0, records[1], 1'b0, records[0], 1'b0}
+                         : {1'b0, records[3], 1'b0, records[2], 1'b0, records[1], 1'b0, records[0]};
+        end
+    endfunction
+
+    task advance_fill;
+        begin
+            next_q       <= next_q + 32'd1;
+            next_index   <= next_index_wrap;
+            next_start   <= next_start + {21'd0, act_period};
+            next_fill_ms <= next_fill_ms + {21'd0, act_period};
+        end
+    endtask
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state            <= SQ_IDLE;
+            horizon          <= 32'd0;
+            epoch            <= 8'd0;
+            hist_valid       <= 4'd0;
+            hist_last_ms     <= 128'd0;
+            hist_delay       <= 48'd0;
+            apply_done       <= 1'b0;
+            apply_retry      <= 1'b0;
+            epoch_match      <= 1'b0;
+            pending_tick     <= 2'b00;
+            pending_horizon  <= 1'b0;
+            pending_marker   <= 2'b00;
+            pending_rescan   <= 2'b00;
+            outstanding      <= 2'b00;
+            guard_valid      <= 2'b00;
+            guard_index[0]   <= 12'd0;
+            guard_index[1]   <= 12'd0;
+            active_bank      <= 1'b0;
+            table_raddr      <= 9'd0;
+            inverse_start    <= 1'b0;
+            root0            <= 10'd0;
+            root1            <= 10'd0;
+            inverse_target   <= 2'd0;
+            act_period       <= 11'd0;
+            act_last         <= 4'd0;
+            act_sequence     <= 64'd0;
+            next_q           <= 32'd0;
+            next_index       <= 4'd0;
+            next_start       <= 32'd0;
+            next_fill_ms     <= 32'd0;
+            ring_pointer     <= 2'd0;
+            fill_count       <= 8'd0;
+            schedule_running <= 1'b0;
+            dropped_count    <= 32'd0;
+            occasion_dropped <= 1'b0;
+            rec_valid        <= 4'd0;
+            rec_fill         <= 1'b0;
+            rec_fill_id      <= 2'd0;
+            occasion_close   <= 1'b0;
+            occasion_close_id <= 2'd0;
+            rec_tune_late    <= 4'd0;
+            rec_tuned        <= 8'd0;
+            filled_before           <= 16'd0;
+            rec_armed_last   <= 4'd0;
+            rec_closed       <= 4'd0;
+            fill_id          <= 2'd0;
+            fill_beam        <= 4'd0;
+            fill_word        <= 4'd0;
+            fill_tag_1       <= 5'd0;
+            fill_tag_2       <= 5'd0;
+            fill_tag_3       <= 5'd0;
+            fill_gap         <= 32'd0;
+            hz_source        <= 32'd0;
+            fill_reps        <= 5'd0;
+            fill_delay       <= 12'd0;
+            fill_last_ms     <= 32'd0;
+            fill_delta       <= 3'd0;
+            fill_tail        <= 32'd0;
+            fill_tune        <= 12'd0;
+            close_step       <= 3'd0;
+            close_slot       <= 2'd0;
+            close_ms         <= 32'd0;
+            hz_step          <= 4'd0;
+            hz_present       <= 1'b0;
+            hz_ahead         <= 1'b0;
+            hz_changed       <= 1'b0;
+            grp              <= 1'b0;
+            act_id           <= 2'd0;
+            act_issue        <= 1'b0;
+            act_take         <= 1'b0;
+            grp_issue        <= 1'b0;
+            grp_arm          <= 1'b0;
+            grp_next_ms      <= 32'd0;
+            scan_r           <= 3'd0;
+            scan_step        <= 1'b0;
+            scan_id          <= 2'd0;
+            scan_win         <= 32'd0;
+            scan_missed      <= 4'd0;
+            scan_due         <= 4'd0;
+            newest_valid     <= 1'b0;
+            newest_id        <= 2'd0;
+            missed_valid     <= 1'b0;
+            missed_id        <= 2'd0;
+            due_valid        <= 1'b0;
+            due_id           <= 2'd0;
+            hit              <= 1'b0;
+            hit_id           <= 2'd0;
+            hit_last         <= 1'b0;
+            arm_valid        <= 2'b00;
+            arm_delay        <= 24'd0;
+            arm_record       <= 4'd0;
+            arm_last         <= 2'b00;
+            arm_stream_valid <= 8'd0;
+            retune_req       <= 2'b00;
+            retune_freq      <= 64'd0;
+            retune_drift     <= 64'd0;
+            retune_n_apply   <= 24'd0;
+            cur_valid        <= 2'b00;
+            cur_freq         <= 64'd0;
+            cur_drift        <= 64'd0;
+            cur_retune_ms    <= 64'd0;
+            cur_retune_index <= 24'd0;
+            cur_seq          <= 16'd0;
+        end else begin
+            apply_done       <= 1'b0;
+            apply_retry      <= 1'b0;
+            epoch_match      <= (snap_epoch == epoch);
+            inverse_start    <= 1'b0;
+            occasion_dropped <= 1'b0;
+            rec_fill         <= 1'b0;
+            occasion_close   <= 1'b0;
+            retune_req       <= 2'b00;
+
+            if (rec_free)
+                rec_valid[rec_free_id] <= 1'b0;
+
+            // a group that loses lock leaves no stale arm for its return
+            if (!group_locked[0])
+                arm_valid[0] <= 1'b0;
+            if (!group_locked[1])
+                arm_valid[1] <= 1'b0;
+
+            // active table read pipeline
+            fill_tag_1 <= {state == SQ_FILL_READ, fill_word};
+            fill_tag_2 <= fill_tag_1;
+            fill_tag_3 <= fill_tag_2;
+            fill_gap   <= horizon - next_fill_ms;
+
+            if (fill_tag_3[4]) begin
+                case (fill_tag_3[3:0])
+                    4'd2: fill_delay <= table_data[11:0];
+                    4'd3: begin
+                        root0          <= table_data[9:0];
+                        root1          <= table_data[25:16];
+                        inverse_target <= fill_id;
+                        inverse_start  <= 1'b1;
+                    end
+                    4'd6: fill_reps <= table_data[4:0];
+                    default: ;
+                endcase
+            end
+
+            case (state)
+                SQ_IDLE: begin
+                    if (pending_horizon) begin
+                        pending_horizon <= 1'b0;
+                        hz_step    <= 4'd0;
+                        hz_changed <= 1'b0;
+                        state      <= SQ_HORIZON;
+                    end else if (pending_marker != 2'b00 || pending_tick != 2'b00 || pending_rescan != 2'b00) begin
+                        if (pending_marker[0] || (pending_marker == 2'b00 && pending_tick[0]) ||
+                            (pending_marker == 2'b00 && pending_tick == 2'b00 && pending_rescan[0]))
+                            grp <= 1'b0;
+                        else
+                            grp <= 1'b1;
+                        state <= SQ_SCAN;
+                    end else if (apply_req && !apply_done && !apply_retry) begin
+                        state <= SQ_APPLY;
+                    end
+                    scan_r       <= 3'd0;
+                    scan_missed  <= 4'd0;
+                    scan_due     <= 4'd0;
+                    newest_valid <= 1'b0;
+                    missed_valid <= 1'b0;
+                    due_valid    <= 1'b0;
+                    hit          <= 1'b0;
+                    hit_last     <= 1'b0;
+                end
+
+                // the horizon is the latest millisecond number seen anywhere
+                SQ_HORIZON: begin
+                    hz_step <= hz_step + 4'd1;
+                    case (hz_step)
+                        4'd0: begin
+                            hz_source  <= occasion_ms;
+                            hz_present <= 1'b1;
+                        end
+                        4'd3: begin
+                            hz_source  <= group_ms[31:0];
+                            hz_present <= numbered[0];
+                        end
+                        4'd6: begin
+                            hz_source  <= group_ms[63:32];
+                            hz_present <= numbered[1];
+                        end
+                        default: ;
+                    endcase
+                    hz_ahead <= hz_present && !hz_diff[31] && hz_diff != 32'd0;
+                    if ((hz_step == 4'd2 || hz_step == 4'd5 || hz_step == 4'd8) && hz_ahead) begin
+                        horizon    <= hz_source;
+                        hz_changed <= 1'b1;
+                    end
+                    if (hz_step == 4'd9)
+                        state <= hz_changed ? SQ_FILL_GAP : SQ_IDLE;
+                end
+
+                SQ_FILL_GAP: state <= SQ_FILL_TEST;
+
+                SQ_FILL_TEST: begin
+                    if (schedule_running && !fill_gap[31]) begin
+                        if (fill_gap == 32'd0)
+                            state <= SQ_FILL_PICK;
+                        else
+                            state <= SQ_MISS;
+                    end else begin
+                        close_step <= 3'd0;
+                        state      <= SQ_CLOSE;
+                    end
+                end
+
+                SQ_MISS: begin
+                    dropped_count    <= dropped_count + 32'd1;
+                    occasion_dropped <= 1'b1;
+                    advance_fill;
+                    state <= SQ_FILL_GAP;
+                end
+
+                SQ_FILL_PICK: begin
+                    fill_beam <= act_sequence[next_index*4 +: 4];
+                    fill_word <= 4'd0;
+                    if (!inverse0_busy && !inverse1_busy && !inverse_start) begin
+                        if (free_slots == 4'd0) begin
+                            state <= SQ_MISS;
+                        end else begin
+                            if (free_slots[pick_0])
+                                fill_id <= pick_0;
+                            else if (free_slots[pick_1])
+                                fill_id <= pick_1;
+                            else if (free_slots[pick_2])
+                                fill_id <= pick_2;
+                            else
+                                fill_id <= pick_3;
+                            state <= SQ_FILL_READ;
+                        end
+                    end
+                end
+
+                SQ_FILL_READ: begin
+                    table_raddr <= {active_bank, fill_beam, fill_word};
+                    fill_word   <= fill_word + 4'd1;
+                    if (fill_word == 4'd9)
+                        state <= SQ_FILL_WAIT;
+                end
+
+                SQ_FILL_WAIT: begin
+                    if (fill_tag_3 == {1'b1, 4'd9})
+                        state <= SQ_FILL_END;
+                end
+
+                SQ_FILL_END: begin
+                    fill_last_ms <= next_fill_ms + {27'd0, fill_reps};
+                    fill_tail    <= tail_gap;
+                    state <= SQ_FILL_CLAMP;
+                end
+
+                SQ_FILL_CLAMP: begin
+                    fill_delta <= clamp_delta(fill_tail);
+                    state <= SQ_FILL_TUNE;
+                end
+
+                // retune at the end of the previous window or at RETUNE_MIN_INDEX of the ms before
+                SQ_FILL_TUNE: begin
+                    if (!hist_valid[0] || fill_delta >= {2'd0, tail_carry} + 3'd2) begin
+                        rec_tune_late[fill_id] <= 1'b0;
+                        fill_tune              <= RETUNE_INDEX;
+                    end else if (fill_delta == {2'd0, tail_carry} + 3'd1) begin
+                        rec_tune_late[fill_id] <= 1'b0;
+                        fill_tune              <= tail_tune;
+                    end else begin
+                        rec_tune_late[fill_id] <= 1'b1;
+                        fill_tune              <= tail_tune;
+                    end
+                    state <= SQ_FILL_DONE;
+                end
+
+                SQ_FILL_DONE: begin
+                    rec_valid[fill_id]              <= 1'b1;
+                    rec_tuned[fill_id*2 +: 2]       <= 2'b00;
+                    filled_before <= (filled_before & ~(16'h000f << (fill_id * 4))) | (16'h1111 << fill_id) & ~(16'h0001 << (fill_id * 5));
+                    rec_armed_last[fill_id]         <= 1'b0;
+                    rec_closed[fill_id]             <= 1'b0;
+                    fill_count   <= fill_count + 8'd1;
+                    hist_valid   <= {hist_valid[2:0], 1'b1};
+                    hist_last_ms <= {hist_last_ms[95:0], fill_last_ms};
+                    hist_delay   <= {hist_delay[35:0], fill_delay};
+                    rec_fill     <= 1'b1;
+                    rec_fill_id  <= fill_id;
+                    ring_pointer <= fill_id + 2'd1;
+                    advance_fill;
+                    state <= SQ_FILL_GAP;
+                end
+
+                // an occasion whose last window no group took is closed here
+                SQ_CLOSE: begin
+                    close_step <= close_step + 3'd1;
+                    close_ms   <= close_r[close_step[1:0]];
+                    close_slot <= close_step[1:0];
+                    if (close_step != 3'd0 && rec_valid[close_slot] && !rec_closed[close_slot] &&
+                        !rec_armed_last[close_slot] && close_due) begin
+                        rec_closed[close_slot] <= 1'b1;
+                        occasion_close         <= 1'b1;
+                        occasion_close_id      <= close_slot;
+                    end
+                    if (close_step == 3'd4) begin
+                        epoch <= epoch + 8'd1;
+                        state <= SQ_IDLE;
+                    end
+                end
+
+                SQ_SCAN: begin
+                    scan_r    <= scan_r + 3'd1;
+                    scan_id   <= scan_r[1:0];
+                    scan_win  <= grp_next_ms - start_r[scan_r[1:0]];
+                    scan_step <= (scan_r != 3'd0) && (scan_r != 3'd5);
+                    if (scan_r == 3'd0) begin
+                        // the ring took the arm at this marker, so its last window is now its own
+                        if (pending_marker[grp] && arm_valid[grp] && arm_last[grp])
+                            rec_armed_last[arm_record[grp*2 +: 2]] <= 1'b1;
+                        grp_next_ms <= grp_now_ms + 32'd1;
+                        grp_issue   <= numbered[grp];
+                        grp_arm     <= pending_marker[grp];
+                        pending_marker[grp] <= 1'b0;
+                        pending_tick[grp]   <= 1'b0;
+                        pending_rescan[grp] <= 1'b0;
+                    end
+                    if (scan_step) begin
+                        if (scan_is_missed) begin
+                            scan_missed[scan_id] <= 1'b1;
+                            if (!missed_valid || filled_before[missed_id*4 + scan_id]) begin
+                                missed_valid <= 1'b1;
+                                missed_id    <= scan_id;
+                            end
+                        end
+                        if (scan_is_due) begin
+                            scan_due[scan_id] <= 1'b1;
+                            if (!due_valid || filled_before[scan_id*4 + due_id]) begin
+                                due_valid <= 1'b1;
+                                due_id    <= scan_id;
+                            end
+                        end
+                        if (scan_is_missed || scan_is_due) begin
+                            if (!newest_valid || filled_before[newest_id*4 + scan_id]) begin
+                                newest_valid <= 1'b1;
+                                newest_id    <= scan_id;
+                            end
+                        end
+                        if (scan_hit) begin
+                            hit      <= 1'b1;
+                            hit_id   <= scan_id;
+                            hit_last <= (scan_win[4:0] == scan_reps - 5'd1);
+                        end
+                    end
+                    if (scan_r == 3'd5)
+                        state <= SQ_ACT;
+                end
+
+                // choose the record first, so one multiplexer serves every use
+                SQ_ACT: begin
+                    act_issue <= 1'b0;
+                    act_take  <= 1'b0;
+                    if (!grp_issue) begin
+                        // link down: record the retunes that fell due, for the replay
+                        rec_tuned <= rec_tuned | spread(scan_missed | scan_due);
+                        act_id    <= newest_id;
+                        act_take  <= newest_valid && (!cur_valid[grp] || newer(seq_r[newest_id], cur_seq[grp*8 +: 8]));
+                    end else if (!outstanding[grp] && guard_passed[grp]) begin
+                        // a late retune is sent at once, older late ones are dropped
+                        if (missed_valid) begin
+                            rec_tuned <= rec_tuned | spread(scan_missed);
+                            act_id    <= missed_id;
+                            act_issue <= 1'b1;
+                            act_take  <= 1'b1;
+                        end else if (due_valid) begin
+                            rec_tuned <= rec_tuned | spread(scan_due & (4'd1 << due_id));
+                            act_id    <= due_id;
+                            act_issue <= 1'b1;
+                            act_take  <= 1'b1;
+                        end
+                    end
+
+                    if (grp_arm) begin
+                        arm_valid[grp]               <= hit;
+                        arm_delay[grp*12 +: 12]      <= delay_r[hit_id];
+                        arm_record[grp*2 +: 2]       <= hit_id;
+                        arm_last[grp]                <= hit && hit_last;
+                        arm_stream_valid[grp*4 +: 4] <= stream_valid[grp*4 +: 4];
+                    end
+                    state <= SQ_TAKE;
+                end
+
+                SQ_TAKE: begin
+                    if (act_issue) begin
+                        guard_valid[grp]             <= 1'b1;
+                        guard_index[grp]             <= act_tune;
+                        retune_req[grp]              <= 1'b1;
+                        retune_freq[grp*32 +: 32]    <= act_freq;
+                        retune_drift[grp*32 +: 32]   <= act_drift;
+                        retune_n_apply[grp*12 +: 12] <= act_tune;
+                        outstanding[grp]             <= 1'b1;
+                    end
+                    if (act_take) begin
+                        cur_valid[grp]                 <= 1'b1;
+                        cur_freq[grp*32 +: 32]         <= act_freq;
+                        cur_drift[grp*32 +: 32]        <= act_drift;
+                        cur_retune_ms[grp*32 +: 32]    <= act_tune_ms;
+                        cur_retune_index[grp*12 +: 12] <= act_tune;
+                        cur_seq[grp*8 +: 8]            <= seq_r[act_id];
+                    end
+                    state <= SQ_IDLE;
+                end
+
+                SQ_APPLY: begin
+                    if (epoch_match) begin
+                        apply_done <= 1'b1;
+                        if (apply_stop) begin
+                            schedule_running <= 1'b0;
+                        end else begin
+                            schedule_running <= 1'b1;
+                            act_period   <= new_period;
+                            act_last     <= new_last;
+                            act_sequence <= new_sequence;
+                            active_bank  <= ~active_bank;
+                            next_q       <= first_occasion;
+                            next_index   <= first_index;
+                            next_start   <= first_start_ms;
+                            next_fill_ms <= first_start_ms - 32'd1;
+                        end
+                    end else begin
+                        apply_retry <= 1'b1;
+                    end
+                    state <= SQ_IDLE;
+                end
+
+                default: state <= SQ_IDLE;
+            endcase
+
+            // events, set after the clears above so none is lost
+            if (group_tick[0]) begin
+                pending_marker[0] <= 1'b1;
+                pending_horizon   <= 1'b1;
+            end
+            if (group_tick[1]) begin
+                pending_marker[1] <= 1'b1;
+                pending_horizon   <= 1'b1;
+            end
+            if (ms_tick) begin
+                pending_horizon <= 1'b1;
+                if (!numbered[0])
+                    pending_tick[0] <= 1'b1;
+                if (!numbered[1])
+                    pending_tick[1] <= 1'b1;
+            end
+            if (group_tick[0])
+                guard_valid[0] <= 1'b0;
+            if (group_tick[1])
+                guard_valid[1] <= 1'b0;
+            if (guard_clear[0] && guard_valid[0]) begin
+                guard_valid[0]    <= 1'b0;
+                pending_rescan[0] <= 1'b1;
+            end
+            if (guard_clear[1] && guard_valid[1]) begin
+                guard_valid[1]    <= 1'b0;
+                pending_rescan[1] <= 1'b1;
+            end
+            if (retune_ack[0]) begin
+                outstanding[0]    <= 1'b0;
+                pending_rescan[0] <= 1'b1;
+            end
+            if (retune_ack[1]) begin
+                outstanding[1]    <= 1'b0;
+                pending_rescan[1] <= 1'b1;
+            end
+        end
+    end
+
+    // record fields are written only while their record is being filled
+    always @(posedge clk) begin
+        if (fill_tag_3[4]) begin
+            case (fill_tag_3[3:0])
+                4'd0: freq_r[fill_id]      <= table_data;
+                4'd1: drift_r[fill_id]     <= table_data;
+                4'd2: delay_r[fill_id]     <= table_data[11:0];
+                4'd4: ncs_r[fill_id]       <= table_data[9:0];
+                4'd5: step_r[fill_id]      <= table_data[3:0];
+                4'd6: begin
+                    reps_r[fill_id]  <= table_data[4:0];
+                    shift_r[fill_id] <= power_shift(table_data[4:0]);
+                end
+                4'd7: threshold_r[fill_id] <= table_data[15:0];
+                4'd8: mask_r[fill_id][31:0]  <= table_data;
+                4'd9: mask_r[fill_id][63:32] <= table_data;
+                default: ;
+            endcase
+        end
+        if (state == SQ_FILL_TUNE) begin
+            close_r[fill_id] <= fill_last_ms + 32'd2;
+        end
+        if (state == SQ_FILL_DONE) begin
+            seq_r[fill_id]      <= fill_count;
+            beam_r[fill_id]     <= fill_beam;
+            occasion_r[fill_id] <= next_q;
+            start_r[fill_id]    <= next_start;
+            tune_r[fill_id]     <= fill_tune;
+            tune_ms_r[fill_id]  <= rec_tune_late[fill_id] ? next_start : next_fill_ms;
+        end
+    end
+
+    occasion_replay replay (
+        .clk              (clk),
+        .rst              (rst),
+        .replay_req       (replay_req),
+        .cur_valid        (cur_valid),
+        .cur_freq         (cur_freq),
+        .cur_drift        (cur_drift),
+        .cur_retune_ms    (cur_retune_ms),
+        .cur_retune_index (cur_retune_index),
+        .now_ms           ({numbered[1] ? group_ms[63:32] : occasion_ms,
+                            numbered[0] ? group_ms[31:0]  : occasion_ms}),
+        .replay_valid     (replay_valid),
+        .replay_freq      (replay_freq),
+        .replay_drift     (replay_drift)
+    );
+
+endmodule

@@ -1,0 +1,90 @@
+module occasion_numbering (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire [1:0]  ms_marker,
+    input  wire [1:0]  group_locked,
+    output reg  [31:0] occasion_ms,
+    output reg  [63:0] group_ms,
+    output reg  [1:0]  numbered,
+    output reg  [1:0]  group_tick,
+    output reg         ms_tick
+);
+
+    localparam [16:0] MS_CYCLES = 17'd112500;
+    localparam [16:0] HALF_MS   = 17'd56250;
+
+    reg  [16:0] phase;
+
+    // candidates are registered with the marker, the reference step is decided a
+    // cycle later and applied in the cycle after that
+    reg  [1:0]  mark;
+    reg  [31:0] next_a;
+    reg  [31:0] next_b;
+    reg         ref_a;
+    reg         ref_b;
+    reg         late_half;
+    reg         step_mark;
+    reg         step_ahead;
+    reg  [31:0] step_value;
+
+    wire [31:0] nearest  = occasion_ms + {31'd0, late_half};
+    wire [31:0] ref_next = ref_a ? next_a : next_b;
+    wire        ref_mark = (ref_a & mark[0]) | (ref_b & mark[1]);
+    wire [31:0] ref_step = ref_next - occasion_ms;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            occasion_ms <= 32'd0;
+            group_ms    <= 64'd0;
+            numbered    <= 2'b00;
+            group_tick  <= 2'b00;
+            ms_tick     <= 1'b0;
+            phase       <= 17'd0;
+            mark        <= 2'b00;
+            next_a      <= 32'd0;
+            next_b      <= 32'd0;
+            ref_a       <= 1'b0;
+            ref_b       <= 1'b0;
+            late_half   <= 1'b0;
+            step_mark   <= 1'b0;
+            step_ahead  <= 1'b0;
+            step_value  <= 32'd0;
+        end else begin
+            late_half  <= (phase >= HALF_MS);
+            step_mark  <= ref_mark;
+            step_ahead <= !ref_step[31] && ref_step != 32'd0;
+            step_value <= ref_next;
+
+            mark   <= ms_marker & group_locked;
+            next_a <= numbered[0] ? group_ms[31:0] + 32'd1 : nearest;
+            next_b <= numbered[1] ? group_ms[63:32] + 32'd1 : nearest;
+            ref_a  <= group_locked[0];
+            ref_b  <= ~group_locked[0] & group_locked[1];
+
+            group_tick <= mark;
+            ms_tick    <= 1'b0;
+
+            if (mark[0])
+                group_ms[31:0] <= next_a;
+            if (mark[1])
+                group_ms[63:32] <= next_b;
+            numbered <= (numbered | mark) & group_locked;
+
+            // occasion_ms never steps back, even if the new reference runs behind
+            if (step_mark) begin
+                phase <= 17'd0;
+                if (step_ahead) begin
+                    occasion_ms <= step_value;
+                    ms_tick     <= 1'b1;
+                end
+            end else if (!ref_a && !ref_b && phase >= MS_CYCLES - 17'd1) begin
+                phase       <= 17'd0;
+                occasion_ms <= occasion_ms + 32'd1;
+                ms_tick     <= 1'b1;
+            end else if (phase != 17'h1ffff) begin
+                phase <= phase + 17'd1;
+            end
+        end
+    end
+
+endmodule

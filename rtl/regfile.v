@@ -1,0 +1,478 @@
+module regfile #(
+    parameter integer OFFSETS = 21
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         por_rst,
+
+    input  wire [14:0]  bus_addr,
+    input  wire [31:0]  bus_wdata,
+    input  wire         bus_we,
+    input  wire         bus_re,
+    output reg  [31:0]  bus_rdata,
+
+    input  wire [1:0]   link_locked,
+    input  wire [1:0]   group_valid,
+    input  wire [1:0]   pll_locked,
+    input  wire         schedule_running,
+    input  wire [31:0]  occasion_ms,
+
+    input  wire [31:0]  link_a_errors,
+    input  wire [31:0]  link_a_resyncs,
+    input  wire [31:0]  link_b_errors,
+    input  wire [31:0]  link_b_resyncs,
+    input  wire [31:0]  reports_sent,
+    input  wire [31:0]  dropped_count,
+
+    input  wire         report_sent,
+    input  wire         commit_done,
+    input  wire [1:0]   link_lost,
+    input  wire         occasion_dropped,
+    output reg          host_irq,
+
+    output wire [5:0]   domain_reset,
+
+    output reg  [10:0]  sched_period,
+    output reg  [31:0]  sched_start,
+    output reg  [4:0]   sched_length,
+    output wire [63:0]  sched_sequence,
+    output reg          commit_req,
+    input  wire         commit_busy,
+    input  wire [31:0]  commit_status,
+    input  wire [7:0]   shadow_addr,
+    output wire         shadow_stall,
+    output wire [31:0]  shadow_data,
+
+    output wire [62:0]  lane_delay_a,
+    output wire [62:0]  lane_delay_b,
+    output reg  [1:0]   lane_delay_write,
+
+    output reg          mac_enable,
+    output reg  [47:0]  board_mac,
+    output reg  [47:0]  host_mac,
+    output reg  [31:0]  board_ip,
+    output reg  [31:0]  host_ip,
+    output reg  [15:0]  report_port,
+    output reg  [15:0]  readout_port,
+
+    output reg  [31:0]  readout_first,
+    output reg  [9:0]   readout_count,
+    output reg  [7:0]   readout_mask,
+    output reg          capture_freeze,
+    output reg          readout_req,
+    input  wire         readout_busy
+);
+
+    localparam [31:0] ID_VALUE    = 32'h50524348;
+    localparam [7:0]  BUILD_OFFSETS = OFFSETS[7:0];
+    localparam [7:0]  FORMAT      = 8'd1;
+
+    localparam [14:0] A_ID            = 15'h0000,
+                      A_BUILD         = 15'h0001,
+                      A_STATUS        = 15'h0002,
+                      A_RESET         = 15'h0003,
+                      A_IRQ_STATUS    = 15'h0004,
+                      A_IRQ_ENABLE    = 15'h0005,
+                      A_OCCASION_MS   = 15'h0006,
+                      A_SCHED_PERIOD  = 15'h0010,
+                      A_SCHED_START   = 15'h0011,
+                      A_SCHED_LENGTH  = 15'h0012,
+                      A_COMMIT        = 15'h0013,
+                      A_COMMIT_STATUS = 15'h0014,
+                      A_DROPPED       = 15'h0015,
+                      A_LINK_A_ERRORS = 15'h0220,
+                      A_LINK_A_RESYNC = 15'h0221,
+                      A_LINK_B_ERRORS = 15'h0222,
+                      A_LINK_B_RESYNC = 15'h0223,
+                      A_MAC_CTRL      = 15'h0300,
+                      A_BOARD_MAC_HI  = 15'h0301,
+                      A_BOARD_MAC_LO  = 15'h0302,
+                      A_HOST_MAC_HI   = 15'h0303,
+                      A_HOST_MAC_LO   = 15'h0304,
+                      A_BOARD_IP      = 15'h0305,
+                      A_HOST_IP       = 15'h0306,
+                      A_PORTS         = 15'h0307,
+                      A_REPORTS_SENT  = 15'h0308,
+                      A_READOUT_FIRST = 15'h0400,
+                      A_READOUT_COUNT = 15'h0401,
+                      A_READOUT_MASK  = 15'h0402,
+                      A_READOUT_CTRL  = 15'h0403,
+                      A_READOUT_START = 15'h0404,
+                      A_READOUT_STATE = 15'h0405;
+
+    // address classes, decoded a cycle ahead because the address leads every strobe
+    wire beam_area     = (bus_addr[14:8] == 7'h01) && (bus_addr[3:0] < 4'd10);
+    wire sequence_area = (bus_addr[14:4] == 11'h002);
+    wire lane_a_area   = (bus_addr[14:4] == 11'h020) && (bus_addr[3:0] < 4'd9);
+    wire lane_b_area   = (bus_addr[14:4] == 11'h021) && (bus_addr[3:0] < 4'd9);
+    wire shadow_area   = beam_area || sequence_area || bus_addr == A_SCHED_PERIOD ||
+                         bus_addr == A_SCHED_START || bus_addr == A_SCHED_LENGTH;
+    wire network_area  = (bus_addr[14:4] == 11'h030) && (bus_addr[3:0] >= 4'd1) && (bus_addr[3:0] <= 4'd7);
+    wire shadow_open   = ~commit_busy;
+    wire net_open      = ~mac_enable;
+
+    reg  in_beam;
+    reg  in_sequence;
+    reg  in_lane_a;
+    reg  in_lane_b;
+    reg  in_shadow;
+    reg  in_network;
+    reg  [7:0]  address;
+    reg  w_reset;
+    reg  w_irq_status;
+    reg  w_irq_enable;
+    reg  w_period;
+    reg  w_start;
+    reg  w_length;
+    reg  w_commit;
+    reg  w_mac_ctrl;
+    reg  w_board_mac_hi;
+    reg  w_board_mac_lo;
+    reg  w_host_mac_hi;
+    reg  w_host_mac_lo;
+    reg  w_board_ip;
+    reg  w_host_ip;
+    reg  w_ports;
+    reg  w_readout_first;
+    reg  w_readout_count;
+    reg  w_readout_mask;
+    reg  w_readout_ctrl;
+    reg  w_readout_start;
+    reg  r_id;
+    reg  r_build;
+    reg  r_status;
+    reg  r_irq_status;
+    reg  r_occasion_ms;
+    reg  r_commit_status;
+    reg  r_dropped;
+    reg  r_link_a_errors;
+    reg  r_link_a_resync;
+    reg  r_link_b_errors;
+    reg  r_link_b_resync;
+    reg  r_reports_sent;
+    reg  r_readout_state;
+
+    // host-written registers keep a copy in the RAM, which serves their reads
+    reg [2:0] copy_page;
+    reg       copy_hit;
+    reg [2:0] page;
+    reg       in_copy;
+    always @(*) begin
+        copy_page = 3'd0;
+        copy_hit  = 1'b0;
+        case (bus_addr[14:4])
+            11'h001: begin copy_page = 3'd1; copy_hit = (bus_addr[3:0] == 4'h0) || (bus_addr[3:0] == 4'h1) || (bus_addr[3:0] == 4'h2); end
+            11'h002: begin copy_page = 3'd2; copy_hit = 1'b1; end
+            11'h020: begin copy_page = 3'd3; copy_hit = lane_a_area; end
+            11'h021: begin copy_page = 3'd4; copy_hit = lane_b_area; end
+            11'h030: begin copy_page = 3'd5; copy_hit = (bus_addr[3:0] <= 4'd7); end
+            11'h040: begin copy_page = 3'd6; copy_hit = (bus_addr[3:0] <= 4'd3); end
+            11'h000: begin copy_page = 3'd7; copy_hit = (bus_addr[3:0] == 4'h5); end
+            default: ;
+        endcase
+    end
+
+    wire in_ram = in_beam || in_copy;
+
+    // stored values keep only their own bits
+    reg [31:0] field_bits;
+    reg [31:0] field_mask;
+    always @(*) begin
+        field_bits = 32'hffffffff;
+        if (beam_area) begin
+            case (bus_addr[3:0])
+                4'd2:    field_bits = 32'h00000fff;
+                4'd3:    field_bits = 32'h03ff03ff;
+                4'd4:    field_bits = 32'h000003ff;
+                4'd5:    field_bits = 32'h0000000f;
+                4'd6:    field_bits = 32'h0000001f;
+                4'd7:    field_bits = 32'h0000ffff;
+                default: ;
+            endcase
+        end else begin
+            case (copy_page)
+                3'd1: field_bits = (bus_addr[3:0] == 4'h0) ? 32'h000007ff :
+                                   (bus_addr[3:0] == 4'h2) ? 32'h0000001f : 32'hffffffff;
+                3'd2: field_bits = 32'h0000000f;
+                3'd3, 3'd4: field_bits = 32'h0000007f;
+                3'd5: field_bits = (bus_addr[3:0] == 4'h0) ? 32'h00000001 :
+                                   (bus_addr[3:0] == 4'h1 || bus_addr[3:0] == 4'h3) ? 32'h0000ffff : 32'hffffffff;
+                3'd6: field_bits = (bus_addr[3:0] == 4'h1) ? 32'h000003ff :
+                                   (bus_addr[3:0] == 4'h2) ? 32'h000000ff :
+                                   (bus_addr[3:0] == 4'h3) ? 32'h00000001 : 32'hffffffff;
+                3'd7: field_bits = 32'h0000000f;
+                default: ;
+            endcase
+        end
+    end
+
+    wire write_taken = bus_we && in_ram && (shadow_open || !in_shadow) && (net_open || !in_network);
+
+    // beam shadow and register copies, cleared after reset
+    reg  [31:0] shadow [0:511];
+    reg  [9:0]  sweep;
+    wire        sweeping    = ~sweep[9];
+    wire [8:0]  bus_ram     = in_beam ? {1'b0, address[7:0]} : {2'b10, page, address[3:0]};
+    wire        ram_we      = sweeping | write_taken;
+    wire [8:0]  ram_waddr   = sweeping ? sweep[8:0] : bus_ram;
+    wire [31:0] ram_wdata   = sweeping ? 32'd0 : (bus_wdata & field_mask);
+    wire [8:0]  ram_raddr   = bus_re ? bus_ram : {1'b0, shadow_addr};
+    reg  [31:0] ram_rdata;
+    reg  [31:0] ram_data;
+
+    // the host read takes the port, the commit checker repeats its read
+    assign shadow_stall = bus_re;
+    assign shadow_data  = ram_data;
+
+    // the EBR output is registered again in the fabric, it is too slow to feed logic
+    always @(posedge clk) begin
+        if (ram_we)
+            shadow[ram_waddr] <= ram_wdata;
+        ram_rdata <= shadow[ram_raddr];
+        ram_data  <= ram_rdata;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            sweep <= 10'd0;
+        else if (sweeping)
+            sweep <= sweep + 10'd1;
+    end
+
+    always @(posedge clk) begin
+        address     <= bus_addr[7:0];
+        in_beam     <= beam_area;
+        in_sequence <= sequence_area;
+        in_lane_a   <= lane_a_area;
+        in_lane_b   <= lane_b_area;
+        in_shadow   <= shadow_area;
+        in_network  <= network_area;
+        in_copy     <= copy_hit;
+        page        <= copy_page;
+        field_mask  <= field_bits;
+        w_reset <= (bus_addr == A_RESET);
+        w_irq_status <= (bus_addr == A_IRQ_STATUS);
+        w_irq_enable <= (bus_addr == A_IRQ_ENABLE);
+        w_period <= (bus_addr == A_SCHED_PERIOD);
+        w_start <= (bus_addr == A_SCHED_START);
+        w_length <= (bus_addr == A_SCHED_LENGTH);
+        w_commit <= (bus_addr == A_COMMIT);
+        w_mac_ctrl <= (bus_addr == A_MAC_CTRL);
+        w_board_mac_hi <= (bus_addr == A_BOARD_MAC_HI);
+        w_board_mac_lo <= (bus_addr == A_BOARD_MAC_LO);
+        w_host_mac_hi <= (bus_addr == A_HOST_MAC_HI);
+        w_host_mac_lo <= (bus_addr == A_HOST_MAC_LO);
+        w_board_ip <= (bus_addr == A_BOARD_IP);
+        w_host_ip <= (bus_addr == A_HOST_IP);
+        w_ports <= (bus_addr == A_PORTS);
+        w_readout_first <= (bus_addr == A_READOUT_FIRST);
+        w_readout_count <= (bus_addr == A_READOUT_COUNT);
+        w_readout_mask <= (bus_addr == A_READOUT_MASK);
+        w_readout_ctrl <= (bus_addr == A_READOUT_CTRL);
+        w_readout_start <= (bus_addr == A_READOUT_START);
+        r_id <= (bus_addr == A_ID);
+        r_build <= (bus_addr == A_BUILD);
+        r_status <= (bus_addr == A_STATUS);
+        r_irq_status <= (bus_addr == A_IRQ_STATUS);
+        r_occasion_ms <= (bus_addr == A_OCCASION_MS);
+        r_commit_status <= (bus_addr == A_COMMIT_STATUS);
+        r_dropped <= (bus_addr == A_DROPPED);
+        r_link_a_errors <= (bus_addr == A_LINK_A_ERRORS);
+        r_link_a_resync <= (bus_addr == A_LINK_A_RESYNC);
+        r_link_b_errors <= (bus_addr == A_LINK_B_ERRORS);
+        r_link_b_resync <= (bus_addr == A_LINK_B_RESYNC);
+        r_reports_sent <= (bus_addr == A_REPORTS_SENT);
+        r_readout_state <= (bus_addr == A_READOUT_STATE);
+    end
+
+    // domain reset pulses live outside the dsp reset
+    reg [4:0] pulse_count [0:5];
+    reg [5:0] pulse;
+    wire      reset_write = bus_we && w_reset;
+    integer   d;
+
+    always @(posedge clk or posedge por_rst) begin
+        if (por_rst) begin
+            for (d = 0; d < 6; d = d + 1)
+                pulse_count[d] <= 5'd0;
+            pulse <= 6'd0;
+        end else begin
+            for (d = 0; d < 6; d = d + 1) begin
+                if (reset_write && bus_wdata[d])
+                    pulse_count[d] <= 5'd16;
+                else if (pulse_count[d] != 5'd0)
+                    pulse_count[d] <= pulse_count[d] - 5'd1;
+                pulse[d] <= (reset_write && bus_wdata[d]) || (pulse_count[d] > 5'd1);
+            end
+        end
+    end
+
+    assign domain_reset = pulse;
+
+    reg [3:0]  irq_status;
+    reg [3:0]  irq_enable;
+    reg        write_refused;
+    reg        readout_refused;
+    reg [6:0]  lane_a [0:8];
+    reg [6:0]  lane_b [0:8];
+    reg [3:0]  sequence_entry [0:15];
+    integer    l;
+
+    genvar e;
+    generate
+        for (e = 0; e < 9; e = e + 1) begin : export_lane
+            assign lane_delay_a[e*7 +: 7] = lane_a[e];
+            assign lane_delay_b[e*7 +: 7] = lane_b[e];
+        end
+        for (e = 0; e < 16; e = e + 1) begin : export_sequence
+            assign sched_sequence[e*4 +: 4] = sequence_entry[e];
+        end
+    endgenerate
+
+    wire [3:0] irq_events = {occasion_dropped, |link_lost, commit_done, report_sent};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            irq_status       <= 4'd0;
+            irq_enable       <= 4'd0;
+            host_irq         <= 1'b0;
+            sched_period     <= 11'd0;
+            sched_start      <= 32'd0;
+            sched_length     <= 5'd0;
+            for (l = 0; l < 16; l = l + 1)
+                sequence_entry[l] <= 4'd0;
+            commit_req       <= 1'b0;
+            write_refused    <= 1'b0;
+            lane_delay_write <= 2'b00;
+            for (l = 0; l < 9; l = l + 1) begin
+                lane_a[l] <= 7'd0;
+                lane_b[l] <= 7'd0;
+            end
+            mac_enable       <= 1'b0;
+            board_mac        <= 48'd0;
+            host_mac         <= 48'd0;
+            board_ip         <= 32'd0;
+            host_ip          <= 32'd0;
+            report_port      <= 16'd0;
+            readout_port     <= 16'd0;
+            readout_first    <= 32'd0;
+            readout_count    <= 10'd0;
+            readout_mask     <= 8'd0;
+            capture_freeze   <= 1'b0;
+            readout_req      <= 1'b0;
+            readout_refused  <= 1'b0;
+        end else begin
+            commit_req       <= 1'b0;
+            lane_delay_write <= 2'b00;
+            readout_req      <= 1'b0;
+            host_irq         <= |(irq_status & irq_enable);
+
+            if (bus_we) begin
+                if (w_irq_enable)
+                    irq_enable <= bus_wdata[3:0];
+                if (w_period && shadow_open)
+                    sched_period <= bus_wdata[10:0];
+                if (w_start && shadow_open)
+                    sched_start <= bus_wdata;
+                if (w_length && shadow_open)
+                    sched_length <= bus_wdata[4:0];
+                if (w_commit && bus_wdata[0] && !commit_busy) begin
+                    commit_req    <= 1'b1;
+                    write_refused <= 1'b0;
+                end
+                if (w_mac_ctrl)
+                    mac_enable <= bus_wdata[0];
+                if (w_board_mac_hi && net_open)
+                    board_mac[47:32] <= bus_wdata[15:0];
+                if (w_board_mac_lo && net_open)
+                    board_mac[31:0] <= bus_wdata;
+                if (w_host_mac_hi && net_open)
+                    host_mac[47:32] <= bus_wdata[15:0];
+                if (w_host_mac_lo && net_open)
+                    host_mac[31:0] <= bus_wdata;
+                if (w_board_ip && net_open)
+                    board_ip <= bus_wdata;
+                if (w_host_ip && net_open)
+                    host_ip <= bus_wdata;
+                if (w_ports && net_open) begin
+                    report_port  <= bus_wdata[15:0];
+                    readout_port <= bus_wdata[31:16];
+                end
+                if (w_readout_first)
+                    readout_first <= bus_wdata;
+                if (w_readout_count)
+                    readout_count <= bus_wdata[9:0];
+                if (w_readout_mask)
+                    readout_mask <= bus_wdata[7:0];
+                if (w_readout_ctrl)
+                    capture_freeze <= bus_wdata[0];
+                if (w_readout_start && bus_wdata[0]) begin
+                    readout_req     <= ~readout_busy;
+                    readout_refused <= readout_busy;
+                end
+
+                if (in_sequence && shadow_open)
+                    sequence_entry[address[3:0]] <= bus_wdata[3:0];
+                if (in_shadow && !shadow_open)
+                    write_refused <= 1'b1;
+                if (in_lane_a) begin
+                    lane_a[address[3:0]] <= bus_wdata[6:0];
+                    lane_delay_write[0]   <= 1'b1;
+                end
+                if (in_lane_b) begin
+                    lane_b[address[3:0]] <= bus_wdata[6:0];
+                    lane_delay_write[1]   <= 1'b1;
+                end
+            end
+
+            // an event in the cycle of its clear stays set
+            if (bus_we && w_irq_status)
+                irq_status <= (irq_status & ~bus_wdata[3:0]) | irq_events;
+            else
+                irq_status <= irq_status | irq_events;
+        end
+    end
+
+    // fixed read latency of three cycles
+    reg [31:0] read_word;
+    reg        read_ram;
+    reg        read_sweep;
+    reg        read_next;
+    reg        read_last;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_word  <= 32'd0;
+            read_ram   <= 1'b0;
+            read_sweep <= 1'b0;
+            read_next  <= 1'b0;
+            read_last  <= 1'b0;
+            bus_rdata  <= 32'd0;
+        end else begin
+            if (bus_re) begin
+                read_ram   <= in_ram;
+                read_sweep <= sweeping;
+                read_word <= ({32{r_id}}            & ID_VALUE) |
+                             ({32{r_build}}         & {16'd0, FORMAT, BUILD_OFFSETS}) |
+                             ({32{r_status}}        & {25'd0, schedule_running, pll_locked, group_valid, link_locked}) |
+                             ({32{r_irq_status}}    & {28'd0, irq_status}) |
+                             ({32{r_occasion_ms}}   & occasion_ms) |
+                             ({32{r_commit_status}} & {commit_status[31:4], commit_status[3] | write_refused,
+                                                       commit_status[2:0]}) |
+                             ({32{r_dropped}}       & dropped_count) |
+                             ({32{r_link_a_errors}} & link_a_errors) |
+                             ({32{r_link_a_resync}} & link_a_resyncs) |
+                             ({32{r_link_b_errors}} & link_b_errors) |
+                             ({32{r_link_b_resync}} & link_b_resyncs) |
+                             ({32{r_reports_sent}}  & reports_sent) |
+                             ({32{r_readout_state}} & {30'd0, readout_refused, readout_busy});
+            end
+
+            read_next <= bus_re;
+            read_last <= read_next;
+            if (read_last)
+                bus_rdata <= (read_ram && !read_sweep) ? ram_data : read_word;
+        end
+    end
+
+endmodule
