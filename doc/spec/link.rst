@@ -54,12 +54,13 @@ one bad frame word                     counted, alignment and count kept
 four consecutive bad frame words       framing failure
 marker at a count other than 0         counted as a marker error
 marker missing at count 0              counted as a marker error
-two consecutive marker errors          framing failure
+marker errors in two consecutive ms     framing failure at the second error
 framing failure                        link reset and resynchronization
 =====================================  ======================================
 
 A marker error that is not repeated in the next millisecond leaves the count
-and the stream validity alone. A framing failure is handled like a clock loss
+and the stream validity alone. The errors that lead to a framing failure are
+still counted, because the pending counts are kept through the link reset. A framing failure is handled like a clock loss
 (see Clocks and resets).
 
 Lane delays

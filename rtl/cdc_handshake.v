@@ -1,0 +1,90 @@
+module cdc_handshake #(
+  parameter WIDTH = 32
+) (
+  input              src_clk,
+  input              src_rst,
+  input              src_req,
+  input  [WIDTH-1:0] src_data,
+  output             src_busy,
+  output             src_ack,
+  input              dst_clk,
+  input              dst_rst,
+  output             dst_valid,
+  output [WIDTH-1:0] dst_data
+);
+
+  // A reset of either side resets both, so the two toggles restart equal
+  // and no stale request or acknowledgment survives the reset.
+  wire src_peer_rst;
+  wire dst_peer_rst;
+
+  reset_sync src_peer_sync (.clk(src_clk), .arst(dst_rst), .rst(src_peer_rst));
+  reset_sync dst_peer_sync (.clk(dst_clk), .arst(src_rst), .rst(dst_peer_rst));
+
+  wire src_reset = src_rst | src_peer_rst;
+  wire dst_reset = dst_rst | dst_peer_rst;
+
+  // source side
+  reg             req_toggle;
+  reg             busy;
+  reg             ack_strobe;
+  reg             ack_last;
+  reg [WIDTH-1:0] hold;
+  wire            ack_sync;
+
+  assign src_busy = busy | src_reset;
+  assign src_ack  = ack_strobe;
+
+  wire accept = src_req & ~src_busy;
+
+  always @(posedge src_clk)
+    if (accept)
+      hold <= src_data;
+
+  always @(posedge src_clk or posedge src_reset)
+    if (src_reset) begin
+      req_toggle <= 1'b0;
+      busy       <= 1'b0;
+      ack_strobe <= 1'b0;
+      ack_last   <= 1'b0;
+    end else begin
+      ack_last   <= ack_sync;
+      ack_strobe <= ack_sync ^ ack_last;
+      if (accept) begin
+        req_toggle <= ~req_toggle;
+        busy       <= 1'b1;
+      end else if (ack_sync ^ ack_last) begin
+        busy <= 1'b0;
+      end
+    end
+
+  // destination side
+  reg             ack_toggle;
+  reg             req_last;
+  reg             valid_strobe;
+  reg [WIDTH-1:0] capture;
+  wire            req_sync;
+
+  sync_bits #(.WIDTH(1)) req_sync_bits (.clk(dst_clk), .rst(dst_reset), .in(req_toggle), .out(req_sync));
+  sync_bits #(.WIDTH(1)) ack_sync_bits (.clk(src_clk), .rst(src_reset), .in(ack_toggle), .out(ack_sync));
+
+  always @(posedge dst_clk)
+    if (req_sync ^ req_last)
+      capture <= hold;
+
+  always @(posedge dst_clk or posedge dst_reset)
+    if (dst_reset) begin
+      req_last     <= 1'b0;
+      ack_toggle   <= 1'b0;
+      valid_strobe <= 1'b0;
+    end else begin
+      req_last     <= req_sync;
+      valid_strobe <= req_sync ^ req_last;
+      if (req_sync ^ req_last)
+        ack_toggle <= ~ack_toggle;
+    end
+
+  assign dst_valid = valid_strobe;
+  assign dst_data  = capture;
+
+endmodule
