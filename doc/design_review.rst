@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and the cases below were each worked through the plan by hand. Every row gives
+the failing case, its severity, the fix now in the specification and the test
+or run that must show it. A test marked *not yet written* does not exist in
+the repository yet, and its row is open.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Back-to-back occasions with window delays 400 then 100 leave 212
+       samples between windows, and single 2,048-word buffers read one stream
+       after another lose the last windows of streams 5 to 7.
+     - high
+     - Window ring of 2,560 words per stream storing window samples only,
+       and a minimum window spacing checked at commit.
+     - Top-level case with back-to-back occasions at the minimum accepted
+       spacing, both groups closing together (not yet written).
+   * - 2
+     - With period 1 and beams X and Y alternating, X is still being
+       correlated when Y's settings are latched.
+     - high
+     - A ring of four occasion records, tagged through windows, bins,
+       transforms, search and report.
+     - Top-level case with alternating beams, different roots, steps and
+       thresholds, and a host write to the beam in use (not yet written).
+   * - 3
+     - A run-time rule that skipped occasions on a large delay drop also
+       skipped occasions that did not overlap.
+     - medium
+     - The schedule is checked on commit against the real window times and
+       rejected with a reason.
+     - Control testbench commit rejection cases (``tests/unit/control_dev``),
+       and a top-level case with an idle millisecond (not yet written).
+   * - 4
+     - The chirp ``exp(j pi v k (k+1) / 839)`` moves the peak by
+       ``420 (v - 1) mod 839`` samples, and a half-wave table of odd length
+       has no cosine.
+     - medium
+     - ``p = 420 (v j^2 + j) mod 839`` for element ``j`` of the spectrum
+       (bin ``j - 419``), with a quarter-wave table of 840 entries indexed by
+       ``4 p``.
+     - ``test_reference_is_conjugate_of_root_dft`` (model) for roots 1, 129,
+       700 and 838, and ``tests/unit/test_engine.py`` root generator cases
+       against the model.
+   * - 5
+     - A whole-bin frequency shift equals a cyclic delay shift, so one
+       preamble peaks in every offset hypothesis and would be reported up to
+       21 times.
+     - high
+     - Zone search per residual offset and one candidate per enabled
+       preamble, merged over hypotheses and residuals.
+     - ``test_one_preamble_one_entry`` (model), and the search unit
+       testbench ``tests/unit/test_search.py`` against the model.
+   * - 6
+     - The plan placed 57 pins in bank 1, which has 48 balls in CABGA756.
+     - high
+     - SDRAM address and control, host port, MDIO and PHY control move to
+       bank 0 (39 of 56), bank 1 keeps SDRAM data and RGMII (44 of 48).
+     - ``scripts/check_pins.py`` with 19 rejected bad plans in
+       ``tests/test_check_pins.py``, and the full placement with the frozen
+       constraints (run record in ``runs/``).
+   * - 7
+     - Pre-added operands of a three-multiplier product are 19 bits with
+       18-bit data and need two multipliers each.
+     - medium
+     - Every operand of a three-multiplier product is 17 bits, in the RTL and
+       in the bit-exact model.
+     - Synthesis count of MULT18X18D per unit (run record in ``runs/``), and
+       the loss run on the 17-bit model (``runs/2026-12-21-loss-run.md``,
+       0.04 dB).
+   * - 8
+     - Widening to 23 offsets made step 9 illegal, which narrowed the widest
+       grid.
+     - medium
+     - Step at most 8 in both builds.
+     - ``test_grid_edge_at_23_offsets`` (model), and the engine testbench at
+       23 offsets and step 8 (``tests/unit/test_engine.py``).
+   * - 9
+     - A link reset cleared the oscillator words and lane delays, so a group
+       resumed without derotation.
+     - high
+     - The DSP domain keeps every link-domain setting and replays it after
+       each reset release.
+     - Top-level case with a clock loss mid-occasion with Doppler, drift and
+       lane delays (not yet written).
+   * - 10
+     - The alive toggle sat inside the reset it released, a 500 ns dropout
+       went unseen, and a two-bit slip was not detected.
+     - high
+     - Toggle outside the link reset, watchdog masked only during start-up,
+       framing word and sample count checked.
+     - ``tests/unit/test_link.py``: ``clock_stop_and_return``,
+       ``dropout_500ns`` and ``two_bit_slip``.
+   * - 11
+     - With group B half a millisecond behind A, marker jitter paired B's
+       marker with millisecond n and then n + 2.
+     - medium
+     - One millisecond count per group with its offset fixed at lock.
+     - Control testbench relock case (``tests/unit/control_dev``), and a
+       top-level case with group skews of 0, 0.25, 0.5 and 0.75 ms (not yet
+       written).
+   * - 12
+     - Protecting only the golden region let an erase of the boot pointer
+       sector or a status register write leave an unbootable board.
+     - medium
+     - Opcode and address whitelist in the bridge, and block protection.
+     - Flash bridge testbench with a flash model (not yet written, the bridge
+       is not built).
+   * - 13
+     - A gap of 146 cycles between transforms and swapped group closes at 23
+       offsets left a stream's bins held when extraction needed them.
+     - medium
+     - Transform gap of at most 32 cycles, fixed extraction order with
+       skipping of held streams, spacing derived from engine time.
+     - Full-load Verilator run at 23 offsets with the group closes swapping
+       every millisecond (not yet written).
+   * - 14
+     - The readout command, capture freeze, readout credit and network
+       addresses had no listed crossing.
+     - low
+     - Entries added to the crossing table.
+     - Crossing list checked against the netlist's clock domains (not yet
+       written).
+
+Second review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 15
+     - Root 2, step 2 and a preamble one bin off frequency: every hypothesis
+       peaks about half a sequence from the preamble's zone, so nothing or a
+       wrong index is reported.
+     - high
+     - The search reads every profile once per residual offset, so every
+       whole-bin offset in the span is tested against the enabled preambles.
+     - ``test_sign_conventions`` and ``test_one_preamble_one_entry`` (model)
+       with offsets between grid points, and ``tests/unit/test_search.py``
+       with planted peaks in several residuals.
+   * - 16
+     - All streams invalid in the last repetition: the search never runs, the
+       record is never freed and the ring of four locks up after three more
+       occasions.
+     - high
+     - Every occasion closes on an end-of-occasion event, searching the stored
+       profiles or sending a no-data report, and frees its record.
+     - ``test_last_repetition_invalid_still_reports`` and
+       ``test_no_data_only_without_accumulation`` (model), the no-data case
+       of ``tests/unit/test_search.py``, and a top-level case with both links
+       restarting mid-occasion (not yet written).
+   * - 17
+     - A returning group waited for a whole window, which with a 20 ms period
+       took 39 ms instead of at most 10 ms.
+     - medium
+     - The group is valid once the replay is acknowledged, framing has
+       relocked and the decimator has settled.
+     - ``clock_stop_and_return`` in ``tests/unit/test_link.py`` (valid
+       0.85 ms after the return), and a top-level case with a 20 ms period
+       and a clock return 1 ms into a window (not yet written).
+   * - 18
+     - A host write of a new delay to a running beam made its next window
+       overlap the one still running, and no check saw it.
+     - medium
+     - Beam and schedule changes take effect only through a commit, and the
+       check includes the step from the old settings to the new.
+     - Control testbench transition case (``tests/unit/control_dev``). The
+       new settings start after an idle millisecond instead of being
+       rejected.
+   * - 19
+     - One flipped bit on the frame lane reset the link and lost several
+       milliseconds of four good streams.
+     - medium
+     - Isolated framing errors are counted, and only repeated ones reset the
+       link.
+     - ``tests/unit/test_link.py``: ``lock_and_errors_kept`` (single and
+       isolated bad words, one missing marker) and ``marker_missing_twice``.
