@@ -73,7 +73,8 @@ Power and profiles
 
 ``pow[t] = min((re^2 + im^2 + 2^(PS-1)) >> PS, 2^18 - 1)`` for ``PS > 0``
 and ``min(re^2 + im^2, 2^18 - 1)`` for ``PS = 0``, where the power shift
-``PS = POWER_SHIFT_BASE + ceil(log2(repetitions))``.
+``PS`` is ``POWER_SHIFT_BASE`` plus 0, 1 or 2 for one, two to four and five to
+16 repetitions (half the base-2 logarithm, rounded up).
 
 Each hypothesis has a profile of 1,024 words of 18 bits (one EBR), written
 only by its engine. The first accumulation of an occasion writes ``pow[t]``

@@ -112,8 +112,7 @@ Occasion records
 When the horizon reaches the millisecond before an occasion starts, its beam
 is copied into one of four occasion records, together with the occasion
 number, the start millisecond, ``v0 = root0^-1`` and ``v1 = root1^-1``
-modulo 839 and the power shift ``PS = POWER_SHIFT_BASE +
-ceil(log2(repetitions))``. The record taken is the first free one from the
+modulo 839 and the power shift ``PS`` of the correlation engines. The record taken is the first free one from the
 record after the last one filled. ``v0`` and ``v1`` are valid at most 850
 cycles after the fill, long before the first transform. A record does not
 change between fill and free.

@@ -34,6 +34,16 @@ preamble measured from the start of the window. A bin belongs to at most one
 zone of a residual and to none when it falls in the unused tail of the
 sequence.
 
+Since ``1024 Ncs`` and ``M`` are multiples of 1024, the rule can be followed
+along ``t`` without division. Let ``c = (v D) mod 839`` and
+``Q = floor(((839 t) + 1024 c) mod M / 1024)``. ``Q`` starts at ``c`` for
+``t = 0`` and grows by one after bin ``t`` exactly when
+``(839 t) mod 1024 >= 185``, for every residual alike. The bin is in zone ``z``
+when ``m = (Q + z Ncs) mod 839`` is below ``Ncs``, and its timing is
+``floor((1024 m + (839 t) mod 1024) / 839)``. Over the 1,024 bins ``Q`` grows
+by exactly 839, so every zone is one run of consecutive bins, except the zone
+that holds bin 0, which is split between the start and the end.
+
 Zone search
 ~~~~~~~~~~~
 
@@ -58,26 +68,9 @@ Preamble ``p`` of root slot ``r`` is detected when
 with the beam threshold as an unsigned 16-bit number with eight fractional
 bits. This compares the peak with ``threshold / 256`` times the mean bin of
 the root. Every detected preamble is one report entry, in increasing ``p``.
-
-Aliases
-~~~~~~~
-
-A preamble of zone ``z`` received at offset ``f`` with timing ``d`` is also
-seen at every other searched offset ``f'``, with nearly full height, at
-``phi = 839 d + 1024 ((v (f - f')) mod 839)`` (modulo ``M``) in the frame of
-zone ``z``. The report gives the true offset and timing only when none of
-these aliases, widened by half a delay unit on each side, falls in zone
-``z``. It has no further entry only when none of them, widened by three delay
-units to cover the first sidelobes, falls in another enabled zone. The host
-keeps its configuration within these rules, as with restricted cyclic-shift
-sets, and both models apply the same merge.
-
-With ``Ncs = 0`` every alias falls in the single zone of its root, so the
-preamble is detected but reported with the offset and timing of its strongest
-alias. Among ``F`` searched offsets some alias always lies within
-``2 * 839 / F`` samples of the preamble, so exact offsets need zones narrower
-than that (about 9 samples at 23 offsets and step 8, and half of it for a
-preamble at the edge of the grid).
+A physical preamble can also peak on a disabled preamble's zone through the
+shift ``-v D``. The host keeps the aliases of its enabled preambles apart, as
+with restricted cyclic-shift sets, and both models use the same rule.
 
 Occasion end
 ~~~~~~~~~~~~
@@ -88,3 +81,173 @@ stored profiles of every hypothesis that has been accumulated in the occasion.
 If no profile was accumulated, the report is sent with the ``no data`` flag and
 no entries. The occasion record is freed when the report is queued in every
 case.
+
+Profile banks
+~~~~~~~~~~~~~
+
+Each engine has a profile bank beside it with one EBR for each of its local
+slots. The accumulation is a read-modify-write pipeline in which the sum is
+written five cycles after the read, with no forwarding. This is safe because
+an address is visited again only after 9,216 cycles. The simulation model of
+the bank stops on a revisit closer than that, on an accumulation into a busy
+slot and on an addition to a slot that has had no first write in the same
+record.
+
+A slot is filled by the first write of a record. At the occasion end of that
+record every slot it filled becomes busy, and the bank queues the record with
+the mask of those slots (up to four records). ``slot_busy`` rises one cycle
+after ``occ_end``, inside the four quiet cycles the engine keeps after it. A
+busy slot is released, and its fill flag cleared, when the search has received
+its bin 1,023. The search port reads only busy slots and returns the bin five
+cycles after the request.
+
+Search rounds
+~~~~~~~~~~~~~
+
+The zone map of a residual depends on the root and not on the hypothesis, so
+one search unit serves the four banks. A record is searched in two passes. The
+front pass starts when banks 0 and 1 have queued the record and runs while
+engines 2 and 3 finish their last bin set. The back pass starts when banks 2
+and 3 have queued it. In a pass the hypotheses of each root are read in
+rounds, and round ``k`` reads slot ``k`` of each engine of the pass whose
+hypothesis ``4k + e`` belongs to the root and was filled, both in the same
+cycles. The bin passed on is the larger of the two, the smaller engine on a
+tie, and their sum goes into the noise sum of the root. This gives the merge
+result, because the two hypotheses of a round are consecutive and the merge
+order is peak, hypothesis, residual, ``t``.
+
+=========  ================  ================  ================  ================
+Build      Front, root 0     Front, root 1     Back, root 0      Back, root 1
+=========  ================  ================  ================  ================
+21         ``k = 0 .. 5``    ``k = 5 .. 10``   ``k = 0 .. 4``    ``k = 5 .. 9``
+23         ``k = 0 .. 5``    ``k = 5 .. 11``   ``k = 0 .. 5``    ``k = 5 .. 10``
+=========  ================  ================  ================  ================
+
+A bank is released slot by slot as its pass goes on, so an engine waits for
+the search at an occasion boundary about one round and the set-up of a root,
+and the front pair does not wait for the back pair.
+
+Before the rounds of a root, the start state of each residual is computed
+with an 11-step divider. A residual starts in zone 0 or the tail with
+``m = c`` when ``c < Ncs + (839 mod Ncs)`` (always when ``Ncs = 0``), and
+otherwise in zone ``k = ceil((839 - c) / Ncs)`` with ``m = k Ncs + c - 839``.
+Its tracker then steps ``m`` whenever ``Q`` grows. At ``m = Ncs`` a zone
+hands over to the next lower zone with ``m = 0``. Zone 0 and the tail form one
+region of ``Ncs + (839 mod Ncs)`` steps (839 when ``Ncs = 0``), after which
+the tracker is in zone ``S - 1``, and the bins of that region past
+``m = Ncs - 1`` are in no zone. A tracker is back in its start state after bin
+1,023, so it runs on through the rounds of its root.
+
+Candidates
+~~~~~~~~~~
+
+A tracker keeps the largest bin of its current run (the smaller engine, then
+the earlier ``t`` on a tie) with its ``t`` and ``m``. After the last bin of a
+run in a zone with ``p < 64``, and after bin 1,023 of every round, the result
+enters a queue of 16 entries for that residual. A round-robin drain takes one
+entry a cycle into the candidate table, which holds one entry per preamble and
+accepts only preambles enabled in the mask. An entry replaces the stored one
+when it is larger in the order peak, then smaller hypothesis, then smaller
+residual. A full tie can only come from the two runs of the zone that holds
+bin 0, which go through the same queue in order, so keeping the stored entry
+keeps the smaller ``t``. The table therefore does not depend on the drain
+order. The two table writes still in flight are forwarded to the
+comparison.
+
+The reads of a round pause while a queue holds four entries or more, since
+the twelve bins already read can still add one entry each. A queue fills only
+when the residuals together end more than one run a cycle, which needs zones
+of fewer than eight bins. For ``Ncs = 0`` and ``Ncs >= 7`` a run lasts at
+least eight bins, every queue is served at least once in eight cycles, and a
+round takes 1,024 cycles. The times below are from the testbench at step 8
+with every preamble enabled, over roots whose residual phases ``c`` lie close
+together, which is the worst case for the queues. They are the longest back
+pass of each ``Ncs``.
+
+=======  ================  ================
+Ncs      21 offsets        23 offsets
+=======  ================  ================
+0        10,333 cycles     12,381 cycles
+1        12,643 cycles     15,121 cycles
+3        11,767 cycles     14,082 cycles
+6        10,632 cycles     12,720 cycles
+7 to 13  10,485 cycles     12,533 cycles
+=======  ================  ================
+
+Only ``Ncs`` from 1 to 6 slows the search, and those values are outside the
+standard cyclic-shift tables.
+
+Report building
+~~~~~~~~~~~~~~~
+
+When the search of a record is done, the report builder forms
+``threshold * noise_sum[r]`` for both roots by shift and add (16 steps of two
+cycles, the carry split at bit 18) and keeps its bits 49 to 18 and whether
+bits 17 to 0 are zero. A candidate is detected when ``peak * OFFSETS``
+(shift and add over the bits of ``OFFSETS``) is above the kept bits, or equal
+to them with the low bits zero. This is the detection rule without a
+multiplier. The number of detections sets the payload length, and then the
+header and one entry per detection are written as 32-bit words in the order of
+the report datagram, byte 0 in bits 31 to 24. For an entry the builder
+computes ``f = o step - D`` and the timing from ``m`` and ``t`` with a 20-step
+divider by 839.
+
+The ``streams`` byte and flag bit 1 come from the stream summary of the record.
+Flag bit 2 is set when ``occasion_dropped`` has pulsed since the previous
+report was started. ``rec_free`` pulses when the last word has been accepted.
+The candidate table is held until then, so the search of the next record
+starts only after the report has been written. A long stall on ``rpt_ready``
+keeps the slots of the next record busy and so holds the engines at their
+following occasion boundary.
+
+Search ports
+~~~~~~~~~~~~
+
+``search_array #(OFFSETS)`` contains the four banks, the search and the report
+builder. Field ``e`` of a bus belongs to engine ``e``, field ``r`` to record
+``r``, and every signal is on ``dsp_clk``.
+
+============================  ==========  ====  =====================================
+Signal                        Width       Dir   Meaning
+============================  ==========  ====  =====================================
+``acc_valid``                 4           in    one power per engine
+``acc_slot``                  4 x 4       in    local slot
+``acc_addr``                  4 x 10      in    delay index ``t``
+``acc_power``                 4 x 18      in    power
+``acc_first``                 4           in    write instead of add
+``acc_record``                4 x 2       in    record of the power
+``acc_end``                   4           in    end of a transform, not used
+``occ_end``                   4           in    strobe, engine done with a record
+``occ_end_record``            4 x 2       in    record of ``occ_end``
+``slot_busy``                 4 x 16      out   slot held for the search
+``rec_v0``, ``rec_v1``        4 x 10      in    inverse roots
+``rec_ncs``                   4 x 10      in    cyclic shift
+``rec_step``                  4 x 4       in    grid step
+``rec_repetitions``           4 x 5       in    repetitions
+``rec_threshold``             4 x 16      in    detection threshold
+``rec_mask``                  4 x 64      in    enabled preambles
+``rec_beam``                  4 x 4       in    beam number
+``rec_occasion``              4 x 32      in    occasion number
+``rec_start_ms``              4 x 32      in    start millisecond
+``rec_streams_all``           4 x 8       in    streams valid in every repetition
+``rec_streams_any_invalid``   4           in    a stream invalid in a repetition
+``occasion_dropped``          1           in    strobe, an occasion was dropped
+``rpt_valid``                 1           out   report word valid
+``rpt_ready``                 1           in    report word taken
+``rpt_data``                  32          out   report word
+``rpt_last``                  1           out   last word of a report
+``rec_free``                  1           out   strobe, record freed
+``rec_free_id``               2           out   record freed
+============================  ==========  ====  =====================================
+
+Search time
+~~~~~~~~~~~
+
+The front pass reads 12 rounds at 21 offsets and 13 at 23, the back pass 10
+and 12, each of 1,024 cycles, and a pass adds about 250 cycles for the start
+states and the drains. At 1,028 cycles per transform the back pair ends its
+occasion 10,280 cycles after the front pair at 21 offsets (11,308 at 23), so
+the front pass is still running for about 2,300 cycles. The report builder
+adds about 700 cycles and one cycle per word. A report is therefore queued
+within 13,600 cycles (0.12 ms) of the back pair's occasion end at 21 offsets
+and 15,700 cycles (0.14 ms) at 23 offsets.

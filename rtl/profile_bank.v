@@ -1,0 +1,297 @@
+module profile_bank #(
+  parameter ENGINE = 0,
+  parameter OFFSETS = 21
+) (
+  input  wire        clk,
+  input  wire        rst,
+
+  input  wire        acc_valid,
+  input  wire [3:0]  acc_slot,
+  input  wire [9:0]  acc_addr,
+  input  wire [17:0] acc_power,
+  input  wire        acc_first,
+  input  wire [1:0]  acc_record,
+  input  wire        acc_end,
+  input  wire        occ_end,
+  input  wire [1:0]  occ_end_record,
+  output reg  [15:0] slot_busy,
+
+  output wire        occ_valid,
+  output wire [1:0]  occ_record,
+  output wire [15:0] occ_slots,
+  input  wire        occ_pop,
+
+  input  wire        rd_en,
+  input  wire [3:0]  rd_slot,
+  input  wire [9:0]  rd_addr,
+  output reg  [17:0] rd_data,
+
+  input  wire        slot_done,
+  input  wire [3:0]  slot_done_index
+);
+
+  localparam HYPOTHESES = 2 * OFFSETS;
+  localparam SLOTS = (HYPOTHESES - ENGINE + 3) / 4;
+
+  // accumulation pipeline
+  reg        acc_valid_1, acc_valid_2, acc_valid_3, acc_valid_4, acc_valid_5, acc_valid_6;
+  reg [3:0]  acc_slot_1, acc_slot_2, acc_slot_3, acc_slot_4, acc_slot_5, acc_slot_6;
+  reg [9:0]  acc_addr_1, acc_addr_2, acc_addr_3, acc_addr_4, acc_addr_5, acc_addr_6;
+  reg [17:0] acc_power_1, acc_power_2, acc_power_3, acc_power_4, acc_power_5;
+  reg        acc_first_1, acc_first_2, acc_first_3, acc_first_4, acc_first_5;
+  reg [17:0] acc_old;
+  reg [17:0] acc_sum;
+
+  // search reads
+  reg        rd_en_1, rd_en_2, rd_en_3;
+  reg [3:0]  rd_slot_1, rd_slot_2, rd_slot_3;
+  reg [9:0]  rd_addr_1;
+  reg [SLOTS-1:0] search_select;
+
+  wire [18*16-1:0] search_words;
+  wire [18*16-1:0] acc_words;
+  reg  [17:0]      search_any;
+  reg  [17:0]      acc_any;
+  integer          k;
+  integer          n;
+
+  // one slot at most is selected on each side, and the OR passes it on
+  always @* begin
+    search_any = 18'd0;
+    acc_any = 18'd0;
+    for (k = 0; k < 16; k = k + 1) begin
+      search_any = search_any | search_words[18*k +: 18];
+      acc_any = acc_any | acc_words[18*k +: 18];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      acc_valid_1 <= 1'b0;
+      acc_valid_2 <= 1'b0;
+      acc_valid_3 <= 1'b0;
+      acc_valid_4 <= 1'b0;
+      acc_valid_5 <= 1'b0;
+      acc_valid_6 <= 1'b0;
+      rd_en_1 <= 1'b0;
+      rd_en_2 <= 1'b0;
+      rd_en_3 <= 1'b0;
+    end else begin
+      acc_valid_1 <= acc_valid;
+      acc_valid_2 <= acc_valid_1;
+      acc_valid_3 <= acc_valid_2;
+      acc_valid_4 <= acc_valid_3;
+      acc_valid_5 <= acc_valid_4;
+      acc_valid_6 <= acc_valid_5;
+      rd_en_1 <= rd_en;
+      rd_en_2 <= rd_en_1;
+      rd_en_3 <= rd_en_2;
+    end
+
+    acc_slot_1 <= acc_slot;
+    acc_addr_1 <= acc_addr;
+    acc_power_1 <= acc_power;
+    acc_first_1 <= acc_first;
+
+    acc_slot_2 <= acc_slot_1;
+    acc_addr_2 <= acc_addr_1;
+    acc_power_2 <= acc_power_1;
+    acc_first_2 <= acc_first_1;
+
+    acc_slot_3 <= acc_slot_2;
+    acc_addr_3 <= acc_addr_2;
+    acc_power_3 <= acc_power_2;
+    acc_first_3 <= acc_first_2;
+
+    acc_slot_4 <= acc_slot_3;
+    acc_addr_4 <= acc_addr_3;
+    acc_power_4 <= acc_power_3;
+    acc_first_4 <= acc_first_3;
+
+    acc_slot_5 <= acc_slot_4;
+    acc_addr_5 <= acc_addr_4;
+    acc_power_5 <= acc_power_4;
+    acc_first_5 <= acc_first_4;
+    acc_old <= acc_any;
+
+    acc_slot_6 <= acc_slot_5;
+    acc_addr_6 <= acc_addr_5;
+    acc_sum <= acc_first_5 ? acc_power_5 : saturate(acc_old, acc_power_5);
+
+    // loaded only with a read, which also keeps them apart from the copies in the search
+    if (rd_en) begin
+      rd_slot_1 <= rd_slot;
+      rd_addr_1 <= rd_addr;
+    end
+    for (n = 0; n < SLOTS; n = n + 1)
+      search_select[n] <= rd_en && rd_slot == n[3:0];
+    rd_slot_2 <= rd_slot_1;
+    rd_slot_3 <= rd_slot_2;
+    rd_data <= search_any;
+  end
+
+  function [17:0] saturate;
+    input [17:0] old;
+    input [17:0] power;
+    reg   [18:0] sum;
+    begin
+      sum = {1'b0, old} + {1'b0, power};
+      saturate = sum[18] ? 18'h3ffff : sum[17:0];
+    end
+  endfunction
+
+  // one EBR per slot, read data registered in the fabric
+  genvar j;
+  generate
+    for (j = 0; j < SLOTS; j = j + 1) begin : slot
+      localparam [3:0] INDEX = j;
+      // no collision logic: a read never meets a write of the same address, since an
+      // address comes back only after 9,216 cycles and the search reads busy slots only
+      (* no_rw_check *)
+      reg  [17:0] profile [0:1023];
+      reg  [17:0] ebr_data;
+      reg  [17:0] word;
+      reg  [17:0] search_word;
+      reg  [17:0] acc_word;
+      wire [9:0]  read_addr = search_select[j] ? rd_addr_1 : acc_addr_1;
+
+      always @(posedge clk) begin
+        if (acc_valid_6 && acc_slot_6 == INDEX)
+          profile[acc_addr_6] <= acc_sum;
+        ebr_data <= profile[read_addr];
+        word <= ebr_data;
+        search_word <= (rd_en_3 && rd_slot_3 == INDEX) ? word : 18'd0;
+        acc_word <= (acc_slot_3 == INDEX) ? word : 18'd0;
+      end
+
+      assign search_words[18*j +: 18] = search_word;
+      assign acc_words[18*j +: 18] = acc_word;
+    end
+    for (j = SLOTS; j < 16; j = j + 1) begin : spare
+      assign search_words[18*j +: 18] = 18'd0;
+      assign acc_words[18*j +: 18] = 18'd0;
+    end
+  endgenerate
+
+  // slot flags: accumulated in a record, then busy until searched
+  reg [1:0]  acc_record_1;
+  reg [15:0] filled;
+  reg [1:0]  filled_record [0:15];
+  reg [15:0] ended;
+  reg [15:0] done_mask;
+  reg        done;
+  reg [3:0]  done_index;
+  integer s;
+
+  always @* begin
+    for (s = 0; s < 16; s = s + 1) begin
+      ended[s] = (s < SLOTS) && filled[s] && filled_record[s] == occ_end_record;
+      done_mask[s] = done && done_index == s[3:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    done <= slot_done && !rst;
+    done_index <= slot_done_index;
+  end
+
+  always @(posedge clk) begin
+    acc_record_1 <= acc_record;
+    if (rst) begin
+      filled <= 16'd0;
+      slot_busy <= 16'd0;
+    end else begin
+      filled <= filled & ~done_mask;
+      if (acc_valid_1 && acc_first_1) begin
+        filled[acc_slot_1] <= 1'b1;
+        filled_record[acc_slot_1] <= acc_record_1;
+      end
+      slot_busy <= (slot_busy & ~done_mask) | (occ_end ? ended : 16'd0);
+    end
+  end
+
+  // ended occasions waiting for the search
+  reg [17:0] queue [0:3];
+  reg [2:0]  queue_write;
+  reg [2:0]  queue_read;
+
+  assign occ_valid = (queue_write != queue_read);
+  assign occ_record = queue[queue_read[1:0]][17:16];
+  assign occ_slots = queue[queue_read[1:0]][15:0];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+    end else begin
+      if (occ_end) begin
+        queue[queue_write[1:0]] <= {occ_end_record, ended};
+        queue_write <= queue_write + 1'b1;
+      end
+      if (occ_pop && occ_valid)
+        queue_read <= queue_read + 1'b1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // an address comes back only after the other hypotheses of the engine
+  localparam REVISIT = 9216;
+  integer last_visit [0:16*1024-1];
+  integer cycle;
+  integer a;
+
+  initial begin
+    cycle = 0;
+    for (a = 0; a < 16 * 1024; a = a + 1)
+      last_visit[a] = -REVISIT;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst) begin
+      if (acc_valid) begin
+        if ({28'd0, acc_slot} >= SLOTS) begin
+          $display("%m: accumulation into slot %0d of %0d at %0t", acc_slot, SLOTS, $time);
+          $fatal(1);
+        end
+        if (cycle - last_visit[{acc_slot, acc_addr}] < REVISIT) begin
+          $display("%m: slot %0d address %0d revisited after %0d cycles at %0t", acc_slot,
+                   acc_addr, cycle - last_visit[{acc_slot, acc_addr}], $time);
+          $fatal(1);
+        end
+        last_visit[{acc_slot, acc_addr}] <= cycle;
+        if (slot_busy[acc_slot]) begin
+          $display("%m: accumulation into busy slot %0d at %0t", acc_slot, $time);
+          $fatal(1);
+        end
+        if (!acc_first && (!filled[acc_slot] || filled_record[acc_slot] != acc_record)) begin
+          $display("%m: slot %0d added to without a first write of record %0d at %0t",
+                   acc_slot, acc_record, $time);
+          $fatal(1);
+        end
+      end
+      if (rd_en && !slot_busy[rd_slot]) begin
+        $display("%m: search read of slot %0d, which is not busy, at %0t", rd_slot, $time);
+        $fatal(1);
+      end
+      if (rd_en_1 && acc_valid_1 && rd_slot_1 == acc_slot_1) begin
+        $display("%m: slot %0d read by the search during accumulation at %0t", rd_slot_1, $time);
+        $fatal(1);
+      end
+      if (occ_end && queue_write - queue_read == 3'd4) begin
+        $display("%m: occasion queue overflow at %0t", $time);
+        $fatal(1);
+      end
+      if (done && !slot_busy[done_index]) begin
+        $display("%m: slot %0d released while not busy at %0t", done_index, $time);
+        $fatal(1);
+      end
+    end
+  end
+`endif
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire unused = acc_end;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
