@@ -1,0 +1,788 @@
+module prach_top #(
+    parameter integer OFFSETS = 21
+) (
+    input  wire        link_a_fclk,
+    input  wire        link_a_frame,
+    input  wire [7:0]  link_a_data,
+    input  wire        link_b_fclk,
+    input  wire        link_b_frame,
+    input  wire [7:0]  link_b_data,
+
+    input  wire        ref_clk,
+
+    output wire        sdram_ck,
+    output wire        sdram_cke,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire [1:0]  sdram_ba,
+    output wire [12:0] sdram_a,
+    output wire [3:0]  sdram_dqm,
+    inout  wire [31:0] sdram_dq,
+
+    output wire        rgmii_txc,
+    output wire        rgmii_tx_ctl,
+    output wire [3:0]  rgmii_txd,
+    input  wire        rgmii_rxc,
+    input  wire        rgmii_rx_ctl,
+    input  wire [3:0]  rgmii_rxd,
+    output wire        mdc,
+    inout  wire        mdio,
+    output wire        phy_reset_n,
+    input  wire        phy_int_n,
+
+    input  wire        spi_sclk,
+    input  wire        spi_cs_n,
+    input  wire        spi_mosi,
+    output wire        spi_miso,
+    output wire        host_irq_n,
+    output wire [3:0]  led,
+
+    output wire        flash_cs_n,
+    output wire        flash_mosi,
+    input  wire        flash_miso
+);
+
+    // clocks
+    wire dsp_clk;
+    wire eth_tx_clk;
+    wire eth_txc_clk;
+    wire sdram_clk;
+    wire sdram_clk_out;
+    wire dsp_locked;
+    wire io_locked;
+
+    clock_gen clocks (
+        .ref_clk       (ref_clk),
+        .dsp_clk       (dsp_clk),
+        .eth_tx_clk    (eth_tx_clk),
+        .eth_txc_clk   (eth_txc_clk),
+        .sdram_clk     (sdram_clk),
+        .sdram_clk_out (sdram_clk_out),
+        .dsp_locked    (dsp_locked),
+        .io_locked     (io_locked)
+    );
+
+    // power-on reset, counted on the reference clock
+    /* verilator lint_off PROCASSINIT */
+    reg [11:0] por_count = 12'd0;
+    /* verilator lint_on PROCASSINIT */
+    wire       por = ~por_count[11];
+
+    always @(posedge ref_clk)
+        if (por)
+            por_count <= por_count + 12'd1;
+
+    // domain resets
+    wire [5:0] domain_reset;
+    wire       dsp_rst;
+    wire       control_rst;
+    wire       eth_tx_rst;
+
+    reset_sync control_reset (.clk(dsp_clk), .arst(por | ~dsp_locked), .rst(control_rst));
+    reset_sync dsp_reset (.clk(dsp_clk), .arst(por | ~dsp_locked | domain_reset[5]), .rst(dsp_rst));
+    reset_sync eth_tx_reset (.clk(eth_tx_clk), .arst(por | ~io_locked | domain_reset[2]), .rst(eth_tx_rst));
+
+    // link groups
+    wire [1:0]   link_clk;
+    wire [1:0]   link_rst;
+    wire [1:0]   link_alive;
+    wire [1:0]   link_locked;
+    wire [1:0]   link_failed;
+    wire [1:0]   link_reset;
+    wire [1:0]   eclk_stop;
+    wire [1:0]   gear_reset;
+    wire [1:0]   delay_load;
+    wire [125:0] delay_taps;
+    wire [1:0]   delay_done;
+    wire [1:0]   sample_valid;
+    wire [127:0] sample_i;
+    wire [127:0] sample_q;
+    wire [1:0]   sample_marker;
+    wire [1:0]   error_req;
+    wire [31:0]  error_counts;
+    wire [1:0]   error_busy;
+    wire [1:0]   nco_load;
+    wire [63:0]  nco_freq;
+    wire [63:0]  nco_drift;
+    wire [23:0]  nco_index;
+    wire [7:0]   nco_sequence;
+    wire [1:0]   nco_applied;
+    wire [7:0]   nco_applied_sequence;
+    wire [1:0]   nco_applied_busy;
+    wire [1:0]   fifo_rd_en;
+    wire [69:0]  fifo_rd_data;
+    wire [1:0]   fifo_rd_empty;
+
+    wire [1:0]   group_locked;
+    wire [1:0]   group_valid;
+    wire [1:0]   link_lost;
+    wire [31:0]  bad_frame_words;
+    wire [31:0]  marker_errors;
+    wire [63:0]  resyncs;
+    wire [125:0] lane_delay;
+    wire [1:0]   lane_delay_write;
+    wire [1:0]   retune_req;
+    wire [63:0]  retune_freq;
+    wire [63:0]  retune_drift;
+    wire [23:0]  retune_n_apply;
+    wire [1:0]   retune_ack;
+    wire [1:0]   replay_req;
+    wire [1:0]   replay_valid;
+    wire [63:0]  replay_freq;
+    wire [63:0]  replay_drift;
+
+    wire [1:0]  link_fclk  = {link_b_fclk, link_a_fclk};
+    wire [1:0]  link_frame = {link_b_frame, link_a_frame};
+    wire [15:0] link_data  = {link_b_data, link_a_data};
+
+    genvar g;
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : group
+            link_rx receiver (
+                .clk_in        (link_fclk[g]),
+                .frame_in      (link_frame[g]),
+                .data_in       (link_data[8*g +: 8]),
+                .eclk_stop     (eclk_stop[g]),
+                .gear_reset    (gear_reset[g]),
+                .link_reset    (link_reset[g]),
+                .link_clk      (link_clk[g]),
+                .link_rst      (link_rst[g]),
+                .alive         (link_alive[g]),
+                .delay_load    (delay_load[g]),
+                .delay_taps    (delay_taps[63*g +: 63]),
+                .delay_done    (delay_done[g]),
+                .sample_valid  (sample_valid[g]),
+                .sample_i      (sample_i[64*g +: 64]),
+                .sample_q      (sample_q[64*g +: 64]),
+                .sample_marker (sample_marker[g]),
+                .locked        (link_locked[g]),
+                .failed        (link_failed[g]),
+                .error_req     (error_req[g]),
+                .error_counts  (error_counts[16*g +: 16]),
+                .error_busy    (error_busy[g])
+            );
+
+            frontend front (
+                .link_clk                (link_clk[g]),
+                .link_rst                (link_rst[g]),
+                .sample_valid            (sample_valid[g]),
+                .sample_i                (sample_i[64*g +: 64]),
+                .sample_q                (sample_q[64*g +: 64]),
+                .sample_marker           (sample_marker[g]),
+                .retune_load             (nco_load[g]),
+                .retune_freq             (nco_freq[32*g +: 32]),
+                .retune_drift            (nco_drift[32*g +: 32]),
+                .retune_index            (nco_index[12*g +: 12]),
+                .retune_sequence         (nco_sequence[4*g +: 4]),
+                .retune_applied          (nco_applied[g]),
+                .retune_applied_sequence (nco_applied_sequence[4*g +: 4]),
+                .retune_applied_busy     (nco_applied_busy[g]),
+                .dsp_clk                 (dsp_clk),
+                .dsp_rst                 (dsp_rst),
+                .fifo_rd_en              (fifo_rd_en[g]),
+                .fifo_rd_data            (fifo_rd_data[35*g +: 35]),
+                .fifo_rd_empty           (fifo_rd_empty[g])
+            );
+
+            link_supervisor supervisor (
+                .clk                          (dsp_clk),
+                .rst                          (dsp_rst),
+                .restart                      (domain_reset[g]),
+                .lane_delay                   (lane_delay[63*g +: 63]),
+                .lane_delay_write             (lane_delay_write[g]),
+                .group_locked                 (group_locked[g]),
+                .group_valid                  (group_valid[g]),
+                .link_lost                    (link_lost[g]),
+                .bad_frame_words              (bad_frame_words[16*g +: 16]),
+                .marker_errors                (marker_errors[16*g +: 16]),
+                .resyncs                      (resyncs[32*g +: 32]),
+                .retune_req                   (retune_req[g]),
+                .retune_freq                  (retune_freq[32*g +: 32]),
+                .retune_drift                 (retune_drift[32*g +: 32]),
+                .retune_index                 (retune_n_apply[12*g +: 12]),
+                .retune_ack                   (retune_ack[g]),
+                .retune_applied               (),
+                .replay_req                   (replay_req[g]),
+                .replay_valid                 (replay_valid[g]),
+                .replay_freq                  (replay_freq[32*g +: 32]),
+                .replay_drift                 (replay_drift[32*g +: 32]),
+                .link_clk                     (link_clk[g]),
+                .link_rst                     (link_rst[g]),
+                .link_alive                   (link_alive[g]),
+                .link_locked                  (link_locked[g]),
+                .link_failed                  (link_failed[g]),
+                .link_reset                   (link_reset[g]),
+                .eclk_stop                    (eclk_stop[g]),
+                .gear_reset                   (gear_reset[g]),
+                .link_delay_load              (delay_load[g]),
+                .link_delay_taps              (delay_taps[63*g +: 63]),
+                .link_delay_done              (delay_done[g]),
+                .link_retune_load             (nco_load[g]),
+                .link_retune_freq             (nco_freq[32*g +: 32]),
+                .link_retune_drift            (nco_drift[32*g +: 32]),
+                .link_retune_index            (nco_index[12*g +: 12]),
+                .link_retune_sequence         (nco_sequence[4*g +: 4]),
+                .link_retune_applied          (nco_applied[g]),
+                .link_retune_applied_sequence (nco_applied_sequence[4*g +: 4]),
+                .link_retune_applied_busy     (nco_applied_busy[g]),
+                .link_error_req               (error_req[g]),
+                .link_error_counts            (error_counts[16*g +: 16]),
+                .link_error_busy              (error_busy[g])
+            );
+        end
+    endgenerate
+
+    // host port and registers
+    wire [14:0] bus_addr;
+    wire [31:0] bus_wdata;
+    wire        bus_we;
+    wire        bus_re;
+    wire [31:0] bus_rdata;
+    wire        miso;
+    wire        miso_oe;
+    wire        host_irq;
+
+    spi_slave host_port (
+        .clk         (dsp_clk),
+        .rst         (dsp_rst),
+        .spi_sclk    (spi_sclk),
+        .spi_cs_n    (spi_cs_n),
+        .spi_mosi    (spi_mosi),
+        .spi_miso    (miso),
+        .spi_miso_oe (miso_oe),
+        .bus_addr    (bus_addr),
+        .bus_wdata   (bus_wdata),
+        .bus_we      (bus_we),
+        .bus_re      (bus_re),
+        .bus_rdata   (bus_rdata)
+    );
+
+    assign spi_miso   = miso_oe ? miso : 1'bz;
+    assign host_irq_n = host_irq ? 1'b0 : 1'bz;
+
+    wire [10:0]  sched_period;
+    wire [31:0]  sched_start;
+    wire [4:0]   sched_length;
+    wire [63:0]  sched_sequence;
+    wire [7:0]   shadow_addr;
+    wire         shadow_stall;
+    wire [31:0]  shadow_data;
+    wire         commit_req;
+    wire         commit_busy;
+    wire [31:0]  commit_status;
+    wire         commit_done;
+    wire [31:0]  occasion_ms;
+    wire         schedule_running;
+    wire [31:0]  dropped_count;
+    wire         occasion_dropped;
+    wire         mac_enable;
+    wire [47:0]  board_mac;
+    wire [47:0]  host_mac;
+    wire [31:0]  board_ip;
+    wire [31:0]  host_ip;
+    wire [15:0]  report_port;
+    wire [15:0]  readout_port;
+    wire [31:0]  reports_sent;
+    wire         report_counted;
+
+    regfile #(.OFFSETS(OFFSETS)) registers (
+        .clk              (dsp_clk),
+        .rst              (dsp_rst),
+        .por_rst          (control_rst),
+        .bus_addr         (bus_addr),
+        .bus_wdata        (bus_wdata),
+        .bus_we           (bus_we),
+        .bus_re           (bus_re),
+        .bus_rdata        (bus_rdata),
+        .link_locked      (group_locked),
+        .group_valid      (group_valid),
+        .pll_locked       ({io_locked, dsp_locked}),
+        .schedule_running (schedule_running),
+        .occasion_ms      (occasion_ms),
+        .link_a_errors    ({marker_errors[15:0], bad_frame_words[15:0]}),
+        .link_a_resyncs   (resyncs[31:0]),
+        .link_b_errors    ({marker_errors[31:16], bad_frame_words[31:16]}),
+        .link_b_resyncs   (resyncs[63:32]),
+        .reports_sent     (reports_sent),
+        .dropped_count    (dropped_count),
+        .report_sent      (report_counted),
+        .commit_done      (commit_done),
+        .link_lost        (link_lost),
+        .occasion_dropped (occasion_dropped),
+        .host_irq         (host_irq),
+        .domain_reset     (domain_reset),
+        .sched_period     (sched_period),
+        .sched_start      (sched_start),
+        .sched_length     (sched_length),
+        .sched_sequence   (sched_sequence),
+        .commit_req       (commit_req),
+        .commit_busy      (commit_busy),
+        .commit_status    (commit_status),
+        .shadow_addr      (shadow_addr),
+        .shadow_stall     (shadow_stall),
+        .shadow_data      (shadow_data),
+        .lane_delay_a     (lane_delay[62:0]),
+        .lane_delay_b     (lane_delay[125:63]),
+        .lane_delay_write (lane_delay_write),
+        .mac_enable       (mac_enable),
+        .board_mac        (board_mac),
+        .host_mac         (host_mac),
+        .board_ip         (board_ip),
+        .host_ip          (host_ip),
+        .report_port      (report_port),
+        .readout_port     (readout_port),
+        .readout_first    (),
+        .readout_count    (),
+        .readout_mask     (),
+        .capture_freeze   (),
+        .readout_req      (),
+        .readout_busy     (1'b0)
+    );
+
+    // occasion timing and records
+    wire [1:0]   ms_marker;
+    wire [3:0]   rec_valid;
+    wire         rec_fill;
+    wire [1:0]   rec_fill_id;
+    wire         rec_free;
+    wire [1:0]   rec_free_id;
+    wire [39:0]  rec_v0;
+    wire [39:0]  rec_v1;
+    wire [39:0]  rec_ncs;
+    wire [15:0]  rec_step;
+    wire [19:0]  rec_repetitions;
+    wire [63:0]  rec_threshold;
+    wire [255:0] rec_mask;
+    wire [19:0]  rec_power_shift;
+    wire [15:0]  rec_beam;
+    wire [127:0] rec_occasion;
+    wire [127:0] rec_start_ms;
+    wire         occasion_close;
+    wire [1:0]   occasion_close_id;
+    wire [1:0]   arm_valid;
+    wire [23:0]  arm_delay;
+    wire [3:0]   arm_record;
+    wire [1:0]   arm_last;
+    wire [7:0]   arm_stream_valid;
+
+    occasion_ctrl #(.OFFSETS(OFFSETS)) occasions (
+        .clk               (dsp_clk),
+        .rst               (dsp_rst),
+        .ms_marker         (ms_marker),
+        .group_locked      (group_locked),
+        .stream_valid      ({{4{group_valid[1]}}, {4{group_valid[0]}}}),
+        .sched_period      (sched_period),
+        .sched_start       (sched_start),
+        .sched_length      (sched_length),
+        .sched_sequence    (sched_sequence),
+        .shadow_addr       (shadow_addr),
+        .shadow_stall      (shadow_stall),
+        .shadow_data       (shadow_data),
+        .commit_req        (commit_req),
+        .commit_busy       (commit_busy),
+        .commit_status     (commit_status),
+        .commit_done       (commit_done),
+        .occasion_ms       (occasion_ms),
+        .schedule_running  (schedule_running),
+        .dropped_count     (dropped_count),
+        .occasion_dropped  (occasion_dropped),
+        .rec_valid         (rec_valid),
+        .rec_fill          (rec_fill),
+        .rec_fill_id       (rec_fill_id),
+        .rec_free          (rec_free),
+        .rec_free_id       (rec_free_id),
+        .occasion_close    (occasion_close),
+        .occasion_close_id (occasion_close_id),
+        .rec_v0            (rec_v0),
+        .rec_v1            (rec_v1),
+        .rec_ncs           (rec_ncs),
+        .rec_step          (rec_step),
+        .rec_repetitions   (rec_repetitions),
+        .rec_threshold     (rec_threshold),
+        .rec_mask          (rec_mask),
+        .rec_power_shift   (rec_power_shift),
+        .rec_beam          (rec_beam),
+        .rec_occasion      (rec_occasion),
+        .rec_start_ms      (rec_start_ms),
+        .arm_valid         (arm_valid),
+        .arm_delay         (arm_delay),
+        .arm_record        (arm_record),
+        .arm_last          (arm_last),
+        .arm_stream_valid  (arm_stream_valid),
+        .retune_req        (retune_req),
+        .retune_freq       (retune_freq),
+        .retune_drift      (retune_drift),
+        .retune_n_apply    (retune_n_apply),
+        .retune_ack        (retune_ack),
+        .replay_req        (replay_req),
+        .replay_valid      (replay_valid),
+        .replay_freq       (replay_freq),
+        .replay_drift      (replay_drift)
+    );
+
+    // window rings, extraction and bin store
+    wire [7:0]   win_done;
+    wire [15:0]  win_record;
+    wire [7:0]   win_last_rep;
+    wire [7:0]   win_valid;
+    wire [23:0]  win_block;
+    wire [7:0]   win_take;
+    wire [2:0]   ring_stream;
+    wire [2:0]   ring_block;
+    wire [10:0]  ring_sample;
+    wire [31:0]  ring_data;
+
+    window_rings rings (
+        .clk              (dsp_clk),
+        .rst              (dsp_rst),
+        .fifo_rd_en       (fifo_rd_en),
+        .fifo_rd_data     (fifo_rd_data),
+        .fifo_rd_empty    (fifo_rd_empty),
+        .group_valid      (group_valid),
+        .ms_marker        (ms_marker),
+        .arm_valid        (arm_valid),
+        .arm_delay        (arm_delay),
+        .arm_record       (arm_record),
+        .arm_last         (arm_last),
+        .arm_stream_valid (arm_stream_valid),
+        .win_done         (win_done),
+        .win_record       (win_record),
+        .win_last_rep     (win_last_rep),
+        .win_valid        (win_valid),
+        .win_block        (win_block),
+        .win_take         (win_take),
+        .win_dropped      (),
+        .ring_stream      (ring_stream),
+        .ring_block       (ring_block),
+        .ring_sample      (ring_sample),
+        .ring_data        (ring_data),
+        .tap_valid        (),
+        .tap_stream       (),
+        .tap_index        (),
+        .tap_data         (),
+        .tap_group_valid  ()
+    );
+
+    wire         claim;
+    wire [2:0]   claim_stream;
+    wire [1:0]   claim_record;
+    wire         claim_valid;
+    wire         claim_last_rep;
+    wire         bin_write;
+    wire [2:0]   bin_write_stream;
+    wire [9:0]   bin_write_address;
+    wire [33:0]  bin_write_data;
+    wire         bin_complete;
+    wire [2:0]   bin_complete_stream;
+    wire [7:0]   bins_held;
+    wire [7:0]   bins_ready;
+    wire [15:0]  bins_record;
+    wire [7:0]   bins_valid;
+    wire [7:0]   bins_last_rep;
+    wire [7:0]   bins_release;
+    wire [11:0]  rd_stream;
+    wire [39:0]  rd_addr;
+    wire [3:0]   rd_active;
+    wire [135:0] rd_data;
+
+    extraction extract (
+        .clk             (dsp_clk),
+        .rst             (dsp_rst),
+        .win_done        (win_done),
+        .win_record      (win_record),
+        .win_last_rep    (win_last_rep),
+        .win_valid       (win_valid),
+        .win_block       (win_block),
+        .win_take        (win_take),
+        .ring_stream     (ring_stream),
+        .ring_block      (ring_block),
+        .ring_sample     (ring_sample),
+        .ring_data       (ring_data),
+        .bins_held       (bins_held),
+        .claim           (claim),
+        .claim_stream    (claim_stream),
+        .claim_record    (claim_record),
+        .claim_valid     (claim_valid),
+        .claim_last_rep  (claim_last_rep),
+        .write           (bin_write),
+        .write_stream    (bin_write_stream),
+        .write_address   (bin_write_address),
+        .write_data      (bin_write_data),
+        .complete        (bin_complete),
+        .complete_stream (bin_complete_stream)
+    );
+
+    bin_store bin_memory (
+        .clk             (dsp_clk),
+        .rst             (dsp_rst),
+        .claim           (claim),
+        .claim_stream    (claim_stream),
+        .claim_record    (claim_record),
+        .claim_valid     (claim_valid),
+        .claim_last_rep  (claim_last_rep),
+        .write           (bin_write),
+        .write_stream    (bin_write_stream),
+        .write_address   (bin_write_address),
+        .write_data      (bin_write_data),
+        .complete        (bin_complete),
+        .complete_stream (bin_complete_stream),
+        .bins_held       (bins_held),
+        .bins_ready      (bins_ready),
+        .bins_record     (bins_record),
+        .bins_valid      (bins_valid),
+        .bins_last_rep   (bins_last_rep),
+        .bins_release    (bins_release),
+        .rd_stream       (rd_stream),
+        .rd_addr         (rd_addr),
+        .rd_active       (rd_active),
+        .rd_data         (rd_data)
+    );
+
+    // contribution of each stream to each record
+    wire [31:0] rec_streams_all;
+    wire [3:0]  rec_streams_any_invalid;
+
+    stream_summary summary (
+        .clk                     (dsp_clk),
+        .rst                     (dsp_rst),
+        .rec_fill                (rec_fill),
+        .rec_fill_id             (rec_fill_id),
+        .claim                   (claim),
+        .claim_stream            (claim_stream),
+        .claim_record            (claim_record),
+        .claim_valid             (claim_valid),
+        .rec_streams_all         (rec_streams_all),
+        .rec_streams_any_invalid (rec_streams_any_invalid)
+    );
+
+    // correlation engines, profiles, search and merge
+    wire [63:0] slot_busy;
+    wire [3:0]  acc_valid;
+    wire [15:0] acc_slot;
+    wire [39:0] acc_addr;
+    wire [71:0] acc_power;
+    wire [3:0]  acc_first;
+    wire [7:0]  acc_record;
+    wire [3:0]  acc_end;
+    wire [3:0]  occ_end;
+    wire [7:0]  occ_end_record;
+
+    engine_array #(.OFFSETS(OFFSETS)) engines (
+        .clk             (dsp_clk),
+        .rst             (dsp_rst),
+        .bins_ready      (bins_ready),
+        .bins_record     (bins_record),
+        .bins_valid      (bins_valid),
+        .bins_last_rep   (bins_last_rep),
+        .bins_release    (bins_release),
+        .rd_stream       (rd_stream),
+        .rd_addr         (rd_addr),
+        .rd_active       (rd_active),
+        .rd_data         (rd_data),
+        .rec_v0          (rec_v0),
+        .rec_v1          (rec_v1),
+        .rec_step        (rec_step),
+        .rec_power_shift (rec_power_shift),
+        .slot_busy       (slot_busy),
+        .acc_valid       (acc_valid),
+        .acc_slot        (acc_slot),
+        .acc_addr        (acc_addr),
+        .acc_power       (acc_power),
+        .acc_first       (acc_first),
+        .acc_record      (acc_record),
+        .acc_end         (acc_end),
+        .occ_end         (occ_end),
+        .occ_end_record  (occ_end_record)
+    );
+
+    // an occasion closed without its last windows ends in every engine's
+    // search as if the engines had finished it; it waits a cycle if an
+    // engine ends an occasion at the same time
+    reg        close_pending;
+    reg  [1:0] close_pending_id;
+    wire       close_now = close_pending && occ_end == 4'd0;
+    wire [3:0] search_occ_end = occ_end | {4{close_now}};
+    wire [7:0] search_occ_end_record = close_now ? {4{close_pending_id}} : occ_end_record;
+
+    always @(posedge dsp_clk)
+        if (dsp_rst) begin
+            close_pending <= 1'b0;
+            close_pending_id <= 2'd0;
+        end else if (occasion_close) begin
+            close_pending <= 1'b1;
+            close_pending_id <= occasion_close_id;
+        end else if (close_now) begin
+            close_pending <= 1'b0;
+        end
+
+    wire        rpt_valid;
+    wire [31:0] rpt_data;
+    wire        rpt_last;
+    wire        rpt_ready;
+
+    search_array #(.OFFSETS(OFFSETS)) search (
+        .clk                     (dsp_clk),
+        .rst                     (dsp_rst),
+        .acc_valid               (acc_valid),
+        .acc_slot                (acc_slot),
+        .acc_addr                (acc_addr),
+        .acc_power               (acc_power),
+        .acc_first               (acc_first),
+        .acc_record              (acc_record),
+        .acc_end                 (acc_end),
+        .occ_end                 (search_occ_end),
+        .occ_end_record          (search_occ_end_record),
+        .slot_busy               (slot_busy),
+        .rec_v0                  (rec_v0),
+        .rec_v1                  (rec_v1),
+        .rec_ncs                 (rec_ncs),
+        .rec_step                (rec_step),
+        .rec_repetitions         (rec_repetitions),
+        .rec_threshold           (rec_threshold),
+        .rec_mask                (rec_mask),
+        .rec_beam                (rec_beam),
+        .rec_occasion            (rec_occasion),
+        .rec_start_ms            (rec_start_ms),
+        .rec_streams_all         (rec_streams_all),
+        .rec_streams_any_invalid (rec_streams_any_invalid),
+        .occasion_dropped        (occasion_dropped),
+        .rpt_valid               (rpt_valid),
+        .rpt_data                (rpt_data),
+        .rpt_last                (rpt_last),
+        .rpt_ready               (rpt_ready),
+        .rec_free                (rec_free),
+        .rec_free_id             (rec_free_id)
+    );
+
+    // ethernet transmit
+    wire        report_available;
+    wire [7:0]  report_words;
+    wire        report_valid;
+    wire [31:0] report_data;
+    wire        report_last;
+    wire        report_ready;
+    wire        report_open;
+    wire        report_sent;
+    wire        tx_en;
+    wire        tx_er;
+    wire [7:0]  tx_data;
+
+    report_path reports (
+        .dsp_clk          (dsp_clk),
+        .dsp_rst          (dsp_rst),
+        .rpt_valid        (rpt_valid),
+        .rpt_data         (rpt_data),
+        .rpt_last         (rpt_last),
+        .rpt_ready        (rpt_ready),
+        .reports_sent     (reports_sent),
+        .report_counted   (report_counted),
+        .eth_clk          (eth_tx_clk),
+        .report_available (report_available),
+        .report_words     (report_words),
+        .report_valid     (report_valid),
+        .report_data      (report_data),
+        .report_last      (report_last),
+        .report_ready     (report_ready),
+        .report_open      (report_open),
+        .report_sent      (report_sent)
+    );
+
+    eth_tx transmit (
+        .clk              (eth_tx_clk),
+        .rst              (eth_tx_rst),
+        .enable           (mac_enable),
+        .board_mac        (board_mac),
+        .host_mac         (host_mac),
+        .board_ip         (board_ip),
+        .host_ip          (host_ip),
+        .report_port      (report_port),
+        .readout_port     (readout_port),
+        .report_available (report_available),
+        .report_words     (report_words),
+        .report_valid     (report_valid),
+        .report_data      (report_data),
+        .report_last      (report_last),
+        .report_ready     (report_ready),
+        .report_open      (report_open),
+        .report_sent      (report_sent),
+        .rdo_valid        (1'b0),
+        .rdo_data         (32'd0),
+        .rdo_last         (1'b0),
+        .rdo_ready        (),
+        .rdo_words        (9'd0),
+        .rdo_block        (32'd0),
+        .rdo_first_sample (16'd0),
+        .rdo_stream_mask  (8'd0),
+        .rdo_flags        (8'd0),
+        .arp_request      (1'b0),
+        .tx_en            (tx_en),
+        .tx_er            (tx_er),
+        .tx_data          (tx_data)
+    );
+
+    rgmii_tx rgmii (
+        .clk          (eth_tx_clk),
+        .clk90        (eth_txc_clk),
+        .rst          (eth_tx_rst),
+        .tx_en        (tx_en),
+        .tx_er        (tx_er),
+        .tx_data      (tx_data),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_txd    (rgmii_txd)
+    );
+
+    // phy control: out of reset once the dsp domain runs
+    reg phy_release;
+
+    always @(posedge dsp_clk)
+        if (dsp_rst)
+            phy_release <= 1'b0;
+        else
+            phy_release <= 1'b1;
+
+    assign phy_reset_n = phy_release;
+    assign mdc  = 1'b0;
+    assign mdio = 1'bz;
+
+    // status leds
+    reg [22:0] blink;
+
+    always @(posedge dsp_clk)
+        if (dsp_rst)
+            blink <= 23'd0;
+        else if (report_counted)
+            blink <= {23{1'b1}};
+        else if (blink != 23'd0)
+            blink <= blink - 23'd1;
+
+    assign led = {blink[22], dsp_locked, group_locked[1], group_locked[0]};
+
+    // sdram, capture not built: bus idle, chip deselected
+    assign sdram_ck    = 1'b0;
+    assign sdram_cke   = 1'b0;
+    assign sdram_cs_n  = 1'b1;
+    assign sdram_ras_n = 1'b1;
+    assign sdram_cas_n = 1'b1;
+    assign sdram_we_n  = 1'b1;
+    assign sdram_ba    = 2'b00;
+    assign sdram_a     = 13'd0;
+    assign sdram_dqm   = 4'hf;
+    assign sdram_dq    = 32'bz;
+
+    // configuration flash, update bridge not built: deselected
+    assign flash_cs_n = 1'b1;
+    assign flash_mosi = 1'b0;
+
+    USRMCLK flash_clock (.USRMCLKI(1'b0), .USRMCLKTS(1'b1));
+
+    // inputs of units not built yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, rgmii_rxc, rgmii_rx_ctl, rgmii_rxd, phy_int_n, flash_miso,
+                    sdram_clk, sdram_clk_out, sdram_dq, mdio, rec_valid,
+                    domain_reset[4:3]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
