@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Place and route the synthesized design on several seeds side by side."""
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
+
+
+def run_seed(args, seed):
+    out = os.path.join(args.out, f"seed{seed}")
+    os.makedirs(out, exist_ok=True)
+    command = ["nextpnr-ecp5", *DEVICE, "--json", args.json, "--lpf", args.lpf,
+               "--seed", str(seed), "--placer", args.placer,
+               "--textcfg", os.path.join(out, "prach_top.config"),
+               "--write", os.path.join(out, "routed.json"),
+               "--report", os.path.join(out, "report.json"),
+               "--log", os.path.join(out, "nextpnr.log")]
+    if args.allow_fail:
+        command.append("--timing-allow-fail")
+    with open(os.path.join(out, "command.txt"), "w") as f:
+        f.write(" ".join(command) + "\n")
+    result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    return seed, result.returncode, out
+
+
+def summarize(seed, code, out):
+    report = os.path.join(out, "report.json")
+    line = {"seed": seed, "exit": code, "fmax": {}, "met": False}
+    if not os.path.exists(report):
+        return line
+    data = json.load(open(report))
+    met = True
+    for clock, figures in sorted(data.get("fmax", {}).items()):
+        achieved, target = figures["achieved"], figures["constraint"]
+        line["fmax"][clock] = (round(achieved, 2), round(target, 2))
+        met &= achieved >= target
+    line["met"] = met and code == 0
+    log = open(os.path.join(out, "nextpnr.log")).read()
+    line["hold_violations"] = len(re.findall(r"hold violation", log, re.I))
+    return line
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--lpf", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seeds", nargs="+", type=int, required=True)
+    parser.add_argument("--placer", default="static")
+    parser.add_argument("--allow-fail", action="store_true")
+    args = parser.parse_args()
+
+    with ThreadPoolExecutor(len(args.seeds)) as pool:
+        results = list(pool.map(lambda s: run_seed(args, s), args.seeds))
+
+    lines = [summarize(*r) for r in results]
+    with open(os.path.join(args.out, "summary.json"), "w") as f:
+        json.dump(lines, f, indent=1)
+    for line in lines:
+        print(json.dumps(line))
+    committed = lines[0]
+    others = [line["met"] for line in lines[1:]]
+    if not committed["met"] or not any(others):
+        print("pnr: timing not met on the committed seed and at least one other", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
