@@ -1,0 +1,378 @@
+Verification
+============
+
+The top-level testbench drives the real top level, ``prach_top``, at its pins
+and checks every report datagram against the bit-exact model. Link stimulus
+and expected reports both come from the model package, so the testbench holds
+no reference values of its own. The vendor primitives are simulated with the
+behavioural models in ``sim/primitives``.
+
+Testbench
+---------
+
+The bench is built with Verilator 5 (``--binary --timing``), so that the
+asynchronous clocks and the lane timing are plain SystemVerilog delays. A
+Python driver writes the stimulus and a command script for each case, runs
+the simulation and compares what was seen on the pins with the model.
+
+==============================  ==============================================
+File                            Content
+==============================  ==============================================
+``tests/top/tb_top.sv``         clocks, pins, design instance and the command
+                                interpreter
+``tests/top/link_source.sv``    lane-level source of one link group
+``tests/top/spi_host.sv``       register port host
+``tests/model_rgmii/``          RGMII receiver, decodes frames on both edges
+                                of ``rgmii_txc``
+``tests/top/probes.sv``         transform counter bound to every
+                                ``fft_r22sdf``
+``tests/top/harness.py``        stimulus, command script, expected reports and
+                                comparison
+``tests/top/test_top.py``       pytest driver
+``tests/cases/top/*.json``      case descriptions
+``tests/top/stub/``             stand-in top level for the bench itself
+``tests/top/x_check/``          four-state run in Icarus Verilog
+``tests/top/coverage.py``       line coverage of ``rtl/``
+==============================  ==============================================
+
+Clocks and links
+~~~~~~~~~~~~~~~~
+
+``ref_clk`` runs at 25 MHz and ``rgmii_rxc`` at 125 MHz. Each link source
+has its own forwarded clock of 245.76 MHz with a frequency offset in ppm, and
+link B can swing between two offsets that change at every marker. Group B
+starts at a set skew after group A, which places its markers that far behind
+A's.
+
+A link source reads one line of the generator's link file per sample period
+(frame word, then data lanes 0 to 7) and shifts each word out most
+significant bit first, one bit per clock edge. The data changes a quarter
+clock period before each edge, so every edge is centred in its bit. Edge
+times are computed from the start time and the period, not accumulated, so a
+long run does not drift. Each file begins with 3,072 sample periods of
+``16'hFF00`` frames and zero data (100 us), which covers the power-on reset
+and the receiver lock before the first marker.
+
+================  ============================================================
+Fault             Behaviour at the pins
+================  ============================================================
+clock stop        clock and lanes hold their level, samples keep being consumed
+                  in real time, so the markers stay on the millisecond grid
+clock return      transmission resumes with the sample that is due
+dropout           a stop and return 500 ns apart
+two-bit slip      the last bit is held for two more bit periods before a
+                  chosen sample, which moves every later word boundary
+flipped word      one frame word is sent with a chosen bit inverted
+================  ============================================================
+
+Register port and Ethernet
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SPI host runs mode 0 at 10 MHz with 56-bit frames, samples ``spi_miso``
+on the rising edge and keeps chip select high for at least 200 ns between
+frames (50 ns in a reset sweep). A write can be held before its 56th rising
+edge until the next frame starts on ``rgmii_tx_ctl``, so that a reset lands
+inside a report frame.
+
+The RGMII receiver counts setup and hold times under 1 ns as timing errors
+and writes every frame with its status. The driver then checks the Ethernet,
+IPv4 and UDP headers of each good frame (addresses and ports as programmed,
+identification zero, DF, TTL 64, UDP checksum zero, source port equal to the
+destination port) and decodes the report payload with ``prach.report``. Any
+frame with a bad status, any frame that is not a report and any timing error
+fails the case, except for the frames that a case cuts on purpose.
+
+Command script
+~~~~~~~~~~~~~~
+
+The sequencer in ``tb_top.sv`` runs one command per line and writes an event
+log with the time of every marker, register access, frame end and transform.
+
+=====================================  =======================================
+Command                                Action
+=====================================  =======================================
+``config G FILE PPM SWING``            link file and frequency offset (milli-
+                                       ppm)
+``start G PS``                         start time of link A
+``start_after G J SKEW LEAD PPM``      start link B so that its first marker
+                                       comes ``SKEW`` ps after marker ``J`` of
+                                       link A
+``at_marker G J PS``                   wait for marker ``J`` of a link plus a
+                                       delay
+``write``, ``read``, ``expect``,       register accesses, ``expect`` logs a
+``poll``                               mismatch and ``poll`` a time-out
+``capture_ms``                         read ``OCCASION_MS`` 300 us after a
+                                       link A marker and keep it as the base
+``write_ms ADDR K``                    write base plus ``K``
+``stop``, ``resume``, ``dropout``      link clock faults
+``flip``, ``slip``                     frame word faults, armed for a sample
+``write_on_frame ADDR DATA PS``        a write whose last edge falls ``PS``
+                                       into the next frame
+``reset_sweep D ADDR DATA ...``        trials of a ``RESET`` pulse to domain
+                                       ``D``, each followed by a write started
+                                       a swept time after it and read back
+``mark``, ``end``                      a label in the log, end of the run
+=====================================  =======================================
+
+Expected reports
+~~~~~~~~~~~~~~~~
+
+The link streams are made with ``prach.generator`` (noise at the reference
+level, preambles, Doppler and drift) and written with its link vector writer.
+After the run the driver rebuilds the occasion list from the log and computes
+each report with ``prach.frontend.frontend_fixed`` and
+``prach.detector.run_occasion``.
+
+* The base read by ``capture_ms`` gives the ``occasion_ms`` value of link A's
+  first marker. Group B's number is that of the link A marker nearest to its
+  own, as the specification gives it. At a skew of exactly 0.5 ms both
+  pairings are tried and the better one is kept for the whole run.
+* A record is filled when the group that runs ahead reaches the millisecond
+  before the occasion. Occasions under a commit are those whose fill comes
+  after the commit has finished and before the next accepted commit, and
+  their numbers count from the schedule start. A commit that lands within
+  30 us of a fill is treated as a fault in the case description.
+* An accepted commit must name its first occasion and that occasion's beam in
+  ``COMMIT_STATUS``. A rejected one must give the expected check, occasion and
+  beam. A check between two consecutive occasions (order, spacing) is taken
+  to fail at the later one.
+* A group fault (clock stop, dropout, slip, link reset) lasts until the poll
+  of ``STATUS`` sees the group valid again. Windows that overlap the fault are
+  invalid. A window that starts after the return but was armed before it (at
+  the group's marker before the window) may go either way, because the
+  occasion timing arms windows with the streams valid at the arm point while
+  the clock section uses every window that starts after the return. Windows
+  within 20 us of either edge may also go either way. Each uncertain stretch
+  turns valid at most once, and every such choice is computed.
+* A ``dsp_clk`` reset ends an epoch. Reports of occasions that were still
+  open at the reset are optional, and the set-up that follows starts a new
+  epoch with a new base.
+
+A report must arrive when its deadline (2 ms after the later group's last
+window end) falls inside the run, and every report that arrives must match.
+The latency is taken from the later group's last window end at the pins to
+the end of the frame at the receiver.
+
+Every field is compared exactly, with one exception. After a clock loss or a
+link reset in the middle of an occasion, the later windows of that occasion
+are derotated by the replayed oscillator words. The specification gives the
+replayed frequency but not the phase, nor the sample at which the words take
+effect, so those reports are compared with a tolerance of 2% on the noise sums
+and the peaks. Index, root slot, offset, residual, timing and delay index
+stay exact, and a missing drift advance moves the peaks by much more.
+
+Cases
+-----
+
+Each case is a JSON file in ``tests/cases/top/`` and one pytest test. Times
+are in link A milliseconds from its first marker.
+
+===================  =========================================================
+Case                 Stimulus and checks
+===================  =========================================================
+``a_preambles``      three preambles at different indices, timings and
+                     offsets over two repetitions, link clocks at +35 and
+                     -42 ppm, group B 0.25 ms behind
+``b_back_to_back``   back-to-back occasions at ``WINDOW_SPACING_MIN``, taken
+                     from the specification, with both groups closing
+                     together. One sample less is rejected first (spacing,
+                     occasion 1, beam 1)
+``c_alternating``    two beams every millisecond with different roots, steps
+                     and thresholds. Beam 0 is written while in use, which
+                     changes nothing until the commit, and later occasions
+                     use the new values
+``d_rejected``       an order violation and a beam with step 9 are rejected
+                     and leave the running schedule alone, then a delay drop
+                     from 2,000 to 100 samples with an idle millisecond is
+                     accepted and runs
+``e_full_load``      23 offsets, an occasion every millisecond on all
+                     streams, link B swinging by 50 ppm each millisecond
+                     around a 25 ns skew, so the group closes swap order. The
+                     busiest engine must reach 96 transforms per millisecond
+``f_clock_loss``     link A stopped for 0.5 ms in a seven-repetition occasion
+                     with 35 kHz Doppler, 100 kHz/s drift and lane delays.
+                     Group A must be valid within 10 ms and its later windows
+                     used
+``g_flip``           one flipped frame bit in a link A window, group skew
+                     0.5 ms. ``LINK_A_ERRORS`` rises by one, no resync, no
+                     window lost
+``h_resets_link``    a link A reset and three link B resets in mid-traffic,
+                     each with a register write right after the reset write
+``h_resets_other``   an ``eth_tx_clk`` reset inside a report frame (one frame
+                     cut, its report lost), ``eth_rx_clk`` and ``sdram_clk``
+                     resets, then 24 ``dsp_clk`` resets with a write swept
+                     across the release in 9 ns steps, and a new set-up
+``j_link_faults``    a 500 ns dropout on link B and a two-bit slip on link A,
+                     each group invalid and valid again within 10 ms
+===================  =========================================================
+
+The run times below are wall-clock seconds for the simulation alone and for
+the whole case with the model, with ten cases side by side. Against the
+stand-in top a case is simulated twice.
+
+================  =========  ================  ================
+Case              Simulated  Top, sim / all    Stub, all
+================  =========  ================  ================
+a_preambles       9.1 ms     145 / 177         305
+b_back_to_back    8.1 ms     90 / 122          255
+c_alternating     10.1 ms    139 / 174         355
+d_rejected        12.1 ms    175 / 210         377
+e_full_load       8.1 ms     125 / 154         319
+f_clock_loss      11.1 ms    206 / 243         399
+g_flip            8.1 ms     114 / 149         307
+h_resets_link     9.1 ms     137 / 174         341
+h_resets_other    14.1 ms    210 / 249         392
+j_link_faults     9.1 ms     145 / 180         339
+================  =========  ================  ================
+
+A case description has the fields below. Milliseconds are counted from
+link A's first marker, and beams are given with the fields of the beam table.
+
+==================  ==========================================================
+Field               Content
+==================  ==========================================================
+``offsets``         build parameter, 21 or 23
+``ms``              length of the stimulus and of the run
+``links``           ``a_ppm``, ``b_ppm``, ``b_swing_ppm`` and ``skew_ms``
+``doppler``         frequency and drift applied to every stream
+``lane_delays``     taps written for each group
+``beams``           beam fields, with ``doppler_hz`` and ``drift_hz_s`` turned
+                    into the oscillator words, and ``delay_after`` to place a
+                    beam at ``WINDOW_SPACING_MIN`` after another
+``schedule``        period, start and sequence of the first commit
+``preambles``       beam, preamble index, timing, frequency offset, SNR and
+                    milliseconds of each preamble
+``events``          timed host writes, commits, faults and resets
+``checks``          counter changes, engine load and frames cut on purpose
+==================  ==========================================================
+
+Besides the reports, the cases check the following.
+
+=======================  =====================================================
+Check                    Rule
+=======================  =====================================================
+resynchronization        ``STATUS`` shows the group valid within 10 ms of the
+                         clock's return or the fault
+reset sweep              for ``dsp_clk``, accesses that began in the reset are
+                         ignored and every later one is served, with no
+                         partial write. For every other domain every access
+                         is served
+counters                 changes of the link error, resync and ``DROPPED``
+                         counters between the first commit and the end
+engine load              the busiest correlation engine's transforms in one
+                         link A millisecond, counted at ``out_last`` of every
+                         inverse ``fft_r22sdf``
+run                      the command script reaches its end, no poll times
+                         out and no ``expect`` fails
+=======================  =====================================================
+
+Running
+-------
+
+``make top`` runs ``pytest tests/top``. The cases run side by side,
+``TOP_TB_JOBS`` of them at a time (8 by default). ``TOP_TB_STUB=1`` runs the
+cases and the four-state check against the stand-in top. The build and the
+files of each case are in ``build/top-tb/``, and each case leaves a summary in
+``build/top-tb/summary-CASE.txt``.
+
+``python3 tests/top/coverage.py [CASES]`` builds the bench with
+``--coverage-line``, runs the cases (all by default), merges the data and
+prints the line coverage of every file in ``rtl/``. It exits with an error
+below the target of 90%, and also when a case leaves no coverage data.
+
+Stand-in top
+~~~~~~~~~~~~
+
+``tests/top/stub/prach_top.v`` has the ports of the real top. It decodes the
+lanes on both clock edges with its own aligner, counts setup and hold times
+under 0.9 ns around the link clock edges, logs every word it receives, serves
+the register port, and sends report frames from a list. A case run against it
+takes two simulations. The first gives the log from which the expected
+reports and commit results are computed, and the second replays them at
+0.4 ms after each window end and is checked like the real design. The words
+that the stand-in received must match the stimulus in every locked stretch,
+apart from the flipped frame words and the misaligned words before a lost
+lock. This checks the link source, the SPI host, the frame decoding, the
+millisecond mapping and the comparison.
+
+The bench checks must each be seen to fail once. The tests below alter the
+recorded pin activity of a good run and expect the driver to fail it.
+
+==========================================  ==================================
+Test                                        Altered input
+==========================================  ==================================
+``test_checker_catches_wrong_field``        one bit of a timing field in a
+                                            report frame
+``test_checker_catches_missing_report``     a report frame removed
+``test_checker_catches_late_report``        every frame end 2 ms later
+``test_checker_catches_unparsed_log``       an unparsed line in the event log
+``test_link_check_catches_wrong_word``      one data word of the stimulus
+``test_x_check_catches_planted_unknown``    an LED output driven unknown
+``test_coverage_script_rejects_bad_data``   a coverage file that is not one
+==========================================  ==================================
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``tests/top/x_check/tb_x.v`` runs the top in Icarus Verilog with the links
+idle. It reads ``ID`` until the register port answers, which shows that the
+``dsp_clk`` reset has ended, and from then on checks every control output for
+an unknown value at each change for 60 us (all outputs but ``sdram_dq``, with
+``mdio`` and ``host_irq_n`` pulled up as on the board). One more read of
+``ID`` checks ``spi_miso`` at every sampling edge and the value read. The run
+takes about 75 s.
+
+Results
+-------
+
+The cases were run against the top level with every PLL output enable
+(``ENCLKOP`` to ``ENCLKOS3`` in ``rtl/ecp5/clock_gen.v``) tied high. As the
+tree stands they are tied low, and the ``EHXPLLL`` model gates each output
+with its enable, so no PLL clock runs in simulation, the register port never
+answers and every case fails at its first poll. Either the clock generator
+or the primitive model has to change.
+
+=================  ======  ===================================================
+Case               Result  Finding
+=================  ======  ===================================================
+a_preambles        pass    latency 0.81 ms, 88 transforms per millisecond
+b_back_to_back     pass    latency 1.06 ms, spacing rejection as expected
+c_alternating      pass    latency 0.81 ms
+d_rejected         pass    both rejections as expected
+e_full_load        pass    latency 1.15 ms, 96 transforms per millisecond
+f_clock_loss       pass    group A valid 0.23 ms after the clock returned
+g_flip             pass    one bad frame word counted, no resync
+h_resets_link      fail    see below
+h_resets_other     pass    one report cut, ``dsp_clk`` sweep ignored four
+                           accesses and served the rest
+j_link_faults      fail    see below
+=================  ======  ===================================================
+
+The line coverage of ``rtl/`` over the ten cases, on the same top level, is
+96.5% of 3,868 instrumented lines. The lowest files are ``prach_top.v``
+(85.2%), ``fft_twiddle.v`` (87.9%) and ``eth_tx.v`` (89.5%, the readout and
+padding paths are idle).
+
+Both failures follow a fault of one group in a run with an occasion every
+millisecond (a link A reset, a link B dropout). The occasion after the one
+in progress at the fault sends no report, although the other group's window
+of it is valid, and the occasion two milliseconds later is dropped when the
+faulted group relocks (``DROPPED`` rises by one and a later report carries
+the dropped flag). The first points at the closing of an occasion that has
+one group's window armed and the other's cleared, the second at the renumbering
+of the group at relock moving the fill horizon by one millisecond
+(``SQ_MISS`` in ``rtl/occasion_ctrl.v``).
+
+Not covered
+-----------
+
+* SDRAM capture and readout, the Ethernet receive path, ARP, MDIO and the
+  flash bridge are not built, and their pins are only checked for unknown
+  values.
+* The phase of the oscillator after a replay, as described above.
+* Bit errors on the data lanes, skew between the lanes at the source, and
+  link clock jitter.
+* A change of the group skew during a run, and a relock of a group at a new
+  phase.
+* The bench does not check how long a frame on the wire waits for a report,
+  or the 12-byte gap beyond the receiver's minimum.

@@ -1,0 +1,25 @@
+`timescale 1ns/1ps
+
+// every correlation transform is logged, found by the core's own ports
+module transform_probe #(
+    parameter int LOG2N = 10,
+    parameter int INVERSE = 0
+) (
+    input wire clk,
+    input wire out_valid,
+    input wire out_last
+);
+
+    if (INVERSE == 1 && LOG2N == 10) begin : counting
+        always @(posedge clk)
+            if (out_valid && out_last)
+                $fwrite(tb_log::fd, "%0.3f transform %m\n", $realtime);
+    end
+
+endmodule
+
+bind fft_r22sdf transform_probe #(.LOG2N(LOG2N), .INVERSE(INVERSE)) probe (
+    .clk      (clk),
+    .out_valid(out_valid),
+    .out_last (out_last)
+);

@@ -1,0 +1,422 @@
+`timescale 1ns/1ps
+
+package tb_log;
+    int fd = 0;
+endpackage
+
+module tb_top;
+
+    parameter int OFFSETS = 21;
+
+    localparam logic [14:0] ADDR_RESET       = 15'h0003;
+    localparam logic [14:0] ADDR_OCCASION_MS = 15'h0006;
+
+    // board clocks
+    logic ref_clk = 1'b0;
+    logic rgmii_rxc = 1'b0;
+
+    always #20.0 ref_clk = ~ref_clk;
+    always #4.0 rgmii_rxc = ~rgmii_rxc;
+
+    // pins
+    wire        link_a_fclk, link_a_frame, link_b_fclk, link_b_frame;
+    wire [7:0]  link_a_data, link_b_data;
+    wire        sdram_ck, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    wire [1:0]  sdram_ba;
+    wire [12:0] sdram_a;
+    wire [3:0]  sdram_dqm;
+    wire [31:0] sdram_dq;
+    wire        rgmii_txc, rgmii_tx_ctl;
+    wire [3:0]  rgmii_txd;
+    wire        mdc, mdio, phy_reset_n;
+    wire        spi_sclk, spi_cs_n, spi_mosi, spi_miso;
+    wire        host_irq_n;
+    wire [3:0]  led;
+    wire        flash_cs_n, flash_mosi;
+    logic       hold_release = 1'b0;
+
+    // open-drain lines
+    pullup (mdio);
+    pullup (host_irq_n);
+
+    link_source #(.NAME("a")) link_a (
+        .fclk (link_a_fclk),
+        .frame(link_a_frame),
+        .data (link_a_data)
+    );
+
+    link_source #(.NAME("b")) link_b (
+        .fclk (link_b_fclk),
+        .frame(link_b_frame),
+        .data (link_b_data)
+    );
+
+    spi_host spi (
+        .sclk        (spi_sclk),
+        .cs_n        (spi_cs_n),
+        .mosi        (spi_mosi),
+        .miso        (spi_miso),
+        .hold_release(hold_release)
+    );
+
+    wire [31:0] frames, good_frames, fcs_errors, format_errors, checksum_errors, length_errors;
+    wire [31:0] coding_errors, gap_errors, timing_errors, unknown_errors;
+
+    rgmii_rx_model #(
+        .PAYLOAD_FILE("payloads.hex"),
+        .FRAME_FILE  ("frames.hex")
+    ) phy (
+        .rgmii_txc      (rgmii_txc),
+        .rgmii_tx_ctl   (rgmii_tx_ctl),
+        .rgmii_txd      (rgmii_txd),
+        .frames         (frames),
+        .good_frames    (good_frames),
+        .fcs_errors     (fcs_errors),
+        .format_errors  (format_errors),
+        .checksum_errors(checksum_errors),
+        .length_errors  (length_errors),
+        .coding_errors  (coding_errors),
+        .gap_errors     (gap_errors),
+        .timing_errors  (timing_errors),
+        .unknown_errors (unknown_errors)
+    );
+
+    prach_top #(.OFFSETS(OFFSETS)) dut (
+        .link_a_fclk (link_a_fclk),
+        .link_a_frame(link_a_frame),
+        .link_a_data (link_a_data),
+        .link_b_fclk (link_b_fclk),
+        .link_b_frame(link_b_frame),
+        .link_b_data (link_b_data),
+        .ref_clk     (ref_clk),
+        .sdram_ck    (sdram_ck),
+        .sdram_cke   (sdram_cke),
+        .sdram_cs_n  (sdram_cs_n),
+        .sdram_ras_n (sdram_ras_n),
+        .sdram_cas_n (sdram_cas_n),
+        .sdram_we_n  (sdram_we_n),
+        .sdram_ba    (sdram_ba),
+        .sdram_a     (sdram_a),
+        .sdram_dqm   (sdram_dqm),
+        .sdram_dq    (sdram_dq),
+        .rgmii_txc   (rgmii_txc),
+        .rgmii_tx_ctl(rgmii_tx_ctl),
+        .rgmii_txd   (rgmii_txd),
+        .rgmii_rxc   (rgmii_rxc),
+        .rgmii_rx_ctl(1'b0),
+        .rgmii_rxd   (4'h0),
+        .mdc         (mdc),
+        .mdio        (mdio),
+        .phy_reset_n (phy_reset_n),
+        .phy_int_n   (1'b1),
+        .spi_sclk    (spi_sclk),
+        .spi_cs_n    (spi_cs_n),
+        .spi_mosi    (spi_mosi),
+        .spi_miso    (spi_miso),
+        .host_irq_n  (host_irq_n),
+        .led         (led),
+        .flash_cs_n  (flash_cs_n),
+        .flash_mosi  (flash_mosi),
+        .flash_miso  (1'b1)
+    );
+
+    // event log
+    int      log_fd;
+    logic [31:0] base = 32'h0;
+    int      failures = 0;
+
+    always @(frames) if (frames != 0) begin
+        $fwrite(log_fd, "%0.3f frame %0d %0d %0d %0d\n", $realtime, frames, good_frames,
+                timing_errors, unknown_errors);
+        $fflush(log_fd);
+    end
+
+    // link selection
+    task automatic link_config(input string group, input string file, input int ppm_milli,
+                               input int swing_milli);
+        if (group == "a") begin
+            link_a.file_name = file;
+            link_a.ppm = real'(ppm_milli) / 1000.0;
+            link_a.swing = real'(swing_milli) / 1000.0;
+        end else begin
+            link_b.file_name = file;
+            link_b.ppm = real'(ppm_milli) / 1000.0;
+            link_b.swing = real'(swing_milli) / 1000.0;
+        end
+    endtask
+
+    task automatic link_start(input string group, input realtime when);
+        if (group == "a")
+            link_a.start_time = when;
+        else
+            link_b.start_time = when;
+    endtask
+
+    task automatic link_stop(input string group, input bit stop);
+        if (group == "a")
+            link_a.stopped = stop;
+        else
+            link_b.stopped = stop;
+        $fwrite(log_fd, "%0.3f %s %s\n", $realtime, stop ? "stop" : "resume", group);
+    endtask
+
+    task automatic wait_marker(input string group, input longint index, input longint offset_ps);
+        realtime target;
+        if (group == "a") begin
+            wait (link_a.markers > index);
+            target = (link_a.markers == index + 1) ? link_a.marker_time : $realtime;
+        end else begin
+            wait (link_b.markers > index);
+            target = (link_b.markers == index + 1) ? link_b.marker_time : $realtime;
+        end
+        target = target + real'(offset_ps) / 1000.0;
+        if (target < $realtime)
+            $fwrite(log_fd, "%0.3f late %s %0d %0d\n", $realtime, group, index, offset_ps);
+        else
+            #(target - $realtime);
+    endtask
+
+    // occasion_ms read in the middle of a link A millisecond, so that the marker count is unambiguous
+    task automatic capture_ms();
+        longint      index;
+        logic [31:0] value;
+        index = link_a.markers;
+        if (index == 0 || $realtime - link_a.marker_time > 600000.0)
+            wait (link_a.markers > index);
+        if ($realtime < link_a.marker_time + 300000.0)
+            #(link_a.marker_time + 300000.0 - $realtime);
+        index = link_a.markers - 1;
+        spi.read(ADDR_OCCASION_MS, value);
+        if (link_a.markers - 1 != index || $realtime - link_a.marker_time > 900000.0)
+            $fwrite(log_fd, "%0.3f error capture crossed a marker\n", $realtime);
+        base = value - 32'(index);
+        $fwrite(log_fd, "%0.3f base %0d %0d\n", $realtime, value, index);
+    endtask
+
+    task automatic poll(input logic [14:0] address, input logic [31:0] mask, input logic [31:0] value,
+                        input longint timeout_ns);
+        logic [31:0] data;
+        realtime     limit;
+        limit = $realtime + real'(timeout_ns);
+        forever begin
+            spi.read(address, data);
+            if ((data & mask) == value) begin
+                $fwrite(log_fd, "%0.3f poll ok %h %h\n", $realtime, address, data);
+                return;
+            end
+            if ($realtime > limit) begin
+                $fwrite(log_fd, "%0.3f poll timeout %h %h\n", $realtime, address, data);
+                failures++;
+                return;
+            end
+            #(1000.0);
+        end
+    endtask
+
+    // a write whose last rising edge falls a set time into the next frame on the RGMII pins
+    task automatic write_on_frame(input logic [14:0] address, input logic [31:0] data,
+                                  input longint delay_ps);
+        logic [31:0] unused;
+        fork
+            spi.transfer(1'b0, address, data, unused, 1'b1);
+            begin
+                fork
+                    @(posedge rgmii_tx_ctl);
+                    #(3.0e6);
+                join_any
+                disable fork;
+                if (rgmii_tx_ctl !== 1'b1)
+                    $fwrite(log_fd, "%0.3f error no frame started within 3 ms\n", $realtime);
+                #(real'(delay_ps) / 1000.0);
+                hold_release = 1'b1;
+                $fwrite(log_fd, "%0.3f write_on_frame %h %h\n", $realtime, address, data);
+            end
+        join
+        hold_release = 1'b0;
+    endtask
+
+    // reset pulse, then an access started a set time after the pulse write, read back later
+    task automatic reset_sweep(input int domain, input logic [14:0] address, input logic [31:0] data,
+                               input longint start_ps, input longint step_ps, input int count);
+        logic [31:0] readback;
+        realtime     edge_time;
+        real         saved_gap;
+        saved_gap = spi.gap;
+        for (int trial = 0; trial < count; trial++) begin
+            spi.gap = 0.0;
+            spi.write(ADDR_RESET, 32'h1 << domain);
+            // chip select stays high for at least half an SPI period
+            edge_time = $realtime - spi.half_period * 2.0;
+            #(spi.half_period);
+            if (edge_time + real'(start_ps + trial * step_ps) / 1000.0 > $realtime)
+                #(edge_time + real'(start_ps + trial * step_ps) / 1000.0 - $realtime);
+            spi.gap = saved_gap;
+            spi.write(address, data);
+            #(2000.0);
+            spi.read(address, readback);
+            $fwrite(log_fd, "%0.3f sweep %0d %0d %0d %h\n", $realtime, domain, trial,
+                    start_ps + trial * step_ps, readback);
+        end
+        spi.gap = saved_gap;
+    endtask
+
+    // command interpreter
+    initial begin
+        string       command_file, line, command, group, file;
+        int          fd, count;
+        logic [31:0] address, data, mask, value;
+        longint      first, second, third, fourth;
+        longint      timeout_ms;
+
+        if (!$value$plusargs("commands=%s", command_file))
+            command_file = "commands.txt";
+        log_fd = $fopen("events.log", "w");
+        tb_log::fd = log_fd;
+        link_a.log_fd = log_fd;
+        link_b.log_fd = log_fd;
+        fd = $fopen(command_file, "r");
+        if (fd == 0)
+            $fatal(1, "cannot open %s", command_file);
+
+        if ($value$plusargs("timeout_ms=%d", timeout_ms))
+            fork
+                begin
+                    #(real'(timeout_ms) * 1.0e6);
+                    $fwrite(log_fd, "%0.3f timeout\n", $realtime);
+                    $fflush(log_fd);
+                    $fatal(1, "simulation timed out after %0d ms", timeout_ms);
+                end
+            join_none
+
+        while ($fgets(line, fd)) begin
+            if (line.len() < 2 || line.substr(0, 0) == "#")
+                continue;
+            count = $sscanf(line, "%s", command);
+            case (command)
+                "config": begin
+                    count = $sscanf(line, "%s %s %s %d %d", command, group, file, first, second);
+                    link_config(group, file, int'(first), int'(second));
+                end
+                "start": begin
+                    count = $sscanf(line, "%s %s %d", command, group, first);
+                    link_start(group, real'(first) / 1000.0);
+                end
+                "start_after": begin
+                    // group starts so that its first marker comes a skew after marker j of link a
+                    realtime target, quarter;
+                    count = $sscanf(line, "%s %s %d %d %d %d", command, group, first, second, third,
+                                    fourth);
+                    target = link_a.planned_time(third + first * 30720) + real'(second) / 1000.0;
+                    quarter = 1000.0 / 245.76 / 4.0 / (1.0 + real'(fourth) / 1.0e9);
+                    link_start(group, target - real'(third * 32 + 1) * quarter);
+                    $fwrite(log_fd, "%0.3f start_after %s %0.3f\n", $realtime, group, target);
+                end
+                "wait": begin
+                    count = $sscanf(line, "%s %d", command, first);
+                    #(real'(first));
+                end
+                "until": begin
+                    count = $sscanf(line, "%s %d", command, first);
+                    if (real'(first) > $realtime)
+                        #(real'(first) - $realtime);
+                end
+                "at_marker": begin
+                    count = $sscanf(line, "%s %s %d %d", command, group, first, second);
+                    wait_marker(group, first, second);
+                end
+                "write": begin
+                    count = $sscanf(line, "%s %h %h", command, address, data);
+                    spi.write(address[14:0], data);
+                    $fwrite(log_fd, "%0.3f write %h %h\n", $realtime, address[14:0], data);
+                end
+                "write_ms": begin
+                    count = $sscanf(line, "%s %h %d", command, address, first);
+                    data = base + 32'(first);
+                    spi.write(address[14:0], data);
+                    $fwrite(log_fd, "%0.3f write %h %h\n", $realtime, address[14:0], data);
+                end
+                "read": begin
+                    count = $sscanf(line, "%s %h", command, address);
+                    spi.read(address[14:0], data);
+                    $fwrite(log_fd, "%0.3f read %h %h\n", $realtime, address[14:0], data);
+                end
+                "expect": begin
+                    count = $sscanf(line, "%s %h %h %h", command, address, mask, value);
+                    spi.read(address[14:0], data);
+                    $fwrite(log_fd, "%0.3f read %h %h\n", $realtime, address[14:0], data);
+                    if ((data & mask) != value) begin
+                        $fwrite(log_fd, "%0.3f mismatch %h %h %h %h\n", $realtime, address[14:0], data,
+                                mask, value);
+                        failures++;
+                    end
+                end
+                "poll": begin
+                    count = $sscanf(line, "%s %h %h %h %d", command, address, mask, value, first);
+                    poll(address[14:0], mask, value, first);
+                end
+                "capture_ms":
+                    capture_ms();
+                "stop", "resume": begin
+                    count = $sscanf(line, "%s %s", command, group);
+                    link_stop(group, command == "stop");
+                end
+                "dropout": begin
+                    count = $sscanf(line, "%s %s %d", command, group, first);
+                    link_stop(group, 1'b1);
+                    #(real'(first));
+                    link_stop(group, 1'b0);
+                end
+                "flip": begin
+                    count = $sscanf(line, "%s %s %d %h", command, group, first, mask);
+                    if (group == "a") begin
+                        link_a.flip_sample = first;
+                        link_a.flip_mask = mask[15:0];
+                    end else begin
+                        link_b.flip_sample = first;
+                        link_b.flip_mask = mask[15:0];
+                    end
+                end
+                "slip": begin
+                    count = $sscanf(line, "%s %s %d %d", command, group, first, second);
+                    if (group == "a") begin
+                        link_a.slip_sample = first;
+                        link_a.slip_bits = int'(second);
+                    end else begin
+                        link_b.slip_sample = first;
+                        link_b.slip_bits = int'(second);
+                    end
+                end
+                "write_on_frame": begin
+                    count = $sscanf(line, "%s %h %h %d", command, address, data, first);
+                    write_on_frame(address[14:0], data, first);
+                end
+                "reset_sweep": begin
+                    count = $sscanf(line, "%s %d %h %h %d %d %d", command, first, address, data, second,
+                                    third, fourth);
+                    reset_sweep(int'(first), address[14:0], data, second, third, int'(fourth));
+                end
+                "mark": begin
+                    $fwrite(log_fd, "%0.3f mark %s", $realtime, line.substr(5, line.len() - 1));
+                end
+                "end": begin
+                    $fwrite(log_fd, "%0.3f end %0d\n", $realtime, failures);
+                    $fflush(log_fd);
+                    $finish;
+                    break;
+                end
+                default: begin
+                    $fwrite(log_fd, "%0.3f error unknown command %s\n", $realtime, command);
+                    $fflush(log_fd);
+                    $fatal(1, "unknown command %s", command);
+                end
+            endcase
+            $fflush(log_fd);
+        end
+        if (command != "end") begin
+            $fwrite(log_fd, "%0.3f error command file ended without end\n", $realtime);
+            $fflush(log_fd);
+            $fatal(1, "command file ended without end");
+        end
+    end
+
+endmodule
