@@ -30,25 +30,29 @@ model-test:
 	$(PYTHON) -m pytest -q model/tests
 
 unit:
-	$(PYTHON) -m pytest -q --import-mode=importlib tests/unit
+	$(PYTHON) -m pytest -q tests/unit
 
 top:
 	$(PYTHON) -m pytest -q tests/top
 
-synth: build/synth/$(TOP).json
+SYNTH_DIR := build/synth-$(OFFSETS)
+NETLIST := $(SYNTH_DIR)/$(TOP).json
 
-build/synth/$(TOP).json: $(RTL) rtl/generated/prach_params.vh flow/synth.tcl
-	mkdir -p build/synth
-	OFFSETS=$(OFFSETS) $(STAGE) synth-$(OFFSETS) --in $(RTL) rtl/generated/prach_params.vh \
-	    flow/synth.tcl --out $@ -- yosys -q -l build/synth/yosys.log -c flow/synth.tcl
+synth: $(NETLIST)
 
-pack: build/synth/$(TOP).json
+$(NETLIST): $(RTL) rtl/generated/prach_params.vh flow/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	OFFSETS=$(OFFSETS) SYNTH_DIR=$(SYNTH_DIR) $(STAGE) synth-$(OFFSETS) --in $(RTL) \
+	    rtl/generated/prach_params.vh flow/synth.tcl --out $@ -- \
+	    yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
+
+pack: $(NETLIST)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< \
-	    --lpf constraints/prach.lpf --pack-only --log build/synth/pack.log
+	    --lpf constraints/prach.lpf --pack-only --log $(SYNTH_DIR)/pack.log
 
-pnr: build/synth/$(TOP).json
+pnr: $(NETLIST)
 	$(PYTHON) scripts/pnr_seeds.py --json $< --lpf constraints/prach.lpf \
-	    --out build/pnr --seeds $(SEEDS)
+	    --out build/pnr-$(OFFSETS) --seeds $(SEEDS)
 
 loss:
 	$(PYTHON) model/loss_run.py --jobs $(JOBS) --out build/loss

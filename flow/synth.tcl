@@ -2,7 +2,7 @@ yosys -import
 
 set offsets [expr {[info exists ::env(OFFSETS)] ? $::env(OFFSETS) : 21}]
 set top prach_top
-set out build/synth
+set out [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/synth"}]
 
 foreach file [lsort [glob rtl/*.v rtl/ecp5/*.v]] {
     read_verilog -Irtl/generated $file
