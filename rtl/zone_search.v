@@ -110,7 +110,9 @@ module zone_search #(
 
   wire [3:0]  step_less = step - 4'd1;
   wire [63:0] root_slots_now = slots & (root ? ROOT_SLOTS_1 : ROOT_SLOTS_0);
-  wire        root_used = |root_slots_now;
+  reg         root_0_used;
+  reg         root_1_used;
+  wire        root_used = root ? root_1_used : root_0_used;
 
   // zone geometry, S = 839 div Ncs zones of Ncs counts and a tail of 839 mod Ncs after zone 0
   reg [9:0]  shifts;
@@ -234,10 +236,12 @@ module zone_search #(
       case (state)
         // the front pair is searched while the back pair finishes its last bin set
         IDLE: begin
-          if (queued[1:0] == 2'b11 && occ_pop == 4'd0) begin
+          if (queued[1:0] == 2'b11) begin
             occ_pop <= 4'b0011;
             result_record <= queued_record[1:0];
             slots <= {32'd0, queued_slots[31:0]};
+            root_0_used <= |(queued_slots[31:0] & ROOT_SLOTS_0[31:0]);
+            root_1_used <= |(queued_slots[31:0] & ROOT_SLOTS_1[31:0]);
             front_used <= (queued_slots[31:0] != 32'd0);
             pass <= 1'b0;
             ncs <= rec_ncs[10*queued_record[1:0] +: 10];
@@ -387,9 +391,11 @@ module zone_search #(
         end
 
         BACK: begin
-          if (queued[3:2] == 2'b11 && occ_pop == 4'd0) begin
+          if (queued[3:2] == 2'b11) begin
             occ_pop <= 4'b1100;
             slots <= {queued_slots[63:32], 32'd0};
+            root_0_used <= |(queued_slots[63:32] & ROOT_SLOTS_0[63:32]);
+            root_1_used <= |(queued_slots[63:32] & ROOT_SLOTS_1[63:32]);
             result_no_data <= !front_used && (queued_slots[63:32] == 32'd0);
             pass <= 1'b1;
             state <= ROOT;
@@ -882,9 +888,9 @@ module zone_search #(
     end
 
   always @(posedge clk)
-    if (!rst && ((state == IDLE && queued[1:0] == 2'b11 && occ_pop == 4'd0 &&
+    if (!rst && ((state == IDLE && queued[1:0] == 2'b11 &&
                   queued_record[3:2] != queued_record[1:0]) ||
-                 (state == BACK && queued[3:2] == 2'b11 && occ_pop == 4'd0 &&
+                 (state == BACK && queued[3:2] == 2'b11 &&
                   queued_record[7:4] != {2{result_record}}))) begin
       $display("%m: engines ended different records %b at %0t", queued_record, $time);
       $fatal(1);

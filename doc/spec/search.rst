@@ -167,11 +167,11 @@ pass of each ``Ncs``.
 =======  ================  ================
 Ncs      21 offsets        23 offsets
 =======  ================  ================
-0        10,333 cycles     12,381 cycles
-1        12,643 cycles     15,121 cycles
-3        11,767 cycles     14,082 cycles
-6        10,632 cycles     12,720 cycles
-7 to 13  10,485 cycles     12,533 cycles
+0        10,342 cycles     12,390 cycles
+1        12,651 cycles     15,129 cycles
+3        11,775 cycles     14,090 cycles
+6        10,640 cycles     12,728 cycles
+7 to 13  10,493 cycles     12,541 cycles
 =======  ================  ================
 
 Only ``Ncs`` from 1 to 6 slows the search, and those values are outside the
@@ -249,5 +249,5 @@ states and the drains. At 1,028 cycles per transform the back pair ends its
 occasion 10,280 cycles after the front pair at 21 offsets (11,308 at 23), so
 the front pass is still running for about 2,300 cycles. The report builder
 adds about 700 cycles and one cycle per word. A report is therefore queued
-within 13,600 cycles (0.12 ms) of the back pair's occasion end at 21 offsets
+within 13,700 cycles (0.12 ms) of the back pair's occasion end at 21 offsets
 and 15,700 cycles (0.14 ms) at 23 offsets.
