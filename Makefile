@@ -10,7 +10,7 @@ STAGE := $(PYTHON) scripts/stage.py
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs mutants lint model-test pins unit top synth pack pnr loss release clean
+.PHONY: test docs mutants crossings lint model-test pins unit top synth pack pnr loss release clean
 
 test: docs lint pins model-test unit top synth pack mutants
 
@@ -24,7 +24,7 @@ lint:
 
 pins:
 	$(PYTHON) scripts/check_pins.py constraints/prach.lpf
-	$(PYTHON) -m pytest -q tests/test_check_pins.py
+	$(PYTHON) -m pytest -q tests/test_check_pins.py tests/test_crossings.py
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -54,10 +54,13 @@ pnr: $(NETLIST)
 	$(PYTHON) scripts/pnr_seeds.py --json $< --lpf constraints/prach.lpf \
 	    --out build/pnr-$(OFFSETS) --seeds $(SEEDS)
 
+crossings: $(NETLIST)
+	$(PYTHON) scripts/check_crossings.py $(NETLIST) --json $(SYNTH_DIR)/crossings.json
+
 loss:
 	$(PYTHON) model/loss_run.py --jobs $(JOBS) --out build/loss
 
-release: test pnr loss
+release: test crossings pnr loss
 
 mutants:
 	$(PYTHON) scripts/mutants.py run

@@ -287,6 +287,16 @@ module prach_top #(
     wire [31:0]  reports_sent;
     wire         report_counted;
 
+    // lock outputs are asynchronous to dsp_clk
+    wire [1:0] pll_locked;
+
+    sync_bits #(.WIDTH(2)) lock_sync (
+        .clk (dsp_clk),
+        .rst (control_rst),
+        .in  ({io_locked, dsp_locked}),
+        .out (pll_locked)
+    );
+
     regfile #(.OFFSETS(OFFSETS)) registers (
         .clk              (dsp_clk),
         .rst              (dsp_rst),
@@ -298,7 +308,7 @@ module prach_top #(
         .bus_rdata        (bus_rdata),
         .link_locked      (group_locked),
         .group_valid      (group_valid),
-        .pll_locked       ({io_locked, dsp_locked}),
+        .pll_locked       (pll_locked),
         .schedule_running (schedule_running),
         .occasion_ms      (occasion_ms),
         .link_a_errors    ({marker_errors[15:0], bad_frame_words[15:0]}),

@@ -1,0 +1,167 @@
+PRACH detector image implementation
+===================================
+
+The image is synthesized by Yosys (``synth_ecp5``) into one flat netlist and
+placed and routed by nextpnr-ecp5 on the LFE5U-85F. This document covers the
+properties of that netlist and of the routed design that the RTL alone does
+not show.
+
+Clock crossings
+---------------
+
+Apart from the quasi-static network settings, every clock crossing is built
+from four modules: ``sync_bits`` (a chain of flops), ``cdc_handshake``
+(request and acknowledge toggles with held data), ``async_fifo`` (Gray
+pointers through ``sync_bits``) and ``reset_sync``.
+``scripts/check_crossings.py`` checks the synthesized netlist against the
+crossing table of the specification, and ``scripts/crossing_delays.py``
+checks the routed delay of every crossing it finds.
+
+Clock nets
+~~~~~~~~~~
+
+The clock input of every flop, RAM and multiplier is traced back through
+clock buffers to a PLL output, a ``CLKDIVF`` or a clock pin. A clock made in
+logic stops the check. The domain takes its name from the net below.
+``ref_clk`` clocks only the power-on counter, and its crossings are resets.
+
+================  ================
+Clock             Net
+================  ================
+``link_a_clk``    ``link_clk[0]``
+``link_b_clk``    ``link_clk[1]``
+``dsp_clk``       ``dsp_clk``
+``eth_tx_clk``    ``eth_tx_clk``
+``eth_rx_clk``    ``rgmii_rxc``
+``sdram_clk``     ``sdram_clk``
+================  ================
+
+Structures
+~~~~~~~~~~
+
+A crossing is every path from a flop, RAM or input pin of one domain to a
+clocked input of another, through any number of LUTs, carry cells, wide
+multiplexers, distributed RAM read ports and unregistered multipliers. Each
+one must have one of the structures below. Input pins that are not clocks
+form the domain ``pins``, and a PLL lock output is an unclocked source.
+
+====================  ===========================================================
+Structure             Accepted when
+====================  ===========================================================
+synchronizer          the first flop takes its data straight from one flop or pin
+                      of the other domain, has no enable, and drives only the
+                      second flop on the same clock edge. The stage count is the
+                      run of such flops and must reach the count that the
+                      specification names (two-flop, three-flop).
+Gray pointer          several synchronizer bits of one ``sync_bits`` instance come
+                      from one register, and that register has ``gray`` in its
+                      name. Any other register synchronized bit by bit fails.
+handshake data        the capture flop belongs to ``cdc_handshake``, and its
+                      enable logic contains a synchronizer output from the
+                      source domain (the request toggle).
+FIFO read             RAM written on the source clock is read into a flop, or a
+                      block RAM read port, of ``async_fifo``, and the read
+                      enable or address logic contains a synchronizer output
+                      from the source domain (the write pointer).
+quasi-static          every launch flop lies in an instance listed for a
+                      quasi-static crossing below. Logic is allowed.
+reset synchronizer    the foreign signal reaches only the asynchronous reset of
+                      a chain of at least two flops whose first flop has a
+                      constant input.
+====================  ===========================================================
+
+Reset crossings are not rows of the crossing table. They are checked against
+the rule of the specification (Clocks and resets) that every domain reset is
+released after two flops of its own clock.
+
+The table below joins each row of the specification's crossing table, by its
+Data column, to the instances that implement it. A netlist crossing matches a
+row when its domains, its structure and one of the instances agree. The
+synchronized pointers and toggles of a FIFO or handshake row are accepted in
+both directions, and its data only in the direction of the row. A row marked
+not built must have no crossing, and every other row must have at least one.
+``*`` stands for any index.
+
+===============================  ===============================================
+Data                             Instances
+===============================  ===============================================
+samples, marker                  ``group[*].front.samples``
+retune, lane delays, replay      ``group[*].supervisor.delay_request``,
+                                 ``group[*].supervisor.retune_request``,
+                                 ``group[*].supervisor.delay_answer``,
+                                 ``group[*].supervisor.retune_answer``
+error counts, retune applied     ``group[*].supervisor.error_transfer``,
+                                 ``group[*].supervisor.retune_answer``
+clock-alive toggle, status       ``group[*].supervisor.status_sync``
+capture samples                  not built
+readout command, freeze          not built
+readout data                     not built
+readout credit                   not built
+reports                          ``reports.data_fifo``, ``reports.length_fifo``
+report frame count               ``reports.gray_bits``
+addresses and ports              ``registers``, ``transmit.enable_bits``
+ARP reply request                not built
+counters                         not built
+SCLK, CS, MOSI                   ``host_port``
+===============================  ===============================================
+
+Synthesis flattens the design and renames most flops after the nets they
+drive. The check therefore places a flop in the instance of the module that
+its source line belongs to when that module has one instance, and otherwise
+in the instance named by its remaining nets. Register names are often lost
+on the way, so the quasi-static rule accepts every path from ``registers``
+into ``eth_tx_clk`` that is not synchronized, and the report lists them by
+source line and capture register.
+
+Routed delays
+~~~~~~~~~~~~~
+
+nextpnr does not honour ``set_false_path``, so it routes crossing paths
+without any target. Their delays are read from the timing report that
+nextpnr writes with ``--report FILE --detailed-timing-report``. Its
+``detailed_net_timings`` list gives, for every clocked input, the worst
+arrival time from each launch clock: clock to output, routing and logic,
+without setup time and without clock skew. The routed JSON (``--write``)
+holds the routing but no delays. Only the first input on each net names its
+launch clock. Where a capture input also has arrivals from its own clock, the
+worst of all its arrivals is taken.
+
+=====================  =========================================================
+Structure              Bound on the delay to the first capture flop
+=====================  =========================================================
+synchronizer           one period of the destination clock
+reset synchronizer     one period of the destination clock
+Gray pointer           the smaller of the two periods
+handshake data         the smaller of the two periods
+FIFO read              the smaller of the two periods
+quasi-static           5.6 us
+=====================  =========================================================
+
+The quasi-static bound is one register write over the host port (56 clocks at
+10 MHz), because the enable of the MAC is written after the addresses and
+reaches ``eth_tx_clk`` through a synchronizer. The timing model has no arc
+from the write clock of a distributed RAM to its output, so a FIFO read is
+measured by the arrival at the capture flop through the read address, which
+covers the RAM output and its routing. A block RAM that is written and read on
+two clocks has no routed path between them and is listed with a delay of
+zero. For a synchronizer the report also gives the time left for resolution,
+one destination period less the delay to the second flop.
+
+A crossing without a bound, without a frequency in the specification or
+without a delay in the report fails. The run that reads the delays uses
+``--timing-allow-fail``, so that it measures a routed design even when a
+clock misses its target. Timing closure is judged by the seed runs.
+
+The check runs on the whole design as follows::
+
+   python3 scripts/check_crossings.py build/synth/prach_top.json --json build/crossings/crossings.json
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/synth/prach_top.json \
+       --lpf constraints/prach.lpf --placer static --seed 1 --timing-allow-fail \
+       --report build/crossings/report.json --detailed-timing-report
+   python3 scripts/crossing_delays.py build/crossings/crossings.json build/crossings/report.json
+
+``tests/test_crossings.py`` synthesizes a small design from
+``tests/cases/crossings`` in good and faulty variants and checks that each
+fault is rejected. The control inputs of ``DELAYF``, ``ECLKSYNCB``,
+``CLKDIVF``, ``IDDRX2F`` and ``ODDRX1F`` have no clock of their own. They are
+listed with the domain that drives them and are not checked.
