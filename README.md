@@ -57,53 +57,57 @@ Every synthesis stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures are from commit `936044f` unless a run record says otherwise.
+Figures are from commit `9cbe0eb` unless a run record names another.
 
 ### Met
 
-- The whole function is built at full size for the main path: both link
-  receivers and front ends, window rings, the 2,048-point extraction, the bin
-  store, four correlation engines, 42 profiles with zone search and merge, the
-  occasion timing and records, the register port and the report path over
-  RGMII. `OFFSETS = 23` elaborates and runs in the top-level testbench.
+- The main path is built at full size: both link receivers and front ends,
+  window rings, the 2,048-point extraction, the bin store, four correlation
+  engines, 42 profiles with zone search and merge, occasion timing and
+  records, the register port, and the report path over RGMII. `OFFSETS = 23`
+  elaborates and runs in the top-level testbench.
 - Detection loss of the bit-exact model against the floating-point model:
   0.04 dB, upper 95% bound 0.12 dB, limit 0.5 dB
   (`runs/2026-12-21-loss-run.md`).
-- Pin plan: 127 balls, checked bank by bank against the Trellis database;
+- Pin plan: 127 balls, checked bank by bank against the Trellis database.
   nextpnr accepts every constraint (`doc/pins.rst`).
-- Top-level testbench: 8 of 10 cases equal to the model, report latency 0.81
-  to 1.15 ms against 2 ms, busiest engine 88 transforms per millisecond (96 at
-  23 offsets) of 110 available.
-- Units alone out of context: extraction transform 172 MHz, one engine 164 to
-  171 MHz, the control block 156 to 164 MHz (dsp_clk units against 150 MHz),
-  a link group on its pins 170 to 179 MHz against 164 MHz, the Ethernet
-  transmitter 218 to 230 MHz against 166 MHz.
+- Top-level testbench: 8 of 10 cases equal the model. Report latency is 0.81
+  to 1.15 ms against the 2 ms limit. The busiest engine runs 88 transforms per
+  millisecond (96 at 23 offsets) of the 110 available.
+- Units timed alone meet a third of margin except two seeds of two harnesses
+  (`runs/2026-12-21-units-out-of-context.md`).
+- CI (`make test`) passes from a fresh clone with an empty `HOME` in 12 min
+  40 s on 15 cores.
 
 ### Open
 
-- Timing closure of the whole device is not reached; see the placement run
-  record in `runs/`.
-- The release items not yet run: four seeds with every clock met and hold
-  checked, the netlist smoke test, full-length Verilator rate runs.
+- The whole device does not route yet. router1 did not converge, and router2
+  reached 376 to 1,800 overused wires before diverging. The post-placement
+  estimate for `dsp_clk` is 64 to 69 MHz against 112.5 MHz
+  (`runs/2026-12-21-placement-1/`).
+- Not yet run: the crossing delays of the whole design (it must be routed
+  first), hold, the four release seeds, the netlist smoke test, and the
+  full-length Verilator rate runs.
 
 ### Not built yet
 
-- SDRAM controller, capture and readout (pins held idle: clock enable low,
-  chip select high, data bus not driven).
-- Ethernet receive path and ARP replies (pins unused).
-- MDIO master and the flash update bridge (pins held idle; the flash is
-  deselected).
+- SDRAM controller, capture and readout. Their pins are held idle: clock
+  enable low, chip select high, data bus not driven.
+- Ethernet receive path and ARP replies. Their pins are unused.
+- MDIO master and the flash update bridge. Their pins are held idle, with the
+  flash deselected.
 
 ### Known issues
 
 | Item | Reason |
 | --- | --- |
-| Top-level cases `h_resets_link` and `j_link_faults` fail (kept as strict expected failures) | after a reset or dropout of one link group, one occasion is counted as dropped and its report is missing while the other group was valid; the cause is not isolated (suspected in the fill horizon of `rtl/occasion_ctrl.v` at relock) |
-| Whole-device timing | the first full placement estimates `dsp_clk` at 72 MHz against 112.5 MHz; the floorplan and the fixes from the routed paths are still to be done |
-| Hold | nextpnr-ecp5 0.11 reports no hold analysis; a hold check from the routed delays is not written yet |
-| LUT counts above the customer's table | one engine takes about 6,800 LUTs against 5,200, the extraction unit about 7,550 against 6,500 and the control block about 6,100 against 1,800; the design was neither padded nor cut to match |
-| Extraction EBR | the 2,048-point core uses 7 EBR where the plan left 6 beside the 40 ring EBR |
-| Loss run coverage | the reference configuration uses `Ncs = 0` with two enabled preambles and 2 repetitions; other repetition counts and small zones were not run |
-| Alias separation | a preamble can alias onto a disabled zone through the whole-bin shift; the host must keep the aliases of enabled preambles apart (specification, Search) |
-| CI duration | about 40 minutes of work against the 20-minute aim, most of it synthesis and the top-level cases |
-| Lint waivers | `PINCONNECTEMPTY`, `DECLFILENAME` and `SYNCASYNCNET` are waived for the whole tree: the resets are released synchronously, and some units use them as asynchronous resets |
+| Top-level cases `h_resets_link` and `j_link_faults` fail | They are kept as strict expected failures. After a reset or dropout of one link group, one occasion is counted as dropped and its report is missing, although the other group was valid. The cause is not isolated; the suspect is the fill horizon of `rtl/occasion_ctrl.v` at relock. |
+| Whole-device routing and timing | The static placer spreads each engine over the die and moves link A's front end away from bank 7. The first floorplan (`flow/floorplan.py`) does not legalise with the analytical placer. |
+| Hold | nextpnr-ecp5 0.11 reports no hold analysis, and no hold check from the routed delays exists yet. |
+| Out-of-context misses | `search_array` at 23 offsets reaches 146.7 MHz on one seed of three (block RAM output). The report FIFO read pointer reaches 153 and 159 MHz on two seeds of four against 166 MHz. |
+| Link status crossing | The lock and failure flags of a link receiver are two bits of one state register, synchronized together. The crossing check cannot prove them independent; the reasoning is in the specification (Clock crossings). |
+| LUT counts above the customer's table | One engine takes about 6,800 LUTs against 5,200, the extraction unit about 7,550 against 6,500, the search about 8,000 against 4,500, and the control block about 6,100 against 1,800. The design was neither padded nor cut to match. |
+| Extraction EBR | The 2,048-point core uses 7 EBR where the plan left 6 beside the 40 ring EBR. |
+| Loss run coverage | The reference configuration uses `Ncs = 0` with two enabled preambles and 2 repetitions. Other repetition counts and small zones were not run. |
+| Alias separation | A preamble can alias onto a disabled zone through the whole-bin shift. The host must keep the aliases of enabled preambles apart (specification, Search). |
+| Lint waivers | `PINCONNECTEMPTY`, `DECLFILENAME` and `SYNCASYNCNET` are waived for the whole tree. The resets are released synchronously, and some units use them as asynchronous resets. |
