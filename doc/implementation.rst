@@ -103,6 +103,7 @@ addresses and ports              ``registers``, ``transmit.enable_bits``
 ARP reply request                not built
 counters                         not built
 SCLK, CS, MOSI                   ``host_port``
+PLL lock status                  ``dsp_lock_sync``, ``io_lock_sync``
 ===============================  ===============================================
 
 Synthesis flattens the design and renames most flops after the nets they

@@ -25,8 +25,8 @@ module link_rx #(
   output reg [63:0] sample_i,
   output reg [63:0] sample_q,
   output reg        sample_marker,
-  output            locked,
-  output            failed,
+  output reg        locked,
+  output reg        failed,
 
   // wrapping error totals, marker errors in the upper byte
   output reg        error_req,
@@ -157,8 +157,16 @@ module link_rx #(
   wire        bad_event    = lock_word & ~good_word;
   wire        marker_event = lock_word & marker_error;
 
-  assign locked = state == LOCK;
-  assign failed = state == FAIL;
+  // the two flags cross to dsp_clk on their own synchronizers, so each is a
+  // flop of its own rather than a decode of the state
+  always @(posedge link_clk or posedge link_rst)
+    if (link_rst) begin
+      locked <= 1'b0;
+      failed <= 1'b0;
+    end else begin
+      locked <= state == LOCK;
+      failed <= state == FAIL;
+    end
 
   always @(posedge link_clk or posedge link_rst)
     if (link_rst) begin

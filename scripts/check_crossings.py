@@ -84,7 +84,9 @@ def read_spec(path):
                 item = f"link_{link.group(1).lower()}_clk"
             elif item.endswith("pins"):
                 item = "pins"
-            if item != "pins" and item not in clocks:
+            elif item.endswith("lock"):
+                item = "async"
+            if item not in ("pins", "async") and item not in clocks:
                 raise CheckError(f"{path}: crossing names unknown domain '{item}'")
             result.append(item)
         return result
@@ -103,6 +105,8 @@ def read_spec(path):
             kind = "handshake"
         elif "quasi-static" in lower:
             kind = "quasi-static"
+        elif "gray" in lower:
+            kind = "gray"
         elif "synchronizer" in lower:
             kind = "synchronizer"
         else:
@@ -779,7 +783,7 @@ class Crossings:
             endpoint["direct"] = bool(
                 driver and len(endpoint["launches"]) == 1 and endpoint["port"] == "DI" and
                 ((driver[0] == "$port") or (driver[0] == endpoint["launches"][0]["cell"] and
-                                             endpoint["launches"][0]["kind"] == "flop")))
+                                             endpoint["launches"][0]["kind"] in ("flop", "async"))))
             if endpoint["direct"] and design.cells[endpoint["cell"]]["type"] == "TRELLIS_FF" and \
                     not isinstance(design.bit(endpoint["cell"], "CE"), int):
                 chain = self.stage_count(endpoint["cell"])
@@ -1045,6 +1049,7 @@ def check(netlist, spec, implementation, top=None):
         "fifo": {"gray pointer", "fifo read"},
         "handshake": {"synchronizer", "handshake data"},
         "synchronizer": {"synchronizer"},
+        "gray": {"gray pointer"},
         "quasi-static": {"quasi-static", "synchronizer"},
     }
     seen_rows = defaultdict(int)

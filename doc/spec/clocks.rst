@@ -92,19 +92,14 @@ link A, link B          ``dsp_clk``             clock-alive toggle, status     t
 ``sdram_clk``           ``eth_tx_clk``          readout data                   asynchronous FIFO
 ``eth_tx_clk``          ``sdram_clk``           readout credit                 request and acknowledge
 ``dsp_clk``             ``eth_tx_clk``          reports                        asynchronous FIFO
-``eth_tx_clk``          ``dsp_clk``             report frame count             Gray counter, two-flop synchronizer
+``eth_tx_clk``          ``dsp_clk``             report frame count             Gray counter, two-flop synchronizers
 ``dsp_clk``             ``eth_tx_clk``,         addresses and ports            quasi-static, written while
                         ``eth_rx_clk``                                         the MAC is held idle
 ``eth_rx_clk``          ``eth_tx_clk``          ARP reply request              request and acknowledge
 ``eth_rx_clk``          ``dsp_clk``             counters                       request and acknowledge
 SPI pins                ``dsp_clk``             SCLK, CS, MOSI                 three-flop synchronizers
+PLL lock                ``dsp_clk``             PLL lock status                two-flop synchronizer
 ======================  ======================  =============================  =============================
-
-The lock outputs of both PLLs are read in ``dsp_clk`` through two-flop
-synchronizers. The lock and failure flags of a link receiver are synchronized
-together with its clock-alive toggle. They change together only when framing
-fails, and the supervisor acts on either one, so a capture that sees one of
-them a cycle early changes nothing.
 
 Every crossing is bounded in the routed design by the delay from its launch
 flop to its first capture flop. A Gray pointer crossing must arrive within one

@@ -290,11 +290,18 @@ module prach_top #(
     // lock outputs are asynchronous to dsp_clk
     wire [1:0] pll_locked;
 
-    sync_bits #(.WIDTH(2)) lock_sync (
+    sync_bits dsp_lock_sync (
         .clk (dsp_clk),
         .rst (control_rst),
-        .in  ({io_locked, dsp_locked}),
-        .out (pll_locked)
+        .in  (dsp_locked),
+        .out (pll_locked[0])
+    );
+
+    sync_bits io_lock_sync (
+        .clk (dsp_clk),
+        .rst (control_rst),
+        .in  (io_locked),
+        .out (pll_locked[1])
     );
 
     regfile #(.OFFSETS(OFFSETS)) registers (
