@@ -132,8 +132,9 @@ Findings on the plan
        addresses had no listed crossing.
      - low
      - Entries added to the crossing table.
-     - Crossing list checked against the netlist's clock domains (not yet
-       written).
+     - ``make crossings`` (``scripts/check_crossings.py``) on the synthesized
+       netlist, with its bad cases in ``tests/test_crossings.py``; the routed
+       delays (``scripts/crossing_delays.py``) wait for a routed design.
 
 Second review cases
 -------------------

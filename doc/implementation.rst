@@ -92,7 +92,9 @@ retune, lane delays, replay      ``group[*].supervisor.delay_request``,
                                  ``group[*].supervisor.retune_answer``
 error counts, retune applied     ``group[*].supervisor.error_transfer``,
                                  ``group[*].supervisor.retune_answer``
-clock-alive toggle, status       ``group[*].supervisor.status_sync``
+clock-alive toggle, status       ``group[*].supervisor.alive_bit``,
+                                 ``group[*].supervisor.locked_bit``,
+                                 ``group[*].supervisor.failed_bit``
 capture samples                  not built
 readout command, freeze          not built
 readout data                     not built

@@ -63,10 +63,9 @@ module link_supervisor (
   // link status
   wire alive_sync, locked_sync, failed_sync;
 
-  sync_bits #(.WIDTH(3)) status_sync (
-    .clk(clk), .rst(rst),
-    .in({link_alive, link_locked, link_failed}),
-    .out({alive_sync, locked_sync, failed_sync}));
+  sync_bits alive_bit (.clk(clk), .rst(rst), .in(link_alive), .out(alive_sync));
+  sync_bits locked_bit (.clk(clk), .rst(rst), .in(link_locked), .out(locked_sync));
+  sync_bits failed_bit (.clk(clk), .rst(rst), .in(link_failed), .out(failed_sync));
 
   // clock watchdog
   reg        alive_last;
