@@ -168,3 +168,84 @@ The check runs on the whole design as follows::
 fault is rejected. The control inputs of ``DELAYF``, ``ECLKSYNCB``,
 ``CLKDIVF``, ``IDDRX2F`` and ``ODDRX1F`` have no clock of their own. They are
 listed with the domain that drives them and are not checked.
+
+External interface timing
+-------------------------
+
+Each budget below starts from the interface's unit interval or period and
+subtracts every contribution. Figures marked *assumed* are not taken from a
+data sheet or a measurement of this board and must be confirmed against the
+radio board, PHY and host designs.
+
+Link lanes
+~~~~~~~~~~
+
+The lanes run at 491.52 Mb/s, so one unit interval is 2,035 ps. The forwarded
+clock is centre-aligned, and every lane has its own DELAYF tap set by the host,
+so static skew between a lane and the clock is removed once at bring-up. The
+lane delays are not trained at run time.
+
+====================================================  ==========
+Contribution                                          ps
+====================================================  ==========
+unit interval                                         2,035
+transmitter clock-to-data skew (*assumed*)            +-150
+residual after tap adjustment (half of a 25 ps tap)   +-13
+board skew drift over temperature (*assumed*)         +-50
+IDDRX2F setup and hold window (*assumed*)             300
+forwarded clock jitter (*assumed*)                    100
+====================================================  ==========
+
+The remaining eye is 2,035 - 300 - 100 - 2 (150 + 13 + 50) = 1,209 ps,
+which leaves about 600 ps on either side of the sampling point. The tap range
+(128 taps of about 25 ps, 3.2 ns) covers more than one unit interval, so any
+board skew can be absorbed.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+TXD and TX_CTL change on both edges of the 125 MHz ``eth_tx_clk`` through
+ODDRX1F, and TXC is the PLL's 90 degree copy through an ODDRX1F, so the clock
+edge sits 2.0 ns after each data change. The PHY's own transmit delay must be
+off. The RGMII specification asks for at least 1.0 ns of setup and hold at
+the PHY.
+
+====================================================  ==========
+Contribution                                          ns
+====================================================  ==========
+half period                                           4.0
+PLL phase step error (*assumed*)                      +-0.1
+output skew, ODDRX1F to ball, between TXC and data    +-0.2
+(*assumed*, same bank, same register type)
+board trace mismatch (*assumed*)                      +-0.1
+====================================================  ==========
+
+Setup is 2.0 - 0.4 = 1.6 ns and hold is 2.0 - 0.4 = 1.6 ns, both above the
+1.0 ns required.
+
+Host SPI port
+~~~~~~~~~~~~~
+
+The host clock is at most 10 MHz and is oversampled at 112.5 MHz through
+three flops, which adds 17.8 to 26.7 ns of latency. The host changes MOSI on
+the falling edge, so MOSI is stable 50 ns before and after the rising edge
+and is sampled with a margin of more than 20 ns. MISO changes about 5
+``dsp_clk`` cycles (44 ns) after the synchronized rising edge, at most 71 ns
+after the edge at the pin, and the host samples it on the next rising edge
+100 ns after the first. With 10 ns of pad and board delay (*assumed*) the
+host sees 19 ns of setup.
+
+Reference clock
+~~~~~~~~~~~~~~~
+
+The 25 MHz reference enters PLL 0 on its dedicated input and reaches PLL 1
+through the primary clock network. The PLLs need an input jitter below the
+data sheet limit for the ECP5 PLL (*assumed* 1,000 ps peak to peak for the
+oscillator chosen).
+
+SDRAM and configuration flash
+-----------------------------
+
+The SDRAM controller and the flash update bridge are not built yet, so their
+budgets are open. The SDRAM pins are placed for a forwarded clock from PLL 1
+at 100 MHz with a phase offset of 144 degrees.

@@ -16,7 +16,7 @@ every PRACH occasion as a UDP datagram over gigabit RGMII.
 | `doc/pins.rst` | frozen pin and bank plan |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/verification.rst` | top-level testbench and its cases |
-| `doc/implementation.rst` | clock crossings, interface timing budgets, placement |
+| `doc/implementation.rst` | clock crossings and external interface timing budgets |
 | `runs/` | records of the runs that decided something |
 
 ## Layout
@@ -57,7 +57,7 @@ Every synthesis stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures are from commit `9cbe0eb` unless a run record names another.
+Figures are from commit `c662923` unless a run record names another.
 
 ### Met
 
@@ -76,8 +76,11 @@ Figures are from commit `9cbe0eb` unless a run record names another.
   millisecond (96 at 23 offsets) of the 110 available.
 - Units timed alone meet a third of margin except two seeds of two harnesses
   (`runs/2026-12-21-units-out-of-context.md`).
-- CI (`make test`) passes from a fresh clone with an empty `HOME` in 12 min
-  40 s on 15 cores.
+- Every clock crossing of the netlist matches a row of the crossing table
+  and has a synchronizer, Gray pointer, handshake or FIFO structure
+  (`runs/2026-12-21-crossings.md`).
+- CI (`make test`) passes from a fresh clone with an empty `HOME` in about 14
+  minutes on 15 cores.
 
 ### Open
 
@@ -105,7 +108,6 @@ Figures are from commit `9cbe0eb` unless a run record names another.
 | Whole-device routing and timing | The static placer spreads each engine over the die and moves link A's front end away from bank 7. The first floorplan (`flow/floorplan.py`) does not legalise with the analytical placer. |
 | Hold | nextpnr-ecp5 0.11 reports no hold analysis, and no hold check from the routed delays exists yet. |
 | Out-of-context misses | `search_array` at 23 offsets reaches 146.7 MHz on one seed of three (block RAM output). The report FIFO read pointer reaches 153 and 159 MHz on two seeds of four against 166 MHz. |
-| Link status crossing | The lock and failure flags of a link receiver are two bits of one state register, synchronized together. The crossing check cannot prove them independent; the reasoning is in the specification (Clock crossings). |
 | LUT counts above the customer's table | One engine takes about 6,800 LUTs against 5,200, the extraction unit about 7,550 against 6,500, the search about 8,000 against 4,500, and the control block about 6,100 against 1,800. The design was neither padded nor cut to match. |
 | Extraction EBR | The 2,048-point core uses 7 EBR where the plan left 6 beside the 40 ring EBR. |
 | Loss run coverage | The reference configuration uses `Ncs = 0` with two enabled preambles and 2 repetitions. Other repetition counts and small zones were not run. |
