@@ -32,6 +32,7 @@ into LUTs, and the front ends use 14 multipliers per group instead of up to
 | 2 | static | router2 | preliminary | overuse fell to 1,801 wires at iteration 19 and rose again to 4,799 at 31; stopped |
 | 3 | static, seeds 1 and 2 | router2 | `936044f` | placed; overuse stayed between 4,800 and 8,400 wires from iteration 12 to 20 and was rising; stopped |
 | 5 | heap, seed 1 | router2 | `936044f`, fresh synthesis for the crossing check | overuse fell to 376 wires at iteration 32, then rose to 4,653 by iteration 67; stopped |
+| 6 | heap, seed 1 | router2 | `936044f` | overuse fell to 4,270 wires at iteration 14, then rose to 12,005 by iteration 24; stopped |
 | 4 | heap with `flow/floorplan.py` | router2 | `936044f` | failed to legalise: split carry chains outside every region, then LUT RAM cells of the search banks after the chains were given regions |
 
 Post-placement estimates of run 3 (seed 1, then seed 2):
@@ -66,9 +67,13 @@ placement: the static placer at 72% use spreads each engine over the die and
 pulls the front ends away from their banks (the HPWL grows from 255,000 to
 549,000 at legalisation). The floorplan of the plan is the fix, but the first
 version of `flow/floorplan.py` could not be legalised by the analytical placer.
-Next: regions only for the engines and front ends, sized from the cell counts
-above with the LUT RAM of the profile banks counted, and the critical paths of
-a routed run read before any RTL change.
+router2 diverges on every placement tried, after first reducing the overuse,
+which points at local congestion rather than a shortage of wires overall:
+the carry-heavy transform cores and the search's LUT RAM sit together in the
+densest areas. Next: regions only for the engines and front ends, sized from
+the cell counts above with the LUT RAM of the profile banks counted, a lower
+placement density (`--placer-heap-beta`), and the critical paths of a routed
+run read before any RTL change.
 
 No run finished routing, so there is no routed timing report, no hold
 figure and no crossing delay for the whole design.
