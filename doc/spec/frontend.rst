@@ -5,7 +5,11 @@ Each group has one front end in its own link clock domain. One oscillator
 serves the four streams of the group, because every stream of a group belongs
 to the beam that owns the window. The mixer and the three decimation stages
 are time-shared between the four streams and between I and Q. Four link
-cycles per input sample make the sharing regular.
+cycles per input sample make the sharing regular. The arrangement follows the
+down-conversion practice of *Signal Processing Implementation Analysis for
+FPGA-based AgileDARN Radar Digital System* (sections 1.2, 2.2.1 and 2.2.3):
+host-loaded parameters, a numerically controlled mixer, and decimating
+filters split into stages whose multipliers are shared by time division.
 
 Oscillator
 ~~~~~~~~~~
