@@ -104,7 +104,7 @@ Figures are from commit `c662923` unless a run record names another.
 
 | Item | Reason |
 | --- | --- |
-| Top-level cases `h_resets_link` and `j_link_faults` fail | They are kept as strict expected failures. After a reset or dropout of one link group, one occasion is counted as dropped and its report is missing, although the other group was valid. The cause is not isolated; the suspect is the fill horizon of `rtl/occasion_ctrl.v` at relock. |
+| Top-level cases `h_resets_link` and `j_link_faults` fail | They are kept as strict expected failures. After a dropout or reset of one link group, the record of the next occasion is never freed, so its report is missing and four milliseconds later the ring of four records is full and an occasion is dropped. The group's window rings hold the arm that occasion control gave for the millisecond after the loss, and take it at the group's first marker after relock, one or more milliseconds late. Arms of a lost group must be retired as invalid windows in their own millisecond. |
 | Whole-device routing and timing | The static placer spreads each engine over the die and moves link A's front end away from bank 7. The first floorplan (`flow/floorplan.py`) does not legalise with the analytical placer. |
 | Hold | nextpnr-ecp5 0.11 reports no hold analysis, and no hold check from the routed delays exists yet. |
 | Out-of-context misses | `search_array` at 23 offsets reaches 146.7 MHz on one seed of three (block RAM output). The report FIFO read pointer reaches 153 and 159 MHz on two seeds of four against 166 MHz. |
