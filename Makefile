@@ -10,9 +10,9 @@ STAGE := $(PYTHON) scripts/stage.py
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs mutants crossings lint model-test pins unit top synth pack pnr loss release clean
+.PHONY: test docs mutants crossings lint model-test pins flow-test unit top synth pack pnr loss release clean
 
-test: docs lint pins model-test unit top synth pack mutants
+test: docs lint pins flow-test model-test unit top synth pack mutants
 
 docs:
 	$(PYTHON) scripts/check_docs.py
@@ -25,6 +25,9 @@ lint:
 pins:
 	$(PYTHON) scripts/check_pins.py constraints/prach.lpf
 	$(PYTHON) -m pytest -q tests/test_check_pins.py tests/test_crossings.py
+
+flow-test:
+	$(PYTHON) -m pytest -q tests/test_local_constants.py
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -46,11 +49,17 @@ $(NETLIST): $(RTL) rtl/generated/prach_params.vh flow/synth.tcl
 	    rtl/generated/prach_params.vh flow/synth.tcl --out $@ -- \
 	    yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
 
-pack: $(NETLIST)
+PNR_NETLIST := $(SYNTH_DIR)/$(TOP)_pnr.json
+
+$(PNR_NETLIST): $(NETLIST) flow/local_constants.py
+	$(STAGE) constants-$(OFFSETS) --in $(NETLIST) flow/local_constants.py --out $@ -- \
+	    $(PYTHON) flow/local_constants.py $(NETLIST) $@
+
+pack: $(PNR_NETLIST)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< \
 	    --lpf constraints/prach.lpf --pack-only --log $(SYNTH_DIR)/pack.log
 
-pnr: $(NETLIST)
+pnr: $(PNR_NETLIST)
 	$(PYTHON) scripts/pnr_seeds.py --json $< --lpf constraints/prach.lpf \
 	    --out build/pnr-$(OFFSETS) --seeds $(SEEDS)
 
