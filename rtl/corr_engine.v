@@ -284,102 +284,112 @@ module corr_engine #(
   always @(posedge clk)
     bin <= rd_data;
 
-  // three-multiplier product T(B, cos - j sin)
+  // three-multiplier product T(B, cos - j sin) as k1 = a (c - s),
+  // k2 = (a + b) s and k3 = (b - a) c. This form has one sum on the reference
+  // side, so that every operand is one adder from a register
   wire signed [16:0] bin_re = bin[33:17];
   wire signed [16:0] bin_im = bin[16:0];
   wire               bin_pad = !ref_valid;
 
-  reg                product_valid_1;
-  reg signed [16:0]  operand_a;
-  reg signed [16:0]  operand_b;
-  reg signed [16:0]  operand_c;
-  reg signed [17:0]  sum_ab;
-  reg signed [17:0]  difference_dc;
-  reg signed [17:0]  sum_cd;
+  reg                operand_valid;
+  reg signed [17:0]  operand_a;
+  reg signed [17:0]  operand_ab;
+  reg signed [17:0]  operand_ba;
+  reg signed [17:0]  operand_c;
+  reg signed [17:0]  operand_s;
+  reg signed [17:0]  operand_cs;
 
   always @(posedge clk) begin
     if (rst)
-      product_valid_1 <= 1'b0;
+      operand_valid <= 1'b0;
     else
-      product_valid_1 <= valid_line[ALIGN_DELAY-1];
-    operand_a <= bin_pad ? 17'sd0 : bin_re;
-    operand_b <= bin_pad ? 17'sd0 : bin_im;
-    operand_c <= ref_cos;
-    sum_ab <= bin_pad ? 18'sd0 : bin_re + bin_im;
-    difference_dc <= -ref_sin - ref_cos;
-    sum_cd <= ref_cos - ref_sin;
+      operand_valid <= valid_line[ALIGN_DELAY-1];
+    operand_a <= bin_pad ? 18'sd0 : {bin_re[16], bin_re};
+    operand_ab <= bin_pad ? 18'sd0 : bin_re + bin_im;
+    operand_ba <= bin_pad ? 18'sd0 : bin_im - bin_re;
+    operand_c <= {ref_cos[16], ref_cos};
+    operand_s <= {ref_sin[16], ref_sin};
+    operand_cs <= ref_cos - ref_sin;
   end
 
-  reg               product_valid_2;
-  reg signed [35:0] k1;
-  reg signed [35:0] k2;
-  reg signed [35:0] k3;
+  // products, each fitting 35 bits, go to flops before any logic because the
+  // multiplier rows can be far from the rest of the engine
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [35:0] product_1;
+  wire [35:0] product_2;
+  wire [35:0] product_3;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  multiplier multiply_1 (.clk(clk), .a(operand_a), .b(operand_cs), .p(product_1));
+  multiplier multiply_2 (.clk(clk), .a(operand_ab), .b(operand_s), .p(product_2));
+  multiplier multiply_3 (.clk(clk), .a(operand_ba), .b(operand_c), .p(product_3));
+
+  reg [1:0] block_valid;
 
   always @(posedge clk) begin
     if (rst)
-      product_valid_2 <= 1'b0;
+      block_valid <= 2'b00;
     else
-      product_valid_2 <= product_valid_1;
-    k1 <= operand_c * sum_ab;
-    k2 <= operand_a * difference_dc;
-    k3 <= operand_b * sum_cd;
+      block_valid <= {block_valid[0], operand_valid};
   end
 
-  // real k1 - k3 and imaginary k1 + k2 from bit 14 up, the bits below only
-  // giving a borrow or a carry
-  reg        product_valid_3;
-  reg        borrow_re;
-  reg        carry_im;
-  reg [21:0] k1_upper;
-  reg [21:0] k2_upper;
-  reg [21:0] k3_upper;
+  reg               product_valid;
+  reg signed [34:0] k1;
+  reg signed [34:0] k2;
+  reg signed [34:0] k3;
 
   always @(posedge clk) begin
     if (rst)
-      product_valid_3 <= 1'b0;
+      product_valid <= 1'b0;
     else
-      product_valid_3 <= product_valid_2;
-    borrow_re <= (k1[13:0] < k3[13:0]);
-    carry_im <= (k2[13:0] > ~k1[13:0]);
-    k1_upper <= k1[35:14];
-    k2_upper <= k2[35:14];
-    k3_upper <= k3[35:14];
+      product_valid <= block_valid[1];
+    k1 <= product_1[34:0];
+    k2 <= product_2[34:0];
+    k3 <= product_3[34:0];
   end
 
-  reg        product_valid_4;
-  reg [21:0] upper_re;
-  reg [21:0] upper_im;
+  // real k1 + k2 and imaginary k1 + k3, rounding split at bit 15, the low
+  // part with 2^14 added gives a carry of 0, 1 or 2
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [15:0] low_re = {1'b0, k1[14:0]} + {1'b0, k2[14:0]};
+  wire [15:0] low_im = {1'b0, k1[14:0]} + {1'b0, k3[14:0]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function [1:0] carry;
+    input [1:0] top;
+    begin
+      case (top)
+        2'b00: carry = 2'd0;
+        2'b11: carry = 2'd2;
+        default: carry = 2'd1;
+      endcase
+    end
+  endfunction
+
+  reg               upper_valid;
+  reg signed [20:0] upper_re;
+  reg signed [20:0] upper_im;
+  reg [1:0]         carry_re;
+  reg [1:0]         carry_im;
 
   always @(posedge clk) begin
     if (rst)
-      product_valid_4 <= 1'b0;
+      upper_valid <= 1'b0;
     else
-      product_valid_4 <= product_valid_3;
-    upper_re <= k1_upper - k3_upper - {21'd0, borrow_re};
-    upper_im <= k1_upper + k2_upper + {21'd0, carry_im};
+      upper_valid <= product_valid;
+    upper_re <= $signed(k1[34:15]) + $signed(k2[34:15]);
+    upper_im <= $signed(k1[34:15]) + $signed(k3[34:15]);
+    carry_re <= carry(low_re[15:14]);
+    carry_im <= carry(low_im[15:14]);
   end
 
-  // rounding, then saturation to 17 bits
-  reg               product_valid_5;
-  reg signed [20:0] rounded_re;
-  reg signed [20:0] rounded_im;
-
-  always @(posedge clk) begin
-    if (rst)
-      product_valid_5 <= 1'b0;
-    else
-      product_valid_5 <= product_valid_4;
-    rounded_re <= $signed(upper_re[21:1]) + $signed({20'd0, upper_re[0]});
-    rounded_im <= $signed(upper_im[21:1]) + $signed({20'd0, upper_im[0]});
-  end
-
+  // the carry add and the clamp share a stage, so the clamp reads the sign
+  // bits instead of comparing
   function signed [16:0] saturate;
     input signed [20:0] value;
     begin
-      if (value > 21'sd65535)
-        saturate = 17'sd65535;
-      else if (value < -21'sd65536)
-        saturate = -17'sd65536;
+      if (value[20:16] != {5{value[20]}})
+        saturate = value[20] ? -17'sd65536 : 17'sd65535;
       else
         saturate = value[16:0];
     end
@@ -393,9 +403,9 @@ module corr_engine #(
     if (rst)
       fft_in_valid <= 1'b0;
     else
-      fft_in_valid <= product_valid_5;
-    fft_in_re <= saturate(rounded_re);
-    fft_in_im <= saturate(rounded_im);
+      fft_in_valid <= upper_valid;
+    fft_in_re <= saturate(upper_re + $signed({19'd0, carry_re}));
+    fft_in_im <= saturate(upper_im + $signed({19'd0, carry_im}));
   end
 
   // inverse transform
@@ -441,8 +451,6 @@ module corr_engine #(
   reg               power_last_1;
   reg [9:0]         power_index_1;
   reg [11:0]        power_tag_1;
-  reg signed [16:0] square_re_in;
-  reg signed [16:0] square_im_in;
 
   always @(posedge clk) begin
     if (rst)
@@ -452,16 +460,23 @@ module corr_engine #(
     power_last_1 <= fft_out_last;
     power_index_1 <= fft_out_index;
     power_tag_1 <= frame_first ? tag_head : frame_tag;
-    square_re_in <= fft_out_re;
-    square_im_in <= fft_out_im;
   end
+
+  wire [17:0] square_re_operand = {fft_out_re[16], fft_out_re};
+  wire [17:0] square_im_operand = {fft_out_im[16], fft_out_im};
+  // a 17-bit square needs only the low 34 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [35:0] square_re_product;
+  wire [35:0] square_im_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  multiplier square_re_multiply (.clk(clk), .a(square_re_operand), .b(square_re_operand), .p(square_re_product));
+  multiplier square_im_multiply (.clk(clk), .a(square_im_operand), .b(square_im_operand), .p(square_im_product));
 
   reg               power_valid_2;
   reg               power_last_2;
   reg [9:0]         power_index_2;
   reg [11:0]        power_tag_2;
-  reg signed [33:0] square_re;
-  reg signed [33:0] square_im;
 
   always @(posedge clk) begin
     if (rst)
@@ -471,17 +486,14 @@ module corr_engine #(
     power_last_2 <= power_last_1;
     power_index_2 <= power_index_1;
     power_tag_2 <= power_tag_1;
-    square_re <= square_re_in * square_re_in;
-    square_im <= square_im_in * square_im_in;
   end
 
-  reg        power_valid_3;
-  reg        power_last_3;
-  reg [9:0]  power_index_3;
-  reg [11:0] power_tag_3;
-  reg [17:0] energy_low;
-  reg [16:0] square_re_high;
-  reg [16:0] square_im_high;
+  reg               power_valid_3;
+  reg               power_last_3;
+  reg [9:0]         power_index_3;
+  reg [11:0]        power_tag_3;
+  reg [33:0]        square_re;
+  reg [33:0]        square_im;
 
   always @(posedge clk) begin
     if (rst)
@@ -491,18 +503,17 @@ module corr_engine #(
     power_last_3 <= power_last_2;
     power_index_3 <= power_index_2;
     power_tag_3 <= power_tag_2;
-    energy_low <= {1'b0, square_re[16:0]} + {1'b0, square_im[16:0]};
-    square_re_high <= square_re[33:17];
-    square_im_high <= square_im[33:17];
+    square_re <= square_re_product[33:0];
+    square_im <= square_im_product[33:0];
   end
 
   reg        power_valid_4;
   reg        power_last_4;
   reg [9:0]  power_index_4;
   reg [11:0] power_tag_4;
-  reg [34:0] energy;
-
-  wire [17:0] energy_high = square_re_high + square_im_high + {16'd0, energy_low[17]};
+  reg [17:0] energy_low;
+  reg [16:0] square_re_high;
+  reg [16:0] square_im_high;
 
   always @(posedge clk) begin
     if (rst)
@@ -512,15 +523,22 @@ module corr_engine #(
     power_last_4 <= power_last_3;
     power_index_4 <= power_index_3;
     power_tag_4 <= power_tag_3;
-    energy <= {energy_high, energy_low[16:0]};
+    energy_low <= {1'b0, square_re[16:0]} + {1'b0, square_im[16:0]};
+    square_re_high <= square_re[33:17];
+    square_im_high <= square_im[33:17];
   end
 
   // (2 energy) >> PS in two steps, then round by the kept bit and clamp
+  // the upper half of the energy is added in the coarse stage to keep the
+  // latency of the squares in the blocks
   reg        power_valid_5;
   reg        power_last_5;
   reg [9:0]  power_index_5;
   reg [9:0]  power_tag_5;
   reg [35:0] coarse;
+
+  wire [17:0] energy_high = square_re_high + square_im_high + {16'd0, energy_low[17]};
+  wire [34:0] energy = {energy_high, energy_low[16:0]};
 
   always @(posedge clk) begin
     if (rst)

@@ -35,49 +35,41 @@ module fft_twiddle #(
 
   localparam [32*ENTRIES-1:0] TABLE = quarter_table(LENGTH);
 
-  // position in the frame
-  reg [INDEX_BITS-1:0] position;
-
-  always @(posedge clk) begin
-    if (rst)
-      position <= {INDEX_BITS{1'b0}};
-    else if (in_valid)
-      position <= position + 1'b1;
-  end
-
-  // exponent, where zero gives a product with 2^15 that equals the
-  // skipped product
-  wire [1:0]    quarter = position[INDEX_BITS-1:INDEX_BITS-2];
-  wire [INDEX_BITS-1:0] index = {2'b00, position[ENTRY_BITS-1:0]};
+  // position in the frame and the exponent of the next input, kept together
+  // so that the table address comes straight from a register
+  reg  [INDEX_BITS-1:0] position;
   reg  [INDEX_BITS-1:0] exponent;
+  reg  [INDEX_BITS-1:0] exponent_next;
+  wire [INDEX_BITS-1:0] position_next = position + 1'b1;
+  wire [1:0]            quarter = position[INDEX_BITS-1:INDEX_BITS-2];
 
+  // an exponent of zero gives a product with 2^15, which equals the skipped
+  // product
   always @(*) begin
     if (RADIX2 != 0)
-      exponent = position[INDEX_BITS-1] ? {1'b0, position[INDEX_BITS-2:0]} : {INDEX_BITS{1'b0}};
+      exponent_next = position_next[INDEX_BITS-1] ? {1'b0, position_next[INDEX_BITS-2:0]} : {INDEX_BITS{1'b0}};
+    else if (&position[ENTRY_BITS-1:0])
+      exponent_next = {INDEX_BITS{1'b0}};
     else
-      case (quarter)
-        2'd0: exponent = {INDEX_BITS{1'b0}};
-        2'd1: exponent = index << 1;
-        2'd2: exponent = index;
-        default: exponent = index + (index << 1);
-      endcase
+      exponent_next = exponent + {{(INDEX_BITS-2){1'b0}}, quarter[0], quarter[1]};
   end
 
-  reg [INDEX_BITS-1:0] exponent_1;
-  reg signed [16:0] re_1, im_1;
-
   always @(posedge clk) begin
-    exponent_1 <= exponent;
-    re_1 <= in_re;
-    im_1 <= in_im;
+    if (rst) begin
+      position <= {INDEX_BITS{1'b0}};
+      exponent <= {INDEX_BITS{1'b0}};
+    end else if (in_valid) begin
+      position <= position_next;
+      exponent <= exponent_next;
+    end
   end
 
   // table read
-  wire [ENTRY_BITS-1:0] table_address = exponent_1[ENTRY_BITS-1:0];
+  wire [ENTRY_BITS-1:0] table_address = exponent[ENTRY_BITS-1:0];
   reg  [31:0]   table_read;
   reg  [31:0]   table_q;
-  reg  [1:0]    quadrant_2, quadrant_3;
-  reg signed [16:0] re_2, im_2, re_3, im_3;
+  reg  [1:0]    quadrant_1, quadrant_2;
+  reg signed [16:0] re_1, im_1, re_2, im_2;
 
   generate
     if (ENTRIES >= 256) begin : block_table
@@ -96,64 +88,95 @@ module fft_twiddle #(
   endgenerate
 
   always @(posedge clk) begin
-    quadrant_2 <= exponent_1[INDEX_BITS-1:INDEX_BITS-2];
-    quadrant_3 <= quadrant_2;
+    quadrant_1 <= exponent[INDEX_BITS-1:INDEX_BITS-2];
+    quadrant_2 <= quadrant_1;
     table_q <= table_read;
+    re_1 <= in_re;
+    im_1 <= in_im;
     re_2 <= re_1;
     im_2 <= im_1;
-    re_3 <= re_2;
-    im_3 <= im_2;
   end
 
-  // twiddle from the quadrant, conjugated for the forward transform
+  // twiddle c + j d from the quadrant, conjugated for the forward transform
   wire signed [16:0] table_cos = {1'b0, table_q[31:16]};
   wire signed [16:0] table_sin = {1'b0, table_q[15:0]};
-  reg  signed [16:0] w_re, w_im, re_4, im_4;
+  reg  signed [16:0] twiddle_re, twiddle_im;
+  reg                pair_sum, pair_negate;
 
-  always @(posedge clk) begin
-    case (quadrant_3)
-      2'd0: begin w_re <= table_cos;  w_im <= (INVERSE != 0) ? table_sin : -table_sin; end
-      2'd1: begin w_re <= -table_sin; w_im <= (INVERSE != 0) ? table_cos : -table_cos; end
-      2'd2: begin w_re <= -table_cos; w_im <= (INVERSE != 0) ? -table_sin : table_sin; end
-      default: begin w_re <= table_sin; w_im <= (INVERSE != 0) ? -table_cos : table_cos; end
+  always @(*) begin
+    case (quadrant_2)
+      2'd0: begin
+        twiddle_re = table_cos;
+        twiddle_im = (INVERSE != 0) ? table_sin : -table_sin;
+        pair_sum = (INVERSE != 0);
+        pair_negate = 1'b0;
+      end
+      2'd1: begin
+        twiddle_re = -table_sin;
+        twiddle_im = (INVERSE != 0) ? table_cos : -table_cos;
+        pair_sum = (INVERSE == 0);
+        pair_negate = (INVERSE == 0);
+      end
+      2'd2: begin
+        twiddle_re = -table_cos;
+        twiddle_im = (INVERSE != 0) ? -table_sin : table_sin;
+        pair_sum = (INVERSE != 0);
+        pair_negate = 1'b1;
+      end
+      default: begin
+        twiddle_re = table_sin;
+        twiddle_im = (INVERSE != 0) ? -table_cos : table_cos;
+        pair_sum = (INVERSE == 0);
+        pair_negate = (INVERSE != 0);
+      end
     endcase
-    re_4 <= re_3;
-    im_4 <= im_3;
   end
 
-  // multiplier operands, every one fits 18 bits
-  reg signed [16:0] mult_c, mult_dc, mult_cd, mult_a, mult_b;
-  reg signed [17:0] mult_ab;
+  // operands of k1 = a (c + d), k2 = d (a + b) and k3 = c (b - a) for the
+  // input a + j b. c + d is cos + sin or cos - sin up to a sign, and the sign
+  // moves to a, so that each operand takes a single adder
+  reg signed [17:0] operand_c, operand_d, operand_pair;
+  reg signed [17:0] operand_a, operand_ab, operand_ba;
 
   always @(posedge clk) begin
-    mult_c <= w_re;
-    mult_dc <= w_im - w_re;
-    mult_cd <= w_re + w_im;
-    mult_a <= re_4;
-    mult_b <= im_4;
-    mult_ab <= re_4 + im_4;
+    operand_c <= {twiddle_re[16], twiddle_re};
+    operand_d <= {twiddle_im[16], twiddle_im};
+    operand_pair <= pair_sum ? table_cos + table_sin : table_cos - table_sin;
+    operand_a <= pair_negate ? -{re_2[16], re_2} : {re_2[16], re_2};
+    operand_ab <= re_2 + im_2;
+    operand_ba <= im_2 - re_2;
   end
 
-  // three products
-  reg signed [34:0] product_1, product_2, product_3;
-
-  always @(posedge clk) begin
-    product_1 <= mult_c * mult_ab;
-    product_2 <= mult_a * mult_dc;
-    product_3 <= mult_b * mult_cd;
-  end
-
-  // rounding split at bit 15 to keep the adders short, the carry of the
-  // low part with 2^14 added is read from its top bits
+  // products, each fitting 35 bits, go to flops before any logic because the
+  // multiplier rows can be far from the rest of the unit
   /* verilator lint_off UNUSEDSIGNAL */
-  wire signed [16:0] re_low = $signed({2'b00, product_1[14:0]}) - $signed({2'b00, product_3[14:0]});
-  wire        [15:0] im_low = {1'b0, product_1[14:0]} + {1'b0, product_2[14:0]};
+  wire [35:0] product_1, product_2, product_3;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire signed [19:0] high_1 = product_1[34:15];
-  wire signed [19:0] high_2 = product_2[34:15];
-  wire signed [19:0] high_3 = product_3[34:15];
-  wire signed [20:0] re_high = high_1 - high_3;
-  wire signed [20:0] im_high = high_1 + high_2;
+
+  multiplier multiply_1 (.clk(clk), .a(operand_a), .b(operand_pair), .p(product_1));
+  multiplier multiply_2 (.clk(clk), .a(operand_ab), .b(operand_d), .p(product_2));
+  multiplier multiply_3 (.clk(clk), .a(operand_ba), .b(operand_c), .p(product_3));
+
+  reg signed [34:0] k1, k2, k3;
+
+  always @(posedge clk) begin
+    k1 <= product_1[34:0];
+    k2 <= product_2[34:0];
+    k3 <= product_3[34:0];
+  end
+
+  // real k1 - k2 and imaginary k1 + k3, rounding split at bit 15 to keep the
+  // adders short, the carry of the low part with 2^14 added is read from its
+  // top bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire signed [16:0] re_low = $signed({2'b00, k1[14:0]}) - $signed({2'b00, k2[14:0]});
+  wire        [15:0] im_low = {1'b0, k1[14:0]} + {1'b0, k3[14:0]};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire signed [19:0] high_1 = k1[34:15];
+  wire signed [19:0] high_2 = k2[34:15];
+  wire signed [19:0] high_3 = k3[34:15];
+  wire signed [20:0] re_high = high_1 - high_2;
+  wire signed [20:0] im_high = high_1 + high_3;
 
   reg signed [2:0] re_carry, im_carry;
 

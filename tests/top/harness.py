@@ -984,7 +984,8 @@ def sources(stub):
              ROOT / "tests" / "model_rgmii" / "rgmii_rx_model.v"]
     if stub:
         rtl = [BENCH / "stub" / "prach_top.v"] + [ROOT / "rtl" / name for name in (
-            "fft_r22sdf.v", "fft_butterfly.v", "fft_delay.v", "fft_twiddle.v")]
+            "fft_r22sdf.v", "fft_butterfly.v", "fft_delay.v", "fft_twiddle.v", "multiplier.v")] + [
+            ROOT / "sim" / "primitives" / "MULT18X18D.v"]
     else:
         top = ROOT / "rtl" / "ecp5" / "prach_top.v"
         if not top.exists():

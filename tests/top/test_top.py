@@ -155,7 +155,8 @@ def x_check(stub, planted=False):
     bench = Path(harness.BENCH) / "x_check" / "tb_x.v"
     if stub:
         design = [harness.BENCH / "stub" / "prach_top.v"] + [harness.ROOT / "rtl" / f for f in (
-            "fft_r22sdf.v", "fft_butterfly.v", "fft_delay.v", "fft_twiddle.v")]
+            "fft_r22sdf.v", "fft_butterfly.v", "fft_delay.v", "fft_twiddle.v", "multiplier.v")] + [
+            harness.ROOT / "sim" / "primitives" / "MULT18X18D.v"]
     else:
         design = harness.sources(stub=False)[5:]
     command = ["iverilog", "-g2012", "-o", str(folder / "tb_x"), "-I", str(harness.ROOT / "rtl" / "generated"),

@@ -19,7 +19,8 @@ from prach.transform import bitrev, fixed_transform  # noqa: E402
 BUILD = ROOT / "build" / "unit-dsp-tests" / "engine"
 BENCHES = Path(__file__).resolve().parent / "engine"
 RTL = ROOT / "rtl"
-FFT = [RTL / f"fft_{name}.v" for name in ("r22sdf", "butterfly", "twiddle", "delay")]
+FFT = [RTL / f"fft_{name}.v" for name in ("r22sdf", "butterfly", "twiddle", "delay")] + \
+    [RTL / "multiplier.v", ROOT / "sim" / "primitives" / "MULT18X18D.v"]
 BUILD_TIMEOUT = 900
 RUN_TIMEOUT = 240
 

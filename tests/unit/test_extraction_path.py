@@ -18,7 +18,8 @@ BUILD = ROOT / "build" / "unit-dsp-tests" / "extraction"
 BENCH = Path(__file__).resolve().parent / "extraction" / "tb_extraction_path.sv"
 RTL = ROOT / "rtl"
 SOURCES = [BENCH] + [RTL / f"{name}.v" for name in ("window_rings", "extraction", "bin_store")] + \
-    [RTL / f"fft_{name}.v" for name in ("r22sdf", "butterfly", "twiddle", "delay")]
+    [RTL / f"fft_{name}.v" for name in ("r22sdf", "butterfly", "twiddle", "delay")] + \
+    [RTL / "multiplier.v", ROOT / "sim" / "primitives" / "MULT18X18D.v"]
 BUILD_TIMEOUT = 900
 RUN_TIMEOUT = 240
 

@@ -18,7 +18,7 @@ from prach.frontend import DECIMATION, SAMPLES_PER_MS, frontend_fixed  # noqa: E
 BUILD = ROOT / "build" / "unit-link-tests" / "frontend"
 CASES = ROOT / "tests" / "cases"
 BENCH = Path(__file__).resolve().parent / "frontend" / "tb_frontend.sv"
-SOURCES = ([BENCH] + [ROOT / "rtl" / name for name in ("frontend.v", "async_fifo.v", "reset_sync.v", "sync_bits.v")]
+SOURCES = ([BENCH] + [ROOT / "rtl" / name for name in ("frontend.v", "multiplier.v", "async_fifo.v", "reset_sync.v", "sync_bits.v")]
            + [ROOT / "sim" / "primitives" / "MULT18X18D.v"])
 
 LEAD_IN = 128

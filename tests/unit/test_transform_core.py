@@ -17,7 +17,8 @@ from prach.transform import bitrev, fixed_transform, float_transform  # noqa: E4
 
 BUILD = ROOT / "build" / "unit-dsp-tests" / "transform"
 BENCH = Path(__file__).resolve().parent / "transform" / "tb_transform.sv"
-SOURCES = [BENCH] + [ROOT / "rtl" / f"fft_{name}.v" for name in ("r22sdf", "butterfly", "twiddle", "delay")]
+SOURCES = [BENCH] + [ROOT / "rtl" / f"fft_{name}.v" for name in ("r22sdf", "butterfly", "twiddle", "delay")] + \
+    [ROOT / "rtl" / "multiplier.v", ROOT / "sim" / "primitives" / "MULT18X18D.v"]
 PARAMS = ROOT / "rtl" / "generated" / "prach_params.vh"
 BUILD_TIMEOUT = 600
 RUN_TIMEOUT = 120

@@ -22,7 +22,7 @@ def fft_sources(fft):
     core = RTL / "fft_r22sdf.v"
     if not core.exists():
         raise FileNotFoundError(f"{core} does not exist")
-    return sorted(RTL.glob("fft_*.v"))
+    return sorted(RTL.glob("fft_*.v")) + [RTL / "multiplier.v", RTL.parent / "sim" / "primitives" / "MULT18X18D.v"]
 
 
 def run(command, folder):

@@ -120,13 +120,15 @@ def simulate(name, text, sources):
 def test_control_outputs_known_after_reset():
     result = simulate("tb_quiet", QUIET_START,
                       ["window_rings.v", "extraction.v", "bin_store.v", "fft_r22sdf.v",
-                       "fft_butterfly.v", "fft_twiddle.v", "fft_delay.v"])
+                       "fft_butterfly.v", "fft_twiddle.v", "fft_delay.v",
+                       "multiplier.v", "../sim/primitives/MULT18X18D.v"])
     assert "KNOWN" in result.stdout, result.stdout + result.stderr
 
 
 def test_broken_frame_stops_simulation():
     result = simulate("tb_broken", BROKEN_FRAME,
-                      ["fft_r22sdf.v", "fft_butterfly.v", "fft_twiddle.v", "fft_delay.v"])
+                      ["fft_r22sdf.v", "fft_butterfly.v", "fft_twiddle.v", "fft_delay.v",
+                       "multiplier.v", "../sim/primitives/MULT18X18D.v"])
     assert result.returncode != 0
     assert "frame broken after 100 of 1024 inputs" in result.stdout
     assert "NO CHECK" not in result.stdout

@@ -13,7 +13,8 @@ BUILD = ROOT / "build" / "rtl-extraction" / "smoke"
 HERE = pathlib.Path(__file__).resolve().parent
 SOURCES = [ROOT / "rtl" / name for name in (
     "window_rings.v", "extraction.v", "bin_store.v",
-    "fft_r22sdf.v", "fft_butterfly.v", "fft_twiddle.v", "fft_delay.v")]
+    "fft_r22sdf.v", "fft_butterfly.v", "fft_twiddle.v", "fft_delay.v", "multiplier.v")] + [
+    ROOT / "sim" / "primitives" / "MULT18X18D.v"]
 
 ENTRIES = 65536
 MILLISECONDS = 8

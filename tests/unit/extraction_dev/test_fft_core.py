@@ -13,7 +13,8 @@ from prach import transform
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "rtl-extraction" / "fft"
 SOURCES = [ROOT / "rtl" / name for name in
-           ("fft_r22sdf.v", "fft_butterfly.v", "fft_twiddle.v", "fft_delay.v")]
+           ("fft_r22sdf.v", "fft_butterfly.v", "fft_twiddle.v", "fft_delay.v", "multiplier.v")] + [
+           ROOT / "sim" / "primitives" / "MULT18X18D.v"]
 BENCH = pathlib.Path(__file__).resolve().parent / "tb_fft.v"
 
 

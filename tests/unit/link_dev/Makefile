@@ -7,7 +7,7 @@ HERE     := $(REPO)/tests/unit/link_dev
 
 UNITS      := reset_sync sync_bits cdc_handshake async_fifo link_rx link_supervisor frontend
 PRIMITIVES := $(basename $(notdir $(wildcard $(PRIMS)/*.v)))
-SHARED     := $(RTL)/async_fifo.v $(RTL)/cdc_handshake.v $(RTL)/reset_sync.v $(RTL)/sync_bits.v
+SHARED     := $(RTL)/multiplier.v $(RTL)/async_fifo.v $(RTL)/cdc_handshake.v $(RTL)/reset_sync.v $(RTL)/sync_bits.v
 LINT       := verilator --lint-only -Wall --timing --timescale 1ps/1ps
 IVERILOG   := iverilog -g2005-sv -I $(PARAMS) -y $(RTL) -y $(PRIMS)
 SEEDS      := 1 2 3 4
