@@ -50,6 +50,9 @@ module occasion_ctrl #(
     output reg  [3:0]    arm_record,
     output reg  [1:0]    arm_last,
     output reg  [7:0]    arm_stream_valid,
+    output reg  [1:0]    retire_valid,
+    output reg  [3:0]    retire_record,
+    output reg  [1:0]    retire_last,
 
     output reg  [1:0]    retune_req,
     output reg  [63:0]   retune_freq,
@@ -87,7 +90,11 @@ module occasion_ctrl #(
                      SQ_APPLY     = 5'd13,
                      SQ_TAKE      = 5'd14,
                      SQ_FILL_GAP  = 5'd15,
-                     SQ_FILL_CLAMP = 5'd16;
+                     SQ_FILL_CLAMP = 5'd16,
+                     SQ_PREP      = 5'd17,
+                     SQ_PREP_TEST = 5'd18,
+                     SQ_EVENT     = 5'd19,
+                     SQ_EVENT_ACT = 5'd20;
 
     function newer;
         input [7:0] a;
@@ -315,7 +322,7 @@ module occasion_ctrl #(
 
     // filled_before[4 i + j] is set when record i was filled before record j
     reg  [15:0]  filled_before;
-    reg  [3:0]   rec_armed_last;
+    reg  [3:0]   rec_live;
     reg  [3:0]   rec_closed;
 
     // fill
@@ -343,6 +350,9 @@ module occasion_ctrl #(
     reg          grp;
     reg          grp_issue;
     reg          grp_arm;
+    reg          grp_tick;
+    reg          grp_catch;
+    reg          grp_stale;
     reg  [31:0]  grp_next_ms;
     reg  [2:0]   scan_r;
     reg  [3:0]   scan_missed;
@@ -360,6 +370,21 @@ module occasion_ctrl #(
     reg  [1:0]   pending_marker;
     reg  [1:0]   pending_rescan;
     reg  [1:0]   outstanding;
+
+    // newest millisecond each group has passed, and its arm not yet taken
+    reg  [63:0]  issued_ms;
+    reg  [1:0]   issued_valid;
+    reg  [1:0]   arm_held;
+
+    // arms taken at a marker and arms lost with the lock, waiting for the sequencer
+    reg  [1:0]   take_pending;
+    reg  [3:0]   take_record;
+    reg  [1:0]   take_last;
+    reg  [15:0]  take_ms;
+    reg  [1:0]   lost_pending;
+    reg  [3:0]   lost_record;
+    reg  [1:0]   lost_last;
+    integer      ag;
 
     // sample position of each group in its millisecond, counted on dsp_clk from the marker,
     // so that a second retune in one ms waits until the first one's index has passed
@@ -432,6 +457,31 @@ module occasion_ctrl #(
     wire [11:0]  tail_tune  = (tail_end > RETUNE_INDEX) ? tail_end : RETUNE_INDEX;
 
     wire [31:0]  grp_now_ms = numbered[grp] ? group_ms[grp*32 +: 32] : occasion_ms;
+    wire [31:0]  grp_issued = issued_ms[grp*32 +: 32];
+
+    // group numbers and issued windows stay within a few ms of each other, so
+    // eight bits of their difference are enough
+    reg  [7:0]   prep_lead;
+    reg  [31:0]  prep_now_next;
+    reg  [31:0]  prep_issued_next;
+    reg          prep_numbered;
+    wire         prep_gap   = issued_valid[grp] && !prep_lead[7] && (prep_lead != 8'd0);
+    wire         prep_stale = issued_valid[grp] && prep_lead[7];
+
+    // the first take of a record retires the window of that ms in the other
+    // group when that group passed it and will not take it
+    reg          event_group;
+    reg          event_take;
+    wire         other = ~event_group;
+    wire [1:0]   event_record = event_take ? take_record[event_group*2 +: 2] : lost_record[event_group*2 +: 2];
+    wire         event_last   = event_take ? take_last[event_group] : lost_last[event_group];
+    wire [7:0]   other_lead   = issued_ms[other*32 +: 8] - take_ms[event_group*8 +: 8];
+    wire         other_owes   = issued_valid[other] &&
+                                ((!other_lead[7] && other_lead != 8'd0) ||
+                                 (other_lead == 8'd0 && !arm_held[other] && !take_pending[other] &&
+                                  !lost_pending[other]));
+    reg          event_owes;
+    reg          event_live;
 
     // the one record the act step works on
     reg  [1:0]   act_id;
@@ -504,9 +554,27 @@ module occasion_ctrl #(
             occasion_close_id <= 2'd0;
             rec_tune_late    <= 4'd0;
             rec_tuned        <= 8'd0;
-            filled_before           <= 16'd0;
-            rec_armed_last   <= 4'd0;
+            filled_before    <= 16'd0;
+            rec_live         <= 4'd0;
             rec_closed       <= 4'd0;
+            issued_ms        <= 64'd0;
+            issued_valid     <= 2'b00;
+            arm_held         <= 2'b00;
+            take_pending     <= 2'b00;
+            take_record      <= 4'd0;
+            take_last        <= 2'b00;
+            take_ms          <= 16'd0;
+            lost_pending     <= 2'b00;
+            lost_record      <= 4'd0;
+            lost_last        <= 2'b00;
+            event_group      <= 1'b0;
+            event_take       <= 1'b0;
+            event_owes       <= 1'b0;
+            event_live       <= 1'b0;
+            prep_lead        <= 8'd0;
+            prep_now_next    <= 32'd0;
+            prep_issued_next <= 32'd0;
+            prep_numbered    <= 1'b0;
             fill_id          <= 2'd0;
             fill_beam        <= 4'd0;
             fill_word        <= 4'd0;
@@ -534,6 +602,9 @@ module occasion_ctrl #(
             act_take         <= 1'b0;
             grp_issue        <= 1'b0;
             grp_arm          <= 1'b0;
+            grp_tick         <= 1'b0;
+            grp_catch        <= 1'b0;
+            grp_stale        <= 1'b0;
             grp_next_ms      <= 32'd0;
             scan_r           <= 3'd0;
             scan_step        <= 1'b0;
@@ -555,6 +626,9 @@ module occasion_ctrl #(
             arm_record       <= 4'd0;
             arm_last         <= 2'b00;
             arm_stream_valid <= 8'd0;
+            retire_valid     <= 2'b00;
+            retire_record    <= 4'd0;
+            retire_last      <= 2'b00;
             retune_req       <= 2'b00;
             retune_freq      <= 64'd0;
             retune_drift     <= 64'd0;
@@ -574,6 +648,7 @@ module occasion_ctrl #(
             rec_fill         <= 1'b0;
             occasion_close   <= 1'b0;
             retune_req       <= 2'b00;
+            retire_valid     <= 2'b00;
 
             if (rec_free)
                 rec_valid[rec_free_id] <= 1'b0;
@@ -583,6 +658,23 @@ module occasion_ctrl #(
                 arm_valid[0] <= 1'b0;
             if (!group_locked[1])
                 arm_valid[1] <= 1'b0;
+
+            // the ring takes the arm with the marker, otherwise the arm was lost
+            // with the lock; arm_record and arm_last still hold its fields
+            for (ag = 0; ag < 2; ag = ag + 1) begin
+                if (arm_held[ag] && ms_marker[ag]) begin
+                    arm_held[ag]            <= 1'b0;
+                    take_pending[ag]        <= 1'b1;
+                    take_record[ag*2 +: 2]  <= arm_record[ag*2 +: 2];
+                    take_last[ag]           <= arm_last[ag];
+                    take_ms[ag*8 +: 8]      <= issued_ms[ag*32 +: 8];
+                end else if (arm_held[ag] && !arm_valid[ag]) begin
+                    arm_held[ag]            <= 1'b0;
+                    lost_pending[ag]        <= 1'b1;
+                    lost_record[ag*2 +: 2]  <= arm_record[ag*2 +: 2];
+                    lost_last[ag]           <= arm_last[ag];
+                end
+            end
 
             // active table read pipeline
             fill_tag_1 <= {state == SQ_FILL_READ, fill_word};
@@ -606,7 +698,11 @@ module occasion_ctrl #(
 
             case (state)
                 SQ_IDLE: begin
-                    if (pending_horizon) begin
+                    if (take_pending != 2'b00 || lost_pending != 2'b00) begin
+                        event_take  <= take_pending != 2'b00;
+                        event_group <= (take_pending != 2'b00) ? !take_pending[0] : !lost_pending[0];
+                        state       <= SQ_EVENT;
+                    end else if (pending_horizon) begin
                         pending_horizon <= 1'b0;
                         hz_step    <= 4'd0;
                         hz_changed <= 1'b0;
@@ -617,7 +713,7 @@ module occasion_ctrl #(
                             grp <= 1'b0;
                         else
                             grp <= 1'b1;
-                        state <= SQ_SCAN;
+                        state <= SQ_PREP;
                     end else if (apply_req && !apply_done && !apply_retry) begin
                         state <= SQ_APPLY;
                     end
@@ -741,7 +837,7 @@ module occasion_ctrl #(
                     rec_valid[fill_id]              <= 1'b1;
                     rec_tuned[fill_id*2 +: 2]       <= 2'b00;
                     filled_before <= (filled_before & ~(16'h000f << (fill_id * 4))) | (16'h1111 << fill_id) & ~(16'h0001 << (fill_id * 5));
-                    rec_armed_last[fill_id]         <= 1'b0;
+                    rec_live[fill_id]               <= 1'b0;
                     rec_closed[fill_id]             <= 1'b0;
                     fill_count   <= fill_count + 8'd1;
                     hist_valid   <= {hist_valid[2:0], 1'b1};
@@ -754,13 +850,13 @@ module occasion_ctrl #(
                     state <= SQ_FILL_GAP;
                 end
 
-                // an occasion whose last window no group took is closed here
+                // an occasion of which no group took a window is closed here
                 SQ_CLOSE: begin
                     close_step <= close_step + 3'd1;
                     close_ms   <= close_r[close_step[1:0]];
                     close_slot <= close_step[1:0];
                     if (close_step != 3'd0 && rec_valid[close_slot] && !rec_closed[close_slot] &&
-                        !rec_armed_last[close_slot] && close_due) begin
+                        !rec_live[close_slot] && close_due) begin
                         rec_closed[close_slot] <= 1'b1;
                         occasion_close         <= 1'b1;
                         occasion_close_id      <= close_slot;
@@ -771,22 +867,64 @@ module occasion_ctrl #(
                     end
                 end
 
+                // take or loss of an arm
+                SQ_EVENT: begin
+                    event_owes <= other_owes;
+                    event_live <= rec_live[event_record];
+                    state      <= SQ_EVENT_ACT;
+                end
+
+                SQ_EVENT_ACT: begin
+                    if (event_take) begin
+                        take_pending[event_group] <= 1'b0;
+                        if (!event_live) begin
+                            rec_live[event_record] <= 1'b1;
+                            if (event_owes) begin
+                                retire_valid[other]          <= 1'b1;
+                                retire_record[other*2 +: 2]  <= event_record;
+                                retire_last[other]           <= event_last;
+                            end
+                        end
+                    end else begin
+                        lost_pending[event_group] <= 1'b0;
+                        if (event_live) begin
+                            retire_valid[event_group]          <= 1'b1;
+                            retire_record[event_group*2 +: 2]  <= event_record;
+                            retire_last[event_group]           <= event_last;
+                        end
+                    end
+                    state <= SQ_IDLE;
+                end
+
+                SQ_PREP: begin
+                    prep_lead        <= grp_now_ms[7:0] - grp_issued[7:0];
+                    prep_now_next    <= grp_now_ms + 32'd1;
+                    prep_issued_next <= grp_issued + 32'd1;
+                    prep_numbered    <= numbered[grp];
+                    state            <= SQ_PREP_TEST;
+                end
+
+                // a millisecond the group skipped is passed first, on its own
+                SQ_PREP_TEST: begin
+                    grp_next_ms <= prep_gap ? prep_issued_next : prep_now_next;
+                    grp_catch   <= prep_gap;
+                    grp_stale   <= prep_stale;
+                    grp_issue   <= prep_numbered;
+                    grp_arm     <= pending_marker[grp] && !prep_gap;
+                    grp_tick    <= pending_tick[grp] && !prep_numbered && !prep_gap;
+                    if (!prep_gap) begin
+                        pending_marker[grp] <= 1'b0;
+                        pending_tick[grp]   <= 1'b0;
+                        pending_rescan[grp] <= 1'b0;
+                    end
+                    state <= SQ_SCAN;
+                end
+
                 SQ_SCAN: begin
                     scan_r    <= scan_r + 3'd1;
                     scan_id   <= scan_r[1:0];
                     scan_win  <= grp_next_ms - start_r[scan_r[1:0]];
                     scan_step <= (scan_r != 3'd0) && (scan_r != 3'd5);
-                    if (scan_r == 3'd0) begin
-                        // the ring took the arm at this marker, so its last window is now its own
-                        if (pending_marker[grp] && arm_valid[grp] && arm_last[grp])
-                            rec_armed_last[arm_record[grp*2 +: 2]] <= 1'b1;
-                        grp_next_ms <= grp_now_ms + 32'd1;
-                        grp_issue   <= numbered[grp];
-                        grp_arm     <= pending_marker[grp];
-                        pending_marker[grp] <= 1'b0;
-                        pending_tick[grp]   <= 1'b0;
-                        pending_rescan[grp] <= 1'b0;
-                    end
                     if (scan_step) begin
                         if (scan_is_missed) begin
                             scan_missed[scan_id] <= 1'b1;
@@ -822,12 +960,13 @@ module occasion_ctrl #(
                 SQ_ACT: begin
                     act_issue <= 1'b0;
                     act_take  <= 1'b0;
-                    if (!grp_issue) begin
+                    // a skipped millisecond leaves the retunes to the pass after it
+                    if (!grp_catch && !grp_issue) begin
                         // link down: record the retunes that fell due, for the replay
                         rec_tuned <= rec_tuned | spread(scan_missed | scan_due);
                         act_id    <= newest_id;
                         act_take  <= newest_valid && (!cur_valid[grp] || newer(seq_r[newest_id], cur_seq[grp*8 +: 8]));
-                    end else if (!outstanding[grp] && guard_passed[grp]) begin
+                    end else if (!grp_catch && !outstanding[grp] && guard_passed[grp]) begin
                         // a late retune is sent at once, older late ones are dropped
                         if (missed_valid) begin
                             rec_tuned <= rec_tuned | spread(scan_missed);
@@ -842,12 +981,27 @@ module occasion_ctrl #(
                         end
                     end
 
-                    if (grp_arm) begin
+                    // A window that the group cannot take is retired as invalid once a
+                    // group has taken a window of its record. Until then nothing of the
+                    // record has reached the engines, and the close can still end it.
+                    if (grp_arm && grp_stale) begin
+                        arm_valid[grp] <= 1'b0;
+                        arm_held[grp]  <= 1'b0;
+                    end else if (grp_arm) begin
                         arm_valid[grp]               <= hit;
+                        arm_held[grp]                <= hit;
                         arm_delay[grp*12 +: 12]      <= delay_r[hit_id];
                         arm_record[grp*2 +: 2]       <= hit_id;
                         arm_last[grp]                <= hit && hit_last;
                         arm_stream_valid[grp*4 +: 4] <= stream_valid[grp*4 +: 4];
+                    end else if ((grp_catch || grp_tick) && !grp_stale && hit && rec_live[hit_id]) begin
+                        retire_valid[grp]          <= 1'b1;
+                        retire_record[grp*2 +: 2]  <= hit_id;
+                        retire_last[grp]           <= hit_last;
+                    end
+                    if ((grp_arm || grp_catch || grp_tick) && !grp_stale) begin
+                        issued_ms[grp*32 +: 32] <= grp_next_ms;
+                        issued_valid[grp]       <= 1'b1;
                     end
                     state <= SQ_TAKE;
                 end

@@ -14,6 +14,9 @@ module window_rings (
   input  wire [3:0]   arm_record,
   input  wire [1:0]   arm_last,
   input  wire [7:0]   arm_stream_valid,
+  input  wire [1:0]   retire_valid,
+  input  wire [3:0]   retire_record,
+  input  wire [1:0]   retire_last,
 
   output wire [7:0]   win_done,
   output wire [15:0]  win_record,
@@ -195,6 +198,20 @@ module window_rings (
         end
       end
 
+      // retired window, held a cycle when a marker expires an arm in the same cycle
+      reg        retire_wait;
+      reg  [2:0] retire_hold;
+      wire       retire_now = retire_wait | retire_valid[g];
+      wire [2:0] retire_entry = retire_wait ? retire_hold : {retire_record[2*g +: 2], retire_last[g]};
+
+      always @(posedge clk) begin
+        if (rst)
+          retire_wait <= 1'b0;
+        else
+          retire_wait <= retire_now & expire_old;
+        retire_hold <= retire_entry;
+      end
+
       // events, registered, the older pending arm first when two come together
       reg        first_push;
       reg  [9:0] first_event;
@@ -208,11 +225,14 @@ module window_rings (
           second_push <= 1'b0;
           overwrite_q <= 1'b0;
         end else begin
-          first_push <= expire_old;
+          first_push <= expire_old | retire_now;
           second_push <= abort | finish | expire | refused;
           overwrite_q <= overwrite;
         end
-        first_event <= {3'd0, pending_record, pending_last, 4'd0};
+        if (expire_old)
+          first_event <= {3'd0, pending_record, pending_last, 4'd0};
+        else
+          first_event <= {3'd0, retire_entry, 4'd0};
         if (abort)
           second_event <= {block, active_record, active_last, 4'd0};
         else if (finish)

@@ -38,8 +38,9 @@ record, the last-repetition flag and a valid flag. A stream's window is valid
 when its bit of ``arm_stream_valid`` is set and ``group_valid[g]`` stayed high
 from the start to the end of the window.
 
-Every arm gives exactly one finished window per stream, so that an occasion
-always ends. The following cases give a window that is reported invalid.
+Every arm taken at a marker and every retired window give exactly one
+finished window per stream, so that an occasion always ends. The following
+cases give a window that is reported invalid.
 
 ==============================================  ==============================
 Case                                            Report
@@ -51,6 +52,9 @@ the start index is reached while the previous   at the start index, the
 window still runs                               running window continues
 the next window of the group has written 448    that window stays in the queue
 samples and the window is still waiting         with its valid flags cleared
+a window is retired (``retire_valid[g]``)       at once, or a cycle later when
+                                                a marker expires a waiting arm
+                                                in the same cycle
 ==============================================  ==============================
 
 The last case protects the ring. Extraction reads a window at one word per

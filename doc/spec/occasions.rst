@@ -123,13 +123,14 @@ fill millisecond has already passed when the horizon moves on (the horizon
 jumped) is dropped and counted in the same way. The schedule checks keep both
 from happening while both links are up.
 
-A window belongs to the window ring once the marker of its millisecond has
-passed with the arm set. If no group has taken the last window of an occasion
-in this way when the horizon is two milliseconds past that window's
-millisecond, the controller closes the occasion. This happens when both links
-are down, or when a group loses lock between the arm and the marker. The
-report unit then sends the report with the ``no data`` flag and frees the
-record as usual.
+A window is taken when the marker of its millisecond passes with the arm set,
+and the window ring then reports it, valid or not. If no group has taken a
+window of an occasion when the horizon is two milliseconds past the
+occasion's last millisecond, the controller closes the occasion. This happens
+when no link is up for any window of the occasion. The report unit then sends
+the report with the ``no data`` flag and frees the record as usual. An
+occasion with a taken window is never closed, because its other windows reach
+the engines as well (see `Retired windows`_).
 
 Windows
 ~~~~~~~
@@ -138,12 +139,50 @@ After the marker of its millisecond ``m``, each locked group is given the arm
 for millisecond ``m + 1``: whether a window starts in it, its delay, the
 record, whether it is the last window of the occasion and the streams of the
 group that are valid at that time. The arm is set within 100 cycles of the
-marker (60 measured with a fill at the same marker) and holds until the same
+marker (62 measured with a fill at the same marker) and holds until the same
 point after the next marker. When the horizon jumps and two occasions are
 filled at one marker, the second fill waits for the inverses of the first and
-the arm comes within 1,000 cycles. A group that
-loses lock has its arm cleared, so its first millisecond after relock has no
-window.
+the arm comes within 1,000 cycles. A group that loses lock has its arm
+cleared at once.
+
+Retired windows
+~~~~~~~~~~~~~~~
+
+The engines end an occasion once they have seen its last repetition in all
+eight streams, so every record must receive exactly one window per stream and
+repetition. A window that its group cannot take is retired instead. The
+controller strobes ``retire_valid[g]`` with ``retire_record`` and
+``retire_last``, and the window rings report the window of the group's four
+streams as invalid.
+
+The controller keeps for each group the newest millisecond it has passed,
+that is armed, retired or left out. A locked group passes a millisecond when
+it is armed after a marker. An unnumbered group is given no arm, and at
+every step of ``occasion_ms`` it passes millisecond ``occasion_ms + 1``.
+A group is given no arm for a millisecond it has already passed, so after
+relock it takes only arms for later milliseconds. A millisecond that the
+group's number skips is passed before the next arm is given.
+
+A window is retired only when a group has taken a window of the same
+occasion. Until then no data of the occasion has reached the engines, so the
+window is left out and the occasion can still be closed. A group holds an arm
+from the pass that sets it until the marker that takes it.
+
+========================================  ====================================
+Event                                     Window retired
+========================================  ====================================
+an unnumbered group passes a millisecond  that window, if the occasion has a
+                                          taken window
+a group loses lock holding an arm         the window of that arm, if the
+                                          occasion has a taken window
+the first window of an occasion is taken  the other group's window of the same
+                                          millisecond, if that group has
+                                          passed it and does not hold its arm
+========================================  ====================================
+
+A group that loses lock in the middle of an occasion therefore reports its
+windows as invalid until it is armed again after the relock, and an arm set
+before the loss is never taken after it.
 
 Retune
 ~~~~~~
@@ -211,6 +250,9 @@ Signal                   Width      Dir   Meaning
 ``arm_record``           2 x 2      out   its record
 ``arm_last``             2          out   last window of the occasion
 ``arm_stream_valid``     2 x 4      out   valid streams of the group
+``retire_valid``         2          out   strobe, window below retired
+``retire_record``        2 x 2      out   its record
+``retire_last``          2          out   last window of the occasion
 ``retune_req``           2          out   strobe, retune data below is new
 ``retune_freq``          2 x 32     out   ``f``, held until the next request
 ``retune_drift``         2 x 32     out   ``d``

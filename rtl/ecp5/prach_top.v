@@ -383,6 +383,9 @@ module prach_top #(
     wire [3:0]   arm_record;
     wire [1:0]   arm_last;
     wire [7:0]   arm_stream_valid;
+    wire [1:0]   retire_valid;
+    wire [3:0]   retire_record;
+    wire [1:0]   retire_last;
 
     occasion_ctrl #(.OFFSETS(OFFSETS)) occasions (
         .clk               (dsp_clk),
@@ -428,6 +431,9 @@ module prach_top #(
         .arm_record        (arm_record),
         .arm_last          (arm_last),
         .arm_stream_valid  (arm_stream_valid),
+        .retire_valid      (retire_valid),
+        .retire_record     (retire_record),
+        .retire_last       (retire_last),
         .retune_req        (retune_req),
         .retune_freq       (retune_freq),
         .retune_drift      (retune_drift),
@@ -464,6 +470,9 @@ module prach_top #(
         .arm_record       (arm_record),
         .arm_last         (arm_last),
         .arm_stream_valid (arm_stream_valid),
+        .retire_valid     (retire_valid),
+        .retire_record    (retire_record),
+        .retire_last      (retire_last),
         .win_done         (win_done),
         .win_record       (win_record),
         .win_last_rep     (win_last_rep),

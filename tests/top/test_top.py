@@ -41,8 +41,6 @@ def case_runs(request):
 # cases the design does not pass yet; they stay in and are listed in the
 # known issues of the README
 KNOWN_MISSES = {
-    "h_resets_link": "occasion dropped when a link group relocks",
-    "j_link_faults": "occasion dropped when a link group relocks",
 }
 
 
