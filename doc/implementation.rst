@@ -17,6 +17,43 @@ pointers through ``sync_bits``) and ``reset_sync``.
 crossing table of the specification, and ``scripts/crossing_delays.py``
 checks the routed delay of every crossing it finds.
 
+Asynchronous FIFO
+~~~~~~~~~~~~~~~~~
+
+``async_fifo`` has ``2^LOG2DEPTH`` words of RAM and a first-word-fall-through
+read side. Its ports are listed below.
+
+============  =====  ===  =============================================
+Port          Width  Dir  Meaning
+============  =====  ===  =============================================
+``wr_clk``    1      in   write clock
+``wr_rst``    1      in   write-side reset, asynchronous assertion
+``wr_en``     1      in   push ``wr_data`` when ``wr_full`` is low
+``wr_data``   WIDTH  in   word to push
+``wr_full``   1      out  high when a push is not accepted this cycle
+``rd_clk``    1      in   read clock
+``rd_rst``    1      in   read-side reset, asynchronous assertion
+``rd_en``     1      in   pop the head word when ``rd_empty`` is low
+``rd_data``   WIDTH  out  head word while ``rd_empty`` is low
+``rd_empty``  1      out  high when no word is at the head
+============  =====  ===  =============================================
+
+The pointers cross in Gray code through two-flop synchronizers. Words leave
+in the order they were pushed, and none is lost or repeated. A
+push with ``wr_full`` high and a pop with ``rd_empty`` high are ignored. The
+FIFO accepts at least ``2^LOG2DEPTH`` words before ``wr_full`` rises, and up
+to four more are held in the read pipeline. Into an empty FIFO, a pushed word
+reaches the head three read clock cycles after the write pointer leaves its
+synchronizer. The read side delivers one word per read clock cycle while
+words are stored and ``rd_en`` is high.
+
+Either reset flushes the FIFO. Each side is held in reset while the other
+side's reset is asserted and for two of its own clock cycles after the
+release, so ``wr_full`` and ``rd_empty`` are high throughout, and
+``rd_data`` is zero from the reset until the first word arrives. Each side
+accepts a transfer from the second cycle after its own reset is released,
+because a ready flop is set on the first.
+
 Clock nets
 ~~~~~~~~~~
 
