@@ -1,7 +1,9 @@
 module rgmii_tx (
     input  wire       clk,
     input  wire       clk90,
+    /* verilator lint_off SYNCASYNCNET */
     input  wire       rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire       tx_en,
     input  wire       tx_er,
     input  wire [7:0] tx_data,
@@ -27,6 +29,15 @@ module rgmii_tx (
             ctl_fall    <= tx_en ^ tx_er;
         end
 
+    // The output registers are cleared on a clock edge, so that a reset inside
+    // a frame moves the pins with the clock and never between its edges.
+    /* verilator lint_off PROCASSINIT */
+    reg output_clear = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk)
+        output_clear <= rst;
+
     // data and control, low nibble on the rising edge
     genvar i;
     generate
@@ -35,7 +46,7 @@ module rgmii_tx (
                 .D0   (nibble_rise[i]),
                 .D1   (nibble_fall[i]),
                 .SCLK (clk),
-                .RST  (rst),
+                .RST  (output_clear),
                 .Q    (rgmii_txd[i])
             );
         end
@@ -45,7 +56,7 @@ module rgmii_tx (
         .D0   (ctl_rise),
         .D1   (ctl_fall),
         .SCLK (clk),
-        .RST  (rst),
+        .RST  (output_clear),
         .Q    (rgmii_tx_ctl)
     );
 

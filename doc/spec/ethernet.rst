@@ -196,7 +196,9 @@ Pin                Rising edge        Falling edge
 90-degree copy of ``eth_tx_clk``. Each clock edge therefore lies 2 ns after
 the data changes and 2 ns before the next change, and the PHY's own delay on
 the transmit clock must be disabled. ``rgmii_txc`` keeps running through an
-``eth_tx_clk`` reset. The receiver model of the testbenches counts a setup or
+``eth_tx_clk`` reset. The output registers take the reset through a flop on
+``eth_tx_clk``, so a reset inside a frame moves the pins on a clock edge and
+never between edges. The receiver model of the testbenches counts a setup or
 hold time under 1 ns at either clock edge as a timing error.
 
 Transmit units
