@@ -61,7 +61,7 @@ pack: $(PNR_NETLIST)
 
 pnr: $(PNR_NETLIST)
 	$(PYTHON) scripts/pnr_seeds.py --json $< --lpf constraints/prach.lpf \
-	    --out build/pnr-$(OFFSETS) --seeds $(SEEDS)
+	    --pre-place flow/floorplan.py --out build/pnr-$(OFFSETS) --seeds $(SEEDS)
 
 crossings: $(NETLIST)
 	$(PYTHON) scripts/check_crossings.py $(NETLIST) --json $(SYNTH_DIR)/crossings.json

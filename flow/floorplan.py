@@ -1,54 +1,71 @@
-# nextpnr-ecp5 pre-place script: one region for each unit, by cell name prefix.
-# The device grid is 126 x 95 tiles with row 0 at the top edge. Neighbouring
-# regions overlap so that carry chains and block RAM columns can be legalised.
+# nextpnr-ecp5 pre-place script. The block RAMs and multipliers of each unit
+# are bound to sites in the unit's part of the die before placement, and the
+# placer then gathers the logic around these fixed cells. Regions were not
+# used because the analytical placer could not legalise them.
+#
+# The LFE5U-85F has multiplier rows at y = 10, 34 and 58 and block RAM rows at
+# y = 22, 46, 70 and 82, each with 52 sites between x = 4 and x = 120. Row 0
+# is the top edge, link A enters on the left and link B on the right.
 
-REGIONS = [
-    ("link_a", 1, 12, 40, 60, ["group[0]."]),
-    ("link_b", 86, 12, 125, 60, ["group[1]."]),
-    ("centre", 28, 16, 98, 62, ["extract.", "rings.", "bin_memory.", "search.search.", "summary."]),
-    ("engine_0", 1, 48, 40, 94, ["engines.engine[0].", "search.engine[0]."]),
-    ("engine_1", 28, 48, 70, 94, ["engines.engine[1].", "search.engine[1]."]),
-    ("engine_2", 56, 48, 98, 94, ["engines.engine[2].", "search.engine[2]."]),
-    ("engine_3", 86, 48, 125, 94, ["engines.engine[3].", "search.engine[3]."]),
-    ("control", 1, 1, 125, 24, ["occasions.", "registers.", "host_port.", "transmit.", "reports.", "rgmii."]),
+FLOORPLAN = [
+    # prefix, cell type, row, first and last column
+    ("group[0].", "MULT18X18D", 34, 4, 33),
+    ("group[1].", "MULT18X18D", 34, 90, 120),
+    ("extract.", "MULT18X18D", 34, 34, 89),
+    ("engines.engine[0].", "MULT18X18D", 58, 4, 60),
+    ("engines.engine[3].", "MULT18X18D", 58, 64, 120),
+    ("engines.engine[1].", "MULT18X18D", 10, 4, 60),
+    ("engines.engine[2].", "MULT18X18D", 10, 64, 120),
+
+    ("extract.", "DP16KD", 46, 50, 76),
+    ("group[0].", "DP16KD", 46, 4, 12),
+    ("group[1].", "DP16KD", 46, 112, 120),
+    ("rings.group[0].", "DP16KD", 46, 4, 62),
+    ("rings.group[1].", "DP16KD", 46, 64, 120),
+    ("bin_memory.", "DP16KD", 70, 40, 84),
+    ("engines.engine[0].", "DP16KD", 70, 4, 39),
+    ("search.engine[0].", "DP16KD", 82, 4, 60),
+    ("engines.engine[3].", "DP16KD", 70, 85, 120),
+    ("search.engine[3].", "DP16KD", 82, 64, 120),
+    ("engines.engine[1].", "DP16KD", 22, 4, 20),
+    ("search.engine[1].", "DP16KD", 22, 21, 50),
+    ("engines.engine[2].", "DP16KD", 22, 104, 120),
+    ("search.engine[2].", "DP16KD", 22, 74, 103),
+    ("occasions.", "DP16KD", 22, 51, 73),
+    ("registers.", "DP16KD", 22, 51, 73),
+    ("reports.", "DP16KD", 22, 51, 73),
 ]
 
-for name, x0, y0, x1, y1, _ in REGIONS:
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+free = {}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in ("MULT18X18D", "DP16KD") and ctx.checkBelAvail(bel):
+        loc = ctx.getBelLocation(bel)
+        free.setdefault((kind, loc.y), []).append((loc.x, loc.z, bel))
 
-LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+cells = []
+for name, cell in ctx.cells:
+    if cell.type in ("MULT18X18D", "DP16KD") and cell.bel is None:
+        cells.append((name, cell))
+cells.sort(key=lambda entry: entry[0])
 
-region_of = {}
-for cell_name, cell in ctx.cells:
-    if cell.type not in LOGIC:
-        continue
-    for name, *_, prefixes in REGIONS:
-        if any(cell_name.startswith(prefix) for prefix in prefixes):
-            region_of[cell_name] = name
-            break
+bound = set()
+for prefix, kind, row, first, last in FLOORPLAN:
+    members = [(name, cell) for name, cell in cells
+               if name.startswith(prefix) and cell.type == kind and name not in bound]
+    sites = sorted(site for site in free.get((kind, row), []) if first <= site[0] <= last)
+    centre = (first + last) / 2
+    # fill from the middle of the span outwards, then keep name order along x
+    chosen = sorted(sorted(sites, key=lambda site: abs(site[0] - centre))[:len(members)])
+    if len(chosen) < len(members):
+        raise RuntimeError(f"floorplan: {len(members)} {kind} of {prefix} do not fit row {row} "
+                           f"columns {first} to {last} ({len(sites)} free)")
+    for (name, cell), site in zip(members, chosen):
+        ctx.bindBel(site[2], cell, STRENGTH_USER)
+        free[(kind, row)].remove(site)
+        bound.add(name)
+    print(f"floorplan: {len(members)} {kind} of {prefix} in row {row} columns {first} to {last}")
 
-# carry chains split by the packer get new names; they follow the cells that
-# they are chained to, or the chain could not be legalised
-queue = list(region_of)
-while queue:
-    cell_name = queue.pop()
-    cell = ctx.cells[cell_name]
-    for port in ("FCI", "FCO"):
-        if port not in cell.ports or cell.ports[port].net is None:
-            continue
-        net = cell.ports[port].net
-        neighbours = [net.users[i].cell for i in range(len(net.users))]
-        if net.driver.cell is not None:
-            neighbours.append(net.driver.cell)
-        for other in neighbours:
-            if other.name not in region_of and other.type in LOGIC:
-                region_of[other.name] = region_of[cell_name]
-                queue.append(other.name)
-
-placed = {name: 0 for name, *_ in REGIONS}
-for cell_name, name in region_of.items():
-    ctx.constrainCellToRegion(cell_name, name)
-    placed[name] += 1
-
-for name, count in placed.items():
-    print(f"floorplan: {count} cells in region {name}")
+left = [name for name, cell in cells if name not in bound]
+if left:
+    raise RuntimeError(f"floorplan: {len(left)} blocks without a site, first {left[0]}")

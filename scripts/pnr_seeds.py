@@ -15,11 +15,13 @@ def run_seed(args, seed):
     out = os.path.join(args.out, f"seed{seed}")
     os.makedirs(out, exist_ok=True)
     command = ["nextpnr-ecp5", *DEVICE, "--json", args.json, "--lpf", args.lpf,
-               "--seed", str(seed), "--placer", args.placer,
+               "--seed", str(seed), "--placer", args.placer, "--router", args.router,
                "--textcfg", os.path.join(out, "prach_top.config"),
                "--write", os.path.join(out, "routed.json"),
                "--report", os.path.join(out, "report.json"),
                "--log", os.path.join(out, "nextpnr.log")]
+    if args.pre_place:
+        command += ["--pre-place", args.pre_place]
     if args.allow_fail:
         command.append("--timing-allow-fail")
     with open(os.path.join(out, "command.txt"), "w") as f:
@@ -52,6 +54,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
     parser.add_argument("--placer", default="static")
+    parser.add_argument("--router", default="router2")
+    parser.add_argument("--pre-place")
     parser.add_argument("--allow-fail", action="store_true")
     args = parser.parse_args()
 

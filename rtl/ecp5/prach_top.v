@@ -81,7 +81,13 @@ module prach_top #(
     wire       eth_tx_rst;
 
     reset_sync control_reset (.clk(dsp_clk), .arst(por | ~dsp_locked), .rst(control_rst));
-    reset_sync dsp_reset (.clk(dsp_clk), .arst(por | ~dsp_locked | domain_reset[5]), .rst(dsp_rst));
+    wire       dsp_rst_local;
+
+    reset_sync dsp_reset (.clk(dsp_clk), .arst(por | ~dsp_locked | domain_reset[5]), .rst(dsp_rst_local));
+
+    // The DSP reset reaches about 7,000 flops across the die. It is carried on a
+    // primary clock network, because in general routing it crowds the engine rows.
+    DCCA dsp_reset_global (.CLKI(dsp_rst_local), .CE(1'b1), .CLKO(dsp_rst));
     reset_sync eth_tx_reset (.clk(eth_tx_clk), .arst(por | ~io_locked | domain_reset[2]), .rst(eth_tx_rst));
 
     // link groups
