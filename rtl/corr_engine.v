@@ -66,6 +66,7 @@ module corr_engine #(
   reg [1:0] record;
   reg       bins_valid;
   reg       last_rep;
+  reg       last_stream;
   reg [9:0] root_v0;
   reg [9:0] root_v1;
   reg [3:0] step;
@@ -110,11 +111,19 @@ module corr_engine #(
   reg  [7:0]  issued;
   reg  [7:0]  ended;
 
-  // a first accumulation overwrites a profile that the search of the last
+  // A first accumulation overwrites a profile that the search of the last
   // occasion may still read, so it waits for that occasion's occ_end, then
-  // for slot_busy to be seen
-  wire start_allowed = !tag_full &&
-                       (!first || (end_empty && quiet == 3'd0 && !busy[slot]));
+  // for slot_busy to be seen. The decision is registered, because the engine
+  // spans a third of the die. Taken a cycle late it is still safe: only this
+  // engine fills the tag and end queues, and quiet and busy only block after
+  // an occ_end, which needs a queued end.
+  reg start_allowed;
+
+  always @(posedge clk)
+    if (rst)
+      start_allowed <= 1'b0;
+    else
+      start_allowed <= !tag_full && (!first || (end_empty && quiet == 3'd0 && !busy[slot]));
 
   // issue
   reg [9:0] count;
@@ -150,6 +159,7 @@ module corr_engine #(
             record <= job_record;
             bins_valid <= job_valid;
             last_rep <= job_last_rep;
+            last_stream <= last_count[4*job_record +: 4] == LAST_STREAM;
             root_v0 <= job_v0;
             root_v1 <= job_v1;
             step <= job_step;
@@ -224,7 +234,7 @@ module corr_engine #(
           if (bins_valid)
             first_pending[record] <= 1'b0;
           if (last_rep) begin
-            if (last_count[4*record +: 4] == LAST_STREAM) begin
+            if (last_stream) begin
               last_count[4*record +: 4] <= 4'd0;
               first_pending[record] <= 1'b1;
               end_fifo[end_write[1:0]] <= {record, issued};
