@@ -10,7 +10,7 @@ STAGE := $(PYTHON) scripts/stage.py
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs mutants crossings lint model-test pins flow-test unit top synth pack pnr loss release clean
+.PHONY: test docs mutants crossings lint model-test pins flow-test unit top synth pack pnr ooc loss release clean
 
 test: docs lint pins flow-test model-test unit top synth pack mutants
 
@@ -63,13 +63,16 @@ pnr: $(PNR_NETLIST)
 	$(PYTHON) scripts/pnr_seeds.py --json $< --lpf constraints/prach.lpf \
 	    --pre-place flow/floorplan.py --out build/pnr-$(OFFSETS) --seeds $(SEEDS)
 
+ooc:
+	$(PYTHON) scripts/ooc_units.py --out build/ooc-units
+
 crossings: $(NETLIST)
 	$(PYTHON) scripts/check_crossings.py $(NETLIST) --json $(SYNTH_DIR)/crossings.json
 
 loss:
 	$(PYTHON) model/loss_run.py --jobs $(JOBS) --out build/loss
 
-release: test crossings pnr loss
+release: test crossings ooc pnr loss
 
 mutants:
 	$(PYTHON) scripts/mutants.py run
