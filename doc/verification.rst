@@ -325,43 +325,33 @@ takes about 75 s.
 Results
 -------
 
-The cases were run against the top level with every PLL output enable
-(``ENCLKOP`` to ``ENCLKOS3`` in ``rtl/ecp5/clock_gen.v``) tied high. As the
-tree stands they are tied low, and the ``EHXPLLL`` model gates each output
-with its enable, so no PLL clock runs in simulation, the register port never
-answers and every case fails at its first poll. Either the clock generator
-or the primitive model has to change.
+The table gives the results of ``make top`` on the tree that registers the
+multipliers, retires the windows of a relocking group and pipelines the FIFO
+read side. Every case passes, and every report equals the model.
 
 =================  ======  ===================================================
 Case               Result  Finding
 =================  ======  ===================================================
 a_preambles        pass    latency 0.81 ms, 88 transforms per millisecond
-b_back_to_back     pass    latency 1.06 ms, spacing rejection as expected
+b_back_to_back     pass    latency 1.07 ms, spacing rejection as expected
 c_alternating      pass    latency 0.81 ms
 d_rejected         pass    both rejections as expected
 e_full_load        pass    latency 1.15 ms, 96 transforms per millisecond
 f_clock_loss       pass    group A valid 0.23 ms after the clock returned
 g_flip             pass    one bad frame word counted, no resync
-h_resets_link      fail    see below
+h_resets_link      pass    groups valid 1.52 ms (A) and 0.81 ms (B) after
+                           their resets, windows between retired as invalid
 h_resets_other     pass    one report cut, ``dsp_clk`` sweep ignored four
                            accesses and served the rest
-j_link_faults      fail    see below
+j_link_faults      pass    groups valid 1.63 ms (A) and 0.87 ms (B) after
+                           the slip and the dropout
 =================  ======  ===================================================
 
-The line coverage of ``rtl/`` over the ten cases, on the same top level, is
-96.5% of 3,868 instrumented lines. The lowest files are ``prach_top.v``
-(85.2%), ``fft_twiddle.v`` (87.9%) and ``eth_tx.v`` (89.5%, the readout and
-padding paths are idle).
-
-Both failures follow a fault of one group in a run with an occasion every
-millisecond (a link A reset, a link B dropout). The occasion after the one
-in progress at the fault sends no report, although the other group's window
-of it is valid, and the occasion two milliseconds later is dropped when the
-faulted group relocks (``DROPPED`` rises by one and a later report carries
-the dropped flag). The first points at the closing of an occasion that has
-one group's window armed and the other's cleared, the second at the renumbering
-of the group at relock moving the fill horizon by one millisecond
-(``SQ_MISS`` in ``rtl/occasion_ctrl.v``).
+The line coverage of ``rtl/`` over the ten cases is 96.5% of 3,868
+instrumented lines. It was measured before the three changes above and has
+not been measured again. The lowest files were ``prach_top.v`` (85.2%),
+``fft_twiddle.v`` (87.9%) and ``eth_tx.v`` (89.5%, the readout and padding
+paths are idle).
 
 Not covered
 -----------

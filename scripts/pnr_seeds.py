@@ -18,7 +18,7 @@ def run_seed(args, seed):
                "--seed", str(seed), "--placer", args.placer, "--router", args.router,
                "--textcfg", os.path.join(out, "prach_top.config"),
                "--write", os.path.join(out, "routed.json"),
-               "--report", os.path.join(out, "report.json"),
+               "--report", os.path.join(out, "report.json"), "--detailed-timing-report",
                "--log", os.path.join(out, "nextpnr.log")]
     if args.pre_place:
         command += ["--pre-place", args.pre_place]

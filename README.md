@@ -48,7 +48,8 @@ Full-size runs are outside CI:
 
     make release
 
-It places and routes the design on four seeds (`make pnr`) and runs the
+It times every unit alone out of context (`make ooc`), places and routes
+the design with the floorplan on four seeds (`make pnr`), and runs the
 detection-loss comparison of the fixed-point and floating-point models
 (`make loss`). `OFFSETS=23` selects the widened grid for every target.
 
@@ -57,7 +58,7 @@ Every synthesis stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures are from commit `c662923` unless a run record names another.
+Figures are from commit `ff93581` unless a run record names another.
 
 ### Met
 
@@ -66,31 +67,38 @@ Figures are from commit `c662923` unless a run record names another.
   engines, 42 profiles with zone search and merge, occasion timing and
   records, the register port, and the report path over RGMII. `OFFSETS = 23`
   elaborates and runs in the top-level testbench.
+- Top-level testbench: all 10 cases give every report equal to the model,
+  the link dropout, slip and reset cases included. Report latency is 0.66 to
+  1.15 ms against the 2 ms limit. The busiest engine runs 88 transforms per
+  millisecond (96 at 23 offsets) of the 110 available.
 - Detection loss of the bit-exact model against the floating-point model:
   0.04 dB, upper 95% bound 0.12 dB, limit 0.5 dB
   (`runs/2026-12-21-loss-run.md`).
 - Pin plan: 127 balls, checked bank by bank against the Trellis database.
   nextpnr accepts every constraint (`doc/pins.rst`).
-- Top-level testbench: 8 of 10 cases equal the model. Report latency is 0.81
-  to 1.15 ms against the 2 ms limit. The busiest engine runs 88 transforms per
-  millisecond (96 at 23 offsets) of the 110 available.
-- Units timed alone meet a third of margin except two seeds of two harnesses
-  (`runs/2026-12-21-units-out-of-context.md`).
+- The whole device places and routes with every clock constrained, on four
+  seeds in 16 minutes. Seed 4 meets both link clocks and `eth_tx_clk`
+  (`runs/2026-12-21-floorplan-route/`, commit `e42ce38`).
 - Every clock crossing of the netlist matches a row of the crossing table
   and has a synchronizer, Gray pointer, handshake or FIFO structure
   (`runs/2026-12-21-crossings.md`).
-- CI (`make test`) passes from a fresh clone with an empty `HOME` in about 14
-  minutes on 15 cores.
 
 ### Open
 
-- The whole device does not route yet. router1 did not converge, and router2
-  reached 376 to 1,800 overused wires before diverging. The post-placement
-  estimate for `dsp_clk` is 64 to 69 MHz against 112.5 MHz
-  (`runs/2026-12-21-placement-1/`).
-- Not yet run: the crossing delays of the whole design (it must be routed
-  first), hold, the four release seeds, the netlist smoke test, and the
-  full-length Verilator rate runs.
+- `dsp_clk` is not met: 89.4 to 97.5 MHz routed against 112.5 MHz on four
+  seeds of `e42ce38`, with the worst paths in engine control logic spread
+  over a third of the die. Link B misses on two seeds (113.4 and 115.4 MHz)
+  and link A on one (120.9 MHz) against 122.88 MHz
+  (`runs/2026-12-21-floorplan-route/`).
+- Out of context, the front end and the link group miss 164 MHz on some seeds
+  (155.1 and 161.2 MHz at worst, stage-3 tap select), `window_rings` misses
+  150 MHz on two of three seeds (142.7 MHz, fill-level check), and
+  `search_array` at 23 offsets on one (146.6 MHz)
+  (`runs/2026-12-21-units-registered-multipliers.md`).
+- Not yet run: hold, the routed crossing delays, the release seeds without
+  `--timing-allow-fail`, the netlist smoke test, the full-length Verilator
+  rate runs and the bitstream. The line coverage of 96.5% was measured before
+  the multiplier, FIFO and relock changes.
 
 ### Not built yet
 
@@ -104,12 +112,11 @@ Figures are from commit `c662923` unless a run record names another.
 
 | Item | Reason |
 | --- | --- |
-| Top-level cases `h_resets_link` and `j_link_faults` fail | They are kept as strict expected failures. After a dropout or reset of one link group, the record of the next occasion is never freed, so its report is missing and four milliseconds later the ring of four records is full and an occasion is dropped. The group's window rings hold the arm that occasion control gave for the millisecond after the loss, and take it at the group's first marker after relock, one or more milliseconds late. Arms of a lost group must be retired as invalid windows in their own millisecond. |
-| Whole-device routing and timing | The static placer spreads each engine over the die and moves link A's front end away from bank 7. The first floorplan (`flow/floorplan.py`) does not legalise with the analytical placer. |
-| Hold | nextpnr-ecp5 0.11 reports no hold analysis, and no hold check from the routed delays exists yet. |
-| Out-of-context misses | `search_array` at 23 offsets reaches 146.7 MHz on one seed of three (block RAM output). The report FIFO read pointer reaches 153 and 159 MHz on two seeds of four against 166 MHz. |
-| LUT counts above the customer's table | One engine takes about 6,800 LUTs against 5,200, the extraction unit about 7,550 against 6,500, the search about 8,000 against 4,500, and the control block about 6,100 against 1,800. The design was neither padded nor cut to match. |
+| `dsp_clk` and link clock timing | See Open above. The engines' tag and end queue control sits next to the shared zone search at the bottom of the die, far from the engines' own rows, and the front end's stage-3 tap select has seven LUT levels. |
+| Hold | nextpnr-ecp5 0.11.1 reports no hold analysis, and no hold check from the routed delays exists yet. |
+| Out-of-context misses | Front end and link group (stage-3 tap select, placement-sensitive), `window_rings` (fill-level check into the queue enables) and `search_array` at 23 offsets (`ncs` into the synchronous reset of `shifts`). |
+| LUT counts above the customer's table | One engine takes about 6,700 LUTs against 5,200, the extraction unit about 7,000 against 6,500, the search about 7,200 against 4,500, and the control block about 6,100 against 1,800. The design was neither padded nor cut to match. |
 | Extraction EBR | The 2,048-point core uses 7 EBR where the plan left 6 beside the 40 ring EBR. |
 | Loss run coverage | The reference configuration uses `Ncs = 0` with two enabled preambles and 2 repetitions. Other repetition counts and small zones were not run. |
 | Alias separation | A preamble can alias onto a disabled zone through the whole-bin shift. The host must keep the aliases of enabled preambles apart (specification, Search). |
-| Lint waivers | `PINCONNECTEMPTY`, `DECLFILENAME` and `SYNCASYNCNET` are waived for the whole tree. The resets are released synchronously, and some units use them as asynchronous resets. |
+| Lint waivers | `PINCONNECTEMPTY`, `DECLFILENAME` and `SYNCASYNCNET` are waived for the whole tree. The resets are released synchronously, and some units use them as asynchronous resets. `rgmii_tx` samples its reset on `eth_tx_clk` as well. |
