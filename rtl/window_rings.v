@@ -59,17 +59,16 @@ module window_rings (
     slot_of = {1'b0, stream, 2'b00} + {3'b000, stream} + {2'b00, block};
   endfunction
 
-  // ring read address, shared by both groups
-  reg  [4:0]  read_slot;
-  reg  [8:0]  read_row;
+  // ring read address
+  wire [4:0]  read_slot_next = slot_of(ring_stream[1:0], block_of(ring_block, ring_sample[10:9]));
+  reg         read_upper;
   reg  [1:0]  read_group;
   reg         read_high;
 
   always @(posedge clk) begin
-    read_slot <= slot_of(ring_stream[1:0], block_of(ring_block, ring_sample[10:9]));
-    read_row <= ring_sample[8:0];
+    read_upper <= read_slot_next[4];
     read_group <= {read_group[0], ring_stream[2]};
-    read_high <= read_slot[4];
+    read_high <= read_upper;
   end
 
   wire [63:0] low_data;
@@ -335,13 +334,25 @@ module window_rings (
         write_data <= write_word;
       end
 
+      // Each group registers its own copy of the read address, because the
+      // RAM of the two groups lie at opposite ends of their row. keep stops
+      // the copies from being merged.
+      reg [3:0] group_read_slot;
+      reg [8:0] group_read_row;
+
+      (* keep *)
+      always @(posedge clk) begin
+        group_read_slot <= read_slot_next[3:0];
+        group_read_row <= ring_sample[8:0];
+      end
+
       // slots 0 to 15 in sixteen 8192 x 2 memories, slots 16 to 19 in 2048 words
       reg [12:0] read_low_address;
       reg [10:0] read_high_address;
 
       always @(*) begin
-        read_low_address = {read_slot[3:0], read_row};
-        read_high_address = {read_slot[1:0], read_row};
+        read_low_address = {group_read_slot[3:0], group_read_row};
+        read_high_address = {group_read_slot[1:0], group_read_row};
       end
 
       for (p = 0; p < 16; p = p + 1) begin : low
