@@ -553,7 +553,6 @@ module frontend_fir #(
   reg  [3:0]          slot_index;
   reg  [1:0]          phase;
   reg  [TAG_WIDTH-1:0] tag;
-  wire [3:0]           choice = {2'b00, phase} * SLOT[3:0] + slot_index;
 
   always @(posedge clk)
     if (in_valid) begin
@@ -574,6 +573,28 @@ module frontend_fir #(
       else
         slot_index <= slot_index + 4'd1;
     end
+
+  // The tap choice of the next cycle is decoded into one flop per choice, so
+  // that the operand multiplexers start from flops. The phase and slot counter
+  // above hold the same sequence for the control line.
+  wire [1:0]         phase_next = in_valid ? in_phase : phase;
+  reg  [3:0]         slot_next;
+  wire [3:0]         choice_next = {2'b00, phase_next} * SLOT[3:0] + slot_next;
+  reg  [CHOICES-1:0] choice_select;
+  integer            c;
+
+  always @* begin
+    if (in_valid)
+      slot_next = 4'd0;
+    else if (active && slot_index != SLOT[3:0] - 4'd1)
+      slot_next = slot_index + 4'd1;
+    else
+      slot_next = slot_index;
+  end
+
+  always @(posedge clk)
+    for (c = 0; c < CHOICES; c = c + 1)
+      choice_select[c] <= {28'd0, choice_next} == c;
 
   // operands, pre-add and product per multiplier
   wire [ACC_WIDTH*MULTS-1:0] products;
@@ -600,11 +621,11 @@ module frontend_fir #(
         far_word  = 17'd0;
         coef_word = 18'd0;
         for (q = 0; q < CHOICES; q = q + 1)
-          if ({28'd0, choice} == q && used(q, j) != 0) begin
-            near_word = taps[17*near_of(q, j) +: 17];
+          if (used(q, j) != 0) begin
+            near_word = near_word | ({17{choice_select[q]}} & taps[17*near_of(q, j) +: 17]);
             if (single(q, j) == 0)
-              far_word = taps[17*far_of(q, j) +: 17];
-            coef_word = COEF[18*tap_of(q, j) +: 18];
+              far_word = far_word | ({17{choice_select[q]}} & taps[17*far_of(q, j) +: 17]);
+            coef_word = coef_word | ({18{choice_select[q]}} & COEF[18*tap_of(q, j) +: 18]);
           end
       end
 
