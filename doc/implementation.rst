@@ -17,6 +17,11 @@ pointers through ``sync_bits``) and ``reset_sync``.
 crossing table of the specification, and ``scripts/crossing_delays.py``
 checks the routed delay of every crossing it finds.
 
+A reset of either side of ``cdc_handshake`` resets both sides, and the source
+side shows ``src_busy`` until one cycle after its own reset is released, so a
+request in that cycle is not accepted. ``async_fifo`` follows the same rule
+on both sides, as described below.
+
 Asynchronous FIFO
 ~~~~~~~~~~~~~~~~~
 

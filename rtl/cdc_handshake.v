@@ -24,7 +24,9 @@ module cdc_handshake #(
   wire src_reset = src_rst | src_peer_rst;
   wire dst_reset = dst_rst | dst_peer_rst;
 
-  // source side
+  // source side, which accepts a request one cycle after its reset through a
+  // ready flop, so that the reset nets stay out of the accept logic
+  reg             src_ready;
   reg             req_toggle;
   reg             busy;
   reg             ack_strobe;
@@ -32,7 +34,7 @@ module cdc_handshake #(
   reg [WIDTH-1:0] hold;
   wire            ack_sync;
 
-  assign src_busy = busy | src_reset;
+  assign src_busy = busy | ~src_ready;
   assign src_ack  = ack_strobe;
 
   wire accept = src_req & ~src_busy;
@@ -43,11 +45,13 @@ module cdc_handshake #(
 
   always @(posedge src_clk or posedge src_reset)
     if (src_reset) begin
+      src_ready  <= 1'b0;
       req_toggle <= 1'b0;
       busy       <= 1'b0;
       ack_strobe <= 1'b0;
       ack_last   <= 1'b0;
     end else begin
+      src_ready  <= 1'b1;
       ack_last   <= ack_sync;
       ack_strobe <= ack_sync ^ ack_last;
       if (accept) begin

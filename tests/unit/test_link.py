@@ -16,7 +16,7 @@ from prach.constants_frontend import RETUNE_MIN_INDEX, SETTLE  # noqa: E402
 
 BUILD = ROOT / "build" / "unit-link-tests" / "link"
 BENCH = Path(__file__).resolve().parent / "link" / "tb_link.sv"
-SOURCES = ([BENCH] + [ROOT / "sim" / "primitives" / f"{name}.v" for name in ("ECLKSYNCB", "CLKDIVF", "DELAYF", "IDDRX2F", "MULT18X18D")]
+SOURCES = ([BENCH] + [ROOT / "sim" / "primitives" / f"{name}.v" for name in ("ECLKSYNCB", "CLKDIVF", "DELAYF", "IDDRX2F", "MULT18X18D", "DCCA")]
            + [ROOT / "rtl" / f"{name}.v" for name in ("link_rx", "link_supervisor", "frontend", "multiplier", "async_fifo",
                                                         "cdc_handshake", "reset_sync", "sync_bits")])
 
