@@ -94,7 +94,8 @@ module occasion_ctrl #(
                      SQ_PREP      = 5'd17,
                      SQ_PREP_TEST = 5'd18,
                      SQ_EVENT     = 5'd19,
-                     SQ_EVENT_ACT = 5'd20;
+                     SQ_EVENT_ACT = 5'd20,
+                     SQ_COMPARE   = 5'd21;
 
     function newer;
         input [7:0] a;
@@ -359,6 +360,7 @@ module occasion_ctrl #(
     reg  [3:0]   scan_due;
     reg          newest_valid;
     reg  [1:0]   newest_id;
+    reg          act_newer;
     reg          missed_valid;
     reg  [1:0]   missed_id;
     reg          due_valid;
@@ -614,6 +616,7 @@ module occasion_ctrl #(
             scan_due         <= 4'd0;
             newest_valid     <= 1'b0;
             newest_id        <= 2'd0;
+            act_newer        <= 1'b0;
             missed_valid     <= 1'b0;
             missed_id        <= 2'd0;
             due_valid        <= 1'b0;
@@ -953,7 +956,13 @@ module occasion_ctrl #(
                         end
                     end
                     if (scan_r == 3'd5)
-                        state <= SQ_ACT;
+                        state <= SQ_COMPARE;
+                end
+
+                // the sequence compare of the newest record gets a cycle of its own
+                SQ_COMPARE: begin
+                    act_newer <= !cur_valid[grp] || newer(seq_r[newest_id], cur_seq[grp*8 +: 8]);
+                    state     <= SQ_ACT;
                 end
 
                 // choose the record first, so one multiplexer serves every use
@@ -965,7 +974,7 @@ module occasion_ctrl #(
                         // link down: record the retunes that fell due, for the replay
                         rec_tuned <= rec_tuned | spread(scan_missed | scan_due);
                         act_id    <= newest_id;
-                        act_take  <= newest_valid && (!cur_valid[grp] || newer(seq_r[newest_id], cur_seq[grp*8 +: 8]));
+                        act_take  <= newest_valid && act_newer;
                     end else if (!grp_catch && !outstanding[grp] && guard_passed[grp]) begin
                         // a late retune is sent at once, older late ones are dropped
                         if (missed_valid) begin

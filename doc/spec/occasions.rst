@@ -139,7 +139,7 @@ After the marker of its millisecond ``m``, each locked group is given the arm
 for millisecond ``m + 1``: whether a window starts in it, its delay, the
 record, whether it is the last window of the occasion and the streams of the
 group that are valid at that time. The arm is set within 100 cycles of the
-marker (62 measured with a fill at the same marker) and holds until the same
+marker (63 measured with a fill at the same marker) and holds until the same
 point after the next marker. When the horizon jumps and two occasions are
 filled at one marker, the second fill waits for the inverses of the first and
 the arm comes within 1,000 cycles. A group that loses lock has its arm
