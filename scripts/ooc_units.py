@@ -50,6 +50,15 @@ def header_constant(rtl, name):
     return int(match.group(2), 2)
 
 
+def write_lpf(folder, lines, sites):
+    for port, site in sites.items():
+        lines.append(f'LOCATE COMP "{port}" SITE "{site}";')
+        lines.append(f'IOBUF PORT "{port}" IO_TYPE=LVCMOS33;')
+    path = folder / "pins.lpf"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
 def link_group_lpf(folder):
     # the forwarded clock is constrained at twice the link clock target, because CLKDIVF halves it
     lines = []
@@ -61,12 +70,7 @@ def link_group_lpf(folder):
     sites = {"dsp_clk": "B3", "dsp_arst": "E11", "serial_in": "A10", "serial_load": "B10",
              "serial_capture": "F10", "serial_out": "D10"}
     lines.append(f'FREQUENCY PORT "dsp_clk" {DSP_MHZ} MHz;')
-    for port, site in sites.items():
-        lines.append(f'LOCATE COMP "{port}" SITE "{site}";')
-        lines.append(f'IOBUF PORT "{port}" IO_TYPE=LVCMOS33;')
-    path = folder / "pins.lpf"
-    path.write_text("\n".join(lines) + "\n")
-    return path
+    return write_lpf(folder, lines, sites)
 
 
 def mac_lpf(folder, with_report_path):
@@ -80,12 +84,7 @@ def mac_lpf(folder, with_report_path):
     if with_report_path:
         sites.update({"dsp_clk": "A5", "dsp_rst": "A7", "dsp_observe": "D8"})
         lines.append(f'FREQUENCY PORT "dsp_clk" {DSP_MHZ} MHz;')
-    for port, site in sites.items():
-        lines.append(f'LOCATE COMP "{port}" SITE "{site}";')
-        lines.append(f'IOBUF PORT "{port}" IO_TYPE=LVCMOS33;')
-    path = folder / "pins.lpf"
-    path.write_text("\n".join(lines) + "\n")
-    return path
+    return write_lpf(folder, lines, sites)
 
 
 def units(rtl):
