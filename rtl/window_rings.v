@@ -92,8 +92,16 @@ module window_rings (
     for (g = 0; g < 2; g = g + 1) begin : group
 
       // fifo head
-      wire        take = ~rst & ~fifo_rd_empty[g];
-      wire [34:0] entry = fifo_rd_data[35*g +: 35];
+      // the FIFO head is registered before it is decoded, because the ring
+      // logic of a group spans the block RAM row
+      reg         take;
+      reg  [34:0] entry;
+
+      always @(posedge clk) begin
+        take <= ~rst & ~fifo_rd_empty[g];
+        entry <= fifo_rd_data[35*g +: 35];
+      end
+
       wire [1:0]  stream = entry[33:32];
       wire        first = take && stream == 2'd0;
       wire        marker = first & entry[34];
