@@ -814,7 +814,22 @@ module zone_search #(
   reg  [46:0] table_entry [0:63];
   reg  [63:0] table_valid;
   wire [5:0]  item_preamble = item[49:44];
-  wire [5:0]  table_read = result_valid ? cand_addr : item_preamble;
+
+  // A copy of result_valid drives the read port select, so that it can be
+  // placed beside the table that the merge reads. keep stops the merge of
+  // the two flops. Its states from FINISH on are those of the default branch.
+  reg         table_owner;
+
+  (* keep *)
+  always @(posedge clk)
+    if (rst)
+      table_owner <= 1'b0;
+    else if (state == FINISH && drained_late)
+      table_owner <= 1'b1;
+    else if (state > FINISH && result_release)
+      table_owner <= 1'b0;
+
+  wire [5:0]  table_read = table_owner ? cand_addr : item_preamble;
   wire [46:0] table_word = table_entry[table_read];
 
   // the key is peak, then smaller hypothesis, then smaller residual. On a full tie the
