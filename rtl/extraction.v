@@ -66,17 +66,24 @@ module extraction (
 
   // window selection and ring reads, the choice registered before it acts
   reg        chosen;
+  reg        chosen_wait;
   reg  [2:0] chosen_stream;
   reg        feeding;
   reg        settle;
   reg  [RING_LATENCY-1:0] feed_valid;
 
-  wire chosen_valid = win_valid[chosen_stream];
+  // the valid flag of the chosen window is registered in the cycle after the
+  // choice, and the window is taken in the cycle after that
+  reg chosen_valid;
+
+  always @(posedge clk)
+    chosen_valid <= win_valid[chosen_stream];
 
   always @(posedge clk) begin
     if (rst) begin
       turn <= 3'd0;
       chosen <= 1'b0;
+      chosen_wait <= 1'b0;
       feeding <= 1'b0;
       settle <= 1'b0;
       win_take <= 8'd0;
@@ -87,15 +94,17 @@ module extraction (
       claim <= 1'b0;
       complete <= 1'b0;
       settle <= 1'b0;
+      chosen_wait <= 1'b0;
 
       if (!feeding && !settle && !chosen && found) begin
         chosen <= 1'b1;
+        chosen_wait <= 1'b1;
         chosen_stream <= pick;
       end
 
       // an invalid window goes through the bin store without a transform,
       // and never completes in the same cycle as a transform
-      if (chosen && !(output_last && !chosen_valid)) begin
+      if (chosen && !chosen_wait && !(output_last && !chosen_valid)) begin
         chosen <= 1'b0;
         win_take[chosen_stream] <= 1'b1;
         claim <= 1'b1;

@@ -59,7 +59,11 @@ a window is retired (``retire_valid[g]``)       at once, or a cycle later when
 
 The last case protects the ring. Extraction reads a window at one word per
 cycle, far faster than the ring is written, so a window that was taken before
-that point is read completely before its first word is overwritten. Finished
+that point is read completely before its first word is overwritten. The
+extraction reads a window's valid flag one cycle before it takes the window,
+so a window whose flags are cleared in that cycle is still read as valid.
+Its first 64 samples are then 64 ring writes away from being overwritten,
+and the read passes them in 64 cycles. Finished
 windows wait in a queue of four entries per group, and each stream takes its
 own entries in order. An entry that does not fit in the queue is dropped and
 flagged on ``win_dropped[g]``, which the schedule checks keep from happening.
