@@ -19,6 +19,54 @@ module report_path (
     input  wire        report_sent
 );
 
+    // Register slice with a skid word between the merge and the FIFOs, so
+    // that rpt_ready comes from a flop. The merge lies far from the FIFOs.
+    reg        slice_ready;
+    reg        word_valid_in;
+    reg [32:0] word_in;
+    reg        skid_valid;
+    reg [32:0] skid_word;
+    wire       word_in_ready;
+
+    assign rpt_ready = slice_ready && !skid_valid;
+
+    wire offer   = rpt_valid && rpt_ready;
+    wire advance = !word_valid_in || word_in_ready;
+
+    always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) begin
+            slice_ready   <= 1'b0;
+            word_valid_in <= 1'b0;
+            skid_valid    <= 1'b0;
+        end else begin
+            slice_ready <= 1'b1;
+            if (skid_valid) begin
+                if (advance) begin
+                    word_valid_in <= 1'b1;
+                    skid_valid    <= 1'b0;
+                end
+            end else if (offer) begin
+                if (advance)
+                    word_valid_in <= 1'b1;
+                else
+                    skid_valid <= 1'b1;
+            end else if (advance) begin
+                word_valid_in <= 1'b0;
+            end
+        end
+
+    always @(posedge dsp_clk) begin
+        if (skid_valid) begin
+            if (advance)
+                word_in <= skid_word;
+        end else if (offer) begin
+            if (advance)
+                word_in <= {rpt_last, rpt_data};
+            else
+                skid_word <= {rpt_last, rpt_data};
+        end
+    end
+
     // write side
     reg  [7:0] word_count;
     reg        length_write;
@@ -26,9 +74,10 @@ module report_path (
     wire       data_full, length_full;
 
     // one idle cycle after every report keeps the length write in step with the full flag
-    assign rpt_ready = !data_full && !length_full && !length_write;
+    assign word_in_ready = !data_full && !length_full && !length_write;
 
-    wire accept = rpt_valid && rpt_ready;
+    wire accept  = word_valid_in && word_in_ready;
+    wire in_last = word_in[32];
 
     always @(posedge dsp_clk or posedge dsp_rst)
         if (dsp_rst) begin
@@ -36,9 +85,9 @@ module report_path (
             length_write <= 1'b0;
             length_value <= 8'd0;
         end else begin
-            length_write <= accept && rpt_last;
+            length_write <= accept && in_last;
             if (accept) begin
-                word_count   <= rpt_last ? 8'd0 : word_count + 8'd1;
+                word_count   <= in_last ? 8'd0 : word_count + 8'd1;
                 length_value <= word_count + 8'd1;
             end
         end
@@ -63,7 +112,7 @@ module report_path (
         .wr_clk  (dsp_clk),
         .wr_rst  (dsp_rst),
         .wr_en   (accept),
-        .wr_data ({rpt_last, rpt_data}),
+        .wr_data (word_in),
         .wr_full (data_full),
         .rd_clk  (eth_clk),
         .rd_rst  (flush),
