@@ -136,7 +136,21 @@ module window_rings (
       reg         active_last;
       reg  [3:0]  active_streams;
 
-      wire due = marker ? (arm_delay[12*g +: 12] == 12'd0) : (index_next == pending_delay);
+      // both delay compares are registered ahead of the sample they serve. The
+      // arm holds for most of a millisecond, so its compare is never stale
+      // at a marker, and the pending one is taken from the next values.
+      reg         arm_due;
+      reg         pending_due;
+      wire [11:0] index_next_next = first ? ((entry_index == LAST_INDEX) ? 12'd0 : entry_index + 1'b1)
+                                          : index_next;
+      wire [11:0] pending_delay_next = marker ? arm_delay[12*g +: 12] : pending_delay;
+
+      always @(posedge clk) begin
+        arm_due <= arm_delay[12*g +: 12] == 12'd0;
+        pending_due <= rst ? (pending_delay == 12'd1) : (index_next_next == pending_delay_next);
+      end
+
+      wire due = marker ? arm_due : pending_due;
       wire start_hit = first && synced_now && candidate && due;
       wire start = start_hit & valid_now & ~active;
       wire refused = start_hit & valid_now & active;
@@ -162,7 +176,7 @@ module window_rings (
 
           if (first) begin
             index <= entry_index;
-            index_next <= (entry_index == LAST_INDEX) ? 12'd0 : entry_index + 1'b1;
+            index_next <= index_next_next;
           end
           if (marker)
             synced <= 1'b1;
