@@ -303,8 +303,9 @@ module link_rx #(
   // reset, so a transfer cut short by the reset is not lost
   reg  [15:0] sent;
   reg         resend;
+  reg         changed;
   wire [15:0] totals = {total_marker, total_bad};
-  wire        send = ~error_busy & ~error_req & (resend | (totals != sent));
+  wire        send = ~error_busy & ~error_req & (resend | changed);
 
   always @(posedge link_clk or posedge link_rst)
     if (link_rst) begin
@@ -312,7 +313,11 @@ module link_rx #(
       error_counts <= 16'd0;
       sent         <= 16'd0;
       resend       <= 1'b1;
+      changed      <= 1'b0;
     end else begin
+      // a cycle late, which a send never sees, because the request and the
+      // busy flag hold off the next send for longer
+      changed   <= totals != sent;
       error_req <= send;
       if (send) begin
         error_counts <= totals;
