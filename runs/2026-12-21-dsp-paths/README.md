@@ -1,0 +1,72 @@
+# Worst paths of the floorplanned device, one commit at a time
+
+Each row is a synthesis of the named commit, `flow/local_constants.py`, and
+`scripts/pnr_seeds.py` with `--pre-place flow/floorplan.py` and
+`--allow-fail`, the same flow as `runs/2026-12-21-floorplan-route`. The four
+seeds of a commit ran side by side in 16 to 25 minutes. Each run was read
+for the worst path of every clock and seed, and the fixes of the next commit
+follow from them. `--allow-fail` lets every seed report; the figures decide
+nothing about closure.
+
+## Routed fmax
+
+| Commit | Seed | `dsp_clk` | Link A | Link B | `eth_tx_clk` |
+| --- | --- | --- | --- | --- | --- |
+| target | | 112.5 | 122.88 | 122.88 | 125 |
+| `e42ce38` | 1 to 4 | 96.6, 89.4, 95.6, 97.5 | **120.9**, 134.0, 138.4, 141.1 | 133.8, **113.4**, **115.4**, 128.6 | 161.5 to 176.7 |
+| `ff93581` | 1, 2 | 101.2, 102.6 | 138.1, 132.6 | **122.4**, 144.0 | 179.5, 177.2 |
+| `cd59ebe` | 1 to 4 | 100.4, 89.9, 93.1, 96.8 | 135.8, 144.7, 134.0, 129.7 | 153.5, 131.1, 144.7, 147.7 | 161.8 to 176.7 |
+| `d66644b` | 1 to 4 | 87.2, 90.4, 87.4, 87.8 | 138.0, 157.3, 142.8, 123.2 | 141.1, 133.4, 128.1, 134.7 | 154.6 to 175.7 |
+| `743624b` | 1 to 4 | 103.3, 103.4, 100.5, 100.5 | 142.0, 137.7, 126.3, **121.3** | 139.4, 144.8, 147.3, 143.6 | 146.8 to 183.2 |
+
+Every seed routed with router2, in 42 to 86 iterations where the log was
+kept. The `ff93581` run had two seeds only, and on `cd59ebe` two more seeds
+with `--tmg-ripup` were stopped after 199 and 232 router2 iterations, still
+with 2 and 4 overused wires and 156 and 43 timing failures.
+
+## Paths and fixes
+
+| Commit | Worst `dsp_clk` path | Fix in |
+| --- | --- | --- |
+| `e42ce38` | engine control: first-accumulation check and last-stream compare into the tag and end queue writes (all seeds but 1), window ring read row to 40 RAMs (seed 1) | `ff93581`, `88e3bb3` |
+| `ff93581` | occasion sequencer sequence compare (seed 1), window ring FIFO head decode with the reset into the sample count clear (seed 2) | `0cb25ab`, `d66644b` |
+| `cd59ebe` | zone search result flag through the candidate table to the merge (seed 1), window ring FIFO head decode (seeds 2, 3), extraction chooser: valid flag of the chosen window through the ring queue multiplexer to the ring read counters (seed 4) | `587f703`, `d66644b`, `743624b` |
+| `d66644b` | extraction chooser (every seed, 11.1 to 11.5 ns) | `743624b` |
+| `743624b` | report FIFO full flag through `rpt_ready` into the merge's header state (seeds 1, 3, 9.7 and 10.0 ns), window ring start decision with the 12-bit delay compare into the window registers' enables (seeds 2, 4, 9.7 and 10.0 ns) | register slice in `report_path`, registered delay compares in `window_rings` |
+
+The link clocks missed on `e42ce38` in the front end's stage-3 tap select
+and in the link reset; `7cadf7a` decodes the tap choice a cycle early and
+`cd59ebe` carries the link reset on a primary clock network, after which no
+link path of `cd59ebe` or `d66644b` missed. On `743624b` seed 4, link A
+missed at 121.3 MHz in the receiver's error-count change detect (a 16-bit
+compare into the enables of the sent counts, 8.25 ns), which is now
+registered.
+
+`d66644b` is worse than `cd59ebe` on every seed because the chooser path,
+which was the worst path of one `cd59ebe` seed, became the worst of all four
+once the ring head was registered. Its fix in `743624b` gave the best
+`dsp_clk` so far, 103.4 MHz, still 8% under the target.
+
+Two `743624b` paths, for the record:
+
+```
+from reports.length_fifo full flag                (72,15)
+to   search.merge.header_word LSR                 (66,65)
+9.68 ns, logic 1.76 ns, routing 7.92 ns, 15 segments
+
+from rings.group[0].pending                       (16,81)
+to   rings.group[0].active_record CE              (15,80)
+9.67 ns, logic 1.30 ns, routing 8.38 ns (3.17 ns to (11,56) and back)
+```
+
+## Placement
+
+![placement, cd59ebe seed 1](placement.png)
+
+`cd59ebe`, seed 1 (`dsp_clk` 100.4 MHz), one colour per top-level instance
+as in `runs/2026-12-21-floorplan-route`. The control logic of the window rings
+and of the extraction chooser lies along the bottom rows, next to the engine
+0 and 3 profile banks, while their RAM is in row 46.
+
+Not checked in these runs: hold, the routed crossing delays, and the
+bitstream.
