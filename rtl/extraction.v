@@ -47,8 +47,25 @@ module extraction (
   wire        transform_last;
   wire        output_last = transform_valid & transform_last;
 
+  // The window queue is registered on entry, because the rings lie along
+  // the block RAM row. A take moves the queue two cycles later, so the choice
+  // waits two cycles after every take.
+  reg  [7:0]  queue_done;
+  reg  [15:0] queue_record;
+  reg  [7:0]  queue_last_rep;
+  reg  [7:0]  queue_valid;
+  reg  [23:0] queue_block;
+
+  always @(posedge clk) begin
+    queue_done <= win_done;
+    queue_record <= win_record;
+    queue_last_rep <= win_last_rep;
+    queue_valid <= win_valid;
+    queue_block <= win_block;
+  end
+
   // next stream in turn with a finished window and a free bin store entry
-  wire [7:0] eligible = win_done & ~bins_held;
+  wire [7:0] eligible = queue_done & ~bins_held;
   reg  [2:0] turn;
   reg  [2:0] pick;
   reg        found;
@@ -70,6 +87,7 @@ module extraction (
   reg  [2:0] chosen_stream;
   reg        feeding;
   reg        settle;
+  reg        settle_more;
   reg  [RING_LATENCY-1:0] feed_valid;
 
   // the valid flag of the chosen window is registered in the cycle after the
@@ -77,7 +95,7 @@ module extraction (
   reg chosen_valid;
 
   always @(posedge clk)
-    chosen_valid <= win_valid[chosen_stream];
+    chosen_valid <= queue_valid[chosen_stream];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -86,6 +104,7 @@ module extraction (
       chosen_wait <= 1'b0;
       feeding <= 1'b0;
       settle <= 1'b0;
+      settle_more <= 1'b0;
       win_take <= 8'd0;
       claim <= 1'b0;
       complete <= 1'b0;
@@ -94,9 +113,10 @@ module extraction (
       claim <= 1'b0;
       complete <= 1'b0;
       settle <= 1'b0;
+      settle_more <= settle;
       chosen_wait <= 1'b0;
 
-      if (!feeding && !settle && !chosen && found) begin
+      if (!feeding && !settle && !settle_more && !chosen && found) begin
         chosen <= 1'b1;
         chosen_wait <= 1'b1;
         chosen_stream <= pick;
@@ -109,15 +129,15 @@ module extraction (
         win_take[chosen_stream] <= 1'b1;
         claim <= 1'b1;
         claim_stream <= chosen_stream;
-        claim_record <= win_record[2*chosen_stream +: 2];
+        claim_record <= queue_record[2*chosen_stream +: 2];
         claim_valid <= chosen_valid;
-        claim_last_rep <= win_last_rep[chosen_stream];
+        claim_last_rep <= queue_last_rep[chosen_stream];
         turn <= chosen_stream + 1'b1;
         settle <= 1'b1;
         if (chosen_valid) begin
           feeding <= 1'b1;
           ring_stream <= chosen_stream;
-          ring_block <= win_block[3*chosen_stream +: 3];
+          ring_block <= queue_block[3*chosen_stream +: 3];
           ring_sample <= 11'd0;
         end else begin
           complete <= 1'b1;

@@ -60,10 +60,12 @@ a window is retired (``retire_valid[g]``)       at once, or a cycle later when
 The last case protects the ring. Extraction reads a window at one word per
 cycle, far faster than the ring is written, so a window that was taken before
 that point is read completely before its first word is overwritten. The
-extraction reads a window's valid flag one cycle before it takes the window,
-so a window whose flags are cleared in that cycle is still read as valid.
-Its first 64 samples are then 64 ring writes away from being overwritten,
-and the read passes them in 64 cycles. Finished
+extraction registers the window queue on entry and reads a window's valid
+flag two cycles before it takes the window, so a window whose flags are
+cleared in those cycles is still read as valid. Its first 64 samples are
+then at least 63 writes of its stream away from being overwritten, and the
+read passes them in 64 cycles. After every take the extraction waits two
+cycles before its next choice, until the registered queue shows the take. Finished
 windows wait in a queue of four entries per group, and each stream takes its
 own entries in order. An entry that does not fit in the queue is dropped and
 flagged on ``win_dropped[g]``, which the schedule checks keep from happening.
