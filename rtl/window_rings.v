@@ -91,21 +91,25 @@ module window_rings (
   generate
     for (g = 0; g < 2; g = g + 1) begin : group
 
-      // fifo head
-      // the FIFO head is registered before it is decoded, because the ring
-      // logic of a group spans the block RAM row
+      // The FIFO head is registered with its stream decoded, because the ring
+      // logic of a group spans the block RAM row.
+      wire        head_take = ~rst & ~fifo_rd_empty[g];
+      wire [34:0] head_word = fifo_rd_data[35*g +: 35];
       reg         take;
-      reg  [34:0] entry;
+      reg         first;
+      reg         marker;
+      reg         closing;
+      reg  [33:0] entry;
 
       always @(posedge clk) begin
-        take <= ~rst & ~fifo_rd_empty[g];
-        entry <= fifo_rd_data[35*g +: 35];
+        take <= head_take;
+        first <= head_take && head_word[33:32] == 2'd0;
+        marker <= head_take && head_word[33:32] == 2'd0 && head_word[34];
+        closing <= head_take && head_word[33:32] == 2'd3;
+        entry <= head_word[33:0];
       end
 
       wire [1:0]  stream = entry[33:32];
-      wire        first = take && stream == 2'd0;
-      wire        marker = first & entry[34];
-      wire        closing = take && stream == 2'd3;
       wire        valid_now = group_valid[g];
 
       // decimated index, the next one kept ready
