@@ -18,6 +18,7 @@ nothing about closure.
 | `cd59ebe` | 1 to 4 | 100.4, 89.9, 93.1, 96.8 | 135.8, 144.7, 134.0, 129.7 | 153.5, 131.1, 144.7, 147.7 | 161.8 to 176.7 |
 | `d66644b` | 1 to 4 | 87.2, 90.4, 87.4, 87.8 | 138.0, 157.3, 142.8, 123.2 | 141.1, 133.4, 128.1, 134.7 | 154.6 to 175.7 |
 | `743624b` | 1 to 4 | 103.3, 103.4, 100.5, 100.5 | 142.0, 137.7, 126.3, **121.3** | 139.4, 144.8, 147.3, 143.6 | 146.8 to 183.2 |
+| `4971bd6` | 1 to 4 | 98.4, 107.4, 100.4, 102.2 | 138.9, 153.1, 135.1, 142.2 | 140.6, 125.8, 134.7, 148.1 | 160.2 to 177.6 |
 
 Every seed routed with router2, in 42 to 86 iterations where the log was
 kept. The `ff93581` run had two seeds only, and on `cd59ebe` two more seeds
@@ -32,7 +33,8 @@ with 2 and 4 overused wires and 156 and 43 timing failures.
 | `ff93581` | occasion sequencer sequence compare (seed 1), window ring FIFO head decode with the reset into the sample count clear (seed 2) | `0cb25ab`, `d66644b` |
 | `cd59ebe` | zone search result flag through the candidate table to the merge (seed 1), window ring FIFO head decode (seeds 2, 3), extraction chooser: valid flag of the chosen window through the ring queue multiplexer to the ring read counters (seed 4) | `587f703`, `d66644b`, `743624b` |
 | `d66644b` | extraction chooser (every seed, 11.1 to 11.5 ns) | `743624b` |
-| `743624b` | report FIFO full flag through `rpt_ready` into the merge's header state (seeds 1, 3, 9.7 and 10.0 ns), window ring start decision with the 12-bit delay compare into the window registers' enables (seeds 2, 4, 9.7 and 10.0 ns) | register slice in `report_path`, registered delay compares in `window_rings` |
+| `743624b` | report FIFO full flag through `rpt_ready` into the merge's header state (seeds 1, 3, 9.7 and 10.0 ns), window ring start decision with the 12-bit delay compare into the window registers' enables (seeds 2, 4, 9.7 and 10.0 ns) | `bf29fff`, `0ec9bdc` |
+| `4971bd6` | window ring stream decode of the registered FIFO head into the start decision and the pending delay compare (seeds 1, 3, 4, 9.8 to 10.2 ns), occasion numbering from `group_locked` (seed 2, 9.3 ns) | stream decoded before the head register, window queue registered in the extraction |
 
 The link clocks missed on `e42ce38` in the front end's stage-3 tap select
 and in the link reset; `7cadf7a` decodes the tap choice a cycle early and
@@ -44,8 +46,18 @@ registered.
 
 `d66644b` is worse than `cd59ebe` on every seed because the chooser path,
 which was the worst path of one `cd59ebe` seed, became the worst of all four
-once the ring head was registered. Its fix in `743624b` gave the best
-`dsp_clk` so far, 103.4 MHz, still 8% under the target.
+once the ring head was registered. Its fix in `743624b` gave 103.4 MHz, and
+`4971bd6` reached 107.4 MHz on seed 2, 4.6% under the target, with both
+link clocks and `eth_tx_clk` met on all four seeds. The spread of `dsp_clk`
+over the seeds of one commit (9 MHz on `4971bd6`) is as large as the gain of
+one fix, so each commit was judged on all four seeds.
+
+The logic of the window rings of group B was placed as far left as x = 37,
+while its RAM lies at x = 78 to 114. One run on the `743624b` netlist added
+a region for each group's ring logic to the pre-place script (x 6 to 58 and
+70 to 122, y 38 to 60, 841 and 804 cells); the static placer's strict
+legalisation did not finish in 13 minutes, and the run was stopped. The
+floorplan therefore still binds only RAM and multipliers.
 
 Two `743624b` paths, for the record:
 
