@@ -58,7 +58,7 @@ Every synthesis stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures are from commit `ff93581` unless a run record names another.
+Figures are from commit `38008ae` unless a run record names another.
 
 ### Met
 
@@ -76,29 +76,35 @@ Figures are from commit `ff93581` unless a run record names another.
   (`runs/2026-12-21-loss-run.md`).
 - Pin plan: 127 balls, checked bank by bank against the Trellis database.
   nextpnr accepts every constraint (`doc/pins.rst`).
-- The whole device places and routes with every clock constrained, on four
-  seeds in 16 minutes. Seed 4 meets both link clocks and `eth_tx_clk`
-  (`runs/2026-12-21-floorplan-route/`, commit `e42ce38`).
+- The whole device places and routes with the floorplan and every clock
+  constrained, four seeds in about 25 minutes. Both link clocks (129.3 to
+  149.8 MHz) and `eth_tx_clk` (162.2 to 181.9 MHz) are met on all four seeds
+  (`runs/2026-12-21-dsp-paths/`).
 - Every clock crossing of the netlist matches a row of the crossing table
   and has a synchronizer, Gray pointer, handshake or FIFO structure
-  (`runs/2026-12-21-crossings.md`).
+  (`runs/2026-12-21-crossings.md`, and again on `38008ae`). In the routed
+  design 1,309 of 1,311 crossing bits are within their bounds.
+- CI (`make test`) passes from a fresh clone with an empty `HOME` in about
+  10 minutes on 15 cores (commit `1fb5ec2`).
 
 ### Open
 
-- `dsp_clk` is not met: 89.4 to 97.5 MHz routed against 112.5 MHz on four
-  seeds of `e42ce38`, with the worst paths in engine control logic spread
-  over a third of the die. Link B misses on two seeds (113.4 and 115.4 MHz)
-  and link A on one (120.9 MHz) against 122.88 MHz
-  (`runs/2026-12-21-floorplan-route/`).
-- Out of context, the front end and the link group miss 164 MHz on some seeds
-  (155.1 and 161.2 MHz at worst, stage-3 tap select), `window_rings` misses
-  150 MHz on two of three seeds (142.7 MHz, fill-level check), and
-  `search_array` at 23 offsets on one (146.6 MHz)
+- `dsp_clk` is not met: 98.6 to 105.2 MHz routed against 112.5 MHz on the
+  four seeds of `38008ae`, and 107.4 MHz at best on `4971bd6`. The worst
+  paths are control logic of the window rings, the zone search and the
+  occasion numbering, placed far from the RAM rows of their units
+  (`runs/2026-12-21-dsp-paths/`).
+- Out of context, `window_rings` misses 150 MHz on all three seeds (134.7 MHz
+  at worst, queue fill check), `search_array` on one seed at 21 offsets and
+  two at 23 (142.3 MHz at worst, profile RAM output), and the control block
+  on one seed (149.1 MHz)
   (`runs/2026-12-21-units-registered-multipliers.md`).
-- Not yet run: hold, the routed crossing delays, the release seeds without
-  `--timing-allow-fail`, the netlist smoke test, the full-length Verilator
-  rate runs and the bitstream. The line coverage of 96.5% was measured before
-  the multiplier, FIFO and relock changes.
+- The routed delays of the two PLL lock synchronizers are not in nextpnr's
+  report, so the crossing check fails on them.
+- Not yet run: hold, the release seeds without `--timing-allow-fail`, the
+  netlist smoke test, the full-length Verilator rate runs and the bitstream.
+  The line coverage of 96.5% was measured before the multiplier, FIFO and
+  relock changes.
 
 ### Not built yet
 
@@ -112,9 +118,10 @@ Figures are from commit `ff93581` unless a run record names another.
 
 | Item | Reason |
 | --- | --- |
-| `dsp_clk` and link clock timing | See Open above. The engines' tag and end queue control sits next to the shared zone search at the bottom of the die, far from the engines' own rows, and the front end's stage-3 tap select has seven LUT levels. |
+| `dsp_clk` timing | See Open above. Ten commits of registered control paths raised the best seed from 97.5 to 107.4 MHz. The remaining paths are spread over many units within a few hundred picoseconds of each other, and the control logic of the rings and the extraction chooser is placed along the bottom rows, away from its RAM. A pre-place region for the ring logic did not legalise with the static placer. |
 | Hold | nextpnr-ecp5 0.11.1 reports no hold analysis, and no hold check from the routed delays exists yet. |
-| Out-of-context misses | Front end and link group (stage-3 tap select, placement-sensitive), `window_rings` (fill-level check into the queue enables) and `search_array` at 23 offsets (`ncs` into the synchronous reset of `shifts`). |
+| Out-of-context misses | `window_rings` (fill-level check into the queue enables), `search_array` (profile RAM read without its output register) and control (schedule check candidate index). |
+| PLL lock crossing delays | nextpnr reports no routed delay from the EHXPLLL LOCK outputs, so `scripts/crossing_delays.py` cannot bound the two lock synchronizers and fails on them. |
 | LUT counts above the customer's table | One engine takes about 6,700 LUTs against 5,200, the extraction unit about 7,000 against 6,500, the search about 7,200 against 4,500, and the control block about 6,100 against 1,800. The design was neither padded nor cut to match. |
 | Extraction EBR | The 2,048-point core uses 7 EBR where the plan left 6 beside the 40 ring EBR. |
 | Loss run coverage | The reference configuration uses `Ncs = 0` with two enabled preambles and 2 repetitions. Other repetition counts and small zones were not run. |

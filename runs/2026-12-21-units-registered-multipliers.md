@@ -159,6 +159,35 @@ and at 21 offsets on seed 1 (147.5 MHz), and `corr_engine` misses on seed 3
     python3 scripts/ooc_units.py --widelut --rtl build/ooc-units/e42ce38/rtl \
         --out build/ooc-units/widelut
 
+## Again on 38008ae
+
+`make ooc` on commit `38008ae` (6.8 min, exit 1), after the tap choice of
+the front end was decoded a cycle early, the link reset moved to a primary
+clock network, and the window rings, extraction, zone search and control
+gained the registers listed in `runs/2026-12-21-dsp-paths`. Units whose
+figures changed:
+
+| Unit | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 |
+| --- | --- | --- | --- | --- | --- |
+| `extraction` with its core | `clk` | 150 | 181.7 | 171.6 | 177.1 |
+| `frontend` | `link_clk` | 164 | 193.2 | 194.7 | 189.7 |
+| link group on its pins | `link_clk` | 164 | 175.7 | 184.8 | 188.0 |
+| same with `report_path` | `clk` | 166 | 184.0 | 171.8 | 173.9 |
+| `window_rings` | `clk` | 150 | **134.7** | **142.5** | **135.9** |
+| `zone_search` (21 / 23 offsets) | `clk` | 150 | 171.7 / 171.2 | 170.5 / 167.9 | 160.3 / 157.1 |
+| `search_array` (21 offsets) | `clk` | 150 | **143.3** | 153.1 | 157.0 |
+| `search_array` (23 offsets) | `clk` | 150 | **145.1** | 151.8 | **142.3** |
+| control | `clk` | 150 | **149.1** | 152.0 | 155.2 |
+
+The front end and the link group now meet 164 MHz on every seed. Four units
+miss. `window_rings` misses on the queue fill check (`first_push` or
+`second_push` through the fill sum into the enables of the queue entries,
+7.4 ns), which none of the changes touched; its placement moved with the
+registered FIFO head. `search_array` misses on the profile RAM output, read
+without its output register (4.26 ns clock-to-out), into a word register
+29 to 58 columns away. Control misses by 0.9 MHz on seed 1 in the schedule
+check's candidate index.
+
 ## Not run
 
 - Paths between clocks. nextpnr does not time the FIFO pointers, the

@@ -19,6 +19,7 @@ nothing about closure.
 | `d66644b` | 1 to 4 | 87.2, 90.4, 87.4, 87.8 | 138.0, 157.3, 142.8, 123.2 | 141.1, 133.4, 128.1, 134.7 | 154.6 to 175.7 |
 | `743624b` | 1 to 4 | 103.3, 103.4, 100.5, 100.5 | 142.0, 137.7, 126.3, **121.3** | 139.4, 144.8, 147.3, 143.6 | 146.8 to 183.2 |
 | `4971bd6` | 1 to 4 | 98.4, 107.4, 100.4, 102.2 | 138.9, 153.1, 135.1, 142.2 | 140.6, 125.8, 134.7, 148.1 | 160.2 to 177.6 |
+| `38008ae` | 1 to 4 | 100.6, 105.2, 102.5, 98.6 | 129.3, 132.8, 140.1, 141.1 | 149.8, 148.1, 142.7, 143.2 | 162.2 to 181.9 |
 
 Every seed routed with router2, in 42 to 86 iterations where the log was
 kept. The `ff93581` run had two seeds only, and on `cd59ebe` two more seeds
@@ -34,7 +35,8 @@ with 2 and 4 overused wires and 156 and 43 timing failures.
 | `cd59ebe` | zone search result flag through the candidate table to the merge (seed 1), window ring FIFO head decode (seeds 2, 3), extraction chooser: valid flag of the chosen window through the ring queue multiplexer to the ring read counters (seed 4) | `587f703`, `d66644b`, `743624b` |
 | `d66644b` | extraction chooser (every seed, 11.1 to 11.5 ns) | `743624b` |
 | `743624b` | report FIFO full flag through `rpt_ready` into the merge's header state (seeds 1, 3, 9.7 and 10.0 ns), window ring start decision with the 12-bit delay compare into the window registers' enables (seeds 2, 4, 9.7 and 10.0 ns) | `bf29fff`, `0ec9bdc` |
-| `4971bd6` | window ring stream decode of the registered FIFO head into the start decision and the pending delay compare (seeds 1, 3, 4, 9.8 to 10.2 ns), occasion numbering from `group_locked` (seed 2, 9.3 ns) | stream decoded before the head register, window queue registered in the extraction |
+| `4971bd6` | window ring stream decode of the registered FIFO head into the start decision and the pending delay compare (seeds 1, 3, 4, 9.8 to 10.2 ns), occasion numbering from `group_locked` (seed 2, 9.3 ns) | `e213064`, `d225c78` |
+| `38008ae` | zone search candidate compare into `update_valid` (seeds 1, 2, 9.9 and 9.5 ns), occasion numbering reference step (seed 3, 9.8 ns), window ring queue fill check into the queue enables, with group B's queue placed at (14,84) beside the extraction chooser (seed 4, 10.2 ns) | open |
 
 The link clocks missed on `e42ce38` in the front end's stage-3 tap select
 and in the link reset; `7cadf7a` decodes the tap choice a cycle early and
@@ -48,7 +50,9 @@ registered.
 which was the worst path of one `cd59ebe` seed, became the worst of all four
 once the ring head was registered. Its fix in `743624b` gave 103.4 MHz, and
 `4971bd6` reached 107.4 MHz on seed 2, 4.6% under the target, with both
-link clocks and `eth_tx_clk` met on all four seeds. The spread of `dsp_clk`
+link clocks and `eth_tx_clk` met on all four seeds. `38008ae` removed the
+ring start paths but gained nothing overall (98.6 to 105.2 MHz): the next
+paths were within a few hundred picoseconds of them. The spread of `dsp_clk`
 over the seeds of one commit (9 MHz on `4971bd6`) is as large as the gain of
 one fix, so each commit was judged on all four seeds.
 
@@ -80,5 +84,20 @@ as in `runs/2026-12-21-floorplan-route`. The control logic of the window rings
 and of the extraction chooser lies along the bottom rows, next to the engine
 0 and 3 profile banks, while their RAM is in row 46.
 
-Not checked in these runs: hold, the routed crossing delays, and the
-bitstream.
+## Routed crossing delays
+
+`scripts/crossing_delays.py` was run on `38008ae` seed 2, with the crossing
+list of `scripts/check_crossings.py` on the same synthesis (0 errors). Of
+1,311 crossing bits, 1,309 are within their bounds; the worst FIFO pointer
+bit leaves 7.0 ns of the `dsp_clk` period. The two PLL lock synchronizers
+fail the check because the report holds no routed delay for their first
+flop's input from the EHXPLLL LOCK output, so their delay is unbounded by
+the routed figures.
+
+```
+FAIL async        dsp_clk      synchronizer         dsp_lock_sync      1   -   8.889   -
+FAIL async        dsp_clk      synchronizer         io_lock_sync       1   -   8.889   -
+1311 crossing bits, 2 failed
+```
+
+Not checked in these runs: hold and the bitstream.
