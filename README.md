@@ -85,7 +85,7 @@ Figures are from commit `38008ae` unless a run record names another.
   (`runs/2026-12-21-crossings.md`, and again on `38008ae`). In the routed
   design 1,309 of 1,311 crossing bits are within their bounds.
 - CI (`make test`) passes from a fresh clone with an empty `HOME` in about
-  10 minutes on 15 cores (commit `1fb5ec2`).
+  11 minutes on 15 cores (commit `8e25008`).
 
 ### Open
 
