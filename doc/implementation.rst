@@ -211,6 +211,42 @@ fault is rejected. The control inputs of ``DELAYF``, ``ECLKSYNCB``,
 ``CLKDIVF``, ``IDDRX2F`` and ``ODDRX1F`` have no clock of their own. They are
 listed with the domain that drives them and are not checked.
 
+Floorplan
+---------
+
+The LFE5U-85F has multiplier rows at y = 10, 34 and 58 and block RAM rows at
+y = 22, 46, 70 and 82, with 52 sites each between x = 4 and x = 120; row 0 is
+the top edge. ``flow/floorplan.py`` runs in nextpnr before placement and binds
+every MULT18X18D and DP16KD to a span of one row by its instance name. The
+logic is then placed freely around these cells by the static placer. Region
+constraints on logic are not used, because the static placer did not
+legalise a region for the ring logic.
+
+=========================  ===========  ================  ===============
+Unit                       Cells        Row               Columns
+=========================  ===========  ================  ===============
+front end A                multipliers  34                4 to 33
+front end B                multipliers  34                90 to 120
+extraction                 multipliers  34                34 to 89
+engines 0 and 3            multipliers  58                4 to 60, 64 to 120
+engines 1 and 2            multipliers  10                4 to 60, 64 to 120
+extraction                 RAM          46                50 to 76
+front ends A and B         RAM          46                4 to 12, 112 to 120
+window rings A and B       RAM          46                4 to 62, 64 to 120
+bin store                  RAM          70                40 to 84
+engines and profiles 0, 3  RAM          70                4 to 39, 85 to 120
+engine 1, profiles 1       RAM          22                4 to 20, 21 to 50
+engine 2, profiles 2       RAM          22                104 to 120, 74 to 103
+control and reports        RAM          22                51 to 73
+=========================  ===========  ================  ===============
+
+Link A enters on the left edge and link B on the right, so each front end
+keeps its multipliers and RAM at its own edge. The profile memories of
+engines 0 and 3 share row 70 with their engines and the bin store, so that
+the profile banks and the engines' control lie together; with the profiles
+on row 82, the routed ``dsp_clk`` was 5 to 13 MHz lower on every seed
+(``runs/2026-12-21-dsp-paths``).
+
 External interface timing
 -------------------------
 

@@ -1,7 +1,8 @@
 # nextpnr-ecp5 pre-place script. The block RAMs and multipliers of each unit
 # are bound to sites in the unit's part of the die before placement, and the
-# placer then gathers the logic around these fixed cells. Regions were not
-# used because the analytical placer could not legalise them.
+# placer then gathers the logic around these fixed cells. Regions on logic
+# are not used, because neither the analytical nor the static placer
+# legalised them.
 #
 # The LFE5U-85F has multiplier rows at y = 10, 34 and 58 and block RAM rows at
 # y = 22, 46, 70 and 82, each with 52 sites between x = 4 and x = 120. Row 0
@@ -24,9 +25,9 @@ FLOORPLAN = [
     ("rings.group[1].", "DP16KD", 46, 64, 120),
     ("bin_memory.", "DP16KD", 70, 40, 84),
     ("engines.engine[0].", "DP16KD", 70, 4, 39),
-    ("search.engine[0].", "DP16KD", 82, 4, 60),
+    ("search.engine[0].", "DP16KD", 70, 4, 39),
     ("engines.engine[3].", "DP16KD", 70, 85, 120),
-    ("search.engine[3].", "DP16KD", 82, 64, 120),
+    ("search.engine[3].", "DP16KD", 70, 85, 120),
     ("engines.engine[1].", "DP16KD", 22, 4, 20),
     ("search.engine[1].", "DP16KD", 22, 21, 50),
     ("engines.engine[2].", "DP16KD", 22, 104, 120),
