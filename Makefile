@@ -1,6 +1,6 @@
 PYTHON ?= python3
 OFFSETS ?= 21
-SEEDS ?= 1 2 3 4
+SEEDS ?= 3 1 2 4
 JOBS ?= 15
 
 RTL := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard rtl/ecp5/*.v))

@@ -42,8 +42,13 @@ def summarize(seed, code, out):
         line["fmax"][clock] = (round(achieved, 2), round(target, 2))
         met &= achieved >= target
     line["met"] = met and code == 0
+    # nextpnr-ecp5 0.11 has no hold analysis; a log without one leaves hold
+    # undecided, never passed
     log = open(os.path.join(out, "nextpnr.log")).read()
-    line["hold_violations"] = len(re.findall(r"hold violation", log, re.I))
+    if re.search(r"hold (slack|time|analysis|check)", log, re.I):
+        line["hold_violations"] = len(re.findall(r"hold violation", log, re.I))
+    else:
+        line["hold_violations"] = None
     return line
 
 
@@ -71,6 +76,15 @@ def main():
     others = [line["met"] for line in lines[1:]]
     if not committed["met"] or not any(others):
         print("pnr: timing not met on the committed seed and at least one other", file=sys.stderr)
+        return 1
+    print("pnr: setup met on the committed seed and at least one other")
+    judged = [line for line in lines if line["met"]]
+    if any(line["hold_violations"] is None for line in judged):
+        print("pnr: hold not analysed by nextpnr on a passing seed, so timing is not signed off",
+              file=sys.stderr)
+        return 1
+    if any(line["hold_violations"] for line in judged):
+        print("pnr: hold violations on a passing seed", file=sys.stderr)
         return 1
     return 0
 

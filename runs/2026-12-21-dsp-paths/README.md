@@ -84,6 +84,29 @@ as in `runs/2026-12-21-floorplan-route`. The control logic of the window rings
 and of the extraction chooser lies along the bottom rows, next to the engine
 0 and 3 profile banks, while their RAM is in row 46.
 
+## Profile memories on row 70
+
+In every run above, the profile memories of engines 0 and 3 sat on block RAM
+row 82, the bottom row, and the worst paths ran between logic crowded into
+the bottom rows and RAM rows further up. `9cdf9dc` binds them to row 70
+instead, beside the RAM of their engines and the bin store. The same netlist
+of `38008ae`, with only the floorplan changed:
+
+| Floorplan | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| profiles 0, 3 on row 82 | 100.6 | 105.2 | 102.5 | 98.6 |
+| profiles 0, 3 on row 70 | 106.6 | **112.8** | **115.5** | 108.9 |
+
+`dsp_clk` in MHz. With row 70, seeds 2 and 3 meet every clock: link A at
+139.6 and 138.9 MHz, link B at 142.3 and 146.5 MHz, `eth_tx_clk` at 168.6
+and 182.1 MHz. The legalised wirelength rose slightly (430,682 against
+425,239 on seed 1). Seeds 1 and 4 still miss in occasion control: the
+numbering's reference step from the group lock (9.38 ns) and the close
+decision from the fill horizon (9.18 ns). Seed 3 became the committed seed
+of `make pnr` after this run.
+
+![placement with the profiles on row 70, seed 3](placement-row70.png)
+
 ## Routed crossing delays
 
 `scripts/crossing_delays.py` was run on `38008ae` seed 2, with the crossing
