@@ -58,7 +58,7 @@ Every synthesis stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures are from commit `38008ae` unless a run record names another.
+Figures are from commit `271d459` unless a run record names another.
 
 ### Met
 
@@ -76,24 +76,27 @@ Figures are from commit `38008ae` unless a run record names another.
   (`runs/2026-12-21-loss-run.md`).
 - Pin plan: 127 balls, checked bank by bank against the Trellis database.
   nextpnr accepts every constraint (`doc/pins.rst`).
-- The whole device places and routes with the floorplan and every clock
-  constrained, four seeds in about 25 minutes. Both link clocks (129.3 to
-  149.8 MHz) and `eth_tx_clk` (162.2 to 181.9 MHz) are met on all four seeds
-  (`runs/2026-12-21-dsp-paths/`).
+- Setup timing of every clock is met by `make pnr`, without
+  `--timing-allow-fail`, on the committed seed 3 (`dsp_clk` 115.5 MHz
+  against 112.5, link A 138.9 and link B 146.5 against 122.88, `eth_tx_clk`
+  182.1 against 125) and on seed 2 (`dsp_clk` 112.8 MHz). The four seeds
+  take 21 minutes with synthesis (`runs/2026-12-21-dsp-paths/`).
 - Every clock crossing of the netlist matches a row of the crossing table
   and has a synchronizer, Gray pointer, handshake or FIFO structure
   (`runs/2026-12-21-crossings.md`, and again on `38008ae`). In the routed
-  design 1,309 of 1,311 crossing bits are within their bounds.
+  design (committed seed 3) 1,309 of 1,311 crossing bits are within their
+  bounds.
 - CI (`make test`) passes from a fresh clone with an empty `HOME` in about
   11 minutes on 15 cores (commit `8e25008`).
 
 ### Open
 
-- `dsp_clk` is not met: 98.6 to 105.2 MHz routed against 112.5 MHz on the
-  four seeds of `38008ae`, and 107.4 MHz at best on `4971bd6`. The worst
-  paths are control logic of the window rings, the zone search and the
-  occasion numbering, placed far from the RAM rows of their units
-  (`runs/2026-12-21-dsp-paths/`).
+- Hold is not analysed: nextpnr-ecp5 0.11.1 has no hold analysis, so
+  `make pnr` stops with "hold not analysed" after setup passes, and timing is
+  not signed off.
+- `dsp_clk` misses on seeds 1 and 4 (106.6 and 108.9 MHz), in the occasion
+  numbering's reference step and the occasion close decision. The margin on
+  the passing seeds is small (0.3 and 3.0 MHz).
 - Out of context, `window_rings` misses 150 MHz on all three seeds (134.7 MHz
   at worst, queue fill check), `search_array` on one seed at 21 offsets and
   two at 23 (142.3 MHz at worst, profile RAM output), and the control block
@@ -101,8 +104,8 @@ Figures are from commit `38008ae` unless a run record names another.
   (`runs/2026-12-21-units-registered-multipliers.md`).
 - The routed delays of the two PLL lock synchronizers are not in nextpnr's
   report, so the crossing check fails on them.
-- Not yet run: hold, the release seeds without `--timing-allow-fail`, the
-  netlist smoke test, the full-length Verilator rate runs and the bitstream.
+- Not yet run: the netlist smoke test, the full-length Verilator rate runs
+  and the bitstream.
   The line coverage of 96.5% was measured before the multiplier, FIFO and
   relock changes.
 
@@ -118,8 +121,8 @@ Figures are from commit `38008ae` unless a run record names another.
 
 | Item | Reason |
 | --- | --- |
-| `dsp_clk` timing | See Open above. Ten commits of registered control paths raised the best seed from 97.5 to 107.4 MHz. The remaining paths are spread over many units within a few hundred picoseconds of each other, and the control logic of the rings and the extraction chooser is placed along the bottom rows, away from its RAM. A pre-place region for the ring logic did not legalise with the static placer. |
-| Hold | nextpnr-ecp5 0.11.1 reports no hold analysis, and no hold check from the routed delays exists yet. |
+| `dsp_clk` margin | Ten commits of registered control paths raised the best seed from 97.5 to 107.4 MHz, and moving the profile memories of engines 0 and 3 to row 70 raised it to 115.5 MHz. Two seeds of four still miss, in occasion control. A pre-place region for the ring logic did not legalise with the static placer. |
+| Hold | nextpnr-ecp5 0.11.1 reports no hold analysis, and no hold check from the routed delays exists yet. `make pnr` fails on it. |
 | Out-of-context misses | `window_rings` (fill-level check into the queue enables), `search_array` (profile RAM read without its output register) and control (schedule check candidate index). |
 | PLL lock crossing delays | nextpnr reports no routed delay from the EHXPLLL LOCK outputs, so `scripts/crossing_delays.py` cannot bound the two lock synchronizers and fails on them. |
 | LUT counts above the customer's table | One engine takes about 6,700 LUTs against 5,200, the extraction unit about 7,000 against 6,500, the search about 7,200 against 4,500, and the control block about 6,100 against 1,800. The design was neither padded nor cut to match. |

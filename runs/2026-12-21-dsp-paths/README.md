@@ -123,4 +123,8 @@ FAIL async        dsp_clk      synchronizer         io_lock_sync       1   -   8
 1311 crossing bits, 2 failed
 ```
 
+The same check on the committed seed 3 of `make pnr` on `9cdf9dc` gives the
+same outcome: 1,309 bits within their bounds and the two lock synchronizers
+failed for want of a routed delay.
+
 Not checked in these runs: hold and the bitstream.
