@@ -87,7 +87,7 @@ Figures are from commit `271d459` unless a run record names another.
   design (committed seed 3) 1,309 of 1,311 crossing bits are within their
   bounds.
 - CI (`make test`) passes from a fresh clone with an empty `HOME` in about
-  11 minutes on 15 cores (commit `8e25008`).
+  9 minutes on 15 cores (commit `1cd8351`).
 
 ### Open
 
