@@ -240,8 +240,11 @@ engine 2, profiles 2       RAM          22                104 to 120, 74 to 103
 control and reports        RAM          22                51 to 73
 =========================  ===========  ================  ===============
 
-Link A enters on the left edge and link B on the right, so each front end
-keeps its multipliers and RAM at its own edge. The profile memories of
+Each unit fills its span from the middle outwards. A span with too few free
+sites, which happens to the profile memories of engine 0 at 23 offsets
+(12 in a span of 11 free sites), takes the nearest free sites of its row
+toward the middle of the die. Link A enters on the left edge and link B on
+the right, so each front end keeps its multipliers and RAM at its own edge. The profile memories of
 engines 0 and 3 share row 70 with their engines and the bin store, so that
 the profile banks and the engines' control lie together; with the profiles
 on row 82, the routed ``dsp_clk`` was 5 to 13 MHz lower on every seed

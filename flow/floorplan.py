@@ -58,6 +58,16 @@ for prefix, kind, row, first, last in FLOORPLAN:
     centre = (first + last) / 2
     # fill from the middle of the span outwards, then keep name order along x
     chosen = sorted(sorted(sites, key=lambda site: abs(site[0] - centre))[:len(members)])
+
+    # With 23 offsets a profile bank has one memory more than its span holds,
+    # so a span that is too short takes the nearest free sites of the row
+    # toward the middle of the die.
+    if len(chosen) < len(members):
+        outside = sorted((site for site in free.get((kind, row), []) if site not in sites),
+                         key=lambda site: min(abs(site[0] - first), abs(site[0] - last)) +
+                         (0 if abs(site[0] - 62) < abs(centre - 62) else 1000))
+        chosen = sorted(chosen + outside[:len(members) - len(chosen)])
+        print(f"floorplan: {prefix} takes {len(members) - len(sites)} more sites of row {row}")
     if len(chosen) < len(members):
         raise RuntimeError(f"floorplan: {len(members)} {kind} of {prefix} do not fit row {row} "
                            f"columns {first} to {last} ({len(sites)} free)")

@@ -26,7 +26,8 @@ def run_seed(args, seed):
         command.append("--timing-allow-fail")
     with open(os.path.join(out, "command.txt"), "w") as f:
         f.write(" ".join(command) + "\n")
-    result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    with open(os.path.join(out, "console.txt"), "w") as console:
+        result = subprocess.run(command, stdout=console, stderr=subprocess.STDOUT)
     return seed, result.returncode, out
 
 

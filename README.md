@@ -97,6 +97,8 @@ Figures are from commit `271d459` unless a run record names another.
 - `dsp_clk` misses on seeds 1 and 4 (106.6 and 108.9 MHz), in the occasion
   numbering's reference step and the occasion close decision. The margin on
   the passing seeds is small (0.3 and 3.0 MHz).
+- At 23 offsets (`make pnr OFFSETS=23`) no seed meets `dsp_clk` (98.3 to
+  105.8 MHz), and link A misses on the committed seed (114.4 MHz).
 - Out of context, `window_rings` misses 150 MHz on all three seeds (134.7 MHz
   at worst, queue fill check), `search_array` on one seed at 21 offsets and
   two at 23 (142.3 MHz at worst, profile RAM output), and the control block

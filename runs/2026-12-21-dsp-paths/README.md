@@ -107,6 +107,25 @@ of `make pnr` after this run.
 
 ![placement with the profiles on row 70, seed 3](placement-row70.png)
 
+## 23 offsets
+
+`make pnr OFFSETS=23` on the same RTL first stopped in the pre-place script:
+the 12 profile memories of engine 0 did not fit the 11 free sites of their
+span on row 70. The script now lets a short span take the nearest free sites
+of its row toward the middle of the die, which leaves the 21-offset binding
+unchanged. The four seeds then routed (router2, 35 to 58 iterations):
+
+| Clock | Target | Seed 3 | Seed 1 | Seed 2 | Seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `dsp_clk` | 112.5 | 105.8 | 105.8 | 103.9 | 98.3 |
+| link A | 122.88 | **114.4** | 149.8 | 133.1 | 130.1 |
+| link B | 122.88 | 137.9 | 140.4 | 154.0 | 140.9 |
+| `eth_tx_clk` | 125 | 149.4 | 170.0 | 174.1 | 165.5 |
+
+No seed meets `dsp_clk` at 23 offsets. The worst paths are the window rings'
+pending delay compare and active flag (9.5 to 10.2 ns), whose flops lie 20
+to 35 rows below the rings' RAM, and engine 2's start decision (9.5 ns).
+
 ## Routed crossing delays
 
 `scripts/crossing_delays.py` was run on `38008ae` seed 2, with the crossing
