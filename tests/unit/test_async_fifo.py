@@ -9,7 +9,7 @@ ROOT = Path(__file__).resolve().parents[2]
 BENCH = Path(__file__).resolve().parent / "fifo" / "tb_async_fifo.sv"
 BUILD = ROOT / "build" / "unit-fifo"
 FIFO = ROOT / "rtl" / "async_fifo.v"
-HELPERS = [ROOT / "rtl" / "sync_bits.v", ROOT / "rtl" / "reset_sync.v"]
+SUPPORT_RTL = [ROOT / "rtl" / "sync_bits.v", ROOT / "rtl" / "reset_sync.v"]
 RUN_TIMEOUT = 120
 
 # the two instances of the design: link samples into dsp_clk, reports into eth_tx_clk
@@ -90,7 +90,7 @@ def build(name, config, fifo_source):
     image = folder / "tb.vvp"
     command = [iverilog, "-g2012", "-o", str(image), f"-Ptb_async_fifo.WIDTH={config['width']}",
                f"-Ptb_async_fifo.LOG2DEPTH={config['log2depth']}", str(BENCH), str(fifo_source)]
-    command += [str(path) for path in HELPERS]
+    command += [str(path) for path in SUPPORT_RTL]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     (folder / "build.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:

@@ -306,7 +306,7 @@ module tb_async_fifo;
     if (checking && rd_empty !== 1'b1 && (wr_rst || rd_rst || rd_cycle < rd_hold_end))
       fail($sformatf("rd_empty fell between read edges while the read side is held (edge %0d, hold to %0d)", rd_cycle, rd_hold_end));
 
-  // sequencing helpers
+  // sequencing tasks
 
   task automatic write_cycles(input integer count);
     repeat (count) @(posedge wr_clk);
