@@ -10,7 +10,7 @@ STAGE := $(PYTHON) scripts/stage.py
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs mutants crossings lint model-test pins flow-test unit top synth pack pnr ooc crossing-delays loss flash-image long rate-sdram smoke release clean
+.PHONY: test docs mutants crossings lint model-test pins flow-test unit top synth pack pnr endpoints ooc crossing-delays loss flash-image long rate-sdram smoke release clean
 
 test: docs lint pins flow-test model-test unit top synth pack mutants
 
@@ -27,7 +27,8 @@ pins:
 	$(PYTHON) -m pytest -q tests/test_check_pins.py tests/test_crossings.py
 
 flow-test:
-	$(PYTHON) -m pytest -q tests/test_local_constants.py tests/test_flash_image.py tests/test_hold_check.py
+	$(PYTHON) -m pytest -q tests/test_local_constants.py tests/test_flash_image.py tests/test_hold_check.py \
+	    tests/test_routed_endpoints.py
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -79,6 +80,11 @@ ooc:
 crossings: $(NETLIST)
 	$(PYTHON) scripts/check_crossings.py $(NETLIST) --json $(SYNTH_DIR)/crossings.json
 
+endpoints:
+	$(PYTHON) scripts/routed_endpoints.py --margin 0.5 $(foreach seed,$(SEEDS),build/pnr-$(OFFSETS)/seed$(seed)) \
+	    > build/pnr-$(OFFSETS)/endpoints.txt || { cat build/pnr-$(OFFSETS)/endpoints.txt; exit 1; }
+	cat build/pnr-$(OFFSETS)/endpoints.txt
+
 CROSSING_SEED := build/pnr-$(OFFSETS)/seed$(firstword $(SEEDS))
 
 crossing-delays: crossings
@@ -98,7 +104,7 @@ flash-image:
 loss:
 	$(PYTHON) model/loss_run.py --jobs $(JOBS) --out build/loss
 
-release: test crossings ooc pnr crossing-delays long rate-sdram loss smoke
+release: test crossings ooc pnr endpoints crossing-delays long rate-sdram loss smoke
 
 mutants:
 	$(PYTHON) scripts/mutants.py run

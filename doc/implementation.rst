@@ -238,6 +238,28 @@ fault is rejected. The control inputs of ``DELAYF``, ``ECLKSYNCB``,
 ``CLKDIVF``, ``IDDRX2F`` and ``ODDRX1F`` have no clock of their own. They are
 listed with the domain that drives them and are not checked.
 
+Endpoints over the period
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr prints one critical path per clock, which hides every other family
+of failing paths until the worst is fixed. ``scripts/routed_endpoints.py``
+(``make endpoints``) repeats the setup analysis over the whole routed
+netlist. It takes the routed delay of every net user from
+``routed_delays.json``, the LUT and carry delays from the critical paths in
+the report of the same run, and the clock-to-output of each block RAM and
+multiplier by its register mode from the Trellis timing database for speed
+grade 8 (4.263 ns without and 0.718 ns with the RAM output register). Clock
+skew is taken as zero, as nextpnr gives no delay to nets on the primary clock
+network. It lists every endpoint within a margin of its clock period, grouped
+by the units of its launch and capture flops.
+
+Its cell delays are partly estimates, so the script stops with an error when
+its worst path of any clock differs from nextpnr's by more than 0.05 ns.
+``tests/test_routed_endpoints.py`` routes a small design from
+``tests/cases/endpoints`` and checks the agreement, the listing under a
+tightened period, and the refusal of a run whose net delay was changed or
+whose delay file is missing.
+
 Floorplan
 ---------
 

@@ -1,0 +1,105 @@
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests/cases/endpoints"
+BUILD = ROOT / "build/endpoints/test"
+
+sys.path.insert(0, str(ROOT / "scripts"))
+import routed_endpoints  # noqa: E402
+
+
+def tool(name):
+    path = shutil.which(name)
+    assert path, f"{name} is not installed"
+    return path
+
+
+@pytest.fixture(scope="module")
+def seed():
+    shutil.rmtree(BUILD, ignore_errors=True)
+    BUILD.mkdir(parents=True)
+    netlist = BUILD / "endpoints.json"
+    script = f"read_verilog {CASES / 'endpoints.v'}; synth_ecp5 -nowidelut -top endpoints_top -json {netlist}"
+    result = subprocess.run([tool("yosys"), "-q", "-p", script], capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0, result.stderr
+    tool("nextpnr-ecp5")
+    command = [sys.executable, str(ROOT / "scripts/pnr_seeds.py"), "--json", str(netlist),
+               "--lpf", str(CASES / "endpoints.lpf"), "--device", "25k", "--package", "CABGA256",
+               "--out", str(BUILD / "run"), "--seeds", "1"]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    folder = BUILD / "run/seed1"
+    assert (folder / "routed_delays.json").exists(), result.stdout + result.stderr
+    return folder
+
+
+def copy_with(folder, name, change):
+    target = BUILD / name
+    shutil.rmtree(target, ignore_errors=True)
+    shutil.copytree(folder, target)
+    change(target)
+    return target
+
+
+def edit_json(path, change):
+    data = json.loads(path.read_text())
+    change(data)
+    path.write_text(json.dumps(data))
+
+
+def critical_net(folder):
+    report = json.loads((folder / "report.json").read_text())
+    steps = [step for step in report["critical_paths"][0]["path"] if step["type"] == "routing"]
+    return max(steps, key=lambda step: step["delay"])["net"]
+
+
+def test_agrees_with_nextpnr(seed):
+    clocks = routed_endpoints.analyse(seed, depth=3)
+    report = json.loads((seed / "report.json").read_text())
+    assert set(clocks) == set(report["fmax"])
+    for name, figures in report["fmax"].items():
+        assert abs(clocks[name]["worst"] - 1000.0 / figures["achieved"]) <= routed_endpoints.TOLERANCE_NS
+        assert clocks[name]["failing"] == []
+
+
+def test_tight_period_lists_the_endpoints(seed):
+    def tighten(folder):
+        edit_json(folder / "report.json",
+                  lambda report: [figures.update(constraint=figures["achieved"] * 1.5)
+                                  for figures in report["fmax"].values()])
+    clocks = routed_endpoints.analyse(copy_with(seed, "tight", tighten), depth=3)
+    failing = [endpoint for entry in clocks.values() for _arrival, _source, _sink, endpoint in entry["failing"]]
+    assert "flag_TRELLIS_FF_Q.DI" in failing
+
+
+def test_margin_lists_near_endpoints(seed):
+    clocks = routed_endpoints.analyse(seed, depth=3, margin=100.0)
+    assert all(entry["failing"] for entry in clocks.values())
+
+
+def test_changed_delay_is_refused(seed):
+    net = critical_net(seed)
+
+    def slow(folder):
+        def change(data):
+            for entry in data["nets"]:
+                if entry["net"] == net:
+                    for user in entry["users"]:
+                        user[2] += 1.0
+        edit_json(folder / "routed_delays.json", change)
+    with pytest.raises(routed_endpoints.Disagreement, match="by nextpnr"):
+        routed_endpoints.analyse(copy_with(seed, "slow", slow), depth=3)
+
+
+def test_missing_delays_are_refused(seed):
+    folder = copy_with(seed, "missing", lambda folder: (folder / "routed_delays.json").unlink())
+    with pytest.raises(routed_endpoints.Disagreement):
+        routed_endpoints.analyse(folder, depth=3)
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/routed_endpoints.py"), str(folder)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
