@@ -29,7 +29,7 @@ MULT_CLOCK_TO_OUT = {"output": 0.578, "pipeline": 1.113, "input": 3.045}
 COMB_INPUTS = {"A", "B", "C", "D", "FCI", "M"}
 CLOCK_PINS = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3"}
 LAUNCHING = {"TRELLIS_FF", "DP16KD", "MULT18X18D"}
-CAPTURING = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_RAMW", "TRELLIS_COMB"}
+CAPTURING = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_COMB"}
 
 
 class Disagreement(Exception):
@@ -85,6 +85,9 @@ class Analysis:
         key = (kind, self.types.get(cell), half, source_port, sink_port)
         if key in self.learned:
             return self.learned[key]
+        if kind == "logic" and self.types.get(cell) == "TRELLIS_RAMW":
+            # the write port buffer of a distributed RAM passes its inputs to the RAM cells
+            return self.learned.get(key, 0.0)
         if kind == "logic" and self.types.get(cell) == "MULT18X18D":
             # an unregistered multiplier, one delay for every input and output
             learned = [delay for key, delay in self.learned.items() if key[:2] == ("logic", "MULT18X18D")]
@@ -120,7 +123,7 @@ class Analysis:
         result = {}
         if kind in LAUNCHING and cell in self.clock_of:
             result[self.clock_of[cell]] = (self.cell_delay("clk-to-q", cell, port, port), None)
-        elif kind == "TRELLIS_COMB" or kind == "MULT18X18D" and cell not in self.clock_of:
+        elif kind in ("TRELLIS_COMB", "TRELLIS_RAMW") or kind == "MULT18X18D" and cell not in self.clock_of:
             for pin, source, delay in self.inputs[cell]:
                 if kind == "TRELLIS_COMB" and pin not in COMB_INPUTS or source not in self.nets:
                     continue
