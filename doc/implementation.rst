@@ -138,7 +138,8 @@ clock-alive toggle, status       ``group[*].supervisor.alive_bit``,
                                  ``group[*].supervisor.locked_bit``,
                                  ``group[*].supervisor.failed_bit``
 capture samples                  ``capture_path.group[*].samples``
-readout command, freeze          ``capture_path.command_link``
+readout command                  ``capture_path.command_link``
+freeze                           ``capture_path.freeze_bits``
 readout data                     ``capture_path.readout_words``,
                                  ``capture_path.readout_descriptors``
 readout done                     ``capture_path.done_link``

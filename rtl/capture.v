@@ -112,14 +112,16 @@ module capture (
 
     // readout command and freeze into sdram_clk, readout done back
     wire        command_request;
-    wire [52:0] command;
+    wire [51:0] command;
     wire        command_busy;
     wire        command_ack;
     wire        command_valid;
-    wire [52:0] command_word;
+    wire [51:0] command_word;
     wire        done_request;
     wire        done_busy;
     wire        done_valid;
+    wire        freeze_level;
+    wire        freeze;
 
     readout_command requests (
         .clk             (dsp_clk),
@@ -132,6 +134,7 @@ module capture (
         .readout_busy    (readout_busy),
         .readout_cut     (readout_cut),
         .readout_done    (readout_done),
+        .freeze          (freeze_level),
         .command_request (command_request),
         .command         (command),
         .command_busy    (command_busy),
@@ -139,7 +142,7 @@ module capture (
         .done_valid      (done_valid)
     );
 
-    cdc_handshake #(.WIDTH(53)) command_link (
+    cdc_handshake #(.WIDTH(52)) command_link (
         .src_clk   (dsp_clk),
         .src_rst   (dsp_rst),
         .src_req   (command_request),
@@ -150,6 +153,13 @@ module capture (
         .dst_rst   (sdram_rst),
         .dst_valid (command_valid),
         .dst_data  (command_word)
+    );
+
+    sync_bits #(.WIDTH(1)) freeze_bits (
+        .clk (sdram_clk),
+        .rst (sdram_rst),
+        .in  (freeze_level),
+        .out (freeze)
     );
 
     cdc_handshake #(.WIDTH(1)) done_link (
@@ -206,6 +216,7 @@ module capture (
         .entry_read     (entry_read),
         .command_valid  (command_valid),
         .command        (command_word),
+        .freeze         (freeze),
         .done_request   (done_request),
         .done_busy      (done_busy),
         .ctrl_ready     (ctrl_ready),

@@ -11,7 +11,8 @@ module capture_store (
     output wire [1:0]  entry_read,
 
     input  wire        command_valid,
-    input  wire [52:0] command,
+    input  wire [51:0] command,
+    input  wire        freeze,
     output wire        done_request,
     input  wire        done_busy,
 
@@ -37,12 +38,10 @@ module capture_store (
 );
 
     // command fields
-    wire        command_sync    = command[52];
-    wire        command_request = command[51];
-    wire        command_freeze  = command[50];
+    wire        command_sync    = command[51];
+    wire        command_request = command[50];
 
     reg         synced;
-    reg         freeze;
     reg         swept;
     reg  [10:0] sweep_address;
     reg         queued;
@@ -72,8 +71,7 @@ module capture_store (
             capture_on       <= capture_run;
         end
 
-    // After a reset of this side every command is ignored until one marked
-    // sync arrives, which also brings the freeze bit.
+    // after a reset of this side every command is ignored until one marked sync arrives
     wire        accepted     = command_valid && (command_sync || synced);
 
     assign done_request = done_due;
@@ -81,7 +79,6 @@ module capture_store (
     always @(posedge clk)
         if (rst) begin
             synced        <= 1'b0;
-            freeze        <= 1'b0;
             swept         <= 1'b0;
             sweep_address <= 11'd0;
             queued        <= 1'b0;
@@ -101,7 +98,6 @@ module capture_store (
                 queued <= 1'b0;
             if (accepted) begin
                 synced <= 1'b1;
-                freeze <= command_freeze;
                 if (command_request) begin
                     queued       <= 1'b1;
                     queued_first <= command[31:0];
@@ -264,6 +260,18 @@ module capture_store (
     reg  request;
     reg  last_writer;
 
+    // A read is chosen only while the controller stands idle with nothing
+    // asked of it, which also means that it is ready. A read chosen during a
+    // burst would be taken at its end ahead of a row that became ready in the
+    // meantime.
+    reg  port_idle;
+
+    always @(posedge clk)
+        if (rst)
+            port_idle <= 1'b0;
+        else
+            port_idle <= req_ready && !request;
+
     // The writers' offers are registered, so an offer is a cycle old when it
     // is picked. A writer withdraws its offer in the cycle in which it would
     // leave the row, and it leaves only when it is not picked then, so a
@@ -294,9 +302,15 @@ module capture_store (
     wire free    = !request && controller_ready && !rst;
     wire writing = open0 || open1;
 
-    assign pick0     = free && !writing && offer0 && (!offer1 || last_writer);
-    assign pick1     = free && !writing && offer1 && (!offer0 || !last_writer);
-    assign pick_read = free && read_ready && !wants0 && !wants1;
+    // An offer implies a want, so a read is never picked beside an offer,
+    // and the fields below are chosen from the offers alone to keep the
+    // picks out of their data paths.
+    wire offered = offer0 || offer1;
+    wire second  = offer1 && (!offer0 || !last_writer);
+
+    assign pick0     = free && !writing && offer0 && !second;
+    assign pick1     = free && !writing && second;
+    assign pick_read = !request && port_idle && read_ready && !wants0 && !wants1;
 
     assign req_valid = request && !rst;
     assign wr_data   = write_owner ? word1 : word0;
@@ -314,22 +328,17 @@ module capture_store (
         end else if (request) begin
             if (req_ready)
                 request <= 1'b0;
-        end else if (pick0 || pick1) begin
-            request     <= 1'b1;
-            req_write   <= 1'b1;
-            req_bank    <= pick1 ? offer_bank1 : offer_bank0;
-            req_row     <= pick1 ? offer_row1 : offer_row0;
-            req_column  <= 9'd0;
-            req_length  <= 10'd512;
-            last_writer <= pick1;
-            write_owner <= pick1;
-        end else if (pick_read) begin
+        end else if (pick0 || pick1 || pick_read) begin
             request    <= 1'b1;
-            req_write  <= 1'b0;
-            req_bank   <= read_bank;
-            req_row    <= read_row;
-            req_column <= read_column;
-            req_length <= read_length;
+            req_write  <= offered;
+            req_bank   <= !offered ? read_bank : second ? offer_bank1 : offer_bank0;
+            req_row    <= !offered ? read_row : second ? offer_row1 : offer_row0;
+            req_column <= offered ? 9'd0 : read_column;
+            req_length <= offered ? 10'd512 : read_length;
+            if (offered) begin
+                last_writer <= second;
+                write_owner <= second;
+            end
         end
 
 endmodule

@@ -10,9 +10,10 @@ module readout_command (
     output reg         readout_busy,
     output reg         readout_cut,
     output reg         readout_done,
+    output reg         freeze,
 
     output wire        command_request,
-    output wire [52:0] command,
+    output wire [51:0] command,
     input  wire        command_busy,
     input  wire        command_ack,
 
@@ -21,7 +22,6 @@ module readout_command (
 
     reg        sync_due;
     reg        request_due;
-    reg        sent_freeze;
     reg        in_flight;
     reg [49:0] request_fields;
 
@@ -30,9 +30,8 @@ module readout_command (
     // Nothing is sent in that cycle, so that the next command carries the sync.
     wire peer_reset = (command_busy && !in_flight) || (in_flight && !command_busy && !command_ack);
 
-    // every command carries the freeze bit, and one is sent whenever it changes
-    assign command_request = (sync_due || request_due || capture_freeze != sent_freeze) && !peer_reset;
-    assign command         = {sync_due, request_due, capture_freeze, request_fields};
+    assign command_request = (sync_due || request_due) && !peer_reset;
+    assign command         = {sync_due, request_due, request_fields};
 
     wire sent = command_request && !command_busy;
 
@@ -40,19 +39,22 @@ module readout_command (
         if (rst) begin
             sync_due       <= 1'b1;
             request_due    <= 1'b0;
-            sent_freeze    <= 1'b0;
             in_flight      <= 1'b0;
             request_fields <= 50'd0;
             readout_busy   <= 1'b0;
             readout_cut    <= 1'b0;
             readout_done   <= 1'b0;
+            freeze         <= 1'b0;
         end else begin
             readout_done <= 1'b0;
+
+            // The freeze is a level of its own, and a synchronizer carries it
+            // into sdram_clk, so a release never waits for a command.
+            freeze <= capture_freeze;
 
             if (sent) begin
                 sync_due    <= 1'b0;
                 request_due <= 1'b0;
-                sent_freeze <= capture_freeze;
                 in_flight   <= 1'b1;
             end else if (command_ack || peer_reset) begin
                 in_flight <= 1'b0;
@@ -70,8 +72,8 @@ module readout_command (
                 readout_done <= 1'b1;
             end
 
-            // the register file raises readout_req only while no readout runs
-            if (readout_req) begin
+            // a request during a readout is refused, as at the register port
+            if (readout_req && !readout_busy) begin
                 request_due    <= 1'b1;
                 request_fields <= {readout_mask, readout_count, readout_first};
                 readout_busy   <= 1'b1;

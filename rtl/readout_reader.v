@@ -74,7 +74,7 @@ module readout_reader (
     // position
     reg  [11:0] sample;
     reg  [9:0]  slot;
-    reg         slot_last;
+    reg         slot_wrap;
     reg  [12:0] slot_rows;
     reg         overwritten;
 
@@ -84,7 +84,9 @@ module readout_reader (
     wire [10:0] total_words  = need_low && need_high ? {half_words[9:0], 1'b0} : half_words;
     wire [11:0] next_sample  = sample + {3'd0, step_samples};
 
-    // registered a cycle after the position moves, long before the hand-over
+    // Registered a cycle after the position moves, long before the hand-over.
+    // Block 0 lies in slot 0, so the slot starts again after the last slot and
+    // also after block 0xFFFFFFFF, whose slot is not the last one.
     reg         block_end;
     reg         request_end;
     reg  [10:0] request_words;
@@ -92,7 +94,7 @@ module readout_reader (
     always @(posedge clk) begin
         block_end     <= next_sample == BLOCK_SAMPLES;
         request_end   <= blocks_left == 10'd1;
-        slot_last     <= slot == LAST_SLOT;
+        slot_wrap     <= slot == LAST_SLOT || block == 32'hFFFF_FFFF;
         request_words <= total_words;
     end
 
@@ -317,8 +319,8 @@ module readout_reader (
                         sample      <= 12'd0;
                         block       <= block + 32'd1;
                         blocks_left <= blocks_left - 10'd1;
-                        slot        <= slot_last ? 10'd0 : slot + 10'd1;
-                        slot_rows   <= slot_last ? 13'd0 : slot_rows + 13'd10;
+                        slot        <= slot_wrap ? 10'd0 : slot + 10'd1;
+                        slot_rows   <= slot_wrap ? 13'd0 : slot_rows + 13'd10;
                     end else begin
                         sample <= next_sample;
                     end

@@ -70,16 +70,18 @@ complete bit clear before the first row of the half, and sets the complete
 bit after the last row.
 
 While ``READOUT_CTRL`` bit 0 (freeze) is set, the writer writes nothing and
-drops its FIFO input, so the ring and its tags keep their content. After the
-release it starts again at the next header.
+drops its FIFO input, so the ring and its tags keep their content. The
+freeze is a level that crosses into ``sdram_clk`` through its own two-flop
+synchronizer, so a release takes effect within a few cycles, also while a
+readout runs. After the release the writer starts again at the next header.
 
 Readout
 ~~~~~~~
 
 A readout request carries the first block, the number of blocks (0 to 1,023)
 and a stream mask. It is taken when ``READOUT_START`` is written while no
-readout runs, and crosses into ``sdram_clk`` with the freeze bit by a
-request and acknowledge handshake. Blocks are read in order, and each block
+readout runs, and crosses into ``sdram_clk`` by a request and acknowledge
+handshake. A request made while a readout runs is refused. Blocks are read in order, and each block
 is sent as datagrams of ``S`` sample times, where ``S`` is the largest power
 of two for which ``S`` times the number of streams in the mask is at most
 364 words (1,456 bytes).

@@ -90,7 +90,8 @@ link A, link B          ``dsp_clk``             samples, marker                a
 link A, link B          ``dsp_clk``             error counts, retune applied   request and acknowledge, data held
 link A, link B          ``dsp_clk``             clock-alive toggle, status     two-flop synchronizer, edge detect
 ``dsp_clk``             ``sdram_clk``           capture samples                asynchronous FIFO
-``dsp_clk``             ``sdram_clk``           readout command, freeze        request and acknowledge
+``dsp_clk``             ``sdram_clk``           readout command                request and acknowledge
+``dsp_clk``             ``sdram_clk``           freeze                         two-flop synchronizer
 ``sdram_clk``           ``eth_tx_clk``          readout data                   asynchronous FIFO
 ``sdram_clk``           ``dsp_clk``             readout done                   request and acknowledge
 ``dsp_clk``             ``eth_tx_clk``          reports                        asynchronous FIFO

@@ -1,3 +1,4 @@
+import os
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -8,7 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent / "capture"))
 
 import capture_check as check  # noqa: E402
 
-BUILD = check.ROOT / "build" / "capture-test"
+BUILD = Path(os.environ.get("CAPTURE_TB_BUILD", check.ROOT / "build" / "capture-test"))
 TOP = "tb_capture"
 BENCH_FILES = [check.BENCH / "tb_capture.sv"]
 RUN_TIMEOUT = 150
@@ -39,6 +40,12 @@ FAULTS = {
     "tag_check_ignored": ("readout_reader.v", "                            overwritten <= 1'b1;\n",
                           "                            overwritten <= 1'b0;\n", "flags",
                           "not flagged, but the half is incomplete"),
+    "freeze_rows_written": ("capture_store.v", "wire        capture_run  = enabled && !freeze;",
+                            "wire        capture_run  = enabled;", "freeze",
+                            "was written, but it was dropped during a freeze"),
+    "tag_block_ignored": ("readout_reader.v", "wire        tag_wrong = tag_clash || tag_data != {1'b1, block};",
+                          "wire        tag_wrong = tag_clash || !tag_data[32];", "freeze",
+                          "not flagged, but the half is overwritten"),
 }
 
 
@@ -103,7 +110,8 @@ def scenario_problems(scenario, run, tally):
         if len(frozen) < 60 or any(datagram.flags & 1 for datagram in frozen):
             problems.append(f"readout during the freeze: {len(frozen)} datagrams, "
                             f"{sum(datagram.flags & 1 for datagram in frozen)} flagged, expected 60 and none")
-        if not tally.reasons.get("overwritten"):
+        # blocks cut by the freeze are flagged anyway, so one request must owe all its flags to overwrites
+        if not any(set(counts.reasons) == {"overwritten"} for counts in tally.by_request.values()):
             problems.append("no block overwritten after the freeze release had to be flagged")
     elif scenario == "reset_sdram":
         release = next((end for domain, _, end in run.resets if domain == "sdram"), None)
@@ -143,17 +151,7 @@ def runs():
 
 # scenarios the design does not pass yet; they stay in and are listed in the
 # known issues of the README
-PRIORITY = ("a readout burst is taken while a capture row has waited, so capture "
-            "does not always have priority at a burst boundary")
-KNOWN_MISSES = {
-    "capture": PRIORITY + "; a request made while a readout runs is queued and sent instead of refused",
-    "flags": PRIORITY,
-    "wrap": PRIORITY + "; block 0 after block 0xFFFFFFFF is flagged although it was captured whole",
-    "freeze": PRIORITY + "; releasing the freeze during a readout does not resume capture until the next request",
-    "reset_sdram": PRIORITY,
-    "reset_dsp": PRIORITY,
-    "reset_eth": PRIORITY,
-}
+KNOWN_MISSES = {}
 
 
 @pytest.mark.parametrize("scenario", [
@@ -250,13 +248,15 @@ def test_tag_model_decides_flags():
     assert model.classify(0, 10, 2900000.0, 3100000.0)[0] == "either"
     assert model.classify(0, 11, 2500000.0, 2600000.0) == ("flag", "incomplete")
     assert model.classify(0, 829, 3200000.0, 3300000.0) == ("flag", "being written")
+    assert model.classify(0, 10, 2900000.0, 3600000.0, 3500000.0) == ("flag", "overwritten")
+    assert model.classify(0, 10, 2900000.0, 3600000.0, 3100000.0)[0] == "either"
     assert model.classify(0, 12, 2500000.0, 2600000.0) == ("flag", "never written")
     assert model.classify(1, 10, 2500000.0, 2600000.0) == ("flag", "never written")
 
 
 def test_flag_check_fails_on_bad_datagrams():
     lines = ["HEADER 1000000.0 0 10 data 0", "COMPLETE 2000000.0 0 0",
-             "REQUEST 0 2500000.0 10 1 1 0 0"]
+             "REQUEST 0 2500000.0 10 1 1 0 0", "READ 2550000.0 0 100 0 512", "READ 2560000.0 1 100 0 512"]
     clean_flagged = made_up_run(lines + ["DATAGRAM 2600000.0 2600100.0 1 10 0 1 1 256 256 0 -2 whole"])
     clean_flagged.datagrams[0].request = clean_flagged.requests[0]
     assert check.flag_problems(clean_flagged)[0]
@@ -266,6 +266,21 @@ def test_flag_check_fails_on_bad_datagrams():
     good = made_up_run(lines + ["DATAGRAM 2600000.0 2600100.0 1 10 0 1 0 256 256 0 -2 whole"])
     good.datagrams[0].request = good.requests[0]
     assert not check.flag_problems(good)[0]
+
+
+def test_flag_check_fails_on_an_overwrite_before_the_last_read():
+    lines = ["HEADER 1000000.0 0 10 data 0", "COMPLETE 2000000.0 0 0", "REQUEST 0 2500000.0 10 1 1 0 0",
+             "HEADER 3000000.0 0 829 data 1"]
+    datagram = ["DATAGRAM 3600000.0 3600100.0 1 10 0 1 0 256 256 0 -2 whole"]
+    early = made_up_run(lines + ["READ 2550000.0 0 100 0 512", "READ 2560000.0 1 100 0 512"] + datagram)
+    early.datagrams[0].request = early.requests[0]
+    assert not check.flag_problems(early)[0]
+    late = made_up_run(lines + ["READ 3500000.0 0 100 0 512", "READ 3510000.0 1 100 0 512"] + datagram)
+    late.datagrams[0].request = late.requests[0]
+    assert any("not flagged, but the half is overwritten" in line for line in check.flag_problems(late)[0])
+    unread = made_up_run(lines + ["READ 3500000.0 0 102 0 512"] + datagram)
+    unread.datagrams[0].request = unread.requests[0]
+    assert any("no SDRAM read" in line for line in check.flag_problems(unread)[0])
 
 
 def test_bucket_check_fails_on_a_burst():

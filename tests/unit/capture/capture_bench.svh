@@ -50,6 +50,7 @@
     realtime sdram_release_time = 0.0;
     realtime dsp_release_time = 0.0;
     realtime freeze_release_time = 0.0;
+    realtime freeze_set_time = 0.0;
 
     // design
 
@@ -198,6 +199,9 @@
     bit                version_group [$];
     bit                version_zero [$];
     bit                version_capturable [$];
+    realtime           version_time [$];
+    // header before a freeze release, so the rest of the block is never written
+    bit                version_held [$];
     // valid flag of every sample time, SAMPLES entries per version
     bit                sample_valid [$];
     int                versions_of [longint][$];
@@ -214,6 +218,8 @@
         version_group.push_back(group[0]);
         version_zero.push_back(zero);
         version_capturable.push_back(capture_quiet());
+        version_time.push_back($realtime);
+        version_held.push_back(1'b0);
         for (int n = 0; n < SAMPLES; n++)
             sample_valid.push_back(1'b0);
         versions_of[half_key(group, block)].push_back(version);
@@ -249,10 +255,23 @@
         logic        zero;
         logic        expected;
         logic        reported;
+        logic        dropped;
         logic [63:0] ready_ps;
     } pending_row_t;
 
     pending_row_t pending_rows [$];
+
+    // The writer drops its input while frozen and after the release waits for
+    // the next header. A row that completes well inside a freeze, or belongs
+    // to a block whose header came before the release, is never written and
+    // must not take a burst of the same slot and row that follows.
+    localparam realtime DROP_MARGIN = 5000.0;
+
+    function automatic bit row_dropped(input integer version);
+        if (capture_freeze)
+            return $realtime - freeze_set_time >= DROP_MARGIN;
+        return version_held[version];
+    endfunction
 
     task automatic await_row(input integer version, input integer row);
         pending_row_t entry;
@@ -263,6 +282,7 @@
         entry.zero = version_zero[version];
         entry.expected = version_capturable[version];
         entry.reported = 1'b0;
+        entry.dropped = row_dropped(version);
         entry.ready_ps = longint'($realtime * 1000.0);
         pending_rows.push_back(entry);
     endtask
@@ -506,10 +526,16 @@
         @(posedge dsp_clk);
         capture_freeze <= level;
         $fdisplay(log_file, "FREEZE %0.3f %0d", $realtime, level);
-        if (level)
+        if (level) begin
             capture_disturbed();
-        else
+            freeze_set_time = $realtime;
+        end else begin
             freeze_release_time = $realtime;
+            foreach (version_now[g])
+                if (version_now[g] >= 0 && $realtime - freeze_set_time >= DROP_MARGIN &&
+                    $realtime - version_time[version_now[g]] >= DROP_MARGIN)
+                    version_held[version_now[g]] = 1'b1;
+        end
     endtask
 
     reg     busy_seen = 1'b0;
@@ -695,6 +721,7 @@
         integer      slot;
         integer      row;
         integer      found;
+        integer      found_dropped;
         pending_row_t entry;
 
         if (!sdram_rst && req_valid && req_ready) begin
@@ -713,11 +740,21 @@
                     fail($sformatf("capture write of %0d words at bank %0d row %0d column %0d", req_length,
                                    req_bank, req_row, req_column));
                 found = -1;
+                found_dropped = -1;
                 foreach (pending_rows[i])
-                    if (found < 0 && pending_rows[i].group == group[0] && pending_rows[i].slot == slot &&
-                        pending_rows[i].row == row)
-                        found = i;
-                if (found < 0) begin
+                    if (pending_rows[i].group == group[0] && pending_rows[i].slot == slot &&
+                        pending_rows[i].row == row) begin
+                        if (!pending_rows[i].dropped && found < 0)
+                            found = i;
+                        if (pending_rows[i].dropped && found_dropped < 0)
+                            found_dropped = i;
+                    end
+                if (found < 0 && found_dropped >= 0) begin
+                    fail($sformatf("row %0d of capture %0d was written, but it was dropped during a freeze",
+                                   row, pending_rows[found_dropped].version));
+                    log_row(pending_rows[found_dropped], $realtime);
+                    pending_rows.delete(found_dropped);
+                end else if (found < 0) begin
                     $fdisplay(log_file, "UNMATCHED %0.3f %0d %0d %0d", $realtime, group, slot, row);
                 end else begin
                     log_row(pending_rows[found], $realtime);
@@ -726,6 +763,8 @@
             end else begin
                 read_bursts++;
                 read_words += req_length;
+                $fdisplay(log_file, "READ %0.3f %0d %0d %0d %0d", $realtime, req_bank, req_row, req_column,
+                          req_length);
                 foreach (pending_rows[i])
                     if (pending_rows[i].expected && !pending_rows[i].zero && !pending_rows[i].reported &&
                         real'(pending_rows[i].ready_ps) / 1000.0 < $realtime - ROW_LATENCY) begin

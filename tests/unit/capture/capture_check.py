@@ -165,6 +165,7 @@ class Datagram:
     match: tuple
     status: str
     request: Request = None
+    last_read: float = None
 
 
 @dataclass
@@ -191,6 +192,7 @@ class Run:
     dones: list = field(default_factory=list)
     datagrams: list = field(default_factory=list)
     rows: list = field(default_factory=list)
+    reads: list = field(default_factory=list)
     priority: list = field(default_factory=list)
     unmatched: list = field(default_factory=list)
     phases: dict = field(default_factory=dict)
@@ -249,6 +251,8 @@ def parse(text, name):
                 run.events.append((kind, float(fields[1]), int(fields[2])))
             elif kind == "READY" and len(fields) == 2:
                 run.ready = float(fields[1])
+            elif kind == "READ" and len(fields) == 6:
+                run.reads.append((float(fields[1]), *map(int, fields[2:])))
             elif kind == "BURST" and len(fields) == 7:
                 pass
             elif kind == "PROGRESS" and len(fields) == 7:
@@ -454,7 +458,11 @@ class TagModel:
                     reason = "reset"
         return earliest, latest, reason
 
-    def classify(self, group, block, low, high):
+    def classify(self, group, block, low, high, checked=None):
+        # The tag is compared again after the last row is read, so a tag that
+        # has surely changed by the last read burst (checked) must be flagged.
+        if checked is None:
+            checked = low
         versions = [version for version in self.by_slot.get((group, block % RING), []) if version.block == block]
         if not versions:
             return "flag", "never written"
@@ -472,7 +480,7 @@ class TagModel:
                 reasons.append("being written")
                 continue
             _, latest, reason = self.ends(version)
-            if latest <= low:
+            if latest <= checked:
                 reasons.append(reason)
                 continue
             return "either", None
@@ -490,9 +498,47 @@ class Tally:
     by_request: dict = field(default_factory=dict)
 
 
+def half_reads(run):
+    """Read bursts by group and slot, as times with the range of words of the half."""
+    spans = {}
+    for time, bank, row, column, length in run.reads:
+        slot, group = divmod(row // 5, 2)
+        first = 512 * ((row % 5) * 4 + bank) + column
+        spans.setdefault((group, slot), []).append((time, first, first + length))
+    return spans
+
+
+def read_problems(run):
+    """Last read burst of every whole datagram with samples, before its offer and before the next request."""
+    problems = []
+    spans = half_reads(run)
+    starts = sorted(request.time for request in run.requests if request.taken)
+    for datagram in run.datagrams:
+        if datagram.status != "whole" or datagram.request is None or datagram.words == 0:
+            continue
+        following = next((time for time in starts if time > datagram.request.time), math.inf)
+        limit = min(datagram.offer, following)
+        size = datagram.words // bin(datagram.mask & 0xFF).count("1")
+        low, high = 4 * datagram.first, 4 * (datagram.first + size)
+        found = []
+        for group in (0, 1):
+            if not (datagram.mask >> (4 * group)) & 0xF:
+                continue
+            times = [time for time, first, last in spans.get((group, datagram.block % RING), [])
+                     if datagram.request.time < time <= limit and first < high and low < last]
+            if not times:
+                problems.append(f"datagram of block {datagram.block} sample {datagram.first} mask "
+                                f"{datagram.mask:#x} at {datagram.offer:.0f} ns: no SDRAM read of group {group} "
+                                f"found")
+            found += times
+        if found:
+            datagram.last_read = max(found)
+    return problems
+
+
 def flag_problems(run):
     """Overwritten flags against the tag model, and the samples of every unflagged datagram."""
-    problems = []
+    problems = read_problems(run)
     tally = Tally()
     model = TagModel(run)
     for datagram in run.datagrams:
@@ -508,7 +554,7 @@ def flag_problems(run):
                 problems.append(f"{where}: empty datagram flagged as overwritten")
             continue
         halves = [group for group in (0, 1) if (datagram.mask >> (4 * group)) & 0xF]
-        verdicts = [model.classify(group, datagram.block, low, high) for group in halves]
+        verdicts = [model.classify(group, datagram.block, low, high, datagram.last_read) for group in halves]
         flagged = datagram.flags & 1
         tally.flagged += flagged
         counts.flagged += flagged

@@ -143,6 +143,11 @@ module tb_capture;
         wait_last_datagram(30000.0);
         wait_us(1500.0);
         readout(last_header_block[0] - 1, 1, 8'h11, READY_ALWAYS);
+
+        // block 3820 takes the slot of block 3001 while a request for both runs
+        wait_header(0);
+        renumber_group(0, 3820);
+        readout(3000, 2, 8'h01, READY_ALWAYS);
         wait_us(20.0);
     endtask
 

@@ -707,6 +707,31 @@ module tb_capture;
       end
     end
 
+  // Capture goes first at a burst boundary. A read may still be taken just
+  // after a row is offered, or behind a refresh or a stall of the stand-in,
+  // so a row that has waited up to ROW_GRACE cycles is not counted.
+  localparam integer ROW_GRACE = 32;
+  integer wanted [0:1];
+
+  initial begin
+    wanted[0] = 0;
+    wanted[1] = 0;
+  end
+
+  always @(posedge sdram_clk)
+    if (sdram_rst) begin
+      wanted[0] = 0;
+      wanted[1] = 0;
+    end else begin
+      if (req_valid && req_ready && !req_write && (wanted[0] > ROW_GRACE || wanted[1] > ROW_GRACE)) begin
+        $display("FAIL read burst taken while a capture row waited %0d and %0d cycles at %0t",
+                 wanted[0], wanted[1], $time);
+        errors = errors + 1;
+      end
+      wanted[0] = dut.store.writer0.burst_want ? wanted[0] + 1 : 0;
+      wanted[1] = dut.store.writer1.burst_want ? wanted[1] + 1 : 0;
+    end
+
   // scenarios
 
   integer flagged, bursts, mark, i, limit, cycles;
@@ -785,8 +810,30 @@ module tb_capture;
       readout(7, 0, 8'h0F, 0, flagged);
       readout(9, 3, 8'h00, 0, flagged);
       readout(2, 2, 8'hC0, 0, flagged);
-      if (done_count != 8) begin
-        $display("FAIL %0d readout_done strobes for 8 requests", done_count);
+
+      // a request made at the unit during a readout is refused, not queued
+      mark = done_count;
+      request(1, 1, 8'h01);
+      repeat (2000) @(posedge dsp_clk);
+      #1;
+      readout_first = 2;
+      readout_count = 1;
+      readout_mask = 8'h10;
+      readout_req = 1'b1;
+      @(posedge dsp_clk);
+      #1 readout_req = 1'b0;
+      wait_done(mark);
+      wait_datagrams(next_dg + 10);
+      check_request(next_dg, 1, 1, 8'h01, 0, 0, next_dg, flagged);
+      repeat (100000) @(posedge eth_clk);
+      if (dg_total != next_dg || done_count != mark + 1 || readout_busy !== 1'b0) begin
+        $display("FAIL refused request: %0d datagrams and %0d readout_done strobes more, busy %b",
+                 dg_total - next_dg, done_count - mark - 1, readout_busy);
+        errors = errors + 1;
+        next_dg = dg_total;
+      end
+      if (done_count != 9) begin
+        $display("FAIL %0d readout_done strobes for 9 requests", done_count);
         errors = errors + 1;
       end
     end
@@ -872,6 +919,26 @@ module tb_capture;
       readout(8, 2, 8'h81, 0, flagged);
       check_layout(0, 9);
       check_layout(1, 9);
+
+      // released during a readout, capture resumes at the next header while
+      // the readout runs on
+      @(posedge dsp_clk);
+      #1 capture_freeze = 1'b1;
+      repeat (100) @(posedge dsp_clk);
+      mark = done_count;
+      request(9, 1, 8'h11);
+      repeat (5000) @(posedge dsp_clk);
+      #1 capture_freeze = 1'b0;
+      capture_pair(10, 8);
+      if (readout_busy !== 1'b1) begin
+        $display("FAIL block 10 was captured only after the readout had ended");
+        errors = errors + 1;
+      end
+      wait_done(mark);
+      wait_datagrams(next_dg + 20);
+      check_request(next_dg, 9, 1, 8'h11, 0, 0, next_dg, flagged);
+      check_layout(0, 10);
+      check_layout(1, 10);
     end
 
     if (test_name == "rate") begin
@@ -924,7 +991,7 @@ module tb_capture;
     if (test_name == "reset_dsp") begin
       capture_pair(1, 8);
 
-      // a request still behind a freeze command is cleared by the reset
+      // a request that has not crossed yet is cleared by the reset, and so is the freeze
       @(posedge dsp_clk);
       #1 capture_freeze = 1'b1;
       @(posedge dsp_clk);

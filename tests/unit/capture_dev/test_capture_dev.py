@@ -60,6 +60,15 @@ MUTANTS = {
     "orphan_done_reported": (
         "capture_store.v", "if (!orphan)\n                    done_due <= 1'b1;",
         "done_due <= 1'b1;", "reset_dsp"),
+    "request_during_readout_queued": (
+        "readout_command.v", "if (readout_req && !readout_busy) begin",
+        "if (readout_req) begin", "readout"),
+    "freeze_held_during_readout": (
+        "readout_command.v", "freeze <= capture_freeze;",
+        "if (!readout_busy) freeze <= capture_freeze;", "freeze"),
+    "read_chosen_during_burst": (
+        "capture_store.v", "assign pick_read = !request && port_idle && read_ready && !wants0 && !wants1;",
+        "assign pick_read = free && read_ready && !wants0 && !wants1;", "rate"),
 }
 
 
