@@ -317,11 +317,17 @@ module eth_rx (
             arp_replies <= arp_replies + {28'd0, counts[3:0]};
         end
 
+    // The read is decoded in the strobe cycle. The page compare is kept as its
+    // own net so that the decode stays two levels deep and is not shared with
+    // the other units on the bus.
+    (* keep *) wire counter_page = bus_addr[14:3] == A_RX_FRAMES[14:3];
+    wire [14:0] read_address = {counter_page ? A_RX_FRAMES[14:3] : 12'd0, bus_addr[2:0]};
+
     always @(posedge dsp_clk)
         if (dsp_rst)
             unit_rdata <= 32'd0;
         else if (bus_re)
-            case (bus_addr)
+            case (read_address)
                 A_RX_FRAMES:   unit_rdata <= rx_frames;
                 A_RX_ERRORS:   unit_rdata <= rx_errors;
                 A_RX_DROPPED:  unit_rdata <= rx_dropped;

@@ -187,7 +187,7 @@ module flash_bridge #(
     reg  [5:0]  fetch_index;
     reg         fetch_pending;
     reg  [31:0] fetch_word;
-    reg  [31:0] buffer_word;
+    wire [31:0] fetch_read;
 
     wire [1:0]  lane = data_index[1:0];
     reg  [7:0]  data_byte;
@@ -289,9 +289,8 @@ module flash_bridge #(
             byte_end  <= state == SHIFT && phase == 3'd6 && bit_index == 3'd7;
             data_last <= data_left == 24'd1;
 
-            // the host read has the buffer port, a fetch waits a cycle for it
-            if (fetch_pending && !bus_re) begin
-                fetch_word    <= buffer_word;
+            if (fetch_pending) begin
+                fetch_word    <= fetch_read;
                 fetch_pending <= 1'b0;
             end
 
@@ -461,8 +460,13 @@ module flash_bridge #(
         host_data    <= bus_wdata;
     end
 
-    // data buffer, byte 4 i of the page in bits 31:24 of word i
-    reg  [31:0] buffer [0:63];
+    // Data buffer, byte 4 i of the page in bits 31:24 of word i. It is kept
+    // twice with the same writes, so that the host read and the program fetch
+    // each have a read port and the host address reaches its RAM without logic.
+    // Each copy has a single reader, whose register yosys would fold into a
+    // block RAM, so both are held to distributed RAM.
+    (* ram_style = "distributed" *) reg [31:0] buffer [0:63];
+    (* ram_style = "distributed" *) reg [31:0] host_copy [0:63];
     reg  [6:0]  sweep;
     wire        sweeping = ~sweep[6];
     reg  [63:0] kept;
@@ -507,8 +511,15 @@ module flash_bridge #(
         if (port_we[0]) buffer[port_address][7:0]   <= port_data[7:0];
     end
 
-    always @(*)
-        buffer_word = buffer[bus_re ? bus_addr[5:0] : fetch_index];
+    always @(posedge clk) begin
+        if (port_we[3]) host_copy[port_address][31:24] <= port_data[31:24];
+        if (port_we[2]) host_copy[port_address][23:16] <= port_data[23:16];
+        if (port_we[1]) host_copy[port_address][15:8]  <= port_data[15:8];
+        if (port_we[0]) host_copy[port_address][7:0]   <= port_data[7:0];
+    end
+
+    assign fetch_read = buffer[fetch_index];
+    wire [31:0] host_read  = host_copy[bus_addr[5:0]];
 
     // A host write during the sweep takes the port, and its word is then
     // skipped by the sweep, so an access in the first cycle after a reset
@@ -533,15 +544,15 @@ module flash_bridge #(
             end
         end
 
-    // A read of a word still on its way to the RAM takes the bytes from the
-    // write stages. They go through the register read, which leaves the RAM
-    // path alone.
+    // a read of a word still on its way to the RAM takes the bytes from the write stages
     wire        host_hit = host_pending && host_address == bus_addr[5:0];
     wire        port_hit = port_address == bus_addr[5:0];
     wire [3:0]  bypass   = ({4{host_hit}} | (port_we & {4{port_hit}})) & {4{data_area && !sweeping}};
     wire [31:0] recent   = host_hit ? host_data : port_data;
 
-    // register reads, the buffer word bypasses the register mux to keep the ram path short
+    // Register reads. The buffer word, the bytes still in the write stages
+    // and the register word are each taken at the strobe and chosen after
+    // their flops, so the host address meets only one mux on each path.
     reg [31:0] read_value;
     always @(*) begin
         read_value = 32'd0;
@@ -558,28 +569,32 @@ module flash_bridge #(
     end
 
     reg [31:0] register_read;
+    reg [31:0] recent_read;
     reg [31:0] buffer_read;
     reg [3:0]  buffer_selected;
-    integer    lane_index;
+    reg [3:0]  recent_selected;
 
     always @(posedge clk)
         if (rst) begin
             register_read   <= 32'd0;
+            recent_read     <= 32'd0;
             buffer_read     <= 32'd0;
             buffer_selected <= 4'd0;
+            recent_selected <= 4'd0;
         end else if (bus_re) begin
-            for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1)
-                register_read[8 * lane_index +: 8] <= bypass[lane_index] ? recent[8 * lane_index +: 8] :
-                                                      register_area ? read_value[8 * lane_index +: 8] : 8'd0;
-            buffer_read     <= buffer_word;
+            register_read   <= register_area ? read_value : 32'd0;
+            recent_read     <= recent;
+            buffer_read     <= host_read;
             buffer_selected <= {4{data_area && !sweeping}} & ~bypass;
+            recent_selected <= bypass;
         end
 
     genvar byte_lane;
     generate
         for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1) begin : read_lane
             assign unit_rdata[8 * byte_lane +: 8] = buffer_selected[byte_lane] ? buffer_read[8 * byte_lane +: 8] :
-                                                                                register_read[8 * byte_lane +: 8];
+                                                    recent_selected[byte_lane] ? recent_read[8 * byte_lane +: 8] :
+                                                                                 register_read[8 * byte_lane +: 8];
         end
     endgenerate
 

@@ -51,13 +51,30 @@ module mdio_master (
         .out (int_sync)
     );
 
+    // writes, registered where they arrive and decoded into one-hot selects
+    reg        write_strobe;
+    reg        command_select;
+    reg        control_select;
+    reg [26:0] write_data;
+
+    always @(posedge clk) begin
+        if (rst)
+            write_strobe <= 1'b0;
+        else
+            write_strobe <= bus_we;
+        command_select <= bus_addr == A_MDIO_COMMAND;
+        control_select <= bus_addr == A_PHY_CTRL;
+        write_data     <= bus_wdata[26:0];
+    end
+
     // registers
     reg        busy;
     reg        refused;
     reg        phy_hold;
     reg [15:0] read_data;
 
-    wire command_write = bus_we && bus_addr == A_MDIO_COMMAND;
+    wire command_write = write_strobe && command_select;
+    wire control_write = write_strobe && control_select;
     wire start         = command_write && !busy;
 
     always @(posedge clk)
@@ -74,8 +91,8 @@ module mdio_master (
                 endcase
             if (command_write)
                 refused <= busy;
-            if (bus_we && bus_addr == A_PHY_CTRL)
-                phy_hold <= bus_wdata[0];
+            if (control_write)
+                phy_hold <= write_data[0];
         end
 
     // frame
@@ -107,13 +124,13 @@ module mdio_master (
 
             if (start) begin
                 busy      <= 1'b1;
-                read      <= bus_wdata[26];
+                read      <= write_data[26];
                 bit_count <= 6'd0;
                 phase     <= 6'd0;
                 // the frame after its first bit: preamble, start 01, op 10 read or 01 write,
                 // addresses, turnaround 10 and data
-                shift     <= {31'h7FFFFFFF, 2'b01, bus_wdata[26], ~bus_wdata[26], bus_wdata[25:21],
-                              bus_wdata[20:16], 2'b10, bus_wdata[15:0]};
+                shift     <= {31'h7FFFFFFF, 2'b01, write_data[26], ~write_data[26], write_data[25:21],
+                              write_data[20:16], 2'b10, write_data[15:0]};
                 drive     <= 1'b1;
                 mdio_out  <= 1'b1;
             end else if (busy) begin
@@ -149,7 +166,11 @@ module mdio_master (
             int_settle  <= 2'd0;
             phy_event   <= 1'b0;
         end else begin
-            phy_reset_n <= !phy_hold;
+            // a write reaches the pin in the same cycle as phy_hold
+            if (control_write)
+                phy_reset_n <= !write_data[0];
+            else
+                phy_reset_n <= !phy_hold;
             if (int_settle != 2'd3)
                 int_settle <= int_settle + 2'd1;
             phy_event <= int_settle == 2'd3 && !int_sync;

@@ -64,6 +64,10 @@ module regfile #(
     input  wire         readout_busy,
     input  wire         readout_cut,
 
+    output reg  [44:0]  unit_addr,
+    output reg  [31:0]  unit_wdata,
+    output reg  [1:0]   unit_we,
+    output reg  [2:0]   unit_re,
     input  wire [31:0]  unit_rdata
 );
 
@@ -104,24 +108,127 @@ module regfile #(
                       A_READOUT_START = 15'h0404,
                       A_READOUT_STATE = 15'h0405;
 
-    // address classes, decoded a cycle ahead because the address leads every strobe
-    wire beam_area     = (bus_addr[14:8] == 7'h01) && (bus_addr[3:0] < 4'd10);
-    wire sequence_area = (bus_addr[14:4] == 11'h002);
-    wire lane_a_area   = (bus_addr[14:4] == 11'h020) && (bus_addr[3:0] < 4'd9);
-    wire lane_b_area   = (bus_addr[14:4] == 11'h021) && (bus_addr[3:0] < 4'd9);
-    wire shadow_area   = beam_area || sequence_area || bus_addr == A_SCHED_PERIOD ||
-                         bus_addr == A_SCHED_START || bus_addr == A_SCHED_LENGTH;
-    wire network_area  = (bus_addr[14:4] == 11'h030) && (bus_addr[3:0] >= 4'd1) && (bus_addr[3:0] <= 4'd7);
+    // bus inputs, registered where they arrive. keep on this process and on
+    // the unit copies below holds the copies apart: yosys merges two
+    // registers of the same input unless both carry keep.
+    reg         write_strobe;
+    reg         read_strobe;
+    reg  [14:0] address_in;
+    reg  [31:0] write_data;
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst) begin
+            write_strobe <= 1'b0;
+            read_strobe  <= 1'b0;
+        end else begin
+            write_strobe <= bus_we;
+            read_strobe  <= bus_re;
+        end
+        address_in <= bus_addr;
+        write_data <= bus_wdata;
+    end
+
+    // The three register units (MDIO, flash, receive) take the bus from
+    // registers, because they sit far from the host port, so their read data
+    // arrives two cycles after bus_re. Each unit has its own copy, which keep
+    // holds apart, so that synthesis shares no address decode between units
+    // placed apart. The receive unit takes no writes.
+    reg [44:0] unit_address_copy;
+    reg [2:0]  unit_read_copy;
+    reg [1:0]  unit_write_copy;
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst) begin
+            unit_read_copy  <= 3'd0;
+            unit_write_copy <= 2'd0;
+        end else begin
+            unit_read_copy  <= {3{bus_re}};
+            unit_write_copy <= {2{bus_we}};
+        end
+        unit_address_copy <= {3{bus_addr}};
+        unit_wdata        <= bus_wdata;
+    end
+
+    always @(*) begin
+        unit_addr = unit_address_copy;
+        unit_re   = unit_read_copy;
+        unit_we   = unit_write_copy;
+    end
+
+    // The address leads the read strobe by a cycle, so the selects below are
+    // registered in the cycle in which read_strobe is set.
+    wire beam_area     = (address_in[14:8] == 7'h01) && (address_in[3:0] < 4'd10);
+    wire sequence_area = (address_in[14:4] == 11'h002);
+    wire lane_a_area   = (address_in[14:4] == 11'h020) && (address_in[3:0] < 4'd9);
+    wire lane_b_area   = (address_in[14:4] == 11'h021) && (address_in[3:0] < 4'd9);
+    wire shadow_area   = beam_area || sequence_area || address_in == A_SCHED_PERIOD ||
+                         address_in == A_SCHED_START || address_in == A_SCHED_LENGTH;
+    wire network_area  = (address_in[14:4] == 11'h030) && (address_in[3:0] >= 4'd1) && (address_in[3:0] <= 4'd7);
     wire shadow_open   = ~commit_busy;
     wire net_open      = ~mac_enable;
 
-    reg  in_beam;
-    reg  in_sequence;
-    reg  in_lane_a;
-    reg  in_lane_b;
-    reg  in_shadow;
-    reg  in_network;
-    reg  [7:0]  address;
+    // host-written registers keep a copy in the RAM, which serves their reads
+    reg [2:0] copy_page;
+    reg       copy_hit;
+    always @(*) begin
+        copy_page = 3'd0;
+        copy_hit  = 1'b0;
+        case (address_in[14:4])
+            11'h001: begin copy_page = 3'd1; copy_hit = (address_in[3:0] == 4'h0) || (address_in[3:0] == 4'h1) || (address_in[3:0] == 4'h2); end
+            11'h002: begin copy_page = 3'd2; copy_hit = 1'b1; end
+            11'h020: begin copy_page = 3'd3; copy_hit = lane_a_area; end
+            11'h021: begin copy_page = 3'd4; copy_hit = lane_b_area; end
+            11'h030: begin copy_page = 3'd5; copy_hit = (address_in[3:0] <= 4'd7); end
+            11'h040: begin copy_page = 3'd6; copy_hit = (address_in[3:0] <= 4'd3); end
+            11'h000: begin copy_page = 3'd7; copy_hit = (address_in[3:0] == 4'h5); end
+            default: ;
+        endcase
+    end
+
+    // stored values keep only their own bits
+    wire [3:0] field = address_in[3:0];
+    reg [31:0] field_bits;
+    always @(*) begin
+        field_bits = 32'hffffffff;
+        if (beam_area) begin
+            case (field)
+                4'd2:    field_bits = 32'h00000fff;
+                4'd3:    field_bits = 32'h03ff03ff;
+                4'd4:    field_bits = 32'h000003ff;
+                4'd5:    field_bits = 32'h0000000f;
+                4'd6:    field_bits = 32'h0000001f;
+                4'd7:    field_bits = 32'h0000ffff;
+                default: ;
+            endcase
+        end else begin
+            case (copy_page)
+                3'd1: field_bits = (field == 4'h0) ? 32'h000007ff :
+                                   (field == 4'h2) ? 32'h0000001f : 32'hffffffff;
+                3'd2: field_bits = 32'h0000000f;
+                3'd3, 3'd4: field_bits = 32'h0000007f;
+                3'd5: field_bits = (field == 4'h0) ? 32'h00000001 :
+                                   (field == 4'h1 || field == 4'h3) ? 32'h0000ffff : 32'hffffffff;
+                3'd6: field_bits = (field == 4'h1) ? 32'h000003ff :
+                                   (field == 4'h2) ? 32'h000000ff :
+                                   (field == 4'h3) ? 32'h00000001 : 32'hffffffff;
+                3'd7: field_bits = 32'h000000ff;
+                default: ;
+            endcase
+        end
+    end
+
+    // registered selects
+    reg         in_ram;
+    reg         in_sequence;
+    reg         in_lane_a;
+    reg         in_lane_b;
+    reg         in_shadow;
+    reg         in_network;
+    reg  [15:0] entry;
+    reg  [8:0]  ram_address;
+    reg  [31:0] field_mask;
     reg  w_reset;
     reg  w_irq_status;
     reg  w_irq_enable;
@@ -156,81 +263,79 @@ module regfile #(
     reg  r_reports_sent;
     reg  r_readout_state;
 
-    // host-written registers keep a copy in the RAM, which serves their reads
-    reg [2:0] copy_page;
-    reg       copy_hit;
-    reg [2:0] page;
-    reg       in_copy;
-    always @(*) begin
-        copy_page = 3'd0;
-        copy_hit  = 1'b0;
-        case (bus_addr[14:4])
-            11'h001: begin copy_page = 3'd1; copy_hit = (bus_addr[3:0] == 4'h0) || (bus_addr[3:0] == 4'h1) || (bus_addr[3:0] == 4'h2); end
-            11'h002: begin copy_page = 3'd2; copy_hit = 1'b1; end
-            11'h020: begin copy_page = 3'd3; copy_hit = lane_a_area; end
-            11'h021: begin copy_page = 3'd4; copy_hit = lane_b_area; end
-            11'h030: begin copy_page = 3'd5; copy_hit = (bus_addr[3:0] <= 4'd7); end
-            11'h040: begin copy_page = 3'd6; copy_hit = (bus_addr[3:0] <= 4'd3); end
-            11'h000: begin copy_page = 3'd7; copy_hit = (bus_addr[3:0] == 4'h5); end
-            default: ;
-        endcase
+    always @(posedge clk) begin
+        in_ram      <= beam_area || copy_hit;
+        in_sequence <= sequence_area;
+        in_lane_a   <= lane_a_area;
+        in_lane_b   <= lane_b_area;
+        in_shadow   <= shadow_area;
+        in_network  <= network_area;
+        entry       <= 16'd1 << field;
+        ram_address <= beam_area ? {1'b0, address_in[7:0]} : {2'b10, copy_page, field};
+        field_mask  <= field_bits;
+        w_reset <= (address_in == A_RESET);
+        w_irq_status <= (address_in == A_IRQ_STATUS);
+        w_irq_enable <= (address_in == A_IRQ_ENABLE);
+        w_period <= (address_in == A_SCHED_PERIOD);
+        w_start <= (address_in == A_SCHED_START);
+        w_length <= (address_in == A_SCHED_LENGTH);
+        w_commit <= (address_in == A_COMMIT);
+        w_mac_ctrl <= (address_in == A_MAC_CTRL);
+        w_board_mac_hi <= (address_in == A_BOARD_MAC_HI);
+        w_board_mac_lo <= (address_in == A_BOARD_MAC_LO);
+        w_host_mac_hi <= (address_in == A_HOST_MAC_HI);
+        w_host_mac_lo <= (address_in == A_HOST_MAC_LO);
+        w_board_ip <= (address_in == A_BOARD_IP);
+        w_host_ip <= (address_in == A_HOST_IP);
+        w_ports <= (address_in == A_PORTS);
+        w_readout_first <= (address_in == A_READOUT_FIRST);
+        w_readout_count <= (address_in == A_READOUT_COUNT);
+        w_readout_mask <= (address_in == A_READOUT_MASK);
+        w_readout_ctrl <= (address_in == A_READOUT_CTRL);
+        w_readout_start <= (address_in == A_READOUT_START);
+        r_id <= (address_in == A_ID);
+        r_build <= (address_in == A_BUILD);
+        r_status <= (address_in == A_STATUS);
+        r_irq_status <= (address_in == A_IRQ_STATUS);
+        r_occasion_ms <= (address_in == A_OCCASION_MS);
+        r_commit_status <= (address_in == A_COMMIT_STATUS);
+        r_dropped <= (address_in == A_DROPPED);
+        r_link_a_errors <= (address_in == A_LINK_A_ERRORS);
+        r_link_a_resync <= (address_in == A_LINK_A_RESYNC);
+        r_link_b_errors <= (address_in == A_LINK_B_ERRORS);
+        r_link_b_resync <= (address_in == A_LINK_B_RESYNC);
+        r_reports_sent <= (address_in == A_REPORTS_SENT);
+        r_readout_state <= (address_in == A_READOUT_STATE);
     end
 
-    wire in_ram = in_beam || in_copy;
-
-    // stored values keep only their own bits, decoded from the registered address
-    reg [31:0] field_bits;
-    always @(*) begin
-        field_bits = 32'hffffffff;
-        if (in_beam) begin
-            case (address[3:0])
-                4'd2:    field_bits = 32'h00000fff;
-                4'd3:    field_bits = 32'h03ff03ff;
-                4'd4:    field_bits = 32'h000003ff;
-                4'd5:    field_bits = 32'h0000000f;
-                4'd6:    field_bits = 32'h0000001f;
-                4'd7:    field_bits = 32'h0000ffff;
-                default: ;
-            endcase
-        end else begin
-            case (page)
-                3'd1: field_bits = (address[3:0] == 4'h0) ? 32'h000007ff :
-                                   (address[3:0] == 4'h2) ? 32'h0000001f : 32'hffffffff;
-                3'd2: field_bits = 32'h0000000f;
-                3'd3, 3'd4: field_bits = 32'h0000007f;
-                3'd5: field_bits = (address[3:0] == 4'h0) ? 32'h00000001 :
-                                   (address[3:0] == 4'h1 || address[3:0] == 4'h3) ? 32'h0000ffff : 32'hffffffff;
-                3'd6: field_bits = (address[3:0] == 4'h1) ? 32'h000003ff :
-                                   (address[3:0] == 4'h2) ? 32'h000000ff :
-                                   (address[3:0] == 4'h3) ? 32'h00000001 : 32'hffffffff;
-                3'd7: field_bits = 32'h000000ff;
-                default: ;
-            endcase
-        end
-    end
-
-    wire write_taken = bus_we && in_ram && (shadow_open || !in_shadow) && (net_open || !in_network);
+    wire write_taken = write_strobe && in_ram && (shadow_open || !in_shadow) && (net_open || !in_network);
 
     // beam shadow and register copies, cleared after reset
     reg  [31:0] shadow [0:511];
     reg  [9:0]  sweep;
-    wire        sweeping    = ~sweep[9];
-    wire [8:0]  bus_ram     = in_beam ? {1'b0, address[7:0]} : {2'b10, page, address[3:0]};
-    wire        ram_we      = sweeping | write_taken;
-    wire [8:0]  ram_waddr   = sweeping ? sweep[8:0] : bus_ram;
-    wire [31:0] ram_wdata   = sweeping ? 32'd0 : (bus_wdata & field_bits);
-    wire [8:0]  ram_raddr   = bus_re ? bus_ram : {1'b0, shadow_addr};
+    wire        sweeping  = ~sweep[9];
+    reg         port_we;
+    reg  [8:0]  port_address;
+    reg  [31:0] port_data;
+    wire [8:0]  ram_raddr = read_strobe ? ram_address : {1'b0, shadow_addr};
     reg  [31:0] ram_rdata;
     reg  [31:0] ram_data;
 
     // the host read takes the port, the commit checker repeats its read
-    assign shadow_stall = bus_re;
+    assign shadow_stall = read_strobe;
     assign shadow_data  = ram_data;
+
+    // the write port is driven from registers, because the EBR sits apart from the decode
+    always @(posedge clk) begin
+        port_we      <= sweeping | write_taken;
+        port_address <= sweeping ? sweep[8:0] : ram_address;
+        port_data    <= sweeping ? 32'd0 : (write_data & field_mask);
+    end
 
     // the EBR output is registered again in the fabric, it is too slow to feed logic
     always @(posedge clk) begin
-        if (ram_we)
-            shadow[ram_waddr] <= ram_wdata;
+        if (port_we)
+            shadow[port_address] <= port_data;
         ram_rdata <= shadow[ram_raddr];
         ram_data  <= ram_rdata;
     end
@@ -242,55 +347,10 @@ module regfile #(
             sweep <= sweep + 10'd1;
     end
 
-    always @(posedge clk) begin
-        address     <= bus_addr[7:0];
-        in_beam     <= beam_area;
-        in_sequence <= sequence_area;
-        in_lane_a   <= lane_a_area;
-        in_lane_b   <= lane_b_area;
-        in_shadow   <= shadow_area;
-        in_network  <= network_area;
-        in_copy     <= copy_hit;
-        page        <= copy_page;
-        w_reset <= (bus_addr == A_RESET);
-        w_irq_status <= (bus_addr == A_IRQ_STATUS);
-        w_irq_enable <= (bus_addr == A_IRQ_ENABLE);
-        w_period <= (bus_addr == A_SCHED_PERIOD);
-        w_start <= (bus_addr == A_SCHED_START);
-        w_length <= (bus_addr == A_SCHED_LENGTH);
-        w_commit <= (bus_addr == A_COMMIT);
-        w_mac_ctrl <= (bus_addr == A_MAC_CTRL);
-        w_board_mac_hi <= (bus_addr == A_BOARD_MAC_HI);
-        w_board_mac_lo <= (bus_addr == A_BOARD_MAC_LO);
-        w_host_mac_hi <= (bus_addr == A_HOST_MAC_HI);
-        w_host_mac_lo <= (bus_addr == A_HOST_MAC_LO);
-        w_board_ip <= (bus_addr == A_BOARD_IP);
-        w_host_ip <= (bus_addr == A_HOST_IP);
-        w_ports <= (bus_addr == A_PORTS);
-        w_readout_first <= (bus_addr == A_READOUT_FIRST);
-        w_readout_count <= (bus_addr == A_READOUT_COUNT);
-        w_readout_mask <= (bus_addr == A_READOUT_MASK);
-        w_readout_ctrl <= (bus_addr == A_READOUT_CTRL);
-        w_readout_start <= (bus_addr == A_READOUT_START);
-        r_id <= (bus_addr == A_ID);
-        r_build <= (bus_addr == A_BUILD);
-        r_status <= (bus_addr == A_STATUS);
-        r_irq_status <= (bus_addr == A_IRQ_STATUS);
-        r_occasion_ms <= (bus_addr == A_OCCASION_MS);
-        r_commit_status <= (bus_addr == A_COMMIT_STATUS);
-        r_dropped <= (bus_addr == A_DROPPED);
-        r_link_a_errors <= (bus_addr == A_LINK_A_ERRORS);
-        r_link_a_resync <= (bus_addr == A_LINK_A_RESYNC);
-        r_link_b_errors <= (bus_addr == A_LINK_B_ERRORS);
-        r_link_b_resync <= (bus_addr == A_LINK_B_RESYNC);
-        r_reports_sent <= (bus_addr == A_REPORTS_SENT);
-        r_readout_state <= (bus_addr == A_READOUT_STATE);
-    end
-
     // domain reset pulses live outside the dsp reset
     reg [4:0] pulse_count [0:5];
     reg [5:0] pulse;
-    wire      reset_write = bus_we && w_reset;
+    wire      reset_write = write_strobe && w_reset;
     integer   d;
 
     always @(posedge clk) begin
@@ -300,11 +360,11 @@ module regfile #(
             pulse <= 6'd0;
         end else begin
             for (d = 0; d < 6; d = d + 1) begin
-                if (reset_write && bus_wdata[d])
+                if (reset_write && write_data[d])
                     pulse_count[d] <= 5'd16;
                 else if (pulse_count[d] != 5'd0)
                     pulse_count[d] <= pulse_count[d] - 5'd1;
-                pulse[d] <= (reset_write && bus_wdata[d]) || (pulse_count[d] > 5'd1);
+                pulse[d] <= (reset_write && write_data[d]) || (pulse_count[d] > 5'd1);
             end
         end
     end
@@ -369,65 +429,72 @@ module regfile #(
             readout_req      <= 1'b0;
             host_irq         <= |(irq_status & irq_enable);
 
-            if (bus_we) begin
+            if (write_strobe) begin
                 if (w_irq_enable)
-                    irq_enable <= bus_wdata[7:0];
+                    irq_enable <= write_data[7:0];
                 if (w_period && shadow_open)
-                    sched_period <= bus_wdata[10:0];
+                    sched_period <= write_data[10:0];
                 if (w_start && shadow_open)
-                    sched_start <= bus_wdata;
+                    sched_start <= write_data;
                 if (w_length && shadow_open)
-                    sched_length <= bus_wdata[4:0];
-                if (w_commit && bus_wdata[0] && !commit_busy) begin
+                    sched_length <= write_data[4:0];
+                if (w_commit && write_data[0] && !commit_busy) begin
                     commit_req    <= 1'b1;
                     write_refused <= 1'b0;
                 end
                 if (w_mac_ctrl)
-                    mac_enable <= bus_wdata[0];
+                    mac_enable <= write_data[0];
                 if (w_board_mac_hi && net_open)
-                    board_mac[47:32] <= bus_wdata[15:0];
+                    board_mac[47:32] <= write_data[15:0];
                 if (w_board_mac_lo && net_open)
-                    board_mac[31:0] <= bus_wdata;
+                    board_mac[31:0] <= write_data;
                 if (w_host_mac_hi && net_open)
-                    host_mac[47:32] <= bus_wdata[15:0];
+                    host_mac[47:32] <= write_data[15:0];
                 if (w_host_mac_lo && net_open)
-                    host_mac[31:0] <= bus_wdata;
+                    host_mac[31:0] <= write_data;
                 if (w_board_ip && net_open)
-                    board_ip <= bus_wdata;
+                    board_ip <= write_data;
                 if (w_host_ip && net_open)
-                    host_ip <= bus_wdata;
+                    host_ip <= write_data;
                 if (w_ports && net_open) begin
-                    report_port  <= bus_wdata[15:0];
-                    readout_port <= bus_wdata[31:16];
+                    report_port  <= write_data[15:0];
+                    readout_port <= write_data[31:16];
                 end
                 if (w_readout_first)
-                    readout_first <= bus_wdata;
+                    readout_first <= write_data;
                 if (w_readout_count)
-                    readout_count <= bus_wdata[9:0];
+                    readout_count <= write_data[9:0];
                 if (w_readout_mask)
-                    readout_mask <= bus_wdata[7:0];
+                    readout_mask <= write_data[7:0];
                 if (w_readout_ctrl)
-                    capture_freeze <= bus_wdata[0];
-                if (w_readout_start && bus_wdata[0]) begin
+                    capture_freeze <= write_data[0];
+                if (w_readout_start && write_data[0]) begin
                     readout_req     <= ~readout_busy;
                     readout_refused <= readout_busy;
                 end
 
-                if (in_sequence && shadow_open)
-                    sequence_entry[address[3:0]] <= bus_wdata[3:0];
                 if (in_shadow && !shadow_open)
                     write_refused <= 1'b1;
-                if (in_lane_a) begin
-                    lane_a[address[3:0]] <= bus_wdata[6:0];
-                    lane_delay_write[0]   <= 1'b1;
-                end
-                if (in_lane_b) begin
-                    lane_b[address[3:0]] <= bus_wdata[6:0];
-                    lane_delay_write[1]   <= 1'b1;
-                end
+                if (in_lane_a)
+                    lane_delay_write[0] <= 1'b1;
+                if (in_lane_b)
+                    lane_delay_write[1] <= 1'b1;
             end
 
-            // an event in the cycle of its clear stays set
+            // one enable per entry, from registered one-hot selects
+            for (l = 0; l < 16; l = l + 1)
+                if (write_strobe && in_sequence && shadow_open && entry[l])
+                    sequence_entry[l] <= write_data[3:0];
+            for (l = 0; l < 9; l = l + 1) begin
+                if (write_strobe && in_lane_a && entry[l])
+                    lane_a[l] <= write_data[6:0];
+                if (write_strobe && in_lane_b && entry[l])
+                    lane_b[l] <= write_data[6:0];
+            end
+
+            // An event in the cycle of its clear stays set. The clear takes the
+            // strobe as it arrives rather than from the input stage, so that it
+            // still falls in the cycle of the port's write.
             if (bus_we && w_irq_status)
                 irq_status <= (irq_status & ~bus_wdata[7:0]) | irq_events;
             else
@@ -435,45 +502,55 @@ module regfile #(
         end
     end
 
-    // fixed read latency of three cycles
+    // Read latency of four cycles. The read-only registers are gathered in
+    // four groups at the strobe and ORed a cycle later, and the units' words
+    // are registered before they meet the RAM word.
+    reg [31:0] read_group [0:3];
     reg [31:0] read_word;
+    reg [31:0] unit_word;
     reg        read_ram;
-    reg        read_sweep;
+    reg        read_ram_next;
     reg        read_next;
     reg        read_last;
+    integer    g;
 
     always @(posedge clk) begin
         if (rst) begin
-            read_word  <= 32'd0;
-            read_ram   <= 1'b0;
-            read_sweep <= 1'b0;
-            read_next  <= 1'b0;
-            read_last  <= 1'b0;
-            bus_rdata  <= 32'd0;
+            for (g = 0; g < 4; g = g + 1)
+                read_group[g] <= 32'd0;
+            read_word     <= 32'd0;
+            unit_word     <= 32'd0;
+            read_ram      <= 1'b0;
+            read_ram_next <= 1'b0;
+            read_next     <= 1'b0;
+            read_last     <= 1'b0;
+            bus_rdata     <= 32'd0;
         end else begin
-            if (bus_re) begin
-                read_ram   <= in_ram;
-                read_sweep <= sweeping;
-                read_word <= ({32{r_id}}            & ID_VALUE) |
-                             ({32{r_build}}         & {16'd0, FORMAT, BUILD_OFFSETS}) |
-                             ({32{r_status}}        & {25'd0, schedule_running, pll_locked, group_valid, link_locked}) |
-                             ({32{r_irq_status}}    & {24'd0, irq_status}) |
-                             ({32{r_occasion_ms}}   & occasion_ms) |
-                             ({32{r_commit_status}} & {commit_status[31:4], commit_status[3] | write_refused,
-                                                       commit_status[2:0]}) |
-                             ({32{r_dropped}}       & dropped_count) |
-                             ({32{r_link_a_errors}} & link_a_errors) |
-                             ({32{r_link_a_resync}} & link_a_resyncs) |
-                             ({32{r_link_b_errors}} & link_b_errors) |
-                             ({32{r_link_b_resync}} & link_b_resyncs) |
-                             ({32{r_reports_sent}}  & reports_sent) |
-                             ({32{r_readout_state}} & {29'd0, readout_cut, readout_refused, readout_busy});
+            if (read_strobe) begin
+                read_ram <= in_ram && !sweeping;
+                read_group[0] <= ({32{r_id}}            & ID_VALUE) |
+                                 ({32{r_build}}         & {16'd0, FORMAT, BUILD_OFFSETS}) |
+                                 ({32{r_status}}        & {25'd0, schedule_running, pll_locked, group_valid, link_locked}) |
+                                 ({32{r_irq_status}}    & {24'd0, irq_status});
+                read_group[1] <= ({32{r_occasion_ms}}   & occasion_ms) |
+                                 ({32{r_commit_status}} & {commit_status[31:4], commit_status[3] | write_refused,
+                                                           commit_status[2:0]}) |
+                                 ({32{r_dropped}}       & dropped_count) |
+                                 ({32{r_readout_state}} & {29'd0, readout_cut, readout_refused, readout_busy});
+                read_group[2] <= ({32{r_link_a_errors}} & link_a_errors) |
+                                 ({32{r_link_a_resync}} & link_a_resyncs) |
+                                 ({32{r_link_b_errors}} & link_b_errors) |
+                                 ({32{r_link_b_resync}} & link_b_resyncs);
+                read_group[3] <= {32{r_reports_sent}}   & reports_sent;
             end
 
-            read_next <= bus_re;
-            read_last <= read_next;
+            read_next     <= read_strobe;
+            read_last     <= read_next;
+            read_ram_next <= read_ram;
+            read_word     <= read_group[0] | read_group[1] | read_group[2] | read_group[3];
+            unit_word     <= unit_rdata;
             if (read_last)
-                bus_rdata <= ((read_ram && !read_sweep) ? ram_data : read_word) | unit_rdata;
+                bus_rdata <= (read_ram_next ? ram_data : read_word) | unit_word;
         end
     end
 

@@ -1,5 +1,5 @@
 module spi_slave #(
-    parameter integer READ_LATENCY = 3
+    parameter integer READ_LATENCY = 4
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -49,6 +49,12 @@ module spi_slave #(
     reg [READ_LATENCY-1:0] read_wait;
     reg        read_issue;
 
+    // decisions for the next rising edge, kept with the count
+    reg        next_is_address;
+    reg        next_is_first_data;
+    reg        next_is_data;
+    reg        next_is_last;
+
     wire [5:0] count_next = count + 6'd1;
 
     always @(posedge clk) begin
@@ -61,6 +67,10 @@ module spi_slave #(
             read_shift <= 32'd0;
             read_wait  <= {READ_LATENCY{1'b0}};
             read_issue <= 1'b0;
+            next_is_address    <= 1'b0;
+            next_is_first_data <= 1'b0;
+            next_is_data       <= 1'b0;
+            next_is_last       <= 1'b0;
             spi_miso   <= 1'b0;
             bus_addr   <= 15'd0;
             bus_wdata  <= 32'd0;
@@ -84,6 +94,10 @@ module spi_slave #(
                 IDLE: begin
                     count    <= 6'd0;
                     spi_miso <= 1'b0;
+                    next_is_address    <= 1'b0;
+                    next_is_first_data <= 1'b0;
+                    next_is_data       <= 1'b0;
+                    next_is_last       <= 1'b0;
                     if (!cs_high)
                         state <= SHIFT;
                 end
@@ -95,26 +109,30 @@ module spi_slave #(
                     end else if (sclk_rise) begin
                         shift_in <= {shift_in[29:0], mosi_sync[2]};
                         count    <= count_next;
+                        next_is_address    <= count_next == 6'd15;
+                        next_is_first_data <= count_next == 6'd23;
+                        next_is_data       <= count_next >= 6'd24 && count_next <= 6'd54;
+                        next_is_last       <= count_next == 6'd55;
 
                         // the address leads the read strobe by a cycle so it can be decoded ahead
-                        if (count_next == 6'd16) begin
+                        if (next_is_address) begin
                             read       <= shift_in[14];
                             bus_addr   <= {shift_in[13:0], mosi_sync[2]};
                             read_issue <= shift_in[14];
                         end
 
                         // miso moves on the rising edge, half a period ahead of the host sample
-                        if (count_next == 6'd24) begin
+                        if (next_is_first_data) begin
                             read_shift <= {read_hold[30:0], 1'b0};
                             spi_miso   <= read & read_hold[31];
-                        end else if (count_next > 6'd24 && count_next < 6'd56) begin
+                        end else if (next_is_data) begin
                             read_shift <= {read_shift[30:0], 1'b0};
                             spi_miso   <= read & read_shift[31];
                         end else begin
                             spi_miso <= 1'b0;
                         end
 
-                        if (count_next == 6'd56) begin
+                        if (next_is_last) begin
                             bus_we    <= ~read;
                             bus_wdata <= {shift_in[30:0], mosi_sync[2]};
                             state     <= HOLD;

@@ -46,14 +46,17 @@ clock rises in phase 4 of the bit and falls in phase 0, MOSI moves in phase
 two cycles after the last falling edge, and ``command_done`` follows a cycle
 later.
 
-The data buffer is 64 words of distributed RAM (32 ``TRELLIS_DPR16X4``) with
-byte write enables. A 64-cycle sweep clears it after every reset, and host
-reads return zero during the sweep. A host write during the sweep takes the
-port and its word is then skipped by the sweep, so an access in the first
-cycle after a reset is kept. Host writes reach the RAM through two register
-stages, and a read takes a byte that is still in those stages. The single read port serves the host
-first, and a page program fetches the next word in the first cycle without a
-host read, at least 60 cycles before the byte is needed. Received bytes are
+The data buffer is 64 words of distributed RAM with byte write enables, held
+in two identical copies (64 ``TRELLIS_DPR16X4``). Both copies take every
+write. The host copy is read straight from the bus address, so no address
+multiplexer lies on the host read path, and the fetch copy serves a page
+program without waiting for host reads. A 64-cycle sweep clears the buffer
+after every reset, and host reads return zero during the sweep. A host write
+during the sweep takes the port and its word is then skipped by the sweep, so
+an access in the first cycle after a reset is kept. Host writes reach the RAM
+through two register stages, and a read takes a byte that is still in those
+stages. A page program fetches the next word at least 60 cycles before the
+byte is needed. Received bytes are
 written from registers a cycle after their last bit, which keeps the RAM
 write port off the shift logic.
 
@@ -174,15 +177,20 @@ Timing of the unit alone
 ``tests/unit/flash_dev/ooc.sh`` synthesizes ``flash_bridge`` with
 ``crc32_d8`` and places and routes it with ``nextpnr-ecp5 --out-of-context``
 at 170 MHz, above the third of margin, because in the whole device its paths
-lost up to 2 ns to routing. The unit uses 1,025 LUT4 and 622 flops.
+lost up to 2 ns to routing. The unit uses 1,091 LUT4 and 658 flops.
 
-====  ===========  ============  ======
-Seed  Fmax (MHz)   LUT levels    Result
-====  ===========  ============  ======
-1     188.2        6             met
-2     189.8        6             met
-3     188.2        7             met
-====  ===========  ============  ======
+====  ===========  ===========================================  ======
+Seed  Fmax (MHz)   Worst path                                   Result
+====  ===========  ===========================================  ======
+1     203.2        ``quiet`` to ``shift``, 4 levels             met
+2     184.6        ``crc`` to ``crc_match``, 7 levels           met
+3     202.8        ``length`` to ``program_ok``, 8 levels       met
+====  ===========  ===========================================  ======
+
+Before the second buffer copy the three seeds gave 188.2, 189.8 and
+188.2 MHz, and in the whole device the host read strobe reached the buffer
+address through the fetch multiplexer after a route across 29 columns
+(9.7 ns on seed 3 of ``runs/2026-12-21-whole-device``).
 
 The first version judged the whitelist in the same cycle as the write and
 reached 144 to 147 MHz. The rule flags were then registered ahead, received

@@ -71,7 +71,7 @@ Signal         Width  Dir   Meaning
 ``bus_wdata``  32     out   write data, valid with ``bus_we``
 ``bus_we``     1      out   strobe, write
 ``bus_re``     1      out   strobe, read
-``bus_rdata``  32     in    read data, valid three cycles after ``bus_re``
+``bus_rdata``  32     in    read data, valid four cycles after ``bus_re``
                             and held until the next read
 =============  =====  ====  ==================================================
 

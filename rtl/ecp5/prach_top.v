@@ -279,6 +279,10 @@ module prach_top #(
     wire        bus_we;
     wire        bus_re;
     wire [31:0] bus_rdata;
+    wire [44:0] unit_addr;
+    wire [31:0] unit_wdata;
+    wire [1:0]  unit_we;
+    wire [2:0]  unit_re;
     wire        miso;
     wire        miso_oe;
     wire        host_irq;
@@ -411,6 +415,10 @@ module prach_top #(
         .readout_req      (readout_req),
         .readout_busy     (readout_busy),
         .readout_cut      (readout_cut),
+        .unit_addr        (unit_addr),
+        .unit_wdata       (unit_wdata),
+        .unit_we          (unit_we),
+        .unit_re          (unit_re),
         .unit_rdata       (flash_rdata | mdio_rdata | receive_rdata)
     );
 
@@ -881,8 +889,8 @@ module prach_top #(
         .arp_sent    (arp_sent),
         .dsp_clk     (dsp_clk),
         .dsp_rst     (dsp_rst),
-        .bus_addr    (bus_addr),
-        .bus_re      (bus_re),
+        .bus_addr    (unit_addr[44:30]),
+        .bus_re      (unit_re[2]),
         .unit_rdata  (receive_rdata)
     );
 
@@ -890,10 +898,10 @@ module prach_top #(
     mdio_master management (
         .clk         (dsp_clk),
         .rst         (dsp_rst),
-        .bus_addr    (bus_addr),
-        .bus_wdata   (bus_wdata),
-        .bus_we      (bus_we),
-        .bus_re      (bus_re),
+        .bus_addr    (unit_addr[14:0]),
+        .bus_wdata   (unit_wdata),
+        .bus_we      (unit_we[0]),
+        .bus_re      (unit_re[0]),
         .unit_rdata  (mdio_rdata),
         .phy_event   (phy_event),
         .done_event  (mdio_done),
@@ -1012,10 +1020,10 @@ module prach_top #(
     flash_bridge flash_update (
         .clk          (dsp_clk),
         .rst          (dsp_rst),
-        .bus_addr     (bus_addr),
-        .bus_wdata    (bus_wdata),
-        .bus_we       (bus_we),
-        .bus_re       (bus_re),
+        .bus_addr     (unit_addr[29:15]),
+        .bus_wdata    (unit_wdata),
+        .bus_we       (unit_we[1]),
+        .bus_re       (unit_re[1]),
         .unit_rdata   (flash_rdata),
         .command_done (flash_done),
         .flash_cs_n   (flash_cs_n),

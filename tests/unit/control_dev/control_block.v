@@ -40,6 +40,10 @@ module control_block #(
     output wire [7:0]   readout_mask,
     output wire         capture_freeze,
     output wire         readout_req,
+    output wire [44:0]  unit_addr,
+    output wire [31:0]  unit_wdata,
+    output wire [1:0]   unit_we,
+    output wire [2:0]   unit_re,
     input  wire         readout_busy,
 
     input  wire [1:0]   ms_marker,
@@ -180,6 +184,10 @@ module control_block #(
         .readout_req      (readout_req),
         .readout_busy     (readout_busy),
         .readout_cut      (1'b0),
+        .unit_addr        (unit_addr),
+        .unit_wdata       (unit_wdata),
+        .unit_we          (unit_we),
+        .unit_re          (unit_re),
         .unit_rdata       (32'd0)
     );
 
