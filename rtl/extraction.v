@@ -33,7 +33,7 @@ module extraction (
   /* verilator lint_on UNUSEDPARAM */
 
   // cycles from ring address to ring data
-  localparam RING_LATENCY = 4;
+  localparam RING_LATENCY = 5;
 
   // streams of the transforms in flight
   reg  [2:0] flight [0:3];

@@ -59,31 +59,42 @@ module window_rings (
     slot_of = {1'b0, stream, 2'b00} + {3'b000, stream} + {2'b00, block};
   endfunction
 
-  // ring read address
-  wire [4:0]  read_slot_next = slot_of(ring_stream[1:0], block_of(ring_block, ring_sample[10:9]));
+  // The read address is registered once for the word select and once in
+  // every group beside its memories, before the slot is formed, because the
+  // memories of the two groups lie at opposite ends of the block RAM row.
+  // keep stops the copies from being merged.
+  reg  [2:0]  select_stream;
+  reg  [2:0]  select_block;
+  reg  [1:0]  select_quarter;
+
+  (* keep *)
+  always @(posedge clk) begin
+    select_stream <= ring_stream;
+    select_block <= ring_block;
+    select_quarter <= ring_sample[10:9];
+  end
+
+  // word select, in step with the memory words
   reg         read_upper;
-  reg  [1:0]  read_group;
   reg         read_high;
+  reg         read_high_q;
+  reg  [2:0]  read_group;
 
   always @(posedge clk) begin
-    read_upper <= read_slot_next[4];
-    read_group <= {read_group[0], ring_stream[2]};
+    read_upper <= select_stream[1:0] == 2'd3 && block_of(select_block, select_quarter) != 3'd0;
     read_high <= read_upper;
+    read_high_q <= read_high;
+    read_group <= {read_group[1:0], select_stream[2]};
   end
 
   wire [63:0] low_data;
   wire [63:0] high_data;
-  reg         read_group_q;
-  reg         read_high_q;
 
-  always @(posedge clk) begin
-    read_group_q <= read_group[1];
-    read_high_q <= read_high;
-    if (read_group_q)
+  always @(posedge clk)
+    if (read_group[2])
       ring_data <= read_high_q ? high_data[63:32] : low_data[63:32];
     else
       ring_data <= read_high_q ? high_data[31:0] : low_data[31:0];
-  end
 
   assign fifo_rd_en = {2{~rst}};
 
@@ -91,8 +102,9 @@ module window_rings (
   generate
     for (g = 0; g < 2; g = g + 1) begin : group
 
-      // The FIFO head is registered with its stream decoded, because the ring
-      // logic of a group spans the block RAM row.
+      // The FIFO head is registered with its stream decoded. It feeds the
+      // write side and the capture tap by the memories, and reaches the window
+      // control by its consumers through one more register.
       wire        head_take = ~rst & ~fifo_rd_empty[g];
       wire [34:0] head_word = fifo_rd_data[35*g +: 35];
       reg         take;
@@ -110,9 +122,8 @@ module window_rings (
       end
 
       wire [1:0]  stream = entry[33:32];
-      wire        valid_now = group_valid[g];
 
-      // decimated index, the next two kept ready
+      // decimated index, the next one kept ready
       reg         synced;
       reg  [11:0] index;
       reg  [11:0] index_next;
@@ -120,68 +131,18 @@ module window_rings (
       wire [11:0] entry_index = marker ? 12'd0 : first ? index_next : index;
       wire        synced_now = synced | marker;
 
-      // arm of the current millisecond, not yet started
-      reg         pending;
-      reg  [11:0] pending_delay;
-      reg  [1:0]  pending_record;
-      reg         pending_last;
-      reg  [3:0]  pending_streams;
-
-      wire        candidate = marker ? arm_valid[g] : pending;
-      wire [1:0]  candidate_record = marker ? arm_record[2*g +: 2] : pending_record;
-      wire        candidate_last = marker ? arm_last[g] : pending_last;
-      wire [3:0]  candidate_streams = marker ? arm_stream_valid[4*g +: 4] : pending_streams;
-
-      // running window
-      reg         active;
-      reg  [10:0] count;
-      reg  [2:0]  block;
-      reg  [2:0]  next_block;
-      reg  [1:0]  active_record;
-      reg         active_last;
-      reg  [3:0]  active_streams;
-
-      // both delay compares are registered ahead of the sample they serve. The
-      // arm holds for most of a millisecond, so its compare is never stale
-      // at a marker, and the pending one is taken from the next values.
-      reg         arm_due;
-      reg         pending_due;
-      wire [11:0] index_next_next = first ? (marker ? 12'd1 : index_after) : index_next;
-      wire [11:0] pending_delay_next = marker ? arm_delay[12*g +: 12] : pending_delay;
-
-      always @(posedge clk) begin
-        arm_due <= arm_delay[12*g +: 12] == 12'd0;
-        pending_due <= rst ? (pending_delay == 12'd1) : (index_next_next == pending_delay_next);
-      end
-
-      wire due = marker ? arm_due : pending_due;
-      wire start_hit = first && synced_now && candidate && due;
-      wire start = start_hit & valid_now & ~active;
-      wire refused = start_hit & valid_now & active;
-      wire abort = active & ~valid_now;
-      wire finish = active & valid_now & closing & (count == LAST_SAMPLE);
-      wire expire_old = marker & pending;
-      wire expire = pending & ~valid_now & ~active & ~marker;
-      wire overwrite = active & closing & (count == OVERWRITE_SAMPLE);
-
       always @(posedge clk) begin
         if (rst) begin
           synced <= 1'b0;
           index <= 12'd0;
           index_next <= 12'd1;
           index_after <= 12'd2;
-          pending <= 1'b0;
-          active <= 1'b0;
-          count <= 11'd0;
-          block <= 3'd0;
-          next_block <= 3'd0;
           ms_marker[g] <= 1'b0;
         end else begin
           ms_marker[g] <= marker;
-
           if (first) begin
             index <= entry_index;
-            index_next <= index_next_next;
+            index_next <= marker ? 12'd1 : index_after;
             if (marker)
               index_after <= 12'd2;
             else
@@ -189,9 +150,138 @@ module window_rings (
           end
           if (marker)
             synced <= 1'b1;
+        end
+      end
 
-          if (marker)
-            pending <= arm_valid[g] & ~(start_hit & valid_now);
+      // capture tap
+      always @(posedge clk) begin
+        if (rst)
+          tap_valid[g] <= 1'b0;
+        else
+          tap_valid[g] <= take & synced_now;
+        tap_stream[2*g +: 2] <= stream;
+        tap_index[12*g +: 12] <= entry_index;
+        tap_data[32*g +: 32] <= entry[31:0];
+        tap_group_valid[g] <= group_valid[g];
+      end
+
+      // Window control runs one cycle behind the head. The arm, the retire
+      // strobe and group_valid are registered on entry as well, so the arm
+      // taken with a marker is the one present when the head read it.
+      reg         control_take;
+      reg         control_first;
+      reg         control_marker;
+      reg         control_closing;
+      reg         valid_now;
+      reg         armed;
+      reg  [11:0] armed_delay;
+      reg  [1:0]  armed_record;
+      reg         armed_last;
+      reg  [3:0]  armed_streams;
+      reg         armed_zero;
+      reg         retiring;
+      reg  [1:0]  retiring_record;
+      reg         retiring_last;
+
+      always @(posedge clk) begin
+        control_take <= take;
+        control_first <= first;
+        control_marker <= marker;
+        control_closing <= closing;
+        valid_now <= group_valid[g];
+        armed <= arm_valid[g];
+        armed_delay <= arm_delay[12*g +: 12];
+        armed_record <= arm_record[2*g +: 2];
+        armed_last <= arm_last[g];
+        armed_streams <= arm_stream_valid[4*g +: 4];
+        retiring_record <= retire_record[2*g +: 2];
+        retiring_last <= retire_last[g];
+      end
+
+      // The zero test of the delay lags the arm by a cycle. The arm holds
+      // for most of a millisecond, so it is never stale at a marker.
+      always @(posedge clk)
+        armed_zero <= armed_delay == 12'd0;
+
+      reg         control_synced;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          control_synced <= 1'b0;
+          retiring <= 1'b0;
+        end else begin
+          retiring <= retire_valid[g];
+          if (control_marker)
+            control_synced <= 1'b1;
+        end
+      end
+
+      // arm of the current millisecond, not yet started
+      reg         pending;
+      reg  [1:0]  pending_record;
+      reg         pending_last;
+      reg  [3:0]  pending_streams;
+
+      wire        candidate = control_marker ? armed : pending;
+      wire [1:0]  candidate_record = control_marker ? armed_record : pending_record;
+      wire        candidate_last = control_marker ? armed_last : pending_last;
+      wire [3:0]  candidate_streams = control_marker ? armed_streams : pending_streams;
+
+      // The pending start counts the stream-0 entries down from the delay
+      // instead of comparing the index of the head. remaining wraps like the
+      // index, and a delay past the last index is never reached.
+      reg  [11:0] remaining;
+      reg         reachable;
+      reg         pending_due;
+
+      always @(posedge clk) begin
+        if (control_marker) begin
+          remaining <= armed_delay;
+          reachable <= armed_delay <= LAST_INDEX;
+        end else if (control_first) begin
+          remaining <= (remaining == 12'd0) ? LAST_INDEX : remaining - 1'b1;
+        end
+        if (control_marker)
+          pending_due <= armed_delay == 12'd1;
+        else if (control_first)
+          pending_due <= reachable && remaining == 12'd2;
+        else
+          pending_due <= reachable && remaining == 12'd1;
+      end
+
+      // running window
+      reg         active;
+      reg  [10:0] count;
+      reg         count_last;
+      reg         count_overwrite;
+      reg  [2:0]  block;
+      reg  [2:0]  next_block;
+      reg  [1:0]  active_record;
+      reg         active_last;
+      reg  [3:0]  active_streams;
+
+      wire due = control_marker ? armed_zero : pending_due;
+      wire start_hit = control_first && (control_synced | control_marker) && candidate && due;
+      wire start = start_hit & valid_now & ~active;
+      wire refused = start_hit & valid_now & active;
+      wire abort = active & ~valid_now;
+      wire finish = active & valid_now & control_closing & count_last;
+      wire expire_old = control_marker & pending;
+      wire expire = pending & ~valid_now & ~active & ~control_marker;
+      wire overwrite = active & control_closing & count_overwrite;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          pending <= 1'b0;
+          active <= 1'b0;
+          count <= 11'd0;
+          count_last <= 1'b0;
+          count_overwrite <= 1'b0;
+          block <= 3'd0;
+          next_block <= 3'd0;
+        end else begin
+          if (control_marker)
+            pending <= armed & ~(start_hit & valid_now);
           else if (start_hit & valid_now)
             pending <= 1'b0;
           else if (expire)
@@ -202,10 +292,16 @@ module window_rings (
           else if (start)
             active <= 1'b1;
 
-          if (start)
+          // sample count, its two compares taken a step ahead
+          if (start) begin
             count <= 11'd0;
-          else if (active && closing)
+            count_last <= 1'b0;
+            count_overwrite <= 1'b0;
+          end else if (active && control_closing) begin
             count <= count + 1'b1;
+            count_last <= count == LAST_SAMPLE - 1'b1;
+            count_overwrite <= count == OVERWRITE_SAMPLE - 1'b1;
+          end
 
           if (start) begin
             block <= next_block;
@@ -215,11 +311,10 @@ module window_rings (
       end
 
       always @(posedge clk) begin
-        if (marker) begin
-          pending_delay <= arm_delay[12*g +: 12];
-          pending_record <= arm_record[2*g +: 2];
-          pending_last <= arm_last[g];
-          pending_streams <= arm_stream_valid[4*g +: 4];
+        if (control_marker) begin
+          pending_record <= armed_record;
+          pending_last <= armed_last;
+          pending_streams <= armed_streams;
         end
         if (start) begin
           active_record <= candidate_record;
@@ -231,8 +326,8 @@ module window_rings (
       // retired window, held a cycle when a marker expires an arm in the same cycle
       reg        retire_wait;
       reg  [2:0] retire_hold;
-      wire       retire_now = retire_wait | retire_valid[g];
-      wire [2:0] retire_entry = retire_wait ? retire_hold : {retire_record[2*g +: 2], retire_last[g]};
+      wire       retire_now = retire_wait | retiring;
+      wire [2:0] retire_entry = retire_wait ? retire_hold : {retiring_record, retiring_last};
 
       always @(posedge clk) begin
         if (rst)
@@ -350,11 +445,26 @@ module window_rings (
         assign win_valid[4*g+p] = queue[slot][p];
       end
 
-      // ring write, two cycles after the fifo read
+      // Write decision of each entry, registered by the control and copied to
+      // the write side through one more register. The entry is delayed to
+      // meet it, so a sample reaches its memory four cycles after the FIFO
+      // read.
+      reg        decision_valid;
+      reg  [2:0] decision_base;
+      reg [10:0] decision_count;
+
+      always @(posedge clk) begin
+        decision_valid <= control_take & (active | start) & ~abort;
+        decision_base <= start ? next_block : block;
+        decision_count <= start ? 11'd0 : count;
+      end
+
+      reg [33:0] entry_late;
+      reg [33:0] entry_later;
       reg        write_valid;
-      reg  [1:0] write_stream;
       reg  [2:0] write_base;
       reg [10:0] write_count;
+      reg  [1:0] write_stream;
       reg [31:0] write_word;
       reg        write_enable;
       reg  [4:0] write_slot;
@@ -362,27 +472,40 @@ module window_rings (
       reg [31:0] write_data;
 
       always @(posedge clk) begin
-        write_valid <= take & (active | start) & ~abort;
-        write_stream <= stream;
-        write_base <= start ? next_block : block;
-        write_count <= start ? 11'd0 : count;
-        write_word <= entry[31:0];
+        entry_late <= entry;
+        entry_later <= entry_late;
+        write_valid <= decision_valid;
+        write_base <= decision_base;
+        write_count <= decision_count;
+        write_stream <= entry_later[33:32];
+        write_word <= entry_later[31:0];
         write_enable <= write_valid;
         write_slot <= slot_of(write_stream, block_of(write_base, write_count[10:9]));
         write_row <= write_count[8:0];
         write_data <= write_word;
       end
 
-      // Each group registers its own copy of the read address, because the
-      // RAM of the two groups lie at opposite ends of their row. keep stops
-      // the copies from being merged.
-      reg [3:0] group_read_slot;
-      reg [8:0] group_read_row;
+      // own copy of the read address
+      reg  [1:0] group_stream;
+      reg  [2:0] group_block;
+      reg [10:0] group_sample;
+      reg  [3:0] group_read_slot;
+      reg  [8:0] group_read_row;
 
       (* keep *)
       always @(posedge clk) begin
-        group_read_slot <= read_slot_next[3:0];
-        group_read_row <= ring_sample[8:0];
+        group_stream <= ring_stream[1:0];
+        group_block <= ring_block;
+        group_sample <= ring_sample;
+      end
+
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [4:0] group_slot = slot_of(group_stream, block_of(group_block, group_sample[10:9]));
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      always @(posedge clk) begin
+        group_read_slot <= group_slot[3:0];
+        group_read_row <= group_sample[8:0];
       end
 
       // slots 0 to 15 in sixteen 8192 x 2 memories, slots 16 to 19 in 2048 words
@@ -423,18 +546,6 @@ module window_rings (
       end
 
       assign high_data[32*g +: 32] = high_q;
-
-      // capture tap
-      always @(posedge clk) begin
-        if (rst)
-          tap_valid[g] <= 1'b0;
-        else
-          tap_valid[g] <= take & synced_now;
-        tap_stream[2*g +: 2] <= stream;
-        tap_index[12*g +: 12] <= entry_index;
-        tap_data[32*g +: 32] <= entry[31:0];
-        tap_group_valid[g] <= valid_now;
-      end
 
     end
   endgenerate

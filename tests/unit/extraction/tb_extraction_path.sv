@@ -417,22 +417,62 @@ module tb_extraction_path;
         end
       end
 
-      // read data two cycles after the address
-      reg [2:0] stream_line [0:1];
-      reg [9:0] address_line [0:1];
-      reg [1:0] active_line;
+      // read data four cycles after the address
+      reg [2:0] stream_line [0:3];
+      reg [9:0] address_line [0:3];
+      reg [3:0] active_line;
+      integer   stage;
 
       always @(posedge clk) begin
         stream_line[0] <= rd_stream[3*e +: 3];
         address_line[0] <= rd_addr[10*e +: 10];
-        stream_line[1] <= stream_line[0];
-        address_line[1] <= address_line[0];
-        active_line <= rst ? 2'b00 : {active_line[0], rd_active[e]};
-        if (active_line[1])
-          $fdisplay(log_file, "K %0d %0d %0d %09x", cycle, stream_line[1], address_line[1], rd_data[34*e +: 34]);
+        for (stage = 1; stage < 4; stage = stage + 1) begin
+          stream_line[stage] <= stream_line[stage-1];
+          address_line[stage] <= address_line[stage-1];
+        end
+        active_line <= rst ? 4'b0000 : {active_line[2:0], rd_active[e]};
+        if (active_line[3])
+          $fdisplay(log_file, "K %0d %0d %0d %09x", cycle, stream_line[3], address_line[3], rd_data[34*e +: 34]);
       end
     end
   endgenerate
+
+  // Every word that extraction reads must come from the window it reads. The
+  // ring writes of a window follow its sample order, so the write cycles of the
+  // words read must rise from one sample to the next. A word whose write is
+  // still in the ring pipeline shows an older write and fails the check.
+  integer written [0:1][0:19][0:511];
+  integer read_write;
+  integer previous_write = 0;
+  integer ring_margin = 1 << 30;
+  integer read_group, read_slot, read_row;
+
+  initial
+    for (read_group = 0; read_group < 2; read_group = read_group + 1)
+      for (read_slot = 0; read_slot < 20; read_slot = read_slot + 1)
+        for (read_row = 0; read_row < 512; read_row = read_row + 1)
+          written[read_group][read_slot][read_row] = -1;
+
+  always @(posedge clk) begin
+    if (rings.group[0].write_enable)
+      written[0][rings.group[0].write_slot][rings.group[0].write_row] = cycle;
+    if (rings.group[1].write_enable)
+      written[1][rings.group[1].write_slot][rings.group[1].write_row] = cycle;
+    if (!rst && extract.feeding) begin
+      read_group = ring_stream[2];
+      read_slot = 5 * ring_stream[1:0] + (ring_block + ring_sample[10:9]) % 5;
+      read_row = ring_sample[8:0];
+      read_write = written[read_group][read_slot][read_row];
+      if (read_write < 0 || (ring_sample != 11'd0 && read_write <= previous_write)) begin
+        $fdisplay(log_file, "ERROR ring read of stream %0d sample %0d at %0d finds a word written at %0d",
+                  ring_stream, ring_sample, cycle, read_write);
+        errors = errors + 1;
+      end
+      if (cycle - read_write < ring_margin)
+        ring_margin = cycle - read_write;
+      previous_write = read_write;
+    end
+  end
 
   // end once both sources are drained and every bin set has been read
   integer quiet = 0;
@@ -444,8 +484,9 @@ module tb_extraction_path;
       else
         quiet = quiet + 1;
       if (quiet == TAIL) begin
-        $fdisplay(log_file, "END cycles=%0d markers=%0d,%0d errors=%0d", cycle, ms_count[0] + 1, ms_count[1] + 1,
-                  errors);
+        $fdisplay(log_file, "END cycles=%0d markers=%0d,%0d errors=%0d ring_margin=%0d", cycle, ms_count[0] + 1,
+                  ms_count[1] + 1, errors, ring_margin);
+        $display("ring words read at least %0d cycles after their write", ring_margin);
         $fclose(log_file);
         $finish;
       end
