@@ -56,6 +56,7 @@ module merge_report #(
   localparam [4:0] ENTRY_WORDS = 5'd15;
   localparam [4:0] FREE = 5'd16;
   localparam [4:0] SETTLE = 5'd17;
+  localparam [4:0] TABLE_WAIT = 5'd18;
 
   reg [4:0] state;
 
@@ -92,6 +93,10 @@ module merge_report #(
   reg        limit_above_0, limit_above_1, limit_above;
   reg [22:0] limit_0, limit_1, limit;
   reg        limit_exact_0, limit_exact_1, limit_exact;
+
+  // the table answers three cycles after cand_addr
+  reg        table_delay;
+  reg        table_for_entry;
 
   // candidate scan
   reg [5:0]  preamble;
@@ -140,7 +145,11 @@ module merge_report #(
   // header
   reg [2:0]  header_word;
   reg [31:0] header;
-  wire [9:0] length = 10'd32 + {count, 3'd0} + {1'b0, count, 2'd0};
+  reg [9:0]  length;
+
+  // count is settled before the header starts
+  always @(posedge clk)
+    length <= 10'd32 + {count, 3'd0} + {1'b0, count, 2'd0};
 
   always @* begin
     case (header_word)
@@ -160,21 +169,51 @@ module merge_report #(
     saturate = (noise[33:32] != 2'd0) ? 32'hffffffff : noise[31:0];
   endfunction
 
-  wire word_free = !rpt_valid || rpt_ready;
+  // The report path is far away, so its rpt_ready only loads the output register
+  // and the spare behind it. The builder writes its word into the spare when the
+  // output register is held.
+  reg        word_valid;
+  reg [31:0] word_data;
+  reg        word_last;
+  reg        spare_valid;
+  reg [32:0] spare;
+
+  wire word_taken = word_valid && !spare_valid;
+  wire word_free = !word_valid || !spare_valid;
+  wire output_free = !rpt_valid || rpt_ready;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rpt_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (output_free) begin
+      rpt_valid <= spare_valid || word_valid;
+      spare_valid <= 1'b0;
+    end else if (word_valid) begin
+      spare_valid <= 1'b1;
+    end
+
+    if (output_free && (spare_valid || word_valid))
+      {rpt_last, rpt_data} <= spare_valid ? spare : {word_last, word_data};
+    if (!output_free && !spare_valid)
+      spare <= {word_last, word_data};
+    if (rst)
+      rpt_last <= 1'b0;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      rpt_valid <= 1'b0;
-      rpt_last <= 1'b0;
+      cand_addr <= 6'd0;
+      word_valid <= 1'b0;
       rec_free <= 1'b0;
       result_release <= 1'b0;
       dropped_pending <= 1'b0;
     end else begin
       rec_free <= 1'b0;
       result_release <= 1'b0;
-      if (rpt_valid && rpt_ready)
-        rpt_valid <= 1'b0;
+      if (word_taken)
+        word_valid <= 1'b0;
       if (occasion_dropped)
         dropped_pending <= 1'b1;
 
@@ -240,7 +279,15 @@ module merge_report #(
         SCAN_READ: begin
           cand_addr <= preamble;
           last_preamble <= (preamble == 6'd63);
-          state <= SCAN_TAKE;
+          table_delay <= 1'b1;
+          table_for_entry <= 1'b0;
+          state <= TABLE_WAIT;
+        end
+
+        TABLE_WAIT: begin
+          table_delay <= 1'b0;
+          if (!table_delay)
+            state <= table_for_entry ? ENTRY_TAKE : SCAN_TAKE;
         end
 
         SCAN_TAKE: begin
@@ -298,9 +345,9 @@ module merge_report #(
 
         HEADER: begin
           if (word_free) begin
-            rpt_valid <= 1'b1;
-            rpt_data <= header;
-            rpt_last <= (header_word == 3'd7) && (count == 7'd0);
+            word_valid <= 1'b1;
+            word_data <= header;
+            word_last <= (header_word == 3'd7) && (count == 7'd0);
             header_word <= header_word + 1'b1;
             preamble <= 6'd0;
             if (header_word == 3'd7)
@@ -311,7 +358,9 @@ module merge_report #(
         ENTRY_READ: begin
           cand_addr <= preamble;
           if (detected[0]) begin
-            state <= ENTRY_TAKE;
+            table_delay <= 1'b1;
+            table_for_entry <= 1'b1;
+            state <= TABLE_WAIT;
           end else begin
             detected <= {1'b0, detected[63:1]};
             preamble <= preamble + 1'b1;
@@ -359,15 +408,15 @@ module merge_report #(
 
         ENTRY_WORDS: begin
           if (word_free) begin
-            rpt_valid <= 1'b1;
+            word_valid <= 1'b1;
             entry_word <= entry_word + 1'b1;
             case (entry_word)
-              2'd0: rpt_data <= {2'd0, preamble, 7'd0, entry_root, frequency,
-                                 {4{residual[3]}}, residual};
-              2'd1: rpt_data <= {6'd0, timing, 6'd0, entry_t};
-              default: rpt_data <= {14'd0, entry_peak};
+              2'd0: word_data <= {2'd0, preamble, 7'd0, entry_root, frequency,
+                                  {4{residual[3]}}, residual};
+              2'd1: word_data <= {6'd0, timing, 6'd0, entry_t};
+              default: word_data <= {14'd0, entry_peak};
             endcase
-            rpt_last <= (entry_word == 2'd2) && (count == 7'd0);
+            word_last <= (entry_word == 2'd2) && (count == 7'd0);
             if (entry_word == 2'd2) begin
               preamble <= preamble + 1'b1;
               state <= (count == 7'd0) ? FREE : ENTRY_READ;
@@ -375,8 +424,10 @@ module merge_report #(
           end
         end
 
+        // the search ORs cand_addr into its own table reads
         FREE: begin
-          if (!rpt_valid) begin
+          cand_addr <= 6'd0;
+          if (!word_valid && !spare_valid && !rpt_valid) begin
             rec_free <= 1'b1;
             rec_free_id <= record;
             result_release <= 1'b1;

@@ -14,7 +14,7 @@ module profile_bank #(
   input  wire        acc_end,
   input  wire        occ_end,
   input  wire [1:0]  occ_end_record,
-  output reg  [15:0] slot_busy,
+  output wire [15:0] slot_busy,
 
   output wire        occ_valid,
   output wire [1:0]  occ_record,
@@ -23,6 +23,7 @@ module profile_bank #(
 
   input  wire        rd_en,
   input  wire [3:0]  rd_slot,
+  input  wire [15:0] rd_slot_select,
   input  wire [9:0]  rd_addr,
   output reg  [17:0] rd_data,
 
@@ -43,8 +44,8 @@ module profile_bank #(
   reg [17:0] acc_sum;
 
   // search reads
-  reg        rd_en_1, rd_en_2, rd_en_3;
-  reg [3:0]  rd_slot_1, rd_slot_2, rd_slot_3;
+  reg        rd_en_1, rd_en_2;
+  reg [3:0]  rd_slot_1, rd_slot_2;
   reg [9:0]  rd_addr_1;
   reg [SLOTS-1:0] search_select;
 
@@ -53,7 +54,6 @@ module profile_bank #(
   reg  [17:0]      search_any;
   reg  [17:0]      acc_any;
   integer          k;
-  integer          n;
 
   // one slot at most is selected on each side, and the OR passes it on
   always @* begin
@@ -75,7 +75,6 @@ module profile_bank #(
       acc_valid_6 <= 1'b0;
       rd_en_1 <= 1'b0;
       rd_en_2 <= 1'b0;
-      rd_en_3 <= 1'b0;
     end else begin
       acc_valid_1 <= acc_valid;
       acc_valid_2 <= acc_valid_1;
@@ -85,7 +84,6 @@ module profile_bank #(
       acc_valid_6 <= acc_valid_5;
       rd_en_1 <= rd_en;
       rd_en_2 <= rd_en_1;
-      rd_en_3 <= rd_en_2;
     end
 
     acc_slot_1 <= acc_slot;
@@ -118,15 +116,14 @@ module profile_bank #(
     acc_addr_6 <= acc_addr_5;
     acc_sum <= acc_first_5 ? acc_power_5 : saturate(acc_old, acc_power_5);
 
-    // loaded only with a read, which also keeps them apart from the copies in the search
+    // The search is far away, so it sends the slot decoded and each select meets one
+    // gate here. Loading only with a read keeps the copies of the four banks apart.
     if (rd_en) begin
       rd_slot_1 <= rd_slot;
       rd_addr_1 <= rd_addr;
     end
-    for (n = 0; n < SLOTS; n = n + 1)
-      search_select[n] <= rd_en && rd_slot == n[3:0];
+    search_select <= rd_en ? rd_slot_select[SLOTS-1:0] : {SLOTS{1'b0}};
     rd_slot_2 <= rd_slot_1;
-    rd_slot_3 <= rd_slot_2;
     rd_data <= search_any;
   end
 
@@ -148,6 +145,8 @@ module profile_bank #(
       wire        write = acc_valid_6 && acc_slot_6 == INDEX;
       wire [9:0]  read_addr = search_select[j] ? rd_addr_1 : acc_addr_1;
       wire [17:0] word;
+      reg         search_pick;
+      reg         acc_pick;
       reg  [17:0] search_word;
       reg  [17:0] acc_word;
 
@@ -212,9 +211,12 @@ module profile_bank #(
       assign word = output_register;
 `endif
 
+      // slot decoded a cycle ahead, so the RAM output meets a single gate
       always @(posedge clk) begin
-        search_word <= (rd_en_3 && rd_slot_3 == INDEX) ? word : 18'd0;
-        acc_word <= (acc_slot_3 == INDEX) ? word : 18'd0;
+        search_pick <= rd_en_2 && rd_slot_2 == INDEX;
+        acc_pick <= acc_slot_2 == INDEX;
+        search_word <= search_pick ? word : 18'd0;
+        acc_word <= acc_pick ? word : 18'd0;
       end
 
       assign search_words[18*j +: 18] = search_word;
@@ -234,13 +236,28 @@ module profile_bank #(
   reg [15:0] done_mask;
   reg        done;
   reg [3:0]  done_index;
+  reg        end_strobe;
+  reg [1:0]  end_record;
+  reg [15:0] busy;
   integer s;
 
   always @* begin
     for (s = 0; s < 16; s = s + 1) begin
-      ended[s] = (s < SLOTS) && filled[s] && filled_record[s] == occ_end_record;
+      ended[s] = (s < SLOTS) && filled[s] && filled_record[s] == end_record;
       done_mask[s] = done && done_index == s[3:0];
     end
+  end
+
+  // The engine's occ_end is registered here, so slot_busy is held in busy from the
+  // next cycle on and passes the ending slots straight through for one cycle. The
+  // engine needs the slots busy in the cycle after its occ_end.
+  wire [15:0] ending = end_strobe ? ended : 16'd0;
+
+  assign slot_busy = busy | ending;
+
+  always @(posedge clk) begin
+    end_strobe <= occ_end && !rst;
+    end_record <= occ_end_record;
   end
 
   always @(posedge clk) begin
@@ -252,14 +269,14 @@ module profile_bank #(
     acc_record_1 <= acc_record;
     if (rst) begin
       filled <= 16'd0;
-      slot_busy <= 16'd0;
+      busy <= 16'd0;
     end else begin
       filled <= filled & ~done_mask;
       if (acc_valid_1 && acc_first_1) begin
         filled[acc_slot_1] <= 1'b1;
         filled_record[acc_slot_1] <= acc_record_1;
       end
-      slot_busy <= (slot_busy & ~done_mask) | (occ_end ? ended : 16'd0);
+      busy <= (busy & ~done_mask) | ending;
     end
   end
 
@@ -277,8 +294,8 @@ module profile_bank #(
       queue_write <= 3'd0;
       queue_read <= 3'd0;
     end else begin
-      if (occ_end) begin
-        queue[queue_write[1:0]] <= {occ_end_record, ended};
+      if (end_strobe) begin
+        queue[queue_write[1:0]] <= {end_record, ended};
         queue_write <= queue_write + 1'b1;
       end
       if (occ_pop && occ_valid)
@@ -331,7 +348,7 @@ module profile_bank #(
         $display("%m: slot %0d read by the search during accumulation at %0t", rd_slot_1, $time);
         $fatal(1);
       end
-      if (occ_end && queue_write - queue_read == 3'd4) begin
+      if (end_strobe && queue_write - queue_read == 3'd4) begin
         $display("%m: occasion queue overflow at %0t", $time);
         $fatal(1);
       end
@@ -345,6 +362,7 @@ module profile_bank #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   wire unused = acc_end;
+  wire [15:0] unused_select = rd_slot_select;
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

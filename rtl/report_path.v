@@ -19,52 +19,43 @@ module report_path (
     input  wire        report_sent
 );
 
-    // Register slice with a skid word between the merge and the FIFOs, so
-    // that rpt_ready comes from a flop. The merge lies far from the FIFOs.
-    reg        slice_ready;
-    reg        word_valid_in;
-    reg [32:0] word_in;
-    reg        skid_valid;
-    reg [32:0] skid_word;
+    // Two landing words between the merge and the FIFOs. The merge lies far away, so
+    // rpt_valid only loads a landing word and rpt_ready comes from a flop, while the
+    // FIFO flags act on the far side of the landing words.
+    reg        room;
+    reg [32:0] landing0, landing1;
+    reg        landing_write, landing_read;
+    reg [1:0]  landed;
     wire       word_in_ready;
 
-    assign rpt_ready = slice_ready && !skid_valid;
+    assign rpt_ready = room;
 
-    wire offer   = rpt_valid && rpt_ready;
-    wire advance = !word_valid_in || word_in_ready;
+    wire        offer         = rpt_valid && room;
+    wire        word_valid_in = landed != 2'd0;
+    wire [32:0] word_in       = landing_read ? landing1 : landing0;
+    wire        advance       = word_valid_in && word_in_ready;
 
+    // room is set exactly while fewer than two words are landed
     always @(posedge dsp_clk or posedge dsp_rst)
         if (dsp_rst) begin
-            slice_ready   <= 1'b0;
-            word_valid_in <= 1'b0;
-            skid_valid    <= 1'b0;
+            room          <= 1'b0;
+            landing_write <= 1'b0;
+            landing_read  <= 1'b0;
+            landed        <= 2'd0;
         end else begin
-            slice_ready <= 1'b1;
-            if (skid_valid) begin
-                if (advance) begin
-                    word_valid_in <= 1'b1;
-                    skid_valid    <= 1'b0;
-                end
-            end else if (offer) begin
-                if (advance)
-                    word_valid_in <= 1'b1;
-                else
-                    skid_valid <= 1'b1;
-            end else if (advance) begin
-                word_valid_in <= 1'b0;
-            end
+            room <= landed[1] ? advance : (!landed[0] || !rpt_valid || advance);
+            if (offer)
+                landing_write <= !landing_write;
+            if (advance)
+                landing_read <= !landing_read;
+            landed <= landed + {1'b0, offer} - {1'b0, advance};
         end
 
     always @(posedge dsp_clk) begin
-        if (skid_valid) begin
-            if (advance)
-                word_in <= skid_word;
-        end else if (offer) begin
-            if (advance)
-                word_in <= {rpt_last, rpt_data};
-            else
-                skid_word <= {rpt_last, rpt_data};
-        end
+        if (offer && !landing_write)
+            landing0 <= {rpt_last, rpt_data};
+        if (offer && landing_write)
+            landing1 <= {rpt_last, rpt_data};
     end
 
     // write side
@@ -76,7 +67,7 @@ module report_path (
     // one idle cycle after every report keeps the length write in step with the full flag
     assign word_in_ready = !data_full && !length_full && !length_write;
 
-    wire accept  = word_valid_in && word_in_ready;
+    wire accept  = advance;
     wire in_last = word_in[32];
 
     always @(posedge dsp_clk or posedge dsp_rst)

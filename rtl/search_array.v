@@ -45,6 +45,7 @@ module search_array #(
   wire [3:0]  occ_pop;
   wire [3:0]  rd_en;
   wire [3:0]  rd_slot;
+  wire [15:0] rd_slot_select;
   wire [9:0]  rd_addr;
   wire [71:0] rd_data;
   wire [3:0]  slot_done;
@@ -72,6 +73,7 @@ module search_array #(
         .occ_pop(occ_pop[e]),
         .rd_en(rd_en[e]),
         .rd_slot(rd_slot),
+        .rd_slot_select(rd_slot_select),
         .rd_addr(rd_addr),
         .rd_data(rd_data[18*e +: 18]),
         .slot_done(slot_done[e]),
@@ -105,6 +107,7 @@ module search_array #(
     .occ_pop(occ_pop),
     .rd_en(rd_en),
     .rd_slot(rd_slot),
+    .rd_slot_select(rd_slot_select),
     .rd_addr(rd_addr),
     .rd_data(rd_data),
     .slot_done(slot_done),

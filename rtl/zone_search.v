@@ -11,6 +11,7 @@ module zone_search #(
 
   output reg  [3:0]   rd_en,
   output reg  [3:0]   rd_slot,
+  output reg  [15:0]  rd_slot_select,
   output reg  [9:0]   rd_addr,
   input  wire [71:0]  rd_data,
   output reg  [3:0]   slot_done,
@@ -41,8 +42,9 @@ module zone_search #(
   localparam [3:0] FIRST_ROUND_1 = FIRST_ROUND_1_N[3:0];
   localparam [3:0] LAST_ROUND_1 = LAST_ROUND_1_N[3:0];
 
-  // read latency of the banks, and cycles from the last read to the last queue entry
-  localparam READ_DELAY = 5;
+  // read latency of the banks and the landing register, and cycles from the last read
+  // to the last queue entry
+  localparam READ_DELAY = 6;
   localparam [3:0] DRAIN_CYCLES = 4'd15;
   localparam FIFO_DEPTH = 16;
   // up to 12 bins are past the issue when the stall takes effect, each worth one entry
@@ -99,6 +101,7 @@ module zone_search #(
   // record
   reg [63:0] slots;
   reg [9:0]  ncs;
+  reg        ncs_zero;
   reg [3:0]  step;
   reg [63:0] mask;
   reg [9:0]  root_v0;
@@ -109,7 +112,9 @@ module zone_search #(
   reg [7:0]  residual_used;
 
   wire [3:0]  step_less = step - 4'd1;
-  wire [63:0] root_slots_now = slots & (root ? ROOT_SLOTS_1 : ROOT_SLOTS_0);
+  // each pass loads only its own half of slots, and the other half is masked here
+  wire [63:0] pass_slots = pass ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  wire [63:0] root_slots_now = slots & (root ? ROOT_SLOTS_1 : ROOT_SLOTS_0) & pass_slots;
   reg         root_0_used;
   reg         root_1_used;
   wire        root_used = root ? root_1_used : root_0_used;
@@ -177,6 +182,30 @@ module zone_search #(
   reg [10:0] load_zone;
   reg [9:0]  load_count;
   reg        load_past;
+
+  // the start state of a tracker is compared here once and copied a cycle later
+  reg        start;
+  reg [2:0]  start_index;
+  reg [10:0] start_zone;
+  reg [9:0]  start_count;
+  reg        start_past;
+  reg        start_base;
+  reg        start_before_base;
+  reg        start_at_end;
+  reg        start_at_tail;
+  wire       load_base = (load_zone == base);
+
+  always @(posedge clk) begin
+    start <= load && !rst;
+    start_index <= load_index;
+    start_zone <= load_zone;
+    start_count <= load_count;
+    start_past <= load_past;
+    start_base <= load_base;
+    start_before_base <= (load_zone == base_plus_1);
+    start_at_end <= load_base ? (load_count == base_count_last) : (load_count == zone_count_last);
+    start_at_tail <= load_base && has_tail && (load_count == zone_count_last);
+  end
   reg        in_base;
   reg [10:0] zone_span;
 
@@ -239,12 +268,13 @@ module zone_search #(
           if (queued[1:0] == 2'b11) begin
             occ_pop <= 4'b0011;
             result_record <= queued_record[1:0];
-            slots <= {32'd0, queued_slots[31:0]};
+            slots[31:0] <= queued_slots[31:0];
             root_0_used <= |(queued_slots[31:0] & ROOT_SLOTS_0[31:0]);
             root_1_used <= |(queued_slots[31:0] & ROOT_SLOTS_1[31:0]);
             front_used <= (queued_slots[31:0] != 32'd0);
             pass <= 1'b0;
             ncs <= search_ncs;
+            ncs_zero <= (search_ncs == 10'd0);
             step <= rec_step[4*queued_record[1:0] +: 4];
             mask <= search_mask;
             root_v0 <= rec_v0[10*queued_record[1:0] +: 10];
@@ -256,7 +286,7 @@ module zone_search #(
 
         SHIFTS: begin
           residual_used <= ~(8'hff << step);
-          if (ncs == 10'd0) begin
+          if (ncs_zero) begin
             shifts <= 10'd1;
             base_span <= 11'd839;
             state <= ROOT;
@@ -289,7 +319,7 @@ module zone_search #(
           base_end_less <= base_span[9:0] - 10'd2;
           zone_single <= (ncs == 10'd1);
           base_single <= (base_span == 11'd1);
-          has_tail <= (ncs != 10'd0);
+          has_tail <= !ncs_zero;
           root_v <= root ? root_v1 : root_v0;
           phase <= 10'd0;
           negate_count <= step_less[3:1];
@@ -320,7 +350,7 @@ module zone_search #(
         end
 
         COMPARE: begin
-          in_base <= (ncs == 10'd0) || ({1'b0, phase} < base_span);
+          in_base <= ncs_zero || ({1'b0, phase} < base_span);
           zone_span <= 11'd839 - {1'b0, phase} + {1'b0, ncs} - 11'd1;
           state <= CLASSIFY;
         end
@@ -332,7 +362,7 @@ module zone_search #(
             load_index <= tracker;
             load_zone <= base;
             load_count <= phase;
-            load_past <= (ncs != 10'd0) && (phase >= ncs);
+            load_past <= !ncs_zero && (phase >= ncs);
             phase <= phase_up;
             tracker <= tracker + 1'b1;
             state <= ({1'b0, tracker} == step_less) ? RUN : COMPARE;
@@ -360,7 +390,7 @@ module zone_search #(
         RUN: begin
           round_fresh <= 1'b0;
           drain_count <= DRAIN_CYCLES;
-          if (!stall && !load && !round_fresh) begin
+          if (!stall && !load && !start && !round_fresh) begin
             if (round_active == 4'd0) begin
               if (round_final)
                 state <= DRAIN;
@@ -369,6 +399,7 @@ module zone_search #(
             end else begin
               rd_en <= round_active;
               rd_slot <= round;
+              rd_slot_select <= 16'd1 << round;
               rd_addr <= issue_t;
               issue_t <= issue_t + 1'b1;
               if (issue_t == 10'd1023) begin
@@ -393,7 +424,7 @@ module zone_search #(
         BACK: begin
           if (queued[3:2] == 2'b11) begin
             occ_pop <= 4'b1100;
-            slots <= {queued_slots[63:32], 32'd0};
+            slots[63:32] <= queued_slots[63:32];
             root_0_used <= |(queued_slots[63:32] & ROOT_SLOTS_0[63:32]);
             root_1_used <= |(queued_slots[63:32] & ROOT_SLOTS_1[63:32]);
             result_no_data <= !front_used && (queued_slots[63:32] == 32'd0);
@@ -451,6 +482,13 @@ module zone_search #(
   wire [3:0] read_round = line_round[READ_DELAY-1];
   wire [9:0] read_t = line_t[READ_DELAY-1];
 
+  // The bank words land in a register of their own, which can sit halfway between
+  // the banks and the search, and are compared only a cycle later.
+  reg [71:0] landed_data;
+
+  always @(posedge clk)
+    landed_data <= rd_data;
+
   // search input register
   reg        in_valid;
   reg [3:0]  in_active;
@@ -469,7 +507,7 @@ module zone_search #(
     in_active <= read_active;
     in_round <= read_round;
     in_t <= read_t;
-    in_data <= rd_data;
+    in_data <= landed_data;
     slot_done_index <= read_round;
   end
 
@@ -576,8 +614,7 @@ module zone_search #(
 
   // the next bin against this one, for a run maximum that has just taken this one,
   // compared in halves and joined a cycle later
-  reg [4:0] versus_run;
-  wire      above_run = joined(versus_run);
+  wire [4:0] versus_run = versus(bin, bin_engine, run_bin, run_engine);
 
   function [4:0] versus;
     input [17:0] value;
@@ -602,7 +639,6 @@ module zone_search #(
     run_engine <= bin_engine;
     run_round <= bin_round;
     run_t <= bin_t;
-    versus_run <= versus(bin, bin_engine, run_bin, run_engine);
   end
 
   wire [7:0]  entries_valid;
@@ -628,19 +664,31 @@ module zone_search #(
       reg        past;
       reg        at_end;
       reg        at_tail;
+      reg [9:0]  end_less;
+      reg [9:0]  zone_less;
 
       wire next_base = is_base ? top_is_base : before_base;
-      wire load_base = (load_zone == base);
+
+      // the counts before the last of the current zone and of a whole zone, kept
+      // here rather than taken from the shared registers on every step
+      always @(posedge clk) begin
+        if (start && start_index == INDEX)
+          end_less <= start_base ? base_end_less : zone_end_less;
+        else if (bin_valid && bin_carry && at_end)
+          end_less <= next_base ? base_end_less : zone_end_less;
+        if (start && start_index == INDEX)
+          zone_less <= zone_end_less;
+      end
 
       always @(posedge clk) begin
-        if (load && load_index == INDEX) begin
-          zone <= load_zone;
-          count <= load_count;
-          is_base <= load_base;
-          before_base <= (load_zone == base_plus_1);
-          past <= load_past;
-          at_end <= load_base ? (load_count == base_count_last) : (load_count == zone_count_last);
-          at_tail <= load_base && has_tail && (load_count == zone_count_last);
+        if (start && start_index == INDEX) begin
+          zone <= start_zone;
+          count <= start_count;
+          is_base <= start_base;
+          before_base <= start_before_base;
+          past <= start_past;
+          at_end <= start_at_end;
+          at_tail <= start_at_tail;
         end else if (bin_valid && bin_carry) begin
           if (at_end) begin
             zone <= is_base ? top : zone - 11'd1;
@@ -654,8 +702,8 @@ module zone_search #(
             count <= count + 10'd1;
             if (at_tail)
               past <= 1'b1;
-            at_end <= (count == (is_base ? base_end_less : zone_end_less));
-            at_tail <= is_base && has_tail && (count == zone_end_less);
+            at_end <= (count == end_less);
+            at_tail <= is_base && has_tail && (count == zone_less);
           end
         end
       end
@@ -683,7 +731,14 @@ module zone_search #(
       reg [9:0]  best_t;
       reg [9:0]  best_count;
 
-      wire take = first || (took ? above_run : joined(versus_best));
+      // each tracker registers its own copy, which keep holds apart from the others
+      reg [4:0] versus_local;
+
+      (* keep *)
+      always @(posedge clk)
+        versus_local <= versus_run;
+
+      wire take = first || (took ? joined(versus_local) : joined(versus_best));
       wire push = run_valid && last && member;
 
       always @(posedge clk) begin
@@ -744,7 +799,7 @@ module zone_search #(
       assign entries_valid[d] = entry_valid;
       assign fifo_nonempty[d] = occupied;
       assign fifo_last[d] = single;
-      assign fifo_stall[d] = (level >= STALL_LEVEL);
+      assign fifo_stall[d] = (level_next >= STALL_LEVEL);
       assign fifo_heads[50*d +: 50] = granted[d] ? queue[read_pointer] : 50'd0;
 
 `ifndef SYNTHESIS
@@ -757,6 +812,8 @@ module zone_search #(
     end
   endgenerate
 
+  // The stall is taken from the next levels, which wins back the cycle of the landing
+  // register, so it still leaves room for the twelve bins in flight.
   always @(posedge clk) begin
     if (rst || clear)
       stall <= 1'b0;
@@ -815,30 +872,25 @@ module zone_search #(
   reg  [63:0] table_valid;
   wire [5:0]  item_preamble = item[49:44];
 
-  // A copy of result_valid drives the read port select, so that it can be
-  // placed beside the table that the merge reads. keep stops the merge of
-  // the two flops. Its states from FINISH on are those of the default branch.
-  reg         table_owner;
+  // The read address is registered with the next item, and the entry and its valid
+  // flag a cycle later, so the merge reads through two registers next to the table.
+  // The merge holds cand_addr at zero while it is idle, and no item comes while it
+  // reads, so the two addresses are simply ORed.
+  reg  [5:0]  table_read;
+  reg  [46:0] table_word;
+  reg         table_hit;
 
-  (* keep *)
-  always @(posedge clk)
-    if (rst)
-      table_owner <= 1'b0;
-    else if (state == FINISH && drained_late)
-      table_owner <= 1'b1;
-    else if (state > FINISH && result_release)
-      table_owner <= 1'b0;
-
-  wire [5:0]  table_read = table_owner ? cand_addr : item_preamble;
-  wire [46:0] table_word = table_entry[table_read];
+  always @(posedge clk) begin
+    table_read <= head[49:44] | cand_addr;
+    table_word <= table_entry[table_read];
+    table_hit <= table_valid[table_read];
+  end
 
   // the key is peak, then smaller hypothesis, then smaller residual. On a full tie the
   // stored entry stays, which is the smaller t because a residual's queue keeps order
   reg        check_valid;
   reg [5:0]  check_preamble;
   reg [46:0] check_entry;
-  reg [26:0] check_old;
-  reg        check_old_valid;
   reg        same_as_check;
   reg        same_as_update;
 
@@ -855,8 +907,6 @@ module zone_search #(
       check_valid <= item_valid && mask[item_preamble];
     check_preamble <= item_preamble;
     check_entry <= {item[43:20], item_residual, item[19:0]};
-    check_old <= {table_word[46:29], ~table_word[28:20]};
-    check_old_valid <= table_valid[item_preamble];
     same_as_check <= (item_preamble == check_preamble);
     same_as_update <= (item_preamble == update_preamble);
   end
@@ -864,6 +914,8 @@ module zone_search #(
   // the two entries ahead are not yet in the table read above, so all three sources
   // are compared at once and the forward match picks the result
   wire [26:0] check_key = {check_entry[46:29], ~check_entry[28:20]};
+  wire [26:0] check_old = {table_word[46:29], ~table_word[28:20]};
+  wire        check_old_valid = table_hit;
   wire        above_table = check_key > check_old;
   wire        above_update = check_key > {update_entry[46:29], ~update_entry[28:20]};
   wire        above_written = check_key > written_key;
@@ -890,7 +942,7 @@ module zone_search #(
     written_key <= {update_entry[46:29], ~update_entry[28:20]};
   end
 
-  assign cand_valid = table_valid[cand_addr];
+  assign cand_valid = table_hit;
   assign cand_data = table_word;
 
 `ifndef SYNTHESIS
@@ -899,6 +951,12 @@ module zone_search #(
         (line_valid != {READ_DELAY{1'b0}} || in_valid || pair_valid || bin_valid || run_valid ||
          entries_valid != 8'd0 || noise_carry != 4'd0)) begin
       $display("%m: bins still in flight at the end of the drain at %0t", $time);
+      $fatal(1);
+    end
+
+  always @(posedge clk)
+    if (!rst && granted != 8'd0 && cand_addr != 6'd0) begin
+      $display("%m: candidate table read by the merge while items arrive at %0t", $time);
       $fatal(1);
     end
 

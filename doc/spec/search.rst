@@ -248,6 +248,6 @@ and 12, each of 1,024 cycles, and a pass adds about 250 cycles for the start
 states and the drains. At 1,028 cycles per transform the back pair ends its
 occasion 10,280 cycles after the front pair at 21 offsets (11,308 at 23), so
 the front pass is still running for about 2,300 cycles. The report builder
-adds about 700 cycles and one cycle per word. A report is therefore queued
-within 13,700 cycles (0.12 ms) of the back pair's occasion end at 21 offsets
-and 15,700 cycles (0.14 ms) at 23 offsets.
+adds about 830 cycles for a full scan of 64 preambles and one cycle per word.
+A report is therefore queued within 13,830 cycles (0.12 ms) of the back
+pair's occasion end at 21 offsets and 15,830 cycles (0.14 ms) at 23 offsets.
