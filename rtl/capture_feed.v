@@ -29,10 +29,10 @@ module capture_feed (
             // capture registers it once more on the way in. The compares are
             // made on the way.
             reg        valid_1, valid_2;
-            reg [13:0] position_1, position_2;
-            reg [13:0] successor_3;
+            reg [13:0] position_1;
+            reg [13:0] successor_2, successor_3;
             reg [31:0] word_1, word_2, word_3;
-            reg        first_2, last_2, last_3;
+            reg        first_2, later_2, last_2, last_3;
 
             // sample at the decision: the first word, a word in order, or a
             // word out of order
@@ -47,9 +47,16 @@ module capture_feed (
             wire take_sample = start_block || (open && in_order_3);
             wire zero_header = ms_tick && !numbered[g];
 
-            // the word after the decision is compared with the expected word as it will be then
-            wire matches_next     = position_2 == successor_3;
-            wire matches_expected = position_2 == expected;
+            // The word after the decision is compared with the expected word
+            // as it will be then. The 14-bit compares are made a cycle early
+            // for every outcome of the decision and registered, so the
+            // decision only selects among one-bit flags.
+            reg  matches_next;
+            reg  matches_successor;
+            reg  matches_held;
+            reg  taken_1;
+
+            wire matches_expected = taken_1 ? matches_successor : matches_held;
             wire in_order_next    = take_sample ? matches_next : matches_expected;
 
             always @(posedge clk) begin
@@ -59,22 +66,30 @@ module capture_feed (
                     first_3        <= 1'b0;
                     in_order_3     <= 1'b0;
                     out_of_order_3 <= 1'b0;
+                    later_2        <= 1'b0;
+                    taken_1        <= 1'b0;
                 end else begin
                     valid_1        <= tap_valid[g];
                     valid_2        <= valid_1;
+                    later_2        <= valid_1 && position_1 != 14'd0;
                     first_3        <= valid_2 && first_2;
-                    in_order_3     <= valid_2 && !first_2 && in_order_next;
-                    out_of_order_3 <= valid_2 && !first_2 && !in_order_next;
+                    in_order_3     <= later_2 && in_order_next;
+                    out_of_order_3 <= later_2 && !in_order_next;
+                    taken_1        <= take_sample;
                 end
                 position_1  <= {tap_index[12*g +: 12], tap_stream[2*g +: 2]};
                 word_1      <= tap_group_valid[g] ? tap_data[32*g +: 32] : 32'd0;
-                position_2  <= position_1;
                 word_2      <= word_1;
                 first_2     <= position_1 == 14'd0;
                 last_2      <= position_1 == LAST_WORD;
-                successor_3 <= position_2 + 14'd1;
+                successor_2 <= position_1 + 14'd1;
+                successor_3 <= successor_2;
                 word_3      <= word_2;
                 last_3      <= last_2;
+
+                matches_next      <= position_1 == successor_2;
+                matches_successor <= position_1 == successor_3;
+                matches_held      <= position_1 == expected;
             end
 
             wire [35:0] header_entry = {1'b1, 3'b000, group_ms[32*g +: 32]};
@@ -96,7 +111,7 @@ module capture_feed (
             reg  [35:0] queue [0:7];
             reg  [7:0]  write_slot;
             reg         write_odd;
-            reg  [2:0]  read_pointer;
+            reg  [7:0]  read_slot;
             reg  [3:0]  queued;
             reg         stored;
             reg         room;
@@ -132,15 +147,25 @@ module capture_feed (
             wire        pop      = out_free && stored;
             wire [3:0]  queued_next = queued + coming - {3'd0, pop};
 
+            // one-hot read select, so the head is an AND-OR of two levels
+            reg  [35:0] head_entry;
+            integer     pick;
+
+            always @(*) begin
+                head_entry = 36'd0;
+                for (pick = 0; pick < 8; pick = pick + 1)
+                    head_entry = head_entry | (queue[pick] & {36{read_slot[pick]}});
+            end
+
             always @(posedge clk)
                 if (pop)
-                    out_entry <= queue[read_pointer];
+                    out_entry <= head_entry;
 
             always @(posedge clk)
                 if (rst) begin
                     write_slot    <= 8'd1;
                     write_odd     <= 1'b0;
-                    read_pointer  <= 3'd0;
+                    read_slot     <= 8'd1;
                     queued        <= 4'd0;
                     stored        <= 1'b0;
                     room          <= 1'b1;
@@ -163,7 +188,7 @@ module capture_feed (
                         write_slot <= {write_slot[6:0], write_slot[7]};
 
                     if (pop)
-                        read_pointer <= read_pointer + 3'd1;
+                        read_slot <= {read_slot[6:0], read_slot[7]};
                     if (out_free)
                         out_valid <= stored;
 

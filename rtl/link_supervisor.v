@@ -105,22 +105,28 @@ module link_supervisor (
 
   reg [2:0] state;
   reg [5:0] timer;
+  reg       running_link;
 
   wire step_done = timer == STEP_CYCLES[5:0] - 6'd1;
   wire fault     = clock_lost | failed_sync;
 
   always @(posedge clk)
     if (rst) begin
-      state      <= WAIT_CLOCK;
-      timer      <= 6'd0;
-      link_reset <= 1'b1;
-      eclk_stop  <= 1'b0;
-      gear_reset <= 1'b0;
-      link_lost  <= 1'b0;
-      resyncs    <= 32'd0;
+      state        <= WAIT_CLOCK;
+      timer        <= 6'd0;
+      running_link <= 1'b0;
+      link_reset   <= 1'b1;
+      eclk_stop    <= 1'b0;
+      gear_reset   <= 1'b0;
+      link_lost    <= 1'b0;
+      resyncs      <= 32'd0;
     end else begin
       timer     <= step_done ? 6'd0 : timer + 6'd1;
       link_lost <= 1'b0;
+
+      // the counter is far from the watchdog, so it counts the registered strobe
+      if (link_lost)
+        resyncs <= resyncs + 32'd1;
 
       case (state)
         WAIT_CLOCK:
@@ -150,23 +156,20 @@ module link_supervisor (
 
         START:
           if (step_done) begin
-            state      <= RUN;
-            link_reset <= 1'b0;
+            state        <= RUN;
+            running_link <= 1'b1;
+            link_reset   <= 1'b0;
           end
 
         default:
           if (fault || restart) begin
-            state      <= WAIT_CLOCK;
-            link_reset <= 1'b1;
-            if (fault) begin
-              resyncs   <= resyncs + 32'd1;
-              link_lost <= 1'b1;
-            end
+            state        <= WAIT_CLOCK;
+            running_link <= 1'b0;
+            link_reset   <= 1'b1;
+            link_lost    <= fault;
           end
       endcase
     end
-
-  wire running_link = state == RUN;
 
   assign group_locked = running_link & locked_sync;
 
@@ -189,6 +192,7 @@ module link_supervisor (
     .dst_clk(clk), .dst_rst(rst), .dst_valid(delay_done), .dst_data());
 
   // retune, the replay going ahead of a request from the occasion timing
+  reg         request_arrived;
   reg         request_pending;
   reg  [75:0] request;
   reg         replay_pending;
@@ -197,11 +201,17 @@ module link_supervisor (
   reg         flight_is_replay;
   reg  [3:0]  sequence_number;
   reg  [3:0]  replay_sequence;
+  reg         send_ready;
   wire [3:0]  applied_sequence;
   wire        retune_busy;
   wire        retune_taken;
-  wire        retune_send  = running_link & (replay_pending | request_pending) & ~in_flight & ~retune_busy;
   wire [75:0] retune_words = replay_pending ? {replay, RETUNE_MIN_INDEX[11:0]} : request;
+
+  // The send is decided a cycle ahead, because the holding register of the
+  // handshake is placed near the link. A replay is sent only while the group
+  // is locked, so the pending flag still holds in the cycle of the send.
+  wire        retune_send  = send_ready & running_link;
+  wire        retune_sent  = retune_send & ~retune_busy;
 
   // the sequence number tells which request the front end has applied
   cdc_handshake #(.WIDTH(80)) retune_request (
@@ -216,23 +226,29 @@ module link_supervisor (
     .src_busy(link_retune_applied_busy), .src_ack(),
     .dst_clk(clk), .dst_rst(rst), .dst_valid(retune_applied), .dst_data(applied_sequence));
 
+  // the request words are held by the occasion timing until its next request
   always @(posedge clk)
-    if (retune_req)
+    if (request_arrived)
       request <= {retune_freq, retune_drift, retune_index};
 
   // A request that the link cannot take any more is acknowledged as
   // dropped, so the occasion timing never waits on a group that is down.
   always @(posedge clk)
     if (rst) begin
+      request_arrived  <= 1'b0;
       request_pending  <= 1'b0;
       in_flight        <= 1'b0;
       flight_is_replay <= 1'b0;
       retune_ack       <= 1'b0;
       sequence_number  <= 4'd0;
       replay_sequence  <= 4'd0;
+      send_ready       <= 1'b0;
     end else begin
-      retune_ack <= 1'b0;
-      if (retune_send) begin
+      request_arrived <= retune_req;
+      send_ready      <= running_link & ~send_ready & ~in_flight & ~retune_busy &
+                         ((replay_pending & locked_sync) | request_pending);
+      retune_ack      <= 1'b0;
+      if (retune_sent) begin
         in_flight        <= 1'b1;
         flight_is_replay <= replay_pending;
         sequence_number  <= sequence_number + 4'd1;
@@ -247,8 +263,8 @@ module link_supervisor (
       if (!running_link) begin
         in_flight       <= 1'b0;
         request_pending <= 1'b0;
-        retune_ack      <= retune_req | request_pending | (in_flight & ~flight_is_replay);
-      end else if (retune_req) begin
+        retune_ack      <= request_arrived | request_pending | (in_flight & ~flight_is_replay);
+      end else if (request_arrived) begin
         request_pending <= 1'b1;
       end
     end
@@ -276,7 +292,7 @@ module link_supervisor (
       replay_req     <= 1'b0;
     end else begin
       replay_req <= 1'b0;
-      if (retune_send && replay_pending)
+      if (retune_sent && replay_pending)
         replay_pending <= 1'b0;
       if (!running_link || !locked_sync) begin
         replay_stage   <= REPLAY_WAIT_LOCK;

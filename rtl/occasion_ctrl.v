@@ -101,7 +101,9 @@ module occasion_ctrl #(
                      SQ_PREP_TEST = 5'd18,
                      SQ_EVENT     = 5'd19,
                      SQ_EVENT_ACT = 5'd20,
-                     SQ_COMPARE   = 5'd21;
+                     SQ_COMPARE   = 5'd21,
+                     SQ_ISSUE     = 5'd22,
+                     SQ_LOAD      = 5'd23;
 
     function newer;
         input [7:0] a;
@@ -175,6 +177,8 @@ module occasion_ctrl #(
     reg          apply_done;
     reg          apply_retry;
     reg          epoch_match;
+    reg          apply_load;
+    reg          apply_halt;
 
     reg  [1:0]   pending_tick;
     reg          pending_horizon;
@@ -343,6 +347,12 @@ module occasion_ctrl #(
     reg  [4:0]   fill_tag_1;
     reg  [4:0]   fill_tag_2;
     reg  [4:0]   fill_tag_3;
+    reg  [4:0]   fill_shift;
+    reg  [3:0]   step_write;
+    reg  [3:0]   shift_write;
+    reg  [15:0]  beam_quarter;
+    reg  [1:0]   beam_pick;
+    reg  [3:0]   next_beam;
     reg          fill_ahead;
     reg          fill_now;
     reg  [31:0]  hz_source;
@@ -445,18 +455,33 @@ module occasion_ctrl #(
     reg          scan_step;
     reg  [1:0]   scan_id;
     reg  [31:0]  scan_win;
-    wire         scan_late = rec_tune_late[scan_id];
-    wire         scan_open = rec_valid[scan_id] && !rec_tuned[scan_id*2 + grp];
-    wire         scan_is_due    = scan_open && (scan_win == {31'd0, scan_late});
-    wire         scan_is_missed = scan_open && !scan_win[31] && ((scan_win[30:1] != 30'd0) || (scan_win[0] && !scan_late));
     reg  [4:0]   scan_reps;
-    wire         scan_hit  = rec_valid[scan_id] && (scan_win[31:5] == 27'd0) && (scan_win[4:0] < scan_reps);
+
+    // The tests on the window offset are registered one-bit flags, and the
+    // ordering bits of the scanned record are registered as a row and a
+    // column, so the choice of record in the next cycle is a few LUTs.
+    reg          found_step;
+    reg  [1:0]   found_id;
+    reg          found_open;
+    reg          found_late;
+    reg          found_low;
+    reg          found_zero;
+    reg          found_past;
+    reg          found_ahead_low;
+    reg          found_hit;
+    reg          found_last;
+    reg  [3:0]   found_row;
+    reg  [3:0]   found_column;
+    wire         found_due    = found_open && found_zero && (found_low == found_late);
+    wire         found_missed = found_open && (found_past || (found_ahead_low && !found_late));
 
     wire [31:0]  hz_diff    = hz_source - horizon;
     wire [31:0]  tail_gap   = next_start - hist_last_ms[31:0];
     reg  [2:0]   close_step;
     reg  [1:0]   close_slot;
     reg          close_due;
+    reg  [31:0]  close_word;
+    reg  [1:0]   close_word_slot;
     wire [3:0]   free_slots = ~rec_valid;
     wire [1:0]   pick_0 = ring_pointer;
     wire [1:0]   pick_1 = ring_pointer + 2'd1;
@@ -477,6 +502,8 @@ module occasion_ctrl #(
     reg  [31:0]  prep_now_next;
     reg  [31:0]  prep_issued_next;
     reg          prep_numbered;
+    reg          prep_seq_valid;
+    reg  [7:0]   prep_seq;
     wire         prep_gap   = issued_valid[grp] && !prep_lead[7] && (prep_lead != 8'd0);
     wire         prep_stale = issued_valid[grp] && prep_lead[7];
 
@@ -499,10 +526,22 @@ module occasion_ctrl #(
     reg  [1:0]   act_id;
     reg          act_issue;
     reg          act_take;
-    wire [31:0]  act_freq  = freq_r[act_id];
-    wire [31:0]  act_drift = drift_r[act_id];
-    wire [11:0]  act_tune  = tune_r[act_id];
-    wire [31:0]  act_tune_ms = tune_ms_r[act_id];
+    reg  [31:0]  act_freq;
+    reg  [31:0]  act_drift;
+    reg  [11:0]  act_tune;
+    reg  [31:0]  act_tune_ms;
+    reg  [7:0]   act_seq;
+
+    // The record fields sit in LUT RAM away from their users, so they are
+    // read into registers in the cycle after act_id is set and used a cycle
+    // later.
+    always @(posedge clk) begin
+        act_freq    <= freq_r[act_id];
+        act_drift   <= drift_r[act_id];
+        act_tune    <= tune_r[act_id];
+        act_tune_ms <= tune_ms_r[act_id];
+        act_seq     <= seq_r[act_id];
+    end
 
     // record mask to the tuned bits of the group in hand
     function [7:0] spread;
@@ -533,6 +572,8 @@ module occasion_ctrl #(
             apply_done       <= 1'b0;
             apply_retry      <= 1'b0;
             epoch_match      <= 1'b0;
+            apply_load       <= 1'b0;
+            apply_halt       <= 1'b0;
             pending_tick     <= 2'b00;
             pending_horizon  <= 1'b0;
             pending_marker   <= 2'b00;
@@ -587,12 +628,16 @@ module occasion_ctrl #(
             prep_now_next    <= 32'd0;
             prep_issued_next <= 32'd0;
             prep_numbered    <= 1'b0;
+            prep_seq_valid   <= 1'b0;
+            prep_seq         <= 8'd0;
             fill_id          <= 2'd0;
             fill_beam        <= 4'd0;
             fill_word        <= 4'd0;
             fill_tag_1       <= 5'd0;
             fill_tag_2       <= 5'd0;
             fill_tag_3       <= 5'd0;
+            step_write       <= 4'd0;
+            shift_write      <= 4'd0;
             fill_ahead       <= 1'b0;
             fill_now         <= 1'b1;
             hz_source        <= 32'd0;
@@ -604,6 +649,8 @@ module occasion_ctrl #(
             fill_tune        <= 12'd0;
             close_step       <= 3'd0;
             close_slot       <= 2'd0;
+            close_word       <= 32'd0;
+            close_word_slot  <= 2'd0;
             close_due        <= 1'b1;
             hz_step          <= 4'd0;
             hz_present       <= 1'b0;
@@ -626,6 +673,7 @@ module occasion_ctrl #(
             scan_win         <= 32'd0;
             scan_missed      <= 4'd0;
             scan_due         <= 4'd0;
+            found_step       <= 1'b0;
             newest_valid     <= 1'b0;
             newest_id        <= 2'd0;
             act_newer        <= 1'b0;
@@ -695,6 +743,30 @@ module occasion_ctrl #(
             fill_tag_1 <= {state == SQ_FILL_READ, fill_word};
             fill_tag_2 <= fill_tag_1;
             fill_tag_3 <= fill_tag_2;
+
+            // exported fields are written from registers, with decoded enables
+            step_write  <= (fill_tag_2 == {1'b1, 4'd5}) ? 4'd1 << fill_id : 4'd0;
+            shift_write <= (fill_tag_3 == {1'b1, 4'd6}) ? 4'd1 << fill_id : 4'd0;
+            fill_shift  <= power_shift(table_data[4:0]);
+
+            // beam of the next occasion, two cycles behind next_index
+            beam_quarter <= act_sequence[next_index[3:2]*16 +: 16];
+            beam_pick    <= next_index[1:0];
+            next_beam    <= beam_quarter[beam_pick*4 +: 4];
+
+            found_step      <= (state == SQ_SCAN) && scan_step;
+            found_id        <= scan_id;
+            found_open      <= rec_valid[scan_id] && !rec_tuned[scan_id*2 + grp];
+            found_late      <= rec_tune_late[scan_id];
+            found_low       <= scan_win[0];
+            found_zero      <= scan_win[31:1] == 31'd0;
+            found_past      <= !scan_win[31] && scan_win[30:1] != 30'd0;
+            found_ahead_low <= !scan_win[31] && scan_win[0];
+            found_hit       <= rec_valid[scan_id] && (scan_win[31:5] == 27'd0) && (scan_win[4:0] < scan_reps);
+            found_last      <= scan_win[4:0] == scan_reps - 5'd1;
+            found_row       <= filled_before[scan_id*4 +: 4];
+            found_column    <= {filled_before[{2'd3, scan_id}], filled_before[{2'd2, scan_id}],
+                                filled_before[{2'd1, scan_id}], filled_before[{2'd0, scan_id}]};
             fill_ahead <= $signed(horizon - next_fill_ms) < 32'sd0;
             fill_now   <= horizon == next_fill_ms;
 
@@ -792,7 +864,7 @@ module occasion_ctrl #(
                 end
 
                 SQ_FILL_PICK: begin
-                    fill_beam <= act_sequence[next_index*4 +: 4];
+                    fill_beam <= next_beam;
                     fill_word <= 4'd0;
                     if (!inverse0_busy && !inverse1_busy && !inverse_start) begin
                         if (free_slots == 4'd0) begin
@@ -867,17 +939,21 @@ module occasion_ctrl #(
                 end
 
                 // an occasion of which no group took a window is closed here
+                // the close millisecond is read a cycle before its compare, so
+                // slot k is read in step k, compared in k + 1 and closed in k + 2
                 SQ_CLOSE: begin
-                    close_step <= close_step + 3'd1;
-                    close_due  <= $signed(horizon - close_r[close_step[1:0]]) >= 32'sd0;
-                    close_slot <= close_step[1:0];
-                    if (close_step != 3'd0 && rec_valid[close_slot] && !rec_closed[close_slot] &&
+                    close_step      <= close_step + 3'd1;
+                    close_word      <= close_r[close_step[1:0]];
+                    close_word_slot <= close_step[1:0];
+                    close_due       <= $signed(horizon - close_word) >= 32'sd0;
+                    close_slot      <= close_word_slot;
+                    if (close_step >= 3'd2 && rec_valid[close_slot] && !rec_closed[close_slot] &&
                         !rec_live[close_slot] && close_due) begin
                         rec_closed[close_slot] <= 1'b1;
                         occasion_close         <= 1'b1;
                         occasion_close_id      <= close_slot;
                     end
-                    if (close_step == 3'd4) begin
+                    if (close_step == 3'd5) begin
                         epoch <= epoch + 8'd1;
                         state <= SQ_IDLE;
                     end
@@ -917,6 +993,8 @@ module occasion_ctrl #(
                     prep_now_next    <= grp_now_ms + 32'd1;
                     prep_issued_next <= grp_issued + 32'd1;
                     prep_numbered    <= numbered[grp];
+                    prep_seq_valid   <= cur_valid[grp];
+                    prep_seq         <= cur_seq[grp*8 +: 8];
                     state            <= SQ_PREP_TEST;
                 end
 
@@ -941,41 +1019,41 @@ module occasion_ctrl #(
                     scan_id   <= scan_r[1:0];
                     scan_reps <= reps_r[scan_r[1:0]];
                     scan_win  <= grp_next_ms - start_r[scan_r[1:0]];
-                    scan_step <= (scan_r != 3'd0) && (scan_r != 3'd5);
-                    if (scan_step) begin
-                        if (scan_is_missed) begin
-                            scan_missed[scan_id] <= 1'b1;
-                            if (!missed_valid || filled_before[missed_id*4 + scan_id]) begin
+                    scan_step <= (scan_r != 3'd0) && (scan_r < 3'd5);
+                    if (found_step) begin
+                        if (found_missed) begin
+                            scan_missed[found_id] <= 1'b1;
+                            if (!missed_valid || found_column[missed_id]) begin
                                 missed_valid <= 1'b1;
-                                missed_id    <= scan_id;
+                                missed_id    <= found_id;
                             end
                         end
-                        if (scan_is_due) begin
-                            scan_due[scan_id] <= 1'b1;
-                            if (!due_valid || filled_before[scan_id*4 + due_id]) begin
+                        if (found_due) begin
+                            scan_due[found_id] <= 1'b1;
+                            if (!due_valid || found_row[due_id]) begin
                                 due_valid <= 1'b1;
-                                due_id    <= scan_id;
+                                due_id    <= found_id;
                             end
                         end
-                        if (scan_is_missed || scan_is_due) begin
-                            if (!newest_valid || filled_before[newest_id*4 + scan_id]) begin
+                        if (found_missed || found_due) begin
+                            if (!newest_valid || found_column[newest_id]) begin
                                 newest_valid <= 1'b1;
-                                newest_id    <= scan_id;
+                                newest_id    <= found_id;
                             end
                         end
-                        if (scan_hit) begin
+                        if (found_hit) begin
                             hit      <= 1'b1;
-                            hit_id   <= scan_id;
-                            hit_last <= (scan_win[4:0] == scan_reps - 5'd1);
+                            hit_id   <= found_id;
+                            hit_last <= found_last;
                         end
                     end
-                    if (scan_r == 3'd5)
+                    if (scan_r == 3'd6)
                         state <= SQ_COMPARE;
                 end
 
                 // the sequence compare of the newest record gets a cycle of its own
                 SQ_COMPARE: begin
-                    act_newer <= !cur_valid[grp] || newer(seq_r[newest_id], cur_seq[grp*8 +: 8]);
+                    act_newer <= !prep_seq_valid || newer(seq_r[newest_id], prep_seq);
                     state     <= SQ_ACT;
                 end
 
@@ -1029,7 +1107,10 @@ module occasion_ctrl #(
                     state <= SQ_TAKE;
                 end
 
-                SQ_TAKE: begin
+                // the record fields are read in SQ_TAKE
+                SQ_TAKE: state <= SQ_ISSUE;
+
+                SQ_ISSUE: begin
                     if (act_issue) begin
                         guard_valid[grp]             <= 1'b1;
                         guard_index[grp]             <= act_tune;
@@ -1045,29 +1126,33 @@ module occasion_ctrl #(
                         cur_drift[grp*32 +: 32]        <= act_drift;
                         cur_retune_ms[grp*32 +: 32]    <= act_tune_ms;
                         cur_retune_index[grp*12 +: 12] <= act_tune;
-                        cur_seq[grp*8 +: 8]            <= seq_r[act_id];
+                        cur_seq[grp*8 +: 8]            <= act_seq;
                     end
                     state <= SQ_IDLE;
                 end
 
+                // the outcome is registered first, so the loads take a one-bit enable
                 SQ_APPLY: begin
-                    if (epoch_match) begin
-                        apply_done <= 1'b1;
-                        if (apply_stop) begin
-                            schedule_running <= 1'b0;
-                        end else begin
-                            schedule_running <= 1'b1;
-                            act_period   <= new_period;
-                            act_last     <= new_last;
-                            act_sequence <= new_sequence;
-                            active_bank  <= ~active_bank;
-                            next_q       <= first_occasion;
-                            next_index   <= first_index;
-                            next_start   <= first_start_ms;
-                            next_fill_ms <= first_start_ms - 32'd1;
-                        end
-                    end else begin
-                        apply_retry <= 1'b1;
+                    apply_load <= epoch_match && !apply_stop;
+                    apply_halt <= epoch_match && apply_stop;
+                    state      <= SQ_LOAD;
+                end
+
+                SQ_LOAD: begin
+                    apply_done  <= apply_load || apply_halt;
+                    apply_retry <= !apply_load && !apply_halt;
+                    if (apply_halt)
+                        schedule_running <= 1'b0;
+                    if (apply_load) begin
+                        schedule_running <= 1'b1;
+                        act_period   <= new_period;
+                        act_last     <= new_last;
+                        act_sequence <= new_sequence;
+                        active_bank  <= ~active_bank;
+                        next_q       <= first_occasion;
+                        next_index   <= first_index;
+                        next_start   <= first_start_ms;
+                        next_fill_ms <= first_start_ms - 32'd1;
                     end
                     state <= SQ_IDLE;
                 end
@@ -1115,6 +1200,8 @@ module occasion_ctrl #(
     end
 
     // record fields are written only while their record is being filled
+    integer      entry;
+
     always @(posedge clk) begin
         if (fill_tag_3[4]) begin
             case (fill_tag_3[3:0])
@@ -1122,16 +1209,18 @@ module occasion_ctrl #(
                 4'd1: drift_r[fill_id]     <= table_data;
                 4'd2: delay_r[fill_id]     <= table_data[11:0];
                 4'd4: ncs_r[fill_id]       <= table_data[9:0];
-                4'd5: step_r[fill_id]      <= table_data[3:0];
-                4'd6: begin
-                    reps_r[fill_id]  <= table_data[4:0];
-                    shift_r[fill_id] <= power_shift(table_data[4:0]);
-                end
+                4'd6: reps_r[fill_id]      <= table_data[4:0];
                 4'd7: threshold_r[fill_id] <= table_data[15:0];
                 4'd8: mask_low_r[fill_id]  <= table_data;
                 4'd9: mask_high_r[fill_id] <= table_data;
                 default: ;
             endcase
+        end
+        for (entry = 0; entry < 4; entry = entry + 1) begin
+            if (step_write[entry])
+                step_r[entry] <= table_data[3:0];
+            if (shift_write[entry])
+                shift_r[entry] <= fill_shift;
         end
         if (state == SQ_FILL_TUNE) begin
             close_r[fill_id] <= fill_last_ms + 32'd2;

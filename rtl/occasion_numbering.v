@@ -14,9 +14,12 @@ module occasion_numbering (
     localparam [16:0] HALF_MS   = 17'd56250;
 
     reg  [16:0] phase;
+    reg         phase_end;
 
-    // candidates are registered with the marker, the reference step is decided a
-    // cycle later and applied in the cycle after that
+    // Candidates are registered with the marker. The reference candidate is
+    // subtracted from occasion_ms in the next cycle, the sign and zero tests of
+    // the difference are registered in the cycle after, and the step is
+    // applied in the fourth cycle.
     reg  [1:0]  mark;
     reg  [31:0] next_a;
     reg  [31:0] next_b;
@@ -24,16 +27,18 @@ module occasion_numbering (
     reg         ref_b;
     reg         late_half;
     reg         step_mark;
-    reg         step_ahead;
     reg  [31:0] step_value;
+    reg  [31:0] step_lead;
+    reg         apply_mark;
+    reg         apply_ahead;
+    reg  [31:0] apply_value;
 
     wire [31:0] nearest  = occasion_ms + {31'd0, late_half};
     wire [31:0] ref_next = ref_a ? next_a : next_b;
     wire        ref_mark = (ref_a & mark[0]) | (ref_b & mark[1]);
 
-    // both candidates are compared, so the reference choice comes last
-    wire        ahead_a = $signed(next_a - occasion_ms) >= 32'sd0 && next_a != occasion_ms;
-    wire        ahead_b = $signed(next_b - occasion_ms) >= 32'sd0 && next_b != occasion_ms;
+    // phase_end is phase >= MS_CYCLES - 1, registered from the phase a cycle before
+    wire        free_step = !step_mark && !ref_a && !ref_b && phase_end;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -43,6 +48,7 @@ module occasion_numbering (
             group_tick  <= 2'b00;
             ms_tick     <= 1'b0;
             phase       <= 17'd0;
+            phase_end   <= 1'b0;
             mark        <= 2'b00;
             next_a      <= 32'd0;
             next_b      <= 32'd0;
@@ -50,13 +56,20 @@ module occasion_numbering (
             ref_b       <= 1'b0;
             late_half   <= 1'b0;
             step_mark   <= 1'b0;
-            step_ahead  <= 1'b0;
             step_value  <= 32'd0;
+            step_lead   <= 32'd0;
+            apply_mark  <= 1'b0;
+            apply_ahead <= 1'b0;
+            apply_value <= 32'd0;
         end else begin
-            late_half  <= (phase >= HALF_MS);
-            step_mark  <= ref_mark;
-            step_ahead <= ref_a ? ahead_a : ahead_b;
-            step_value <= ref_next;
+            late_half   <= (phase >= HALF_MS);
+            phase_end   <= !apply_mark && !free_step && (phase >= MS_CYCLES - 17'd2);
+            step_mark   <= ref_mark;
+            step_value  <= ref_next;
+            step_lead   <= ref_next - occasion_ms;
+            apply_mark  <= step_mark;
+            apply_ahead <= !step_lead[31] && step_lead != 32'd0;
+            apply_value <= step_value;
 
             mark   <= ms_marker & group_locked;
             next_a <= numbered[0] ? group_ms[31:0] + 32'd1 : nearest;
@@ -74,13 +87,13 @@ module occasion_numbering (
             numbered <= (numbered | mark) & group_locked;
 
             // occasion_ms never steps back, even if the new reference runs behind
-            if (step_mark) begin
+            if (apply_mark) begin
                 phase <= 17'd0;
-                if (step_ahead) begin
-                    occasion_ms <= step_value;
+                if (apply_ahead) begin
+                    occasion_ms <= apply_value;
                     ms_tick     <= 1'b1;
                 end
-            end else if (!ref_a && !ref_b && phase >= MS_CYCLES - 17'd1) begin
+            end else if (free_step) begin
                 phase       <= 17'd0;
                 occasion_ms <= occasion_ms + 32'd1;
                 ms_tick     <= 1'b1;

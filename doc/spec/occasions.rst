@@ -59,7 +59,7 @@ the beam table, the schedule and the sequence are refused while they run, and
 a refused write sets a flag in ``COMMIT_STATUS``. The checks copy all 16
 beams into the unused bank of the active beam table, so an accepted commit
 switches banks without a copy. The checks take up to 500 cycles with a short
-transition (461 measured with 16 sequence entries). A transition that skips
+transition (462 measured with 16 sequence entries). A transition that skips
 many occasions, and a repeat of the checks because a fill came in between,
 keep them under 2,500 cycles.
 
@@ -139,7 +139,7 @@ After the marker of its millisecond ``m``, each locked group is given the arm
 for millisecond ``m + 1``: whether a window starts in it, its delay, the
 record, whether it is the last window of the occasion and the streams of the
 group that are valid at that time. The arm is set within 100 cycles of the
-marker (63 measured with a fill at the same marker) and holds until the same
+marker (65 measured with a fill at the same marker) and holds until the same
 point after the next marker. When the horizon jumps and two occasions are
 filled at one marker, the second fill waits for the inverses of the first and
 the arm comes within 1,000 cycles. A group that loses lock has its arm
