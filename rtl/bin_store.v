@@ -55,24 +55,68 @@ module bin_store (
     end
   end
 
-  // stream memories, port a shared by extraction and engines 0 and 2,
-  // port b by engines 1 and 3
+  // The engines and extraction sit away from the memory row, so reads and
+  // writes alike are registered twice before a memory and once after it. A
+  // read returns on rd_data four cycles after rd_stream, rd_addr and
+  // rd_active, and a write reaches the memory as late as a read issued with it.
   wire [2:0] stream_0 = rd_stream[2:0];
   wire [2:0] stream_1 = rd_stream[5:3];
   wire [2:0] stream_2 = rd_stream[8:6];
   wire [2:0] stream_3 = rd_stream[11:9];
 
-  reg  [11:0] stream_q, stream_q2;
+  // engine addresses and port owners
+  reg [39:0] read_address;
+  reg [7:0]  owner_a;
+  reg [7:0]  owner_b;
+
+  integer o;
+
+  always @(posedge clk) begin
+    read_address <= rd_addr;
+    for (o = 0; o < 8; o = o + 1) begin
+      owner_a[o] <= rd_active[0] && stream_0 == o[2:0];
+      owner_b[o] <= rd_active[1] && stream_1 == o[2:0];
+    end
+  end
+
+  // extraction write
+  reg [7:0]  write_here;
+  reg [9:0]  write_address_q;
+  reg [33:0] write_data_q;
+  reg [7:0]  write_enable;
+  reg [33:0] write_word;
+  integer w;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_here <= 8'd0;
+      write_enable <= 8'd0;
+    end else begin
+      for (w = 0; w < 8; w = w + 1)
+        write_here[w] <= write && write_stream == w[2:0];
+      write_enable <= write_here;
+    end
+    write_address_q <= write_address;
+    write_data_q <= write_data;
+    write_word <= write_data_q;
+  end
+
+  // stream memories, port a shared by extraction and engines 0 and 2,
+  // port b by engines 1 and 3
   wire [271:0] port_a_data;
   wire [271:0] port_b_data;
 
   genvar m;
   generate
     for (m = 0; m < 8; m = m + 1) begin : memory
-      wire       write_here = write && write_stream == m;
-      wire [9:0] address_a = write_here ? write_address :
-                             (rd_active[0] && stream_0 == m) ? rd_addr[9:0] : rd_addr[29:20];
-      wire [9:0] address_b = (rd_active[1] && stream_1 == m) ? rd_addr[19:10] : rd_addr[39:30];
+      reg [9:0] address_a;
+      reg [9:0] address_b;
+
+      always @(posedge clk) begin
+        address_a <= write_here[m] ? write_address_q :
+                     owner_a[m] ? read_address[9:0] : read_address[29:20];
+        address_b <= owner_b[m] ? read_address[19:10] : read_address[39:30];
+      end
 
       (* no_rw_check *)
       reg [16:0] re_cells [0:1023];
@@ -83,9 +127,9 @@ module bin_store (
       // the block RAM output is slow, so it is registered once before the
       // stream multiplexer
       always @(posedge clk) begin
-        if (write_here) begin
-          re_cells[address_a] <= write_data[33:17];
-          im_cells[address_a] <= write_data[16:0];
+        if (write_enable[m]) begin
+          re_cells[address_a] <= write_word[33:17];
+          im_cells[address_a] <= write_word[16:0];
         end
         a_read <= {re_cells[address_a], im_cells[address_a]};
         b_read <= {re_cells[address_b], im_cells[address_b]};
@@ -98,15 +142,22 @@ module bin_store (
     end
   endgenerate
 
+  // The stream select feeds the engines' capture registers directly. A
+  // register after it beside the memories pulled all four selects into the
+  // memory row, and the routing around the row no longer converged.
+  reg [11:0] stream_line [0:3];
+
   always @(posedge clk) begin
-    stream_q <= rd_stream;
-    stream_q2 <= stream_q;
+    stream_line[0] <= rd_stream;
+    stream_line[1] <= stream_line[0];
+    stream_line[2] <= stream_line[1];
+    stream_line[3] <= stream_line[2];
   end
 
-  assign rd_data[33:0] = port_a_data[34*stream_q2[2:0] +: 34];
-  assign rd_data[67:34] = port_b_data[34*stream_q2[5:3] +: 34];
-  assign rd_data[101:68] = port_a_data[34*stream_q2[8:6] +: 34];
-  assign rd_data[135:102] = port_b_data[34*stream_q2[11:9] +: 34];
+  assign rd_data[33:0] = port_a_data[34*stream_line[3][2:0] +: 34];
+  assign rd_data[67:34] = port_b_data[34*stream_line[3][5:3] +: 34];
+  assign rd_data[101:68] = port_a_data[34*stream_line[3][8:6] +: 34];
+  assign rd_data[135:102] = port_b_data[34*stream_line[3][11:9] +: 34];
 
 `ifndef SYNTHESIS
   // engines share each memory pairwise and never read an entry that is

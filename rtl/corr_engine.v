@@ -7,7 +7,7 @@ module corr_engine #(
   input  wire        rst,
 
   input  wire        job_start,
-  output wire        job_ready,
+  output reg         job_ready,
   input  wire [2:0]  job_stream,
   input  wire [1:0]  job_record,
   input  wire        job_valid,
@@ -19,7 +19,7 @@ module corr_engine #(
 
   output wire [2:0]  rd_stream,
   output wire [9:0]  rd_addr,
-  output wire        rd_active,
+  output reg         rd_active,
   input  wire [33:0] rd_data,
 
   input  wire [15:0] slot_busy,
@@ -45,10 +45,11 @@ module corr_engine #(
   localparam [5:0] OFFSET_HALF = HALF[5:0];
   localparam [3:0] LAST_STREAM = STREAMS - 1;
 
-  // the bin address trails the root request by 3 cycles so that both values
-  // meet after the 6 cycles of root_gen (bin store 2, capture register 1)
-  localparam ADDRESS_DELAY = 3;
-  localparam ALIGN_DELAY = 6;
+  // the bin address leaves a cycle after the root request, so that both
+  // values meet after the 6 cycles of root_gen (bin store 4, capture 1)
+  localparam ADDRESS_DELAY = 1;
+  localparam STORE_DELAY = 4;
+  localparam ALIGN_DELAY = ADDRESS_DELAY + STORE_DELAY + 1;
   localparam QUIET_CYCLES = 3'd4;
 
   localparam [2:0] IDLE = 3'd0;
@@ -72,7 +73,6 @@ module corr_engine #(
   reg [3:0] step;
   reg [4:0] power_shift;
 
-  assign job_ready = (state == IDLE);
   assign rd_stream = stream;
 
   // hypothesis
@@ -114,16 +114,25 @@ module corr_engine #(
   // A first accumulation overwrites a profile that the search of the last
   // occasion may still read, so it waits for that occasion's occ_end, then
   // for slot_busy to be seen. The decision is registered, because the engine
-  // spans a third of the die. Taken a cycle late it is still safe: only this
-  // engine fills the tag and end queues, and quiet and busy only block after
-  // an occ_end, which needs a queued end.
+  // spans a third of the die. The queue and quiet flags are taken a cycle
+  // earlier still, which is safe: only this engine fills the tag and end
+  // queues, and quiet only blocks after an occ_end, which needs a queued end.
+  // slot_busy keeps its single register, so that a slot raised in one cycle
+  // blocks a start in the cycle after the next.
+  reg tag_free;
+  reg ends_settled;
   reg start_allowed;
 
   always @(posedge clk)
-    if (rst)
+    if (rst) begin
+      tag_free <= 1'b0;
+      ends_settled <= 1'b0;
       start_allowed <= 1'b0;
-    else
-      start_allowed <= !tag_full && (!first || (end_empty && quiet == 3'd0 && !busy[slot]));
+    end else begin
+      tag_free <= !tag_full;
+      ends_settled <= end_empty && quiet == 3'd0;
+      start_allowed <= tag_free && (!first || (ends_settled && !busy[slot]));
+    end
 
   // issue
   reg [9:0] count;
@@ -138,6 +147,8 @@ module corr_engine #(
   always @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      job_ready <= 1'b1;
+      rd_active <= 1'b0;
       phase_count <= 3'd0;
       first_pending <= 4'b1111;
       last_count <= 16'd0;
@@ -168,6 +179,8 @@ module corr_engine #(
             offset_index <= FIRST_OFFSET;
             root_slot <= 1'b0;
             phase_count <= 3'd0;
+            job_ready <= 1'b0;
+            rd_active <= job_valid;
             state <= job_valid ? SETUP : FINISH;
           end
         end
@@ -226,8 +239,10 @@ module corr_engine #(
         // last bin read still on its way back
         DRAIN: begin
           phase_count <= phase_count + 1'b1;
-          if (phase_count == ADDRESS_DELAY + 3)
+          if (phase_count == ALIGN_DELAY) begin
+            rd_active <= 1'b0;
             state <= FINISH;
+          end
         end
 
         default: begin
@@ -243,26 +258,20 @@ module corr_engine #(
               last_count[4*record +: 4] <= last_count[4*record +: 4] + 1'b1;
             end
           end
+          job_ready <= 1'b1;
           state <= IDLE;
         end
       endcase
     end
   end
 
-  // bin read address, delayed to meet the root sequence
-  reg [9:0] address_line [0:ADDRESS_DELAY-1];
-  integer i;
+  // bin read address, a flop so that only the route reaches the bin store
+  reg [9:0] address_line;
 
-  always @(posedge clk) begin
-    address_line[0] <= issue_address;
-    for (i = 1; i < ADDRESS_DELAY; i = i + 1)
-      address_line[i] <= address_line[i-1];
-  end
+  always @(posedge clk)
+    address_line <= issue_address;
 
-  assign rd_addr = address_line[ADDRESS_DELAY-1];
-
-  // the stream is named by an engine only while it works on a valid bin set
-  assign rd_active = state == SETUP || state == WAIT || state == RUN || state == DRAIN;
+  assign rd_addr = address_line;
 
   reg [ALIGN_DELAY-1:0] valid_line;
 

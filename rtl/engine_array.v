@@ -34,16 +34,45 @@ module engine_array #(
 
   localparam STREAMS = 8;
 
-  // bin sets in the order they became ready
-  reg  [2:0] queue [0:STREAMS-1];
+  // The bin store, the record table and all four engines are far from the
+  // scheduler, so their flags are registered here and every decision below
+  // is taken from local flops. Work found a cycle late only delays a start,
+  // because a pair stays busy for many cycles after each start.
+  reg [7:0]  ready;
+  reg [15:0] ready_record;
+  reg [7:0]  ready_valid;
+  reg [7:0]  ready_last_rep;
+  reg        front_ready;
+  reg        back_ready;
+  wire [3:0] engine_ready;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ready <= 8'd0;
+      front_ready <= 1'b0;
+      back_ready <= 1'b0;
+    end else begin
+      ready <= bins_ready;
+      front_ready <= engine_ready[0] && engine_ready[1];
+      back_ready <= engine_ready[2] && engine_ready[3];
+    end
+    ready_record <= bins_record;
+    ready_valid <= bins_valid;
+    ready_last_rep <= bins_last_rep;
+  end
+
+  // bin sets in the order they became ready, {stream, record, valid, last}
+  reg  [6:0] queue [0:STREAMS-1];
   reg  [3:0] tail;
   reg  [3:0] head;
   reg  [3:0] front_next;
   reg  [3:0] back_next;
   reg  [7:0] queued;
   reg  [7:0] released;
+  reg        arrived;
+  reg  [2:0] arrived_stream;
 
-  wire [7:0] arrivals = bins_ready & ~queued & ~released;
+  wire [7:0] arrivals = ready & ~queued & ~released;
   reg  [2:0] arrival;
   integer s;
 
@@ -55,26 +84,38 @@ module engine_array #(
   end
 
   // pairs of engines: 0 and 1 in front, 2 and 3 one bin set behind
-  wire [3:0] engine_ready;
-
   reg        front_busy;
+  reg        front_work;
+  reg        front_launch;
   reg        front_start;
+  reg  [1:0] front_settle;
+  reg  [6:0] front_entry;
   reg        back_busy;
+  reg        back_work;
+  reg        back_launch;
   reg        back_start;
-  reg  [2:0] back_stream;
+  reg  [1:0] back_settle;
+  reg  [6:0] back_entry;
 
   wire [3:0] front_lead = front_next - head;
   wire [3:0] front_done = front_busy ? front_next - 1'b1 : front_next;
-  wire       front_finished = front_busy && !front_start && engine_ready[0] && engine_ready[1];
-  wire       back_finished = back_busy && !back_start && engine_ready[2] && engine_ready[3];
 
-  wire front_go = !front_busy && engine_ready[0] && engine_ready[1] &&
-                  (front_next != tail) && (front_lead <= 4'd1);
-  wire back_go = !back_busy && engine_ready[2] && engine_ready[3] &&
-                 (back_next != front_done);
+  // a start reaches the engines two cycles after the decision and their
+  // ready flags come back two cycles later, so finishing waits that long
+  wire front_go = !front_busy && front_ready && front_work;
+  wire back_go = !back_busy && back_ready && back_work;
+  wire front_finished = front_busy && front_ready && front_settle == 2'd0;
+  wire back_finished = back_busy && back_ready && back_settle == 2'd0;
 
-  wire [2:0] front_stream_next = queue[front_next[2:0]];
-  wire [2:0] back_stream_next = queue[back_next[2:0]];
+  // job fields of each pair
+  reg [2:0] front_stream;
+  reg [1:0] front_record;
+  reg       front_valid;
+  reg       front_last_rep;
+  reg [2:0] back_stream;
+  reg [1:0] back_record;
+  reg       back_valid;
+  reg       back_last_rep;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -84,33 +125,57 @@ module engine_array #(
       back_next <= 4'd0;
       queued <= 8'd0;
       released <= 8'd0;
+      arrived <= 1'b0;
       front_busy <= 1'b0;
+      front_work <= 1'b0;
+      front_launch <= 1'b0;
       front_start <= 1'b0;
+      front_settle <= 2'd0;
       back_busy <= 1'b0;
+      back_work <= 1'b0;
+      back_launch <= 1'b0;
       back_start <= 1'b0;
+      back_settle <= 2'd0;
       bins_release <= 8'd0;
     end else begin
-      front_start <= 1'b0;
-      back_start <= 1'b0;
+      front_launch <= front_go;
+      front_start <= front_launch;
+      back_launch <= back_go;
+      back_start <= back_launch;
       bins_release <= 8'd0;
 
       // a released stream comes back only after its ready has dropped
-      released <= released & bins_ready;
+      released <= released & ready;
 
+      arrived <= arrivals != 8'd0;
       if (arrivals != 8'd0) begin
-        queue[tail[2:0]] <= arrival;
-        tail <= tail + 1'b1;
+        arrived_stream <= arrival;
         queued[arrival] <= 1'b1;
       end
+      if (arrived) begin
+        queue[tail[2:0]] <= {arrived_stream, ready_record[2*arrived_stream +: 2],
+                             ready_valid[arrived_stream], ready_last_rep[arrived_stream]};
+        tail <= tail + 1'b1;
+      end
 
+      front_work <= (front_next != tail) && (front_lead <= 4'd1);
+      back_work <= back_next != front_done;
+      front_entry <= queue[front_next[2:0]];
+      back_entry <= queue[back_next[2:0]];
+
+      if (front_settle != 2'd0)
+        front_settle <= front_settle - 1'b1;
       if (front_finished)
         front_busy <= 1'b0;
       if (front_go) begin
         front_busy <= 1'b1;
-        front_start <= 1'b1;
+        front_settle <= 2'd3;
         front_next <= front_next + 1'b1;
+        {front_stream, front_record, front_valid, front_last_rep} <= front_entry;
       end
 
+      if (back_settle != 2'd0)
+        back_settle <= back_settle - 1'b1;
       if (back_finished) begin
         back_busy <= 1'b0;
         bins_release[back_stream] <= 1'b1;
@@ -120,34 +185,27 @@ module engine_array #(
       end
       if (back_go) begin
         back_busy <= 1'b1;
-        back_start <= 1'b1;
+        back_settle <= 2'd3;
         back_next <= back_next + 1'b1;
+        {back_stream, back_record, back_valid, back_last_rep} <= back_entry;
       end
     end
   end
 
-  // job fields of each pair, from the bin store and the occasion record
-  reg [2:0] front_stream;
-  reg [1:0] front_record;
-  reg       front_valid;
-  reg       front_last_rep;
-  reg [1:0] back_record;
-  reg       back_valid;
-  reg       back_last_rep;
+  // record fields of each pair, read in the cycle before the start
+  reg [9:0] front_v0, front_v1, back_v0, back_v1;
+  reg [3:0] front_step, back_step;
+  reg [4:0] front_power_shift, back_power_shift;
 
   always @(posedge clk) begin
-    if (front_go) begin
-      front_stream <= front_stream_next;
-      front_record <= bins_record[2*front_stream_next +: 2];
-      front_valid <= bins_valid[front_stream_next];
-      front_last_rep <= bins_last_rep[front_stream_next];
-    end
-    if (back_go) begin
-      back_stream <= back_stream_next;
-      back_record <= bins_record[2*back_stream_next +: 2];
-      back_valid <= bins_valid[back_stream_next];
-      back_last_rep <= bins_last_rep[back_stream_next];
-    end
+    front_v0 <= rec_v0[10*front_record +: 10];
+    front_v1 <= rec_v1[10*front_record +: 10];
+    front_step <= rec_step[4*front_record +: 4];
+    front_power_shift <= rec_power_shift[5*front_record +: 5];
+    back_v0 <= rec_v0[10*back_record +: 10];
+    back_v1 <= rec_v1[10*back_record +: 10];
+    back_step <= rec_step[4*back_record +: 4];
+    back_power_shift <= rec_power_shift[5*back_record +: 5];
   end
 
   genvar e;
@@ -166,10 +224,10 @@ module engine_array #(
         .job_record(job_record),
         .job_valid(pair ? back_valid : front_valid),
         .job_last_rep(pair ? back_last_rep : front_last_rep),
-        .job_v0(rec_v0[10*job_record +: 10]),
-        .job_v1(rec_v1[10*job_record +: 10]),
-        .job_step(rec_step[4*job_record +: 4]),
-        .job_power_shift(rec_power_shift[5*job_record +: 5]),
+        .job_v0(pair ? back_v0 : front_v0),
+        .job_v1(pair ? back_v1 : front_v1),
+        .job_step(pair ? back_step : front_step),
+        .job_power_shift(pair ? back_power_shift : front_power_shift),
         .rd_stream(rd_stream[3*e +: 3]),
         .rd_addr(rd_addr[10*e +: 10]),
         .rd_active(rd_active[e]),

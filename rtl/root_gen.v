@@ -91,6 +91,9 @@ module root_gen (
   reg  [9:0]  phase_first;
   reg  [9:0]  phase_second;
   reg  [9:0]  delta_second;
+  reg  [10:0] delta_second_less;
+  reg  [10:0] v_less;
+  reg  [10:0] v_less_twice;
 
   always @(posedge clk) begin
     v_held <= v;
@@ -98,18 +101,31 @@ module root_gen (
     phase_first <= add_mod(v_eighth, START_OFFSET);
     phase_second <= add_mod(phase_first, START_DELTA);
     delta_second <= add_mod(START_DELTA, v_held);
+    delta_second_less <= (v_held >= 10'd419) ? {1'b0, v_held} - 11'd1258 : {1'b0, v_held} - 11'd419;
+    v_less <= {1'b0, v_held} - PRIME;
+    v_less_twice <= {1'b0, v_held} - 11'd1678;
   end
 
-  // phase recurrence
-  reg [9:0] phase;
-  reg [9:0] delta;
-  reg [9:0] phase_out;
-  reg       phase_valid;
+  // Phase recurrence. Each step forms the sum and the sum less 839 side by
+  // side and keeps the plain sum when the other is negative, so that no carry
+  // chain waits for another. delta_less holds delta - 839 modulo 2048.
+  reg [9:0]  phase;
+  reg [9:0]  delta;
+  reg [10:0] delta_less;
+  reg [9:0]  phase_out;
+  reg        phase_valid;
+
+  wire [9:0]  phase_sum = phase + delta;
+  wire [10:0] phase_wrap = {1'b0, phase} + delta_less;
+  wire [9:0]  delta_sum = delta + v_held;
+  wire [10:0] delta_wrap = {1'b0, delta} + v_less;
+  wire [10:0] delta_wrap_twice = {1'b0, delta} + v_less_twice;
 
   always @(posedge clk) begin
     if (rst) begin
       phase <= 10'd0;
       delta <= 10'd0;
+      delta_less <= 11'd0;
       phase_out <= 10'd0;
       phase_valid <= 1'b0;
     end else begin
@@ -118,10 +134,12 @@ module root_gen (
         phase_out <= phase_first;
         phase <= phase_second;
         delta <= delta_second;
+        delta_less <= delta_second_less;
       end else if (next) begin
         phase_out <= phase;
-        phase <= add_mod(phase, delta);
-        delta <= add_mod(delta, v_held);
+        phase <= phase_wrap[10] ? phase_sum : phase_wrap[9:0];
+        delta <= delta_wrap[10] ? delta_sum : delta_wrap[9:0];
+        delta_less <= delta_wrap[10] ? delta_wrap : delta_wrap_twice;
       end
     end
   end

@@ -151,10 +151,11 @@ transform of the occasion, and also when no bin set of the occasion was valid.
 
 A transform with ``acc_first`` set into slot ``j`` is not started while an
 ``occ_end`` of the engine is still to come for an earlier occasion, nor in the
-four cycles after an ``occ_end``, nor in any cycle that follows a cycle with
-``slot_busy[j]`` high. The profile unit must raise ``slot_busy[j]`` no later
-than the cycle after ``occ_end`` and hold it until its search has finished
-reading slot ``j``. Because the first transform of an occasion then waits for the last
+four cycles after an ``occ_end``, nor in any cycle that comes two cycles after
+a cycle with ``slot_busy[j]`` high, because the engine registers the flag
+before its start decision. The profile unit must raise ``slot_busy[j]`` no
+later than the cycle after ``occ_end``, which the four quiet cycles cover,
+and hold it until its search has finished reading slot ``j``. Because the first transform of an occasion then waits for the last
 powers of the previous one, each occasion boundary costs an engine up to one
 transform latency (about 1,100 cycles) plus any time that ``slot_busy`` is
 held.

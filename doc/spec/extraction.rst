@@ -169,7 +169,9 @@ window) and falls in the cycle after the release.
 Each stream memory has two ports. Port a is written by extraction while the
 entry is held and not yet ready, and otherwise read by engine 0 or engine 2.
 Port b is read by engine 1 or engine 3. The data of a read is on ``rd_data``
-two cycles after ``rd_stream`` and ``rd_addr``.
+four cycles after ``rd_stream``, ``rd_addr`` and ``rd_active``. Addresses and
+writes pass two registers on the way in, the second beside the memory,
+because the engines sit at the four corners of the die.
 
 ==============  ======  ====  ================================================
 Signal          Width   Dir   Meaning

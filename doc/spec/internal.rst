@@ -42,7 +42,7 @@ Per stream ``s``: ``bins_ready[s]`` with ``bins_record[s]``,
 ``bins_valid[s]`` and ``bins_last_rep[s]``, and a release strobe
 ``bins_release[s]`` from the engine scheduler. Four read ports, one per
 engine, each with ``rd_stream`` (3), ``rd_addr`` (10) and ``rd_data``
-(``{re, im}``, 34 bits) two cycles after the address. Engines 0 and 1 use the
+(``{re, im}``, 34 bits) four cycles after the address. Engines 0 and 1 use the
 two ports of one stream memory and engines 2 and 3 those of another.
 
 Occasion records
@@ -65,7 +65,9 @@ Register units
 ~~~~~~~~~~~~~~
 
 The MDIO master, the receive counters and the flash bridge decode their own
-addresses from the register bus. ``bus_we`` and ``bus_re`` are strobes with
+addresses from a copy of the register bus that the register file registers
+one cycle after the port, because these units are placed away from it. On
+that copy ``bus_we`` and ``bus_re`` are strobes with
 ``bus_addr`` (15) and ``bus_wdata`` (32). A unit returns ``unit_rdata`` (32),
 zero unless the last ``bus_re`` addressed it, and otherwise the register
 value from the cycle after that ``bus_re`` until the next one. The register

@@ -140,13 +140,18 @@ module tb_engine_array;
     $fdisplay(event_file, "P %0d %0d", OFFSETS, sets);
   end
 
-  // stream memories, read data two cycles after the address
+  // stream memories, read data four cycles after the address, the memory
+  // read in the third cycle as in the bin store
   reg [33:0] memory [0:STREAMS*1024-1];
+  reg [51:0] rd_address [0:1];
   integer e, s, a;
 
   always @(posedge clk) begin
-    for (e = 0; e < 4; e = e + 1)
-      rd_first[34*e +: 34] <= memory[{rd_stream[3*e +: 3], rd_addr[10*e +: 10]}];
+    for (e = 0; e < 4; e = e + 1) begin
+      rd_address[0][13*e +: 13] <= {rd_stream[3*e +: 3], rd_addr[10*e +: 10]};
+      rd_first[34*e +: 34] <= memory[rd_address[1][13*e +: 13]];
+    end
+    rd_address[1] <= rd_address[0];
     rd_data <= rd_first;
   end
 

@@ -17,12 +17,14 @@ ROOTS = [1, 129, 700, 838]
 
 
 def fft_sources(fft):
+    # the engine instantiates the multiplier itself, so it comes with either core
+    multipliers = [RTL / "multiplier.v", RTL.parent / "sim" / "primitives" / "MULT18X18D.v"]
     if fft == "standin":
-        return [HERE / "fft_standin.v"]
+        return [HERE / "fft_standin.v"] + multipliers
     core = RTL / "fft_r22sdf.v"
     if not core.exists():
         raise FileNotFoundError(f"{core} does not exist")
-    return sorted(RTL.glob("fft_*.v")) + [RTL / "multiplier.v", RTL.parent / "sim" / "primitives" / "MULT18X18D.v"]
+    return sorted(RTL.glob("fft_*.v")) + multipliers
 
 
 def run(command, folder):

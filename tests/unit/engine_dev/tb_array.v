@@ -48,20 +48,26 @@ module tb_array;
   reg [63:0] cycle = 64'd0;
   always @(posedge clk) cycle <= cycle + 1'b1;
 
-  // bin store, four read ports with a two-cycle read
+  // bin store, four read ports with a four-cycle read, the memory read in
+  // the third cycle
   reg [33:0] store [0:8*1024-1];
   reg [33:0] sets [0:SETS*1024-1];
+  reg [51:0] read_address [0:1];
   reg [135:0] read_stage;
   integer p;
   always @(posedge clk) begin
+    read_address[0] <= {rd_stream[2:0], rd_addr[9:0], rd_stream[5:3], rd_addr[19:10],
+                        rd_stream[8:6], rd_addr[29:20], rd_stream[11:9], rd_addr[39:30]};
+    read_address[1] <= read_address[0];
     for (p = 0; p < 4; p = p + 1)
-      read_stage[34*p +: 34] <= store[{rd_stream[3*p +: 3], rd_addr[10*p +: 10]}];
+      read_stage[34*p +: 34] <= store[read_address[1][13*(3-p) +: 13]];
     rd_data <= read_stage;
   end
 
-  // ready drops in the cycle after the release strobe
+  // ready drops in the cycle after the release strobe, and the released bins
+  // are overwritten at once so that a late read returns wrong data
   reg [7:0] released_seen = 8'd0;
-  integer t;
+  integer t, a;
   always @(posedge clk) begin
     for (t = 0; t < 8; t = t + 1)
       if (bins_release[t]) begin
@@ -70,6 +76,8 @@ module tb_array;
         $fwrite(out_file, "R %0d %0d\n", cycle, t);
         released_seen[t] = 1'b1;
         bins_ready[t] <= 1'b0;
+        for (a = 0; a < 1024; a = a + 1)
+          store[t * 1024 + a] = {cycle[16:0] ^ a[16:0], ~a[16:0]};
       end
   end
 
@@ -156,17 +164,19 @@ module tb_array;
   // readers: a read whose data is used must hit a ready, unreleased stream,
   // at most two engines read one stream, and never one of each pair
   reg [63:0] busy_seen;
+  reg [63:0] busy_before;
   reg [3:0]  reading;
   reg [2:0]  read_stream [0:3];
   integer e, f;
 
   always @(posedge clk) begin
     busy_seen <= slot_busy;
+    busy_before <= busy_seen;
     if (!rst) begin
-      reading[0] = dut.engine[0].unit.valid_line[2];
-      reading[1] = dut.engine[1].unit.valid_line[2];
-      reading[2] = dut.engine[2].unit.valid_line[2];
-      reading[3] = dut.engine[3].unit.valid_line[2];
+      reading[0] = dut.engine[0].unit.valid_line[0];
+      reading[1] = dut.engine[1].unit.valid_line[0];
+      reading[2] = dut.engine[2].unit.valid_line[0];
+      reading[3] = dut.engine[3].unit.valid_line[0];
       for (e = 0; e < 4; e = e + 1) begin
         read_stream[e] = rd_stream[3*e +: 3];
         if (reading[e] && (!bins_ready[read_stream[e]] || released_seen[read_stream[e]]))
@@ -187,7 +197,7 @@ module tb_array;
     for (n = 0; n < 4; n = n + 1) begin : log
       reg  held = 1'b0;
       wire holding = dut.engine[n].unit.state == 3'd2 && dut.engine[n].unit.first &&
-                     dut.engine[n].unit.end_empty && dut.engine[n].unit.quiet == 3'd0 &&
+                     dut.engine[n].unit.ends_settled &&
                      dut.engine[n].unit.busy[dut.engine[n].unit.slot];
       always @(posedge clk) begin
         held <= holding;
@@ -197,7 +207,7 @@ module tb_array;
           if (dut.engine[n].unit.state == 3'd2 && dut.engine[n].unit.start_allowed) begin
             $fwrite(out_file, "S %0d %0d %0d %0d %0d\n", n, cycle, dut.engine[n].unit.slot,
                     dut.engine[n].unit.first, dut.engine[n].unit.record);
-            if (dut.engine[n].unit.first && busy_seen[16*n + dut.engine[n].unit.slot])
+            if (dut.engine[n].unit.first && busy_before[16*n + dut.engine[n].unit.slot])
               $fwrite(out_file, "X %0d engine %0d slot %0d started while busy\n", cycle, n,
                       dut.engine[n].unit.slot);
           end

@@ -48,12 +48,15 @@ module tb_engine;
     .acc_end(acc_end), .occ_end(occ_end), .occ_end_record(occ_end_record)
   );
 
-  // bin store, two-cycle read
+  // bin store, four-cycle read with the memory read in the third cycle
   reg [33:0] store [0:8*1024-1];
   reg [33:0] sets [0:SETS*1024-1];
+  reg [12:0] read_address [0:1];
   reg [33:0] read_stage;
   always @(posedge clk) begin
-    read_stage <= store[{rd_stream, rd_addr}];
+    read_address[0] <= {rd_stream, rd_addr};
+    read_address[1] <= read_address[0];
+    read_stage <= store[read_address[1]];
     rd_data <= read_stage;
   end
 
@@ -153,8 +156,7 @@ module tb_engine;
   // engine saw it
   reg [15:0] busy_seen;
   reg        held = 1'b0;
-  wire       holding = dut.state == 3'd2 && dut.first && dut.end_empty && dut.quiet == 3'd0 &&
-                       dut.busy[dut.slot];
+  wire       holding = dut.state == 3'd2 && dut.first && dut.ends_settled && dut.busy[dut.slot];
   always @(posedge clk) begin
     busy_seen <= slot_busy;
     held <= holding;

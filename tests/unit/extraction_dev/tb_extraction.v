@@ -189,7 +189,7 @@ module tb_extraction;
   reg  [9:0]  address;
   reg  [2:0]  stream;
   reg  [2:0]  countdown;
-  reg  [10:0] tag_0, tag_1, tag_2;
+  reg  [10:0] tag_0, tag_1, tag_2, tag_3, tag_4;
   reg         pair;
   integer     t, k;
 
@@ -268,12 +268,14 @@ module tb_extraction;
       endcase
     end
 
-    // bin store data three edges after the address
+    // bin store data five edges after the address
     tag_1 <= tag_0;
     tag_2 <= tag_1;
-    if (tag_2[10]) begin
-      captured[tag_2[9:0]] <= pair ? rd_data[101:68] : rd_data[33:0];
-      captured[tag_2[9:0] + 10'd1] <= pair ? rd_data[135:102] : rd_data[67:34];
+    tag_3 <= tag_2;
+    tag_4 <= tag_3;
+    if (tag_4[10]) begin
+      captured[tag_4[9:0]] <= pair ? rd_data[101:68] : rd_data[33:0];
+      captured[tag_4[9:0] + 10'd1] <= pair ? rd_data[135:102] : rd_data[67:34];
     end
   end
 
