@@ -516,7 +516,6 @@ module frontend_fir #(
 
   // sample line, one LUT RAM of LANES words between neighbouring taps
   reg  [16:0]             newest;
-  reg  [ADDRESS_BITS-1:0] address;
   wire [17*TAPS-1:0]      taps;
 
   assign taps[16:0] = newest;
@@ -527,17 +526,24 @@ module frontend_fir #(
     if (in_valid)
       newest <= in_data;
 
-  always @(posedge clk or posedge rst)
-    if (rst)
-      address <= {ADDRESS_BITS{1'b0}};
-    else if (in_valid)
-      address <= address + {{(ADDRESS_BITS-1){1'b0}}, 1'b1};
-
   genvar t;
   generate
     for (t = 1; t < TAPS; t = t + 1) begin : segment
       reg [16:0] store [0:LANES-1];
       integer w;
+
+      // Every segment counts its own address, because one counter for the
+      // whole line drove over a thousand RAM inputs across the front end.
+      // keep on the process holds the counters apart; yosys merges equal
+      // registers unless each carries keep.
+      reg [ADDRESS_BITS-1:0] address;
+
+      (* keep *)
+      always @(posedge clk or posedge rst)
+        if (rst)
+          address <= {ADDRESS_BITS{1'b0}};
+        else if (in_valid)
+          address <= address + {{(ADDRESS_BITS-1){1'b0}}, 1'b1};
 
       initial
         for (w = 0; w < LANES; w = w + 1)
