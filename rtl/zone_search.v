@@ -669,6 +669,14 @@ module zone_search #(
 
       wire next_base = is_base ? top_is_base : before_base;
 
+      // each residual compares against its own copy of the shared zone bound,
+      // which is set in the ROOT step long before the first bin arrives
+      reg [10:0] local_base_plus_2;
+
+      (* keep *)
+      always @(posedge clk)
+        local_base_plus_2 <= base_plus_2;
+
       // the counts before the last of the current zone and of a whole zone, kept
       // here rather than taken from the shared registers on every step
       always @(posedge clk) begin
@@ -694,7 +702,7 @@ module zone_search #(
             zone <= is_base ? top : zone - 11'd1;
             count <= 10'd0;
             is_base <= next_base;
-            before_base <= is_base ? top_before_base : (zone == base_plus_2);
+            before_base <= is_base ? top_before_base : (zone == local_base_plus_2);
             past <= 1'b0;
             at_end <= next_base ? base_single : zone_single;
             at_tail <= next_base && has_tail && zone_single;
@@ -766,30 +774,45 @@ module zone_search #(
       reg  [49:0] queue [0:FIFO_DEPTH-1];
       reg  [3:0]  write_pointer;
       reg  [3:0]  read_pointer;
+      reg  [3:0]  read_next;
       reg  [4:0]  level;
       reg         occupied;
       reg         single;
+      reg  [49:0] front;
       wire        pop = granted[d];
       wire [4:0]  level_next = level + {4'd0, entry_valid} - {4'd0, pop};
+      wire [49:0] entry_word = {entry_preamble, best, entry_round, best_engine, best_t, best_count};
+
+      // The head is read a cycle ahead into front, from the pointer it will
+      // have after this cycle's pop. A word written to that place in the same
+      // cycle is not yet in the RAM, so it is taken from the write side. The
+      // place is the write pointer exactly when the queue will hold one word
+      // after a pop, or none without one.
+      wire        front_written = entry_valid && (pop ? single : !occupied);
+
+      always @(posedge clk)
+        front <= front_written ? entry_word : queue[pop ? read_next : read_pointer];
 
       always @(posedge clk) begin
         entry_valid <= push && !clear && !rst;
         entry_preamble <= preamble;
         entry_round <= run_round;
         if (entry_valid)
-          queue[write_pointer] <= {entry_preamble, best, entry_round, best_engine, best_t,
-                                   best_count};
+          queue[write_pointer] <= entry_word;
         if (rst || clear) begin
           write_pointer <= 4'd0;
           read_pointer <= 4'd0;
+          read_next <= 4'd1;
           level <= 5'd0;
           occupied <= 1'b0;
           single <= 1'b0;
         end else begin
           if (entry_valid)
             write_pointer <= write_pointer + 1'b1;
-          if (pop)
-            read_pointer <= read_pointer + 1'b1;
+          if (pop) begin
+            read_pointer <= read_next;
+            read_next <= read_next + 1'b1;
+          end
           level <= level_next;
           occupied <= (level_next != 5'd0);
           single <= (level_next == 5'd1);
@@ -800,7 +823,15 @@ module zone_search #(
       assign fifo_nonempty[d] = occupied;
       assign fifo_last[d] = single;
       assign fifo_stall[d] = (level_next >= STALL_LEVEL);
-      assign fifo_heads[50*d +: 50] = granted[d] ? queue[read_pointer] : 50'd0;
+      assign fifo_heads[50*d +: 50] = granted[d] ? front : 50'd0;
+
+`ifndef SYNTHESIS
+      always @(posedge clk)
+        if (!rst && occupied && front != queue[read_pointer]) begin
+          $display("%m: queue head register differs from the queue at %0t", $time);
+          $fatal(1);
+        end
+`endif
 
 `ifndef SYNTHESIS
       always @(posedge clk)
