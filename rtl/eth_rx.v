@@ -104,38 +104,35 @@ module eth_rx (
             endcase
         end
 
-    // The ARP fields are compared one byte at a time. The expected byte is
-    // picked from the byte index a cycle ahead of the compare.
+    // The ARP fields are compared one byte at a time. The field of each byte
+    // is decoded from the byte index, and the expected byte is picked from
+    // the field a cycle later, so the compare runs a cycle behind the check
+    // sequence. The ARP fields end at byte 41, long before any verdict.
     reg       byte_valid;
     reg [7:0] byte_value;
-    reg [7:0] expected;
     reg       at_destination, at_fields, at_sender;
     reg       first_byte;
+    reg [5:0] mac_field;
+    reg [3:0] ip_field;
+    reg [7:0] fixed_byte;
 
     always @(posedge clk) begin
         byte_value     <= rx_data;
         at_destination <= count < 11'd6;
         at_fields      <= (count >= 11'd12 && count <= 11'd21) || (count >= 11'd38 && count <= 11'd41);
         at_sender      <= count >= 11'd22 && count <= 11'd31;
+        mac_field      <= {count == 11'd5, count == 11'd4, count == 11'd3,
+                           count == 11'd2, count == 11'd1, count == 11'd0};
+        ip_field       <= {count == 11'd41, count == 11'd40, count == 11'd39, count == 11'd38};
         case (count[5:0])
-            6'd0:    expected <= board_mac[47:40];
-            6'd1:    expected <= board_mac[39:32];
-            6'd2:    expected <= board_mac[31:24];
-            6'd3:    expected <= board_mac[23:16];
-            6'd4:    expected <= board_mac[15:8];
-            6'd5:    expected <= board_mac[7:0];
-            6'd12:   expected <= 8'h08;
-            6'd13:   expected <= 8'h06;
-            6'd15:   expected <= 8'h01;
-            6'd16:   expected <= 8'h08;
-            6'd18:   expected <= 8'h06;
-            6'd19:   expected <= 8'h04;
-            6'd21:   expected <= 8'h01;
-            6'd38:   expected <= board_ip[31:24];
-            6'd39:   expected <= board_ip[23:16];
-            6'd40:   expected <= board_ip[15:8];
-            6'd41:   expected <= board_ip[7:0];
-            default: expected <= 8'h00;
+            6'd12:   fixed_byte <= 8'h08;
+            6'd13:   fixed_byte <= 8'h06;
+            6'd15:   fixed_byte <= 8'h01;
+            6'd16:   fixed_byte <= 8'h08;
+            6'd18:   fixed_byte <= 8'h06;
+            6'd19:   fixed_byte <= 8'h04;
+            6'd21:   fixed_byte <= 8'h01;
+            default: fixed_byte <= 8'h00;
         endcase
     end
 
@@ -146,6 +143,34 @@ module eth_rx (
         end else begin
             byte_valid <= data_byte;
             first_byte <= data_byte && count == 11'd0;
+        end
+
+    // compare stage
+    reg       field_valid;
+    reg [7:0] field_value;
+    reg [7:0] expected;
+    reg       field_destination, field_fields, field_sender, field_first;
+
+    always @(posedge clk) begin
+        field_value       <= byte_value;
+        field_destination <= at_destination;
+        field_fields      <= at_fields;
+        field_sender      <= at_sender;
+        expected          <= fixed_byte |
+                             ({8{mac_field[0]}} & board_mac[47:40]) | ({8{mac_field[1]}} & board_mac[39:32]) |
+                             ({8{mac_field[2]}} & board_mac[31:24]) | ({8{mac_field[3]}} & board_mac[23:16]) |
+                             ({8{mac_field[4]}} & board_mac[15:8])  | ({8{mac_field[5]}} & board_mac[7:0]) |
+                             ({8{ip_field[0]}} & board_ip[31:24]) | ({8{ip_field[1]}} & board_ip[23:16]) |
+                             ({8{ip_field[2]}} & board_ip[15:8])  | ({8{ip_field[3]}} & board_ip[7:0]);
+    end
+
+    always @(posedge clk)
+        if (rst) begin
+            field_valid <= 1'b0;
+            field_first <= 1'b0;
+        end else begin
+            field_valid <= byte_valid;
+            field_first <= first_byte;
         end
 
     // check sequence and ARP fields
@@ -166,17 +191,17 @@ module eth_rx (
         else if (state != DATA)
             crc <= 32'hFFFFFFFF;
 
-        if (byte_valid) begin
-            if (at_destination) begin
-                to_board     <= (first_byte || to_board) && byte_value == expected;
-                to_broadcast <= (first_byte || to_broadcast) && byte_value == 8'hFF;
+        if (field_valid) begin
+            if (field_destination) begin
+                to_board     <= (field_first || to_board) && field_value == expected;
+                to_broadcast <= (field_first || to_broadcast) && field_value == 8'hFF;
             end
-            if (first_byte)
+            if (field_first)
                 arp_fields <= 1'b1;
-            else if (at_fields)
-                arp_fields <= arp_fields && byte_value == expected;
-            if (at_sender)
-                sender <= {sender[71:0], byte_value};
+            else if (field_fields)
+                arp_fields <= arp_fields && field_value == expected;
+            if (field_sender)
+                sender <= {sender[71:0], field_value};
         end
     end
 

@@ -35,7 +35,7 @@ FAULTS = {
         ("localparam [10:0] MAX_BYTES   = 11'd1522;", "localparam [10:0] MAX_BYTES   = 11'd1523;"),
     ]),
     "request_operation_two": ("eth_rx", [
-        ("6'd21:   expected <= 8'h01;", "6'd21:   expected <= 8'h02;"),
+        ("6'd21:   fixed_byte <= 8'h01;", "6'd21:   fixed_byte <= 8'h02;"),
     ]),
     "pending_reply_ignored": ("eth_rx", [
         ("!reply_pending && reply_settle == 3'd0;", "reply_settle == 3'd0;"),
@@ -54,8 +54,8 @@ FAULTS = {
         ("pick(lane, 16'h0800, 16'h0604, 16'h0002,", "pick(lane, 16'h0800, 16'h0604, 16'h0001,"),
     ]),
     "readout_ahead_of_reply": ("eth_tx", [
-        ("wire start_readout = arbitrate && !want_report && !want_arp && want_readout && enable_sync;",
-         "wire start_readout = arbitrate && !want_report && want_readout && enable_sync;"),
+        ("pick_readout <= !want_report && !want_arp && want_readout && enable_sync;",
+         "pick_readout <= !want_report && want_readout && enable_sync;"),
     ]),
 }
 
