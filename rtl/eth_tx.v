@@ -75,12 +75,30 @@ module eth_tx (
             want_readout <= rdo_valid;
         end
 
+    // The choice is registered as well, so a frame starts from flops. The
+    // gap before every return to IDLE gives the choice time to follow the
+    // requests of the frame just sent.
+    reg pick_report, pick_drop, pick_arp, pick_readout;
+
+    always @(posedge clk)
+        if (rst) begin
+            pick_report  <= 1'b0;
+            pick_drop    <= 1'b0;
+            pick_arp     <= 1'b0;
+            pick_readout <= 1'b0;
+        end else begin
+            pick_report  <= want_report && enable_sync;
+            pick_drop    <= want_report && !enable_sync;
+            pick_arp     <= !want_report && want_arp && enable_sync;
+            pick_readout <= !want_report && !want_arp && want_readout && enable_sync;
+        end
+
     wire arbitrate     = state == IDLE;
-    wire start_report  = arbitrate && want_report && enable_sync;
-    wire drop_report   = arbitrate && want_report && !enable_sync;
-    wire start_arp     = arbitrate && !want_report && want_arp && enable_sync;
-    wire start_readout = arbitrate && !want_report && !want_arp && want_readout && enable_sync;
-    wire start         = start_report || start_arp || start_readout;
+    wire start_report  = arbitrate && pick_report;
+    wire drop_report   = arbitrate && pick_drop;
+    wire start_arp     = arbitrate && pick_arp;
+    wire start_readout = arbitrate && pick_readout;
+    wire start         = arbitrate && (pick_report || pick_arp || pick_readout);
 
     // slot decode, registered on phase 0
     reg [9:0]  half_index;
@@ -185,13 +203,19 @@ module eth_tx (
     // The high word of the ARP sender address joins at this step. In group 3 it would be the only
     // data on some bits, and synthesis would then load a group bit straight from the register
     // file, which the crossing check cannot tell from a synchronizer of one flop.
+    // The group is chosen by a one-hot register that follows half_index[5:2],
+    // and the sender word by a flag that follows half_index == 15, so the
+    // choice is an AND-OR behind flops.
+    reg [15:0] group_select;
+    reg        at_sender_high;
+    integer    word;
+
     always @* begin
-        if (source_arp && half_index == 10'd15)
+        header_word = 16'h0000;
+        for (word = 0; word <= 8; word = word + 1)
+            header_word = header_word | ({16{group_select[word]}} & group[word]);
+        if (source_arp && at_sender_high)
             header_word = board_mac[47:32];
-        else if (half_index[5:2] <= 4'd8)
-            header_word = group[half_index[5:2]];
-        else
-            header_word = 16'h0000;
     end
 
     // halfword stage
@@ -213,6 +237,8 @@ module eth_tx (
             destination       <= 48'd0;
             phase             <= 1'b0;
             half_index        <= 10'd0;
+            group_select      <= 16'd1;
+            at_sender_high    <= 1'b0;
             payload_end       <= 10'd0;
             payload_bytes     <= 11'd0;
             block             <= 32'd0;
@@ -257,6 +283,8 @@ module eth_tx (
                         destination    <= start_arp ? arp_mac : host_mac;
                         report_open    <= start_report;
                         half_index     <= 10'd0;
+                        group_select   <= 16'd1;
+                        at_sender_high <= 1'b0;
                         lane           <= 2'd1;
                         slot_payload   <= 1'b0;
                         slot_pad       <= 1'b0;
@@ -299,6 +327,9 @@ module eth_tx (
                         take_report  <= 1'b0;
                         take_readout <= 1'b0;
                         half_index   <= half_index + 10'd1;
+                        if (half_index[1:0] == 2'd3)
+                            group_select <= {group_select[14:0], group_select[15]};
+                        at_sender_high <= half_index == 10'd14;
                         lane         <= lane + 2'd1;
                         half_en    <= 1'b1;
                         half_crc   <= !slot_preamble && !slot_fcs;

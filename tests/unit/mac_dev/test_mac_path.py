@@ -332,8 +332,8 @@ ETH_TX_MUTANTS = {
     "sent_a_cycle_early": ("assign arp_sent = arp_tail[3] && !rst;", "assign arp_sent = arp_tail[2] && !rst;",
                            "arp_sent"),
     "request_opcode": ("16'h0800, 16'h0604, 16'h0002,", "16'h0800, 16'h0604, 16'h0001,", "bad frames"),
-    "reply_while_disabled": ("wire start_arp     = arbitrate && !want_report && want_arp && enable_sync;",
-                             "wire start_arp     = arbitrate && !want_report && want_arp;",
+    "reply_while_disabled": ("pick_arp     <= !want_report && want_arp && enable_sync;",
+                             "pick_arp     <= !want_report && want_arp;",
                              "while the reply waited for the enable"),
 }
 
