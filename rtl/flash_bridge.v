@@ -548,7 +548,6 @@ module flash_bridge #(
     wire        host_hit = host_pending && host_address == bus_addr[5:0];
     wire        port_hit = port_address == bus_addr[5:0];
     wire [3:0]  bypass   = ({4{host_hit}} | (port_we & {4{port_hit}})) & {4{data_area && !sweeping}};
-    wire [31:0] recent   = host_hit ? host_data : port_data;
 
     // Register reads. The buffer word, the bytes still in the write stages
     // and the register word are each taken at the strobe and chosen after
@@ -568,33 +567,44 @@ module flash_bridge #(
         endcase
     end
 
+    // Both write stages are taken, and the host stage is chosen after the
+    // flops, so the address compare does not reach 32 data enables.
     reg [31:0] register_read;
-    reg [31:0] recent_read;
+    reg [31:0] host_stage_read;
+    reg [31:0] port_stage_read;
+    reg        host_stage_chosen;
     reg [31:0] buffer_read;
     reg [3:0]  buffer_selected;
     reg [3:0]  recent_selected;
 
     always @(posedge clk)
         if (rst) begin
-            register_read   <= 32'd0;
-            recent_read     <= 32'd0;
-            buffer_read     <= 32'd0;
-            buffer_selected <= 4'd0;
-            recent_selected <= 4'd0;
+            register_read     <= 32'd0;
+            host_stage_read   <= 32'd0;
+            port_stage_read   <= 32'd0;
+            host_stage_chosen <= 1'b0;
+            buffer_read       <= 32'd0;
+            buffer_selected   <= 4'd0;
+            recent_selected   <= 4'd0;
         end else if (bus_re) begin
-            register_read   <= register_area ? read_value : 32'd0;
-            recent_read     <= recent;
-            buffer_read     <= host_read;
-            buffer_selected <= {4{data_area && !sweeping}} & ~bypass;
-            recent_selected <= bypass;
+            register_read     <= register_area ? read_value : 32'd0;
+            host_stage_read   <= host_data;
+            port_stage_read   <= port_data;
+            host_stage_chosen <= host_hit;
+            buffer_read       <= host_read;
+            buffer_selected   <= {4{data_area && !sweeping}} & ~bypass;
+            recent_selected   <= bypass;
         end
 
+    // buffer_selected and recent_selected are never both set
     genvar byte_lane;
     generate
         for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1) begin : read_lane
-            assign unit_rdata[8 * byte_lane +: 8] = buffer_selected[byte_lane] ? buffer_read[8 * byte_lane +: 8] :
-                                                    recent_selected[byte_lane] ? recent_read[8 * byte_lane +: 8] :
-                                                                                 register_read[8 * byte_lane +: 8];
+            wire [7:0] recent_byte = host_stage_chosen ? host_stage_read[8 * byte_lane +: 8] :
+                                                         port_stage_read[8 * byte_lane +: 8];
+            wire [7:0] other_byte  = buffer_selected[byte_lane] ? buffer_read[8 * byte_lane +: 8] :
+                                                                  register_read[8 * byte_lane +: 8];
+            assign unit_rdata[8 * byte_lane +: 8] = recent_selected[byte_lane] ? recent_byte : other_byte;
         end
     endgenerate
 
