@@ -12,6 +12,7 @@ estimates.
 import argparse
 import collections
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -30,6 +31,8 @@ COMB_INPUTS = {"A", "B", "C", "D", "FCI", "M"}
 CLOCK_PINS = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3"}
 LAUNCHING = {"TRELLIS_FF", "DP16KD", "MULT18X18D"}
 CAPTURING = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_COMB"}
+# the two ports of a block RAM may run on different clocks (a crossing FIFO)
+RAM_PORT = re.compile(r"^(?:AD|DI|DO|CS|CE|OCE|WE|RST|CLK)([AB])\d*$")
 
 
 class Disagreement(Exception):
@@ -69,6 +72,7 @@ class Analysis:
         self.nets = {}
         self.inputs = collections.defaultdict(list)
         self.clock_of = {}
+        self.port_clock = {}
         for net in delays_json["nets"]:
             if net["driver"] is None:
                 continue
@@ -76,9 +80,19 @@ class Analysis:
             for cell, port, delay in net["users"]:
                 if port in CLOCK_PINS:
                     self.clock_of[cell] = net["net"]
+                    if self.types.get(cell) == "DP16KD":
+                        self.port_clock[(cell, port[-1])] = net["net"]
                 else:
                     self.inputs[cell].append((port, net["net"], delay))
         self.arrival = {}
+
+    def clock_at(self, cell, port):
+        """Clock of a register pin; a block RAM pin takes the clock of its own port."""
+        if self.types.get(cell) == "DP16KD":
+            match = RAM_PORT.match(port)
+            if match:
+                return self.port_clock.get((cell, match.group(1)))
+        return self.clock_of.get(cell)
 
     def cell_delay(self, kind, cell, source_port, sink_port):
         half = half_of(cell)
@@ -121,8 +135,8 @@ class Analysis:
         (cell, port), _users = self.nets[net]
         kind = self.types.get(cell)
         result = {}
-        if kind in LAUNCHING and cell in self.clock_of:
-            result[self.clock_of[cell]] = (self.cell_delay("clk-to-q", cell, port, port), None)
+        if kind in LAUNCHING and self.clock_at(cell, port) is not None:
+            result[self.clock_at(cell, port)] = (self.cell_delay("clk-to-q", cell, port, port), None)
         elif kind in ("TRELLIS_COMB", "TRELLIS_RAMW") or kind == "MULT18X18D" and cell not in self.clock_of:
             for pin, source, delay in self.inputs[cell]:
                 if kind == "TRELLIS_COMB" and pin not in COMB_INPUTS or source not in self.nets:
@@ -139,13 +153,15 @@ class Analysis:
         for cell, kind in self.types.items():
             if kind not in CAPTURING:
                 continue
-            clock = self.clock_of.get(cell)
-            if clock is None:
+            if cell not in self.clock_of:
                 continue
             for pin, net, delay in self.inputs[cell]:
                 if kind == "TRELLIS_COMB" and pin in COMB_INPUTS:
                     continue
                 if net not in self.nets:
+                    continue
+                clock = self.clock_at(cell, pin)
+                if clock is None:
                     continue
                 launched = self.net_arrival(net).get(clock)
                 if launched is None:

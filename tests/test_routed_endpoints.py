@@ -103,3 +103,17 @@ def test_missing_delays_are_refused(seed):
     result = subprocess.run([sys.executable, str(ROOT / "scripts/routed_endpoints.py"), str(folder)],
                             capture_output=True, text=True)
     assert result.returncode == 1
+
+
+def test_block_ram_ports_take_their_own_clocks():
+    # a crossing FIFO's memory: port A written on one clock, port B read on another
+    nets = [
+        {"net": "clock_a", "driver": ["pll", "CLKOP"], "users": [["write_flop", "CLK", 0.0], ["ram", "CLKA", 0.0]]},
+        {"net": "clock_b", "driver": ["pll", "CLKOS"], "users": [["read_flop", "CLK", 0.0], ["ram", "CLKB", 0.0]]},
+        {"net": "write_enable", "driver": ["write_flop", "Q"], "users": [["ram", "WEA", 1.0]]},
+        {"net": "read_enable", "driver": ["read_flop", "Q"], "users": [["ram", "CEB", 2.0]]},
+    ]
+    cells = {"pll": "EHXPLLL", "write_flop": "TRELLIS_FF", "read_flop": "TRELLIS_FF", "ram": "DP16KD"}
+    analysis = routed_endpoints.Analysis({"cells": cells, "nets": nets}, {"critical_paths": []})
+    found = {(pin, clock) for _arrival, clock, _cell, pin, _net in analysis.endpoints()}
+    assert found == {("WEA", "clock_a"), ("CEB", "clock_b")}
