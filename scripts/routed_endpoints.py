@@ -48,6 +48,14 @@ def half_of(cell):
     return cell.rsplit("$", 1)[-1] if "$CCU2_COMB" in cell else ""
 
 
+def parameter_value(text):
+    """A cell parameter as nextpnr writes it, a binary string or a decimal number."""
+    text = str(text)
+    if len(text) == 32 and set(text) <= {"0", "1"}:
+        return int(text, 2)
+    return int(text)
+
+
 def learn_delays(report, types):
     """Cell delays by kind, from the entries of nextpnr's critical paths."""
     seen = collections.defaultdict(set)
@@ -91,7 +99,13 @@ class Analysis:
         if self.types.get(cell) == "DP16KD":
             match = RAM_PORT.match(port)
             if match:
-                return self.port_clock.get((cell, match.group(1)))
+                side = match.group(1)
+                # 36 bits wide, port A writes all data inputs and port B reads all outputs
+                widths = [parameter_value(self.parameters.get(cell, {}).get(name, "0"))
+                          for name in ("DATA_WIDTH_A", "DATA_WIDTH_B")]
+                if 36 in widths and port.startswith(("DI", "DO")):
+                    side = "A" if port.startswith("DI") else "B"
+                return self.port_clock.get((cell, side))
         return self.clock_of.get(cell)
 
     def cell_delay(self, kind, cell, source_port, sink_port):

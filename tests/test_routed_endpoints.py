@@ -117,3 +117,18 @@ def test_block_ram_ports_take_their_own_clocks():
     analysis = routed_endpoints.Analysis({"cells": cells, "nets": nets}, {"critical_paths": []})
     found = {(pin, clock) for _arrival, clock, _cell, pin, _net in analysis.endpoints()}
     assert found == {("WEA", "clock_a"), ("CEB", "clock_b")}
+
+
+def test_wide_block_ram_reads_every_output_on_port_b():
+    # 36 bits wide, the memory writes through port A and reads all 36 outputs through port B
+    nets = [
+        {"net": "write_clock", "driver": ["pll", "CLKOP"], "users": [["ram", "CLKA", 0.0], ["writer", "CLK", 0.0]]},
+        {"net": "read_clock", "driver": ["pll", "CLKOS"], "users": [["ram", "CLKB", 0.0], ["reader", "CLK", 0.0]]},
+        {"net": "word", "driver": ["ram", "DOA11"], "users": [["reader", "M", 2.0]]},
+        {"net": "data", "driver": ["writer", "Q"], "users": [["ram", "DIB3", 1.0]]},
+    ]
+    cells = {"pll": "EHXPLLL", "ram": "DP16KD", "reader": "TRELLIS_FF", "writer": "TRELLIS_FF"}
+    wide = {"ram": {"DATA_WIDTH_A": "00000000000000000000000000100100", "DATA_WIDTH_B": "36"}}
+    analysis = routed_endpoints.Analysis({"cells": cells, "nets": nets}, {"critical_paths": []}, wide)
+    found = {(cell, pin, clock) for _arrival, clock, cell, pin, _net in analysis.endpoints()}
+    assert found == {("reader", "M", "read_clock"), ("ram", "DIB3", "write_clock")}
