@@ -210,7 +210,7 @@ def build(verilog, models, offsets, folder, log=print):
     # name takes precedence over the library's, which only declares some hard blocks.
     # Functions are split at 2000 statements, because the compiler otherwise spends
     # half an hour on the netlist's evaluation functions.
-    command = ["verilator", "--binary", "--timing", "-j", str(BUILD_JOBS), "--top-module", "tb_top",
+    command = ["verilator", "--binary", "--timing", "-j", str(BUILD_JOBS), "--top-module", "tb_top", "-DNETLIST_SMOKE",
                f"-GOFFSETS={offsets}", "-I" + str(ROOT / "rtl" / "generated"), "-I" + str(share / "ecp5"),
                "--output-split-cfuncs", "2000", "--x-assign", "unique", "--x-initial", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-INITIALDLY", "-Wno-ZERODLY",

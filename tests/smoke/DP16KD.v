@@ -86,9 +86,7 @@ module DP16KD #(
   input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5,
   input  ADA4, ADA3, ADA2, ADA1, ADA0,
   input  CEA, CLKA, WEA, RSTA,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  OCEA,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  CSA2, CSA1, CSA0,
   output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
   output DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
@@ -97,9 +95,7 @@ module DP16KD #(
   input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5,
   input  ADB4, ADB3, ADB2, ADB1, ADB0,
   input  CEB, CLKB, WEB, RSTB,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  OCEB,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  CSB2, CSB1, CSB0,
   output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
   output DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
@@ -116,6 +112,8 @@ module DP16KD #(
 
   /* verilator lint_off WIDTHEXPAND */
   localparam WIDE      = DATA_WIDTH_A == 36;
+  localparam OUTREG_A  = REGMODE_A == "OUTREG";
+  localparam OUTREG_B  = REGMODE_B == "OUTREG";
   localparam INVERT_A  = CLKAMUX == "INV";
   localparam INVERT_B  = CLKBMUX == "INV";
   localparam ASYNC     = RESETMODE == "ASYNC";
@@ -141,8 +139,9 @@ module DP16KD #(
     if (WIDE ? DATA_WIDTH_B != 36 : !(valid_width(DATA_WIDTH_A) && valid_width(DATA_WIDTH_B))) begin
       $display("DP16KD: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
       $finish;
-    end else if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG") begin
-      $display("DP16KD: output registers are not modelled");
+    end else if (!(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG") ||
+                 !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG")) begin
+      $display("DP16KD: register modes %0s and %0s are not modelled", REGMODE_A, REGMODE_B);
       $finish;
     end
 
@@ -296,8 +295,47 @@ module DP16KD #(
     end
   endgenerate
 
-  wire [17:0] result_a = WIDE ? out_wide[17:0] : out_a;
-  wire [17:0] result_b = WIDE ? out_wide[35:18] : out_b;
+  wire [17:0] read_a = WIDE ? out_wide[17:0] : out_a;
+  wire [17:0] read_b = WIDE ? out_wide[35:18] : out_b;
+
+  // output registers, enabled by OCE and cleared by the port's reset; in the
+  // 36-bit mode both halves come from the read port B
+  wire        register_clock_a = WIDE ? clock_b : clock_a;
+  wire        register_enable_a = WIDE ? OCEB : OCEA;
+  wire        register_reset_a = WIDE ? RSTB : RSTA;
+  reg  [17:0] held_a = 18'd0;
+  reg  [17:0] held_b = 18'd0;
+
+  generate
+    if (ASYNC) begin : async_output
+      always @(posedge register_clock_a or posedge register_reset_a)
+        if (register_reset_a)
+          held_a <= 18'd0;
+        else if (register_enable_a)
+          held_a <= read_a;
+
+      always @(posedge clock_b or posedge RSTB)
+        if (RSTB)
+          held_b <= 18'd0;
+        else if (OCEB)
+          held_b <= read_b;
+    end else begin : sync_output
+      always @(posedge register_clock_a)
+        if (register_reset_a)
+          held_a <= 18'd0;
+        else if (register_enable_a)
+          held_a <= read_a;
+
+      always @(posedge clock_b)
+        if (RSTB)
+          held_b <= 18'd0;
+        else if (OCEB)
+          held_b <= read_b;
+    end
+  endgenerate
+
+  wire [17:0] result_a = (WIDE ? OUTREG_B : OUTREG_A) ? held_a : read_a;
+  wire [17:0] result_b = OUTREG_B ? held_b : read_b;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
           DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = result_a;

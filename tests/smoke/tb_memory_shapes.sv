@@ -8,7 +8,7 @@ module tb_memory_shapes;
   reg [35:0] data = 36'd0;
   reg [1:0]  byte_enable = 2'd0;
 
-  wire [17:0] plain_q, byte_q, through_q;
+  wire [17:0] plain_q, byte_q, through_q, held_q;
   wire [35:0] table_q;
   wire [8:0]  nine_q;
   wire [3:0]  four_q;
@@ -27,7 +27,8 @@ module tb_memory_shapes;
     .four_q       (four_q),
     .two_q        (two_q),
     .byte_q       (byte_q),
-    .through_q    (through_q)
+    .through_q    (through_q),
+    .held_q       (held_q)
   );
 
   always #5 clk = ~clk;
@@ -39,8 +40,8 @@ module tb_memory_shapes;
     fd = $fopen("trace.txt", "w");
     for (cycle = 0; cycle < 40000; cycle = cycle + 1) begin
       @(negedge clk);
-      $fwrite(fd, "%0d %h %h %h %h %h %h %h\n", cycle, plain_q, table_q, nine_q, four_q, two_q, byte_q,
-              through_q);
+      $fwrite(fd, "%0d %h %h %h %h %h %h %h %h\n", cycle, plain_q, table_q, nine_q, four_q, two_q, byte_q,
+              through_q, held_q);
       // the second half keeps to four addresses, so reads meet writes
       write         = $urandom;
       write_address = cycle < 20000 ? $urandom : $urandom % 4;

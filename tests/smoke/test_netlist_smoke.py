@@ -155,8 +155,19 @@ def test_block_memory_model_matches_rtl(memory_netlist, tmp_path):
 def test_block_memory_check_sees_swapped_halves(memory_netlist, tmp_path):
     _, verilog, reference = memory_netlist
     text = (HERE / "DP16KD.v").read_text()
-    wrong = text.replace("wire [17:0] result_a = WIDE ? out_wide[17:0] : out_a;",
-                         "wire [17:0] result_a = WIDE ? out_wide[35:18] : out_a;")
+    wrong = text.replace("wire [17:0] read_a = WIDE ? out_wide[17:0] : out_a;",
+                         "wire [17:0] read_a = WIDE ? out_wide[35:18] : out_a;")
+    assert wrong != text
+    model = tmp_path / "DP16KD.v"
+    model.write_text(wrong)
+    got = netlist_trace(tmp_path / "netlist", verilog, model)
+    assert first_difference(got, reference) is not None
+
+
+def test_block_memory_check_sees_missing_output_register(memory_netlist, tmp_path):
+    _, verilog, reference = memory_netlist
+    text = (HERE / "DP16KD.v").read_text()
+    wrong = text.replace("wire [17:0] result_b = OUTREG_B ? held_b : read_b;", "wire [17:0] result_b = read_b;")
     assert wrong != text
     model = tmp_path / "DP16KD.v"
     model.write_text(wrong)

@@ -34,4 +34,6 @@ module pad_probe (
 
 endmodule
 
+`ifndef NETLIST_SMOKE
 bind sdram_pads pad_probe dq_probe (.tristate(data_pin[0].tristate));
+`endif

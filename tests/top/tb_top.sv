@@ -44,6 +44,11 @@ module tb_top;
     wire        flash_clk = dut.flash_clock.MCLK;
     wire [5:0]  domain_pulse = dut.domain_reset;
 
+`ifdef NETLIST_SMOKE
+    // the netlist is flat, so the tristate register of the first data pad is found by its net name
+    pad_probe dq_probe (.tristate(dut.\sdram.pads.data_pin[0].tristate ));
+`endif
+
     // open-drain lines
     pullup (mdio);
     pullup (host_irq_n);
