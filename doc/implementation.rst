@@ -261,6 +261,21 @@ its worst path of any clock differs from nextpnr's by more than 0.05 ns.
 tightened period, and the refusal of a run whose net delay was changed or
 whose delay file is missing.
 
+Routing
+-------
+
+``scripts/pnr_seeds.py`` routes with router2 and its timing-driven rip-up
+(``--tmg-ripup``). Router2 alone rips up nets only for congestion, and a
+critical net keeps the detour that congestion gave it. On the full device
+that put 7 ns on a ten-tile hop from the bin store to engine 1. With rip-up, the
+router keeps rerouting the nets of failing arcs once congestion is resolved.
+On the same four placements of ``ec1aab2`` it changed ``dsp_clk`` from 116.9,
+93.7, 100.6 and 111.8 MHz to 114.2, 105.4, 111.3 and 111.3 MHz (seeds 3, 1,
+2 and 4), and link B on seed 3 from 122.6 to 127.1 MHz, so that seed 3 met
+every clock (``runs/2026-12-22-closure``). A seed whose arcs still fail keeps
+the rip-up going until nextpnr stops it at iteration 1,500. Seed 1 took
+2,891 s of routing that way, against 272 s for seed 3.
+
 Floorplan
 ---------
 

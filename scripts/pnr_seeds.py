@@ -30,6 +30,8 @@ def run_seed(args, seed):
                "--report", os.path.join(out, "report.json"), "--detailed-timing-report",
                "--post-route", str(ROUTED_DELAYS),
                "--log", os.path.join(out, "nextpnr.log")]
+    if args.timing_ripup:
+        command.append("--tmg-ripup")
     if args.pre_place:
         command += ["--pre-place", args.pre_place]
     if args.allow_fail:
@@ -173,6 +175,8 @@ def main():
     parser.add_argument("--speed", default="8")
     parser.add_argument("--placer", default="static")
     parser.add_argument("--router", default="router2")
+    parser.add_argument("--timing-ripup", action=argparse.BooleanOptionalAction, default=True,
+                        help="let router2 rip up and reroute critical nets")
     parser.add_argument("--pre-place")
     parser.add_argument("--allow-fail", action="store_true")
     args = parser.parse_args()
