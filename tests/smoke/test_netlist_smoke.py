@@ -152,33 +152,22 @@ def test_block_memory_model_matches_rtl(memory_netlist, tmp_path):
     assert first_difference(got, reference) is None
 
 
-def test_block_memory_check_sees_swapped_halves(memory_netlist, tmp_path):
+# each fault edits one line of the model, which the memory trace must notice
+MODEL_FAULTS = {
+    "swapped_halves": ("wire [17:0] read_a = WIDE ? out_wide[17:0] : out_a;",
+                       "wire [17:0] read_a = WIDE ? out_wide[35:18] : out_a;"),
+    "missing_output_register": ("wire [17:0] result_b = OUTREG_B ? held_b : read_b;",
+                                "wire [17:0] result_b = read_b;"),
+    "wrong_narrow_layout": ("data_bits = {value[16:9], value[7:0]};", "data_bits = value[15:0];"),
+}
+
+
+@pytest.mark.parametrize("fault", MODEL_FAULTS)
+def test_block_memory_check_sees_model_fault(memory_netlist, tmp_path, fault):
     _, verilog, reference = memory_netlist
+    original, planted = MODEL_FAULTS[fault]
     text = (HERE / "DP16KD.v").read_text()
-    wrong = text.replace("wire [17:0] read_a = WIDE ? out_wide[17:0] : out_a;",
-                         "wire [17:0] read_a = WIDE ? out_wide[35:18] : out_a;")
-    assert wrong != text
-    model = tmp_path / "DP16KD.v"
-    model.write_text(wrong)
-    got = netlist_trace(tmp_path / "netlist", verilog, model)
-    assert first_difference(got, reference) is not None
-
-
-def test_block_memory_check_sees_missing_output_register(memory_netlist, tmp_path):
-    _, verilog, reference = memory_netlist
-    text = (HERE / "DP16KD.v").read_text()
-    wrong = text.replace("wire [17:0] result_b = OUTREG_B ? held_b : read_b;", "wire [17:0] result_b = read_b;")
-    assert wrong != text
-    model = tmp_path / "DP16KD.v"
-    model.write_text(wrong)
-    got = netlist_trace(tmp_path / "netlist", verilog, model)
-    assert first_difference(got, reference) is not None
-
-
-def test_block_memory_check_sees_wrong_narrow_layout(memory_netlist, tmp_path):
-    _, verilog, reference = memory_netlist
-    text = (HERE / "DP16KD.v").read_text()
-    wrong = text.replace("data_bits = {value[16:9], value[7:0]};", "data_bits = value[15:0];")
+    wrong = text.replace(original, planted)
     assert wrong != text
     model = tmp_path / "DP16KD.v"
     model.write_text(wrong)
