@@ -33,10 +33,17 @@ module fft_delay #(
 
       localparam ADDRESS_BITS = $clog2(DEPTH);
       localparam SIZE = 1 << ADDRESS_BITS;
-      // distributed RAM reads asynchronously, block RAM adds its own register
-      // and a register in front of its data input
-      localparam BLOCK = DEPTH > 64;
-      localparam READ_AHEAD = BLOCK ? 3 : 1;
+      // Distributed RAM reads asynchronously. A line of one 16-word bank is
+      // read straight into the output register; a line of several banks
+      // registers each bank's word before the bank multiplexer, so that the
+      // RAM cells, which the placer may put apart at the device's LUT use,
+      // are never on the same path as the multiplexer. Lines longer than two
+      // banks go to block RAM, which adds its own output register and a
+      // register in front of its data input.
+      localparam BLOCK = DEPTH > 32;
+      localparam LOW_BITS = (ADDRESS_BITS > 4) ? 4 : ADDRESS_BITS;
+      localparam BANKS = SIZE >> LOW_BITS;
+      localparam READ_AHEAD = BLOCK ? 3 : (BANKS > 1) ? 2 : 1;
       localparam integer READ_START = SIZE - DEPTH + READ_AHEAD;
 
       reg [ADDRESS_BITS-1:0] write_address;
@@ -63,9 +70,6 @@ module fft_delay #(
       // the read address is never the one being written, so the memories
       // need no collision logic
       if (!BLOCK) begin : distributed
-
-        localparam LOW_BITS = (ADDRESS_BITS > 4) ? 4 : ADDRESS_BITS;
-        localparam BANKS = SIZE >> LOW_BITS;
 
         wire [WIDTH-1:0] bank_data [0:BANKS-1];
         reg  [WIDTH-1:0] line_q;
@@ -101,23 +105,36 @@ module fft_delay #(
         end else begin : several
 
           // The bank is chosen by a one-hot register that follows the read
-          // address, so the choice is an AND-OR of two LUT levels.
+          // address a cycle late, in step with the registered bank words, so
+          // the choice is an AND-OR of one or two LUT levels between registers.
           localparam integer FIRST_BANK = READ_START >> LOW_BITS;
 
           reg [BANKS-1:0] bank_hot;
+          reg [BANKS-1:0] bank_hot_q;
+          reg [WIDTH-1:0] bank_q [0:BANKS-1];
           reg [WIDTH-1:0] bank_word;
           integer         choice;
 
           always @(posedge clk)
-            if (rst)
+            if (rst) begin
               bank_hot <= {{(BANKS-1){1'b0}}, 1'b1} << FIRST_BANK;
-            else if (&read_address[LOW_BITS-1:0])
-              bank_hot <= {bank_hot[BANKS-2:0], bank_hot[BANKS-1]};
+              bank_hot_q <= {{(BANKS-1){1'b0}}, 1'b1} << FIRST_BANK;
+            end else begin
+              if (&read_address[LOW_BITS-1:0])
+                bank_hot <= {bank_hot[BANKS-2:0], bank_hot[BANKS-1]};
+              bank_hot_q <= bank_hot;
+            end
+
+          genvar held;
+          for (held = 0; held < BANKS; held = held + 1) begin : hold_words
+            always @(posedge clk)
+              bank_q[held] <= bank_data[held];
+          end
 
           always @(*) begin
             bank_word = {WIDTH{1'b0}};
             for (choice = 0; choice < BANKS; choice = choice + 1)
-              bank_word = bank_word | (bank_data[choice] & {WIDTH{bank_hot[choice]}});
+              bank_word = bank_word | (bank_q[choice] & {WIDTH{bank_hot_q[choice]}});
           end
 
           always @(posedge clk)

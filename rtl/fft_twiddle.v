@@ -66,7 +66,6 @@ module fft_twiddle #(
 
   // table read
   wire [ENTRY_BITS-1:0] table_address = exponent[ENTRY_BITS-1:0];
-  reg  [31:0]   table_read;
   reg  [31:0]   table_q;
   reg  [1:0]    quadrant_1, quadrant_2;
   reg signed [16:0] re_1, im_1, re_2, im_2;
@@ -75,22 +74,42 @@ module fft_twiddle #(
     if (ENTRIES >= 256) begin : block_table
       (* rom_style = "block" *)
       reg [31:0] table_rom [0:ENTRIES-1];
+      reg [31:0] table_read;
       integer k;
       initial
         for (k = 0; k < ENTRIES; k = k + 1)
           table_rom[k] = TABLE[32*k +: 32];
       always @(posedge clk)
         table_read <= table_rom[table_address];
+      always @(posedge clk)
+        table_q <= table_read;
+    end else if (ENTRY_BITS > 5) begin : split_table
+      // A table in LUTs of more than 32 entries is read in two steps, one
+      // 32-entry part for each value of the upper address bits and then the
+      // part chosen after their registers, at the latency of the block table.
+      localparam PARTS = ENTRIES / 32;
+      reg  [32*PARTS-1:0]   part_read;
+      reg  [ENTRY_BITS-6:0] part_select;
+      wire [31:0]           low = {27'd0, table_address[4:0]};
+      integer part;
+      always @(posedge clk) begin
+        for (part = 0; part < PARTS; part = part + 1)
+          part_read[32*part +: 32] <= TABLE[32*(32*part + low) +: 32];
+        part_select <= table_address[ENTRY_BITS-1:5];
+        table_q <= part_read[32*part_select +: 32];
+      end
     end else begin : logic_table
+      reg [31:0] table_read;
       always @(posedge clk)
         table_read <= TABLE[32*table_address +: 32];
+      always @(posedge clk)
+        table_q <= table_read;
     end
   endgenerate
 
   always @(posedge clk) begin
     quadrant_1 <= exponent[INDEX_BITS-1:INDEX_BITS-2];
     quadrant_2 <= quadrant_1;
-    table_q <= table_read;
     re_1 <= in_re;
     im_1 <= in_im;
     re_2 <= re_1;

@@ -64,18 +64,26 @@ module frontend #(
     end
 
   reg [127:0] held;
-  reg [127:0] mixing;
   reg [4:0]   held_tag;
   reg [4:0]   mixing_tag;
+  reg [63:0]  feed_i_words;
+  reg [63:0]  feed_q_words;
 
+  // The four streams of a sample reach the mixer through rotating registers,
+  // so the multiplier inputs come straight from flops. A sample is loaded at
+  // step 3 and moves one stream on at steps 4 to 6.
   always @(posedge link_clk) begin
     if (sample_valid)
       held <= {sample_i, sample_q};
     if (step[0])
       held_tag <= {first12, modulo12};
     if (step[3]) begin
-      mixing     <= held;
-      mixing_tag <= held_tag;
+      feed_i_words <= held[127:64];
+      feed_q_words <= held[63:0];
+      mixing_tag   <= held_tag;
+    end else if (step[4] | step[5] | step[6]) begin
+      feed_i_words <= {feed_i_words[15:0], feed_i_words[63:16]};
+      feed_q_words <= {feed_q_words[15:0], feed_q_words[63:16]};
     end
   end
 
@@ -206,8 +214,8 @@ module frontend #(
 
   reg               mix_valid;
   reg        [6:0]  mix_tag;
-  wire       [15:0] feed_i = mixing[64 + 16*feed_stream +: 16];
-  wire       [15:0] feed_q = mixing[16*feed_stream +: 16];
+  wire       [15:0] feed_i = feed_i_words[15:0];
+  wire       [15:0] feed_q = feed_q_words[15:0];
   // a 16 x 16 product needs only the low 32 bits
   /* verilator lint_off UNUSEDSIGNAL */
   wire       [35:0] product_ic, product_qs, product_qc, product_is;
@@ -694,7 +702,6 @@ module frontend_fir #(
 
   wire [CTRL_WIDTH-1:0] tree_ctrl  = ctrl[CTRL_WIDTH*(CTRL_DEPTH-1) +: CTRL_WIDTH];
   wire                  tree_valid = tree_ctrl[CTRL_WIDTH-1];
-  wire                  tree_first = tree_ctrl[CTRL_WIDTH-2];
   wire                  tree_last  = tree_ctrl[CTRL_WIDTH-3];
   wire [1:0]            tree_phase = tree_ctrl[TAG_WIDTH +: 2];
   wire [TAG_WIDTH-1:0]  tree_tag   = tree_ctrl[TAG_WIDTH-1:0];
@@ -705,8 +712,20 @@ module frontend_fir #(
   reg                        done;
   reg  [TAG_WIDTH-1:0]       done_tag;
   wire [ACC_WIDTH-1:0]       ring_last = ring[ACC_WIDTH*(LANES-1) +: ACC_WIDTH];
-  wire [ACC_WIDTH-1:0]       base      = !tree_first ? slot_sum :
-                                         (tree_phase == 2'd0) ? {ACC_WIDTH{1'b0}} : ring_last;
+
+  // The base of the sum is chosen by flags registered from the control stage
+  // before the tree output, so the adder inputs are one LUT behind flops.
+  wire [CTRL_WIDTH-1:0] early_ctrl = ctrl[CTRL_WIDTH*(CTRL_DEPTH-2) +: CTRL_WIDTH];
+  reg                   use_slot;
+  reg                   use_ring;
+
+  always @(posedge clk) begin
+    use_slot <= !early_ctrl[CTRL_WIDTH-2];
+    use_ring <= early_ctrl[CTRL_WIDTH-2] && (early_ctrl[TAG_WIDTH +: 2] != 2'd0);
+  end
+
+  wire [ACC_WIDTH-1:0]       base      = ({ACC_WIDTH{use_slot}} & slot_sum) |
+                                         ({ACC_WIDTH{use_ring}} & ring_last);
   wire [ACC_WIDTH-1:0]       total     = base + tree_sum;
 
   initial begin

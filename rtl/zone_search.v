@@ -651,6 +651,15 @@ module zone_search #(
   reg  [2:0]  grant;
   integer     g;
 
+  // round-robin drain, one emission a cycle, the queue popped now counted as one shorter
+  wire [7:0] eligible = fifo_nonempty & ~(fifo_last & granted);
+  wire [7:0] upper = eligible & above;
+  wire [7:0] upper_less = upper - 8'd1;
+  wire [7:0] lower_less = eligible - 8'd1;
+  wire       upper_any = (upper != 8'd0);
+  wire [7:0] pick = upper_any ? (upper & ~upper_less) : (eligible & ~lower_less);
+  wire [7:0] pick_above = upper_any ? ~(upper ^ upper_less) : ~(eligible ^ lower_less);
+
   genvar d;
   generate
     for (d = 0; d < 8; d = d + 1) begin : residual
@@ -779,7 +788,15 @@ module zone_search #(
       reg         occupied;
       reg         single;
       reg  [49:0] front;
-      wire        pop = granted[d];
+      // each queue registers its own copy of its grant, beside its RAM
+      reg         pop;
+
+      (* keep *)
+      always @(posedge clk)
+        if (rst || clear)
+          pop <= 1'b0;
+        else
+          pop <= pick[d];
       wire [4:0]  level_next = level + {4'd0, entry_valid} - {4'd0, pop};
       wire [49:0] entry_word = {entry_preamble, best, entry_round, best_engine, best_t, best_count};
 
@@ -852,15 +869,8 @@ module zone_search #(
       stall <= |fifo_stall;
   end
 
-  // round-robin drain, one emission a cycle, the queue popped now counted as one shorter
-  wire [7:0] eligible = fifo_nonempty & ~(fifo_last & granted);
-  wire [7:0] upper = eligible & above;
-  wire [7:0] upper_less = upper - 8'd1;
-  wire [7:0] lower_less = eligible - 8'd1;
-  wire       upper_any = (upper != 8'd0);
-  wire [7:0] pick = upper_any ? (upper & ~upper_less) : (eligible & ~lower_less);
-  wire [7:0] pick_above = upper_any ? ~(upper ^ upper_less) : ~(eligible ^ lower_less);
-
+  // keep holds granted apart from the copies in the queues
+  (* keep *)
   always @(posedge clk) begin
     if (rst || clear) begin
       granted <= 8'd0;
