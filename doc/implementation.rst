@@ -274,7 +274,11 @@ On the same four placements of ``ec1aab2`` it changed ``dsp_clk`` from 116.9,
 2 and 4), and link B on seed 3 from 122.6 to 127.1 MHz, so that seed 3 met
 every clock (``runs/2026-12-22-closure``). A seed whose arcs still fail keeps
 the rip-up going until nextpnr stops it at iteration 1,500. Seed 1 took
-2,891 s of routing that way, against 272 s for seed 3.
+2,891 s of routing that way, against 272 s for seed 3. On two seeds of a
+later tree the rerouted nets pushed others into overuse, which rose again to
+about 41,000 wires, and those runs were stopped. On the placements of
+``4ac3bc0`` the rip-up met seeds 3, 1 and 4, and routing without it met
+seeds 3 and 2.
 
 Floorplan
 ---------
@@ -306,7 +310,7 @@ control and reports        RAM          22                53 to 69
 capture path               RAM          22                40 to 82
 =========================  ===========  ================  ===============
 
-Row 22 holds 50 of its 52 sites. It is packed from both ends, so that the
+Row 22 holds all 52 of its sites at 21 offsets. It is packed from both ends, so that the
 16 memories of the capture path and the three of control form one span
 below the SDRAM pins. With the capture memories left to take free sites
 anywhere in the row, the capture FIFO of group A landed at x = 18 to 22,

@@ -405,11 +405,14 @@ the netlist is missing or older than its sources. On commit ``0f7420e``
 25 minutes (about nine times the RTL run), and a LUT planted inverted in the
 extraction is caught. A LUT inverted in the search's candidate drain is not
 caught, because the case does not test the fairness of the drain, and it is
-kept as an expected failure. From ``ef61f71`` on, the bench reads three
-points inside the design (the reset pulses of the register file, the
-``USRMCLK`` output and the direction of the SDRAM pads) that synthesis
-flattens away, so the smoke test does not build on the netlist of later
-commits and fails.
+kept as an expected failure. Under the define ``NETLIST_SMOKE`` the bench
+probes the SDRAM data pad by its netlist name and leaves out the probes of
+design internals that synthesis flattens. ``tests/smoke/DP16KD.v`` holds
+each port's word in an output register when ``REGMODE`` is ``OUTREG``, as
+the profile memories use it, and ``tests/smoke/tb_memory_shapes.sv`` checks
+that shape and fails on a model without the register. On the tree of
+``65d3a53`` with this bench, ``make smoke`` gave 12 passed and the drain
+fault as its expected failure, in 1 hour 33 minutes.
 
 Results
 -------

@@ -59,7 +59,7 @@ Every synthesis stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures are from commit `77c33c7` unless a run record names another.
+Figures are from commit `4ac3bc0` unless a line or run record names another.
 
 ### Met
 
@@ -70,48 +70,48 @@ Figures are from commit `77c33c7` unless a run record names another.
   over RGMII, Ethernet receive with its counters, the MDIO master, the SDRAM
   controller with capture and readout, and the flash update bridge.
   `OFFSETS = 23` elaborates and runs in the top-level testbench.
-- Top-level testbench: all 20 cases pass on `0f7420e`, on the tree that was
-  routed for the figures below, and in CI on `77c33c7`. Every report equals
-  the model, every readout datagram that is not flagged equals the model's
+- Timing at 21 offsets: `make pnr` meets every clock, setup and hold as
+  nextpnr-ecp5 0.11.1 analyses them after routing, on the committed seed 3
+  and on seeds 1 and 4 (`runs/2026-12-22-closure/`). `dsp_clk` is 119.02,
+  117.37 and 116.82 MHz against 112.5; the link clocks 126.3 to 141.4
+  against 122.88; `sdram_clk` 112.4 to 126.8 against 100; `eth_tx_clk` 139.4
+  to 151.2 and `eth_rx_clk` 145.3 to 180.0 against 125. Seed 2 misses
+  link A by 0.09 ns (121.57 MHz).
+- Top-level testbench: `make top` (the 20 cases with their checks, 41
+  tests) passes on `6852e74`, whose RTL differs from `4ac3bc0` only in how
+  the delay line's bank registers are written. Every report equals the
+  model, every readout datagram that is not flagged equals the model's
   decimated samples, ARP replies match the specification byte for byte, and
-  the SDRAM, MDIO PHY and flash models report no error. Report latency is at
-  most 1.16 ms against 2 ms.
-- Full-length runs: 20 ms of full load at 23 offsets with readout at its cap
-  (`make long`, `runs/2026-12-21-long-full-load.md`): 20 reports within
-  1.16 ms, 96 transforms per millisecond on the busiest engine of 110, no
-  occasion dropped, 960 datagrams equal to the model. Capture and readout
-  over one ring wrap, 853 ms (`make rate-sdram`,
-  `runs/2026-12-21-sdram-rate.md`): capture 81.92 MB/s, readout reads
-  49.7 MB/s, refresh 3.6 MB/s, worst capture FIFO fill 132 of 1,024, no
-  SDRAM model error, 41,280 datagrams equal.
+  the SDRAM, MDIO PHY and flash models report no error. The unit
+  testbenches (352 tests) pass on the tree before the delay line change.
+- Hold is read from nextpnr's own analysis after routing and is seen to fail
+  on a design built to break it (`tests/test_hold_check.py`).
+- Clock crossings: `make crossings` finds 0 errors on the whole netlist, and
+  the routed delays of all 1,798 crossing bits pass on seed 3, the PLL lock
+  inputs under the static level rule and the SDRAM read data and flash data
+  in as timed interfaces.
+- Out of context, every unit meets a third above its clock on seeds 1 to 3
+  (`runs/2026-12-22-units-out-of-context.md`); the capture path, the SDRAM
+  controller, the receive units, the MDIO master and the flash bridge are
+  timed by their own scripts on earlier commits (figures in `doc/impl/`).
+- Capture and readout over one ring wrap, 853 ms, on the capture RTL of
+  `ec1aab2`, unchanged through `4ac3bc0` (`make rate-sdram`,
+  `runs/2026-12-21-sdram-rate.md`): verdict pass, capture 81.92 MB/s,
+  readout reads 49.74 MB/s, refresh 3.59 MB/s, 135.3 of 280 MB/s, worst
+  capture FIFO fill 116 of 1,024, no SDRAM model error, 41,280 datagrams
+  equal.
+- Full load for 20 ms at 23 offsets with readout at its cap (`make long`,
+  `runs/2026-12-21-long-full-load.md`, on an earlier commit): 20 reports
+  within 1.16 ms, 96 transforms per millisecond on the busiest engine of
+  110, no occasion dropped, 960 datagrams equal to the model.
 - Detection loss of the bit-exact model against the floating-point model:
   0.04 dB, upper 95% bound 0.12 dB, limit 0.5 dB
   (`runs/2026-12-21-loss-run.md`).
 - Pin plan: 127 balls, checked bank by bank against the Trellis database.
   nextpnr accepts every constraint (`doc/pins.rst`).
-- Every clock but `dsp_clk` meets its target on all four seeds of the whole
-  device (`sdram_clk` 120.4 to 140.1 MHz against 100, `eth_tx_clk` 128.7 to
-  148.6 and `eth_rx_clk` 133.0 to 152.8 against 125, links 125.4 to 145.1
-  against 122.88; `runs/2026-12-21-whole-device/`).
-- Hold is read from nextpnr's own analysis after routing and is seen to fail
-  on a design built to break it (`tests/test_hold_check.py`). Without the new
-  units, seeds 3 and 2 of `271d459` met setup and hold
-  (`runs/2026-12-21-hold-and-crossing-delays.md`).
-- Clock crossings: `make crossings` finds 0 errors on the whole netlist, and
-  the routed delays of all 1,798 crossing bits pass on seed 3, the PLL lock
-  inputs under the static level rule and the SDRAM read data and flash data
-  in as timed interfaces.
-- Out of context, every unit meets a third above its clock on three seeds:
-  window rings, search array and control at 150 MHz
-  (`runs/2026-12-21-units-150mhz.md`), the capture path (`dsp_clk`,
-  `sdram_clk` and `eth_tx_clk` sides), the SDRAM controller, the receive
-  units, the MDIO master, `eth_tx` and the flash bridge (figures in
-  `doc/impl/` and the unit folders' scripts).
 - The flash image is built from the design's own bitstreams by
   `make flash-image` and checked by `scripts/check_flash_image.py`; the
-  checker fails on broken images in CI. The whole design's routed seed 3
-  packs with `ecppack` (2,266,153 bytes, 1,706,477 compressed); it misses
-  `dsp_clk` and is not a release bitstream.
+  checker fails on broken images in CI.
 - Planted faults: rows 4 to 6 of `tests/mutants.csv` were drawn in the SDRAM
   controller, the flash bridge and the readout reader, and each is caught.
 - Line coverage of `rtl/` by the 20 top-level cases: 97.2% of 5,480 lines
@@ -123,35 +123,31 @@ Figures are from commit `77c33c7` unless a run record names another.
 
 ### Open
 
-- `dsp_clk` misses on every seed of the whole device: 103.3, 97.3, 99.0 and
-  85.7 MHz against 112.5. The control of ring group B is placed far from its
-  memories on three seeds (`runs/2026-12-21-whole-device/`). Hold is
-  therefore undecided by `make pnr`; seed 3 run with `--allow-fail` shows no
-  hold violation on any clock. Timing is not signed off.
-- 23 offsets were not routed again with the new units.
+- 23 offsets are not closed: no seed of the run on the tree of
+  `65d3a53` met every clock (`dsp_clk` 105.2 to 115.6 MHz, link A 114.9 to
+  122.0, link B 117.2 to 120.8; `runs/2026-12-22-closure/`).
+- Seed 2 of `4ac3bc0` misses link A by 0.09 ns in the front end's third
+  decimation stage.
 - The RGMII receive budget does not close with the PHY's internal delay
   alone (hold -0.1 to -1.6 ns on the assumed clock insertion); the
   implementation document gives two arrangements that close on paper.
-- The netlist smoke test passes on `0f7420e` (`a_preambles`, both reports
-  equal to the model), but the bench of later commits reads design internals
-  that synthesis flattens, so `make smoke` fails to build at this commit.
 
 ### Known issues
 
 | Item | Reason |
 | --- | --- |
-| `dsp_clk` on the whole device | Three attempts with every unit (free and packed row 22, then the capture path, flash bridge, rings, search and control cut to short paths) give 103.3 MHz at best. The ring start logic of group B is placed 40 to 100 columns from its memories, and the static placer did not legalise a region for it. |
+| Timing at 23 offsets | The last run at 23 offsets, on the tree of `65d3a53` without the timing-driven rip-up, met no seed (`dsp_clk` 105.2 to 115.6 MHz, link A 114.9 to 122.0, link B 117.2 to 120.8). The tree of run 6 at 23 offsets gave `dsp_clk` 107.8 MHz on seed 1, and the router did not converge on its other seeds. On `4ac3bc0` the floorplan does not fit at 23 offsets: row 22 would need 54 block RAM sites of its 52, and `make pnr OFFSETS=23` stops in `flow/floorplan.py`. |
+| Link A on seed 2 | Seed 2 of `4ac3bc0` misses link A by 0.09 ns (121.57 MHz) in the third decimation stage of front end A; seeds 3, 1 and 4 meet every clock. |
+| Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On a placement that cannot meet `dsp_clk` it did not converge (two seeds of run 6, overuse rising to about 41,000) or ran to its 1,500-iteration limit (seed 1 of run 4r, 2,891 s). |
 | Hold model | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its hold check includes no clock skew. No separate skew analysis exists. |
-| Capture priority | The independent capture bench and the rate run find readout bursts taken while a capture row waits (782 times in 853 ms). No row waited past the 1,049-cycle bound and no FIFO filled. Seven scenarios of `tests/unit/test_capture.py` are expected failures for it. |
-| Readout request during a readout | At the capture unit a request made while a readout runs is queued and sent later. The register file refuses such a request, so it cannot arise through the register port. |
-| Freeze release | Releasing the freeze during a readout resumes capture only with the next request, where the interface says at once. |
 | Block number wrap | Block 0 after block 0xFFFFFFFF (49.7 days) is read back flagged although it was captured whole. |
 | RGMII receive timing | See Open. The clock insertion and the register window are assumed figures; no tool times the pad-to-register path. |
 | SDRAM read capture | The ECP5 I/O figures in the derivation come from the Trellis timing database, not from the data sheet, and must be compared with it. |
 | Flash fallback | The golden fallback of the configuration engine is described from the vendor's guides and was not exercised; it needs a board. |
-| LUT counts above the customer's table | One engine takes about 6,700 LUTs against 5,200, the extraction unit about 7,000 against 6,500, the search about 7,100 against 4,500, the control block about 6,300 against 1,800, and the capture path about 3,400 with the SDRAM controller about 300 against 1,800. The design was neither padded nor cut to match. |
-| Block RAM | The capture path uses 16 DP16KD (capture FIFOs, row buffers, tags, reorder buffer, readout FIFO) against 4 in the table; the device uses 146 of 208. |
-| Extraction EBR | The 2,048-point core uses 7 EBR where the plan left 6 beside the 40 ring EBR. |
+| LUT counts above the customer's table | Out of context on `4ac3bc0`, counting carry cells as two sites and distributed RAM as six: one engine takes 6,161 LUT sites against 5,200, the extraction with rings and bin store about 7,600 against 6,500, the search array 7,737 against 4,500 and the control block 6,239 against 1,800; the capture path took about 3,400 with the SDRAM controller about 300 against 1,800 on `77c33c7`. The whole device takes 69,394 of 83,640 LUT sites. The design was neither padded nor cut to match. |
+| Block RAM | The capture path uses 16 DP16KD (capture FIFOs, row buffers, tags, reorder buffer, readout FIFO) against 4 in the table; the device uses 151 of 208, and row 22 of the floorplan is full at 21 offsets. |
+| Extraction EBR | The 2,048-point core uses 8 EBR (its 63-word delay line among them) where the plan left 6 beside the 40 ring EBR. |
+| Netlist smoke coverage | A LUT inverted in the round-robin drain of the search's candidate queues is not caught by the smoke case, which does not test the drain's fairness; it is an expected failure of `make smoke`. The smoke test was last run on the tree of `65d3a53`. |
 | Loss run coverage | The reference configuration uses `Ncs = 0` with two enabled preambles and 2 repetitions. Other repetition counts and small zones were not run. |
 | Alias separation | A preamble can alias onto a disabled zone through the whole-bin shift. The host must keep the aliases of enabled preambles apart (specification, Search). |
 | Record check coverage | A fault that makes the record check look one occasion back instead of four passes the control tests, which use a sequence of length 1. |

@@ -35,6 +35,27 @@ the capture FIFO fill. A first version of the bench counted payload against
 a 1,472-byte bucket and failed on the bucket too; that rule was replaced in
 the specification before the figures above were judged.
 
-Not run: the same wrap on the capture RTL after its timing changes, and a
-contention check on `sdram_dq` (the two-state copy of the model in this run
-drives no line).
+Not run: a contention check on `sdram_dq` (the two-state copy of the model
+in this run drives no line).
+
+## Run on the capture RTL of ec1aab2
+
+After the capture path held readout bursts off while a row waits, refused a
+readout request during a readout and took the freeze as a synchronized
+level, `make rate-sdram` ran the same 853 ms wrap on the capture, SDRAM and
+readout RTL of commit `ec1aab2` (unchanged through `4ac3bc0`), in 1,318 s:
+
+| Figure | Result |
+| --- | --- |
+| Verdict | pass, no problem found |
+| Capture written | 81.922 MB/s |
+| SDRAM reads of readout | 49.741 MB/s |
+| Readout payload on the wire | 50.785 MB/s |
+| Auto refresh | 3.589 MB/s of bus time |
+| Capture, readout and refresh | 135.253 MB/s against 280 MB/s allowed |
+| Worst capture FIFO fill | 116 of 1,024 entries |
+| Worst wait of a capture row | 6.716 us |
+| Datagrams | 41,440, of which 41,280 compared equal and 160 flagged near the ring edge |
+
+No readout burst was taken while a capture row waited, so the priority rule
+that failed above now holds over the whole wrap.
