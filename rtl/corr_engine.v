@@ -434,7 +434,13 @@ module corr_engine #(
   wire [9:0]         fft_out_index;
   wire               fft_out_last;
 
-  fft_r22sdf #(.LOG2N(10), .INVERSE(1), .SCALE(CORR_SCALE)) transform (
+  // At 21 offsets the 63-word delay line of the transform is a block RAM.
+  // At 23 offsets the four added profile memories take those block RAM
+  // sites of the floorplan's row 22, and the line stays in distributed RAM
+  // with registered banks.
+  localparam LINE_BLOCK_ABOVE = (OFFSETS > 21) ? 64 : 32;
+
+  fft_r22sdf #(.LOG2N(10), .INVERSE(1), .SCALE(CORR_SCALE), .BLOCK_ABOVE(LINE_BLOCK_ABOVE)) transform (
     .clk(clk),
     .rst(rst),
     .in_valid(fft_in_valid),

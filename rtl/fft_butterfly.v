@@ -2,7 +2,8 @@ module fft_butterfly #(
   parameter DEPTH = 1,
   parameter ROTATE = 0,
   parameter INVERSE = 0,
-  parameter SCALE = 0
+  parameter SCALE = 0,
+  parameter BLOCK_ABOVE = 32
 ) (
   input  wire               clk,
   input  wire               rst,
@@ -170,7 +171,7 @@ module fft_butterfly #(
       wire [34:0]       line_out;
       wire              primed;
 
-      fft_delay #(.DEPTH(DEPTH - 1), .WIDTH(35)) line (
+      fft_delay #(.DEPTH(DEPTH - 1), .WIDTH(35), .BLOCK_ABOVE(BLOCK_ABOVE)) line (
         .clk(clk),
         .rst(rst),
         .in_data(line_in),

@@ -1,6 +1,8 @@
 module fft_delay #(
   parameter DEPTH = 1,
-  parameter WIDTH = 35
+  parameter WIDTH = 35,
+  // lines longer than this many words go to block RAM
+  parameter BLOCK_ABOVE = 32
 ) (
   input  wire             clk,
   input  wire             rst,
@@ -37,10 +39,10 @@ module fft_delay #(
       // read straight into the output register; a line of several banks
       // registers each bank's word before the bank multiplexer, so that the
       // RAM cells, which the placer may put apart at the device's LUT use,
-      // are never on the same path as the multiplexer. Lines longer than two
-      // banks go to block RAM, which adds its own output register and a
-      // register in front of its data input.
-      localparam BLOCK = DEPTH > 32;
+      // are never on the same path as the multiplexer. Lines longer than
+      // BLOCK_ABOVE words go to block RAM, which adds its own output
+      // register and a register in front of its data input.
+      localparam BLOCK = DEPTH > BLOCK_ABOVE;
       localparam LOW_BITS = (ADDRESS_BITS > 4) ? 4 : ADDRESS_BITS;
       localparam BANKS = SIZE >> LOW_BITS;
       localparam READ_AHEAD = BLOCK ? 3 : (BANKS > 1) ? 2 : 1;

@@ -1,7 +1,9 @@
 module fft_r22sdf #(
   parameter LOG2N = 10,
   parameter INVERSE = 0,
-  parameter [LOG2N-1:0] SCALE = 0
+  parameter [LOG2N-1:0] SCALE = 0,
+  // delay lines longer than this many words go to block RAM
+  parameter BLOCK_ABOVE = 32
 ) (
   input  wire               clk,
   input  wire               rst,
@@ -46,7 +48,8 @@ module fft_r22sdf #(
         .DEPTH(DEPTH),
         .ROTATE(ROTATE ? 1 : 0),
         .INVERSE(INVERSE),
-        .SCALE(SCALE[level] ? 1 : 0)
+        .SCALE(SCALE[level] ? 1 : 0),
+        .BLOCK_ABOVE(BLOCK_ABOVE)
       ) butterfly (
         .clk(clk),
         .rst(rst),

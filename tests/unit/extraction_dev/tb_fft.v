@@ -6,6 +6,7 @@ module tb_fft;
   parameter INVERSE = 0;
   parameter [LOG2N-1:0] SCALE = 0;
   parameter FRAMES = 4;
+  parameter BLOCK_ABOVE = 32;
 
   localparam N = 1 << LOG2N;
   localparam TIMEOUT = 64 * N;
@@ -23,7 +24,7 @@ module tb_fft;
 
   always #1 clk = ~clk;
 
-  fft_r22sdf #(.LOG2N(LOG2N), .INVERSE(INVERSE), .SCALE(SCALE)) dut (
+  fft_r22sdf #(.LOG2N(LOG2N), .INVERSE(INVERSE), .SCALE(SCALE), .BLOCK_ABOVE(BLOCK_ABOVE)) dut (
     .clk(clk),
     .rst(rst),
     .in_valid(in_valid),

@@ -71,7 +71,7 @@ def make_frames(log2n, seed):
     return frames
 
 
-def run(log2n, inverse, scale, seed, name):
+def run(log2n, inverse, scale, seed, name, block_above=32):
     directory = BUILD / name
     frames = make_frames(log2n, seed)
     write_vectors(directory, frames, log2n, inverse, scale)
@@ -82,6 +82,7 @@ def run(log2n, inverse, scale, seed, name):
          "-P", "tb_fft.INVERSE=%d" % inverse,
          "-P", "tb_fft.SCALE=%d" % scale,
          "-P", "tb_fft.FRAMES=%d" % len(frames),
+         "-P", "tb_fft.BLOCK_ABOVE=%d" % block_above,
          str(BENCH)] + [str(s) for s in SOURCES],
         check=True)
     result = subprocess.run(["vvp", "-n", str(binary), "+vectors=%s" % directory],
@@ -101,11 +102,19 @@ CASES = [
     (10, 0, 0b1001101100, 8),
 ]
 
+# The engines at 23 offsets keep their 63-word delay line in distributed RAM
+# with registered banks (BLOCK_ABOVE = 64); every other core puts lines
+# longer than 32 words in block RAM.
+LINE_CASES = [case + (32,) for case in CASES] + [
+    (10, 1, 0b0101010101, 9, 64),
+    (10, 1, 0b0000000000, 10, 64),
+]
 
-@pytest.mark.parametrize("log2n,inverse,scale,seed", CASES)
-def test_fft(log2n, inverse, scale, seed):
-    name = "n%d_%s_%s" % (log2n, "inv" if inverse else "fwd", format(scale, "0%db" % log2n))
-    result = run(log2n, inverse, scale, seed, name)
+
+@pytest.mark.parametrize("log2n,inverse,scale,seed,block_above", LINE_CASES)
+def test_fft(log2n, inverse, scale, seed, block_above):
+    name = "n%d_%s_%s_b%d" % (log2n, "inv" if inverse else "fwd", format(scale, "0%db" % log2n), block_above)
+    result = run(log2n, inverse, scale, seed, name, block_above)
     lines = result.stdout.splitlines()
     assert result.returncode == 0, "\n".join(lines[-30:])
     assert "PASS" in lines, "\n".join(lines[-30:])
