@@ -310,16 +310,20 @@ control and reports        RAM          22                53 to 69
 capture path               RAM          22                40 to 82
 =========================  ===========  ================  ===============
 
-Row 22 holds all 52 of its sites at 21 offsets. It is packed from both ends, so that the
+Row 22 holds all 52 of its sites. It is packed from both ends, so that the
 16 memories of the capture path and the three of control form one span
-below the SDRAM pins. With the capture memories left to take free sites
+below the SDRAM pins. At 21 offsets each engine's transform takes six
+memories, its 63-word delay line among them. At 23 offsets the profile
+banks of engines 1 and 2 take one more memory each, and the engines keep
+that delay line in distributed RAM with registered banks (``corr_engine``,
+``LINE_BLOCK_ABOVE``), so that the row holds 52 again. With the capture memories left to take free sites
 anywhere in the row, the capture FIFO of group A landed at x = 18 to 22,
 60 columns from its writer, and the routed ``sdram_clk`` missed on three
 seeds of four.
 
 Each unit fills its span from the middle outwards. A span with too few free
-sites, which happens to the profile memories of engine 0 at 23 offsets
-(12 in a span of 11 free sites), takes the nearest free sites of its row
+sites, which happens to several profile banks, to engine 1 and to the
+capture path, takes the nearest free sites of its row
 toward the middle of the die. Link A enters on the left edge and link B on
 the right, so each front end keeps its multipliers and RAM at its own edge. The profile memories of
 engines 0 and 3 share row 70 with their engines and the bin store, so that

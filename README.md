@@ -59,7 +59,8 @@ Every synthesis stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures are from commit `4ac3bc0` unless a line or run record names another.
+Figures are from commit `94098c1` unless a line or run record names another.
+At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
 
 ### Met
 
@@ -77,17 +78,20 @@ Figures are from commit `4ac3bc0` unless a line or run record names another.
   against 122.88; `sdram_clk` 112.4 to 126.8 against 100; `eth_tx_clk` 139.4
   to 151.2 and `eth_rx_clk` 145.3 to 180.0 against 125. Seed 2 misses
   link A by 0.09 ns (121.57 MHz).
+- Timing at 23 offsets: `make pnr OFFSETS=23` meets every clock, setup and
+  hold, on all four seeds: `dsp_clk` 113.17 to 117.50 MHz, the link clocks
+  123.24 to 140.29, `sdram_clk` 105.32 to 134.08, `eth_tx_clk` 144.93 to
+  155.04 and `eth_rx_clk` 141.02 to 170.30 (`runs/2026-12-22-closure/`).
 - Top-level testbench: `make top` (the 20 cases with their checks, 41
-  tests) passes on `6852e74`, whose RTL differs from `4ac3bc0` only in how
-  the delay line's bank registers are written. Every report equals the
-  model, every readout datagram that is not flagged equals the model's
-  decimated samples, ARP replies match the specification byte for byte, and
-  the SDRAM, MDIO PHY and flash models report no error. The unit
-  testbenches (352 tests) pass on the tree before the delay line change.
+  tests) passes. Every report equals the model, every readout datagram that
+  is not flagged equals the model's decimated samples, ARP replies match the
+  specification byte for byte, and the SDRAM, MDIO PHY and flash models
+  report no error. The unit testbenches pass (`make unit`, 354 tests).
 - Hold is read from nextpnr's own analysis after routing and is seen to fail
   on a design built to break it (`tests/test_hold_check.py`).
 - Clock crossings: `make crossings` finds 0 errors on the whole netlist, and
-  the routed delays of all 1,798 crossing bits pass on seed 3, the PLL lock
+  the routed delays of all 1,798 crossing bits pass on seed 3 at 21 and at
+  23 offsets, the PLL lock
   inputs under the static level rule and the SDRAM read data and flash data
   in as timed interfaces.
 - Out of context, every unit meets a third above its clock on seeds 1 to 3
@@ -123,9 +127,6 @@ Figures are from commit `4ac3bc0` unless a line or run record names another.
 
 ### Open
 
-- 23 offsets are not closed: no seed of the run on the tree of
-  `65d3a53` met every clock (`dsp_clk` 105.2 to 115.6 MHz, link A 114.9 to
-  122.0, link B 117.2 to 120.8; `runs/2026-12-22-closure/`).
 - Seed 2 of `4ac3bc0` misses link A by 0.09 ns in the front end's third
   decimation stage.
 - The RGMII receive budget does not close with the PHY's internal delay
@@ -136,7 +137,7 @@ Figures are from commit `4ac3bc0` unless a line or run record names another.
 
 | Item | Reason |
 | --- | --- |
-| Timing at 23 offsets | The last run at 23 offsets, on the tree of `65d3a53` without the timing-driven rip-up, met no seed (`dsp_clk` 105.2 to 115.6 MHz, link A 114.9 to 122.0, link B 117.2 to 120.8). The tree of run 6 at 23 offsets gave `dsp_clk` 107.8 MHz on seed 1, and the router did not converge on its other seeds. On `4ac3bc0` the floorplan does not fit at 23 offsets: row 22 would need 54 block RAM sites of its 52, and `make pnr OFFSETS=23` stops in `flow/floorplan.py`. |
+| Margins at 23 offsets | Every seed meets, but by 52 to 377 ps on `dsp_clk` and by 20 ps on link B of seed 1. Any change to the design moves every placement, so these margins hold only for the netlist that was routed. |
 | Link A on seed 2 | Seed 2 of `4ac3bc0` misses link A by 0.09 ns (121.57 MHz) in the third decimation stage of front end A; seeds 3, 1 and 4 meet every clock. |
 | Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On a placement that cannot meet `dsp_clk` it did not converge (two seeds of run 6, overuse rising to about 41,000) or ran to its 1,500-iteration limit (seed 1 of run 4r, 2,891 s). |
 | Hold model | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its hold check includes no clock skew. No separate skew analysis exists. |

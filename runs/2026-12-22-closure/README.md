@@ -1,4 +1,4 @@
-# Whole device at 21 offsets: every clock on seeds 3, 1 and 4
+# Whole device: every clock at 21 offsets on seeds 3, 1 and 4, and at 23 offsets on all four
 
 Commit `77c33c7` missed `dsp_clk` on all four seeds of the whole device
 (103.3, 97.3, 99.0 and 85.7 MHz on seeds 3, 1, 2 and 4,
@@ -158,8 +158,8 @@ colour per unit and per engine (legend in the `.legend.txt` beside it).
 
 ## 23 offsets
 
-`OFFSETS=23` was routed on the tree of run 3 with the SPI rise detector
-back on its third flop, before the rip-up was used:
+The first 23-offset runs were made on the tree of run 3 with the SPI rise
+detector back on its third flop, before the rip-up was used:
 
 | Seed | `dsp_clk` | link A | link B | others |
 | --- | --- | --- | --- | --- |
@@ -168,13 +168,53 @@ back on its third flop, before the rip-up was used:
 | 2 | 113.49 | 114.88 | met | met |
 | 4 | 114.84 | met | 117.16 | met |
 
-No seed meets every clock at 23 offsets. The link misses are front-end
-paths of the kind that run 5 registered; the run 6 tree at 23 offsets is
-in the section above.
+The tree of run 6 at 23 offsets gave `dsp_clk` 107.79 MHz on seed 1 with
+every other clock met, and the router did not converge on seeds 2, 3 and 4.
+
+With the 63-word lines of run 7 in block RAM, the floorplan no longer fits
+at 23 offsets: the profile banks of engines 1 and 2 grow to 12 and 11
+memories, and row 22 would need 54 of its 52 sites, so `flow/floorplan.py`
+stops. Commit `94098c1` keeps the engines' 63-word line in distributed RAM
+with registered banks at 23 offsets (the extraction keeps its block RAM), so
+that row 22 holds 52 again. The logic at 21 offsets is unchanged; its
+netlist has the same cells and connections as that of `4ac3bc0` and
+differs only in the names of a few hundred nets that carry source line
+numbers. `make pnr` on `94098c1` gave the figures of run 7 on all four
+seeds at 21 offsets again, to the hundredth of a MHz.
+
+Run 8, `make pnr OFFSETS=23` on `94098c1`: synthesis gives 70,850 of 83,640
+LUT sites (84%), 151 DP16KD and 109 MULT18X18D. Every seed meets every
+clock, setup and hold:
+
+| Seed | `dsp_clk` | link A | link B | `sdram_clk` | `eth_tx_clk` | `eth_rx_clk` |
+| --- | --- | --- | --- | --- | --- | --- |
+| 3 | 115.17 | 134.10 | 127.75 | 128.98 | 146.37 | 157.23 |
+| 1 | 117.50 | 140.29 | 123.24 | 134.08 | 144.93 | 169.32 |
+| 2 | 114.23 | 136.30 | 126.42 | 105.32 | 148.68 | 170.30 |
+| 4 | 113.17 | 127.73 | 135.54 | 128.09 | 155.04 | 141.02 |
+
+    pnr: setup and hold met on the committed seed and at least one other
+
+The worst `dsp_clk` endpoints of `make endpoints`:
+
+    seed 3  8.683 ns  engine 3 end FIFO write enable (distributed RAM)
+    seed 1  8.511 ns  search.search.residual[4].best clock enable
+    seed 2  8.754 ns  bin_memory.memory[4].im_cells -> a_q
+    seed 4  8.836 ns  registers.field_mask, then extract.ring_sample reset (8.662 ns)
+
+The margins are smaller than at 21 offsets (52 ps on seed 4), and the
+paths are again spread over unrelated units. Link B on seed 1 (123.24 MHz)
+is within 20 ps of its period at the front end's match register.
+`make crossing-delays OFFSETS=23` on seed 3 passes all 1,798 crossing bits
+(`make crossings` 0 errors).
+
+![placement at 23 offsets](placement-94098c1-23-seed3.png)
+
+Placement of run 8, seed 3.
 
 ## Not checked
 
-The crossing delays were read on run 4r and run 7, seed 3 only: all 1,798
-crossing bits pass on both, the PLL lock inputs under the static level rule.
+The crossing delays were read on seed 3 of runs 4r, 7 and 8 only: all 1,798
+crossing bits pass on each, the PLL lock inputs under the static level rule.
 Hold was decided only on the seeds whose setup was met, because nextpnr
 exits 1 on a setup failure before it prints a clean hold result.
