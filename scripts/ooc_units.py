@@ -99,6 +99,9 @@ def units(rtl, tests):
         unit("extraction", "`extraction` with its core", "extraction", ["extraction.v"] + FFT, dsp, order=3),
         unit("corr_engine", "`corr_engine` (engine 0, 21 offsets)", "corr_engine",
              ["corr_engine.v", "root_gen.v"] + FFT, dsp, order=4),
+        # at 23 offsets the 63-word delay line of the transform is distributed RAM
+        unit("corr_engine_23", "`corr_engine` (engine 0, 23 offsets)", "corr_engine",
+             ["corr_engine.v", "root_gen.v"] + FFT, dsp, params={"OFFSETS": 23}, order=4),
         unit("frontend", "`frontend`", "frontend", ["frontend.v", "multiplier.v"] + CROSSING,
              {"link_clk": LINK_MHZ, "dsp_clk": DSP_MHZ}, order=2),
         unit("link_group", "link group on its pins", "link_group_timing", LINK_GROUP,

@@ -1,4 +1,4 @@
-# Every unit alone on commit 4ac3bc0
+# Every unit alone on commits 4ac3bc0 and 94098c1
 
 `make ooc` (`scripts/ooc_units.py`, 3 jobs, 15.0 minutes) timed every unit
 of commit `4ac3bc0` alone with `nextpnr-ecp5 --out-of-context` on seeds 1
@@ -15,6 +15,7 @@ the frozen pins. Every unit meets its target on every seed.
 | `fft_r22sdf` 1,024 inverse | `clk` | 150 | 192.6 | 192.5 | 190.8 | 2,630 | 4,844 | 4,219 | 5 | 12 |
 | `extraction` with its core | `clk` | 150 | 176.3 | 182.1 | 166.6 | 2,662 | 5,540 | 4,913 | 8 | 15 |
 | `corr_engine` (engine 0, 21 offsets) | `clk` | 150 | 187.6 | 180.7 | 189.3 | 3,325 | 6,161 | 5,388 | 6 | 17 |
+| `corr_engine` (engine 0, 23 offsets), on `94098c1` | `clk` | 150 | 190.0 | 180.0 | 181.5 | 3,440 | 6,490 | 5,515 | 5 | 17 |
 | `frontend` | `link_clk` | 164 | 191.9 | 194.8 | 195.7 | 1,462 | 3,750 | 3,634 | 1 | 13 |
 |  | `dsp_clk` | 150 | 286.0 | 280.0 | 284.7 |  |  |  |  |  |
 | link group on its pins | `link_clk` | 164 | 174.1 | 175.9 | 182.6 | 2,164 | 4,676 | 5,245 | 1 | 13 |
@@ -45,6 +46,12 @@ rings on seed 3 (151.1 MHz) and the search array at 21 offsets on seed 1
 (156.4 MHz); both were 134.7 and 143.3 MHz before the changes of
 `runs/2026-12-21-units-150mhz.md`. The transform cores gained one DP16KD
 each for the 63-word delay line.
+
+Commit `94098c1` keeps the engine's 63-word delay line in distributed RAM
+with registered banks at 23 offsets. The engine was timed on that commit at
+both grids (`scripts/ooc_units.py --units corr_engine corr_engine_23`, 1.8
+minutes): at 21 offsets it gave the figures of the table to the tenth of a
+MHz, and at 23 offsets the row added above.
 
 The SDRAM controller, the capture path, Ethernet receive, the MDIO master
 and the flash bridge are timed by their own unit scripts (figures in
