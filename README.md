@@ -105,9 +105,9 @@ At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
   capture FIFO fill 116 of 1,024, no SDRAM model error, 41,280 datagrams
   equal.
 - Full load for 20 ms at 23 offsets with readout at its cap (`make long`,
-  `runs/2026-12-21-long-full-load.md`, on an earlier commit): 20 reports
-  within 1.16 ms, 96 transforms per millisecond on the busiest engine of
-  110, no occasion dropped, 960 datagrams equal to the model.
+  `runs/2026-12-21-long-full-load.md`, on `c981996`): 20 reports equal to
+  the model within 1.162 ms, 96 transforms per millisecond on the busiest
+  engine of 110, no occasion dropped, 960 datagrams equal to the model.
 - Detection loss of the bit-exact model against the floating-point model:
   0.04 dB, upper 95% bound 0.12 dB, limit 0.5 dB
   (`runs/2026-12-21-loss-run.md`).

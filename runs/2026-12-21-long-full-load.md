@@ -23,3 +23,14 @@ polls `READOUT_STATE` for at most 6 ms before it writes the next request, and
 twelve blocks take 19.7 ms at the cap, so the poll timed out at 9.5 ms
 although every report and datagram was correct. The case was split into
 four requests of three blocks.
+
+## Run on commit c981996
+
+`make long` on commit `c981996`, whose engines keep the 63-word transform
+delay line in distributed RAM with registered banks at 23 offsets, in 382 s:
+20 of 20 reports equal to the model, worst latency 1.162 ms, busiest engine
+96 transforms in one millisecond (totals 1,933, 1,932, 1,761 and 1,760),
+`DROPPED` unchanged, 960 datagrams equal to the model and none flagged,
+50.2 MB/s of SDRAM reads and 50.9 MB/s of payload, SDRAM model 3,066
+refreshes and 0 errors. Every figure is the one of the first run but the
+worst latency, 1 us longer.
