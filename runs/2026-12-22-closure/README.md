@@ -2,7 +2,7 @@
 
 Commit `77c33c7` missed `dsp_clk` on all four seeds of the whole device
 (103.3, 97.3, 99.0 and 85.7 MHz on seeds 3, 1, 2 and 4,
-`runs/2026-12-21-whole-device/`). Five rounds of RTL changes and one flow
+`runs/2026-12-21-whole-device/`). Seven rounds of RTL changes and one flow
 change followed, each routed with `make pnr` on the four seeds and read
 with `make endpoints`. Targets: `dsp_clk` 112.5 MHz, `sdram_clk` 100,
 `eth_tx_clk` and `eth_rx_clk` 125, link A and link B 122.88 (nextpnr rounds
