@@ -212,6 +212,27 @@ is within 20 ps of its period at the front end's match register.
 
 Placement of run 8, seed 3.
 
+## Run 9: the front end's rounding registered, not taken
+
+Seed 2 of run 7 misses link A in the third decimation stage of front end A:
+from the accumulator ring through the rounding carry chain, the range check
+and the clamp into `stage3.out_data`, 8.23 ns of which 6.36 ns is routing,
+3.69 ns of it on one net from the carry chain at (36, 57) to the check at
+(33, 57). A working tree on `c981996` registered the rounded sum before the
+check and the clamp in every decimation stage (one cycle more latency; the
+front-end benches pass and fail when the valid flag skips the new stage,
+and the top-level testbench passes). `make pnr` at both grids:
+
+| Grid | Seed 3 | Seed 1 | Seed 2 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| 21 | met (`dsp_clk` 113.15) | `dsp_clk` 111.97 | met (120.47, link A 124.56) | `eth_tx_clk` 121.71 |
+| 23 | `dsp_clk` 112.50 | `dsp_clk` 111.54 | met (114.65) | stopped at router iteration 367, 7 arcs failing |
+
+Link A on seed 2 is met, but the placements moved as a whole: at 23 offsets
+the committed seed misses `dsp_clk` by 1 ps and seed 1 by 0.08 ns, against
+all four seeds met on `94098c1`. The change was not committed, and the
+link A miss of seed 2 at 21 offsets stays listed.
+
 ## Not checked
 
 The crossing delays were read on seed 3 of runs 4r, 7 and 8 only: all 1,798
