@@ -121,9 +121,10 @@ At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
 - Line coverage of `rtl/` by the 20 top-level cases: 97.2% of 5,480 lines
   on `77c33c7` (target 90%); the lowest files are `prach_top.v` (85.7%),
   `fft_twiddle.v` (89.1%) and `eth_tx.v` (91.2%).
-- CI (`make test`) passes from a fresh clone of `77c33c7` with an empty
-  `HOME` in 17 minutes 19 seconds on 15 cores, while another full run of
-  the top-level testbench shared the machine.
+- CI (`.ci/run`, which calls `make test`) passes from a fresh clone of
+  `a9a1cb9` with an empty `HOME` in 16 minutes 21 seconds on 15 cores,
+  while the netlist smoke test shared the machine; each planted fault of
+  `tests/mutants.csv` is caught.
 
 ### Open
 
