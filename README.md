@@ -115,7 +115,9 @@ At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
   nextpnr accepts every constraint (`doc/pins.rst`).
 - The flash image is built from the design's own bitstreams by
   `make flash-image` and checked by `scripts/check_flash_image.py`; the
-  checker fails on broken images in CI.
+  checker fails on broken images in CI. The routed seed 3 packs with
+  `ecppack` at both grids (2,277,743 bytes each), and the flash image built
+  from it passes the check.
 - Planted faults: rows 4 to 6 of `tests/mutants.csv` were drawn in the SDRAM
   controller, the flash bridge and the readout reader, and each is caught.
 - Line coverage of `rtl/` by the 20 top-level cases: 97.2% of 5,480 lines
