@@ -11,6 +11,10 @@ module tb_control;
     localparam real    SAMPLE_CYC  = 11250.0 / 256.0;
     localparam integer SPACING_MIN = (OFFSETS == 21) ? 2115 : 2307;
     localparam integer REPORT_LAT  = (OFFSETS == 21) ? 2604 : 2820;
+    localparam integer GROUP_SKEW  = 1280;
+
+    // longest delay whose record is free again four occasions on, at period 1
+    localparam integer RECORD_DELAY_MAX = 3 * 2560 - 2048 - GROUP_SKEW - REPORT_LAT;
 
     // clock and resets
     reg clk = 1'b0;
@@ -699,6 +703,7 @@ module tb_control;
             "transition":  test_transition;
             "relock":      test_relock;
             "records":     test_records;
+            "record_rule": test_record_rule;
             "retune":      test_retune;
             default: fail("unknown test");
         endcase

@@ -693,6 +693,62 @@
         end
     endtask
 
+    task automatic test_record_rule;
+        reg [31:0] now;
+        reg [31:0] status;
+        integer    f;
+        integer    f0;
+        begin
+            start_groups(10000);
+            simple_beam(1, RECORD_DELAY_MAX + 1, 1);
+            simple_beam(2, RECORD_DELAY_MAX, 1);
+            simple_beam(3, RECORD_DELAY_MAX - 100, 1);
+            simple_beam(4, RECORD_DELAY_MAX - 200, 1);
+            spi_read(15'h0006, now);
+
+            // one beam a sample over the limit, period 1. The failure is reported at occasion
+            // q + 4, which would take the record, with its beam.
+            set_schedule(1, now + 40, 2);
+            set_sequence(0, 1);
+            set_sequence(1, 2);
+            commit(status);
+            expect_status("record over the limit first of two", status, 4, 4, 1);
+            set_sequence(0, 2);
+            set_sequence(1, 1);
+            commit(status);
+            expect_status("record over the limit second of two", status, 4, 5, 1);
+            set_schedule(1, now + 40, 4);
+            set_sequence(0, 3);
+            set_sequence(1, 4);
+            set_sequence(2, 2);
+            set_sequence(3, 1);
+            commit(status);
+            expect_status("record over the limit last of four", status, 4, 7, 1);
+
+            // at the limit and below it
+            spi_read(15'h0006, now);
+            set_schedule(1, now + 5, 2);
+            set_sequence(0, 2);
+            set_sequence(1, 4);
+            commit(status);
+            expect_status("record at the limit", status, 0, 0, 2);
+            f0 = fills;
+            wait_ms(14);
+
+            checks = checks + 1;
+            if (fills - f0 < 8)
+                fail("too few occasions filled");
+            for (f = f0; f < fills; f = f + 1) begin
+                expect_equal("occasion number", fill_q[f], f - f0);
+                expect_equal("beam", fill_beam[f], ((f - f0) % 2 == 0) ? 2 : 4);
+                expect_equal("ring order", fill_id[f], (f - f0) % 4);
+            end
+            check_fill_fields(f0);
+            check_arms(0);
+            check_read("DROPPED", 15'h0015, 32'd0);
+        end
+    endtask
+
     // replay value from a retune and the current ms
     function automatic [31:0] replay_value(input [31:0] freq, input [31:0] drift, input [31:0] tune_ms,
                                            input [11:0] tune_index, input [31:0] now_ms);

@@ -154,5 +154,4 @@ At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
 | Netlist smoke coverage | A LUT inverted in the round-robin drain of the search's candidate queues is not caught by the smoke case, which does not test the drain's fairness; it is an expected failure of `make smoke`. The smoke test was last run on the tree of `65d3a53`. |
 | Loss run coverage | The reference configuration uses `Ncs = 0` with two enabled preambles and 2 repetitions. Other repetition counts and small zones were not run. |
 | Alias separation | A preamble can alias onto a disabled zone through the whole-bin shift. The host must keep the aliases of enabled preambles apart (specification, Search). |
-| Record check coverage | A fault that makes the record check look one occasion back instead of four passes the control tests, which use a sequence of length 1. |
 | Lint waivers | `PINCONNECTEMPTY` and `DECLFILENAME` are waived for the whole tree. `SYNCASYNCNET` is waived only on the reset nets that are taken synchronously by their domain and also clear the crossing FIFOs and handshakes asynchronously; some unit benches lint their unit alone with it waived. |
