@@ -410,9 +410,9 @@ probes the SDRAM data pad by its netlist name and leaves out the probes of
 design internals that synthesis flattens. ``tests/smoke/DP16KD.v`` holds
 each port's word in an output register when ``REGMODE`` is ``OUTREG``, as
 the profile memories use it, and ``tests/smoke/tb_memory_shapes.sv`` checks
-that shape and fails on a model without the register. On the tree of
-``65d3a53`` with this bench, ``make smoke`` gave 12 passed and the drain
-fault as its expected failure, in 1 hour 33 minutes.
+that shape and fails on a model without the register. On commit
+``94098c1``, ``make smoke`` gave 12 passed and the drain fault as its
+expected failure, in 1 hour 24 minutes.
 
 Results
 -------

@@ -118,6 +118,10 @@ At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
   checker fails on broken images in CI. The routed seed 3 packs with
   `ecppack` at both grids (2,277,743 bytes each), and the flash image built
   from it passes the check.
+- Netlist smoke test (`make smoke`) on the synthesized netlist of
+  `94098c1` at 21 offsets: 12 passed and the drain fault as its one expected
+  failure, in 1 hour 24 minutes. `a_preambles` gives both reports equal to
+  the model, and the LUT inverted in the extraction is caught.
 - Planted faults: rows 4 to 6 of `tests/mutants.csv` were drawn in the SDRAM
   controller, the flash bridge and the readout reader, and each is caught.
 - Line coverage of `rtl/` by the 20 top-level cases: 97.2% of 5,480 lines
@@ -151,7 +155,7 @@ At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
 | LUT counts above the customer's table | Out of context on `4ac3bc0`, counting carry cells as two sites and distributed RAM as six: one engine takes 6,161 LUT sites against 5,200, the extraction with rings and bin store about 7,600 against 6,500, the search array 7,737 against 4,500 and the control block 6,239 against 1,800; the capture path took about 3,400 with the SDRAM controller about 300 against 1,800 on `77c33c7`. The whole device takes 69,394 of 83,640 LUT sites. The design was neither padded nor cut to match. |
 | Block RAM | The capture path uses 16 DP16KD (capture FIFOs, row buffers, tags, reorder buffer, readout FIFO) against 4 in the table; the device uses 151 of 208, and row 22 of the floorplan is full at 21 offsets. |
 | Extraction EBR | The 2,048-point core uses 8 EBR (its 63-word delay line among them) where the plan left 6 beside the 40 ring EBR. |
-| Netlist smoke coverage | A LUT inverted in the round-robin drain of the search's candidate queues is not caught by the smoke case, which does not test the drain's fairness; it is an expected failure of `make smoke`. The smoke test was last run on the tree of `65d3a53`. |
+| Netlist smoke coverage | A LUT inverted in the round-robin drain of the search's candidate queues is not caught by the smoke case, which does not test the drain's fairness; it is an expected failure of `make smoke`. |
 | Loss run coverage | The reference configuration uses `Ncs = 0` with two enabled preambles and 2 repetitions. Other repetition counts and small zones were not run. |
 | Alias separation | A preamble can alias onto a disabled zone through the whole-bin shift. The host must keep the aliases of enabled preambles apart (specification, Search). |
 | Lint waivers | `PINCONNECTEMPTY` and `DECLFILENAME` are waived for the whole tree. `SYNCASYNCNET` is waived only on the reset nets that are taken synchronously by their domain and also clear the crossing FIFOs and handshakes asynchronously; some unit benches lint their unit alone with it waived. |
