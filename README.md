@@ -148,7 +148,6 @@ At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
 | Link A on seed 2 | Seed 2 of `4ac3bc0` misses link A by 0.09 ns (121.57 MHz) in the third decimation stage of front end A; seeds 3, 1 and 4 meet every clock. |
 | Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On a placement that cannot meet `dsp_clk` it did not converge (two seeds of run 6, overuse rising to about 41,000) or ran to its 1,500-iteration limit (seed 1 of run 4r, 2,891 s). |
 | Hold model | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its hold check includes no clock skew. No separate skew analysis exists. |
-| Block number wrap | Block 0 after block 0xFFFFFFFF (49.7 days) is read back flagged although it was captured whole. |
 | RGMII receive timing | See Open. The clock insertion and the register window are assumed figures; no tool times the pad-to-register path. |
 | SDRAM read capture | The ECP5 I/O figures in the derivation come from the Trellis timing database, not from the data sheet, and must be compared with it. |
 | Flash fallback | The golden fallback of the configuration engine is described from the vendor's guides and was not exercised; it needs a board. |
