@@ -124,9 +124,10 @@ At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
   the model, and the LUT inverted in the extraction is caught.
 - Planted faults: rows 4 to 6 of `tests/mutants.csv` were drawn in the SDRAM
   controller, the flash bridge and the readout reader, and each is caught.
-- Line coverage of `rtl/` by the 20 top-level cases: 97.2% of 5,480 lines
-  on `77c33c7` (target 90%); the lowest files are `prach_top.v` (85.7%),
-  `fft_twiddle.v` (89.1%) and `eth_tx.v` (91.2%).
+- Line coverage of `rtl/` by the 20 top-level cases
+  (`tests/top/coverage.py`): 97.5% of 5,847 lines (target 90%); the lowest
+  files are `prach_top.v` (85.7%), `fft_twiddle.v` (89.9%) and `eth_tx.v`
+  (91.8%).
 - CI (`.ci/run`, which calls `make test`) passes from a fresh clone of
   `a9a1cb9` with an empty `HOME` in 16 minutes 21 seconds on 15 cores,
   while the netlist smoke test shared the machine; each planted fault of
