@@ -83,7 +83,7 @@ At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
   123.24 to 140.29, `sdram_clk` 105.32 to 134.08, `eth_tx_clk` 144.93 to
   155.04 and `eth_rx_clk` 141.02 to 170.30 (`runs/2026-12-22-closure/`).
 - Top-level testbench: `make top` (the 20 cases with their checks, 41
-  tests) passes. Every report equals the model, every readout datagram that
+  tests) passes on `94098c1`. Every report equals the model, every readout datagram that
   is not flagged equals the model's decimated samples, ARP replies match the
   specification byte for byte, and the SDRAM, MDIO PHY and flash models
   report no error. The unit testbenches pass (`make unit`, 354 tests).
@@ -91,15 +91,14 @@ At 21 offsets its logic and its routed figures are those of `4ac3bc0`.
   on a design built to break it (`tests/test_hold_check.py`).
 - Clock crossings: `make crossings` finds 0 errors on the whole netlist, and
   the routed delays of all 1,798 crossing bits pass on seed 3 at 21 and at
-  23 offsets, the PLL lock
-  inputs under the static level rule and the SDRAM read data and flash data
-  in as timed interfaces.
+  23 offsets, the PLL lock inputs under the static level rule and the SDRAM
+  read data and flash data in as timed interfaces.
 - Out of context, every unit meets a third above its clock on seeds 1 to 3
   (`runs/2026-12-22-units-out-of-context.md`); the capture path, the SDRAM
   controller, the receive units, the MDIO master and the flash bridge are
   timed by their own scripts on earlier commits (figures in `doc/impl/`).
 - Capture and readout over one ring wrap, 853 ms, on the capture RTL of
-  `ec1aab2`, unchanged through `4ac3bc0` (`make rate-sdram`,
+  `ec1aab2`, unchanged through `94098c1` (`make rate-sdram`,
   `runs/2026-12-21-sdram-rate.md`): verdict pass, capture 81.92 MB/s,
   readout reads 49.74 MB/s, refresh 3.59 MB/s, 135.3 of 280 MB/s, worst
   capture FIFO fill 116 of 1,024, no SDRAM model error, 41,280 datagrams
