@@ -51,7 +51,9 @@ Commit `94098c1` keeps the engine's 63-word delay line in distributed RAM
 with registered banks at 23 offsets. The engine was timed on that commit at
 both grids (`scripts/ooc_units.py --units corr_engine corr_engine_23`, 1.8
 minutes): at 21 offsets it gave the figures of the table to the tenth of a
-MHz, and at 23 offsets the row added above.
+MHz, and at 23 offsets the row added above. `make ooc` on `fd8d974`,
+whose RTL is that of `94098c1`, ran every unit again (12 jobs, 6.1 minutes)
+and gave every figure of the table, both engine rows included.
 
 The SDRAM controller, the capture path, Ethernet receive, the MDIO master
 and the flash bridge are timed by their own unit scripts (figures in
