@@ -301,6 +301,7 @@ front end B                multipliers  34                90 to 120
 extraction                 multipliers  34                34 to 89
 engines 0 and 3            multipliers  58                4 to 60, 64 to 120
 engines 1 and 2            multipliers  10                4 to 60, 64 to 120
+identity ROM               RAM          46                62 to 64
 extraction                 RAM          46                50 to 76
 front ends A and B         RAM          46                4 to 12, 112 to 120
 window rings A and B       RAM          46                4 to 62, 64 to 120

@@ -18,6 +18,11 @@ FLOORPLAN = [
     ("engines.engine[1].", "MULT18X18D", 10, 4, 60),
     ("engines.engine[2].", "MULT18X18D", 10, 64, 120),
 
+    # Row 22 is full at both grids. The identity ROM takes the middle of row
+    # 46 before the extraction memories, because at the bottom edge its bus
+    # copy pulled the register read path, the flash bridge and the receive
+    # counters down with it.
+    ("identity.", "DP16KD", 46, 62, 64),
     ("extract.", "DP16KD", 46, 50, 76),
     ("group[0].", "DP16KD", 46, 4, 12),
     ("group[1].", "DP16KD", 46, 112, 120),
@@ -38,9 +43,6 @@ FLOORPLAN = [
     ("registers.", "DP16KD", 22, 53, 69),
     ("reports.", "DP16KD", 22, 53, 69),
     ("capture_path.", "DP16KD", 22, 40, 82),
-    # Row 22 is full at 21 offsets. The identity ROM's output register keeps
-    # its path to the register port short enough from the empty row 82.
-    ("identity.", "DP16KD", 82, 53, 69),
 ]
 
 free = {}

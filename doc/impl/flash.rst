@@ -160,8 +160,12 @@ in ``regfile`` and selects row 0x01 or 0x03 only while the address lies in
 gives the word two cycles after the read strobe with 0.7 ns clock to output,
 the same timing as the other register units, and the word joins their OR in
 one LUT. The regfile's own read path is unchanged, and 0x0007 to 0x0009 miss
-every select of the regfile. The cell is bound to row 82 between columns 53
-and 69, because row 22 beside the control logic is full at 21 offsets. At 21
+every select of the regfile. The cell is bound to the middle of row 46
+(columns 62 to 64, ahead of the extraction memories), because row 22 beside
+the control logic is full at both grids. On row 82 the placer drew the bus
+copy, the regfile's read OR, the flash bridge and the receive counters
+toward the bottom edge, and the routed ``eth_rx_clk`` fell to 91 to
+113 MHz (``runs/2026-12-23-closure/``). At 21
 offsets the ROM, its bus copy and address compare add one DP16KD, 15
 flip-flops and 43 LUT4 to the synthesized netlist (152, 58,986 and 38,399,
 against 151, 58,971 and 38,356 without it, Yosys statistics of ``ec94da1``
