@@ -2,6 +2,8 @@ PYTHON ?= python3
 OFFSETS ?= 21
 RELEASE := 1.2
 SEEDS ?= 3 1 2 4
+# a seed whose router has not converged by then is stopped and counts as not met
+PNR_TIME_LIMIT ?= 120
 JOBS ?= 15
 
 RTL := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard rtl/ecp5/*.v))
@@ -88,7 +90,8 @@ pack: $(PRIMARY_NETLIST)
 
 pnr: $(PRIMARY_NETLIST)
 	$(PYTHON) scripts/pnr_seeds.py --json $< --lpf constraints/prach.lpf \
-	    --pre-place flow/floorplan.py --out build/pnr-$(OFFSETS) --seeds $(SEEDS)
+	    --pre-place flow/floorplan.py --out build/pnr-$(OFFSETS) --seeds $(SEEDS) \
+	    --time-limit $(PNR_TIME_LIMIT)
 
 ooc:
 	$(PYTHON) scripts/ooc_units.py --out build/ooc-units
@@ -129,7 +132,8 @@ golden: $(GOLDEN_NETLIST)
 	$(STAGE) golden-$(OFFSETS) --in $(GOLDEN_NETLIST) constraints/prach.lpf flow/floorplan.py \
 	    scripts/pnr_seeds.py --out $(GOLDEN_CONFIG) -- \
 	    $(PYTHON) scripts/pnr_seeds.py --json $(GOLDEN_NETLIST) --lpf constraints/prach.lpf \
-	    --pre-place flow/floorplan.py --out $(GOLDEN_DIR) --seeds $(FLASH_SEED) --committed-only
+	    --pre-place flow/floorplan.py --out $(GOLDEN_DIR) --seeds $(FLASH_SEED) --committed-only \
+	    --time-limit $(PNR_TIME_LIMIT)
 
 flash-image: golden
 	@test -f $(FLASH_CONFIG) || { echo "flash-image: $(FLASH_CONFIG) is missing, run make pnr first" >&2; exit 1; }

@@ -282,6 +282,13 @@ about 41,000 wires, and those runs were stopped. On the placements of
 ``4ac3bc0`` the rip-up met seeds 3, 1 and 4, and routing without it met
 seeds 3 and 2.
 
+A router whose overuse rises again runs for hours before it reaches its
+iteration limit, which would hold a release target with it. ``make pnr`` and
+``make golden`` therefore stop a seed after ``PNR_TIME_LIMIT`` minutes (120).
+A stopped seed counts as not met, and its summary gives the last router
+iteration line. A seed that converges takes 20 to 50 minutes on its own
+core, depending on the load of the machine.
+
 Floorplan
 ---------
 

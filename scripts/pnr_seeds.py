@@ -17,6 +17,7 @@ HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations \(showing 10 wor
 HOLD_PATH = re.compile(r"^(?:ERROR|Warning): Hold/min time violation for "
                        r"(?:clock '([^']+)'|path '([^']+)' -> '([^']+)'):$")
 PATH_ROW = re.compile(r"^Info:\s+([a-z-]+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(.*)$")
+ROUTER_ITERATION = re.compile(r"^Info:\s+iter=\d+ ")
 
 
 def run_seed(args, seed):
@@ -39,9 +40,28 @@ def run_seed(args, seed):
     with open(os.path.join(out, "command.txt"), "w") as f:
         f.write(" ".join(command) + "\n")
     environment = dict(os.environ, ROUTED_DELAYS_JSON=os.path.join(out, "routed_delays.json"))
+    limit = args.time_limit * 60 if args.time_limit else None
     with open(os.path.join(out, "console.txt"), "w") as console:
-        result = subprocess.run(command, stdout=console, stderr=subprocess.STDOUT, env=environment)
-    return seed, result.returncode, out
+        process = subprocess.Popen(command, stdout=console, stderr=subprocess.STDOUT, env=environment)
+        try:
+            code = process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            code = STOPPED
+    return seed, code, out
+
+
+STOPPED = "stopped"
+
+
+def last_iteration(path):
+    try:
+        lines = Path(path).read_text(errors="replace").splitlines()
+    except OSError:
+        return None
+    found = [line for line in lines if ROUTER_ITERATION.match(line)]
+    return found[-1].removeprefix("Info:").strip() if found else None
 
 
 def clock_of(event):
@@ -106,7 +126,14 @@ def read_log(path, code):
     return result
 
 
-def summarize(seed, code, out):
+def summarize(seed, code, out, limit=None):
+    if code == STOPPED:
+        iteration = last_iteration(os.path.join(out, "nextpnr.log"))
+        where = f", last router line: {iteration}" if iteration else ", before routing"
+        line = {"seed": seed, "exit": code, "clocks": {}, "setup_met": False, "hold_met": False,
+                "met": False, "hold_violations": 0, "worst_hold": [],
+                "problem": f"stopped after {limit:g} min without a result{where}"}
+        return line
     log = read_log(os.path.join(out, "nextpnr.log"), code)
     line = {"seed": seed, "exit": code, "clocks": {}, "setup_met": False, "hold_met": False,
             "hold_violations": log["count"], "worst_hold": log["violations"], "problem": log["problem"]}
@@ -179,6 +206,8 @@ def main():
                         help="let router2 rip up and reroute critical nets")
     parser.add_argument("--pre-place")
     parser.add_argument("--allow-fail", action="store_true")
+    parser.add_argument("--time-limit", type=float, metavar="MINUTES",
+                        help="stop a seed that runs longer, which then counts as not met")
     parser.add_argument("--committed-only", action="store_true",
                         help="judge the first seed alone, for an image built on the committed seed only")
     args = parser.parse_args()
@@ -186,7 +215,7 @@ def main():
     with ThreadPoolExecutor(args.jobs or len(args.seeds)) as pool:
         results = list(pool.map(lambda s: run_seed(args, s), args.seeds))
 
-    lines = [summarize(*r) for r in results]
+    lines = [summarize(*r, limit=args.time_limit) for r in results]
     with open(os.path.join(args.out, "summary.json"), "w") as f:
         json.dump(lines, f, indent=1)
     for line in lines:
