@@ -31,7 +31,7 @@ pins:
 
 flow-test:
 	$(PYTHON) -m pytest -q tests/test_local_constants.py tests/test_flash_image.py tests/test_hold_check.py \
-	    tests/test_routed_endpoints.py tests/test_hold_report.py tests/test_identity.py
+	    tests/test_routed_endpoints.py tests/test_hold_report.py tests/test_identity.py tests/test_pnr_seeds.py
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
