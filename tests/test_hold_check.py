@@ -38,7 +38,7 @@ def place_and_route(variant, *extra):
     out.mkdir(parents=True)
     command = [sys.executable, str(SEEDS), "--json", str(synthesize(variant)),
                "--lpf", str(CASES / "hold.lpf"), "--pre-place", str(CASES / "place.py"),
-               "--device", "25k", "--package", "CABGA256", "--out", str(out), "--seeds", "1", "2", *extra]
+               "--device", "85k", "--package", "CABGA756", "--out", str(out), "--seeds", "1", "2", *extra]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     summary = json.loads((out / "summary.json").read_text())
     return result, summary, out

@@ -35,7 +35,7 @@ def routed(variant):
     tool("nextpnr-ecp5")
     command = [sys.executable, str(ROOT / "scripts/pnr_seeds.py"), "--json", str(netlist),
                "--lpf", str(CASES / "hold.lpf"), "--pre-place", str(CASES / "place.py"),
-               "--device", "25k", "--package", "CABGA256", "--out", str(out), "--seeds", "1", "--allow-fail"]
+               "--device", "85k", "--package", "CABGA756", "--out", str(out), "--seeds", "1", "--allow-fail"]
     environment = dict(os.environ, HOLD_CASE_PLACE=variant)
     result = subprocess.run(command, capture_output=True, text=True, timeout=300, env=environment)
     folder = out / "seed1"
@@ -50,7 +50,7 @@ def reload(folder, out, database=None):
     environment = dict(os.environ, HOLD_CELLS_JSON=str(out / "hold_cells.json"))
     if database:
         environment["TRELLIS_DB"] = str(database)
-    command = ["nextpnr-ecp5", "--25k", "--package", "CABGA256", "--speed", "8",
+    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
                "--json", str(folder / "routed.json"), "--lpf", str(CASES / "hold.lpf"),
                "--run", str(ROOT / "scripts/nextpnr_hold_cells.py"),
                "--sdf", str(out / "hold.sdf"), "--log", str(out / "hold.log")]
@@ -279,12 +279,12 @@ def test_clock_pin_without_branch_fails(primary):
 def test_route_off_the_device_layout_fails(primary):
     # taps moved by one column no longer match the routed tap wires
     database = BUILD / "edited/database"
-    layout_path = hold_report.TRELLIS_DB / "ECP5/LFE5U-25F/globals.json"
+    layout_path = hold_report.TRELLIS_DB / "ECP5/LFE5U-85F/globals.json"
     layout = json.loads(layout_path.read_text())
     layout["taps"] = {f"C{int(name[1:]) + 1}": tap for name, tap in layout["taps"].items()}
     layout["spines"] = {re.sub(r"\d+$", lambda m: str(int(m.group()) + 1), name): spine
                         for name, spine in layout["spines"].items()}
-    target = database / "ECP5/LFE5U-25F"
+    target = database / "ECP5/LFE5U-85F"
     target.mkdir(parents=True, exist_ok=True)
     (target / "globals.json").write_text(json.dumps(layout))
     out = BUILD / "edited/off_layout"

@@ -4,9 +4,9 @@ import re
 # both flops beside the clock pin and the clock gate in the far corner, so that
 # the capture clock returns over the whole die
 TARGETS = [
-    ("launch", "TRELLIS_FF", 2, 47),
-    ("capture", "TRELLIS_FF", 2, 47 if os.environ.get("HOLD_CASE_PLACE") == "tile" else 46),
-    ("capture_clock", "TRELLIS_COMB", 70, 2),
+    ("launch", "TRELLIS_FF", 2, 44),
+    ("capture", "TRELLIS_FF", 2, 44 if os.environ.get("HOLD_CASE_PLACE") == "tile" else 43),
+    ("capture_clock", "TRELLIS_COMB", 124, 93),
 ]
 
 sites = {}
