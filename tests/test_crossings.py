@@ -67,7 +67,7 @@ def routed(good):
     report = BUILD / "good_report.json"
     plain = BUILD / "good_plain_report.json"
     delays_json = BUILD / "good_routed_delays.json"
-    common = [tool("nextpnr-ecp5"), "--25k", "--package", "CABGA256", "--speed", "8", "--json", str(good),
+    common = [tool("nextpnr-ecp5"), "--85k", "--package", "CABGA756", "--speed", "8", "--json", str(good),
               "--lpf", str(CASES / "crossings.lpf"), "--lpf-allow-unconstrained", "--seed", "1",
               "--post-route", str(ROUTED_DELAYS)]
     environment = dict(os.environ, ROUTED_DELAYS_JSON=str(delays_json))
