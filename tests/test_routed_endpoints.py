@@ -30,7 +30,7 @@ def seed():
     assert result.returncode == 0, result.stderr
     tool("nextpnr-ecp5")
     command = [sys.executable, str(ROOT / "scripts/pnr_seeds.py"), "--json", str(netlist),
-               "--lpf", str(CASES / "endpoints.lpf"), "--device", "25k", "--package", "CABGA256",
+               "--lpf", str(CASES / "endpoints.lpf"), "--device", "85k", "--package", "CABGA756",
                "--out", str(BUILD / "run"), "--seeds", "1"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     folder = BUILD / "run/seed1"
