@@ -150,17 +150,18 @@ The check fails when:
 * a clock that nextpnr timed has no endpoint with a launch on its own clock,
 * an endpoint's slack does not cover the skew of its class.
 
-``tests/test_hold_report.py`` routes ``tests/cases/hold`` on an
-LFE5U-25F in four variants: the clock routed in the fabric, the clock on a
-``DCCA`` with the two flops in neighbouring rows, the same with both flops
-in one tile, and the capture clock gated in a LUT at the far corner. It
-checks each slack against the sum of the SDF figures, the class of each
-pair and the decision at skews just above and below the smallest slack. The
-classes and skews of hand-written branches are checked at 0.359 ns, which
-covers the local figure and not the device-wide one. The test also checks
-the refusal of a missing SDF file, an unknown SDF line, a changed net delay,
-a reload error, a cell list without branches, a clock pin without a branch,
-tap tables that do not match the route, an empty folder and a timed clock
-without endpoints. For the gated clock nextpnr prints a
-hold slack more than 1 ns larger, because it leaves out the route from the
-clock pad to the gate.
+``tests/test_hold_report.py`` routes ``tests/cases/hold`` on the LFE5U-85F
+(CABGA756, speed grade 8) in four variants: the clock routed in the fabric,
+the clock on a ``DCCA`` with the two flops in neighbouring rows, the same
+with both flops in one tile, and the capture clock gated in a LUT at the far
+corner. The clock enters on ball P6 (``PCLKT7_0``) and both flops are placed
+beside it in the upper left quadrant. It checks each slack against the sum
+of the SDF figures, the class of each pair and the decision at skews just
+above and below the smallest slack. The classes and skews of hand-written
+branches are checked at 0.359 ns, which covers the local figure and not the
+device-wide one. The test also checks the refusal of a missing SDF file, an
+unknown SDF line, a changed net delay, a reload error, a cell list without
+branches, a clock pin without a branch, tap tables that do not match the
+route, an empty folder and a timed clock without endpoints. For the gated
+clock nextpnr prints a hold slack more than 1 ns larger, because it leaves
+out the route from the clock pad to the gate.
