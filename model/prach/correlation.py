@@ -3,7 +3,8 @@ from functools import lru_cache
 import numpy as np
 
 from .constants_backend import CORR_SCALE, POWER_SHIFT_BASE
-from .transform import fixed_transform, float_transform, twiddle_product
+from .transform import TWIDDLE_HALF, TWIDDLE_ONE, WIDTH, fixed_transform, float_transform, \
+    twiddle_product
 
 SEQUENCE = 839
 HALF = 420
@@ -83,6 +84,46 @@ def transform_input(bins_re, bins_im, v, shift):
     out_im = np.zeros(bins_im.shape, dtype=np.int64)
     out_re[..., m], out_im[..., m] = twiddle_product(
         bins_re[..., address], bins_im[..., address], ref_re[k % SEQUENCE], ref_im[k % SEQUENCE])
+    return out_re, out_im
+
+
+@lru_cache(maxsize=None)
+def gather_tables(hypotheses):
+    """Bin addresses and references (839, hypotheses) of every (v, shift) of an occasion."""
+    m, k = input_bins()
+    address = np.empty((SEQUENCE, len(hypotheses)), dtype=np.int64)
+    ref = np.empty(address.shape, dtype=np.complex128)
+    for column, (v, shift) in enumerate(hypotheses):
+        if np.any(k + shift < -KEPT // 2) or np.any(k + shift >= KEPT // 2):
+            raise ValueError(f"shift {shift} reads outside the kept bins")
+        ref_re, ref_im = reference(v)
+        address[:, column] = (k + shift) % KEPT
+        ref[:, column] = ref_re[k % SEQUENCE] + 1j * ref_im[k % SEQUENCE]
+    return read_only(m, address, ref[..., None])
+
+
+def transform_inputs(bins_re, bins_im, hypotheses):
+    """Engine inputs (1024, hypotheses, frames) as int32 for kept bins (1024, frames).
+
+    Matches transform_input column by column. Products and sums are integers below 2^33,
+    so the complex128 product is exact.
+    """
+    m, address, ref = gather_tables(tuple(hypotheses))
+    bins = np.empty(np.shape(bins_re), dtype=np.complex128)
+    bins.real = bins_re
+    bins.imag = bins_im
+    z = bins[address]
+    z *= ref
+    parts = z.view(np.float64)
+    parts += TWIDDLE_HALF
+    parts *= 1.0 / TWIDDLE_ONE
+    np.floor(parts, out=parts)
+    top = (1 << (WIDTH - 1)) - 1
+    np.clip(parts, -top - 1, top, out=parts)
+    out_re = np.zeros((KEPT,) + z.shape[1:], dtype=np.int32)
+    out_im = np.zeros(out_re.shape, dtype=np.int32)
+    out_re[m] = z.real
+    out_im[m] = z.imag
     return out_re, out_im
 
 

@@ -5,7 +5,7 @@ import numpy as np
 from . import correlation, search
 from .constants_backend import CORR_SCALE, EXTRACT_SCALE
 from .report import FLAG_DROPPED, FLAG_NO_DATA, FLAG_STREAM_INVALID, Entry, Report
-from .transform import fixed_transform, float_transform
+from .transform import fixed_columns, fixed_transform, float_transform
 
 STREAMS = 8
 GROUP_STREAMS = 4
@@ -174,30 +174,64 @@ def correlate_float(bins, beam, offsets, shift_power, levels=None):
     return correlation.power_float(z, shift_power)
 
 
+def extract_columns(window_samples):
+    """Kept bins (1024, frames) of windows (frames, 2048), as extract_fixed gives them."""
+    re, im = as_integers(window_samples)
+    out_re, out_im = fixed_columns(re.T, im.T, EXTRACT_SCALE)
+    return (np.concatenate([out_re[:512], out_re[1536:]]),
+            np.concatenate([out_im[:512], out_im[1536:]]))
+
+
+def profiles_fixed(data, valid, beam, offsets, shift_power, levels=None):
+    bins_re, bins_im = extract_columns(data[valid])
+    pairs = tuple((v, shift) for _, v, shift in hypotheses(beam, offsets))
+    total = np.zeros((correlation.TRANSFORM, len(pairs)), dtype=np.int64)
+    first = 0
+    for count in np.count_nonzero(valid, axis=1):
+        if count == 0:
+            continue
+        in_re, in_im = correlation.transform_inputs(bins_re[:, first:first + count],
+                                                    bins_im[:, first:first + count], pairs)
+        first += count
+        z_re, z_im = fixed_columns(in_re.reshape(correlation.TRANSFORM, -1),
+                                   in_im.reshape(correlation.TRANSFORM, -1), CORR_SCALE,
+                                   inverse=True)
+        if levels is not None:
+            keep_largest(levels, "correlation", int(max(np.abs(z_re).max(), np.abs(z_im).max())))
+        powers = correlation.power(z_re.astype(np.int64), z_im.astype(np.int64), shift_power)
+        total += powers.reshape(total.shape + (count,)).sum(axis=2)
+
+    # every power is at least zero, so saturating after the last sum gives the same profile
+    # as the engine saturating after each one
+    return np.ascontiguousarray(np.minimum(total, correlation.PROFILE_MAX).T)
+
+
+def profiles_float(data, valid, beam, offsets, shift_power, levels=None):
+    profiles = None
+    for repetition in range(beam.repetitions):
+        streams = np.flatnonzero(valid[repetition])
+        if streams.size == 0:
+            continue
+        bins = extract_float(data[repetition, streams])
+        powers = correlate_float(bins, beam, offsets, shift_power, levels)
+        for index in range(streams.size):
+            profiles = correlation.accumulate_float(profiles, powers[:, index], profiles is None)
+    return profiles
+
+
 def profiles_for(data, valid, beam, offsets, fixed, levels=None):
     """Profiles of an occasion, or None when no stream was valid in any repetition.
 
     levels, when given, receives the largest correlation output component and profile value.
     """
     shift_power = correlation.power_shift(beam.repetitions)
-    profiles = None
-    for repetition in range(beam.repetitions):
-        streams = np.flatnonzero(valid[repetition])
-        if streams.size == 0:
-            continue
-        if fixed:
-            bins_re, bins_im = extract_fixed(data[repetition, streams])
-            powers = correlate_fixed(bins_re, bins_im, beam, offsets, shift_power, levels)
-        else:
-            bins = extract_float(data[repetition, streams])
-            powers = correlate_float(bins, beam, offsets, shift_power, levels)
-        for index in range(streams.size):
-            if fixed:
-                profiles = correlation.accumulate(profiles, powers[:, index], profiles is None)
-            else:
-                profiles = correlation.accumulate_float(profiles, powers[:, index],
-                                                        profiles is None)
-    if levels is not None and profiles is not None:
+    if not np.any(valid):
+        return None
+    if fixed:
+        profiles = profiles_fixed(data, valid, beam, offsets, shift_power, levels)
+    else:
+        profiles = profiles_float(data, valid, beam, offsets, shift_power, levels)
+    if levels is not None:
         keep_largest(levels, "profile", profiles.max().item())
         keep_largest(levels, "saturated", int(np.count_nonzero(profiles >= correlation.PROFILE_MAX)))
     return profiles

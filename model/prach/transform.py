@@ -1,3 +1,5 @@
+from functools import lru_cache
+
 import numpy as np
 
 WIDTH = 17
@@ -63,9 +65,18 @@ def twiddle_product(re, im, w_re, w_im):
             saturate((product_im + TWIDDLE_HALF) >> 15))
 
 
-class Fixed:
-    dtype = np.int64
+def read_only(*arrays):
+    for array in arrays:
+        array.setflags(write=False)
+    return arrays
 
+
+@lru_cache(maxsize=None)
+def output_order(n):
+    return read_only(output_positions(n))[0]
+
+
+class Fixed:
     def round(self, value, scale):
         # value is always a fresh sum, so it is rounded and saturated in place
         if scale:
@@ -74,29 +85,52 @@ class Fixed:
         top = (1 << (WIDTH - 1)) - 1
         return np.clip(value, -top - 1, top, out=value)
 
-    def twiddles(self, length, count, inverse):
-        return twiddles(length, count, inverse)
+    def column(self, length, index, inverse):
+        real, imag = twiddles(length, length, inverse)
+        return read_only((real[index] + 1j * imag[index])[:, None])[0]
 
-    def product(self, re, im, w_re, w_im):
-        return twiddle_product(re, im, w_re, w_im)
+    def product_into(self, re, im, w):
+        # products and sums are integers below 2^34, which complex128 holds exactly, and
+        # floor((p + 2^14) / 2^15) is the arithmetic shift of the hardware
+        z = np.empty(re.shape, dtype=np.complex128)
+        z.real = re
+        z.imag = im
+        z *= w
+        parts = z.view(np.float64)
+        parts += TWIDDLE_HALF
+        parts *= 1.0 / TWIDDLE_ONE
+        np.floor(parts, out=parts)
+        top = (1 << (WIDTH - 1)) - 1
+        np.clip(parts, -top - 1, top, out=parts)
+        re[...] = z.real
+        im[...] = z.imag
 
 
 class Exact:
-    dtype = np.float64
-
     def round(self, value, scale):
         if scale:
             value *= 0.5
         return value
 
-    def twiddles(self, length, count, inverse):
-        angle = 2 * np.pi * np.arange(count) / length
+    def column(self, length, index, inverse):
+        angle = 2 * np.pi * np.arange(length) / length
         if not inverse:
             angle = -angle
-        return np.cos(angle), np.sin(angle)
+        return read_only(np.cos(angle)[index, None], np.sin(angle)[index, None])
 
-    def product(self, re, im, w_re, w_im):
-        return re * w_re - im * w_im, re * w_im + im * w_re
+    def product_into(self, re, im, w):
+        w_re, w_im = w
+        re[...], im[...] = re * w_re - im * w_im, re * w_im + im * w_re
+
+
+FIXED = Fixed()
+EXACT = Exact()
+
+
+@lru_cache(maxsize=None)
+def rotations(arithmetic, length, count, multiple, inverse):
+    """Twiddles w_L(n multiple) for n = 1 .. count - 1, as a column over the frames."""
+    return arithmetic.column(length, multiple * np.arange(1, count), inverse)
 
 
 def _butterfly(u_re, u_im, v_re, v_im, scale, arithmetic):
@@ -113,59 +147,54 @@ def _butterfly_into(u_re, u_im, v_re, v_im, sum_re, sum_im, difference_re, diffe
 
 
 def _radix4_pass(re, im, length, scale_first, scale_second, inverse, arithmetic):
-    frames = re.shape[0]
+    frames = re.shape[-1]
     quarter = length // 4
-    shape = (frames, -1, 2, 2, quarter)
+    shape = (-1, 2, 2, quarter, frames)
     re = re.reshape(shape)
     im = im.reshape(shape)
 
     # bf2i
     top_re, top_im, bottom_re, bottom_im = _butterfly(
-        re[:, :, 0], im[:, :, 0], re[:, :, 1], im[:, :, 1], scale_first, arithmetic)
+        re[:, 0], im[:, 0], re[:, 1], im[:, 1], scale_first, arithmetic)
 
     # bf2ii, second half rotated by -j (forward) or +j (inverse)
     if inverse:
-        d_re, d_im = -bottom_im[:, :, 1], bottom_re[:, :, 1]
+        d_re, d_im = -bottom_im[:, 1], bottom_re[:, 1]
     else:
-        d_re, d_im = bottom_im[:, :, 1], -bottom_re[:, :, 1]
-    out_re = np.empty(top_re.shape[:2] + (4, quarter), dtype=top_re.dtype)
+        d_re, d_im = bottom_im[:, 1], -bottom_re[:, 1]
+    out_re = np.empty(top_re.shape[:1] + (4, quarter, frames), dtype=top_re.dtype)
     out_im = np.empty(out_re.shape, dtype=top_re.dtype)
-    _butterfly_into(top_re[:, :, 0], top_im[:, :, 0], top_re[:, :, 1], top_im[:, :, 1],
-                    out_re[:, :, 0], out_im[:, :, 0], out_re[:, :, 1], out_im[:, :, 1],
+    _butterfly_into(top_re[:, 0], top_im[:, 0], top_re[:, 1], top_im[:, 1],
+                    out_re[:, 0], out_im[:, 0], out_re[:, 1], out_im[:, 1],
                     scale_second, arithmetic)
-    _butterfly_into(bottom_re[:, :, 0], bottom_im[:, :, 0], d_re, d_im,
-                    out_re[:, :, 2], out_im[:, :, 2], out_re[:, :, 3], out_im[:, :, 3],
+    _butterfly_into(bottom_re[:, 0], bottom_im[:, 0], d_re, d_im,
+                    out_re[:, 2], out_im[:, 2], out_re[:, 3], out_im[:, 3],
                     scale_second, arithmetic)
 
     # twiddles w_L(n e_q) with e_q = 0, 2, 1, 3
     if length > 4:
-        n = np.arange(1, quarter)
-        table_re, table_im = arithmetic.twiddles(length, length, inverse)
         for q, e in ((1, 2), (2, 1), (3, 3)):
-            out_re[:, :, q, 1:], out_im[:, :, q, 1:] = arithmetic.product(
-                out_re[:, :, q, 1:], out_im[:, :, q, 1:], table_re[n * e], table_im[n * e])
+            arithmetic.product_into(out_re[:, q, 1:], out_im[:, q, 1:],
+                                    rotations(arithmetic, length, quarter, e, inverse))
 
-    return out_re.reshape(frames, -1), out_im.reshape(frames, -1)
+    return out_re.reshape(-1, frames), out_im.reshape(-1, frames)
 
 
-def _transform(re, im, scale, inverse, arithmetic):
-    lead = re.shape[:-1]
-    n = re.shape[-1]
+def _columns(re, im, scale, inverse, arithmetic):
+    """Transform of every column of (N, frames) arrays, output rows in natural order."""
+    n = re.shape[0]
     bits = scale_bits(scale, n)
-    re = re.reshape(-1, n)
-    im = im.reshape(-1, n)
     level = 0
 
     # radix-2 stage of the 2048-point transform
     if n == 2048:
         half = n // 2
         top_re, top_im, bottom_re, bottom_im = _butterfly(
-            re[:, :half], im[:, :half], re[:, half:], im[:, half:], bits[0], arithmetic)
-        w_re, w_im = arithmetic.twiddles(n, half, inverse)
-        bottom_re[:, 1:], bottom_im[:, 1:] = arithmetic.product(
-            bottom_re[:, 1:], bottom_im[:, 1:], w_re[1:], w_im[1:])
-        re = np.concatenate([top_re, bottom_re], axis=1)
-        im = np.concatenate([top_im, bottom_im], axis=1)
+            re[:half], im[:half], re[half:], im[half:], bits[0], arithmetic)
+        arithmetic.product_into(bottom_re[1:], bottom_im[1:],
+                                rotations(arithmetic, n, half, 1, inverse))
+        re = np.concatenate([top_re, bottom_re])
+        im = np.concatenate([top_im, bottom_im])
         level = 1
 
     length = 1024 if n == 2048 else n
@@ -174,8 +203,37 @@ def _transform(re, im, scale, inverse, arithmetic):
         level += 2
         length //= 4
 
-    order = output_positions(n)
-    return re[:, order].reshape(lead + (n,)), im[:, order].reshape(lead + (n,))
+    order = output_order(n)
+    return re[order], im[order]
+
+
+def _transform(re, im, scale, inverse, arithmetic):
+    # frames go on the last axis, so every butterfly reads long contiguous rows
+    lead = re.shape[:-1]
+    n = re.shape[-1]
+    re, im = _columns(np.ascontiguousarray(re.reshape(-1, n).T),
+                      np.ascontiguousarray(im.reshape(-1, n).T), scale, inverse, arithmetic)
+    return re.T.reshape(lead + (n,)), im.T.reshape(lead + (n,))
+
+
+def check_width(*parts):
+    top = (1 << (WIDTH - 1)) - 1
+    for part in parts:
+        if part.size and (part.min() < -top - 1 or part.max() > top):
+            raise ValueError("transform input exceeds 17 bits")
+
+
+def fixed_columns(re, im, scale, inverse=False):
+    """Bit-exact transform of the columns of (N, frames) integer arrays, as int32.
+
+    Butterfly values stay within 18 bits, so they are held in int32 to halve the memory
+    traffic.
+    """
+    if re.shape != im.shape:
+        raise ValueError("real and imaginary parts differ in shape")
+    check_width(re, im)
+    return _columns(np.ascontiguousarray(re, dtype=np.int32),
+                    np.ascontiguousarray(im, dtype=np.int32), scale, inverse, FIXED)
 
 
 def fixed_transform(re, im, scale, inverse=False):
@@ -184,18 +242,14 @@ def fixed_transform(re, im, scale, inverse=False):
     im = np.asarray(im, dtype=np.int64)
     if re.shape != im.shape:
         raise ValueError("real and imaginary parts differ in shape")
-    if np.any(saturate(re) != re) or np.any(saturate(im) != im):
-        raise ValueError("transform input exceeds 17 bits")
-
-    # butterfly values stay within 18 bits, so they run in int32 to halve the memory
-    # traffic. The twiddle tables are int64, which keeps every product in int64.
-    out_re, out_im = _transform(re.astype(np.int32), im.astype(np.int32), scale, inverse, Fixed())
-    return out_re.astype(np.int64), out_im.astype(np.int64)
+    check_width(re, im)
+    out_re, out_im = _transform(re.astype(np.int32), im.astype(np.int32), scale, inverse, FIXED)
+    return out_re.astype(np.int64, order="C"), out_im.astype(np.int64, order="C")
 
 
 def exact_transform(x, scale, inverse=False):
     x = np.asarray(x, dtype=np.complex128)
-    re, im = _transform(x.real.copy(), x.imag.copy(), scale, inverse, Exact())
+    re, im = _transform(x.real.copy(), x.imag.copy(), scale, inverse, EXACT)
     return re + 1j * im
 
 

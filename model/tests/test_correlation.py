@@ -140,3 +140,28 @@ def test_fixed_engine_tracks_float():
     error = np.mean(np.abs(z_re + 1j * z_im - z) ** 2)
     assert 10 * np.log10(np.mean(np.abs(z) ** 2) / error) > 38
     assert np.argmax(fixed) == np.argmax(ideal)
+
+
+def test_batched_inputs_match_each_engine():
+    rng = np.random.default_rng(21)
+    bins_re = rng.integers(-65536, 65536, (3, 1024))
+    bins_im = rng.integers(-65536, 65536, (3, 1024))
+    pairs = [(correlation.inverse(u), shift) for u in (129, 700) for shift in (-88, 0, 8, 88)]
+    in_re, in_im = correlation.transform_inputs(bins_re.T, bins_im.T, pairs)
+    assert in_re.dtype == np.int32 and in_re.shape == (1024, len(pairs), 3)
+    for column, (v, shift) in enumerate(pairs):
+        re, im = correlation.transform_input(bins_re, bins_im, v, shift)
+        assert np.array_equal(in_re[:, column].T, re) and np.array_equal(in_im[:, column].T, im)
+    with pytest.raises(ValueError):
+        correlation.transform_inputs(bins_re.T, bins_im.T, [(1, 93)])
+
+
+def test_batched_inputs_saturate():
+    # full-scale bins times a reference near 32767 overflow 17 bits in the rotated product
+    bins_re = np.full((1024, 1), -65536)
+    bins_im = np.full((1024, 1), 65535)
+    v = correlation.inverse(129)
+    in_re, in_im = correlation.transform_inputs(bins_re, bins_im, [(v, 0)])
+    re, im = correlation.transform_input(bins_re.T, bins_im.T, v, 0)
+    assert np.array_equal(in_re[:, 0].T, re) and np.array_equal(in_im[:, 0].T, im)
+    assert max(np.abs(re).max(), np.abs(im).max()) >= 65535

@@ -246,3 +246,39 @@ def test_search_vectors_read_back(tmp_path):
                  for c in search.detections(result, threshold)]
         assert found == [(e.preamble, e.frequency, e.timing, e.peak) for e in expected.entries]
         assert expected.noise == tuple(min(n, (1 << 32) - 1) for n in result.noise)
+
+
+def engine_by_engine(data, valid, beam, offsets):
+    """Profiles as the engines form them, one repetition and stream after another."""
+    shift_power = correlation.power_shift(beam.repetitions)
+    profiles = None
+    for repetition in range(beam.repetitions):
+        streams = np.flatnonzero(valid[repetition])
+        if streams.size == 0:
+            continue
+        bins_re, bins_im = detector.extract_fixed(data[repetition, streams])
+        powers = detector.correlate_fixed(bins_re, bins_im, beam, offsets, shift_power)
+        for index in range(streams.size):
+            profiles = correlation.accumulate(profiles, powers[:, index], profiles is None)
+    return profiles
+
+
+@pytest.mark.parametrize("snr", [-10.0, 30.0])
+def test_profiles_match_engine_by_engine(snr):
+    repetitions = 4
+    preamble = generator.Preamble(root=129, snr_db=snr, delay=300.0,
+                                  milliseconds=tuple(range(1, 1 + repetitions)))
+    capture = generator.generate([preamble], milliseconds=repetitions + 2, seed=3)
+    beam = detector.Beam(delay=WINDOW_DELAY, root0=129, root1=OTHER_ROOT, step=8,
+                         repetitions=repetitions)
+    occasion = detector.Occasion(number=0, start_ms=1, beam_number=0, beam=beam)
+    groups = detector.decimate_link([capture.samples[:4], capture.samples[4:]], [occasion])
+    data, valid = detector.windows(groups, occasion)
+    valid[1, 2:6] = False
+    levels = {}
+    profiles = detector.profiles_for(data, valid, beam, 21, True, levels)
+    expected = engine_by_engine(data, valid, beam, 21)
+    assert profiles.dtype == expected.dtype and np.array_equal(profiles, expected)
+    if snr > 0:
+        # the strong case must saturate, or it would not tell the saturating sum apart
+        assert levels["saturated"] > 0

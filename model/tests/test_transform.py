@@ -120,3 +120,31 @@ def test_rejects_wide_input_and_mask():
         transform.fixed_transform(np.full(1024, 1 << 16), np.zeros(1024), 0)
     with pytest.raises(ValueError):
         transform.fixed_transform(np.zeros(1024), np.zeros(1024), 1 << 10)
+
+
+@pytest.mark.parametrize("n", SIZES)
+@pytest.mark.parametrize("inverse", [False, True])
+def test_columns_match_frames(n, inverse):
+    rng = np.random.default_rng(40 + n)
+    re = rng.integers(-65536, 65536, (n, 6))
+    im = rng.integers(-65536, 65536, (n, 6))
+    for mask in (0, full_mask(n), CORR_SCALE & full_mask(n)):
+        out_re, out_im = transform.fixed_columns(re, im, mask, inverse)
+        frame_re, frame_im = transform.fixed_transform(re.T, im.T, mask, inverse)
+        assert out_re.dtype == np.int32
+        assert np.array_equal(out_re.T, frame_re) and np.array_equal(out_im.T, frame_im)
+    with pytest.raises(ValueError):
+        transform.fixed_columns(re * 2, im, 0)
+
+
+def test_rotation_matches_integer_product():
+    rng = np.random.default_rng(5)
+    re = rng.integers(-65536, 65536, (4096, 2))
+    im = rng.integers(-65536, 65536, (4096, 2))
+    w_re, w_im = transform.twiddles(1024, 1024, True)
+    index = rng.integers(0, 1024, 4096)
+    expected = transform.twiddle_product(re, im, w_re[index, None], w_im[index, None])
+    out_re, out_im = re.astype(np.int32), im.astype(np.int32)
+    transform.FIXED.product_into(out_re, out_im, (w_re[index] + 1j * w_im[index])[:, None])
+    assert np.array_equal(out_re, expected[0]) and np.array_equal(out_im, expected[1])
+    assert np.abs(expected[0]).max() == 65536
