@@ -1,3 +1,5 @@
+from functools import lru_cache
+
 import numpy as np
 
 from . import constants_frontend as constants
@@ -11,6 +13,7 @@ WAVE_AMPLITUDE = 32767
 
 MASK32 = (1 << 32) - 1
 MASK56 = (1 << 56) - 1
+MIX_BLOCK = 16384
 STAGES = (constants.DEC1_COEF, constants.DEC2_COEF, constants.DEC3_COEF)
 FACTORS = (2, 2, 3)
 
@@ -37,6 +40,17 @@ def wave(index):
     cos = np.choose(quadrant, [fall, -rise, -fall, rise])
     sin = np.choose(quadrant, [rise, fall, -rise, -fall])
     return cos, sin
+
+
+@lru_cache(maxsize=None)
+def rotation_table():
+    """cos - j sin of every wave index, for the mixer's complex product."""
+    cos, sin = wave(np.arange(1 << WAVE_BITS))
+    table = np.empty(cos.size, dtype=np.complex128)
+    table.real = cos
+    table.imag = -sin
+    table.setflags(write=False)
+    return table
 
 
 def _segments(retunes, n_samples):
@@ -82,7 +96,7 @@ def nco_phase_exact(retunes, n_samples):
     return phase
 
 
-def _check_input(x, n_samples, integer):
+def _check_shape(x, n_samples):
     x = np.asarray(x)
     if x.ndim != 2 or x.shape[0] != 4:
         raise ValueError(f"expected shape (4, L), got {x.shape}")
@@ -90,47 +104,58 @@ def _check_input(x, n_samples, integer):
         n_samples = x.shape[1]
     if n_samples > x.shape[1]:
         raise ValueError(f"{n_samples} samples requested, {x.shape[1]} given")
-    x = x[:, :n_samples]
-    if integer:
-        re, im = np.real(x), np.imag(x)
-        if np.any(re != np.round(re)) or np.any(im != np.round(im)):
-            raise ValueError("fixed-point input must have integer I and Q")
-        re, im = re.astype(np.int64), im.astype(np.int64)
-        if min(re.min(initial=0), im.min(initial=0)) < -32768 or max(re.max(initial=0), im.max(initial=0)) > 32767:
-            raise ValueError("fixed-point input exceeds 16 bits")
-        return re, im, n_samples
-    return x.astype(np.complex128), None, n_samples
+    return x[:, :n_samples], n_samples
 
 
 def saturate(value, bits):
     return np.clip(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
 
 
-def _decimate(x, coefficients, factor):
+def _round_shift(y, shift, bits):
+    # y holds integers below 2^53, so floor((y + 2^(shift-1)) / 2^shift) is the exact
+    # arithmetic shift of the hardware
+    parts = y.view(np.float64)
+    parts += 1 << (shift - 1)
+    parts *= 1.0 / (1 << shift)
+    np.floor(parts, out=parts)
+    np.clip(parts, -(1 << (bits - 1)), (1 << (bits - 1)) - 1, out=parts)
+    return y
+
+
+def _decimate(x, coefficients, factor, finish=None, block=8192):
     # y[j] = sum_m h[m] x[factor j + factor - 1 - m], zero history before index 0
     taps = len(coefficients)
     count = x.shape[-1] // factor
-    padded = np.concatenate([np.zeros(x.shape[:-1] + (taps - 1,), dtype=x.dtype), x], axis=-1)
+    # input offsets of tap m and of its mirror within a block's span
+    pairs = [(coefficients[m], factor + taps - 2 - m, factor - 1 + m)
+             for m in range((taps + 1) // 2) if coefficients[m] != 0]
+    y = np.empty(x.shape[:-1] + (count,), dtype=x.dtype)
+    term = np.empty(x.shape[:-1] + (block,), dtype=x.dtype)
 
-    def tap(m):
-        first = factor - 1 - m + taps - 1
-        return padded[..., first:first + factor * count:factor]
-
-    acc = np.zeros(x.shape[:-1] + (count,), dtype=x.dtype)
-    for m in range((taps + 1) // 2):
-        h = coefficients[m]
-        if h == 0:
-            continue
-        mirror = taps - 1 - m
-        acc += h * (tap(m) + tap(mirror)) if mirror != m else h * tap(m)
-    return acc
-
-
-def mix_fixed(re, im, retunes, n_samples):
-    cos, sin = wave(nco_phase(retunes, n_samples) >> (32 - WAVE_BITS))
-    mixed_re = saturate((re * cos + im * sin + (1 << 14)) >> 15, 17)
-    mixed_im = saturate((im * cos - re * sin + (1 << 14)) >> 15, 17)
-    return mixed_re, mixed_im
+    # outputs go in blocks that stay in the cache, each from its own span of the input
+    for first in range(0, count, block):
+        size = min(block, count - first)
+        low = factor * first - (taps - 1)
+        high = factor * (first + size)
+        if low < 0:
+            span = np.concatenate([np.zeros(x.shape[:-1] + (-low,), dtype=x.dtype),
+                                   x[..., :high]], axis=-1)
+        else:
+            span = x[..., low:high]
+        acc = y[..., first:first + size]
+        acc[...] = 0
+        product = term[..., :size]
+        for h, tap, mirror in pairs:
+            if tap != mirror:
+                np.add(span[..., tap:tap + factor * size:factor],
+                       span[..., mirror:mirror + factor * size:factor], out=product)
+                np.multiply(h, product, out=product)
+            else:
+                np.multiply(h, span[..., tap:tap + factor * size:factor], out=product)
+            acc += product
+        if finish is not None:
+            finish(acc)
+    return y
 
 
 def frontend_fixed(x, retunes, n_samples=None):
@@ -139,22 +164,35 @@ def frontend_fixed(x, retunes, n_samples=None):
     x is complex with integer I and Q (16-bit), shape (4, L), link index 0 at a
     millisecond marker. retunes is a list of (i_apply, freq_word, drift_word).
     Returns complex integer-valued samples, shape (4, n_samples // 12).
+
+    Every value is an integer below 2^36 and is held in complex128, where the sums and
+    products are exact.
     """
-    re, im, n_samples = _check_input(x, n_samples, integer=True)
-    mixed_re, mixed_im = mix_fixed(re, im, retunes, n_samples)
-    y = np.concatenate([mixed_re, mixed_im])
+    x, n_samples = _check_shape(x, n_samples)
+    rotation = rotation_table()[nco_phase(retunes, n_samples) >> (32 - WAVE_BITS)]
+    y = np.empty(x.shape, dtype=np.complex128)
+    for first in range(0, n_samples, MIX_BLOCK):
+        mixed = y[:, first:first + MIX_BLOCK]
+        mixed[...] = x[:, first:first + MIX_BLOCK]
+        parts = mixed.view(np.float64)
+        if np.any(np.floor(parts) != parts):
+            raise ValueError("fixed-point input must have integer I and Q")
+        if parts.min() < -32768 or parts.max() > 32767:
+            raise ValueError("fixed-point input exceeds 16 bits")
+        mixed *= rotation[first:first + MIX_BLOCK]
+        _round_shift(mixed, 15, 17)
 
     for coefficients, factor in zip(STAGES[:2], FACTORS[:2]):
-        y = saturate((_decimate(y, coefficients, factor) + (1 << (COEF_SHIFT - 1))) >> COEF_SHIFT, 17)
+        y = _decimate(y, coefficients, factor, lambda acc: _round_shift(acc, COEF_SHIFT, 17))
 
     shift = COEF_SHIFT - constants.DEC_GAIN_SHIFT
-    y = saturate((_decimate(y, STAGES[2], FACTORS[2]) + (1 << (shift - 1))) >> shift, 16)
-    return (y[:4] + 1j * y[4:]).astype(np.complex128)
+    return _decimate(y, STAGES[2], FACTORS[2], lambda acc: _round_shift(acc, shift, 16))
 
 
 def frontend_float(x, retunes, n_samples=None):
     """Floating-point front end with the same structure, exact rotation and no rounding."""
-    x, _, n_samples = _check_input(x, n_samples, integer=False)
+    x, n_samples = _check_shape(x, n_samples)
+    x = np.asarray(x, dtype=np.complex128)
     y = x * np.exp(-2j * np.pi * nco_phase_exact(retunes, n_samples))
     for coefficients, factor in zip(STAGES, FACTORS):
         y = _decimate(y, np.asarray(coefficients, dtype=np.float64) / (1 << COEF_SHIFT), factor)

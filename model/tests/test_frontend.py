@@ -241,3 +241,32 @@ def test_shapes_and_input_checks():
         fe.frontend_fixed(np.zeros((3, 100)), [], None)
     with pytest.raises(ValueError):
         fe.frontend_fixed(x, [(0, 1 << 31, 0)], None)
+
+
+def integer_front_end(x, retunes):
+    # int64 arithmetic, one stage after another, as the RTL is written
+    cos, sin = fe.wave(fe.nco_phase(retunes, x.shape[1]) >> (32 - fe.WAVE_BITS))
+    re, im = x.real.astype(np.int64), x.imag.astype(np.int64)
+    y = np.concatenate([fe.saturate((re * cos + im * sin + (1 << 14)) >> 15, 17),
+                        fe.saturate((im * cos - re * sin + (1 << 14)) >> 15, 17)])
+    shifts = (fe.COEF_SHIFT, fe.COEF_SHIFT, fe.COEF_SHIFT - constants.DEC_GAIN_SHIFT)
+    for h, factor, shift, bits in zip(fe.STAGES, fe.FACTORS, shifts, (17, 17, 16)):
+        count = y.shape[1] // factor
+        full = np.array([np.convolve(row, np.asarray(h, dtype=np.int64))
+                         for row in y])[:, factor - 1:factor * count:factor]
+        y = fe.saturate((full + (1 << (shift - 1))) >> shift, bits)
+    return y[:4] + 1j * y[4:]
+
+
+@pytest.mark.parametrize("level", [1024, 30000])
+def test_fixed_matches_integer_stages(level):
+    rng = np.random.default_rng(level)
+    length = 20_000
+    x = np.round(level * (rng.standard_normal((4, length)) + 1j * rng.standard_normal((4, length))))
+    x = np.clip(x.real, -32768, 32767) + 1j * np.clip(x.imag, -32768, 32767)
+    retunes = [(40, 1 << 28, 5000), (9000, -(1 << 27), -77)]
+    y = fe.frontend_fixed(x, retunes, None)
+    expected = integer_front_end(x, retunes)
+    assert y.dtype == np.complex128 and np.array_equal(y, expected)
+    if level > 10000:
+        assert np.abs(y.real).max() == 32768
