@@ -105,10 +105,15 @@ def preamble_waveform(root, cyclic_shift, fraction):
 
 
 def quantize(ideal):
-    re = np.floor(ideal.real + 0.5)
-    im = np.floor(ideal.imag + 0.5)
-    clipped = int(np.count_nonzero((re < -32768) | (re > 32767)) + np.count_nonzero((im < -32768) | (im > 32767)))
-    return np.clip(re, -32768, 32767) + 1j * np.clip(im, -32768, 32767), clipped
+    samples = np.empty(np.shape(ideal), dtype=np.complex128)
+    samples.real = np.real(ideal)
+    samples.imag = np.imag(ideal)
+    parts = samples.view(np.float64)
+    parts += 0.5
+    np.floor(parts, out=parts)
+    clipped = int(np.count_nonzero(parts < -32768) + np.count_nonzero(parts > 32767))
+    np.clip(parts, -32768, 32767, out=parts)
+    return samples, clipped
 
 
 def generate(preambles, milliseconds, doppler=None, noise_rms=constants.REFERENCE_RMS, noise=True,
@@ -137,7 +142,8 @@ def generate(preambles, milliseconds, doppler=None, noise_rms=constants.REFERENC
             keep = (index >= 0) & (index < length)
             index = index[keep]
             rotation = np.exp(2j * np.pi * (doppler.cycles(index) + preamble.frequency_offset / LINK_RATE * index))
-            ideal[:, index] += gains[:, None] * (waveform[keep] * rotation)[None, :]
+            if index.size:
+                ideal[:, index[0]:index[-1] + 1] += gains[:, None] * (waveform[keep] * rotation)[None, :]
             truth.append({
                 "root": preamble.root,
                 "cyclic_shift": preamble.cyclic_shift,
@@ -155,8 +161,14 @@ def generate(preambles, milliseconds, doppler=None, noise_rms=constants.REFERENC
     for stream, frequency, amplitude in tones:
         ideal[stream] += amplitude * np.exp(2j * np.pi * (doppler.cycles(index) + frequency / LINK_RATE * index))
 
+    # real parts are drawn before imaginary parts, which keeps the capture of every seed
+    # in the recorded loss runs
     if noise:
-        ideal += noise_rms * (rng.standard_normal((STREAMS, length)) + 1j * rng.standard_normal((STREAMS, length)))
+        draw = np.empty((STREAMS, length))
+        for part in (ideal.real, ideal.imag):
+            rng.standard_normal(out=draw)
+            draw *= noise_rms
+            part += draw
     samples, clipped = quantize(ideal)
     marker = index % SAMPLES_PER_MS == 0
     return Capture(ideal=ideal, samples=samples, marker=marker, truth=truth, clipped=clipped)
