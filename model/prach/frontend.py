@@ -96,6 +96,21 @@ def nco_phase_exact(retunes, n_samples):
     return phase
 
 
+@lru_cache(maxsize=4)
+def _mixer(retunes, n_samples, exact):
+    if exact:
+        rotation = np.exp(-2j * np.pi * nco_phase_exact(retunes, n_samples))
+    else:
+        rotation = rotation_table()[nco_phase(retunes, n_samples) >> (32 - WAVE_BITS)] / (1 << 15)
+    rotation.setflags(write=False)
+    return rotation
+
+
+def mixer(retunes, n_samples, exact=False):
+    # kept, because both groups and every trial of a loss run retune alike
+    return _mixer(tuple((int(i), int(f), int(d)) for i, f, d in retunes), n_samples, exact)
+
+
 def _check_shape(x, n_samples):
     x = np.asarray(x)
     if x.ndim != 2 or x.shape[0] != 4:
@@ -111,15 +126,18 @@ def saturate(value, bits):
     return np.clip(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
 
 
-def _round_shift(y, shift, bits):
-    # y holds integers below 2^53, so floor((y + 2^(shift-1)) / 2^shift) is the exact
-    # arithmetic shift of the hardware
+def _round(y, bits):
+    # every part is an integer below 2^53 over the power of two that the coefficients were
+    # divided by, so floor(y + 1/2) is exactly the rounding shift of the hardware
     parts = y.view(np.float64)
-    parts += 1 << (shift - 1)
-    parts *= 1.0 / (1 << shift)
+    parts += 0.5
     np.floor(parts, out=parts)
     np.clip(parts, -(1 << (bits - 1)), (1 << (bits - 1)) - 1, out=parts)
     return y
+
+
+def _scaled(coefficients, shift):
+    return tuple(h / (1 << shift) for h in coefficients)
 
 
 def _decimate(x, coefficients, factor, finish=None, block=8192):
@@ -165,11 +183,11 @@ def frontend_fixed(x, retunes, n_samples=None):
     millisecond marker. retunes is a list of (i_apply, freq_word, drift_word).
     Returns complex integer-valued samples, shape (4, n_samples // 12).
 
-    Every value is an integer below 2^36 and is held in complex128, where the sums and
-    products are exact.
+    Every value is an integer below 2^36, or one over a power of two, and is held in
+    complex128, where the sums and products are exact.
     """
     x, n_samples = _check_shape(x, n_samples)
-    rotation = rotation_table()[nco_phase(retunes, n_samples) >> (32 - WAVE_BITS)]
+    rotation = mixer(retunes, n_samples)
     y = np.empty(x.shape, dtype=np.complex128)
     for first in range(0, n_samples, MIX_BLOCK):
         mixed = y[:, first:first + MIX_BLOCK]
@@ -180,20 +198,20 @@ def frontend_fixed(x, retunes, n_samples=None):
         if parts.min() < -32768 or parts.max() > 32767:
             raise ValueError("fixed-point input exceeds 16 bits")
         mixed *= rotation[first:first + MIX_BLOCK]
-        _round_shift(mixed, 15, 17)
+        _round(mixed, 17)
 
     for coefficients, factor in zip(STAGES[:2], FACTORS[:2]):
-        y = _decimate(y, coefficients, factor, lambda acc: _round_shift(acc, COEF_SHIFT, 17))
+        y = _decimate(y, _scaled(coefficients, COEF_SHIFT), factor, lambda acc: _round(acc, 17))
 
     shift = COEF_SHIFT - constants.DEC_GAIN_SHIFT
-    return _decimate(y, STAGES[2], FACTORS[2], lambda acc: _round_shift(acc, shift, 16))
+    return _decimate(y, _scaled(STAGES[2], shift), FACTORS[2], lambda acc: _round(acc, 16))
 
 
 def frontend_float(x, retunes, n_samples=None):
     """Floating-point front end with the same structure, exact rotation and no rounding."""
     x, n_samples = _check_shape(x, n_samples)
     x = np.asarray(x, dtype=np.complex128)
-    y = x * np.exp(-2j * np.pi * nco_phase_exact(retunes, n_samples))
+    y = x * mixer(retunes, n_samples, exact=True)
     for coefficients, factor in zip(STAGES, FACTORS):
         y = _decimate(y, np.asarray(coefficients, dtype=np.float64) / (1 << COEF_SHIFT), factor)
     return y * 2.0 ** constants.DEC_GAIN_SHIFT
