@@ -3,8 +3,7 @@ from functools import lru_cache
 import numpy as np
 
 from .constants_backend import CORR_SCALE, POWER_SHIFT_BASE
-from .transform import TWIDDLE_HALF, TWIDDLE_ONE, WIDTH, fixed_transform, float_transform, \
-    twiddle_product
+from .transform import TWIDDLE_ONE, fixed_transform, float_transform, rotate, twiddle_product
 
 SEQUENCE = 839
 HALF = 420
@@ -89,8 +88,8 @@ def transform_input(bins_re, bins_im, v, shift):
 
 @lru_cache(maxsize=None)
 def gather_tables(hypotheses):
-    """Bin addresses and references (839, hypotheses) of every (v, shift) of an occasion."""
-    m, k = input_bins()
+    """Bin addresses (839, hypotheses) of every (v, shift) and references over 2^15."""
+    _, k = input_bins()
     address = np.empty((SEQUENCE, len(hypotheses)), dtype=np.int64)
     ref = np.empty(address.shape, dtype=np.complex128)
     for column, (v, shift) in enumerate(hypotheses):
@@ -98,32 +97,22 @@ def gather_tables(hypotheses):
             raise ValueError(f"shift {shift} reads outside the kept bins")
         ref_re, ref_im = reference(v)
         address[:, column] = (k + shift) % KEPT
-        ref[:, column] = ref_re[k % SEQUENCE] + 1j * ref_im[k % SEQUENCE]
-    return read_only(m, address, ref[..., None])
+        ref[:, column] = (ref_re[k % SEQUENCE] + 1j * ref_im[k % SEQUENCE]) / TWIDDLE_ONE
+    return read_only(address, ref[..., None])
 
 
 def transform_inputs(bins_re, bins_im, hypotheses):
-    """Engine inputs (1024, hypotheses, frames) as int32 for kept bins (1024, frames).
-
-    Matches transform_input column by column. Products and sums are integers below 2^33,
-    so the complex128 product is exact.
-    """
-    m, address, ref = gather_tables(tuple(hypotheses))
+    """Engine inputs (1024, hypotheses, frames) as int32 for kept bins (1024, frames)."""
+    address, ref = gather_tables(tuple(hypotheses))
     bins = np.empty(np.shape(bins_re), dtype=np.complex128)
     bins.real = bins_re
     bins.imag = bins_im
-    z = bins[address]
-    z *= ref
-    parts = z.view(np.float64)
-    parts += TWIDDLE_HALF
-    parts *= 1.0 / TWIDDLE_ONE
-    np.floor(parts, out=parts)
-    top = (1 << (WIDTH - 1)) - 1
-    np.clip(parts, -top - 1, top, out=parts)
-    out_re = np.zeros((KEPT,) + z.shape[1:], dtype=np.int32)
+    z = rotate(bins[address], ref)
+    out_re = np.zeros((TRANSFORM,) + z.shape[1:], dtype=np.int32)
     out_im = np.zeros(out_re.shape, dtype=np.int32)
-    out_re[m] = z.real
-    out_im[m] = z.imag
+    for out, part in ((out_re, z.real), (out_im, z.imag)):
+        out[:HALF] = part[:HALF]
+        out[TRANSFORM - PREAMBLE_EDGE:] = part[HALF:]
     return out_re, out_im
 
 
@@ -135,11 +124,38 @@ def transform_input_float(bins, v, shift):
     return out
 
 
+@lru_cache(maxsize=None)
+def float_tables(hypotheses, rows):
+    """Flat bin index (hypotheses, rows, 839) and references (hypotheses, 1, 839)."""
+    _, k = input_bins()
+    address = np.array([(k + shift) % KEPT for _, shift in hypotheses])
+    ref = np.array([reference_float(v)[k % SEQUENCE] for v, _ in hypotheses])
+    flat = address[:, None, :] + KEPT * np.arange(rows)[None, :, None]
+    return read_only(flat, ref[:, None, :])
+
+
+def transform_inputs_float(bins, hypotheses):
+    """transform_input_float of every (v, shift), stacked along a new first axis."""
+    bins = np.ascontiguousarray(bins, dtype=np.complex128)
+    flat, ref = float_tables(tuple(hypotheses), bins.shape[0])
+    product = np.take(bins.reshape(-1), flat) * ref
+    out = np.empty((len(hypotheses),) + bins.shape, dtype=np.complex128)
+    out[..., :HALF] = product[..., :HALF]
+    out[..., HALF:TRANSFORM - PREAMBLE_EDGE] = 0
+    out[..., TRANSFORM - PREAMBLE_EDGE:] = product[..., HALF:]
+    return out
+
+
 def power(re, im, shift):
-    energy = re * re + im * im
+    energy = np.array(re, dtype=np.int64)
+    energy *= energy
+    other = np.array(im, dtype=np.int64)
+    other *= other
+    energy += other
     if shift > 0:
-        energy = (energy + (1 << (shift - 1))) >> shift
-    return np.minimum(energy, PROFILE_MAX)
+        energy += 1 << (shift - 1)
+        energy >>= shift
+    return np.minimum(energy, PROFILE_MAX, out=energy)
 
 
 def power_float(z, shift):

@@ -165,8 +165,8 @@ def correlate_fixed(bins_re, bins_im, beam, offsets, shift_power, levels=None):
 
 
 def correlate_float(bins, beam, offsets, shift_power, levels=None):
-    inputs = np.stack([correlation.transform_input_float(bins, v, shift)
-                       for _, v, shift in hypotheses(beam, offsets)])
+    inputs = correlation.transform_inputs_float(
+        bins, [(v, shift) for _, v, shift in hypotheses(beam, offsets)])
     z = float_transform(inputs, CORR_SCALE, inverse=True)
     if levels is not None:
         keep_largest(levels, "correlation",
@@ -198,8 +198,8 @@ def profiles_fixed(data, valid, beam, offsets, shift_power, levels=None):
                                    inverse=True)
         if levels is not None:
             keep_largest(levels, "correlation", int(max(np.abs(z_re).max(), np.abs(z_im).max())))
-        powers = correlation.power(z_re.astype(np.int64), z_im.astype(np.int64), shift_power)
-        total += powers.reshape(total.shape + (count,)).sum(axis=2)
+        powers = correlation.power(z_re, z_im, shift_power)
+        total += np.einsum("ths->th", powers.reshape(total.shape + (count,)))
 
     # every power is at least zero, so saturating after the last sum gives the same profile
     # as the engine saturating after each one

@@ -76,6 +76,22 @@ def output_order(n):
     return read_only(output_positions(n))[0]
 
 
+def rotate(z, w):
+    """Twiddle product of complex128 integers z, rounded and saturated in place.
+
+    w holds the twiddles divided by 2^15. Every product and sum is an integer below 2^34
+    scaled by a power of two, which complex128 holds exactly, so floor(z w + 1/2) equals
+    the (p + 2^14) >> 15 of the hardware.
+    """
+    z *= w
+    parts = z.view(np.float64)
+    parts += 0.5
+    np.floor(parts, out=parts)
+    top = (1 << (WIDTH - 1)) - 1
+    np.clip(parts, -top - 1, top, out=parts)
+    return z
+
+
 class Fixed:
     def round(self, value, scale):
         # value is always a fresh sum, so it is rounded and saturated in place
@@ -87,21 +103,13 @@ class Fixed:
 
     def column(self, length, index, inverse):
         real, imag = twiddles(length, length, inverse)
-        return read_only((real[index] + 1j * imag[index])[:, None])[0]
+        return read_only(((real[index] + 1j * imag[index]) / TWIDDLE_ONE)[:, None])[0]
 
     def product_into(self, re, im, w):
-        # products and sums are integers below 2^34, which complex128 holds exactly, and
-        # floor((p + 2^14) / 2^15) is the arithmetic shift of the hardware
         z = np.empty(re.shape, dtype=np.complex128)
         z.real = re
         z.imag = im
-        z *= w
-        parts = z.view(np.float64)
-        parts += TWIDDLE_HALF
-        parts *= 1.0 / TWIDDLE_ONE
-        np.floor(parts, out=parts)
-        top = (1 << (WIDTH - 1)) - 1
-        np.clip(parts, -top - 1, top, out=parts)
+        rotate(z, w)
         re[...] = z.real
         im[...] = z.imag
 

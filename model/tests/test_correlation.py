@@ -165,3 +165,12 @@ def test_batched_inputs_saturate():
     re, im = correlation.transform_input(bins_re.T, bins_im.T, v, 0)
     assert np.array_equal(in_re[:, 0].T, re) and np.array_equal(in_im[:, 0].T, im)
     assert max(np.abs(re).max(), np.abs(im).max()) >= 65535
+
+
+def test_batched_float_inputs_match_each_engine():
+    rng = np.random.default_rng(22)
+    bins = rng.standard_normal((3, 1024)) + 1j * rng.standard_normal((3, 1024))
+    pairs = [(correlation.inverse(u), shift) for u in (129, 700) for shift in (-88, 0, 8, 88)]
+    inputs = correlation.transform_inputs_float(bins, pairs)
+    expected = np.stack([correlation.transform_input_float(bins, v, shift) for v, shift in pairs])
+    assert inputs.tobytes() == expected.tobytes()

@@ -145,6 +145,7 @@ def test_rotation_matches_integer_product():
     index = rng.integers(0, 1024, 4096)
     expected = transform.twiddle_product(re, im, w_re[index, None], w_im[index, None])
     out_re, out_im = re.astype(np.int32), im.astype(np.int32)
-    transform.FIXED.product_into(out_re, out_im, (w_re[index] + 1j * w_im[index])[:, None])
+    w = (w_re[index] + 1j * w_im[index])[:, None] / transform.TWIDDLE_ONE
+    transform.FIXED.product_into(out_re, out_im, w)
     assert np.array_equal(out_re, expected[0]) and np.array_equal(out_im, expected[1])
     assert np.abs(expected[0]).max() == 65536
