@@ -1,4 +1,5 @@
 from dataclasses import dataclass
+from functools import lru_cache
 
 import numpy as np
 
@@ -57,6 +58,7 @@ def offset_range(offsets):
     return list(range(-half, half + 1))
 
 
+@lru_cache(maxsize=None)
 def zone_map(v, ncs, residual):
     """Zone of every delay index t for one residual (-1 in the unused tail) and its phi."""
     width = zone_width(ncs)
@@ -69,6 +71,8 @@ def zone_map(v, ncs, residual):
     wrapped = zone >= shifts
     zone = np.where(wrapped, np.where(base < width, 0, -1), zone)
     phi = np.where(wrapped, base, phi)
+    zone.setflags(write=False)
+    phi.setflags(write=False)
     return zone, phi
 
 
@@ -87,22 +91,32 @@ def zone_map_direct(v, ncs, residual):
     return zone, phi_of
 
 
-def zone_peaks(profiles, zone, zones):
-    rows = profiles.shape[0]
-    peaks = np.full((rows, len(zones)), -1.0 if profiles.dtype.kind == "f" else -1,
-                    dtype=profiles.dtype)
-    where = np.full((rows, len(zones)), -1, dtype=np.int64)
+def zone_groups(zone, zones):
+    """Delay indices of the enabled zones in slot order, with each slot's start and count."""
     if len(zones) == 0:
-        return peaks, where
+        return None
     lookup = np.full(max(int(zone.max()), int(zones.max())) + 2, -1, dtype=np.int64)
     lookup[zones] = np.arange(len(zones))
     slot = lookup[zone]
     slot[zone < 0] = -1
     keep = np.flatnonzero(slot >= 0)
     if keep.size == 0:
-        return peaks, where
+        return None
     order = keep[np.argsort(slot[keep], kind="stable")]
     slots, starts, counts = np.unique(slot[order], return_index=True, return_counts=True)
+    return slots, order, starts, counts
+
+
+def zone_peaks(profiles, zone, zones, groups=None):
+    rows = profiles.shape[0]
+    peaks = np.full((rows, len(zones)), -1.0 if profiles.dtype.kind == "f" else -1,
+                    dtype=profiles.dtype)
+    where = np.full((rows, len(zones)), -1, dtype=np.int64)
+    if groups is None:
+        groups = zone_groups(zone, zones)
+    if groups is None:
+        return peaks, where
+    slots, order, starts, counts = groups
     values = profiles[:, order]
     best = np.maximum.reduceat(values, starts, axis=1)
     position = np.where(values == np.repeat(best, counts, axis=1),
@@ -113,14 +127,23 @@ def zone_peaks(profiles, zone, zones):
     return peaks, where
 
 
+@lru_cache(maxsize=None)
+def residual_groups(v, ncs, residual, zones):
+    zone, phi = zone_map(v, ncs, residual)
+    groups = zone_groups(zone, np.array(zones, dtype=np.int64))
+    for array in groups or ():
+        array.setflags(write=False)
+    return zone, phi, groups
+
+
 def root_peaks(block, v, ncs, step, zones):
     residual_list = residuals(step)
     peaks = np.empty((block.shape[0], len(residual_list), len(zones)), dtype=block.dtype)
     where = np.empty(peaks.shape, dtype=np.int64)
     phis = []
     for index, residual in enumerate(residual_list):
-        zone, phi = zone_map(v, ncs, residual)
-        peaks[:, index], where[:, index] = zone_peaks(block, zone, zones)
+        zone, phi, groups = residual_groups(v, ncs, residual, tuple(int(z) for z in zones))
+        peaks[:, index], where[:, index] = zone_peaks(block, zone, zones, groups)
         phis.append(phi)
     return peaks, where, phis
 
