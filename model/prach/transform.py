@@ -103,7 +103,7 @@ class Fixed:
 
     def column(self, length, index, inverse):
         real, imag = twiddles(length, length, inverse)
-        return read_only(((real[index] + 1j * imag[index]) / TWIDDLE_ONE)[:, None])[0]
+        return read_only(((real[index] + 1j * imag[index]) / TWIDDLE_ONE)[..., None])[0]
 
     def product_into(self, re, im, w):
         z = np.empty(re.shape, dtype=np.complex128)
@@ -124,7 +124,7 @@ class Exact:
         angle = 2 * np.pi * np.arange(length) / length
         if not inverse:
             angle = -angle
-        return read_only(np.cos(angle)[index, None], np.sin(angle)[index, None])
+        return read_only(np.cos(angle)[index][..., None], np.sin(angle)[index][..., None])
 
     def product_into(self, re, im, w):
         w_re, w_im = w
@@ -141,15 +141,21 @@ def rotations(arithmetic, length, count, multiple, inverse):
     return arithmetic.column(length, multiple * np.arange(1, count), inverse)
 
 
+@lru_cache(maxsize=None)
+def quarter_rotations(arithmetic, length, inverse):
+    """Twiddles (3, L/4 - 1, 1) of the quarters q = 1, 2, 3, which take e_q = 2, 1, 3."""
+    quarter = length // 4
+    index = np.array([2, 1, 3])[:, None] * np.arange(1, quarter)
+    return arithmetic.column(length, index, inverse)
+
+
 def _butterfly(u_re, u_im, v_re, v_im, scale, arithmetic):
     return (arithmetic.round(u_re + v_re, scale), arithmetic.round(u_im + v_im, scale),
             arithmetic.round(u_re - v_re, scale), arithmetic.round(u_im - v_im, scale))
 
 
-def _butterfly_into(u_re, u_im, v_re, v_im, sum_re, sum_im, difference_re, difference_im,
-                    scale, arithmetic):
-    for u, v, total, difference in ((u_re, v_re, sum_re, difference_re),
-                                    (u_im, v_im, sum_im, difference_im)):
+def _butterfly_into(pairs, scale, arithmetic):
+    for u, v, total, difference in pairs:
         arithmetic.round(np.add(u, v, out=total), scale)
         arithmetic.round(np.subtract(u, v, out=difference), scale)
 
@@ -165,25 +171,25 @@ def _radix4_pass(re, im, length, scale_first, scale_second, inverse, arithmetic)
     top_re, top_im, bottom_re, bottom_im = _butterfly(
         re[:, 0], im[:, 0], re[:, 1], im[:, 1], scale_first, arithmetic)
 
-    # bf2ii, second half rotated by -j (forward) or +j (inverse)
-    if inverse:
-        d_re, d_im = -bottom_im[:, 1], bottom_re[:, 1]
-    else:
-        d_re, d_im = bottom_im[:, 1], -bottom_re[:, 1]
+    # bf2ii, the second half rotated by -j (forward) or +j (inverse) through the choice of
+    # sum and difference
     out_re = np.empty(top_re.shape[:1] + (4, quarter, frames), dtype=top_re.dtype)
     out_im = np.empty(out_re.shape, dtype=top_re.dtype)
-    _butterfly_into(top_re[:, 0], top_im[:, 0], top_re[:, 1], top_im[:, 1],
-                    out_re[:, 0], out_im[:, 0], out_re[:, 1], out_im[:, 1],
+    _butterfly_into(((top_re[:, 0], top_re[:, 1], out_re[:, 0], out_re[:, 1]),
+                     (top_im[:, 0], top_im[:, 1], out_im[:, 0], out_im[:, 1])),
                     scale_second, arithmetic)
-    _butterfly_into(bottom_re[:, 0], bottom_im[:, 0], d_re, d_im,
-                    out_re[:, 2], out_im[:, 2], out_re[:, 3], out_im[:, 3],
-                    scale_second, arithmetic)
+    if inverse:
+        rotated = ((bottom_re[:, 0], bottom_im[:, 1], out_re[:, 3], out_re[:, 2]),
+                   (bottom_im[:, 0], bottom_re[:, 1], out_im[:, 2], out_im[:, 3]))
+    else:
+        rotated = ((bottom_re[:, 0], bottom_im[:, 1], out_re[:, 2], out_re[:, 3]),
+                   (bottom_im[:, 0], bottom_re[:, 1], out_im[:, 3], out_im[:, 2]))
+    _butterfly_into(rotated, scale_second, arithmetic)
 
     # twiddles w_L(n e_q) with e_q = 0, 2, 1, 3
     if length > 4:
-        for q, e in ((1, 2), (2, 1), (3, 3)):
-            arithmetic.product_into(out_re[:, q, 1:], out_im[:, q, 1:],
-                                    rotations(arithmetic, length, quarter, e, inverse))
+        arithmetic.product_into(out_re[:, 1:, 1:], out_im[:, 1:, 1:],
+                                quarter_rotations(arithmetic, length, inverse))
 
     return out_re.reshape(-1, frames), out_im.reshape(-1, frames)
 
