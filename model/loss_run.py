@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import ctypes
 import json
 import multiprocessing
 import os
@@ -25,6 +26,21 @@ WINDOW_DELAY = int(generator.sequence_start_decimated(0))
 CORRELATION_FULL_SCALE = (1 << 16) - 1
 STRONG_ABOVE = 20.0
 NORMAL = NormalDist()
+M_TRIM_THRESHOLD = -1
+M_MMAP_THRESHOLD = -3
+HEAP_KEEP = 1 << 30
+
+
+def keep_heap():
+    # glibc unmaps every large array when it is freed, and the page faults of the next
+    # allocation cost about a tenth of a two-repetition trial, so freed memory stays in the
+    # heap of the process (peak use is unchanged)
+    try:
+        libc = ctypes.CDLL("libc.so.6")
+    except OSError:
+        return
+    libc.mallopt(M_MMAP_THRESHOLD, HEAP_KEEP)
+    libc.mallopt(M_TRIM_THRESHOLD, HEAP_KEEP)
 
 
 def occasion(configuration):
@@ -162,7 +178,7 @@ def run_trials(configuration, folder, jobs, function=trial):
                               "jobs": jobs, "on_file": len(records),
                               "pending": len(pending)}) + "\n")
     started = time.perf_counter()
-    with multiprocessing.Pool(jobs) as pool, open(path, "a") as handle:
+    with multiprocessing.Pool(jobs, initializer=keep_heap) as pool, open(path, "a") as handle:
         for count, record in enumerate(pool.imap_unordered(function, pending, chunksize=1), 1):
             handle.write(json.dumps(record) + "\n")
             handle.flush()
@@ -284,7 +300,7 @@ def strong_trials(configuration, snr, count, jobs):
     # seeds past every loss-run point, drawn afresh on each run because they depend on snr
     base = configuration.seed * 10_000_000 + 9_000_000
     tasks = [(configuration.name, "strong", snr, base + i) for i in range(count)]
-    with multiprocessing.Pool(jobs) as pool:
+    with multiprocessing.Pool(jobs, initializer=keep_heap) as pool:
         return pool.map(trial, tasks, chunksize=1)
 
 
@@ -446,6 +462,7 @@ def main():
     parser.add_argument("--sample", metavar="PATH",
                         help="write the records of a few trials of each configuration and stop")
     args = parser.parse_args()
+    keep_heap()
     if args.sample:
         write_sample(args.sample, args.configuration)
         return 0
