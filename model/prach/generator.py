@@ -108,7 +108,7 @@ def preamble_waveform(root, cyclic_shift, fraction):
 def quantize(ideal):
     ideal = np.asarray(ideal)
     samples = np.empty(ideal.shape, dtype=np.complex128)
-    source = ideal.reshape(-1, ideal.shape[-1])
+    source = ideal.reshape(int(np.prod(ideal.shape[:-1])), ideal.shape[-1])
     target = samples.reshape(source.shape)
     clipped = 0
     for first in range(0, source.shape[1], BLOCK):
