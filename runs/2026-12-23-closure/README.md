@@ -131,6 +131,63 @@ of extraction level 8 and the bin store to engine route.
 Placement of seed 3 at 21 offsets in run 4, drawn by
 `scripts/placement_png.py` (legend beside it).
 
+## Run 5, the identity ROM moved to row 46 (`f8a1363`)
+
+The receive MAC of run 4 was not pulled by its handshakes. The placements
+of run 4 put the regfile's bus copies, its read OR, the flash bridge and the
+DSP side of the receive counters at rows 70 to 90, around the identity ROM
+on row 82, while on `b7d0bc2` (no ROM) they lay at rows 20 to 50:
+
+    rows of flash_update. cells, seed 3 at 21 offsets
+    b7d0bc2   [(20, 8), (30, 387), (40, 1059), (50, 851)]
+    run 4     [(60, 36), (70, 1083), (80, 971), (90, 198)]
+
+The ROM is now bound to the middle of row 46 (x = 62), ahead of the
+extraction memories, which shift by one site. The netlists of run 4 were
+placed and routed again with only this floorplan change, rip-up on. At 21
+offsets seeds 3 and 4 met every clock, setup and hold as nextpnr reports
+them, and `pnr_seeds.py` ended with `setup and hold met on the committed
+seed and at least one other`. Seeds 1 and 2 diverged in the router (overuse
+rising to 7,537 and 8,387 wires at iterations 114 and 124) and were
+stopped. At 23 offsets seed 1 diverged the same way (10,385 at iteration
+79), and seeds 3, 2 and 4 reached a legal routing and then ran the rip-up
+to its iteration limit of 1,500 with 8 to 25 arcs still failing, about 25
+minutes after the placement.
+
+| Grid, seed | `dsp_clk` | link A | link B | `sdram_clk` | `eth_tx_clk` | `eth_rx_clk` |
+| --- | --- | --- | --- | --- | --- | --- |
+| 21, 3 | 113.38 | 156.79 | 127.42 | 129.38 | 144.65 | 127.32 |
+| 21, 4 | 114.72 | 134.75 | 136.71 | 120.53 | 151.95 | 134.46 |
+| 23, 3 | 111.36 | 125.47 | 139.82 | 119.67 | 143.47 | 116.12 |
+| 23, 2 | 114.92 | 129.60 | 119.82 | 122.16 | 140.65 | 96.68 |
+| 23, 4 | 111.33 | 134.92 | 124.84 | 117.43 | 140.47 | 108.67 |
+
+The same placements at 23 offsets routed without the rip-up gave
+`dsp_clk` 105.03, 103.20 and 101.44 MHz, so the rip-up gained 6 to 12 MHz
+there. The committed seed at 21 offsets has 68 ps on `dsp_clk` (the sample
+count of window ring B, cleared through its LSR pins) and 171 ps on seed 4
+(the flash bridge's address register enable). At 23 offsets the receive
+MAC misses on every seed: its worst path runs from `frame_good` at row 23
+through part of `frame_end` at row 60 and back, to the frame count deltas
+at row 62, beside the DSP side of their handshake:
+
+    23 seed 2  eth_rx   10  10.343  receive.dropped_delta.CE
+    23 seed 3  dsp_clk   1   8.980  search.search.residual[4].front.DI
+                         4   8.837  search.merge.word_data.DI
+    23 seed 4  dsp_clk   6   8.982  search.search.residual[4].front.DI
+               (no rip-up) 20 9.858 registers -> flash_update.crc_expect.CE
+
+`make hold` on seed 3 at 21 offsets: smallest slack 0.317 ns (`dsp_clk`
+and `sdram_clk`), 230 endpoints short of the assumed skew of their clock
+branches, the same kind as before.
+
+![placement at 21 offsets, seed 3, run 5](placement-f8a1363-21-seed3.png)
+![placement at 23 offsets, seed 3, run 5](placement-f8a1363-23-seed3.png)
+
+Because a diverging router runs for hours before its iteration limit,
+`pnr_seeds.py` now stops a seed after `PNR_TIME_LIMIT` minutes and counts it
+as not met.
+
 ## Not run
 
 No seed of `ba7df3b` has met every clock, so the endpoint fixes are not yet
