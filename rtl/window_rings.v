@@ -294,12 +294,15 @@ module window_rings (
 
           active <= active_next;
 
-          // sample count, its two compares taken a step ahead
-          if (start) begin
+          // Sample count, its two compares taken a step ahead. It is cleared
+          // while the ring is idle rather than on start, because a clear on
+          // start put the start decode on the LSR pins. The count is read
+          // only with active or start, so the ring writes the same words.
+          if (!active) begin
             count <= 11'd0;
             count_last <= 1'b0;
             count_overwrite <= 1'b0;
-          end else if (active && control_closing) begin
+          end else if (control_closing) begin
             count <= count + 1'b1;
             count_last <= count == LAST_SAMPLE - 1'b1;
             count_overwrite <= count == OVERWRITE_SAMPLE - 1'b1;
