@@ -131,6 +131,7 @@ module merge_report #(
   reg signed [6:0] offset;
   reg signed [3:0] residual;
   reg signed [7:0] scaled_offset;
+  reg signed [7:0] scaled_high;
   reg signed [7:0] frequency;
   reg        [1:0] entry_word;
 
@@ -381,8 +382,11 @@ module merge_report #(
           state <= ENTRY_SCALE;
         end
 
+        // The product is summed over two states. The high pair is added on
+        // the first timing cycle and then zeroed, so the later cycles add nothing.
         ENTRY_SCALE: begin
-          scaled_offset <= (offset_term_0 + offset_term_1) + (offset_term_2 + offset_term_3);
+          scaled_offset <= offset_term_0 + offset_term_1;
+          scaled_high <= offset_term_2 + offset_term_3;
           residual <= $signed({1'b0, entry[22:20]}) - $signed(residual_low);
           timing_numerator <= {entry_count, fraction_high + fraction_low};
           timing_rest <= 10'd0;
@@ -391,6 +395,8 @@ module merge_report #(
         end
 
         ENTRY_TIMING: begin
+          scaled_offset <= scaled_offset + scaled_high;
+          scaled_high <= 8'sd0;
           timing_rest <= timing_fits ? timing_less : timing_trial[9:0];
           timing <= {timing[8:0], timing_fits};
           timing_numerator <= {timing_numerator[18:0], 1'b0};
