@@ -974,8 +974,8 @@ module zone_search #(
   reg [46:0] check_entry;
   reg        same_as_check;
   reg        same_as_update;
-  reg        above_update;
-  reg        above_written;
+  reg  [2:0] versus_update;
+  reg  [2:0] versus_written;
 
   reg        update_valid;
   reg [5:0]  update_preamble;
@@ -996,17 +996,25 @@ module zone_search #(
 
   // The compares with the two entries ahead are taken a cycle early, against
   // the registers that hold those entries then. In the cycle of use, three
-  // 27-bit compares and the forward select were too deep.
+  // 27-bit compares and the forward select were too deep. Each early compare
+  // is split in halves of 14 and 13 bits, joined in the cycle of use,
+  // because the item bits arrive late from registers placed beside the queues.
   wire [26:0] item_key = {item[43:26], ~item[25:20], ~item_residual};
+  wire [26:0] check_key = {check_entry[46:29], ~check_entry[28:20]};
+  wire [26:0] update_key = {update_entry[46:29], ~update_entry[28:20]};
 
   always @(posedge clk) begin
-    above_update <= item_key > {check_entry[46:29], ~check_entry[28:20]};
-    above_written <= item_key > {update_entry[46:29], ~update_entry[28:20]};
+    versus_update <= {item_key[26:13] > check_key[26:13], item_key[26:13] == check_key[26:13],
+                      item_key[12:0] > check_key[12:0]};
+    versus_written <= {item_key[26:13] > update_key[26:13], item_key[26:13] == update_key[26:13],
+                       item_key[12:0] > update_key[12:0]};
   end
+
+  wire        above_update = versus_update[2] | (versus_update[1] & versus_update[0]);
+  wire        above_written = versus_written[2] | (versus_written[1] & versus_written[0]);
 
   // the two entries ahead are not yet in the table read above, so all three sources
   // are compared at once and the forward match picks the result
-  wire [26:0] check_key = {check_entry[46:29], ~check_entry[28:20]};
   wire [26:0] check_old = {table_word[46:29], ~table_word[28:20]};
   wire        check_old_valid = table_hit;
   wire        above_table = check_key > check_old;
