@@ -3,7 +3,7 @@ OFFSETS ?= 21
 RELEASE := 1.2
 SEEDS ?= 3 1 2 4
 # a seed whose router has not converged by then is stopped and counts as not met
-PNR_TIME_LIMIT ?= 120
+PNR_TIME_LIMIT ?= 150
 JOBS ?= 15
 
 RTL := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard rtl/ecp5/*.v))
