@@ -139,6 +139,10 @@ def units(rtl, tests):
              params={"OFFSETS": 23}, order=4),
         unit("control", "control (`spi_slave`, `regfile`, `occasion_ctrl`)", "control_block", CONTROL, dsp,
              harness=[tests / "control_dev" / "control_block.v"], order=3),
+        unit("flash_bridge", "`flash_bridge`", "flash_bridge", ["flash_bridge.v", "crc32_d8.v"], dsp),
+        unit("eth_rx", "`eth_rx` with its crossings", "eth_rx_ooc",
+             ["eth_rx.v", "cdc_handshake.v", "sync_bits.v", "reset_sync.v", "crc32_d8.v"],
+             {"clk": ETH_MHZ, "tx_clk": ETH_MHZ, "dsp_clk": DSP_MHZ}, harness=[tests / "ethrx_dev" / "ethrx_ooc.v"]),
     ]
 
 
