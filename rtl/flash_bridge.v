@@ -68,11 +68,30 @@ module flash_bridge #(
     wire data_area     = bus_addr[14:6] == 9'h015;
     wire register_area = bus_addr[14:4] == 11'h050;
 
+    // The bus copy arrives from the far side of the die, so a write is taken
+    // into flops here and decoded a cycle later. A read then sees a command
+    // as busy only from the third cycle after its write, which the host port
+    // never comes near because the next frame needs 16 address bits first.
+    reg         write_strobe;
+    reg  [14:0] write_address;
+    reg  [31:0] write_data;
+
+    always @(posedge clk) begin
+        if (rst)
+            write_strobe <= 1'b0;
+        else
+            write_strobe <= bus_we;
+        write_address <= bus_addr;
+        write_data    <= bus_wdata;
+    end
+
+    wire write_area = write_address[14:6] == 9'h015;
+
     // opcode rule, decoded while the command is written
     reg  [4:0] opcode_rule;
 
     always @(*)
-        case (bus_wdata[7:0])
+        case (write_data[7:0])
             OP_READ:         opcode_rule = RULE_READ;
             OP_WRITE_ENABLE: opcode_rule = RULE_FREE;
             OP_READ_STATUS:  opcode_rule = RULE_FREE;
@@ -88,7 +107,7 @@ module flash_bridge #(
     reg  [7:0] request_opcode;
     reg  [4:0] request_rule;
 
-    wire crc_start = bus_we && bus_addr == A_CRC_START && bus_wdata[0];
+    wire crc_start = write_strobe && write_address == A_CRC_START && write_data[0];
 
     always @(posedge clk)
         if (rst) begin
@@ -98,11 +117,11 @@ module flash_bridge #(
             request_opcode <= 8'd0;
             request_rule   <= RULE_NONE;
         end else begin
-            request        <= bus_we && (bus_addr == A_COMMAND || (bus_addr == A_CRC_START && bus_wdata[0]));
+            request        <= write_strobe && (write_address == A_COMMAND || crc_start);
             request_crc    <= crc_start;
-            request_status <= bus_wdata[7:0] == OP_READ_STATUS && !crc_start;
-            request_opcode <= bus_wdata[7:0];
-            request_rule   <= crc_start ? RULE_CRC : bus_we && bus_addr == A_COMMAND ? opcode_rule : RULE_NONE;
+            request_status <= write_data[7:0] == OP_READ_STATUS && !crc_start;
+            request_opcode <= write_data[7:0];
+            request_rule   <= crc_start ? RULE_CRC : write_strobe && write_address == A_COMMAND ? opcode_rule : RULE_NONE;
         end
 
     // whitelist, the lower bound is constant while the slot starts at zero
@@ -430,12 +449,12 @@ module flash_bridge #(
             length     <= 9'd0;
             crc_length <= 24'd0;
             crc_expect <= 32'd0;
-        end else if (bus_we) begin
-            case (bus_addr)
-                A_ADDRESS:    address    <= bus_wdata[23:0];
-                A_LENGTH:     length     <= bus_wdata[8:0];
-                A_CRC_LENGTH: crc_length <= bus_wdata[23:0];
-                A_CRC_EXPECT: crc_expect <= bus_wdata;
+        end else if (write_strobe) begin
+            case (write_address)
+                A_ADDRESS:    address    <= write_data[23:0];
+                A_LENGTH:     length     <= write_data[8:0];
+                A_CRC_LENGTH: crc_length <= write_data[23:0];
+                A_CRC_EXPECT: crc_expect <= write_data;
                 default: ;
             endcase
         end
@@ -444,7 +463,7 @@ module flash_bridge #(
     // from the port registers. A host write waits a further cycle in
     // host_pending, so a read looks at both stages for a word not yet in
     // the RAM.
-    wire        host_write = bus_we && data_area && !busy;
+    wire        host_write = write_strobe && write_area && !busy;
     reg         host_pending;
     reg  [5:0]  host_address;
     reg  [31:0] host_data;
@@ -456,8 +475,8 @@ module flash_bridge #(
             host_pending <= host_write;
 
     always @(posedge clk) begin
-        host_address <= bus_addr[5:0];
-        host_data    <= bus_wdata;
+        host_address <= write_address[5:0];
+        host_data    <= write_data;
     end
 
     // Data buffer, byte 4 i of the page in bits 31:24 of word i. It is kept
@@ -529,7 +548,7 @@ module flash_bridge #(
     // the write takes the port. A word the sweep has passed lands at 64 or
     // above and is never reached.
     always @(posedge clk)
-        kept_offset <= bus_addr[5:0] - sweep[5:0] - {5'd0, sweeping && !host_pending};
+        kept_offset <= write_address[5:0] - sweep[5:0] - {5'd0, sweeping && !host_pending};
 
     always @(posedge clk)
         if (rst) begin

@@ -34,8 +34,18 @@ pad released while the bridge is in reset.
 Operation
 ~~~~~~~~~
 
-A write to ``FLASH_COMMAND`` or ``CRC_START`` is judged one cycle later
-against rule flags that are registered every cycle from ``FLASH_ADDRESS``,
+Writes are registered at the input of the bridge and decoded a cycle later,
+because the bus copy comes from the register file beside the host port, on
+the far side of the die from the flash pins. The long route therefore ends on
+flops rather than on the enables of the host registers. Writes keep their
+order and spacing, but a read sees the effect of a write a cycle later than
+before, and a command shows as busy in ``FLASH_STATUS`` only to a read three
+or more cycles after its write strobe. The host port cannot come that close,
+because the next frame needs 16 address bits of at least two cycles each
+before its strobe.
+
+A write to ``FLASH_COMMAND`` or ``CRC_START`` is judged one cycle after it is
+decoded, against rule flags that are registered every cycle from ``FLASH_ADDRESS``,
 ``FLASH_LENGTH`` and ``CRC_LENGTH``. A register written in the cycle before
 the command still reaches the flags in time, and the address comparisons stay
 out of the command path. An accepted command copies the address and the
@@ -261,6 +271,12 @@ Seed  Fmax (MHz)   Worst path                                   Result
 3     202.8        ``length`` to ``program_ok``, 8 levels       met
 ====  ===========  ===========================================  ======
 
+With the writes registered at the input, ``scripts/ooc_units.py --units
+flash_bridge`` (target 150 MHz) gave 182.5, 188.0 and 192.5 MHz on seeds 1
+to 3, against 202.4, 197.9 and 209.0 MHz just before (1,131 against 1,121
+LUT4, 739 against 691 flops). The worst paths remain the whitelist compares
+from ``address`` and ``length``.
+
 Before the second buffer copy the three seeds gave 188.2, 189.8 and
 188.2 MHz, and in the whole device the host read strobe reached the buffer
 address through the fetch multiplexer after a route across 29 columns
@@ -285,4 +301,7 @@ covers reset values, the read data rule of the register units, every command,
 19 refused commands, refusals while busy, the CRC against a reference that
 is itself checked on ``123456789``, and a reset in the middle of a page
 program. Ten planted faults are each reported. The project's flash model and
-its bridge testbench are separate from this bench.
+its bridge testbench are separate from this bench. That testbench fails a
+read that comes within two cycles of a write, and a run with
+``+close_access`` shows the check firing. Both benches leave an idle cycle
+after every write for this reason.

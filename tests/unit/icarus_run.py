@@ -26,10 +26,10 @@ def build(folder, top, sources, includes=(), libraries=()):
     return None, image
 
 
-def simulate(image, timeout):
+def simulate(image, timeout, arguments=()):
     log = image.parent / "bench.log"
     log.unlink(missing_ok=True)
-    command = [tools()[1], "-n", str(image), f"+log={log}"]
+    command = [tools()[1], "-n", str(image), f"+log={log}", *arguments]
     try:
         result = subprocess.run(command, cwd=image.parent, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:

@@ -58,7 +58,8 @@ FAULTS = {
          "if (phase == 3'd3)\n                        mosi_q <= shift[7];"),
     ],
     "data_written_while_busy": [
-        ("wire        host_write = bus_we && data_area && !busy;", "wire        host_write = bus_we && data_area;"),
+        ("wire        host_write = write_strobe && write_area && !busy;",
+         "wire        host_write = write_strobe && write_area;"),
     ],
 }
 
@@ -183,6 +184,29 @@ def test_crc_equals_zlib(bench_run):
     assert problem is None, problem
     problems = crc_problems(run)
     assert not problems, "\n".join(problems)
+
+
+# the bench check on access spacing fires on a read straight after a write
+
+@pytest.fixture(scope="module")
+def close_access_run():
+    problem, image = build(BUILD / "close_access", "tb_flash_bridge", [BENCH, MODEL, BRIDGE], includes=[BENCH_DIR])
+    if problem:
+        return problem, None
+    problem, text = icarus_run.simulate(image, RUN_TIMEOUT, ["+close_access"])
+    if problem:
+        return problem, None
+    try:
+        return None, parse(text, str(image.parent / "bench.log"))
+    except ValueError as error:
+        return str(error), None
+
+
+def test_access_after_write_reported(close_access_run):
+    problem, run = close_access_run
+    assert problem is None, problem
+    assert "close_access" in run.cases
+    assert any("cycles after a write" in message for message in run.errors.get("close_access", [])), run.errors
 
 
 # flash model on its own: every check it makes is seen to fire

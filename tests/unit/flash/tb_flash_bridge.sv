@@ -110,6 +110,17 @@ module tb_flash_bridge;
       fail($sformatf("unit_rdata %08x after a read of %04x", unit_rdata, last_read_address));
   end
 
+  // The bridge applies a write a cycle late, so a command shows busy only to
+  // a read three or more cycles after its write. The host port leaves far
+  // more. Writes keep their order and spacing, so they may follow closer.
+  int cycles_since_write = 3;
+
+  always @(posedge clk) begin
+    if (bus_re && cycles_since_write < 3)
+      fail($sformatf("read of %04x %0d cycles after a write", bus_addr, cycles_since_write));
+    cycles_since_write <= bus_we ? 1 : cycles_since_write < 3 ? cycles_since_write + 1 : 3;
+  end
+
   task automatic bus_read(input logic [14:0] address, output logic [31:0] value);
     @(posedge clk);
     #(1.0);
@@ -133,6 +144,7 @@ module tb_flash_bridge;
     bus_we    = 1'b0;
     bus_addr  = 15'h0000;
     bus_wdata = 32'hDEAD_BEEF;
+    @(posedge clk);
   endtask
 
   // pins
@@ -336,7 +348,10 @@ module tb_flash_bridge;
     rst = 1'b0;
     #(200.0);
 
-    run_cases();
+    if ($test$plusargs("close_access"))
+      case_close_access();
+    else
+      run_cases();
 
     $fdisplay(log_file, "END errors %0d", failures);
     $fclose(log_file);

@@ -362,6 +362,7 @@
     @(posedge clk);
     #(1.0);
     bus_we = 1'b0;
+    @(posedge clk);
     wait_idle(status);
     if (status[1] !== 1'b0 || flash.record_count != records + 1 || flash.record_opcode[records] !== 8'h05)
       fail($sformatf("status read in the first cycle after the reset: FLASH_STATUS %08x, %0d selections", status,
@@ -465,6 +466,23 @@
     $fdisplay(log_file, "MEASURE shortest_deselect_ns %0.3f", shortest_deselect);
     $fdisplay(log_file, "MEASURE selections %0d", selections);
     check_pins();
+  endtask
+
+  // a read straight after a write, which the host port never issues
+  task automatic case_close_access();
+    begin_case("close_access");
+    @(posedge clk);
+    #(1.0);
+    bus_addr  = A_ADDRESS;
+    bus_wdata = 32'h0000_1234;
+    bus_we    = 1'b1;
+    @(posedge clk);
+    #(1.0);
+    bus_we = 1'b0;
+    bus_re = 1'b1;
+    @(posedge clk);
+    #(1.0);
+    bus_re = 1'b0;
   endtask
 
   task automatic run_cases();

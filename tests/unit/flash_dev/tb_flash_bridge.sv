@@ -84,6 +84,7 @@ module tb_flash_bridge;
             bus_we    = 1'b1;
             @(negedge clk);
             bus_we    = 1'b0;
+            @(negedge clk);
         end
     endtask
 
@@ -110,6 +111,7 @@ module tb_flash_bridge;
             bus_wdata = op;
             @(negedge clk);
             bus_we    = 1'b0;
+            @(negedge clk);
         end
     endtask
 

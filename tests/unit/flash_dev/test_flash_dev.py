@@ -24,7 +24,8 @@ MUTANTS = {
     "short_deselect": ("if (quiet == 4'd8) begin", "if (quiet >= 4'd2) begin"),
     "byte_lanes_swapped": ("buffer_we    = 4'b1000 >> rx_index[1:0];", "buffer_we    = 4'b0001 << rx_index[1:0];"),
     "crc_not_inverted": ("crc_result <= ~crc;", "crc_result <= crc;"),
-    "buffer_open_while_busy": ("wire        host_write = bus_we && data_area && !busy;", "wire        host_write = bus_we && data_area;"),
+    "buffer_open_while_busy": ("wire        host_write = write_strobe && write_area && !busy;",
+                               "wire        host_write = write_strobe && write_area;"),
     "zero_length_crc": ("crc_ok     <= crc_length != 24'd0;", "crc_ok     <= 1'b1;"),
 }
 
