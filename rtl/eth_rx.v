@@ -283,10 +283,36 @@ module eth_rx (
     wire       counts_valid;
     wire [11:0] counts;
 
-    wire send_counts = !count_busy && (errors_delta != 4'd0 || dropped_delta != 4'd0 || replies_delta != 4'd0);
-
+    // The handshake and the reply logic are drawn toward the register bus,
+    // so the count events and the send decision are registered here and the
+    // deltas load from local flops only.
     wire add_error   = frame_end && !frame_good;
     wire add_dropped = frame_end && frame_good && !answer;
+
+    reg error_event, dropped_event, reply_event;
+    reg send_counts;
+
+    always @(posedge clk)
+        if (rst) begin
+            error_event   <= 1'b0;
+            dropped_event <= 1'b0;
+            reply_event   <= 1'b0;
+        end else begin
+            error_event   <= add_error;
+            dropped_event <= add_dropped;
+            reply_event   <= answer;
+        end
+
+    // Busy can rise only from an accepted send, so a handshake idle in this
+    // cycle takes a send made for the next. The send is never repeated in
+    // the following cycle, before busy has risen.
+    wire counts_held = errors_delta != 4'd0 || dropped_delta != 4'd0 || replies_delta != 4'd0;
+
+    always @(posedge clk)
+        if (rst)
+            send_counts <= 1'b0;
+        else
+            send_counts <= !send_counts && !count_busy && counts_held;
 
     function [3:0] bump;
         input [3:0] value;
@@ -308,9 +334,9 @@ module eth_rx (
             dropped_delta <= 4'd0;
             replies_delta <= 4'd0;
         end else begin
-            errors_delta  <= bump(errors_delta, send_counts, add_error);
-            dropped_delta <= bump(dropped_delta, send_counts, add_dropped);
-            replies_delta <= bump(replies_delta, send_counts, answer);
+            errors_delta  <= bump(errors_delta, send_counts, error_event);
+            dropped_delta <= bump(dropped_delta, send_counts, dropped_event);
+            replies_delta <= bump(replies_delta, send_counts, reply_event);
         end
 
     cdc_handshake #(.WIDTH(12)) count_transfer (

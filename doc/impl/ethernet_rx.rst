@@ -101,6 +101,17 @@ transfer takes about ten ``eth_rx_clk`` cycles and a frame at least two, so
 the differences, which stop at 15, never fill. ``dsp_clk`` adds the dropped
 frames and the replies to ``RX_FRAMES``.
 
+The handshake and the reply logic are placed toward the register bus, so the
+three count events and the transfer request are registered in
+``eth_rx_clk`` and the differences load from local flops only. A frame is
+therefore counted a cycle after its verdict. The request is raised when the
+handshake was idle in the cycle before, and never in two cycles running,
+because busy rises only after an accepted request. The differences are
+cleared as the request is taken, and an event in that cycle is kept as a
+count of one. The receive testbench (``tests/unit/ethrx``) fails any request
+made while the transfer is busy, and a planted request that repeats in the
+next cycle is caught by that check.
+
 An answered request goes to ``reply_transfer``, whose held data are the
 requester's two addresses. On ``eth_tx_clk``, ``arp_request`` is set when
 the transfer arrives while the MAC is enabled, and it is cleared by
@@ -268,16 +279,20 @@ The figures below are the achieved frequencies in MHz.
 Unit               Clock            Target  Seed 1  Seed 2  Seed 3
 =================  ===============  ======  ======  ======  ======
 ``rgmii_rx``       ``eth_rx_clk``   167     471.7   479.2   501.8
-``eth_rx``         ``eth_rx_clk``   167     222.0   243.7   237.3
-``eth_rx``         ``eth_tx_clk``   167     390.6   441.1   426.1
-``eth_rx``         ``dsp_clk``      150     236.6   239.5   232.6
+``eth_rx``         ``eth_rx_clk``   167     243.2   228.6   233.9
+``eth_rx``         ``eth_tx_clk``   167     388.5   386.2   421.4
+``eth_rx``         ``dsp_clk``      150     235.5   219.6   235.6
 ``mdio_master``    ``dsp_clk``      150     278.6   261.8   271.5
 ``eth_tx``         ``eth_tx_clk``   167     225.5   219.8   198.5
 =================  ===============  ======  ======  ======  ======
 
 The figures come from one run of ``test_timing_out_of_context``
 (``tests/unit/ethrx_dev/test_ethrx_dev.py``) with the DELAYG cells in
-place, and the routed ``rgmii_rx`` of seed 1 packs with ecppack.
+place, and the routed ``rgmii_rx`` of seed 1 packs with ecppack. The
+``eth_rx`` rows are from ``scripts/ooc_units.py --units eth_rx`` after the
+count events were registered (target 166 MHz for the Ethernet clocks). The
+same run on the design before gave 236.5, 245.3 and 240.6 MHz in
+``eth_rx_clk``.
 
 With ``rgmii_tx`` on its pins (``tests/unit/mac_dev``, target 166 MHz),
 ``eth_tx`` reached 193.5, 200.3, 212.1 and 194.4 MHz on seeds 1 to 4.

@@ -44,6 +44,9 @@ FAULTS = {
         ("wire answer = frame_end && frame_good && frame_arp && enable_sync &&",
          "wire answer = frame_end && frame_good && frame_arp &&"),
     ]),
+    "count_request_repeated": ("eth_rx", [
+        ("send_counts <= !send_counts && !count_busy && counts_held;", "send_counts <= !count_busy && counts_held;"),
+    ]),
     "dropped_register_reads_frames": ("eth_rx", [
         ("A_RX_DROPPED:  unit_rdata <= rx_dropped;", "A_RX_DROPPED:  unit_rdata <= rx_frames;"),
     ]),

@@ -164,6 +164,11 @@ module tb_eth_rx;
       fail($sformatf("unit_rdata %08x after a read of %04x", unit_rdata, last_read_address));
   end
 
+  // a count request the handshake does not take clears the differences and loses frames
+  always @(posedge rx_clk)
+    if (dut.send_counts === 1'b1 && dut.count_transfer.busy === 1'b1)
+      fail("count request while the transfer is busy");
+
   task automatic bus_read(input logic [14:0] address, output logic [31:0] value);
     @(posedge dsp_clk);
     #(1.0);
