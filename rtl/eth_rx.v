@@ -232,10 +232,21 @@ module eth_rx (
     wire answer = frame_end && frame_good && frame_arp && enable_sync && !reply_busy &&
                   !reply_pending && reply_settle == 3'd0;
 
+    // The request is registered, because the 80-bit hold register of the
+    // handshake sits toward the transmit side and took its enable from the
+    // whole verdict. The sender bytes hold until the next frame's header.
+    reg reply_request;
+
+    always @(posedge clk)
+        if (rst)
+            reply_request <= 1'b0;
+        else
+            reply_request <= answer;
+
     cdc_handshake #(.WIDTH(80)) reply_transfer (
         .src_clk   (clk),
         .src_rst   (rst),
-        .src_req   (answer),
+        .src_req   (reply_request),
         .src_data  (sender),
         .src_busy  (reply_busy),
         .src_ack   (reply_ack),
