@@ -70,15 +70,15 @@ def build(folder, top, sources, includes=()):
     return icarus_run.build(folder, top, sources, includes, LIBRARIES)
 
 
-def simulate(image):
-    return icarus_run.simulate(image, RUN_TIMEOUT)
+def simulate(image, arguments=()):
+    return icarus_run.simulate(image, RUN_TIMEOUT, arguments)
 
 
-def build_and_run(folder, top, sources, includes=()):
+def build_and_run(folder, top, sources, includes=(), arguments=()):
     problem, image = build(folder, top, sources, includes)
     if problem:
         return problem, None
-    problem, text = simulate(image)
+    problem, text = simulate(image, arguments)
     if problem:
         return problem, None
     try:
@@ -190,16 +190,8 @@ def test_crc_equals_zlib(bench_run):
 
 @pytest.fixture(scope="module")
 def close_access_run():
-    problem, image = build(BUILD / "close_access", "tb_flash_bridge", [BENCH, MODEL, BRIDGE], includes=[BENCH_DIR])
-    if problem:
-        return problem, None
-    problem, text = icarus_run.simulate(image, RUN_TIMEOUT, ["+close_access"])
-    if problem:
-        return problem, None
-    try:
-        return None, parse(text, str(image.parent / "bench.log"))
-    except ValueError as error:
-        return str(error), None
+    return build_and_run(BUILD / "close_access", "tb_flash_bridge", [BENCH, MODEL, BRIDGE],
+                         includes=[BENCH_DIR], arguments=["+close_access"])
 
 
 def test_access_after_write_reported(close_access_run):
