@@ -284,7 +284,7 @@ seeds 3 and 2.
 
 A router whose overuse rises again runs for hours before it reaches its
 iteration limit, which would hold a release target with it. ``make pnr`` and
-``make golden`` therefore stop a seed after ``PNR_TIME_LIMIT`` minutes (150).
+``make golden`` therefore stop a seed after ``PNR_TIME_LIMIT`` minutes (90).
 A stopped seed counts as not met, and its summary gives the last router
 iteration line. A seed that converges takes 20 to 50 minutes on its own
 core, depending on the load of the machine.
