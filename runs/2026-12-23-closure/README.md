@@ -188,14 +188,70 @@ Because a diverging router runs for hours before its iteration limit,
 `pnr_seeds.py` now stops a seed after `PNR_TIME_LIMIT` minutes and counts it
 as not met.
 
+## Run 6, registered bus writes, receive events and search compares (`6dd7200`)
+
+Run 5 left three causes. The flash bridge sits beside the configuration
+pins at the bottom-left corner and decoded the host writes from the far bus
+copy in the same cycle (9.86 ns to the enables of its 32-bit registers). The
+receive MAC's frame count deltas took their enable from the frame verdict
+and from the busy flag of a handshake placed toward the register bus
+(10.34 ns). The search, the merge and window ring B had endpoints of their
+own within 0.5 ns. The fixes:
+
+- `flash_bridge` takes the bus write into flops at its input and decodes it
+  a cycle later. The host port needs 16 address bits before its next
+  strobe, so no access comes within two cycles of a write; the unit bench
+  now fails on one that does, which a `+close_access` run shows.
+- `eth_rx` registers its three count events, its count transfer request
+  and its ARP reply request, so the delta registers and the 80-bit hold
+  register of the reply handshake load from local flops.
+- `window_rings` clears the sample count while the ring is idle, which takes
+  the start decode off the LSR pins, `merge_report` adds the scaled offset
+  over two states, and `zone_search` splits its early 27-bit key compares
+  into halves joined in the cycle of use.
+
+Out of context every changed unit stays a third above its clock: the
+flash bridge at 182.5 to 192.5 MHz, `eth_rx` at 228.6 to 243.2 MHz on
+`eth_rx_clk`, window rings 180.6 to 197.8, merge 206.7 to 212.9 and the
+zone search 153.1 to 167.6 MHz (seeds 1 to 3). `make unit` (390) and
+`make top` (44) pass on the merged RTL. Synthesis: 38,640 LUT4 and 60,533
+flip-flops at 21 offsets, 39,305 and 61,354 at 23.
+
+| Grid, seed | `dsp_clk` | link A | link B | `sdram_clk` | `eth_tx_clk` | `eth_rx_clk` |
+| --- | --- | --- | --- | --- | --- | --- |
+| 21, 3 | 111.62 | 124.53 | 142.33 | 129.77 | 126.58 | 171.91 |
+| 21, 1 | 113.68 | 134.84 | 137.99 | 129.00 | 153.82 | 164.12 |
+| 21, 2 | 112.35 | 149.03 | 123.84 | 113.93 | 151.26 | 175.35 |
+| 21, 4 | 112.38 | 131.27 | 133.21 | 117.66 | 158.60 | 175.84 |
+| 23, 3 | 111.91 | 133.98 | 137.34 | 124.92 | 153.19 | 171.88 |
+| 23, 1 | 113.77 | 137.06 | 123.96 | 124.36 | 149.34 | 175.10 |
+
+`eth_rx_clk` now meets with 1.2 ns or more on every seed. Seed 1 met every
+clock at both grids (routing converged in 319 s and 400 s). The others miss
+`dsp_clk` by 0.01 to 0.07 ns, after the rip-up ran to its limit. Seeds 2
+and 4 at 23 offsets diverged (overuse 42,832 and 40,149 wires at
+iterations 238 and 120) and were stopped. The closest endpoints:
+
+    21 seed 3  dsp_clk  4  8.959  engines.engine[3].unit.end_fifo WRE (LUT RAM write enable)
+    21 seed 2  dsp_clk  2  8.901  engines.engine[3].unit.slot CE
+                        9  8.61-8.86  bin_memory -> engines.engine[0..3].unit.bin DI
+    21 seed 4  dsp_clk  3  8.898  registers -> receive.unit_rdata DI
+    23 seed 3  dsp_clk  2  8.936  search.search.update_valid DI
+    21 seed 1  dsp_clk     8.797  flash_update.kept DI (smallest margin of seed 1, 91 ps)
+    23 seed 1  link B      8.067  group[1].front.feed_q_words CE (67 ps)
+
+The route from the bin store to the four engines is within 0.3 ns on
+every seed: the store sits in the middle of row 70 and its words go to
+engines on rows 10 to 70 on both sides of the die. Seed 1 became the
+committed seed (`SEEDS` in the Makefile), since it is the only one that met
+at both grids.
+
+![placement at 21 offsets, seed 1, run 6](placement-6dd7200-21-seed1.png)
+![placement at 23 offsets, seed 1, run 6](placement-6dd7200-23-seed1.png)
+
 ## Not run
 
-No seed of `ba7df3b` has met every clock, so the endpoint fixes are not yet
-shown to close either grid, and the committed RTL of releases 1.0 and 1.1
-stays `b7d0bc2`. Crossings, routed crossing delays and the flash image were
-not run on `ba7df3b`, and `make ooc` was not repeated on the merged RTL
-(each changed unit was timed alone in the two endpoint records). `make
-hold` on run 4 seed 3 at 21 offsets ran: smallest slack 0.317 ns
-(`dsp_clk`, `sdram_clk`), 228 endpoints short of the assumed skew of their
-clock branches (138 on `dsp_clk`, 35 and 47 on the link clocks, 7 on
-`sdram_clk`, 1 on `eth_tx_clk`), the same kind as on `b7d0bc2`.
+`make ooc` was not repeated on the merged RTL of run 6; each changed unit
+was timed alone on its branch. Hold, crossings and the flash image of runs 5
+and 6 are in the release record of `4720637`, whose netlists are those of
+run 6 with a new identity stamp.
