@@ -66,6 +66,9 @@ seed (`make crossing-delays`), computes its hold slack against the clock
 skew (`make hold`) and builds and checks the flash image from the primary
 and golden bitstreams (`make flash-image`). `make release-grid` repeats
 `make test`, the routed part and the golden image for another grid.
+A netlist build of `make smoke` takes about 5 GB, and with both targets
+side by side on a 47 GB machine three of them ran out of memory (release
+1.2), so the smoke step needs the machine to itself or fewer parallel jobs.
 `OFFSETS=23` selects the widened grid for every target. `make ooc` times
 the engine and the search at both grids, `make long` runs at 23 offsets,
 the loss run has its own 23-offset configuration, and the SDRAM rate does
@@ -83,20 +86,45 @@ Every synthesis stage is redone when the content of its inputs changes.
 
 ## Releases
 
-Both releases are built from commit `b7d0bc2` on the same pins. Their runs
-are recorded in `runs/2026-12-22-release/`. Release 1.2, with the identity
-registers, the golden image and the endpoint fixes, has not been built,
-because the current RTL does not yet close (Status, Since release 1.1).
+Releases 1.0 and 1.1 are built from commit `b7d0bc2` on the same pins, and
+their runs are recorded in `runs/2026-12-22-release/`. Release 1.2 adds the
+identity registers, the golden image, the endpoint fixes and the loss
+configurations, and is built from commit `4720637` at both grids, each grid
+from its own fresh clone (`runs/2026-12-23-release/`).
 
-| Release | Grid | Built with | Committed seed |
-| --- | --- | --- | --- |
-| 1.0 | 21 offsets, 42 hypotheses | `make release` | 3 |
-| 1.1 | 23 offsets, 46 hypotheses, the later change | `make release-grid OFFSETS=23` after `make release` | 3 |
+| Release | Grid | Commit | Built with | Committed seed |
+| --- | --- | --- | --- | --- |
+| 1.0 | 21 offsets, 42 hypotheses | `b7d0bc2` | `make release` | 3 |
+| 1.1 | 23 offsets, 46 hypotheses, the later change | `b7d0bc2` | `make release-grid OFFSETS=23` after `make release` | 3 |
+| 1.2 | both grids | `4720637` | `make release JOBS=10` and `make release-grid OFFSETS=23`, side by side | 1 |
 
 Release 1.1 takes the grid-independent results of the `make release` run.
 The loss run and the SDRAM rate run come from a clean checkout of
 `d633cc2`, whose `model/` and capture RTL are those of `b7d0bc2`; the only
 file that differs is `rtl/frontend.v`.
+
+### Release 1.2, both grids
+
+Met at both grids:
+
+- The committed seed 1 meets every clock, setup and hold as nextpnr-ecp5
+  reports them: `dsp_clk` 113.68 MHz at 21 offsets and 113.77 at 23,
+  `eth_rx_clk` 164.12 and 175.10, the link clocks 123.96 to 137.99. The
+  golden build of seed 1 meets as well, and the flash image with both
+  identities passes its check.
+- Crossings (0 errors) and the routed delays of all 1,942 crossing bits.
+- `make test` in both clones (247 model, 53 pin, 99 flow, 392 unit and 44
+  top-level tests, six planted faults caught), `make loss` in one run (all
+  five configurations meet, the largest loss 0.041 dB), `make rate-sdram`
+  (135.25 of 280 MB/s), `make long` (worst latency 1.162 ms) and `make
+  coverage` (97.5% of 6,049 lines).
+
+Open: the three other seeds miss `dsp_clk` by 0.01 to 0.07 ns or did not
+converge, so the bar of the committed seed and one other is not met at
+either grid. `make hold` fails against its assumed skew (226 and 239
+endpoints), one unit misses out of context by 0.3 MHz, and the netlist smoke
+test lost three builds to the machine's memory. Every item is in the known
+issues.
 
 ### Release 1.0, 21 offsets
 
@@ -127,53 +155,32 @@ Open: seed 2 misses `dsp_clk` (111.78 MHz), and the known issues below.
 
 The lists under Met and Open are the state of releases 1.0 and 1.1: their
 figures are from commit `b7d0bc2` and its release runs
-(`runs/2026-12-22-release/`) unless a line names another run. The section
-below them gives what changed since and its figures.
+(`runs/2026-12-22-release/`) unless a line names another run. Release 1.2
+(`4720637`) is summarized under Releases and below, and the known issues
+are those of `4720637`.
 
 ### Since release 1.1
 
-The RTL now carries the endpoint fixes of both domains and the identity
-ROM. Its last commit is `ba7df3b`, and release 1.2 has not been built from
-it.
+Release 1.2 (`4720637`, Releases) carries the endpoint fixes of both
+domains, the identity ROM, registered host writes in the flash bridge and
+registered count and reply requests in the receive MAC. Its figures are in
+the release section above and in `runs/2026-12-23-release/`. The way there
+is in `runs/2026-12-23-closure/` (runs 1 to 6). Besides the RTL:
 
-- Place and route of `ba7df3b` (`runs/2026-12-23-closure/`): no seed has
-  met every clock yet. Without the timing-driven rip-up, seeds 3, 2 and 4
-  at 21 offsets route with `dsp_clk` at 105.81, 95.07 and 104.64 MHz and
-  `eth_rx_clk` at 113.21, 91.15 and 101.62 MHz; at 23 offsets the router
-  did not converge on any seed. The receive side of the MAC is pulled
-  across the die towards its handshakes, and the endpoint list of the run
-  names the next paths.
-- `make top` passes on `ba7df3b` (44 tests, with `v_identity` and
-  `v_uneven_queues`), and `make unit` (390 tests). `make model-test` (227
-  tests), `make flow-test` (98 tests), `make docs` and `make lint` pass on
-  `6e25f81`, which differs from `ba7df3b` in two RTL files only.
-- Detection loss in five configurations (`runs/2026-12-23-loss-configurations.md`,
-  model of `4ac7ce1`, which the later commits do not change), each with
-  20,000 noise-only and 9,000 preamble occasions, loss and upper 95% bound:
-  reference 0.041 (0.110) dB, 23 offsets 0.000 (0.073), one repetition
-  0.000 (0.171), 16 repetitions 0.014 (0.194), `Ncs = 26` with 64 preambles
-  0.000 (0.071), limit 0.5 dB. No profile bin saturated; the smallest
-  profile margin of a strong preamble is 3.1 dB at one repetition.
-- Netlist smoke (`make smoke`) at both grids on the RTL of `b7d0bc2`: 23
-  passed in 33 minutes with the netlist testbenches already built.
-  `a_preambles` on the 21-offset netlist and `v_uneven_queues` on the
-  23-offset netlist give frames identical to their RTL runs, the drain fault
-  delays the reports by 12.9 us and is caught, and the extraction fault is
-  caught.
-- Hold slack against the clock skew (`make hold` on the routed release
-  results of `b7d0bc2`, `runs/2026-12-23-hold-slack.md`): smallest slack
-  0.359 ns at 21 offsets and 0.317 ns at 23, with 197 and 199 endpoints
-  short of the assumed skew of their clock branches (known issues).
-- Identity registers and golden image: the primary and golden stamps of
-  seed 3 at 21 offsets placed and routed alike on `9e1bf1f` with the
-  identity ROM, and the flash image built from the two passes
-  `scripts/check_flash_image.py`, which refuses identical, swapped and
-  mixed-grid images in `tests/test_flash_image.py`
-  (`runs/2026-12-23-identity-stamps.md`).
-- CI (`.ci/run`) from a fresh clone of `a669f85` with an empty `HOME`
-  passes in 16 minutes 32 seconds (992 s) on an otherwise idle machine, and
-  from a fresh clone of `5a50e73` in 41 minutes while eight place-and-route
-  runs and the loss run shared the 15 cores.
+- The identity ROM is bound to the middle of row 46. On row 82 it drew the
+  register read path, the flash bridge and the receive counters to the
+  bottom edge, and `eth_rx_clk` missed on every seed (run 5).
+- A trial of the loss run takes 2.3 to 2.7 times less time (0.51 to 0.56 s
+  against 1.47 to 1.54 s at 16 repetitions, on one core of a loaded
+  machine). Every record compared is byte-identical to the earlier model: a
+  sample of each configuration and 124 trials of each configuration from the
+  stored trials of `runs/2026-12-23-loss-configurations.md`. The whole loss
+  run now fits in one `make loss` of a release.
+- `make pnr` and `make golden` stop a seed after 90 minutes
+  (`PNR_TIME_LIMIT`) and count it as not met, so a router whose overuse rises
+  again cannot hold a release. Seed 1 is now the committed seed.
+- The hold, crossing and endpoint tests place and route on the LFE5U-85F in
+  CABGA756, as the image does, instead of a smaller device.
 
 ### Met
 
@@ -253,11 +260,11 @@ it.
 
 | Item | Reason |
 | --- | --- |
-| Closure of the current RTL | No seed of `ba7df3b` meets every clock (`runs/2026-12-23-closure/`). At 21 offsets `dsp_clk` reaches 105.81 MHz at best and `eth_rx_clk` 113.21, and at 23 offsets the router does not converge. Releases 1.0 and 1.1 stay on `b7d0bc2`, where seed 1 at 21 offsets misses link A (122.00 MHz) in the retune index compare and seed 2 at 23 offsets misses `dsp_clk` (111.78 MHz) on a window ring flag's reset; the committed seed and two others meet at each grid. The bar of every seed at both grids with 250 ps of margin is not met. |
-| Release 1.2 | Not built. It needs the current RTL to close first; then `make release` and `make release-grid OFFSETS=23` from clean checkouts of one commit. |
-| Margins | The smallest margins of the committed seeds are 394 ps at 21 offsets (link B) and 122 ps at 23 offsets (link B), with 200 ps on `dsp_clk` at 23 offsets. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
-| Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On a placement that cannot meet `dsp_clk` it did not converge (two seeds of run 6 of `runs/2026-12-22-closure/`, overuse rising to about 41,000, and runs 2 and 3 of `runs/2026-12-23-closure/`) or ran to its 1,500-iteration limit (seed 1 of run 4r, 2,891 s). |
-| Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table was not at hand, and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seeds of `b7d0bc2` the smallest slacks are 0.359 ns (21 offsets) and 0.317 ns (23 offsets), and 197 and 199 endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-23-hold-slack.md`), so `make hold` fails. The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
+| Closure of release 1.2 | On `4720637` the committed seed 1 meets every clock at both grids, but no second seed does, so the release bar (the committed seed and one other) is missed at both grids, and the bar of every seed with 250 ps of margin is missed too. At 21 offsets seeds 3, 2 and 4 reach `dsp_clk` 111.62, 112.35 and 112.38 MHz (target 112.51). At 23 offsets seed 3 reaches 111.91 MHz and seeds 2 and 4 diverge in the router. The closest endpoints are the bin store words into the four engines (8.6 to 8.9 ns on every seed, a store in the middle of row 70 feeding engines on rows 10 to 70), an engine's LUT RAM write enable and slot enable, the search's `update_valid` and the regfile read of the receive counters. Three attempts on this RTL (runs 4 to 6 of `runs/2026-12-23-closure/`, the last two well-founded fixes of a traced cause each) moved the misses from 7 to 10 MHz to under 0.1 ns. Releases 1.0 and 1.1 on `b7d0bc2` met the bar at both grids. |
+| Release 1.2 | Built from `4720637` (`runs/2026-12-23-release/`). Besides the closure above, `make ooc` misses on one run (the MAC transmit path with the report path, 165.70 MHz against 166 on seed 1) and the netlist smoke test failed on three netlist builds that the kernel stopped for lack of memory while both release clones ran; see the record for what was run again. |
+| Margins | The smallest margins of the committed seed 1 are 91 ps on `dsp_clk` at 21 offsets (`flash_update.kept`) and 67 ps on link B at 23 offsets (`group[1].front.feed_q_words` enable), against the 250 ps aimed at. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
+| Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again to 40,000 wires (seeds 2 and 4 at 23 offsets of `4720637`). `make pnr` stops such a seed after 90 minutes and counts it as not met. |
+| Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table was not at hand, and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 1 of `4720637` the smallest slack is 0.317 ns at both grids, and 226 (21 offsets) and 239 (23 offsets) endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-23-release/`), so `make hold` fails. The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
 | Reset nets on the global network | The four resets that nextpnr promotes to `DCCA` (`dsp_rst`, `eth_tx_rst`, `link_rst[0]`, `link_rst[1]`) show no routed wires when the design is reloaded, and the tool gives them no delay, so their release to 561 to 8,861 registers is timed by no analysis. |
 | RGMII receive timing | The budget has 0.38 ns of setup and hold margin on the data sheet window, which assumes that the 39 taps nextpnr writes for `SCLK_CENTERED` are the factory setting. That, the tap size and the board skew are assumed, no tool times the pad-to-register path, and the board check of the implementation document has not been run. The top-level bench's RGMII source gives 2 ns of valid data on each side, so receive timing is checked only by `tests/unit/test_rgmii_rx.py`. |
 | PHY setup | The MDIO writes of the receive clock delay are those of a DP83867-class PHY, which is assumed. The MDIO PHY model stores the extended registers but models no autonegotiation, RGMII mode or reset timing. |
@@ -267,9 +274,9 @@ it.
 | LUT counts above the customer's table | Out of context on `4ac3bc0`, counting carry cells as two sites and distributed RAM as six: one engine takes 6,161 LUT sites against 5,200, the extraction with rings and bin store about 7,600 against 6,500, the search array 7,737 against 4,500 and the control block 6,239 against 1,800; the capture path took about 3,400 with the SDRAM controller about 300 against 1,800 on `77c33c7`. The whole device takes 69,945 of 83,640 LUT sites at 21 offsets and 71,424 at 23 (`runs/2026-12-22-release/`). The design was neither padded nor cut to match. |
 | Block RAM | The capture path uses 16 DP16KD (capture FIFOs, row buffers, tags, reorder buffer, readout FIFO) against 4 in the table; the device uses 151 of 208, and row 22 of the floorplan is full at both grids. |
 | Extraction EBR | The 2,048-point core uses 8 EBR (its 63-word delay line among them) where the plan left 6 beside the 40 ring EBR. |
-| Netlist smoke on the current RTL | `make smoke` now runs a case at each grid and catches the drain fault (23 passed), but that run was on netlists of the RTL of `b7d0bc2`. It has not been repeated since the endpoint fixes and the identity ROM changed the RTL. |
+| Netlist smoke on the current RTL | In the release run of `4720637` three of the netlist simulator builds (both cases and the search fault at 23 offsets) were stopped by the kernel for lack of memory, with two release clones, the loss run and coverage on one machine; 20 tests passed. The outcome of the rerun is in `runs/2026-12-23-release/`. |
 | Link group bench | `make link` in `tests/unit/link_dev` reports an unknown control output on the link side at 18 ns, with the RTL of `b7d0bc2` as after the link clock endpoint fixes. The bench is not part of `make unit`; the link units pass their `make unit` testbenches. |
-| Loss run coverage | The five configurations were run in parts and resumed from their trials files, never as one `make loss`. Four repetitions, and a strong preamble with an in-band tone outside the reference, were not run. With `Ncs = 26` and every preamble enabled, both models need about 0.5 dB more SNR than the reference, and only 839 of the 2,853 entries detected near 99% carry the transmitted timing; the others are aliases read at another offset that fall into the preamble's own zone, which the loss run counts as detections. Neither was looked into further. |
+| Loss run coverage | Four repetitions, and a strong preamble with an in-band tone outside the reference, were not run. With `Ncs = 26` and every preamble enabled, both models need about 0.5 dB more SNR than the reference, and only 839 of the 2,853 entries detected near 99% carry the transmitted timing; the others are aliases read at another offset that fall into the preamble's own zone, which the loss run counts as detections. Neither was looked into further. |
 | Repeated code | `rtl/cdc_handshake.v` writes out the two-flop peer reset synchronizers of `rtl/reset_sync.v` once per direction, kept apart so that synthesis does not merge them into one reset of over a hundred pins, and the DELAYF and DELAYG models share a mode table (both found by the `duplicates` tool). |
 | Alias separation | A preamble can alias onto a disabled zone through the whole-bin shift. The host must keep the aliases of enabled preambles apart (specification, Search). |
 | Lint waivers | `PINCONNECTEMPTY` and `DECLFILENAME` are waived for the whole tree. `SYNCASYNCNET` is waived only on the reset nets that are taken synchronously by their domain and also clear the crossing FIFOs and handshakes asynchronously; some unit benches lint their unit alone with it waived. |
@@ -280,7 +287,7 @@ it.
 | --- | --- |
 | Pin and bank plan | `doc/pins.rst`, checked against the Trellis database by `make pins`; `constraints/prach.lpf` |
 | Clock and reset plan | `doc/spec/clocks.rst` (clocks, resets of each domain alone, crossing table) and `doc/implementation.rst` (Clock nets, Clock crossings) |
-| Floorplan | `doc/implementation.rst` (Floorplan: block RAM and multiplier rows by unit, bound by `flow/floorplan.py`), with the placement of the committed seed of each release in `runs/2026-12-22-release/` |
+| Floorplan | `doc/implementation.rst` (Floorplan: block RAM and multiplier rows by unit, bound by `flow/floorplan.py`), with the placement of the committed seed of each release in `runs/2026-12-22-release/` and `runs/2026-12-23-closure/` (release 1.2, seed 1) |
 | External interface budgets | `doc/implementation.rst` (External interface timing: link lanes, RGMII transmit, host SPI port, reference clock), `doc/impl/ethernet_rx.rst` (RGMII receive timing), `doc/impl/sdram.rst` and `doc/impl/flash.rst`; assumed figures are marked in each table |
 | Register interface | `doc/interface.rst` (Registers, Concurrent requests) |
 | Start-up sequence | `doc/interface.rst` (Start-up sequence) and `doc/spec/link.rst` (Lane check, Lane tap procedure) |
