@@ -123,7 +123,8 @@ Open: the three other seeds miss `dsp_clk` by 0.01 to 0.07 ns or did not
 converge, so the bar of the committed seed and one other is not met at
 either grid. `make hold` fails against its assumed skew (226 and 239
 endpoints), one unit misses out of context by 0.3 MHz, and the netlist smoke
-test lost three builds to the machine's memory. Every item is in the known
+test lost three builds to the machine's memory (all 23 passed when run
+again alone). Every item is in the known
 issues.
 
 ### Release 1.0, 21 offsets
@@ -261,7 +262,7 @@ is in `runs/2026-12-23-closure/` (runs 1 to 6). Besides the RTL:
 | Item | Reason |
 | --- | --- |
 | Closure of release 1.2 | On `4720637` the committed seed 1 meets every clock at both grids, but no second seed does, so the release bar (the committed seed and one other) is missed at both grids, and the bar of every seed with 250 ps of margin is missed too. At 21 offsets seeds 3, 2 and 4 reach `dsp_clk` 111.62, 112.35 and 112.38 MHz (target 112.51). At 23 offsets seed 3 reaches 111.91 MHz and seeds 2 and 4 diverge in the router. The closest endpoints are the bin store words into the four engines (8.6 to 8.9 ns on every seed, a store in the middle of row 70 feeding engines on rows 10 to 70), an engine's LUT RAM write enable and slot enable, the search's `update_valid` and the regfile read of the receive counters. Three attempts on this RTL (runs 4 to 6 of `runs/2026-12-23-closure/`, the last two well-founded fixes of a traced cause each) moved the misses from 7 to 10 MHz to under 0.1 ns. Releases 1.0 and 1.1 on `b7d0bc2` met the bar at both grids. |
-| Release 1.2 | Built from `4720637` (`runs/2026-12-23-release/`). Besides the closure above, `make ooc` misses on one run (the MAC transmit path with the report path, 165.70 MHz against 166 on seed 1) and the netlist smoke test failed on three netlist builds that the kernel stopped for lack of memory while both release clones ran; see the record for what was run again. |
+| Release 1.2 | Built from `4720637` (`runs/2026-12-23-release/`). Besides the closure above, `make ooc` misses on one run (the MAC transmit path with the report path, 165.70 MHz against 166 on seed 1) and the netlist smoke test failed on three netlist builds that the kernel stopped for lack of memory while both release clones ran; all 23 smoke tests passed when `make smoke` was run again alone in the same clone. |
 | Margins | The smallest margins of the committed seed 1 are 91 ps on `dsp_clk` at 21 offsets (`flash_update.kept`) and 67 ps on link B at 23 offsets (`group[1].front.feed_q_words` enable), against the 250 ps aimed at. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
 | Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again to 40,000 wires (seeds 2 and 4 at 23 offsets of `4720637`). `make pnr` stops such a seed after 90 minutes and counts it as not met. |
 | Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table was not at hand, and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 1 of `4720637` the smallest slack is 0.317 ns at both grids, and 226 (21 offsets) and 239 (23 offsets) endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-23-release/`), so `make hold` fails. The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
@@ -274,7 +275,7 @@ is in `runs/2026-12-23-closure/` (runs 1 to 6). Besides the RTL:
 | LUT counts above the customer's table | Out of context on `4ac3bc0`, counting carry cells as two sites and distributed RAM as six: one engine takes 6,161 LUT sites against 5,200, the extraction with rings and bin store about 7,600 against 6,500, the search array 7,737 against 4,500 and the control block 6,239 against 1,800; the capture path took about 3,400 with the SDRAM controller about 300 against 1,800 on `77c33c7`. The whole device takes 69,945 of 83,640 LUT sites at 21 offsets and 71,424 at 23 (`runs/2026-12-22-release/`). The design was neither padded nor cut to match. |
 | Block RAM | The capture path uses 16 DP16KD (capture FIFOs, row buffers, tags, reorder buffer, readout FIFO) against 4 in the table; the device uses 151 of 208, and row 22 of the floorplan is full at both grids. |
 | Extraction EBR | The 2,048-point core uses 8 EBR (its 63-word delay line among them) where the plan left 6 beside the 40 ring EBR. |
-| Netlist smoke on the current RTL | In the release run of `4720637` three of the netlist simulator builds (both cases and the search fault at 23 offsets) were stopped by the kernel for lack of memory, with two release clones, the loss run and coverage on one machine; 20 tests passed. The outcome of the rerun is in `runs/2026-12-23-release/`. |
+| Netlist smoke on the current RTL | In the release run of `4720637` three of the netlist simulator builds (both cases and the search fault at 23 offsets) were stopped by the kernel for lack of memory, with two release clones, the loss run and coverage on one machine; 20 tests passed. Run again by hand in the same clone once the loss run had ended, all 23 passed in 19 minutes, outside the one-command release. |
 | Link group bench | `make link` in `tests/unit/link_dev` reports an unknown control output on the link side at 18 ns, with the RTL of `b7d0bc2` as after the link clock endpoint fixes. The bench is not part of `make unit`; the link units pass their `make unit` testbenches. |
 | Loss run coverage | Four repetitions, and a strong preamble with an in-band tone outside the reference, were not run. With `Ncs = 26` and every preamble enabled, both models need about 0.5 dB more SNR than the reference, and only 839 of the 2,853 entries detected near 99% carry the transmitted timing; the others are aliases read at another offset that fall into the preamble's own zone, which the loss run counts as detections. Neither was looked into further. |
 | Repeated code | `rtl/cdc_handshake.v` writes out the two-flop peer reset synchronizers of `rtl/reset_sync.v` once per direction, kept apart so that synthesis does not merge them into one reset of over a hundred pins, and the DELAYF and DELAYG models share a mode table (both found by the `duplicates` tool). |

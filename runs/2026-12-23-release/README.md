@@ -91,7 +91,7 @@ Results that do not depend on the grid, from the 21-offset clone:
 | `make long` | 20 reports equal to the model at 23 offsets, worst latency 1.162 ms (limit 2 ms), 96 transforms in the busiest millisecond, 960 readout datagrams equal at 50.2 MB/s of SDRAM reads, `DROPPED` unchanged |
 | `make coverage` | 97.5% of 6,049 RTL lines (target 90%), lowest `prach_top.v` 85.7% and `lane_check.v` 89.1% |
 | `make ooc` | every unit a third above its clock on seeds 1 to 3 except one run: the MAC transmit path with the report path, 165.70 MHz against 166 on seed 1 (173.1 and 166.6 on seeds 2 and 3); 6.1 minutes |
-| `make smoke` | 3 failed, 20 passed in 55 minutes, see below |
+| `make smoke` | 3 failed, 20 passed in 55 minutes, see below; 23 passed when run again alone |
 
 The loss figures equal those of `runs/2026-12-23-loss-configurations.md`,
 as the faster model gives byte-identical trials.
@@ -108,7 +108,9 @@ as the faster model gives byte-identical trials.
   both clones, the loss run and coverage shared the 47 GB machine). The 20
   other smoke tests, the extraction fault at 21 offsets among them, passed.
   `make smoke` was started again by hand in the same clone at 13:32 UTC,
-  after the loss run and the 23-offset routing had ended; it had not finished when these results were recorded, and its outcome is not part of the release.
+  after the loss run and the 23-offset routing had ended; it passed all 23 tests in 19 minutes (both netlist cases give frames equal
+  to their RTL runs, and the drain, extraction and search faults are
+  caught). That rerun is not part of the one-command release.
 - `make ooc` missed on one run of one unit (Other checks).
 - The ECP5 data sheet's skew figures were not at hand, so the hold verdict
   rests on assumed figures, as before.
