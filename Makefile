@@ -1,6 +1,6 @@
 PYTHON ?= python3
 OFFSETS ?= 21
-RELEASE := 1.2
+RELEASE := 1.3
 # The first seed is the committed one, whose placement the images are built
 # from. Seed 3 is the only seed of the current netlists that met every clock
 # at both grids (runs/2026-12-23-closure-2, run 11).
@@ -149,8 +149,10 @@ flash-image: golden
 
 LOSS_CONFIGURATIONS ?= step1 reference ncs26 repetitions1 offsets23 repetitions4 repetitions16
 
+# The loss run yields the processor to the place and route seeds beside it in a
+# release, because their time limit is wall-clock time.
 loss:
-	$(PYTHON) model/loss_run.py --configuration $(LOSS_CONFIGURATIONS) --jobs $(JOBS) --out build/loss
+	nice -n 10 $(PYTHON) model/loss_run.py --configuration $(LOSS_CONFIGURATIONS) --jobs $(JOBS) --out build/loss
 
 # judges the trials on file without running more
 loss-check:
