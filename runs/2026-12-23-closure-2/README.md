@@ -146,6 +146,60 @@ nextpnr`), as on seed 2 of run 8.
 ![placement at 21 offsets, seed 3, run 11](placement-31b6604-21-seed3.png)
 ![placement at 23 offsets, seed 3, run 11](placement-31b6604-23-seed3.png)
 
+## Run 12, `ddfdabc`: the occasion controller held left of the bin store
+
+The netlists of run 11 (the RTL is unchanged, the identity stamp names
+`ddfdabc`) were placed with every cell of `occasions.` constrained to a
+region, with the rest of `flow/floorplan.py` unchanged. Region A, columns
+22 to 58 and rows 24 to 94, is where `b7d0bc2` placed the controller;
+region B, columns 40 to 86 and rows 24 to 54, lies above the bin store's
+buses. The static placer's solver does not see regions, but its legaliser
+and the annealing that follows keep each cell inside, so 9,733 cells were
+placed in the region on every seed. Seed 1 at 23 offsets was also placed
+without the region as a control, and reproduced every clock figure of
+run 11 (`dsp_clk` 110.85 MHz), so the identity stamp of another commit
+places alike.
+
+| Grid, seed | Region | `dsp_clk` | link A | link B | `sdram_clk` | `eth_tx_clk` | `eth_rx_clk` | Result |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 21, 2 | A | 119.83 | 152.25 | 130.62 | 108.14 | 137.12 | 136.54 | met |
+| 21, 4 | A | 111.99 | 145.20 | 124.02 | 123.99 | 141.38 | 159.92 | `dsp_clk` missed |
+| 21, 1 | A | 110.89 | 134.97 | 131.11 | 126.26 | 159.16 | 150.72 | `dsp_clk` missed |
+| 21, 3 | A | - | - | - | - | - | - | 26 overused wires at iteration 462, stopped |
+| 23, 1 to 4 | A | - | - | - | - | - | - | diverged, stopped |
+| 21, 1 and 2 | B | - | - | - | - | - | - | diverged, stopped |
+| 23, 1 and 2 | B | - | - | - | - | - | - | diverged, stopped |
+
+At 21 offsets region A routed seeds 1, 2 and 4 to a legal state in 132,
+69 and 85 iterations (seeds 1 and 4 diverged in run 11), and seed 2 met
+`dsp_clk` with 650 ps to spare, the best figure of any run since release
+1.1. At 23 offsets the same region made every seed turn upward between
+iterations 30 and 60, against one seed of four in run 11:
+
+    23 seed 2  iter=31   overused=817   tmgfail=47
+               iter=61   overused=6962  tmgfail=3195   (stopped)
+
+Region B raised the annealed wire length from 538 to 558 thousand (region A)
+to 570 to 590 thousand and diverged at both grids. The closest endpoints of
+region A at 21 offsets are the search and the bin store words once more:
+
+    21 seed 1  dsp_clk  9.018  search.search.table_bank[2] -> table_word DI
+                        8.836  search.search.residual[4].front DI
+                        8.727  bin_memory -> engines.engine[2].unit.bin_word DI
+    21 seed 4  dsp_clk  8.929  search.search.update_valid DI
+                        8.895  bin_memory -> engines.engine[2].unit.bin_word DI
+               link B   8.063  group[1].front.modulo12 DI
+
+Moving the controller out of the middle therefore clears the router's
+congestion at 21 offsets, and it confirms the cause named in
+`runs/2026-12-23-margin-cause/`. At 23 offsets the larger engines and the
+four more profile memories need the space that region A gives the controller,
+and neither region is used in the floorplan. Seeds 3 at 21 and all seeds at
+23 were stopped by hand once their course was plain, to free the machine for
+the release run.
+
+![placement at 21 offsets, seed 2, run 12, region A](placement-ddfdabc-21-seed2-control-region.png)
+
 ## Result
 
 Against release 1.2 the committed seed gained 2.1 MHz at 21 offsets and
@@ -159,6 +213,6 @@ router's timing rip-up.
 ## Not run
 
 Hold (`make hold`), crossings, the flash image and `make ooc` were not run
-on runs 7 to 11; each changed unit was timed alone on its branch. The
+on runs 7 to 12; each changed unit was timed alone on its branch. The
 cause of the disagreement between `scripts/routed_endpoints.py` and
 nextpnr on the `eth_tx_clk` worst path of two seeds was not looked into.
