@@ -384,9 +384,12 @@ runs did not cover.
        mark and front-end feed enables are decoded a cycle early, and the
        candidate table is split into four banks. The bin store with one
        select register was tried and diverged at 23 offsets.
-     - ``runs/2026-12-23-margin-cause/`` and ``make pnr`` on four seeds at
-       both grids (``runs/2026-12-23-closure-2/``). The occasion
-       controller's place in the middle is not fixed.
+     - ``runs/2026-12-23-margin-cause/``, ``make pnr`` on four seeds at
+       both grids (``runs/2026-12-23-closure-2/``) and release 1.3
+       (``runs/2026-12-23-release-1.3/``): the committed seed meets with 250
+       and 200 ps, no second seed does. Holding the occasion controller in a
+       region left of the bin store routed three seeds at 21 offsets and none
+       at 23 (run 12), so its place in the middle is not fixed.
    * - 33
      - With both release targets side by side, three netlist builds of the
        smoke test were stopped by the kernel for lack of memory.
@@ -394,4 +397,6 @@ runs did not cover.
      - The release targets run the tests, the place and route seeds and the
        smoke test with coverage in turn, beside the loss run, with two smoke
        builds at a time, and log the machine's memory.
-     - ``tests/test_memory_log.py`` and the next release record.
+     - ``tests/test_memory_log.py`` and release 1.3
+       (``runs/2026-12-23-release-1.3/``), whose two targets ran side by side
+       with at most 26.4 GiB of the 47 GB machine in use.

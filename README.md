@@ -95,18 +95,54 @@ Releases 1.0 and 1.1 are built from commit `b7d0bc2` on the same pins, and
 their runs are recorded in `runs/2026-12-22-release/`. Release 1.2 adds the
 identity registers, the golden image, the endpoint fixes and the loss
 configurations, and is built from commit `4720637` at both grids, each grid
-from its own fresh clone (`runs/2026-12-23-release/`).
+from its own fresh clone (`runs/2026-12-23-release/`). Release 1.3 adds the
+report timing rule, the timing-correct loss criterion with seven
+configurations, the host module and the endpoint fixes after release 1.2,
+and is built from commit `0a0d30f` in the same way
+(`runs/2026-12-23-release-1.3/`).
 
 | Release | Grid | Commit | Built with | Committed seed |
 | --- | --- | --- | --- | --- |
 | 1.0 | 21 offsets, 42 hypotheses | `b7d0bc2` | `make release` | 3 |
 | 1.1 | 23 offsets, 46 hypotheses, the later change | `b7d0bc2` | `make release-grid OFFSETS=23` after `make release` | 3 |
 | 1.2 | both grids | `4720637` | `make release JOBS=10` and `make release-grid OFFSETS=23`, side by side | 1 |
+| 1.3 | both grids | `0a0d30f` | `make release JOBS=10` and `make release-grid OFFSETS=23`, side by side | 3 |
 
 Release 1.1 takes the grid-independent results of the `make release` run.
 The loss run and the SDRAM rate run come from a clean checkout of
 `d633cc2`, whose `model/` and capture RTL are those of `b7d0bc2`; the only
 file that differs is `rtl/frontend.v`.
+
+### Release 1.3, both grids
+
+Met at both grids:
+
+- The committed seed 3 meets every clock, setup and hold as nextpnr-ecp5
+  reports them: `dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23 (250
+  and 200 ps), the link clocks 132.89 to 142.73, `sdram_clk` 121.95 and
+  117.50, `eth_tx_clk` 149.23 and 150.94, `eth_rx_clk` 175.96 and 177.27.
+  The golden build of seed 3 meets as well, and the flash image with both
+  identities passes its check at both grids.
+- Crossings (0 errors) and the routed delays of all 1,942 crossing bits
+  of seed 3 at both grids.
+- `make test` in both clones (263 model, 109 host module, 53 pin, 101
+  flow, 400 unit and 44 top-level tests, seven planted faults caught) and
+  `make loss` in one run of 121 minutes: all seven configurations meet
+  0.5 dB on detection (largest loss 0.041 dB), and `step1` meets it on
+  timing-correct detection. `make smoke` passes all 23 tests in one run
+  (both netlist cases equal to their RTL runs, its planted faults
+  caught), `make coverage` covers 97.6% of 6,088 lines, `make long` gives
+  20 reports equal to the model with the worst 1.162 ms after its last
+  repetition, and `make rate-sdram` passes (135.25 of 280 MB/s). The peak
+  memory of both targets together was 26.4 GiB.
+
+Open: the three other seeds miss `dsp_clk` by 0.02 to 0.13 ns (seed 2 at
+21 offsets, seeds 1 and 4 at 23) or were stopped at 90 minutes with their
+overuse rising (seeds 1 and 4 at 21, seed 2 at 23), so the bar of the
+committed seed and one other is not met at either grid. `make hold` fails
+against its assumed skew, and the search array misses out of context on
+two of six runs (145.10 and 147.58 MHz against 150). Every
+item is in the known issues.
 
 ### Release 1.2, both grids
 
@@ -161,15 +197,27 @@ Open: seed 2 misses `dsp_clk` (111.78 MHz), and the known issues below.
 
 The lists under Met and Open are the state of releases 1.0 and 1.1: their
 figures are from commit `b7d0bc2` and its release runs
-(`runs/2026-12-22-release/`) unless a line names another run. Release 1.2
-(`4720637`) is summarized under Releases and below. The work since
-release 1.2 is under Since release 1.2, and the known issues are those of
-the current commit, with the commit of each figure named.
+(`runs/2026-12-22-release/`) unless a line names another run. Releases 1.2
+(`4720637`) and 1.3 (`0a0d30f`) are summarized under Releases and below.
+The known issues are those of release 1.3 and the current commit, with the
+commit of each figure named.
 
-### Since release 1.2
+### Since release 1.3
 
-No release has been built since release 1.2. The changes below are on the
-main branch, and their figures come from the commits and runs named.
+The commits after `0a0d30f` change records and documents only. Run 12 of
+`runs/2026-12-23-closure-2/` held the occasion controller in a region left
+of the bin store, on the release netlists: at 21 offsets seeds 1, 2 and 4
+routed to a legal state within 132 iterations and seed 2 met `dsp_clk`
+with 650 ps (119.83 MHz), but at 23 offsets every seed diverged, so the
+floorplan does not use the region. CI (`.ci/run` with `make test`, empty
+`HOME`) passes from a fresh clone of `50cab46` in 22 minutes (1,344 s) on
+15 cores, with the release's netlist smoke test and coverage beside it.
+
+### Release 1.3 against release 1.2
+
+Release 1.3 (`0a0d30f`) carries the changes below. Their figures come
+from the commits and runs named, and those of the release itself are in
+`runs/2026-12-23-release-1.3/`.
 
 - Report timing: the specification states the delay and frequency ridge
   of a Zadoff-Chu preamble, when the reported timing and preamble are
@@ -309,11 +357,11 @@ is in `runs/2026-12-23-closure/` (runs 1 to 6). Besides the RTL:
 
 | Item | Reason |
 | --- | --- |
-| Closure after release 1.2 | On `31b6604` (`runs/2026-12-23-closure-2/`, run 11) the committed seed 3 meets every clock at both grids (`dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23), but no second seed does, so the bar of the committed seed and one other is missed at both grids: seed 2 at 21 offsets and seeds 1 and 4 at 23 miss `dsp_clk` at 110.85 to 112.26 MHz, and seeds 1 and 4 at 21 and 2 at 23 turned upward in the router and were stopped. The cause of the lost margin (`runs/2026-12-23-margin-cause/`) is congestion in the middle of the die, where the occasion controller sits above the bin store; the endpoint fixes of runs 7 to 11 moved the committed seed's margin from 91 to 250 ps at 21 offsets but left the occasion controller where it is. A bin store with one select register diverged at 23 offsets (run 9). The closest endpoints left are the bin store words into the engines' first register, the search's `update_valid` and queue copies, and the register read into the flash bridge. Releases 1.0 and 1.1 on `b7d0bc2` met the bar. |
-| Release 1.2 and release 1.3 | Release 1.2 was built from `4720637` (`runs/2026-12-23-release/`); its `make ooc` miss (the MAC transmit path with the report path, 165.70 MHz against 166) is fixed on `bf1446a` (174.1 to 182.5 MHz), and its smoke test's memory failure led to the ordered release steps, which have not yet run in a release. Release 1.3 has not been built: the closure bar above is not met, and `make release` with `make release-grid OFFSETS=23` from clean clones of one commit, with the peak memory of both, is still to be run. |
-| Margins | The smallest margins of the committed seed 3 on `31b6604` are 250 ps on `dsp_clk` at 21 offsets (bin store to `engine[0]`'s `bin_word`) and 200 ps at 23 (the search's `bin`), against the 250 ps aimed at for every clock. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
-| Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604`). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
-| Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 1 of `4720637` the smallest slack is 0.317 ns at both grids, and 226 (21 offsets) and 239 (23 offsets) endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-23-release/`), so `make hold` fails. The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
+| Closure, release 1.3 | In release 1.3 (`0a0d30f`, `runs/2026-12-23-release-1.3/`) the committed seed 3 meets every clock at both grids (`dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23), but no second seed does, so the bar of the committed seed and one other is missed at both grids: seed 2 at 21 offsets and seeds 1 and 4 at 23 miss `dsp_clk` at 110.85 to 112.26 MHz, and seeds 1 and 4 at 21 and 2 at 23 were stopped at 90 minutes with their overuse rising in the router. The release reproduces run 11 of `runs/2026-12-23-closure-2/` seed for seed. The cause of the margin lost since `b7d0bc2` (`runs/2026-12-23-margin-cause/`) is congestion in the middle of the die, where the occasion controller sits above the bin store. Three attempts have missed the bar: the endpoint fixes of runs 7 to 11 (the committed seed's margin rose from 91 to 250 ps at 21 offsets, no second seed), the bin store with one select register (diverged at 23 offsets, run 9), and the occasion controller held in a region (run 12: three seeds routed and seed 2 met with 650 ps at 21 offsets, every seed diverged at 23). The closest endpoints left are the bin store words into the engines' first register, the search's `update_valid`, table word and queue `pop_copy`, and the register read into the flash bridge. Releases 1.0 and 1.1 on `b7d0bc2` met the bar. |
+| Release 1.3 steps | Both release targets ran as one command each from clean clones of `0a0d30f`, side by side, and both failed as the bar, `make hold` and `make ooc` fail (`runs/2026-12-23-release-1.3/`). `make release-grid OFFSETS=23` took 122 minutes and `make release` 227, with 26.4 GiB of the 47 GB machine in use at the peak. The release 1.2 failure of the netlist smoke test for lack of memory did not recur: it passed all 23 tests in one run with two builds at a time. `make endpoints` fails at both grids, since the stopped seeds have no routed delays, and at 21 offsets it refuses seed 2, whose `eth_tx_clk` worst path by its own analysis (6.867 ns) differs from nextpnr's (7.053 ns); that difference was not looked into. |
+| Margins | The smallest margins of the committed seed 3 in release 1.3 (`0a0d30f`) are 250 ps on `dsp_clk` at 21 offsets (bin store to `engine[0]`'s `bin_word`) and 200 ps at 23 (the search's `bin`), against the 250 ps aimed at for every clock; every other clock has more. The other seeds' smallest `dsp_clk` margins are -53 ps (21, seed 2), -133 and -20 ps (23, seeds 1 and 4), and the stopped seeds have none. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
+| Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604` and of release 1.3 on `0a0d30f`, every seed at 23 with the controller region of run 12). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
+| Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 3 of release 1.3 (`0a0d30f`) the smallest slack is 0.359 ns at 21 offsets and 0.317 ns at 23, and 248 and 259 endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-23-release-1.3/`), so `make hold` fails. The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
 | Reset nets on the global network | The four resets that nextpnr promotes to `DCCA` (`dsp_rst`, `eth_tx_rst`, `link_rst[0]`, `link_rst[1]`) show no routed wires when the design is reloaded, and the tool gives them no delay, so their release to 561 to 8,861 registers is timed by no analysis. |
 | RGMII receive timing | The budget has 0.38 ns of setup and hold margin on the data sheet window, which assumes that the 39 taps nextpnr writes for `SCLK_CENTERED` are the factory setting. That, the tap size and the board skew are assumed, no tool times the pad-to-register path, and the board check of the implementation document has not been run. The top-level bench's RGMII source gives 2 ns of valid data on each side, so receive timing is checked only by `tests/unit/test_rgmii_rx.py`. |
 | PHY setup | The MDIO writes of the receive clock delay are those of a DP83867-class PHY, which is assumed. The MDIO PHY model stores the extended registers but models no autonegotiation, RGMII mode or reset timing. |
@@ -323,7 +371,8 @@ is in `runs/2026-12-23-closure/` (runs 1 to 6). Besides the RTL:
 | LUT counts above the customer's table | Out of context on `4ac3bc0`, counting carry cells as two sites and distributed RAM as six: one engine takes 6,161 LUT sites against 5,200, the extraction with rings and bin store about 7,600 against 6,500, the search array 7,737 against 4,500 and the control block 6,239 against 1,800; the capture path took about 3,400 with the SDRAM controller about 300 against 1,800 on `77c33c7`. The whole device takes 69,945 of 83,640 LUT sites at 21 offsets and 71,424 at 23 (`runs/2026-12-22-release/`). The design was neither padded nor cut to match. |
 | Block RAM | The capture path uses 16 DP16KD (capture FIFOs, row buffers, tags, reorder buffer, readout FIFO) against 4 in the table; the device uses 151 of 208, and row 22 of the floorplan is full at both grids. |
 | Extraction EBR | The 2,048-point core uses 8 EBR (its 63-word delay line among them) where the plan left 6 beside the 40 ring EBR. |
-| Netlist smoke on the current RTL | `make smoke` was last run on `4720637` (all 23 passed when run alone, after three builds ran out of memory in the release). It was not run on the RTL of `31b6604`. |
+| Netlist smoke | `make smoke` passed in release 1.3 (`0a0d30f`): 23 tests in 79 minutes, `a_preambles` on the 21-offset and `v_uneven_queues` on the 23-offset netlist equal to their RTL runs, the extraction and search faults caught. It runs two cases only, because a netlist build takes about 20 minutes and 4.8 GB. |
+| Search array out of context | In the `make ooc` run of release 1.3 the search array misses its third above the clock on two of six runs: 145.10 MHz at 21 offsets on seed 3 and 147.58 at 23 on seed 1, against 150 (the others 151.3 to 171.2). The worst path is the round-robin drain of the eight candidate queues, from a queue's `single` flag through eligibility, the lowest-set-bit pick and `pop` to each bank's `pop_copy`, nine LUT levels with 1.65 ns of logic in 6.89 ns; the same path ends the worst `dsp_clk` path of seed 1 at 23 offsets on the full device (9.021 ns). The pick is not yet restructured. |
 | Link group bench | `make link` in `tests/unit/link_dev` reports an unknown control output on the link side at 18 ns, with the RTL of `b7d0bc2` as after the link clock endpoint fixes. The bench is not part of `make unit`; the link units pass their `make unit` testbenches. |
 | Loss run coverage | `runs/2026-12-23-loss-timing.md` (trials at `e7d1223` and `5cadb56`) runs seven configurations, four repetitions and the strong preamble with an in-band tone in each among them, and judges detection and timing-correct detection (within 1.04 us, an assumed figure of the 3GPP base-station PRACH requirements, which are not in the stored references). All seven meet 0.5 dB on detection. Only `step1` (step 1, roots 552 and 22, `Ncs = 26`, preambles 0 and 32), whose settings follow the host's rule for a unique timing, reaches 99% timing-correct detection, and it meets 0.5 dB on both criteria. In the other six the floating-point model stays at 1.7 to 31% timing-correct detection at every SNR, because their spans of 168 to 184 bins read each preamble at an alias in its own zone, and with `Ncs = 26` and every preamble enabled each detection also brings 31 entries, one on every zone of the transmitted root. Fading channels, other tone frequencies and levels, and `make loss` as one invocation from a clean clone were not run. |
 | Repeated code | `rtl/cdc_handshake.v` writes out the two-flop peer reset synchronizers of `rtl/reset_sync.v` once per direction, kept apart so that synthesis does not merge them into one reset of over a hundred pins, and the DELAYF and DELAYG models share a mode table (both found by the `duplicates` tool). The host module repeats the report field layout of `model/prach/report.py` and the beam field ranges of `model/prach/detector.py`, because it must run with the standard library alone on the host; `tests/host` compares both with the model. The DP16KD instances of the report FIFO and the profile banks share their parameter lists. |
@@ -336,7 +385,7 @@ is in `runs/2026-12-23-closure/` (runs 1 to 6). Besides the RTL:
 | --- | --- |
 | Pin and bank plan | `doc/pins.rst`, checked against the Trellis database by `make pins`; `constraints/prach.lpf` |
 | Clock and reset plan | `doc/spec/clocks.rst` (clocks, resets of each domain alone, crossing table) and `doc/implementation.rst` (Clock nets, Clock crossings) |
-| Floorplan | `doc/implementation.rst` (Floorplan: block RAM and multiplier rows by unit, bound by `flow/floorplan.py`), with the placement of the committed seed of each release in `runs/2026-12-22-release/` and `runs/2026-12-23-closure/` (release 1.2, seed 1), and of the current commit in `runs/2026-12-23-closure-2/` (seed 3) |
+| Floorplan | `doc/implementation.rst` (Floorplan: block RAM and multiplier rows by unit, bound by `flow/floorplan.py`), with the placement of the committed seed of each release in `runs/2026-12-22-release/` and `runs/2026-12-23-closure/` (release 1.2, seed 1), and of release 1.3 and the current commit in `runs/2026-12-23-closure-2/` (seed 3, the same placement in `runs/2026-12-23-release-1.3/`) |
 | External interface budgets | `doc/implementation.rst` (External interface timing: link lanes, RGMII transmit, host SPI port, reference clock), `doc/impl/ethernet_rx.rst` (RGMII receive timing), `doc/impl/sdram.rst` and `doc/impl/flash.rst`; assumed figures are marked in each table |
 | Register interface | `doc/interface.rst` (Registers, Concurrent requests) |
 | Start-up sequence | `doc/interface.rst` (Start-up sequence) and `doc/spec/link.rst` (Lane check, Lane tap procedure) |
