@@ -16,7 +16,7 @@ STAGE := $(PYTHON) scripts/stage.py
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs mutants crossings lint model-test host-test pins flow-test unit top synth pack pnr golden endpoints ooc crossing-delays hold loss loss-check flash-image long rate-sdram smoke coverage release release-steps release-grid release-grid-steps clean FORCE
+.PHONY: test docs mutants crossings lint model-test host-test pins flow-test unit top synth pack pnr golden endpoints ooc crossing-delays hold globals resets loss loss-check flash-image long rate-sdram smoke coverage release release-steps release-grid release-grid-steps clean FORCE
 
 test: docs lint pins flow-test model-test host-test unit top synth pack mutants
 
@@ -35,7 +35,7 @@ pins:
 flow-test:
 	$(PYTHON) -m pytest -q tests/test_local_constants.py tests/test_flash_image.py tests/test_hold_check.py \
 	    tests/test_routed_endpoints.py tests/test_hold_report.py tests/test_identity.py tests/test_pnr_seeds.py \
-	    tests/test_memory_log.py
+	    tests/test_memory_log.py tests/test_check_globals.py tests/test_reset_paths.py
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -119,6 +119,15 @@ crossing-delays: crossings
 
 HOLD_SEED := build/pnr-$(OFFSETS)/seed$(firstword $(SEEDS))
 
+# every net on a primary clock network must be a clock, so that no reset or
+# enable escapes the timing analysis
+globals:
+	$(PYTHON) scripts/check_globals.py $(HOLD_SEED)/routed.json
+
+# the release of every domain reset, from its tree or synchronizer flops to each register
+resets:
+	$(PYTHON) scripts/reset_paths.py $(HOLD_SEED)
+
 # nextpnr reloads the routed design to write its own minimum and maximum delays as SDF
 hold:
 	@test -f $(HOLD_SEED)/routed.json || { echo "hold: $(HOLD_SEED)/routed.json is missing, run make pnr first" >&2; exit 1; }
@@ -159,7 +168,7 @@ loss-check:
 	$(PYTHON) model/loss_run.py --no-run --configuration $(LOSS_CONFIGURATIONS) --jobs $(JOBS) --out build/loss
 
 # the routed results are read only once every seed has finished
-AFTER_PNR := crossings endpoints crossing-delays hold flash-image
+AFTER_PNR := crossings endpoints crossing-delays hold globals resets flash-image
 
 # Every run goes on after a failure, and the target fails at the end. Both
 # targets run side by side on one machine, so the steps that each take several

@@ -3,6 +3,7 @@ module engine_array #(
 ) (
   input  wire         clk,
   input  wire         rst,
+  input  wire [3:0]   engine_rst,
 
   input  wire [7:0]   bins_ready,
   input  wire [15:0]  bins_record,
@@ -217,7 +218,7 @@ module engine_array #(
 
       corr_engine #(.ENGINE(e), .OFFSETS(OFFSETS), .STREAMS(STREAMS)) unit (
         .clk(clk),
-        .rst(rst),
+        .rst(engine_rst[e]),
         .job_start(pair ? back_start : front_start),
         .job_ready(engine_ready[e]),
         .job_stream(job_stream),

@@ -46,13 +46,9 @@ module link_rx #(
 
   CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(gear_reset), .ALIGNWD(1'b0), .CDIVX(link_clk));
 
-  // the link reset reaches about 4,000 flops of the receiver and the front
-  // end, so it runs on a primary clock network like the DSP reset
-  wire link_rst_local;
-
-  reset_sync link_reset_sync (.clk(link_clk), .arst(link_reset), .rst(link_rst_local));
-
-  DCCA link_reset_global (.CLKI(link_rst_local), .CE(1'b1), .CLKO(link_rst));
+  // The link reset is the synchronizer's last flop in general routing, so its
+  // release to the receiver and the front end is timed.
+  reset_sync link_reset_sync (.clk(link_clk), .arst(link_reset), .rst(link_rst));
 
   // The toggle has no reset, so the DSP side sees the clock while the
   // link domain is held in reset.

@@ -79,8 +79,8 @@ the bridge use synchronous resets, so the pins are gated with the reset
 itself: ``flash_cs_n`` is ``cs_n_q | rst``, and ``flash_clk`` and
 ``flash_mosi`` are ANDed with ``~rst``. The select therefore rises as soon as
 the reset does, and the registers hold their idle values by the time it is
-released. The reset is a register output buffered by a DCCA, so the gated
-outputs do not glitch.
+released. The reset is the output of the bridge's own reset flop, so the
+gated outputs do not glitch.
 
 Flash layout and fallback
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -33,6 +33,31 @@ counter, the lock of the PLL that makes the clock, and a bit of the reset
 control register. A host reset bit is a pulse of 16 ``dsp_clk`` cycles made
 by logic outside every reset but the power-on one.
 
+Every reset is carried in general routing, so that its release to each
+register is a timed path. The ``dsp_clk`` and ``eth_tx_clk`` resets leave
+their synchronizer through one more flop per unit (``reset_tree``), which
+asserts with the source and releases a cycle after the synchronizer. Every
+unit of the domain therefore leaves reset in the same cycle, three cycles
+after the source is released. The table gives the branches.
+
+===============  =========  ====================================================
+Domain           Branches   Units, one branch each
+===============  =========  ====================================================
+``dsp_clk``      20         each link group's DSP side (receiver FIFO read side,
+                            supervisor and lane check), host port, register
+                            file, occasion control, window rings, extraction,
+                            bin store, stream summary, engine scheduler, each
+                            of the four engines, search, report path, receive
+                            counters, MDIO master, capture, flash bridge
+``eth_tx_clk``   2          MAC transmit with RGMII transmit and the ARP reply
+                            handshake, readout transmit of the capture path
+link A, link B   1 each     the synchronizer's last flop drives the receiver,
+                            the front end and the link side of the handshakes
+===============  =========  ====================================================
+
+No net other than a clock is carried on a primary clock network, which
+``make globals`` checks on the routed design.
+
 ==============  ==============================================================
 Domain reset    Effect on the other domains
 ==============  ==============================================================

@@ -84,29 +84,50 @@ module prach_top #(
     // reaches the asynchronous clears inside the crossing FIFOs and
     // handshakes, which must clear while the other side's clock may be stopped.
     /* verilator lint_off SYNCASYNCNET */
-    wire       dsp_rst;
-    wire       control_rst;
-    wire       eth_tx_rst;
-    wire       eth_rx_rst;
-    wire       sdram_rst;
+    wire [19:0] dsp_rst;
+    wire        control_rst;
+    wire [1:0]  eth_tx_rst;
+    wire        eth_rx_rst;
+    wire        sdram_rst;
     /* verilator lint_on SYNCASYNCNET */
 
+    // reset branches of the dsp domain, one per unit
+    localparam integer DSP_LINK       = 0;
+    localparam integer DSP_HOST       = 2;
+    localparam integer DSP_REGISTERS  = 3;
+    localparam integer DSP_OCCASIONS  = 4;
+    localparam integer DSP_RINGS      = 5;
+    localparam integer DSP_EXTRACT    = 6;
+    localparam integer DSP_BINS       = 7;
+    localparam integer DSP_SUMMARY    = 8;
+    localparam integer DSP_SCHEDULER  = 9;
+    localparam integer DSP_ENGINE     = 10;
+    localparam integer DSP_SEARCH     = 14;
+    localparam integer DSP_REPORTS    = 15;
+    localparam integer DSP_RECEIVE    = 16;
+    localparam integer DSP_MANAGEMENT = 17;
+    localparam integer DSP_CAPTURE    = 18;
+    localparam integer DSP_FLASH      = 19;
+
+    // reset branches of the transmit domain
+    localparam integer ETH_MAC        = 0;
+    localparam integer ETH_READOUT    = 1;
+
     reset_sync control_reset (.clk(dsp_clk), .arst(por | ~dsp_locked), .rst(control_rst));
-    wire       dsp_rst_local;
 
-    reset_sync dsp_reset (.clk(dsp_clk), .arst(por | ~dsp_locked | domain_reset[5]), .rst(dsp_rst_local));
+    // The DSP and transmit resets are distributed by a flop per unit in general
+    // routing, not on a primary clock network, so that every release is timed.
+    reset_tree #(.BRANCHES(20)) dsp_reset (
+        .clk  (dsp_clk),
+        .arst (por | ~dsp_locked | domain_reset[5]),
+        .rst  (dsp_rst)
+    );
 
-    // The DSP reset reaches about 7,000 flops across the die. It is carried on a
-    // primary clock network, because in general routing it crowds the engine rows.
-    DCCA dsp_reset_global (.CLKI(dsp_rst_local), .CE(1'b1), .CLKO(dsp_rst));
-    wire       eth_tx_rst_local;
-
-    reset_sync eth_tx_reset (.clk(eth_tx_clk), .arst(por | ~io_locked | domain_reset[2]), .rst(eth_tx_rst_local));
-
-    // The transmit reset gates the ready and valid outputs of the MAC and the
-    // readout source, which sit far apart, so it is carried on a primary
-    // network like the DSP reset.
-    DCCA eth_tx_reset_global (.CLKI(eth_tx_rst_local), .CE(1'b1), .CLKO(eth_tx_rst));
+    reset_tree #(.BRANCHES(2)) eth_tx_reset (
+        .clk  (eth_tx_clk),
+        .arst (por | ~io_locked | domain_reset[2]),
+        .rst  (eth_tx_rst)
+    );
 
     wire       eth_rx_clk;
 
@@ -229,7 +250,7 @@ module prach_top #(
                 .retune_applied_sequence (nco_applied_sequence[4*g +: 4]),
                 .retune_applied_busy     (nco_applied_busy[g]),
                 .dsp_clk                 (dsp_clk),
-                .dsp_rst                 (dsp_rst),
+                .dsp_rst                 (dsp_rst[DSP_LINK + g]),
                 .fifo_rd_en              (fifo_rd_en[g]),
                 .fifo_rd_data            (fifo_rd_data[35*g +: 35]),
                 .fifo_rd_empty           (fifo_rd_empty[g])
@@ -237,7 +258,7 @@ module prach_top #(
 
             link_supervisor supervisor (
                 .clk                          (dsp_clk),
-                .rst                          (dsp_rst),
+                .rst                          (dsp_rst[DSP_LINK + g]),
                 .restart                      (domain_reset[g]),
                 .lane_delay                   (lane_delay[63*g +: 63]),
                 .lane_delay_write             (lane_delay_write[g]),
@@ -283,7 +304,7 @@ module prach_top #(
 
             lane_check lanes (
                 .clk          (dsp_clk),
-                .rst          (dsp_rst),
+                .rst          (dsp_rst[DSP_LINK + g]),
                 .start        (lane_check_start[g]),
                 .pattern      (lane_pattern),
                 .length       (lane_check_length),
@@ -317,7 +338,7 @@ module prach_top #(
 
     spi_slave host_port (
         .clk         (dsp_clk),
-        .rst         (dsp_rst),
+        .rst         (dsp_rst[DSP_HOST]),
         .spi_sclk    (spi_sclk),
         .spi_cs_n    (spi_cs_n),
         .spi_mosi    (spi_mosi),
@@ -392,7 +413,7 @@ module prach_top #(
 
     regfile #(.OFFSETS(OFFSETS)) registers (
         .clk              (dsp_clk),
-        .rst              (dsp_rst),
+        .rst              (dsp_rst[DSP_REGISTERS]),
         .por_rst          (control_rst),
         .bus_addr         (bus_addr),
         .bus_wdata        (bus_wdata),
@@ -505,7 +526,7 @@ module prach_top #(
 
     occasion_ctrl #(.OFFSETS(OFFSETS)) occasions (
         .clk               (dsp_clk),
-        .rst               (dsp_rst),
+        .rst               (dsp_rst[DSP_OCCASIONS]),
         .ms_marker         (ms_marker),
         .group_locked      (group_locked),
         .stream_valid      ({{4{group_valid[1]}}, {4{group_valid[0]}}}),
@@ -585,7 +606,7 @@ module prach_top #(
 
     window_rings rings (
         .clk              (dsp_clk),
-        .rst              (dsp_rst),
+        .rst              (dsp_rst[DSP_RINGS]),
         .fifo_rd_en       (fifo_rd_en),
         .fifo_rd_data     (fifo_rd_data),
         .fifo_rd_empty    (fifo_rd_empty),
@@ -641,7 +662,7 @@ module prach_top #(
 
     extraction extract (
         .clk             (dsp_clk),
-        .rst             (dsp_rst),
+        .rst             (dsp_rst[DSP_EXTRACT]),
         .win_done        (win_done),
         .win_record      (win_record),
         .win_last_rep    (win_last_rep),
@@ -668,7 +689,7 @@ module prach_top #(
 
     bin_store bin_memory (
         .clk             (dsp_clk),
-        .rst             (dsp_rst),
+        .rst             (dsp_rst[DSP_BINS]),
         .claim           (claim),
         .claim_stream    (claim_stream),
         .claim_record    (claim_record),
@@ -698,7 +719,7 @@ module prach_top #(
 
     stream_summary summary (
         .clk                     (dsp_clk),
-        .rst                     (dsp_rst),
+        .rst                     (dsp_rst[DSP_SUMMARY]),
         .rec_fill                (rec_fill),
         .rec_fill_id             (rec_fill_id),
         .claim                   (claim),
@@ -723,7 +744,8 @@ module prach_top #(
 
     engine_array #(.OFFSETS(OFFSETS)) engines (
         .clk             (dsp_clk),
-        .rst             (dsp_rst),
+        .rst             (dsp_rst[DSP_SCHEDULER]),
+        .engine_rst      (dsp_rst[DSP_ENGINE +: 4]),
         .bins_ready      (bins_ready),
         .bins_record     (bins_record),
         .bins_valid      (bins_valid),
@@ -759,7 +781,7 @@ module prach_top #(
     wire [7:0] search_occ_end_record = close_now ? {4{close_pending_id}} : occ_end_record;
 
     always @(posedge dsp_clk)
-        if (dsp_rst) begin
+        if (dsp_rst[DSP_SEARCH]) begin
             close_pending <= 1'b0;
             close_pending_id <= 2'd0;
         end else if (occasion_close) begin
@@ -776,7 +798,7 @@ module prach_top #(
 
     search_array #(.OFFSETS(OFFSETS)) search (
         .clk                     (dsp_clk),
-        .rst                     (dsp_rst),
+        .rst                     (dsp_rst[DSP_SEARCH]),
         .acc_valid               (acc_valid),
         .acc_slot                (acc_slot),
         .acc_addr                (acc_addr),
@@ -838,7 +860,7 @@ module prach_top #(
 
     report_path reports (
         .dsp_clk          (dsp_clk),
-        .dsp_rst          (dsp_rst),
+        .dsp_rst          (dsp_rst[DSP_REPORTS]),
         .rpt_valid        (rpt_valid),
         .rpt_data         (rpt_data),
         .rpt_last         (rpt_last),
@@ -858,7 +880,7 @@ module prach_top #(
 
     eth_tx transmit (
         .clk              (eth_tx_clk),
-        .rst              (eth_tx_rst),
+        .rst              (eth_tx_rst[ETH_MAC]),
         .enable           (mac_enable),
         .board_mac        (board_mac),
         .host_mac         (host_mac),
@@ -895,7 +917,7 @@ module prach_top #(
     rgmii_tx rgmii (
         .clk          (eth_tx_clk),
         .clk90        (eth_txc_clk),
-        .rst          (eth_tx_rst),
+        .rst          (eth_tx_rst[ETH_MAC]),
         .tx_en        (tx_en),
         .tx_er        (tx_er),
         .tx_data      (tx_data),
@@ -929,13 +951,13 @@ module prach_top #(
         .board_mac   (board_mac),
         .board_ip    (board_ip),
         .tx_clk      (eth_tx_clk),
-        .tx_rst      (eth_tx_rst),
+        .tx_rst      (eth_tx_rst[ETH_MAC]),
         .arp_request (arp_request),
         .arp_mac     (arp_mac),
         .arp_ip      (arp_ip),
         .arp_sent    (arp_sent),
         .dsp_clk     (dsp_clk),
-        .dsp_rst     (dsp_rst),
+        .dsp_rst     (dsp_rst[DSP_RECEIVE]),
         .bus_addr    (unit_addr[44:30]),
         .bus_re      (unit_re[2]),
         .unit_rdata  (receive_rdata)
@@ -944,7 +966,7 @@ module prach_top #(
     // phy management
     mdio_master management (
         .clk         (dsp_clk),
-        .rst         (dsp_rst),
+        .rst         (dsp_rst[DSP_MANAGEMENT]),
         .bus_addr    (unit_addr[14:0]),
         .bus_wdata   (unit_wdata),
         .bus_we      (unit_we[0]),
@@ -962,7 +984,7 @@ module prach_top #(
     reg [22:0] blink;
 
     always @(posedge dsp_clk)
-        if (dsp_rst)
+        if (dsp_rst[DSP_HOST])
             blink <= 23'd0;
         else if (report_counted)
             blink <= {23{1'b1}};
@@ -986,7 +1008,7 @@ module prach_top #(
 
     capture capture_path (
         .dsp_clk          (dsp_clk),
-        .dsp_rst          (dsp_rst),
+        .dsp_rst          (dsp_rst[DSP_CAPTURE]),
         .tap_valid        (tap_valid),
         .tap_stream       (tap_stream),
         .tap_index        (tap_index),
@@ -1019,7 +1041,7 @@ module prach_top #(
         .rd_valid         (sdram_rd_valid),
         .rd_data          (sdram_rd_data),
         .eth_clk          (eth_tx_clk),
-        .eth_rst          (eth_tx_rst),
+        .eth_rst          (eth_tx_rst[ETH_READOUT]),
         .rdo_valid        (rdo_valid),
         .rdo_ready        (rdo_ready),
         .rdo_data         (rdo_data),
@@ -1066,7 +1088,7 @@ module prach_top #(
 
     flash_bridge flash_update (
         .clk          (dsp_clk),
-        .rst          (dsp_rst),
+        .rst          (dsp_rst[DSP_FLASH]),
         .bus_addr     (unit_addr[29:15]),
         .bus_wdata    (unit_wdata),
         .bus_we       (unit_we[1]),
@@ -1080,7 +1102,7 @@ module prach_top #(
     );
 
     // the clock pin is released while the bridge is in reset
-    USRMCLK flash_clock (.USRMCLKI(flash_clk), .USRMCLKTS(dsp_rst));
+    USRMCLK flash_clock (.USRMCLKI(flash_clk), .USRMCLKTS(dsp_rst[DSP_FLASH]));
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, rec_valid};

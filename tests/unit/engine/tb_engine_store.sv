@@ -83,6 +83,7 @@ module tb_engine_store;
   engine_array #(.OFFSETS(OFFSETS)) dut (
     .clk(clk),
     .rst(rst),
+    .engine_rst({4{rst}}),
     .bins_ready(bins_ready),
     .bins_record(bins_record),
     .bins_valid(bins_valid),

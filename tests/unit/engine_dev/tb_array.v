@@ -32,7 +32,7 @@ module tb_array;
   wire [7:0]   occ_end_record;
 
   engine_array #(.OFFSETS(OFFSETS)) dut (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .engine_rst({4{rst}}),
     .bins_ready(bins_ready), .bins_record(bins_record), .bins_valid(bins_valid),
     .bins_last_rep(bins_last_rep), .bins_release(bins_release),
     .rd_stream(rd_stream), .rd_addr(rd_addr), .rd_data(rd_data),
