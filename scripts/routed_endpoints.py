@@ -28,6 +28,8 @@ DEFAULT_DELAYS = {
 RAM_CLOCK_TO_OUT = {"NOREG": 4.263, "OUTREG": 0.718}
 MULT_CLOCK_TO_OUT = {"output": 0.578, "pipeline": 1.113, "input": 3.045}
 COMB_INPUTS = {"A", "B", "C", "D", "FCI", "M"}
+# a reset put on a global buffer (DCCA) is timed through the buffer like logic
+PASSING_INPUTS = {"TRELLIS_COMB": COMB_INPUTS, "DCCA": {"CLKI"}}
 CLOCK_PINS = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3"}
 LAUNCHING = {"TRELLIS_FF", "DP16KD", "MULT18X18D"}
 CAPTURING = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_COMB"}
@@ -116,6 +118,9 @@ class Analysis:
         if kind == "logic" and self.types.get(cell) == "TRELLIS_RAMW":
             # the write port buffer of a distributed RAM passes its inputs to the RAM cells
             return self.learned.get(key, 0.0)
+        if kind == "logic" and self.types.get(cell) == "DCCA":
+            # nextpnr times the buffer at zero, as it does the global network behind it
+            return 0.0
         if kind == "logic" and self.types.get(cell) == "MULT18X18D":
             # an unregistered multiplier, one delay for every input and output
             learned = [delay for key, delay in self.learned.items() if key[:2] == ("logic", "MULT18X18D")]
@@ -151,9 +156,9 @@ class Analysis:
         result = {}
         if kind in LAUNCHING and self.clock_at(cell, port) is not None:
             result[self.clock_at(cell, port)] = (self.cell_delay("clk-to-q", cell, port, port), None)
-        elif kind in ("TRELLIS_COMB", "TRELLIS_RAMW") or kind == "MULT18X18D" and cell not in self.clock_of:
+        elif kind in ("TRELLIS_COMB", "TRELLIS_RAMW", "DCCA") or kind == "MULT18X18D" and cell not in self.clock_of:
             for pin, source, delay in self.inputs[cell]:
-                if kind == "TRELLIS_COMB" and pin not in COMB_INPUTS or source not in self.nets:
+                if pin not in PASSING_INPUTS.get(kind, {pin}) or source not in self.nets:
                     continue
                 step = self.cell_delay("logic", cell, pin, port)
                 for clock, (time, _via) in self.net_arrival(source).items():

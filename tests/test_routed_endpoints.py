@@ -20,22 +20,32 @@ def tool(name):
     return path
 
 
-@pytest.fixture(scope="module")
-def seed():
-    shutil.rmtree(BUILD, ignore_errors=True)
-    BUILD.mkdir(parents=True)
-    netlist = BUILD / "endpoints.json"
-    script = f"read_verilog {CASES / 'endpoints.v'}; synth_ecp5 -nowidelut -top endpoints_top -json {netlist}"
+def route(case, top):
+    build = BUILD / case
+    shutil.rmtree(build, ignore_errors=True)
+    build.mkdir(parents=True)
+    netlist = build / f"{case}.json"
+    script = f"read_verilog {CASES / (case + '.v')}; synth_ecp5 -nowidelut -top {top} -json {netlist}"
     result = subprocess.run([tool("yosys"), "-q", "-p", script], capture_output=True, text=True, timeout=120)
     assert result.returncode == 0, result.stderr
     tool("nextpnr-ecp5")
     command = [sys.executable, str(ROOT / "scripts/pnr_seeds.py"), "--json", str(netlist),
-               "--lpf", str(CASES / "endpoints.lpf"), "--device", "85k", "--package", "CABGA756",
-               "--out", str(BUILD / "run"), "--seeds", "1"]
+               "--lpf", str(CASES / (case + ".lpf")), "--device", "85k", "--package", "CABGA756",
+               "--out", str(build / "run"), "--seeds", "1"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
-    folder = BUILD / "run/seed1"
+    folder = build / "run/seed1"
     assert (folder / "routed_delays.json").exists(), result.stdout + result.stderr
     return folder
+
+
+@pytest.fixture(scope="module")
+def seed():
+    return route("endpoints", "endpoints_top")
+
+
+@pytest.fixture(scope="module")
+def global_clear():
+    return route("global_clear", "global_clear_top")
 
 
 def copy_with(folder, name, change):
@@ -65,6 +75,15 @@ def test_agrees_with_nextpnr(seed):
     for name, figures in report["fmax"].items():
         assert abs(clocks[name]["worst"] - 1000.0 / figures["achieved"]) <= routed_endpoints.TOLERANCE_NS
         assert clocks[name]["failing"] == []
+
+
+def test_path_through_a_global_buffer_agrees(global_clear):
+    report = json.loads((global_clear / "report.json").read_text())
+    cells = {step["from"]["cell"] for path in report["critical_paths"] for step in path["path"]}
+    assert "clear_buffer" in cells, "the critical path no longer runs through the DCCA"
+    clocks = routed_endpoints.analyse(global_clear, depth=3)
+    for name, figures in report["fmax"].items():
+        assert abs(clocks[name]["worst"] - 1000.0 / figures["achieved"]) <= routed_endpoints.TOLERANCE_NS
 
 
 def test_tight_period_lists_the_endpoints(seed):
@@ -132,3 +151,22 @@ def test_wide_block_ram_reads_every_output_on_port_b():
     analysis = routed_endpoints.Analysis({"cells": cells, "nets": nets}, {"critical_paths": []}, wide)
     found = {(cell, pin, clock) for _arrival, clock, cell, pin, _net in analysis.endpoints()}
     assert found == {("reader", "M", "read_clock"), ("ram", "DIB3", "write_clock")}
+
+
+def test_global_buffer_passes_its_input_only():
+    # a reset flop through a DCCA into a LUT, with the buffer's enable tied high
+    nets = [
+        {"net": "clock", "driver": ["pll", "CLKOP"], "users": [["clear_flop", "CLK", 0.0], ["total_flop", "CLK", 0.0],
+                                                            ["enable_flop", "CLK", 0.0]]},
+        {"net": "clear_local", "driver": ["clear_flop", "Q"], "users": [["buffer", "CLKI", 1.5]]},
+        {"net": "enable", "driver": ["enable_flop", "Q"], "users": [["buffer", "CE", 4.0]]},
+        {"net": "clear", "driver": ["buffer", "CLKO"], "users": [["gate", "C", 0.0], ["total_flop", "LSR", 0.0]]},
+        {"net": "gated", "driver": ["gate", "F"], "users": [["total_flop", "DI", 0.5]]},
+    ]
+    cells = {"pll": "EHXPLLL", "clear_flop": "TRELLIS_FF", "enable_flop": "TRELLIS_FF", "buffer": "DCCA",
+             "gate": "TRELLIS_COMB", "total_flop": "TRELLIS_FF"}
+    analysis = routed_endpoints.Analysis({"cells": cells, "nets": nets}, {"critical_paths": []})
+    found = {(cell, pin): arrival for arrival, _clock, cell, pin, _net in analysis.endpoints()}
+    assert found[("total_flop", "DI")] == pytest.approx(0.395 + 1.5 + 0.18 + 0.5)
+    assert found[("total_flop", "LSR")] == pytest.approx(0.395 + 1.5 + 0.287)
+    assert analysis.source_of("gated", "clock") == "clear_flop"
