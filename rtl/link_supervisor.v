@@ -115,7 +115,6 @@ module link_supervisor (
       state        <= WAIT_CLOCK;
       timer        <= 6'd0;
       running_link <= 1'b0;
-      link_reset   <= 1'b1;
       eclk_stop    <= 1'b0;
       gear_reset   <= 1'b0;
       link_lost    <= 1'b0;
@@ -158,18 +157,27 @@ module link_supervisor (
           if (step_done) begin
             state        <= RUN;
             running_link <= 1'b1;
-            link_reset   <= 1'b0;
           end
 
         default:
           if (fault || restart) begin
             state        <= WAIT_CLOCK;
             running_link <= 1'b0;
-            link_reset   <= 1'b1;
             link_lost    <= fault;
           end
       endcase
     end
+
+  // The link reset is set with rst at once, not at a clock edge, because
+  // dsp_clk is stopped while its PLL is out of lock and the link clock may
+  // already run. It then follows running_link.
+  always @(posedge clk or posedge rst)
+    if (rst)
+      link_reset <= 1'b1;
+    else if (state == START && step_done)
+      link_reset <= 1'b0;
+    else if (state >= RUN && (fault || restart))
+      link_reset <= 1'b1;
 
   assign group_locked = running_link & locked_sync;
 
