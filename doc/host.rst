@@ -76,9 +76,10 @@ register width, which a testbench uses to provoke the beam check of a commit.
 ======================================  ======================================
 Call                                    Action
 ======================================  ======================================
-``write_beam(port, n, beam, fields)``   beam ``n`` (0 to 15), all ten
-                                        registers or those holding the named
-                                        fields
+``write_beam(port, n, beam, offsets)``  beam ``n``, all ten registers or
+                                        those holding the named ``fields``,
+                                        refused unless the beam meets the rule
+                                        below
 ``read_beam(port, n)``                  the shadow values as a ``Beam``
 ``write_schedule(port, schedule)``      ``SCHED_PERIOD``, ``SCHED_START`` when
                                         given, the sequence, then
@@ -91,7 +92,56 @@ Call                                    Action
 ``beam.aliases(offsets)``               ``alias.alias_table`` of the beam
 ``beam.timing_unique(offsets)``         ``alias.timing_unique`` of the beam
 ``beam.aliases_apart(offsets)``         ``alias.aliases_apart`` of the beam
+``beam.ambiguities(offsets)``           ``(point, reason)`` for each point of
+                                        the rule that the beam fails
+``beam.check_rule(offsets, n)``         ``AmbiguousTimingError`` when the list
+                                        above is not empty
 ======================================  ======================================
+
+``write_beam`` holds the beam to points 2 and 3 of the host's rule in the
+interface document (Root, cyclic shift and grid) at the grid of the image.
+A beam that fails either point still detects its preambles, but a report
+entry can carry the timing and frequency of a ridge reading, or one preamble
+can be reported as several entries. Such a beam is written only when the
+call asks for it with ``allow_ambiguous_timing=True``. Otherwise the call
+raises ``AmbiguousTimingError`` before its first frame, so the shadow
+registers are left as they were. The whole beam is checked, also when only
+some fields are written.
+
+==========================  ==================================================
+Argument                    Meaning
+==========================  ==================================================
+``port``                    the ``RegisterPort``
+``number``                  beam 0 to 15
+``beam``                    the ``Beam``
+``offsets``                 frequency offsets of the image (21 or 23, bits 7:0
+                            of ``BUILD``)
+``fields``                  names of the fields to write, None for all ten
+                            registers
+``check``                   True by default. False writes a beam outside the
+                            ranges cut to the register widths, without the
+                            rule, which cannot be computed for it. A beam
+                            inside the ranges is held to the rule either way
+``allow_ambiguous_timing``  keyword only, False by default. True writes a beam
+                            that fails point 2 or 3 of the rule
+==========================  ==================================================
+
+The message of ``AmbiguousTimingError`` names the beam, the grid and each
+failed point with the readings that break it. For point 2 it gives ``Ncs``
+against ``R(u)``, the root and its inverse ``v``, the step, ``W`` and the
+reading ``d`` of smallest magnitude that falls in its own zone, with the
+timing shift in samples. For point 3 it gives the reading with the smallest
+alias distance, both preambles with their zones and that distance, which is
+the shift of the reading in the other zone and is smaller than ``Ncs``. The
+number of such readings closes each part, for example::
+
+    beam 2 refused at 21 offsets: unique timing fails, ncs 26 is above R(u)
+    13 of root 129 (v 826) at step 2, W 42, so reading d 1 of preamble 3
+    falls in its own zone +13 samples from its timing (10 such readings).
+    allow_ambiguous_timing=True writes it anyway
+
+The error also carries ``number``, ``offsets``, ``points`` (``"unique
+timing"``, ``"aliases apart"`` or both) and ``reasons``.
 
 ``CommitStatus`` decodes ``COMMIT_STATUS``.
 
@@ -116,11 +166,19 @@ Start-up
 --------
 
 ``Board(port, offsets, phy_address=1, progress=None)`` runs the start-up
-sequence with ``startup(beams, schedule, network, taps, radio, lead_ms=4)``.
-``beams`` maps beam numbers to ``Beam``, ``schedule`` is a ``Schedule``
-whose start is ignored, ``network`` a ``Network`` and ``taps`` the stored lane
-taps. ``radio.training(on)`` must switch both radio boards to the training
-pattern and back. Each step is also a call of its own.
+sequence with ``startup(beams, schedule, network, taps, radio, lead_ms=4,
+allow_ambiguous_timing=False)``. ``beams`` maps beam numbers to ``Beam``,
+``schedule`` is a ``Schedule`` whose start is ignored, ``network`` a
+``Network`` and ``taps`` the stored lane taps. ``radio.training(on)`` must
+switch both radio boards to the training pattern and back. Each step is also
+a call of its own.
+
+Every beam is checked against the ranges and, unless
+``allow_ambiguous_timing`` is True, against the rule at the board's
+``offsets`` before step 1, so a refused beam raises ``BeamError`` or
+``AmbiguousTimingError`` before any frame is sent. ``start_schedule`` takes
+the same keyword and also checks every beam before it writes the first.
+``check_beams(beams, allow_ambiguous_timing)`` is that check alone.
 
 ====  =====================================  ==================================
 Step  Call                                   Done
@@ -158,24 +216,26 @@ Errors
 A failed step raises ``StartupError`` with ``step`` (its name) and
 ``cause``, the exception of the failing check.
 
-=====================  ======================================================
-Exception              Raised when
-=====================  ======================================================
-``RegisterError``      unknown register, index out of range, read-only
-                       register written, value too wide
-``TransportError``     frame or response of the wrong length, response bits
-                       outside the data
-``RegisterMismatch``   an ``expect`` failed
-``PollTimeout``        a poll passed its limit
-``BeamError``          a beam or schedule field out of range
-``CommitError``        a commit ended with bits 3:0 other than 0010
-``PhyError``           an MDIO command was refused
-``PhyMismatch``        a PHY register read back other than expected
-``LaneError``          frame word errors counted during the lane check
-``IdentityError``      ``Identity.check`` found a wrong ID, format version or
-                       grid
-``DatagramError``      a malformed datagram
-=====================  ======================================================
+========================  ====================================================
+Exception                 Raised when
+========================  ====================================================
+``RegisterError``         unknown register, index out of range, read-only
+                          register written, value too wide
+``TransportError``        frame or response of the wrong length, response
+                          bits outside the data
+``RegisterMismatch``      an ``expect`` failed
+``PollTimeout``           a poll passed its limit
+``BeamError``             a beam or schedule field out of range
+``AmbiguousTimingError``  a beam fails the unique-timing or apart point of
+                          the rule and ``allow_ambiguous_timing`` is not set
+``CommitError``           a commit ended with bits 3:0 other than 0010
+``PhyError``              an MDIO command was refused
+``PhyMismatch``           a PHY register read back other than expected
+``LaneError``             frame word errors counted during the lane check
+``IdentityError``         ``Identity.check`` found a wrong ID, format version
+                          or grid
+``DatagramError``         a malformed datagram
+========================  ====================================================
 
 Datagrams and identity
 ----------------------
@@ -202,11 +262,15 @@ Tests
 ``make host-test`` runs ``tests/host``. The register map is compared with the
 tables of the interface document, the report decoder with the model's
 encoder, the identity decoding with the stamp of ``flow/identity.py`` and the
-beam checks with those of the model. The start-up sequence runs against a
-simulated device, once clean and once for each failure it must catch.
+beam checks with those of the model. Beams that fail each point of the rule
+are refused with the readings in the message and no frame sent, are written
+when allowed, and a beam that meets the rule is written without the keyword.
+The start-up sequence runs against a simulated device, once clean and once
+for each failure it must catch, including a refused beam before step 1.
 
 The top-level testbench replaces the transport with one that writes command
 script lines. A script cannot return what the device will read, so those
 reads return the values the case expects, the real values are judged from
 the event log, and polls and checks become script lines that the testbench
-runs.
+runs. A case writes a beam that fails the rule only when its description
+sets ``allow_ambiguous_timing``.

@@ -120,9 +120,10 @@ encoding. ``make host-test`` tests the module alone (``tests/host``): its
 register map against the tables of the interface document, its report
 decoder against the model's encoder, its identity decoding against the
 stamp of ``flow/identity.py``, the start-up sequence on a simulated register
-file with a planted fault for each step, and the alias rule of
-``prach_host.alias`` against the profiles and candidates of the bit-exact
-model on generated preambles (``tests/host/test_alias.py``).
+file with a planted fault for each step, the refusal of beams that fail the
+host's rule, and the alias rule of ``prach_host.alias`` against the profiles
+and candidates of the bit-exact model on generated preambles
+(``tests/host/test_alias.py``).
 
 Command script
 ~~~~~~~~~~~~~~
@@ -352,24 +353,67 @@ t_resets_sdram       8.1 ms     135 / 138
 A case description has the fields below. Milliseconds are counted from
 link A's first marker, and beams are given with the fields of the beam table.
 
-==================  ==========================================================
-Field               Content
-==================  ==========================================================
-``offsets``         build parameter, 21 or 23
-``ms``              length of the stimulus and of the run
-``links``           ``a_ppm``, ``b_ppm``, ``b_swing_ppm`` and ``skew_ms``
-``doppler``         frequency and drift applied to every stream
-``lane_delays``     taps written for each group
-``beams``           beam fields, with ``doppler_hz`` and ``drift_hz_s`` turned
-                    into the oscillator words, and ``delay_after`` to place a
-                    beam at ``WINDOW_SPACING_MIN`` after another
-``schedule``        period, start and sequence of the first commit
-``preambles``       beam, preamble index, timing, frequency offset, SNR and
-                    milliseconds of each preamble
-``events``          timed host writes, commits, faults and resets
-``checks``          counter changes, engine load and frames cut on purpose
-``bringup``         set-up by the start-up sequence of the interface document
-==================  ==========================================================
+==========================  ==================================================
+Field                       Content
+==========================  ==================================================
+``offsets``                 build parameter, 21 or 23
+``ms``                      length of the stimulus and of the run
+``links``                   ``a_ppm``, ``b_ppm``, ``b_swing_ppm`` and
+                            ``skew_ms``
+``doppler``                 frequency and drift applied to every stream
+``lane_delays``             taps written for each group
+``beams``                   beam fields, with ``doppler_hz`` and
+                            ``drift_hz_s`` turned into the oscillator words,
+                            and ``delay_after`` to place a beam at
+                            ``WINDOW_SPACING_MIN`` after another
+``schedule``                period, start and sequence of the first commit
+``preambles``               beam, preamble index, timing, frequency offset,
+                            SNR and milliseconds of each preamble
+``events``                  timed host writes, commits, faults and resets
+``checks``                  counter changes, engine load and frames cut on
+                            purpose
+``bringup``                 set-up by the start-up sequence of the interface
+                            document
+``allow_ambiguous_timing``  beams that fail the unique-timing or apart point
+                            of the host's rule are written (false by default)
+==========================  ==================================================
+
+The host module refuses a beam that fails point 2 or 3 of the rule for
+roots, cyclic shift and grid in the interface document, unless the call
+allows ambiguous timing (``doc/host.rst``). No beam of the cases meets the
+rule at its grid, so every case in ``tests/cases/top`` and
+``tests/cases/long`` sets ``allow_ambiguous_timing``.
+
+======  ==========================================  ==========================
+Failed  Beams                                       Cases
+======  ==========================================  ==========================
+timing  roots 129 and 700, ``Ncs`` 26, step 8       ``e_full_load``,
+                                                    ``z_full_load_readout``
+                                                    (long)
+apart   root 280, ``Ncs`` 3, step 8, all 64         ``v_uneven_queues``
+        preambles
+both    roots 129 and 700 (or 401), ``Ncs`` 26,     ``a_preambles``,
+        step 2 or 3, three or four preambles        ``c_alternating``,
+                                                    ``u_bringup``
+both    roots 25 and 139, ``Ncs`` 26, step 1        ``b_back_to_back``
+timing  roots 129 and 700, ``Ncs`` 26, step 2, two  the other 17 cases
+        preambles
+======  ==========================================  ==========================
+
+The full-load cases and ``v_uneven_queues`` test engine load and the search
+queues, not the uniqueness of timing. At step 8 ``R(u)`` is at most 4, so a
+unique timing would need ``Ncs`` of 4 or less. In ``v_uneven_queues`` the
+reading ``d = 1`` moves a preamble of root 280 (``v`` = 3) by exactly one
+zone, so neighbouring enabled zones are not apart. The other cases test
+links, resets, readout, the MAC, the flash bridge and the set-up. Their
+reports are compared with the bit-exact model, which resolves ridge readings
+and alias families as the image does, so an ambiguous timing is checked as
+exactly as a unique one. ``d_rejected`` also holds roots 300 and 301 at
+``Ncs`` 52 and step 4, and its step-9 beam is out of range, so the rule is
+not computed for that beam. The test
+``test_ambiguous_timing_asked_where_the_rule_fails`` builds the command
+script of every case without the field and checks that exactly the cases
+that set it are refused.
 
 Besides the reports, the cases check the following.
 

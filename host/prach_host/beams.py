@@ -43,6 +43,22 @@ class BeamError(ValueError):
     pass
 
 
+class AmbiguousTimingError(BeamError):
+    """A beam that fails the unique-timing or the apart point of the host's rule.
+
+    points holds the names of the failed points and reasons the text of each.
+    """
+
+    def __init__(self, number, offsets, failures):
+        self.number = number
+        self.offsets = offsets
+        self.points = tuple(point for point, _ in failures)
+        self.reasons = tuple(reason for _, reason in failures)
+        name = "beam" if number is None else f"beam {number}"
+        super().__init__(f"{name} refused at {offsets} offsets: " + "; ".join(self.reasons)
+                         + ". allow_ambiguous_timing=True writes it anyway")
+
+
 def shifts_per_root(ncs):
     return SEQUENCE_LENGTH // ncs if ncs else 1
 
@@ -127,6 +143,55 @@ class Beam:
         from . import alias
         return alias.aliases_apart((self.root0, self.root1), self.ncs, self.step, self.mask, offsets)
 
+    def ambiguities(self, offsets):
+        """(point, reason) for each of the unique-timing and apart points that the beam fails."""
+        from . import alias
+        roots = (self.root0, self.root1)
+        table = self.aliases(offsets)
+        span = offsets * self.step
+        grid = f"step {self.step}, W {span}"
+        found = []
+
+        # nearest reading other than d = 0 in an own zone
+        own = [(abs(r.d), -r.d, entry.preamble, r, entry) for entry in table.values() for r in entry.own
+               if r.d != 0]
+        if own:
+            *_, reading, entry = min(own)
+            root = roots[entry.root]
+            ridge = alias.ridge_distance(root, self.step, offsets)
+            if self.ncs == 0:
+                cause = f"ncs 0 never gives a unique timing (root {root}, v {alias.inverse(root)})"
+            elif self.ncs > ridge:
+                cause = f"ncs {self.ncs} is above R(u) {ridge} of root {root} (v {alias.inverse(root)})"
+            else:
+                cause = f"ncs {self.ncs}, R(u) {ridge} of root {root} (v {alias.inverse(root)})"
+            found.append(("unique timing",
+                          f"unique timing fails, {cause} at {grid}, so reading d {reading.d} of preamble "
+                          f"{entry.preamble} falls in its own zone {reading.shift:+d} samples from its "
+                          f"timing ({len(own)} such readings)"))
+
+        # nearest alias of an enabled preamble in the zone of another
+        others = [(abs(a.shift), abs(a.d), -a.d, entry.preamble, a.preamble, a, entry)
+                  for entry in table.values() for a in entry.others]
+        if others:
+            *_, hit, entry = min(others)
+            root = roots[entry.root]
+            shifts = shifts_per_root(self.ncs)
+            found.append(("aliases apart",
+                          f"aliases apart fails, reading d {hit.d} of preamble {entry.preamble} (root {root}, "
+                          f"v {alias.inverse(root)}, zone {entry.zone}) falls in the zone of preamble "
+                          f"{hit.preamble} (zone {hit.preamble % shifts}) at an alias distance of "
+                          f"{abs(hit.shift)} samples, within ncs {self.ncs} at {grid} ({len(others)} such "
+                          f"aliases)"))
+        return found
+
+    def check_rule(self, offsets, number=None):
+        """Raises AmbiguousTimingError unless the beam meets both points of the rule."""
+        found = self.ambiguities(offsets)
+        if found:
+            raise AmbiguousTimingError(number, offsets, found)
+        return self
+
 
 def beam_number(number):
     if not isinstance(number, int) or not 0 <= number < BEAMS:
@@ -134,9 +199,17 @@ def beam_number(number):
     return number
 
 
-def write_beam(port, number, beam, fields=None, check=True):
-    """Writes the beam's ten registers, or only those holding the named fields."""
+def write_beam(port, number, beam, offsets, fields=None, check=True, *, allow_ambiguous_timing=False):
+    """Writes the beam's ten registers, or only those holding the named fields.
+
+    The whole beam is checked at the grid of offsets before the first write, so a refused
+    beam leaves the registers alone. check=False skips the range check, and the rule too for
+    a beam out of range, where it cannot be computed.
+    """
+    beam_number(number)
     words = beam.words(check)
+    if not allow_ambiguous_timing and not beam.problems():
+        beam.check_rule(offsets, number)
     registers = set(BEAM_FIELDS)
     if fields is not None:
         unknown = set(fields) - set(FIELD_REGISTERS)
@@ -145,7 +218,7 @@ def write_beam(port, number, beam, fields=None, check=True):
         registers = {register for name in fields for register in FIELD_REGISTERS[name]}
     for offset, register in enumerate(BEAM_FIELDS):
         if register in registers:
-            port.write(beam_address(beam_number(number), register), words[offset])
+            port.write(beam_address(number, register), words[offset])
 
 
 def read_beam(port, number):

@@ -187,10 +187,21 @@ class Board:
         radio.training(False)
         self.port.poll("STATUS", 0xF, 0xF, RESYNC_LIMIT_S)
 
-    def start_schedule(self, beams, schedule, lead_ms=SCHEDULE_LEAD_MS):
-        """Writes the beams and schedule, starts it lead_ms after OCCASION_MS and commits."""
+    def check_beams(self, beams, allow_ambiguous_timing=False):
+        """Range check and, unless allowed, the unique-timing and apart points of every beam."""
         for number, beam in beams.items():
-            write_beam(self.port, int(number), beam)
+            beam.check()
+            if not allow_ambiguous_timing:
+                beam.check_rule(self.offsets, int(number))
+
+    def start_schedule(self, beams, schedule, lead_ms=SCHEDULE_LEAD_MS, *, allow_ambiguous_timing=False):
+        """Writes the beams and schedule, starts it lead_ms after OCCASION_MS and commits.
+
+        Every beam is checked before the first of them is written.
+        """
+        self.check_beams(beams, allow_ambiguous_timing)
+        for number, beam in beams.items():
+            write_beam(self.port, int(number), beam, self.offsets, allow_ambiguous_timing=allow_ambiguous_timing)
         write_schedule(self.port, Schedule(schedule.period, tuple(schedule.sequence)))
         now = self.port.read("OCCASION_MS")
         self.port.write("SCHED_START", (now + lead_ms) & 0xFFFFFFFF)
@@ -219,8 +230,13 @@ class Board:
         self.port.expect("IRQ_STATUS", 0x1, 0x1)
         self.port.write("IRQ_STATUS", 0x1)
 
-    def startup(self, beams, schedule, network, taps, radio, lead_ms=SCHEDULE_LEAD_MS):
-        """The start-up sequence, steps 1 to 8, raising StartupError at the first step that fails."""
+    def startup(self, beams, schedule, network, taps, radio, lead_ms=SCHEDULE_LEAD_MS, *,
+                allow_ambiguous_timing=False):
+        """The start-up sequence, steps 1 to 8, raising StartupError at the first step that fails.
+
+        The beams are checked before step 1, so a refused beam leaves the board untouched.
+        """
+        self.check_beams(beams, allow_ambiguous_timing)
         with self._step("clocks"):
             identity = self.check_clocks()
         with self._step("phy_reset"):
@@ -230,7 +246,7 @@ class Board:
         with self._step("lanes"):
             self.check_lanes(taps, radio)
         with self._step("schedule"):
-            status = self.start_schedule(beams, schedule, lead_ms)
+            status = self.start_schedule(beams, schedule, lead_ms, allow_ambiguous_timing=allow_ambiguous_timing)
         with self._step("timing"):
             dropped = self.check_timing()
         with self._step("mac"):

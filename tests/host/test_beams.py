@@ -4,12 +4,22 @@ import pytest
 
 from prach import detector
 from prach_host import beams
-from prach_host.beams import Beam, BeamError, CommitStatus, Schedule
+from prach_host.beams import AmbiguousTimingError, Beam, BeamError, CommitStatus, Schedule
 from prach_host.fake import FakeTransport
 from prach_host.registers import RegisterPort
 
 BEAM = Beam(delay=300, root0=129, root1=700, ncs=26, step=2, repetitions=2, threshold=2560,
             mask=1 << 40 | 1 << 3, freq=-2, drift=5)
+# unique and apart at 21 offsets, two zones of each root
+CLEAR = Beam(delay=300, root0=552, root1=22, ncs=18, step=1, repetitions=2, threshold=2560,
+             mask=0b11 | 0b11 << 46, freq=-2, drift=5)
+# every zone of root 552 enabled at v = ncs = 38, so each reading moves a preamble by whole zones
+CROWDED = Beam(root0=552, root1=22, ncs=38, step=1, mask=(1 << 44) - 1)
+
+
+def fake_port():
+    device = FakeTransport()
+    return device, RegisterPort(device, clock=device.clock, sleep=device.sleep)
 
 
 def test_words():
@@ -57,18 +67,117 @@ def test_checks_agree_with_model():
 
 
 def test_write_beam_addresses():
-    device = FakeTransport()
-    port = RegisterPort(device, clock=device.clock, sleep=device.sleep)
-    beams.write_beam(port, 2, BEAM)
-    assert device.writes() == [(0x0120 + offset, word) for offset, word in enumerate(BEAM.words())]
+    device, port = fake_port()
+    beams.write_beam(port, 2, CLEAR, 21)
+    assert device.writes() == [(0x0120 + offset, word) for offset, word in enumerate(CLEAR.words())]
     device.frames.clear()
-    beams.write_beam(port, 15, BEAM, fields={"root1", "mask"})
-    assert device.writes() == [(0x01F3, 129 | 700 << 16), (0x01F8, 0x8), (0x01F9, 0x100)]
-    with pytest.raises(BeamError):
-        beams.write_beam(port, 16, BEAM)
-    with pytest.raises(BeamError):
-        beams.write_beam(port, 0, BEAM, fields={"roots"})
-    assert beams.read_beam(port, 2) == BEAM
+    beams.write_beam(port, 15, CLEAR, 21, fields={"root1", "mask"})
+    assert device.writes() == [(0x01F3, 552 | 22 << 16), (0x01F8, 0x3), (0x01F9, 0xC000)]
+    device.frames.clear()
+    for bad in (dict(number=16), dict(fields={"roots"})):
+        with pytest.raises(BeamError):
+            beams.write_beam(port, bad.get("number", 0), CLEAR, 21, bad.get("fields"))
+    assert device.frames == []
+    assert beams.read_beam(port, 2) == CLEAR
+
+
+def test_beam_meeting_the_rule_is_written_without_the_flag():
+    assert CLEAR.timing_unique(21) and CLEAR.aliases_apart(21) and CLEAR.ambiguities(21) == []
+    device, port = fake_port()
+    beams.write_beam(port, 4, CLEAR, 21)
+    assert device.writes() == [(0x0140 + offset, word) for offset, word in enumerate(CLEAR.words())]
+
+
+def test_unique_timing_refusal_names_its_readings():
+    assert not BEAM.timing_unique(21) and BEAM.aliases_apart(21)
+    device, port = fake_port()
+    with pytest.raises(AmbiguousTimingError) as error:
+        beams.write_beam(port, 2, BEAM, 21)
+    assert error.value.points == ("unique timing",) and error.value.number == 2
+    assert str(error.value) == (
+        "beam 2 refused at 21 offsets: unique timing fails, ncs 26 is above R(u) 13 of root 129 (v 826) "
+        "at step 2, W 42, so reading d 1 of preamble 3 falls in its own zone +13 samples from its timing "
+        "(10 such readings). allow_ambiguous_timing=True writes it anyway")
+    assert device.frames == []
+
+
+def test_unique_timing_refusal_for_ncs_0():
+    beam = Beam(root0=552, root1=22, ncs=0, step=1, mask=0b1)
+    with pytest.raises(AmbiguousTimingError, match=r"ncs 0 never gives a unique timing \(root 552, v 38\) at "
+                       r"step 1, W 21, so reading d 1 of preamble 0 falls in its own zone -38 samples"):
+        beam.check_rule(21)
+
+
+def test_apart_refusal_names_both_preambles_and_the_distance():
+    assert CROWDED.timing_unique(21) and not CROWDED.aliases_apart(21)
+    device, port = fake_port()
+    with pytest.raises(AmbiguousTimingError) as error:
+        beams.write_beam(port, 5, CROWDED, 21)
+    assert error.value.points == ("aliases apart",)
+    assert error.value.reasons == (
+        "aliases apart fails, reading d 1 of preamble 0 (root 552, v 38, zone 0) falls in the zone of "
+        "preamble 1 (zone 1) at an alias distance of 0 samples, within ncs 38 at step 1, W 21 "
+        "(2870 such aliases)",)
+    assert device.frames == []
+
+
+def test_both_points_refused_at_the_wider_grid():
+    device, port = fake_port()
+    with pytest.raises(AmbiguousTimingError) as error:
+        beams.write_beam(port, 1, CLEAR, 23, fields={"mask"})
+    assert error.value.points == ("unique timing", "aliases apart")
+    message = str(error.value)
+    assert "ncs 18 is above R(u) 3 of root 552 (v 38) at step 1, W 23, so reading d 22 of preamble 0" in message
+    assert ("reading d 22 of preamble 1 (root 552, v 38, zone 1) falls in the zone of preamble 0 (zone 0) at an "
+            "alias distance of 15 samples, within ncs 18") in message
+    assert device.frames == []
+
+
+def test_same_root_in_both_slots_is_not_apart():
+    beam = Beam(root0=552, root1=552, ncs=18, step=1, mask=1 | 1 << 46)
+    assert beam.timing_unique(21) and not beam.aliases_apart(21)
+    with pytest.raises(AmbiguousTimingError, match="preamble 0 .* falls in the zone of preamble 46 .* "
+                       "alias distance of 0 samples"):
+        beam.check_rule(21)
+
+
+@pytest.mark.parametrize("beam, offsets", [(BEAM, 21), (CROWDED, 21), (CLEAR, 23),
+                                           (Beam(root0=129, root1=700, ncs=26, step=8, mask=1 << 40 | 1 << 3), 23),
+                                           (Beam(root0=280, root1=420, ncs=3, step=8, mask=(1 << 64) - 1), 23)])
+def test_ambiguous_beam_is_written_when_allowed(beam, offsets):
+    assert beam.ambiguities(offsets)
+    device, port = fake_port()
+    beams.write_beam(port, 0, beam, offsets, allow_ambiguous_timing=True)
+    assert device.writes() == [(0x0100 + offset, word) for offset, word in enumerate(beam.words())]
+    device.frames.clear()
+    beams.write_beam(port, 0, beam, offsets, fields={"ncs"}, allow_ambiguous_timing=True)
+    assert device.writes() == [(0x0104, beam.ncs)]
+
+
+def test_flag_is_keyword_only():
+    _, port = fake_port()
+    with pytest.raises(TypeError):
+        beams.write_beam(port, 0, BEAM, 21, None, True, True)
+
+
+def test_unchecked_write_keeps_the_rule_for_a_beam_in_range():
+    device, port = fake_port()
+    with pytest.raises(AmbiguousTimingError):
+        beams.write_beam(port, 0, BEAM, 21, check=False)
+    assert device.frames == []
+
+    # out of range the rule cannot be computed, and the commit's beam check rejects the beam
+    beams.write_beam(port, 0, dataclasses.replace(BEAM, step=9), 21, check=False)
+    assert device.writes()[5] == (0x0105, 9)
+
+
+@pytest.mark.parametrize("offsets", [21, 23])
+@pytest.mark.parametrize("beam", [BEAM, CLEAR, CROWDED, Beam(root0=1, root1=838, ncs=13, step=5, mask=1 << 40 | 1 << 6),
+                                  Beam(root0=552, root1=22, ncs=38, step=1, mask=1 | 1 << 22)])
+def test_refused_points_agree_with_the_alias_checks(beam, offsets):
+    points = {point for point, _ in beam.ambiguities(offsets)}
+    assert ("unique timing" in points) == (not beam.timing_unique(offsets))
+    assert ("aliases apart" in points) == (not beam.aliases_apart(offsets))
 
 
 def test_schedule():

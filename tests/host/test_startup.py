@@ -1,13 +1,16 @@
 import pytest
 
 from prach_host import board
-from prach_host.beams import Beam, Schedule
+from prach_host.beams import AmbiguousTimingError, Beam, Schedule
 from prach_host.registers import RegisterPort, address_of
 from simulated import OCCASION_MS, SimulatedBoard
 
 NETWORK = board.Network(0x02A0B0C0D0E1, 0x02A0B0C0D0F2, "192.168.10.2", "192.168.10.1", 0x5043, 0x5044)
-BEAMS = {0: Beam(delay=300, root0=129, root1=700, ncs=26, step=2, repetitions=2, threshold=2560, mask=0x9),
-         3: Beam(delay=100, root0=300, root1=301, ncs=52, step=4, repetitions=1, threshold=2560, mask=0x2)}
+BEAMS = {0: Beam(delay=300, root0=552, root1=22, ncs=18, step=1, repetitions=2, threshold=2560,
+                 mask=0b11 | 0b11 << 46),
+         3: Beam(delay=100, root0=24, root1=74, ncs=15, step=1, repetitions=1, threshold=2560, mask=0b11)}
+AMBIGUOUS = {0: BEAMS[0], 3: Beam(delay=100, root0=300, root1=301, ncs=52, step=4, repetitions=1,
+                                  threshold=2560, mask=0x2)}
 SCHEDULE = Schedule(period=2, sequence=(3, 0))
 TAPS = {"a": [10] * 9, "b": [20] * 9}
 
@@ -20,13 +23,13 @@ class Radio:
         self.states.append(on)
 
 
-def run(faults=(), progress=None):
+def run(faults=(), progress=None, beams=BEAMS, **options):
     device = SimulatedBoard(faults)
     port = RegisterPort(device, clock=device.clock, sleep=device.sleep)
     host = board.Board(port, 21, progress=progress)
     host.phy_link_limit = 2e-3
     radio = Radio()
-    return device, radio, host.startup(BEAMS, SCHEDULE, NETWORK, TAPS, radio)
+    return device, radio, host.startup(beams, SCHEDULE, NETWORK, TAPS, radio, **options)
 
 
 def test_startup_runs_every_step():
@@ -71,6 +74,40 @@ def test_rejected_commit_names_check():
     with pytest.raises(board.StartupError) as error:
         run(["commit_rejected"])
     assert "rejected by the beam check at occasion 1 (beam 2)" in str(error.value)
+
+
+def test_ambiguous_beam_stops_startup_before_any_frame():
+    device = SimulatedBoard()
+    port = RegisterPort(device, clock=device.clock, sleep=device.sleep)
+    steps = []
+    with pytest.raises(AmbiguousTimingError, match="beam 3 refused at 21 offsets: unique timing fails") as error:
+        board.Board(port, 21, progress=lambda *words: steps.append(words)).startup(
+            AMBIGUOUS, SCHEDULE, NETWORK, TAPS, Radio())
+    assert error.value.points == ("unique timing",)
+    assert device.frames == [] and steps == []
+
+
+def test_ambiguous_beam_starts_when_allowed():
+    device, _, result = run(beams=AMBIGUOUS, allow_ambiguous_timing=True)
+    assert result.commit.good
+    assert (address_of("BEAM", 3) + 4, 52) in device.writes()
+
+
+def test_start_schedule_checks_every_beam_before_writing():
+    device = SimulatedBoard()
+    port = RegisterPort(device, clock=device.clock, sleep=device.sleep)
+    with pytest.raises(AmbiguousTimingError, match="beam 3"):
+        board.Board(port, 21).start_schedule(AMBIGUOUS, SCHEDULE)
+    assert device.frames == []
+
+
+def test_grid_decides_the_rule():
+    device = SimulatedBoard()
+    port = RegisterPort(device, clock=device.clock, sleep=device.sleep)
+    with pytest.raises(AmbiguousTimingError, match="beam 0 refused at 23 offsets") as error:
+        board.Board(port, 23).start_schedule({0: BEAMS[0]}, SCHEDULE)
+    assert error.value.points == ("unique timing", "aliases apart")
+    assert device.frames == []
 
 
 def test_golden_image_is_reported_not_refused():

@@ -189,6 +189,9 @@ def load_case(name):
     case.setdefault("events", [])
     case.setdefault("checks", {})
     case.setdefault("lane_delays", {})
+    case.setdefault("allow_ambiguous_timing", False)
+    if not isinstance(case["allow_ambiguous_timing"], bool):
+        raise CaseError("allow_ambiguous_timing must be true or false")
     return case
 
 
@@ -349,14 +352,18 @@ def network_setup(script, read_back=False):
     host_board.write_network(script.port, NETWORK_SETTINGS, read_back)
 
 
-def write_beam(script, number, beam, fields=None, unchecked=False):
+def write_beam(script, case, number, beam, fields=None, unchecked=False):
     # a beam out of range is written cut to the register widths only for a case that
     # expects the commit's beam check to reject it
     beam = host_beam(beam)
     problems = beam.problems()
     if problems and not unchecked:
         raise CaseError(f"beam {number}: " + "; ".join(problems))
-    host_beams.write_beam(script.port, number, beam, fields, check=not problems)
+    try:
+        host_beams.write_beam(script.port, number, beam, case["offsets"], fields, check=not problems,
+                              allow_ambiguous_timing=case["allow_ambiguous_timing"])
+    except host_beams.AmbiguousTimingError as error:
+        raise CaseError(f"case {case['name']}: {error}") from error
 
 
 def write_schedule(script, schedule):
@@ -382,7 +389,7 @@ def initial_setup(script, case, state, schedule=None):
     script.poll(REGISTERS["STATUS"], 0xF, 0xF, 4e6)
     script.port.read("OCCASION_MS")
     for number, beam in state.shadow_beams.items():
-        write_beam(script, int(number), beam, unchecked=state.beam_check_expected)
+        write_beam(script, case, int(number), beam, unchecked=state.beam_check_expected)
     write_schedule(script, schedule)
     state.shadow_schedule = dict(schedule)
     state.request_commit(script, f"setup{len(state.commits)}", case.get("initial_expect", "accepted")
@@ -458,8 +465,12 @@ def bringup_setup(script, case, state):
     schedule = case["schedule"]
     beams = {int(number): host_beam(beam) for number, beam in state.shadow_beams.items()}
     board = BenchBoard(script, case, state)
-    board.startup(beams, host_beams.Schedule(schedule["period"], tuple(schedule["sequence"])), NETWORK_SETTINGS,
-                  case["lane_delays"], Radio(script), lead_ms=schedule["start"])
+    try:
+        board.startup(beams, host_beams.Schedule(schedule["period"], tuple(schedule["sequence"])), NETWORK_SETTINGS,
+                      case["lane_delays"], Radio(script), lead_ms=schedule["start"],
+                      allow_ambiguous_timing=case["allow_ambiguous_timing"])
+    except host_beams.AmbiguousTimingError as error:
+        raise CaseError(f"case {case['name']}: {error}") from error
 
 
 def counters_of(case):
@@ -545,7 +556,7 @@ def build_script(case, beams):
         if kind == "write_beam" and str(event["beam"]) not in state.shadow_beams:
             beam = beam_from(event["fields"], LINK_MS * (case["schedule"]["start"] - 1))
             state.shadow_beams[str(event["beam"])] = beam
-            write_beam(script, event["beam"], beam, unchecked=state.beam_check_expected)
+            write_beam(script, case, event["beam"], beam, unchecked=state.beam_check_expected)
         elif kind == "write_beam":
             beam = state.shadow_beams[str(event["beam"])]
             changes = dict(event["fields"])
@@ -554,7 +565,7 @@ def build_script(case, beams):
             if "mask" in changes:
                 changes["mask"] = parse_mask(changes["mask"])
             state.shadow_beams[str(event["beam"])] = replace(beam, **changes)
-            write_beam(script, event["beam"], state.shadow_beams[str(event["beam"])], changes,
+            write_beam(script, case, event["beam"], state.shadow_beams[str(event["beam"])], changes,
                        unchecked=state.beam_check_expected)
         elif kind == "schedule":
             state.shadow_schedule = {k: event[k] for k in ("period", "start", "sequence")}
@@ -2203,6 +2214,13 @@ def write_stub_reports(folder, lines):
     (folder / "stub_reports.txt").write_text(text)
 
 
+def case_beams(case):
+    resolve_delays(case)
+    schedule_start = case["schedule"]["start"]
+    return {number: beam_from(description, LINK_MS * (schedule_start - 1))
+            for number, description in case["beams"].items()}
+
+
 def prepare(name, stub=False, folder=None):
     case = load_case(name)
     timing = case_timing(case)
@@ -2211,10 +2229,7 @@ def prepare(name, stub=False, folder=None):
     for stale in ("events.log", "frames.hex", "payloads.hex", "stub_reports.txt", "stub_commits.txt",
                   "stub_link_a.txt", "stub_link_b.txt", "simulation.log", "coverage.dat"):
         (folder / stale).unlink(missing_ok=True)
-    resolve_delays(case)
-    schedule_start = case["schedule"]["start"]
-    beams = {number: beam_from(description, LINK_MS * (schedule_start - 1))
-             for number, description in case["beams"].items()}
+    beams = case_beams(case)
     pairing = timing.b_pairing()[0]
     streams = generate_streams(case, beams, pairing)
     for group in "ab":

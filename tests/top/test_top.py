@@ -56,6 +56,22 @@ def test_case(name, case_runs):
     assert not result.failures, result.summary()
 
 
+def test_ambiguous_timing_asked_where_the_rule_fails():
+    asked, refused = set(), set()
+    for name in CASE_NAMES:
+        case = harness.load_case(name)
+        beams = harness.case_beams(case)
+        if case["allow_ambiguous_timing"]:
+            asked.add(name)
+        try:
+            harness.build_script(dict(case, allow_ambiguous_timing=False), beams)
+        except harness.CaseError as error:
+            if not isinstance(error.__cause__, harness.host_beams.AmbiguousTimingError):
+                raise
+            refused.add(name)
+    assert asked == refused
+
+
 # the bench itself, against the stub top
 
 @pytest.fixture(scope="module")
