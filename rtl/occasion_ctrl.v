@@ -425,6 +425,7 @@ module occasion_ctrl #(
     reg  [3:0]   lost_record;
     reg  [1:0]   lost_last;
     integer      ag;
+    integer      gs;
 
     // sample position of each group in its millisecond, counted on dsp_clk from the marker,
     // so that a second retune in one ms waits until the first one's index has passed
@@ -1107,24 +1108,30 @@ module occasion_ctrl #(
                     // A window that the group cannot take is retired as invalid once a
                     // group has taken a window of its record. Until then nothing of the
                     // record has reached the engines, and the close can still end it.
-                    if (grp_arm && grp_stale) begin
-                        arm_valid[grp] <= 1'b0;
-                        arm_held[grp]  <= 1'b0;
-                    end else if (grp_arm) begin
-                        arm_valid[grp]               <= hit;
-                        arm_held[grp]                <= hit;
-                        arm_delay[grp*12 +: 12]      <= delay_r[hit_id];
-                        arm_record[grp*2 +: 2]       <= hit_id;
-                        arm_last[grp]                <= hit && hit_last;
-                        arm_stream_valid[grp*4 +: 4] <= stream_valid[grp*4 +: 4];
-                    end else if ((grp_catch || grp_tick) && !grp_stale && hit && rec_live[hit_id]) begin
-                        retire_valid[grp]          <= 1'b1;
-                        retire_record[grp*2 +: 2]  <= hit_id;
-                        retire_last[grp]           <= hit_last;
-                    end
-                    if ((grp_arm || grp_catch || grp_tick) && !grp_stale) begin
-                        issued_ms[grp*32 +: 32] <= grp_next_ms;
-                        issued_valid[grp]       <= 1'b1;
+                    // each group's fields are written under their own enable, because a write
+                    // through grp as an index became a feedback multiplexer on every bit
+                    for (gs = 0; gs < 2; gs = gs + 1) begin
+                        if (grp == gs[0]) begin
+                            if (grp_arm && grp_stale) begin
+                                arm_valid[gs] <= 1'b0;
+                                arm_held[gs]  <= 1'b0;
+                            end else if (grp_arm) begin
+                                arm_valid[gs]               <= hit;
+                                arm_held[gs]                <= hit;
+                                arm_delay[gs*12 +: 12]      <= delay_r[hit_id];
+                                arm_record[gs*2 +: 2]       <= hit_id;
+                                arm_last[gs]                <= hit && hit_last;
+                                arm_stream_valid[gs*4 +: 4] <= stream_valid[gs*4 +: 4];
+                            end else if ((grp_catch || grp_tick) && !grp_stale && hit && rec_live[hit_id]) begin
+                                retire_valid[gs]          <= 1'b1;
+                                retire_record[gs*2 +: 2]  <= hit_id;
+                                retire_last[gs]           <= hit_last;
+                            end
+                            if ((grp_arm || grp_catch || grp_tick) && !grp_stale) begin
+                                issued_ms[gs*32 +: 32] <= grp_next_ms;
+                                issued_valid[gs]       <= 1'b1;
+                            end
+                        end
                     end
                     state <= SQ_TAKE;
                 end
@@ -1133,22 +1140,24 @@ module occasion_ctrl #(
                 SQ_TAKE: state <= SQ_ISSUE;
 
                 SQ_ISSUE: begin
-                    if (act_issue) begin
-                        guard_valid[grp]             <= 1'b1;
-                        guard_index[grp]             <= act_tune;
-                        retune_req[grp]              <= 1'b1;
-                        retune_freq[grp*32 +: 32]    <= act_freq;
-                        retune_drift[grp*32 +: 32]   <= act_drift;
-                        retune_n_apply[grp*12 +: 12] <= act_tune;
-                        outstanding[grp]             <= 1'b1;
-                    end
-                    if (act_take) begin
-                        cur_valid[grp]                 <= 1'b1;
-                        cur_freq[grp*32 +: 32]         <= act_freq;
-                        cur_drift[grp*32 +: 32]        <= act_drift;
-                        cur_retune_ms[grp*32 +: 32]    <= act_tune_ms;
-                        cur_retune_index[grp*12 +: 12] <= act_tune;
-                        cur_seq[grp*8 +: 8]            <= act_seq;
+                    for (gs = 0; gs < 2; gs = gs + 1) begin
+                        if (act_issue && grp == gs[0]) begin
+                            guard_valid[gs]             <= 1'b1;
+                            guard_index[gs]             <= act_tune;
+                            retune_req[gs]              <= 1'b1;
+                            retune_freq[gs*32 +: 32]    <= act_freq;
+                            retune_drift[gs*32 +: 32]   <= act_drift;
+                            retune_n_apply[gs*12 +: 12] <= act_tune;
+                            outstanding[gs]             <= 1'b1;
+                        end
+                        if (act_take && grp == gs[0]) begin
+                            cur_valid[gs]                 <= 1'b1;
+                            cur_freq[gs*32 +: 32]         <= act_freq;
+                            cur_drift[gs*32 +: 32]        <= act_drift;
+                            cur_retune_ms[gs*32 +: 32]    <= act_tune_ms;
+                            cur_retune_index[gs*12 +: 12] <= act_tune;
+                            cur_seq[gs*8 +: 8]            <= act_seq;
+                        end
                     end
                     state <= SQ_IDLE;
                 end

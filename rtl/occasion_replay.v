@@ -36,6 +36,7 @@ module occasion_replay (
     reg [32:0] acc_high;
     reg [31:0] acc_low;
     reg [5:0]  count;
+    integer    g;
 
     wire        pick = pending[0] ? 1'b0 : 1'b1;
     wire [32:0] partial = acc_low[0] ? acc_high + {drift[31], drift} : acc_high;
@@ -118,9 +119,14 @@ module occasion_replay (
                 end
 
                 SUM: begin
-                    replay_freq[group*32 +: 32]  <= freq + advance;
-                    replay_drift[group*32 +: 32] <= drift;
-                    replay_valid[group] <= 1'b1;
+                    // one enable per group rather than an index, which cost a multiplexer per bit
+                    for (g = 0; g < 2; g = g + 1) begin
+                        if (group == g[0]) begin
+                            replay_freq[g*32 +: 32]  <= freq + advance;
+                            replay_drift[g*32 +: 32] <= drift;
+                            replay_valid[g] <= 1'b1;
+                        end
+                    end
                     state <= IDLE;
                 end
 
