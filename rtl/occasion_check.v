@@ -169,10 +169,12 @@ module occasion_check #(
 
     reg [4:0]   state;
 
-    reg [10:0]  period;
-    reg [31:0]  start_ms;
-    reg [4:0]   length;
-    reg [63:0]  beam_sequence;
+    // The schedule is read from the register file throughout the checks, with no
+    // copy, because the register file refuses writes to it while busy is set.
+    wire [10:0] period        = sched_period;
+    wire [31:0] start_ms      = sched_start;
+    wire [4:0]  length        = sched_length;
+    wire [63:0] beam_sequence = sched_sequence;
 
     reg [11:0]  beam_delay [0:15];
     reg [4:0]   beam_reps  [0:15];
@@ -279,7 +281,6 @@ module occasion_check #(
 
     assign shadow_addr = copy_addr;
 
-    // the schedule is held from the commit until the next one
     assign new_period   = period;
     assign new_last     = last_index;
     assign new_sequence = beam_sequence;
@@ -376,12 +377,8 @@ module occasion_check #(
             stage_we       <= 1'b0;
             stage_addr     <= 8'd0;
             stage_data     <= 32'd0;
-            period         <= 11'd0;
-            start_ms       <= 32'd0;
-            length         <= 5'd0;
             last_index     <= 4'hf;
             pick_index     <= 4'd0;
-            beam_sequence       <= 64'd0;
             beam_ok        <= 16'd0;
             copy_addr      <= 8'd0;
             tag_1          <= 9'd0;
@@ -542,11 +539,7 @@ module occasion_check #(
                     if (commit_req) begin
                         busy     <= 1'b1;
                         status   <= 32'd1;
-                        period   <= sched_period;
-                        start_ms <= sched_start;
-                        length   <= sched_length;
                         last_index <= sched_length[3:0] - 4'd1;
-                        beam_sequence <= sched_sequence;
                         range_bad <= (sched_period == 11'd0) || (sched_period > 11'd1024) || (sched_length > 5'd16);
                         state    <= ST_RANGE;
                     end

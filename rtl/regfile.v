@@ -393,7 +393,7 @@ module regfile #(
     end
 
     // domain reset pulses live outside the dsp reset
-    reg [4:0] pulse_count [0:5];
+    reg [3:0] pulse_count [0:5];
     reg [5:0] pulse;
     wire      reset_write = write_strobe && w_reset;
     integer   d;
@@ -401,15 +401,15 @@ module regfile #(
     always @(posedge clk) begin
         if (por_rst) begin
             for (d = 0; d < 6; d = d + 1)
-                pulse_count[d] <= 5'd0;
+                pulse_count[d] <= 4'd0;
             pulse <= 6'd0;
         end else begin
             for (d = 0; d < 6; d = d + 1) begin
                 if (reset_write && write_data[d])
-                    pulse_count[d] <= 5'd16;
-                else if (pulse_count[d] != 5'd0)
-                    pulse_count[d] <= pulse_count[d] - 5'd1;
-                pulse[d] <= (reset_write && write_data[d]) || (pulse_count[d] > 5'd1);
+                    pulse_count[d] <= 4'd15;
+                else if (pulse_count[d] != 4'd0)
+                    pulse_count[d] <= pulse_count[d] - 4'd1;
+                pulse[d] <= (reset_write && write_data[d]) || (pulse_count[d] != 4'd0);
             end
         end
     end
