@@ -592,7 +592,7 @@ module occasion_check #(
 
                 ST_GAP: begin
                     first_gap <= base_gap;
-                    first_now <= base_gap[31] || base_ms == start_ms;
+                    first_now <= base_gap[31] || base_gap == 32'd0;
                     state     <= ST_FIRST;
                 end
 

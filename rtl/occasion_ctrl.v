@@ -494,6 +494,7 @@ module occasion_ctrl #(
     wire         found_missed = found_open && (found_past || (found_ahead_low && !found_late));
 
     wire [31:0]  hz_diff    = hz_source - horizon;
+    wire [31:0]  fill_lead  = horizon - next_fill_ms;
     wire [31:0]  tail_gap   = next_start - hist_last_ms[31:0];
     reg  [2:0]   close_step;
     reg  [1:0]   close_slot;
@@ -786,8 +787,8 @@ module occasion_ctrl #(
             found_row       <= filled_before[scan_id*4 +: 4];
             found_column    <= {filled_before[{2'd3, scan_id}], filled_before[{2'd2, scan_id}],
                                 filled_before[{2'd1, scan_id}], filled_before[{2'd0, scan_id}]};
-            fill_ahead <= $signed(horizon - next_fill_ms) < 32'sd0;
-            fill_now   <= horizon == next_fill_ms;
+            fill_ahead <= fill_lead[31];
+            fill_now   <= fill_lead == 32'd0;
 
             if (fill_tag_3[4]) begin
                 case (fill_tag_3[3:0])
