@@ -643,22 +643,49 @@ module zone_search #(
 
   wire [7:0]  entries_valid;
   wire [7:0]  fifo_nonempty;
-  wire [7:0]  fifo_last;
   wire [7:0]  fifo_stall;
+  wire [7:0]  occupied_next;
+  wire [7:0]  eligible_next;
   wire [8*50-1:0] fifo_heads;
   reg  [7:0]  granted;
   reg  [7:0]  above;
   reg  [2:0]  grant;
   integer     g;
 
-  // round-robin drain, one emission a cycle, the queue popped now counted as one shorter
-  wire [7:0] eligible = fifo_nonempty & ~(fifo_last & granted);
-  wire [7:0] upper = eligible & above;
-  wire [7:0] upper_less = upper - 8'd1;
-  wire [7:0] lower_less = eligible - 8'd1;
-  wire       upper_any = (upper != 8'd0);
-  wire [7:0] pick = upper_any ? (upper & ~upper_less) : (eligible & ~lower_less);
-  wire [7:0] pick_above = upper_any ? ~(upper ^ upper_less) : ~(eligible ^ lower_less);
+  // Round-robin drain, one emission a cycle. The pick is made a cycle ahead from
+  // the next queue flags, so the pops and their copies load from a register.
+  reg  [7:0] pick;
+  wire [7:0] pick_above;
+  wire [7:0] above_next;
+  wire [7:0] upper_next = occupied_next & above_next;
+  wire [7:0] blocked_next;
+  wire [7:0] pick_next = eligible_next & ~blocked_next;
+
+  // keep holds one enable net for the pointer and the look-ahead, so that the drain
+  // fault of the netlist smoke test, which inverts its LUT, acts on both
+  (* keep *)
+  wire       above_load = (pick != 8'd0);
+
+  // The queue picked last is the last in the order, so the queues ahead of
+  // any other are found from the occupied flags alone.
+  genvar r;
+  generate
+    for (r = 0; r < 8; r = r + 1) begin : order
+      localparam [7:0] BELOW = (8'd1 << r) - 8'd1;
+      localparam [7:0] BEYOND = ~BELOW & ~(8'd1 << r);
+
+      assign pick_above[r] = |(pick & BELOW);
+      assign above_next[r] = above_load ? pick_above[r] : above[r];
+      assign blocked_next[r] = above_next[r] ? |(upper_next & BELOW) :
+                               (|(occupied_next & BELOW) || |(upper_next & BEYOND));
+    end
+  endgenerate
+
+  always @(posedge clk)
+    if (rst || clear)
+      pick <= 8'd0;
+    else
+      pick <= pick_next;
 
   genvar d;
   genvar k;
@@ -787,6 +814,7 @@ module zone_search #(
       reg  [4:0]  level;
       reg         occupied;
       reg         single;
+      reg         double;
       reg  [49:0] front;
       // each queue registers its own copy of its grant, beside its RAM
       reg         pop;
@@ -798,6 +826,13 @@ module zone_search #(
         else
           pop <= pick[d];
       wire [4:0]  level_next = level + {4'd0, entry_valid} - {4'd0, pop};
+
+      // at least one and at least two entries next cycle, from the flags of this one
+      wire        remains = occupied && !(single && pop);
+      wire        remains_two = entry_valid ? remains : (occupied && !single && !(double && pop));
+
+      assign occupied_next[d] = entry_valid || remains;
+      assign eligible_next[d] = pick[d] ? remains_two : occupied_next[d];
       wire [49:0] entry_word = {entry_preamble, best, entry_round, best_engine, best_t, best_count};
 
       // The head is read a cycle ahead into front, from the pointer it will
@@ -863,6 +898,7 @@ module zone_search #(
           level <= 5'd0;
           occupied <= 1'b0;
           single <= 1'b0;
+          double <= 1'b0;
         end else begin
           if (entry_valid)
             write_pointer <= write_pointer + 1'b1;
@@ -873,12 +909,12 @@ module zone_search #(
           level <= level_next;
           occupied <= (level_next != 5'd0);
           single <= (level_next == 5'd1);
+          double <= (level_next == 5'd2);
         end
       end
 
       assign entries_valid[d] = entry_valid;
       assign fifo_nonempty[d] = occupied;
-      assign fifo_last[d] = single;
       assign fifo_stall[d] = (level_next >= STALL_LEVEL);
       assign fifo_heads[50*d +: 50] = granted[d] ? front : 50'd0;
 
@@ -894,6 +930,13 @@ module zone_search #(
       always @(posedge clk)
         if (!rst && entry_valid && level == FIFO_DEPTH && !pop) begin
           $display("%m: emission queue overflow at %0t", $time);
+          $fatal(1);
+        end
+
+      // the next flags hold only while a pop finds an entry
+      always @(posedge clk)
+        if (!rst && pop && !occupied) begin
+          $display("%m: pop of an empty emission queue at %0t", $time);
           $fatal(1);
         end
 `endif
@@ -917,7 +960,7 @@ module zone_search #(
       above <= 8'd0;
     end else begin
       granted <= pick;
-      if (eligible != 8'd0)
+      if (above_load)
         above <= pick_above;
     end
   end
