@@ -644,7 +644,6 @@ module zone_search #(
   wire [7:0]  entries_valid;
   wire [7:0]  fifo_nonempty;
   wire [7:0]  fifo_stall;
-  wire [7:0]  occupied_next;
   wire [7:0]  eligible_next;
   wire [8*50-1:0] fifo_heads;
   reg  [7:0]  granted;
@@ -657,7 +656,7 @@ module zone_search #(
   reg  [7:0] pick;
   wire [7:0] pick_above;
   wire [7:0] above_next;
-  wire [7:0] upper_next = occupied_next & above_next;
+  wire [7:0] upper_next = eligible_next & above_next;
   wire [7:0] blocked_next;
   wire [7:0] pick_next = eligible_next & ~blocked_next;
 
@@ -666,8 +665,7 @@ module zone_search #(
   (* keep *)
   wire       above_load = (pick != 8'd0);
 
-  // The queue picked last is the last in the order, so the queues ahead of
-  // any other are found from the occupied flags alone.
+  // the lowest eligible queue above the pointer, else the lowest of all
   genvar r;
   generate
     for (r = 0; r < 8; r = r + 1) begin : order
@@ -677,7 +675,7 @@ module zone_search #(
       assign pick_above[r] = |(pick & BELOW);
       assign above_next[r] = above_load ? pick_above[r] : above[r];
       assign blocked_next[r] = above_next[r] ? |(upper_next & BELOW) :
-                               (|(occupied_next & BELOW) || |(upper_next & BEYOND));
+                               (|(eligible_next & BELOW) || |(upper_next & BEYOND));
     end
   endgenerate
 
@@ -831,8 +829,7 @@ module zone_search #(
       wire        remains = occupied && !(single && pop);
       wire        remains_two = entry_valid ? remains : (occupied && !single && !(double && pop));
 
-      assign occupied_next[d] = entry_valid || remains;
-      assign eligible_next[d] = pick[d] ? remains_two : occupied_next[d];
+      assign eligible_next[d] = pick[d] ? remains_two : (entry_valid || remains);
       wire [49:0] entry_word = {entry_preamble, best, entry_round, best_engine, best_t, best_count};
 
       // The head is read a cycle ahead into front, from the pointer it will
