@@ -34,26 +34,30 @@ module bin_store (
     if (rst) begin
       bins_held <= 8'd0;
       bins_ready <= 8'd0;
-      bins_valid <= 8'd0;
-      bins_last_rep <= 8'd0;
-      bins_record <= 16'd0;
     end else begin
       for (s = 0; s < 8; s = s + 1) begin
         if (bins_release[s]) begin
           bins_held[s] <= 1'b0;
           bins_ready[s] <= 1'b0;
         end
-        if (claim && claim_stream == s[2:0]) begin
+        if (claim && claim_stream == s[2:0])
           bins_held[s] <= 1'b1;
-          bins_record[2*s +: 2] <= claim_record;
-          bins_valid[s] <= claim_valid;
-          bins_last_rep[s] <= claim_last_rep;
-        end
         if (complete && complete_stream == s[2:0])
           bins_ready[s] <= 1'b1;
       end
     end
   end
+
+  // entry fields, read only once bins_ready is set after their claim
+  integer f;
+
+  always @(posedge clk)
+    for (f = 0; f < 8; f = f + 1)
+      if (claim && claim_stream == f[2:0]) begin
+        bins_record[2*f +: 2] <= claim_record;
+        bins_valid[f] <= claim_valid;
+        bins_last_rep[f] <= claim_last_rep;
+      end
 
   // The engines and extraction sit away from the memory row, so reads and
   // writes alike are registered twice before a memory and once after it. A

@@ -191,46 +191,20 @@ module corr_engine #(
       case (state)
         IDLE: begin
           if (job_start) begin
-            stream <= job_stream;
-            record <= job_record;
-            bins_valid <= job_valid;
-            last_rep <= job_last_rep;
-            last_stream <= last_count[4*job_record +: 4] == LAST_STREAM;
-            root_v0 <= job_v0;
-            root_v1 <= job_v1;
-            step <= job_step;
-            power_shift <= job_power_shift;
             job_ready <= 1'b0;
             rd_active <= job_valid;
             state <= job_valid ? SETUP : FINISH;
           end
         end
 
-        // offset, shift = offset * step, root
         SETUP: begin
           phase_count <= phase_count + 1'b1;
-          case (phase_count)
-            3'd0: begin
-              offset <= $signed({1'b0, offset_index}) - $signed(OFFSET_HALF);
-              root_v <= root_slot ? root_v1 : root_v0;
-              first <= first_pending[record];
-            end
-            3'd1: begin
-              shift_low <= (step[0] ? offset_wide : 10'sd0) + (step[1] ? offset_wide <<< 1 : 10'sd0);
-              shift_high <= (step[2] ? offset_wide <<< 2 : 10'sd0) + (step[3] ? offset_wide <<< 3 : 10'sd0);
-            end
-            default: begin
-              shift <= shift_low + shift_high;
-              state <= WAIT;
-            end
-          endcase
+          if (phase_count == 3'd2)
+            state <= WAIT;
         end
 
         WAIT: begin
-          count <= 10'd0;
-          address_count <= shift;
           if (start_allowed) begin
-            tag_fifo[tag_write[1:0]] <= {power_shift, slot, first, record};
             tag_write <= tag_write + 1'b1;
             issued <= issued + 1'b1;
             state <= RUN;
@@ -239,11 +213,8 @@ module corr_engine #(
 
         RUN: begin
           issue_valid <= 1'b1;
-          issue_address <= address_count;
           root_request <= (count == 10'd0);
           root_advance <= (count != 10'd0) && !pad;
-          count <= count + 1'b1;
-          address_count <= address_count + 1'b1;
           run_last <= (count == 10'd1022);
           if (run_last) begin
             phase_count <= 3'd0;
@@ -292,11 +263,62 @@ module corr_engine #(
         end
       endcase
 
-      if (end_push) begin
-        end_fifo[end_write[1:0]] <= end_word;
+      if (end_push)
         end_write <= end_write + 1'b1;
-      end
     end
+  end
+
+  // Job fields, hypothesis arithmetic and queue entries keep no reset,
+  // because each is written in the state before the one that reads it.
+  always @(posedge clk) begin
+    case (state)
+      IDLE:
+        if (job_start) begin
+          stream <= job_stream;
+          record <= job_record;
+          bins_valid <= job_valid;
+          last_rep <= job_last_rep;
+          last_stream <= last_count[4*job_record +: 4] == LAST_STREAM;
+          root_v0 <= job_v0;
+          root_v1 <= job_v1;
+          step <= job_step;
+          power_shift <= job_power_shift;
+        end
+
+      // offset, shift = offset * step, root
+      SETUP:
+        case (phase_count)
+          3'd0: begin
+            offset <= $signed({1'b0, offset_index}) - $signed(OFFSET_HALF);
+            root_v <= root_slot ? root_v1 : root_v0;
+            first <= first_pending[record];
+          end
+          3'd1: begin
+            shift_low <= (step[0] ? offset_wide : 10'sd0) + (step[1] ? offset_wide <<< 1 : 10'sd0);
+            shift_high <= (step[2] ? offset_wide <<< 2 : 10'sd0) + (step[3] ? offset_wide <<< 3 : 10'sd0);
+          end
+          default:
+            shift <= shift_low + shift_high;
+        endcase
+
+      WAIT: begin
+        count <= 10'd0;
+        address_count <= shift;
+        if (start_allowed)
+          tag_fifo[tag_write[1:0]] <= {power_shift, slot, first, record};
+      end
+
+      RUN: begin
+        issue_address <= address_count;
+        count <= count + 1'b1;
+        address_count <= address_count + 1'b1;
+      end
+
+      default: ;
+    endcase
+
+    if (end_push)
+      end_fifo[end_write[1:0]] <= end_word;
   end
 
   // The FINISH decode reached the end queue's LUT RAM write enable through
@@ -659,11 +681,6 @@ module corr_engine #(
       acc_valid <= 1'b0;
       acc_last <= 1'b0;
       acc_end <= 1'b0;
-      acc_slot <= 4'd0;
-      acc_first <= 1'b0;
-      acc_record <= 2'd0;
-      acc_addr <= 10'd0;
-      acc_power <= 18'd0;
       ended <= 8'd0;
     end else begin
       acc_valid <= power_valid_6;
@@ -671,22 +688,24 @@ module corr_engine #(
       acc_end <= acc_valid && acc_last;
       if (acc_valid && acc_last)
         ended <= ended + 1'b1;
-      if (power_valid_6) begin
-        acc_addr <= power_index_6;
-        acc_power <= clamp ? 18'h3ffff : fine[18:1] + {17'd0, fine[0]};
-        acc_slot <= power_tag_6[6:3];
-        acc_first <= power_tag_6[2];
-        acc_record <= power_tag_6[1:0];
-      end
     end
   end
+
+  // read only with acc_valid, and acc_end follows a valid word
+  always @(posedge clk)
+    if (power_valid_6) begin
+      acc_addr <= power_index_6;
+      acc_power <= clamp ? 18'h3ffff : fine[18:1] + {17'd0, fine[0]};
+      acc_slot <= power_tag_6[6:3];
+      acc_first <= power_tag_6[2];
+      acc_record <= power_tag_6[1:0];
+    end
 
   // occasion end once every earlier transform has ended
   always @(posedge clk) begin
     if (rst) begin
       end_read <= 3'd0;
       occ_end <= 1'b0;
-      occ_end_record <= 2'd0;
       quiet <= 3'd0;
       busy <= 16'd0;
     end else begin
@@ -696,11 +715,14 @@ module corr_engine #(
         quiet <= quiet - 1'b1;
       if (!end_empty && (ended - end_head[7:0]) < 8'd128) begin
         occ_end <= 1'b1;
-        occ_end_record <= end_head[9:8];
         end_read <= end_read + 1'b1;
         quiet <= QUIET_CYCLES;
       end
     end
   end
+
+  always @(posedge clk)
+    if (!end_empty && (ended - end_head[7:0]) < 8'd128)
+      occ_end_record <= end_head[9:8];
 
 endmodule

@@ -119,7 +119,6 @@ module extraction (
       if (!feeding && !settle && !settle_more && !chosen && found) begin
         chosen <= 1'b1;
         chosen_wait <= 1'b1;
-        chosen_stream <= pick;
       end
 
       // an invalid window goes through the bin store without a transform,
@@ -128,34 +127,47 @@ module extraction (
         chosen <= 1'b0;
         win_take[chosen_stream] <= 1'b1;
         claim <= 1'b1;
-        claim_stream <= chosen_stream;
-        claim_record <= queue_record[2*chosen_stream +: 2];
-        claim_valid <= chosen_valid;
-        claim_last_rep <= queue_last_rep[chosen_stream];
         turn <= chosen_stream + 1'b1;
         settle <= 1'b1;
-        if (chosen_valid) begin
+        if (chosen_valid)
           feeding <= 1'b1;
-          ring_stream <= chosen_stream;
-          ring_block <= queue_block[3*chosen_stream +: 3];
-          ring_sample <= 11'd0;
-        end else begin
+        else
           complete <= 1'b1;
-          complete_stream <= chosen_stream;
-        end
       end
 
-      if (feeding) begin
-        ring_sample <= ring_sample + 1'b1;
-        if (&ring_sample)
-          feeding <= 1'b0;
-      end
+      if (feeding && (&ring_sample))
+        feeding <= 1'b0;
 
-      if (output_last) begin
+      if (output_last)
         complete <= 1'b1;
-        complete_stream <= frame_stream;
+    end
+  end
+
+  // The stream fields and the ring address keep no reset. Each is written
+  // with the choice, take or output strobe that makes it read.
+  always @(posedge clk) begin
+    if (!feeding && !settle && !settle_more && !chosen && found)
+      chosen_stream <= pick;
+
+    if (chosen && !chosen_wait && !(output_last && !chosen_valid)) begin
+      claim_stream <= chosen_stream;
+      claim_record <= queue_record[2*chosen_stream +: 2];
+      claim_valid <= chosen_valid;
+      claim_last_rep <= queue_last_rep[chosen_stream];
+      if (chosen_valid) begin
+        ring_stream <= chosen_stream;
+        ring_block <= queue_block[3*chosen_stream +: 3];
+        ring_sample <= 11'd0;
+      end else begin
+        complete_stream <= chosen_stream;
       end
     end
+
+    if (feeding)
+      ring_sample <= ring_sample + 1'b1;
+
+    if (output_last)
+      complete_stream <= frame_stream;
   end
 
   always @(posedge clk) begin
@@ -170,14 +182,16 @@ module extraction (
       flight_write <= 3'd0;
       flight_read <= 3'd0;
     end else begin
-      if (feeding && ring_sample == 11'd0) begin
-        flight[flight_write[1:0]] <= ring_stream;
+      if (feeding && ring_sample == 11'd0)
         flight_write <= flight_write + 1'b1;
-      end
       if (output_last)
         flight_read <= flight_read + 1'b1;
     end
   end
+
+  always @(posedge clk)
+    if (feeding && ring_sample == 11'd0)
+      flight[flight_write[1:0]] <= ring_stream;
 
   // transform
   fft_r22sdf #(.LOG2N(11), .INVERSE(0), .SCALE(EXTRACT_SCALE)) transform (

@@ -15,21 +15,28 @@ module fft_delay #(
     if (DEPTH <= 2) begin : registers
 
       reg [WIDTH-1:0] chain [0:DEPTH-1];
+      localparam [DEPTH-1:0] FIRST = 1;
+
+      reg [DEPTH-1:0] written;
       integer k;
 
       always @(posedge clk) begin
-        if (rst) begin
-          for (k = 0; k < DEPTH; k = k + 1)
-            chain[k] <= {WIDTH{1'b0}};
-        end else begin
-          chain[0] <= in_data;
-          for (k = 1; k < DEPTH; k = k + 1)
-            chain[k] <= chain[k-1];
-        end
+        chain[0] <= in_data;
+        for (k = 1; k < DEPTH; k = k + 1)
+          chain[k] <= chain[k-1];
+      end
+
+      // The chain keeps no reset, so its words count as stale until every
+      // register has been written once after reset, as in a memory line.
+      always @(posedge clk) begin
+        if (rst)
+          written <= {DEPTH{1'b0}};
+        else
+          written <= (written << 1) | FIRST;
       end
 
       assign out_data = chain[DEPTH-1];
-      assign primed = 1'b1;
+      assign primed = written[DEPTH-1];
 
     end else begin : memory
 

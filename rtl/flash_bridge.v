@@ -113,16 +113,18 @@ module flash_bridge #(
         if (rst) begin
             request        <= 1'b0;
             request_crc    <= 1'b0;
-            request_status <= 1'b0;
-            request_opcode <= 8'd0;
             request_rule   <= RULE_NONE;
         end else begin
             request        <= write_strobe && (write_address == A_COMMAND || crc_start);
             request_crc    <= crc_start;
-            request_status <= write_data[7:0] == OP_READ_STATUS && !crc_start;
-            request_opcode <= write_data[7:0];
             request_rule   <= crc_start ? RULE_CRC : write_strobe && write_address == A_COMMAND ? opcode_rule : RULE_NONE;
         end
+
+    // read only at take, which needs a rule bit
+    always @(posedge clk) begin
+        request_status <= write_data[7:0] == OP_READ_STATUS && !crc_start;
+        request_opcode <= write_data[7:0];
+    end
 
     // whitelist, the lower bound is constant while the slot starts at zero
     wire [24:0] last_byte      = {1'b0, address} + {16'd0, length} - 25'd1;
@@ -141,18 +143,14 @@ module flash_bridge #(
     reg erase_ok;
     reg crc_ok;
 
-    always @(posedge clk)
-        if (rst) begin
-            read_ok    <= 1'b0;
-            program_ok <= 1'b0;
-            erase_ok   <= 1'b0;
-            crc_ok     <= 1'b0;
-        end else begin
-            read_ok    <= length_ok;
-            program_ok <= length_ok && in_slot && in_page;
-            erase_ok   <= sector_in_slot;
-            crc_ok     <= crc_length != 24'd0;
-        end
+    // A rule bit is raised two cycles after reset at the earliest, so the
+    // results, taken from reset host registers, need no reset of their own.
+    always @(posedge clk) begin
+        read_ok    <= length_ok;
+        program_ok <= length_ok && in_slot && in_page;
+        erase_ok   <= sector_in_slot;
+        crc_ok     <= crc_length != 24'd0;
+    end
 
     // A rule bit is set only with a request. The two halves are kept, so
     // that the rule lookup stays two LUTs deep in front of take.
@@ -269,32 +267,15 @@ module flash_bridge #(
             phase           <= 3'd0;
             bit_index       <= 3'd0;
             address_byte    <= 2'd0;
-            shift           <= 8'd0;
-            miso_bit        <= 1'b0;
-            data_left       <= 24'd0;
-            data_last       <= 1'b0;
-            data_index      <= 8'd0;
-            opcode          <= 8'd0;
-            command_address <= 24'd0;
-            is_crc          <= 1'b0;
-            has_address     <= 1'b0;
-            has_data_in     <= 1'b0;
-            is_program      <= 1'b0;
             quiet           <= 4'd0;
             close_count     <= 2'd0;
             byte_end        <= 1'b0;
             cs_n_q          <= 1'b1;
             sck_q           <= 1'b0;
             mosi_q          <= 1'b0;
-            rx_byte         <= 8'd0;
-            rx_index        <= 8'd0;
             rx_valid        <= 1'b0;
             rx_to_buffer    <= 1'b0;
-            fills_buffer    <= 1'b0;
-            crc             <= 32'hFFFFFFFF;
-            fetch_index     <= 6'd0;
             fetch_pending   <= 1'b0;
-            fetch_word      <= 32'd0;
         end else begin
             rx_valid     <= 1'b0;
             rx_to_buffer <= 1'b0;
@@ -305,29 +286,15 @@ module flash_bridge #(
                 quiet <= quiet + 4'd1;
 
             // set for the last phase of the last bit of a byte
-            byte_end  <= state == SHIFT && phase == 3'd6 && bit_index == 3'd7;
-            data_last <= data_left == 24'd1;
+            byte_end <= state == SHIFT && phase == 3'd6 && bit_index == 3'd7;
 
-            if (fetch_pending) begin
-                fetch_word    <= fetch_read;
+            if (fetch_pending)
                 fetch_pending <= 1'b0;
-            end
 
             // busy is clear only in IDLE, so a command is taken there
             if (take) begin
-                state           <= WAIT;
-                opcode          <= request_crc ? OP_READ : request_opcode;
-                is_crc          <= request_crc;
-                has_address     <= !request_rule[0];
-                has_data_in     <= request_rule[1] || request_rule[4] || request_status;
-                is_program      <= request_rule[2];
-                fills_buffer    <= request_rule[1];
-                command_address <= address;
-                data_left       <= request_crc ? crc_length : request_status ? 24'd1 : {15'd0, length};
-                data_index      <= 8'd0;
-                crc             <= 32'hFFFFFFFF;
-                fetch_index     <= 6'd0;
-                fetch_pending   <= 1'b1;
+                state         <= WAIT;
+                fetch_pending <= 1'b1;
             end
 
             case (state)
@@ -336,7 +303,6 @@ module flash_bridge #(
                         state     <= SHIFT;
                         stage     <= STAGE_OPCODE;
                         cs_n_q    <= 1'b0;
-                        shift     <= opcode;
                         phase     <= 3'd0;
                         bit_index <= 3'd0;
                     end
@@ -347,39 +313,27 @@ module flash_bridge #(
                     // mode 0, mosi moves a cycle after the falling edge and miso is taken as the clock rises
                     if (phase == 3'd0)
                         mosi_q <= shift[7];
-                    if (phase == 3'd3) begin
-                        sck_q    <= 1'b1;
-                        miso_bit <= flash_miso;
-                    end
+                    if (phase == 3'd3)
+                        sck_q <= 1'b1;
                     if (phase == 3'd7) begin
                         sck_q     <= 1'b0;
-                        shift     <= rx_next;
                         bit_index <= bit_index + 3'd1;
                     end
 
                     if (byte_end) begin
                         if (stage == STAGE_IN) begin
-                            rx_byte      <= rx_next;
-                            rx_index     <= data_index;
                             rx_valid     <= 1'b1;
                             rx_to_buffer <= fills_buffer;
                         end
-                        shift <= shift_next;
 
                         stage <= next_stage;
                         if (command_end)
                             state <= CLOSE;
                         address_byte <= stage == STAGE_ADDRESS ? address_byte + 2'd1 : 2'd0;
-                        if (stage[1]) begin
-                            data_left  <= data_left - 24'd1;
-                            data_index <= data_index + 8'd1;
-                        end
 
                         // the next word is fetched once the last byte of the current one is loaded
-                        if (stage == STAGE_OUT && lane == 2'd2) begin
-                            fetch_index   <= fetch_index + 6'd1;
+                        if (stage == STAGE_OUT && lane == 2'd2)
                             fetch_pending <= 1'b1;
-                        end
                     end
                 end
 
@@ -395,10 +349,58 @@ module flash_bridge #(
 
                 default: ;
             endcase
-
-            if (rx_valid && is_crc)
-                crc <= crc_next;
         end
+
+    // The command fields, the shift register, the received byte, the CRC
+    // and the fetch word keep no reset, because take loads or restarts each
+    // of them before a command reads it.
+    always @(posedge clk) begin
+        data_last <= data_left == 24'd1;
+
+        if (fetch_pending)
+            fetch_word <= fetch_read;
+
+        if (take) begin
+            opcode          <= request_crc ? OP_READ : request_opcode;
+            is_crc          <= request_crc;
+            has_address     <= !request_rule[0];
+            has_data_in     <= request_rule[1] || request_rule[4] || request_status;
+            is_program      <= request_rule[2];
+            fills_buffer    <= request_rule[1];
+            command_address <= address;
+            data_left       <= request_crc ? crc_length : request_status ? 24'd1 : {15'd0, length};
+            data_index      <= 8'd0;
+            crc             <= 32'hFFFFFFFF;
+            fetch_index     <= 6'd0;
+        end
+
+        if (state == WAIT && quiet == 4'd8)
+            shift <= opcode;
+
+        if (state == SHIFT) begin
+            if (phase == 3'd3)
+                miso_bit <= flash_miso;
+            if (phase == 3'd7)
+                shift <= rx_next;
+
+            if (byte_end) begin
+                if (stage == STAGE_IN) begin
+                    rx_byte  <= rx_next;
+                    rx_index <= data_index;
+                end
+                shift <= shift_next;
+                if (stage[1]) begin
+                    data_left  <= data_left - 24'd1;
+                    data_index <= data_index + 8'd1;
+                end
+                if (stage == STAGE_OUT && lane == 2'd2)
+                    fetch_index <= fetch_index + 6'd1;
+            end
+        end
+
+        if (rx_valid && is_crc)
+            crc <= crc_next;
+    end
 
     // status, counters and the done event
     wire finish = state == CLOSE && close_count == 2'd1;
@@ -603,20 +605,24 @@ module flash_bridge #(
     always @(posedge clk)
         if (rst) begin
             register_read     <= 32'd0;
-            host_stage_read   <= 32'd0;
-            port_stage_read   <= 32'd0;
             host_stage_chosen <= 1'b0;
-            buffer_read       <= 32'd0;
             buffer_selected   <= 4'd0;
             recent_selected   <= 4'd0;
         end else if (bus_re) begin
             register_read     <= register_area ? read_value : 32'd0;
-            host_stage_read   <= host_data;
-            port_stage_read   <= port_data;
             host_stage_chosen <= host_hit;
-            buffer_read       <= host_read;
             buffer_selected   <= {4{data_area && !sweeping}} & ~bypass;
             recent_selected   <= bypass;
+        end
+
+    // The buffer and stage words keep no reset. They reach unit_rdata only
+    // through the select flags, which are reset and loaded with them, so
+    // unit_rdata stays zero until this unit is read.
+    always @(posedge clk)
+        if (bus_re) begin
+            host_stage_read <= host_data;
+            port_stage_read <= port_data;
+            buffer_read     <= host_read;
         end
 
     // buffer_selected and recent_selected are never both set

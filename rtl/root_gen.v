@@ -122,25 +122,24 @@ module root_gen (
   wire [10:0] delta_wrap_twice = {1'b0, delta} + v_less_twice;
 
   always @(posedge clk) begin
-    if (rst) begin
-      phase <= 10'd0;
-      delta <= 10'd0;
-      delta_less <= 11'd0;
-      phase_out <= 10'd0;
+    if (rst)
       phase_valid <= 1'b0;
-    end else begin
+    else
       phase_valid <= start | next;
-      if (start) begin
-        phase_out <= phase_first;
-        phase <= phase_second;
-        delta <= delta_second;
-        delta_less <= delta_second_less;
-      end else if (next) begin
-        phase_out <= phase;
-        phase <= phase_wrap[10] ? phase_sum : phase_wrap[9:0];
-        delta <= delta_wrap[10] ? delta_sum : delta_wrap[9:0];
-        delta_less <= delta_wrap[10] ? delta_wrap : delta_wrap_twice;
-      end
+  end
+
+  // every transform begins with start, so the recurrence needs no reset
+  always @(posedge clk) begin
+    if (start) begin
+      phase_out <= phase_first;
+      phase <= phase_second;
+      delta <= delta_second;
+      delta_less <= delta_second_less;
+    end else if (next) begin
+      phase_out <= phase;
+      phase <= phase_wrap[10] ? phase_sum : phase_wrap[9:0];
+      delta <= delta_wrap[10] ? delta_sum : delta_wrap[9:0];
+      delta_less <= delta_wrap[10] ? delta_wrap : delta_wrap_twice;
     end
   end
 

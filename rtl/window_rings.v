@@ -279,9 +279,6 @@ module window_rings (
         if (rst) begin
           pending <= 1'b0;
           active <= 1'b0;
-          count <= 11'd0;
-          count_last <= 1'b0;
-          count_overwrite <= 1'b0;
           block <= 3'd0;
           next_block <= 3'd0;
         end else begin
@@ -294,24 +291,27 @@ module window_rings (
 
           active <= active_next;
 
-          // Sample count, its two compares taken a step ahead. It is cleared
-          // while the ring is idle rather than on start, because a clear on
-          // start put the start decode on the LSR pins. The count is read
-          // only with active or start, so the ring writes the same words.
-          if (!active) begin
-            count <= 11'd0;
-            count_last <= 1'b0;
-            count_overwrite <= 1'b0;
-          end else if (control_closing) begin
-            count <= count + 1'b1;
-            count_last <= count == LAST_SAMPLE - 1'b1;
-            count_overwrite <= count == OVERWRITE_SAMPLE - 1'b1;
-          end
-
           if (start) begin
             block <= next_block;
             next_block <= (next_block == 3'd0) ? 3'd4 : next_block - 1'b1;
           end
+        end
+      end
+
+      // Sample count, its two compares taken a step ahead. It is cleared
+      // while the ring is idle rather than on start, because a clear on
+      // start put the start decode on the LSR pins. The count is read only
+      // with active or start, and active is reset, so the count needs no
+      // reset of its own.
+      always @(posedge clk) begin
+        if (!active) begin
+          count <= 11'd0;
+          count_last <= 1'b0;
+          count_overwrite <= 1'b0;
+        end else if (control_closing) begin
+          count <= count + 1'b1;
+          count_last <= count == LAST_SAMPLE - 1'b1;
+          count_overwrite <= count == OVERWRITE_SAMPLE - 1'b1;
         end
       end
 
