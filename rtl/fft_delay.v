@@ -14,9 +14,9 @@ module fft_delay #(
   generate
     if (DEPTH <= 2) begin : registers
 
-      reg [WIDTH-1:0] chain [0:DEPTH-1];
       localparam [DEPTH-1:0] FIRST = 1;
 
+      reg [WIDTH-1:0] chain [0:DEPTH-1];
       reg [DEPTH-1:0] written;
       integer k;
 

@@ -70,8 +70,8 @@ delay line addresses (about 200 pins), `busy`, `last_count` and `slot_hot`.
 
 `make lint` is clean. The unit tests of the changed files pass:
 `tests/unit/test_engine.py`, `test_transform_core.py` and
-`test_extraction_path.py` together with the bridge bench in the first run
-(57 passed), and `test_flash_bridge.py` (28 passed) after the fix below.
+`test_extraction_path.py` (42 passed) and `test_flash_bridge.py` (28 passed,
+after the fix below).
 
 The development benches of these files were run as well.
 `tests/unit/extraction_dev` and `tests/unit/flash_dev` pass (27 passed, with
@@ -90,12 +90,27 @@ reset back.
 
 Out of context (`scripts/ooc_units.py --out build/ooc-dp --units corr_engine
 extraction bin_store window_rings flash_bridge --seeds 1 2 3 --jobs 2`,
-7.3 min) every unit meets 150 MHz on every seed.
+7.3 min) every unit meets 150 MHz on every seed. The same run on the RTL of
+`6e03890` (`--rtl`, one job, 12.7 min) gives the left half of the table. A
+unit alone sees none of the congestion of the full device, so the spread
+between seeds is larger than the change.
 
-| Unit | Seed 1 | Seed 2 | Seed 3 |
-|---|---:|---:|---:|
-| `extraction` with its core | 170.9 | 177.6 | 177.1 |
-| `corr_engine` (engine 0, 21 offsets) | 191.2 | 180.5 | 179.4 |
-| `window_rings` | 198.5 | 187.6 | 197.1 |
-| `bin_store` | 189.4 | 187.5 | 189.0 |
-| `flash_bridge` | 185.0 | 183.0 | 190.9 |
+| Unit | Seed 1, `6e03890` | Seed 2 | Seed 3 | Seed 1, after | Seed 2 | Seed 3 |
+|---|---:|---:|---:|---:|---:|---:|
+| `extraction` with its core | 184.3 | 184.0 | 169.2 | 170.9 | 177.6 | 177.1 |
+| `corr_engine` (engine 0, 21 offsets) | 194.6 | 192.0 | 188.3 | 191.2 | 180.5 | 179.4 |
+| `window_rings` | 180.6 | 197.8 | 197.0 | 198.5 | 187.6 | 197.1 |
+| `bin_store` | 189.4 | 187.3 | 187.3 | 189.4 | 187.5 | 189.0 |
+| `flash_bridge` | 186.6 | 185.1 | 179.6 | 185.0 | 183.0 | 190.9 |
+
+`make top` passes all 45 tests in 42.5 min (`TOP_TB_JOBS=2`), the 23 cases
+among them. The cases run in Verilator with `+verilator+rand+reset+2`, so a
+register that is read before it is written would give a report that differs
+from the model. The four-state run (`test_x_check`, Icarus) passes, in
+`make top` and on its own:
+
+    x_check: 0 unknown values in 16463 checks of the control outputs
+    x_check: pass
+
+The routed full device was not rebuilt, so the effect on the congestion of
+the engine rows is not measured here.
