@@ -23,33 +23,34 @@ module modinv839 (
 
     always @(posedge clk) begin
         if (rst) begin
-            busy    <= 1'b0;
-            done    <= 1'b0;
-            inverse <= 10'd0;
-            step    <= 10'd0;
-            step_less <= 11'd0;
-            product <= 10'd0;
-            count   <= 10'd0;
+            busy <= 1'b0;
+            done <= 1'b0;
         end else begin
             done <= 1'b0;
-
             if (start) begin
-                busy    <= in_range;
-                done    <= ~in_range;
-                inverse <= 10'd0;
-                step    <= value;
-                step_less <= {1'b0, value} - 11'd839;
-                product <= value;
-                count   <= 10'd1;
-            end else if (busy) begin
-                if (product == 10'd1) begin
-                    busy    <= 1'b0;
-                    done    <= 1'b1;
-                    inverse <= count;
-                end else begin
-                    product <= reduced;
-                    count   <= count + 10'd1;
-                end
+                busy <= in_range;
+                done <= ~in_range;
+            end else if (busy && product == 10'd1) begin
+                busy <= 1'b0;
+                done <= 1'b1;
+            end
+        end
+    end
+
+    // the walk is loaded at start and read only with done, so it carries no reset
+    always @(posedge clk) begin
+        if (start) begin
+            inverse   <= 10'd0;
+            step      <= value;
+            step_less <= {1'b0, value} - 11'd839;
+            product   <= value;
+            count     <= 10'd1;
+        end else if (busy) begin
+            if (product == 10'd1) begin
+                inverse <= count;
+            end else begin
+                product <= reduced;
+                count   <= count + 10'd1;
             end
         end
     end

@@ -321,13 +321,15 @@ module occasion_check #(
     reg  [2:0]  per_pair;
     reg         per_rec;
 
+    wire        record_ok = record_check(back_delta, delay_c);
+
     always @(posedge clk) begin
         unit_delta  <= pair_delta;
         unit_carry  <= pair_carry;
         unit_tune   <= (pair_end > TUNE_INDEX) ? pair_end : TUNE_INDEX;
         unit_next   <= delay_b;
         unit_space  <= {4'd0, delay_b} - {4'd0, delay_a};
-        unit_record <= record_check(back_delta, delay_c);
+        unit_record <= record_ok;
 
         unit_delta_2  <= unit_delta;
         unit_carry_2  <= unit_carry;
@@ -371,29 +373,18 @@ module occasion_check #(
             apply_req      <= 1'b0;
             apply_stop     <= 1'b0;
             snap_epoch     <= 8'd0;
-            first_occasion <= 32'd0;
             first_index    <= 4'd0;
-            first_start_ms <= 32'd0;
             stage_we       <= 1'b0;
-            stage_addr     <= 8'd0;
-            stage_data     <= 32'd0;
             last_index     <= 4'hf;
             pick_index     <= 4'd0;
             beam_ok        <= 16'd0;
             copy_addr      <= 8'd0;
             tag_1          <= 9'd0;
             tag            <= 9'd0;
-            field_ok       <= 1'b0;
-            ncs_hold       <= 10'd0;
-            low_any        <= 4'd0;
-            low_tops       <= 12'd0;
-            high_any       <= 4'd0;
-            high_tops      <= 12'd0;
             drain          <= 4'd0;
             fail_code      <= 4'd0;
             fail_beam      <= 4'd0;
             fail_occasion  <= 16'd0;
-            range_bad      <= 1'b0;
             j_beam         <= 1'b0;
             j_pair         <= 1'b0;
             j_record       <= 1'b0;
@@ -402,58 +393,18 @@ module occasion_check #(
             cand_skip      <= 1'b0;
             cand_last      <= 1'b0;
             hold           <= 2'd0;
-            base_ms        <= 32'd0;
-            first_offset   <= 12'd0;
-            period_next    <= 12'd0;
             mask_step      <= 4'd0;
-            mask_beam      <= 4'd0;
-            mask_field     <= 1'b0;
-            mask_ncs       <= 10'd0;
-            mask_top       <= 6'd0;
-            mask_any       <= 1'b0;
-            mask_factor    <= 6'd0;
-            mask_part      <= 16'd0;
-            mask_sum       <= 16'd0;
-            mask_early_ok  <= 1'b0;
-            mask_use_sum   <= 1'b0;
-            mask_write     <= 16'd0;
             snap_valid     <= 4'd0;
-            snap_last_ms   <= 128'd0;
-            snap_delay     <= 48'd0;
-            div_quot       <= 32'd0;
-            div_rem        <= 12'd0;
-            div_den        <= 11'd0;
             div_count      <= 6'd0;
             div_second     <= 1'b0;
-            first_gap      <= 32'd0;
-            first_now      <= 1'b1;
-            cand_q         <= 32'd0;
             cand_index     <= 4'd0;
-            cand_start     <= 32'd0;
-            cand_beam      <= 4'd0;
-            cand_ok        <= 1'b0;
             rec_k          <= 2'd0;
-            rec_ms         <= 32'd0;
             per_j          <= 5'd0;
             per_q          <= 16'd0;
             per_index      <= 4'd0;
             per_prev       <= 4'd0;
             per_back       <= 4'd0;
             per_prep       <= 3'd0;
-            beam_b         <= 4'd0;
-            delay_b        <= 12'd0;
-            ok_b           <= 1'b0;
-            delay_a        <= 12'd0;
-            reps_a         <= 5'd0;
-            delay_c        <= 12'd0;
-            reps_c         <= 5'd0;
-            rec_gap_q      <= 32'd0;
-            cand_gap       <= 32'd0;
-            pair_gap       <= 14'd0;
-            back_gap       <= 14'd0;
-            pair_delta     <= 3'd0;
-            back_delta     <= 3'd0;
-            fetch_beam     <= 4'd0;
         end else begin
             done       <= 1'b0;
             stage_we   <= 1'b0;
@@ -463,69 +414,18 @@ module occasion_check #(
             tag_1 <= {state == ST_COPY && !shadow_stall, copy_addr};
             tag   <= tag_1;
 
-            if (tag[8]) begin
-                stage_we   <= 1'b1;
-                stage_addr <= tag[7:0];
-                stage_data <= shadow_data;
-                case (tag[3:0])
-                    4'd0: field_ok <= 1'b1;
-                    4'd2: begin
-                        if (shadow_data[11:0] > 12'd2559)
-                            field_ok <= 1'b0;
-                    end
-                    4'd3: begin
-                        if (shadow_data[9:0] == 10'd0 || shadow_data[9:0] > 10'd838 ||
-                            shadow_data[25:16] == 10'd0 || shadow_data[25:16] > 10'd838)
-                            field_ok <= 1'b0;
-                    end
-                    4'd4: begin
-                        ncs_hold <= shadow_data[9:0];
-                        if (shadow_data[9:0] > 10'd419)
-                            field_ok <= 1'b0;
-                    end
-                    4'd5: begin
-                        if (shadow_data[3:0] == 4'd0 || shadow_data[3:0] > 4'd8)
-                            field_ok <= 1'b0;
-                    end
-                    4'd6: begin
-                        if (shadow_data[4:0] == 5'd0 || shadow_data[4:0] > 5'd16)
-                            field_ok <= 1'b0;
-                    end
-                    4'd8: begin
-                        low_any  <= byte_any;
-                        low_tops <= byte_tops;
-                    end
-                    default: ;
-                endcase
-            end
+            if (tag[8])
+                stage_we <= 1'b1;
 
-            // preamble mask: highest enabled p must satisfy floor(p/2) < floor(839/ncs)
+            // preamble mask steps
             if (tag[8] && tag[3:0] == 4'd9) begin
-                mask_beam   <= tag[7:4];
-                mask_field  <= field_ok;
-                mask_ncs    <= ncs_hold;
-                high_any    <= byte_any;
-                high_tops   <= byte_tops;
-                mask_step   <= 4'd1;
-                mask_sum    <= 16'd0;
-                mask_part   <= {6'd0, ncs_hold};
+                mask_step <= 4'd1;
             end else if (mask_step == 4'd1) begin
-                mask_top    <= (high_any != 4'd0) ? {1'b1, word_top(high_any, high_tops)}
-                                                  : {1'b0, word_top(low_any, low_tops)};
-                mask_any    <= (high_any != 4'd0) || (low_any != 4'd0);
-                mask_step   <= 4'd2;
+                mask_step <= 4'd2;
             end else if (mask_step == 4'd2) begin
-                mask_factor   <= {1'b0, mask_top[5:1]} + 6'd1;
-                mask_early_ok <= !mask_any || (mask_ncs == 10'd0 && mask_top <= 6'd1);
-                mask_use_sum  <= mask_any && mask_ncs != 10'd0;
-                mask_step     <= 4'd3;
+                mask_step <= 4'd3;
             end else if (mask_step != 4'd0) begin
-                mask_step   <= (mask_step == 4'd9) ? 4'd0 : mask_step + 4'd1;
-                mask_factor <= {1'b0, mask_factor[5:1]};
-                mask_part   <= {mask_part[14:0], 1'b0};
-                mask_write  <= (mask_step == 4'd8) ? 16'd1 << mask_beam : 16'd0;
-                if (mask_factor[0] && mask_step != 4'd9)
-                    mask_sum <= mask_sum + mask_part;
+                mask_step <= (mask_step == 4'd9) ? 4'd0 : mask_step + 4'd1;
                 // Only the sum compare is left for the last step. The other
                 // terms and the beam decode were taken in steps 2 and 8,
                 // because in one cycle they were six logic levels.
@@ -540,7 +440,6 @@ module occasion_check #(
                         busy     <= 1'b1;
                         status   <= 32'd1;
                         last_index <= sched_length[3:0] - 4'd1;
-                        range_bad <= (sched_period == 11'd0) || (sched_period > 11'd1024) || (sched_length > 5'd16);
                         state    <= ST_RANGE;
                     end
                 end
@@ -552,10 +451,9 @@ module occasion_check #(
                     end else if (range_bad) begin
                         reject(CHECK_SCHEDULE, 16'd0, 4'd0);
                     end else begin
-                        apply_stop  <= 1'b0;
-                        copy_addr   <= 8'd0;
-                        period_next <= {1'b0, period} + 12'd1;
-                        state       <= ST_COPY;
+                        apply_stop <= 1'b0;
+                        copy_addr  <= 8'd0;
+                        state      <= ST_COPY;
                     end
                 end
 
@@ -581,33 +479,21 @@ module occasion_check #(
                 // the schedule depends on the horizon and the record history
                 ST_SNAP: begin
                     if (seq_idle) begin
-                        snap_epoch   <= epoch;
-                        snap_valid   <= hist_valid;
-                        snap_last_ms <= hist_last_ms;
-                        snap_delay   <= hist_delay;
-                        base_ms      <= horizon + 32'd2;
-                        state        <= apply_stop ? ST_APPLY : ST_GAP;
+                        snap_epoch <= epoch;
+                        snap_valid <= hist_valid;
+                        state      <= apply_stop ? ST_APPLY : ST_GAP;
                     end
                 end
 
-                ST_GAP: begin
-                    first_gap <= base_gap;
-                    first_now <= base_gap[31] || base_gap == 32'd0;
-                    state     <= ST_FIRST;
-                end
+                ST_GAP: state <= ST_FIRST;
 
                 // first occasion whose fill is still ahead: start_ms + q period >= horizon + 2
                 ST_FIRST: begin
                     if (first_now) begin
-                        cand_q     <= 32'd0;
                         cand_index <= 4'd0;
                         pick_index <= 4'd0;
-                        cand_start <= start_ms;
                         state      <= ST_CAND;
                     end else begin
-                        div_quot   <= first_gap - 32'd1;
-                        div_rem    <= 12'd0;
-                        div_den    <= period;
                         div_count  <= 6'd0;
                         div_second <= 1'b0;
                         state      <= ST_DIVIDE;
@@ -615,8 +501,6 @@ module occasion_check #(
                 end
 
                 ST_DIVIDE: begin
-                    div_quot  <= {div_quot[30:0], rem_fits};
-                    div_rem   <= rem_fits ? rem_shift - {1'b0, div_den} : rem_shift;
                     div_count <= div_count + 6'd1;
                     if (div_count == 6'd31)
                         state <= ST_INDEX;
@@ -624,9 +508,7 @@ module occasion_check #(
 
                 ST_INDEX: begin
                     if (!div_second) begin
-                        cand_q       <= div_quot + 32'd1;
-                        first_offset <= {1'b0, period} - 12'd1 - div_rem;
-                        state        <= ST_OFFSET;
+                        state <= ST_OFFSET;
                     end else begin
                         cand_index <= div_rem[3:0];
                         pick_index <= div_rem[3:0];
@@ -635,10 +517,6 @@ module occasion_check #(
                 end
 
                 ST_OFFSET: begin
-                    cand_start <= base_ms + {20'd0, first_offset};
-                    div_quot   <= cand_q;
-                    div_rem    <= 12'd0;
-                    div_den    <= {6'd0, length};
                     div_count  <= 6'd0;
                     div_second <= 1'b1;
                     state      <= ST_DIVIDE;
@@ -650,28 +528,15 @@ module occasion_check #(
                 end
 
                 ST_CAND_GET: begin
-                    cand_beam  <= picked;
-                    fetch_beam <= picked;
-                    cand_gap   <= cand_start - snap_last_ms[31:0];
-                    delay_a    <= snap_delay[11:0];
-                    rec_k      <= 2'd0;
-                    rec_ms     <= cand_start - 32'd1;
-                    state      <= ST_CAND_PAIR;
+                    rec_k <= 2'd0;
+                    state <= ST_CAND_PAIR;
                 end
 
-                ST_CAND_PAIR: begin
-                    pair_delta <= clamp_delta(cand_gap);
-                    delay_b    <= fetch_delay;
-                    cand_ok    <= fetch_ok;
-                    rec_gap_q  <= rec_gap;
-                    delay_c    <= snap_delay[rec_back*12 +: 12];
-                    state      <= ST_CAND_GAP;
-                end
+                ST_CAND_PAIR: state <= ST_CAND_GAP;
 
                 ST_CAND_GAP: begin
-                    back_delta <= clamp_delta(rec_gap_q);
-                    hold       <= 2'd0;
-                    state      <= ST_CAND_HOLD;
+                    hold  <= 2'd0;
+                    state <= ST_CAND_HOLD;
                 end
 
                 // the verdict is registered before it steers the wide updates
@@ -690,23 +555,18 @@ module occasion_check #(
                     end else if (cand_skip) begin
                         state <= ST_CAND_NEXT;
                     end else if (cand_last) begin
-                        first_occasion <= cand_q;
-                        first_index    <= cand_index;
-                        first_start_ms <= cand_start;
-                        state          <= ST_PER_PREP;
-                        per_prep       <= 3'd0;
+                        first_index <= cand_index;
+                        state       <= ST_PER_PREP;
+                        per_prep    <= 3'd0;
                     end else begin
-                        rec_k  <= rec_k + 2'd1;
-                        rec_ms <= rec_ms + {21'd0, period};
-                        state  <= ST_CAND_PAIR;
+                        rec_k <= rec_k + 2'd1;
+                        state <= ST_CAND_PAIR;
                     end
                 end
 
                 ST_CAND_NEXT: begin
-                    cand_q     <= cand_q + 32'd1;
                     cand_index <= cand_index_next;
                     pick_index <= cand_index_next;
-                    cand_start <= cand_start + {21'd0, period};
                     state      <= ST_CAND;
                 end
 
@@ -737,43 +597,21 @@ module occasion_check #(
                 end
 
                 ST_PER_A: begin
-                    beam_b     <= picked;
-                    fetch_beam <= picked;
                     pick_index <= per_back;
                     state      <= ST_PER_C;
                 end
 
-                ST_PER_C: begin
-                    delay_b    <= fetch_delay;
-                    ok_b       <= fetch_ok;
-                    fetch_beam <= picked;
-                    state      <= ST_PER_LOAD;
-                end
+                ST_PER_C: state <= ST_PER_LOAD;
 
-                ST_PER_LOAD: begin
-                    delay_a    <= fetch_delay;
-                    reps_a     <= fetch_reps;
-                    fetch_beam <= picked;
-                    state      <= ST_PER_FETCH;
-                end
+                ST_PER_LOAD: state <= ST_PER_FETCH;
 
-                ST_PER_FETCH: begin
-                    delay_c <= fetch_delay;
-                    reps_c  <= fetch_reps;
-                    state   <= ST_PER_DELTA;
-                end
+                ST_PER_FETCH: state <= ST_PER_DELTA;
 
-                ST_PER_DELTA: begin
-                    pair_gap <= {2'd0, period_next} - {9'd0, reps_a};
-                    back_gap <= {1'd0, period, 2'b00} - {9'd0, reps_c};
-                    state    <= ST_PER_CLAMP;
-                end
+                ST_PER_DELTA: state <= ST_PER_CLAMP;
 
                 ST_PER_CLAMP: begin
-                    pair_delta <= clamp_delta({{18{pair_gap[13]}}, pair_gap});
-                    back_delta <= clamp_delta({{18{back_gap[13]}}, back_gap});
-                    hold       <= 2'd0;
-                    state      <= ST_PER_HOLD;
+                    hold  <= 2'd0;
+                    state <= ST_PER_HOLD;
                 end
 
                 ST_PER_HOLD: begin
@@ -847,6 +685,188 @@ module occasion_check #(
                 default: state <= ST_IDLE;
             endcase
         end
+    end
+
+    // Data registers carry no reset. Each one is loaded in the state before
+    // the one that reads it, or with the tag of its beam word, so a value left
+    // from before a reset is never used.
+    always @(posedge clk) begin
+        if (tag[8]) begin
+            stage_addr <= tag[7:0];
+            stage_data <= shadow_data;
+            case (tag[3:0])
+                4'd0: field_ok <= 1'b1;
+                4'd2: begin
+                    if (shadow_data[11:0] > 12'd2559)
+                        field_ok <= 1'b0;
+                end
+                4'd3: begin
+                    if (shadow_data[9:0] == 10'd0 || shadow_data[9:0] > 10'd838 ||
+                        shadow_data[25:16] == 10'd0 || shadow_data[25:16] > 10'd838)
+                        field_ok <= 1'b0;
+                end
+                4'd4: begin
+                    ncs_hold <= shadow_data[9:0];
+                    if (shadow_data[9:0] > 10'd419)
+                        field_ok <= 1'b0;
+                end
+                4'd5: begin
+                    if (shadow_data[3:0] == 4'd0 || shadow_data[3:0] > 4'd8)
+                        field_ok <= 1'b0;
+                end
+                4'd6: begin
+                    if (shadow_data[4:0] == 5'd0 || shadow_data[4:0] > 5'd16)
+                        field_ok <= 1'b0;
+                end
+                4'd8: begin
+                    low_any  <= byte_any;
+                    low_tops <= byte_tops;
+                end
+                default: ;
+            endcase
+        end
+
+        // preamble mask: highest enabled p must satisfy floor(p/2) < floor(839/ncs)
+        if (tag[8] && tag[3:0] == 4'd9) begin
+            mask_beam   <= tag[7:4];
+            mask_field  <= field_ok;
+            mask_ncs    <= ncs_hold;
+            high_any    <= byte_any;
+            high_tops   <= byte_tops;
+            mask_sum    <= 16'd0;
+            mask_part   <= {6'd0, ncs_hold};
+        end else if (mask_step == 4'd1) begin
+            mask_top    <= (high_any != 4'd0) ? {1'b1, word_top(high_any, high_tops)}
+                                              : {1'b0, word_top(low_any, low_tops)};
+            mask_any    <= (high_any != 4'd0) || (low_any != 4'd0);
+        end else if (mask_step == 4'd2) begin
+            mask_factor   <= {1'b0, mask_top[5:1]} + 6'd1;
+            mask_early_ok <= !mask_any || (mask_ncs == 10'd0 && mask_top <= 6'd1);
+            mask_use_sum  <= mask_any && mask_ncs != 10'd0;
+        end else if (mask_step != 4'd0) begin
+            mask_factor <= {1'b0, mask_factor[5:1]};
+            mask_part   <= {mask_part[14:0], 1'b0};
+            mask_write  <= (mask_step == 4'd8) ? 16'd1 << mask_beam : 16'd0;
+            if (mask_factor[0] && mask_step != 4'd9)
+                mask_sum <= mask_sum + mask_part;
+        end
+
+        case (state)
+            ST_IDLE: range_bad <= (sched_period == 11'd0) || (sched_period > 11'd1024) || (sched_length > 5'd16);
+
+            ST_RANGE: period_next <= {1'b0, period} + 12'd1;
+
+            ST_SNAP: begin
+                if (seq_idle) begin
+                    snap_last_ms <= hist_last_ms;
+                    snap_delay   <= hist_delay;
+                    base_ms      <= horizon + 32'd2;
+                end
+            end
+
+            ST_GAP: begin
+                first_gap <= base_gap;
+                first_now <= base_gap[31] || base_gap == 32'd0;
+            end
+
+            ST_FIRST: begin
+                if (first_now) begin
+                    cand_q     <= 32'd0;
+                    cand_start <= start_ms;
+                end else begin
+                    div_quot <= first_gap - 32'd1;
+                    div_rem  <= 12'd0;
+                    div_den  <= period;
+                end
+            end
+
+            ST_DIVIDE: begin
+                div_quot <= {div_quot[30:0], rem_fits};
+                div_rem  <= rem_fits ? rem_shift - {1'b0, div_den} : rem_shift;
+            end
+
+            ST_INDEX: begin
+                if (!div_second) begin
+                    cand_q       <= div_quot + 32'd1;
+                    first_offset <= {1'b0, period} - 12'd1 - div_rem;
+                end
+            end
+
+            ST_OFFSET: begin
+                cand_start <= base_ms + {20'd0, first_offset};
+                div_quot   <= cand_q;
+                div_rem    <= 12'd0;
+                div_den    <= {6'd0, length};
+            end
+
+            ST_CAND_GET: begin
+                cand_beam  <= picked;
+                fetch_beam <= picked;
+                cand_gap   <= cand_start - snap_last_ms[31:0];
+                delay_a    <= snap_delay[11:0];
+                rec_ms     <= cand_start - 32'd1;
+            end
+
+            ST_CAND_PAIR: begin
+                pair_delta <= clamp_delta(cand_gap);
+                delay_b    <= fetch_delay;
+                cand_ok    <= fetch_ok;
+                rec_gap_q  <= rec_gap;
+                delay_c    <= snap_delay[rec_back*12 +: 12];
+            end
+
+            ST_CAND_GAP: back_delta <= clamp_delta(rec_gap_q);
+
+            ST_CAND_REC: begin
+                if (cand_ok && !cand_skip) begin
+                    if (cand_last) begin
+                        first_occasion <= cand_q;
+                        first_start_ms <= cand_start;
+                    end else begin
+                        rec_ms <= rec_ms + {21'd0, period};
+                    end
+                end
+            end
+
+            ST_CAND_NEXT: begin
+                cand_q     <= cand_q + 32'd1;
+                cand_start <= cand_start + {21'd0, period};
+            end
+
+            ST_PER_A: begin
+                beam_b     <= picked;
+                fetch_beam <= picked;
+            end
+
+            ST_PER_C: begin
+                delay_b    <= fetch_delay;
+                ok_b       <= fetch_ok;
+                fetch_beam <= picked;
+            end
+
+            ST_PER_LOAD: begin
+                delay_a    <= fetch_delay;
+                reps_a     <= fetch_reps;
+                fetch_beam <= picked;
+            end
+
+            ST_PER_FETCH: begin
+                delay_c <= fetch_delay;
+                reps_c  <= fetch_reps;
+            end
+
+            ST_PER_DELTA: begin
+                pair_gap <= {2'd0, period_next} - {9'd0, reps_a};
+                back_gap <= {1'd0, period, 2'b00} - {9'd0, reps_c};
+            end
+
+            ST_PER_CLAMP: begin
+                pair_delta <= clamp_delta({{18{pair_gap[13]}}, pair_gap});
+                back_delta <= clamp_delta({{18{back_gap[13]}}, back_gap});
+            end
+
+            default: ;
+        endcase
     end
 
 endmodule

@@ -511,6 +511,8 @@ module occasion_ctrl #(
     wire         tail_carry = (hist_delay[11:0] >= 12'd512);
     wire [11:0]  tail_end   = tail_carry ? hist_delay[11:0] - 12'd512 : hist_delay[11:0] + 12'd2048;
     wire [11:0]  tail_tune  = (tail_end > RETUNE_INDEX) ? tail_end : RETUNE_INDEX;
+    wire         tune_early = !hist_valid[0] || fill_delta >= {2'd0, tail_carry} + 3'd2;
+    wire         tune_late  = !tune_early && fill_delta != {2'd0, tail_carry} + 3'd1;
 
     wire [31:0]  grp_now_ms = numbered[grp] ? group_ms[grp*32 +: 32] : occasion_ms;
     wire [31:0]  grp_issued = issued_ms[grp*32 +: 32];
@@ -586,8 +588,6 @@ module occasion_ctrl #(
             horizon          <= 32'd0;
             epoch            <= 8'd0;
             hist_valid       <= 4'd0;
-            hist_last_ms     <= 128'd0;
-            hist_delay       <= 48'd0;
             apply_done       <= 1'b0;
             apply_retry      <= 1'b0;
             epoch_match      <= 1'b0;
@@ -599,17 +599,9 @@ module occasion_ctrl #(
             pending_rescan   <= 2'b00;
             outstanding      <= 2'b00;
             guard_valid      <= 2'b00;
-            guard_index[0]   <= 12'd0;
-            guard_index[1]   <= 12'd0;
             active_bank      <= 1'b0;
             table_raddr      <= 9'd0;
             inverse_start    <= 1'b0;
-            root0            <= 10'd0;
-            root1            <= 10'd0;
-            inverse_target   <= 2'd0;
-            act_period       <= 11'd0;
-            act_last         <= 4'd0;
-            act_sequence     <= 64'd0;
             next_q           <= 32'd0;
             next_index       <= 4'd0;
             next_start       <= 32'd0;
@@ -629,52 +621,25 @@ module occasion_ctrl #(
             filled_before    <= 16'd0;
             rec_live         <= 4'd0;
             rec_closed       <= 4'd0;
-            issued_ms        <= 64'd0;
             issued_valid     <= 2'b00;
             arm_held         <= 2'b00;
             take_pending     <= 2'b00;
-            take_record      <= 4'd0;
-            take_last        <= 2'b00;
-            take_ms          <= 16'd0;
             lost_pending     <= 2'b00;
-            lost_record      <= 4'd0;
-            lost_last        <= 2'b00;
             event_group      <= 1'b0;
             event_take       <= 1'b0;
             event_owes       <= 1'b0;
             event_live       <= 1'b0;
-            prep_lead        <= 8'd0;
-            prep_now_next    <= 32'd0;
-            prep_issued_next <= 32'd0;
             prep_numbered    <= 1'b0;
             prep_seq_valid   <= 1'b0;
-            prep_seq         <= 8'd0;
             fill_id          <= 2'd0;
-            fill_beam        <= 4'd0;
             fill_word        <= 4'd0;
             fill_tag_1       <= 5'd0;
             fill_tag_2       <= 5'd0;
             fill_tag_3       <= 5'd0;
             step_write       <= 4'd0;
             shift_write      <= 4'd0;
-            fill_ahead       <= 1'b0;
-            fill_now         <= 1'b1;
-            hz_source        <= 32'd0;
-            fill_reps        <= 5'd0;
-            fill_delay       <= 12'd0;
-            fill_last_ms     <= 32'd0;
-            fill_delta       <= 3'd0;
-            fill_tail        <= 32'd0;
-            fill_tune        <= 12'd0;
-            fill_late        <= 1'b0;
             close_step       <= 3'd0;
-            close_slot       <= 2'd0;
-            close_word       <= 32'd0;
-            close_word_slot  <= 2'd0;
-            close_due        <= 1'b1;
             hz_step          <= 4'd0;
-            hz_present       <= 1'b0;
-            hz_ahead         <= 1'b0;
             hz_changed       <= 1'b0;
             grp              <= 1'b0;
             act_id           <= 2'd0;
@@ -685,12 +650,8 @@ module occasion_ctrl #(
             grp_tick         <= 1'b0;
             grp_catch        <= 1'b0;
             grp_stale        <= 1'b0;
-            grp_next_ms      <= 32'd0;
             scan_r           <= 3'd0;
             scan_step        <= 1'b0;
-            scan_id          <= 2'd0;
-            scan_reps        <= 5'd0;
-            scan_win         <= 32'd0;
             scan_missed      <= 4'd0;
             scan_due         <= 4'd0;
             found_step       <= 1'b0;
@@ -705,23 +666,9 @@ module occasion_ctrl #(
             hit_id           <= 2'd0;
             hit_last         <= 1'b0;
             arm_valid        <= 2'b00;
-            arm_delay        <= 24'd0;
-            arm_record       <= 4'd0;
-            arm_last         <= 2'b00;
-            arm_stream_valid <= 8'd0;
             retire_valid     <= 2'b00;
-            retire_record    <= 4'd0;
-            retire_last      <= 2'b00;
             retune_req       <= 2'b00;
-            retune_freq      <= 64'd0;
-            retune_drift     <= 64'd0;
-            retune_n_apply   <= 24'd0;
             cur_valid        <= 2'b00;
-            cur_freq         <= 64'd0;
-            cur_drift        <= 64'd0;
-            cur_retune_ms    <= 64'd0;
-            cur_retune_index <= 24'd0;
-            cur_seq          <= 16'd0;
         end else begin
             apply_done       <= 1'b0;
             apply_retry      <= 1'b0;
@@ -748,14 +695,9 @@ module occasion_ctrl #(
                 if (arm_held[ag] && ms_marker[ag]) begin
                     arm_held[ag]            <= 1'b0;
                     take_pending[ag]        <= 1'b1;
-                    take_record[ag*2 +: 2]  <= arm_record[ag*2 +: 2];
-                    take_last[ag]           <= arm_last[ag];
-                    take_ms[ag*8 +: 8]      <= issued_ms[ag*32 +: 8];
                 end else if (arm_held[ag] && !arm_valid[ag]) begin
                     arm_held[ag]            <= 1'b0;
                     lost_pending[ag]        <= 1'b1;
-                    lost_record[ag*2 +: 2]  <= arm_record[ag*2 +: 2];
-                    lost_last[ag]           <= arm_last[ag];
                 end
             end
 
@@ -767,43 +709,11 @@ module occasion_ctrl #(
             // exported fields are written from registers, with decoded enables
             step_write  <= (fill_tag_2 == {1'b1, 4'd5}) ? 4'd1 << fill_id : 4'd0;
             shift_write <= (fill_tag_3 == {1'b1, 4'd6}) ? 4'd1 << fill_id : 4'd0;
-            fill_shift  <= power_shift(table_data[4:0]);
 
-            // beam of the next occasion, two cycles behind next_index
-            beam_quarter <= act_sequence[next_index[3:2]*16 +: 16];
-            beam_pick    <= next_index[1:0];
-            next_beam    <= beam_quarter[beam_pick*4 +: 4];
+            found_step <= (state == SQ_SCAN) && scan_step;
 
-            found_step      <= (state == SQ_SCAN) && scan_step;
-            found_id        <= scan_id;
-            found_open      <= rec_valid[scan_id] && !rec_tuned[scan_id*2 + grp];
-            found_late      <= rec_tune_late[scan_id];
-            found_low       <= scan_win[0];
-            found_zero      <= scan_win[31:1] == 31'd0;
-            found_past      <= !scan_win[31] && scan_win[30:1] != 30'd0;
-            found_ahead_low <= !scan_win[31] && scan_win[0];
-            found_hit       <= rec_valid[scan_id] && (scan_win[31:5] == 27'd0) && (scan_win[4:0] < scan_reps);
-            found_last      <= scan_win[4:0] == scan_reps - 5'd1;
-            found_row       <= filled_before[scan_id*4 +: 4];
-            found_column    <= {filled_before[{2'd3, scan_id}], filled_before[{2'd2, scan_id}],
-                                filled_before[{2'd1, scan_id}], filled_before[{2'd0, scan_id}]};
-            fill_ahead <= fill_lead[31];
-            fill_now   <= fill_lead == 32'd0;
-
-            if (fill_tag_3[4]) begin
-                case (fill_tag_3[3:0])
-                    4'd3: begin
-                        root0          <= table_data[9:0];
-                        root1          <= table_data[25:16];
-                        inverse_target <= fill_id;
-                        inverse_start  <= 1'b1;
-                    end
-                    4'd6: fill_reps <= table_data[4:0];
-                    default: ;
-                endcase
-            end
-            if (record_tag == {1'b1, 4'd2})
-                fill_delay <= record_data[11:0];
+            if (fill_tag_3 == {1'b1, 4'd3})
+                inverse_start <= 1'b1;
 
             case (state)
                 SQ_IDLE: begin
@@ -839,22 +749,6 @@ module occasion_ctrl #(
                 // the horizon is the latest millisecond number seen anywhere
                 SQ_HORIZON: begin
                     hz_step <= hz_step + 4'd1;
-                    case (hz_step)
-                        4'd0: begin
-                            hz_source  <= occasion_ms;
-                            hz_present <= 1'b1;
-                        end
-                        4'd3: begin
-                            hz_source  <= group_ms[31:0];
-                            hz_present <= numbered[0];
-                        end
-                        4'd6: begin
-                            hz_source  <= group_ms[63:32];
-                            hz_present <= numbered[1];
-                        end
-                        default: ;
-                    endcase
-                    hz_ahead <= hz_present && !hz_diff[31] && hz_diff != 32'd0;
                     if ((hz_step == 4'd2 || hz_step == 4'd5 || hz_step == 4'd8) && hz_ahead) begin
                         horizon    <= hz_source;
                         hz_changed <= 1'b1;
@@ -885,7 +779,6 @@ module occasion_ctrl #(
                 end
 
                 SQ_FILL_PICK: begin
-                    fill_beam <= next_beam;
                     fill_word <= 4'd0;
                     if (!inverse0_busy && !inverse1_busy && !inverse_start) begin
                         if (free_slots == 4'd0) begin
@@ -916,32 +809,13 @@ module occasion_ctrl #(
                         state <= SQ_FILL_END;
                 end
 
-                SQ_FILL_END: begin
-                    fill_last_ms <= next_fill_ms + {27'd0, fill_reps};
-                    fill_tail    <= tail_gap;
-                    state <= SQ_FILL_CLAMP;
-                end
+                SQ_FILL_END: state <= SQ_FILL_CLAMP;
 
-                SQ_FILL_CLAMP: begin
-                    fill_delta <= clamp_delta(fill_tail);
-                    state <= SQ_FILL_TUNE;
-                end
+                SQ_FILL_CLAMP: state <= SQ_FILL_TUNE;
 
                 // retune at the end of the previous window or at RETUNE_MIN_INDEX of the ms before
                 SQ_FILL_TUNE: begin
-                    if (!hist_valid[0] || fill_delta >= {2'd0, tail_carry} + 3'd2) begin
-                        rec_tune_late[fill_id] <= 1'b0;
-                        fill_late              <= 1'b0;
-                        fill_tune              <= RETUNE_INDEX;
-                    end else if (fill_delta == {2'd0, tail_carry} + 3'd1) begin
-                        rec_tune_late[fill_id] <= 1'b0;
-                        fill_late              <= 1'b0;
-                        fill_tune              <= tail_tune;
-                    end else begin
-                        rec_tune_late[fill_id] <= 1'b1;
-                        fill_late              <= 1'b1;
-                        fill_tune              <= tail_tune;
-                    end
+                    rec_tune_late[fill_id] <= tune_late;
                     state <= SQ_FILL_DONE;
                 end
 
@@ -953,8 +827,6 @@ module occasion_ctrl #(
                     rec_closed[fill_id]             <= 1'b0;
                     fill_count   <= fill_count + 8'd1;
                     hist_valid   <= {hist_valid[2:0], 1'b1};
-                    hist_last_ms <= {hist_last_ms[95:0], fill_last_ms};
-                    hist_delay   <= {hist_delay[35:0], fill_delay};
                     rec_fill     <= 1'b1;
                     rec_fill_id  <= fill_id;
                     ring_pointer <= fill_id + 2'd1;
@@ -966,11 +838,7 @@ module occasion_ctrl #(
                 // the close millisecond is read a cycle before its compare, so
                 // slot k is read in step k, compared in k + 1 and closed in k + 2
                 SQ_CLOSE: begin
-                    close_step      <= close_step + 3'd1;
-                    close_word      <= close_r[close_step[1:0]];
-                    close_word_slot <= close_step[1:0];
-                    close_due       <= $signed(horizon - close_word) >= 32'sd0;
-                    close_slot      <= close_word_slot;
+                    close_step <= close_step + 3'd1;
                     if (close_step >= 3'd2 && rec_valid[close_slot] && !rec_closed[close_slot] &&
                         !rec_live[close_slot] && close_due) begin
                         rec_closed[close_slot] <= 1'b1;
@@ -995,36 +863,25 @@ module occasion_ctrl #(
                         take_pending[event_group] <= 1'b0;
                         if (!event_live) begin
                             rec_live[event_record] <= 1'b1;
-                            if (event_owes) begin
-                                retire_valid[other]          <= 1'b1;
-                                retire_record[other*2 +: 2]  <= event_record;
-                                retire_last[other]           <= event_last;
-                            end
+                            if (event_owes)
+                                retire_valid[other] <= 1'b1;
                         end
                     end else begin
                         lost_pending[event_group] <= 1'b0;
-                        if (event_live) begin
-                            retire_valid[event_group]          <= 1'b1;
-                            retire_record[event_group*2 +: 2]  <= event_record;
-                            retire_last[event_group]           <= event_last;
-                        end
+                        if (event_live)
+                            retire_valid[event_group] <= 1'b1;
                     end
                     state <= SQ_IDLE;
                 end
 
                 SQ_PREP: begin
-                    prep_lead        <= grp_now_ms[7:0] - grp_issued[7:0];
-                    prep_now_next    <= grp_now_ms + 32'd1;
-                    prep_issued_next <= grp_issued + 32'd1;
-                    prep_numbered    <= numbered[grp];
-                    prep_seq_valid   <= cur_valid[grp];
-                    prep_seq         <= cur_seq[grp*8 +: 8];
-                    state            <= SQ_PREP_TEST;
+                    prep_numbered  <= numbered[grp];
+                    prep_seq_valid <= cur_valid[grp];
+                    state          <= SQ_PREP_TEST;
                 end
 
                 // a millisecond the group skipped is passed first, on its own
                 SQ_PREP_TEST: begin
-                    grp_next_ms <= prep_gap ? prep_issued_next : prep_now_next;
                     grp_catch   <= prep_gap;
                     grp_stale   <= prep_stale;
                     grp_issue   <= prep_numbered;
@@ -1040,9 +897,6 @@ module occasion_ctrl #(
 
                 SQ_SCAN: begin
                     scan_r    <= scan_r + 3'd1;
-                    scan_id   <= scan_r[1:0];
-                    scan_reps <= reps_r[scan_r[1:0]];
-                    scan_win  <= grp_next_ms - start_r[scan_r[1:0]];
                     scan_step <= (scan_r != 3'd0) && (scan_r < 3'd5);
                     if (found_step) begin
                         if (found_missed) begin
@@ -1117,21 +971,13 @@ module occasion_ctrl #(
                                 arm_valid[gs] <= 1'b0;
                                 arm_held[gs]  <= 1'b0;
                             end else if (grp_arm) begin
-                                arm_valid[gs]               <= hit;
-                                arm_held[gs]                <= hit;
-                                arm_delay[gs*12 +: 12]      <= delay_r[hit_id];
-                                arm_record[gs*2 +: 2]       <= hit_id;
-                                arm_last[gs]                <= hit && hit_last;
-                                arm_stream_valid[gs*4 +: 4] <= stream_valid[gs*4 +: 4];
+                                arm_valid[gs] <= hit;
+                                arm_held[gs]  <= hit;
                             end else if ((grp_catch || grp_tick) && !grp_stale && hit && rec_live[hit_id]) begin
-                                retire_valid[gs]          <= 1'b1;
-                                retire_record[gs*2 +: 2]  <= hit_id;
-                                retire_last[gs]           <= hit_last;
+                                retire_valid[gs] <= 1'b1;
                             end
-                            if ((grp_arm || grp_catch || grp_tick) && !grp_stale) begin
-                                issued_ms[gs*32 +: 32] <= grp_next_ms;
-                                issued_valid[gs]       <= 1'b1;
-                            end
+                            if ((grp_arm || grp_catch || grp_tick) && !grp_stale)
+                                issued_valid[gs] <= 1'b1;
                         end
                     end
                     state <= SQ_TAKE;
@@ -1143,22 +989,12 @@ module occasion_ctrl #(
                 SQ_ISSUE: begin
                     for (gs = 0; gs < 2; gs = gs + 1) begin
                         if (act_issue && grp == gs[0]) begin
-                            guard_valid[gs]             <= 1'b1;
-                            guard_index[gs]             <= act_tune;
-                            retune_req[gs]              <= 1'b1;
-                            retune_freq[gs*32 +: 32]    <= act_freq;
-                            retune_drift[gs*32 +: 32]   <= act_drift;
-                            retune_n_apply[gs*12 +: 12] <= act_tune;
-                            outstanding[gs]             <= 1'b1;
+                            guard_valid[gs] <= 1'b1;
+                            retune_req[gs]  <= 1'b1;
+                            outstanding[gs] <= 1'b1;
                         end
-                        if (act_take && grp == gs[0]) begin
-                            cur_valid[gs]                 <= 1'b1;
-                            cur_freq[gs*32 +: 32]         <= act_freq;
-                            cur_drift[gs*32 +: 32]        <= act_drift;
-                            cur_retune_ms[gs*32 +: 32]    <= act_tune_ms;
-                            cur_retune_index[gs*12 +: 12] <= act_tune;
-                            cur_seq[gs*8 +: 8]            <= act_seq;
-                        end
+                        if (act_take && grp == gs[0])
+                            cur_valid[gs] <= 1'b1;
                     end
                     state <= SQ_IDLE;
                 end
@@ -1177,9 +1013,6 @@ module occasion_ctrl #(
                         schedule_running <= 1'b0;
                     if (apply_load) begin
                         schedule_running <= 1'b1;
-                        act_period   <= new_period;
-                        act_last     <= new_last;
-                        act_sequence <= new_sequence;
                         active_bank  <= ~active_bank;
                         next_q       <= first_occasion;
                         next_index   <= first_index;
@@ -1229,6 +1062,176 @@ module occasion_ctrl #(
                 pending_rescan[1] <= 1'b1;
             end
         end
+    end
+
+    // Data registers carry no reset. Each one is written before it is read
+    // after a reset, under the flag or state that its readers test, so its
+    // reset value is never seen and the reset net stays off these flops.
+    integer      dg;
+
+    always @(posedge clk) begin
+        for (dg = 0; dg < 2; dg = dg + 1) begin
+            if (arm_held[dg] && ms_marker[dg]) begin
+                take_record[dg*2 +: 2] <= arm_record[dg*2 +: 2];
+                take_last[dg]          <= arm_last[dg];
+                take_ms[dg*8 +: 8]     <= issued_ms[dg*32 +: 8];
+            end else if (arm_held[dg] && !arm_valid[dg]) begin
+                lost_record[dg*2 +: 2] <= arm_record[dg*2 +: 2];
+                lost_last[dg]          <= arm_last[dg];
+            end
+        end
+
+        fill_shift <= power_shift(table_data[4:0]);
+
+        // beam of the next occasion, two cycles behind next_index
+        beam_quarter <= act_sequence[next_index[3:2]*16 +: 16];
+        beam_pick    <= next_index[1:0];
+        next_beam    <= beam_quarter[beam_pick*4 +: 4];
+
+        // scan flags, used only with found_step
+        found_id        <= scan_id;
+        found_open      <= rec_valid[scan_id] && !rec_tuned[scan_id*2 + grp];
+        found_late      <= rec_tune_late[scan_id];
+        found_low       <= scan_win[0];
+        found_zero      <= scan_win[31:1] == 31'd0;
+        found_past      <= !scan_win[31] && scan_win[30:1] != 30'd0;
+        found_ahead_low <= !scan_win[31] && scan_win[0];
+        found_hit       <= rec_valid[scan_id] && (scan_win[31:5] == 27'd0) && (scan_win[4:0] < scan_reps);
+        found_last      <= scan_win[4:0] == scan_reps - 5'd1;
+        found_row       <= filled_before[scan_id*4 +: 4];
+        found_column    <= {filled_before[{2'd3, scan_id}], filled_before[{2'd2, scan_id}],
+                            filled_before[{2'd1, scan_id}], filled_before[{2'd0, scan_id}]};
+        fill_ahead <= fill_lead[31];
+        fill_now   <= fill_lead == 32'd0;
+
+        // table words of the record being filled
+        if (fill_tag_3 == {1'b1, 4'd3}) begin
+            root0          <= table_data[9:0];
+            root1          <= table_data[25:16];
+            inverse_target <= fill_id;
+        end
+        if (fill_tag_3 == {1'b1, 4'd6})
+            fill_reps <= table_data[4:0];
+        if (record_tag == {1'b1, 4'd2})
+            fill_delay <= record_data[11:0];
+
+        case (state)
+            SQ_HORIZON: begin
+                case (hz_step)
+                    4'd0: begin
+                        hz_source  <= occasion_ms;
+                        hz_present <= 1'b1;
+                    end
+                    4'd3: begin
+                        hz_source  <= group_ms[31:0];
+                        hz_present <= numbered[0];
+                    end
+                    4'd6: begin
+                        hz_source  <= group_ms[63:32];
+                        hz_present <= numbered[1];
+                    end
+                    default: ;
+                endcase
+                hz_ahead <= hz_present && !hz_diff[31] && hz_diff != 32'd0;
+            end
+
+            SQ_FILL_PICK: fill_beam <= next_beam;
+
+            SQ_FILL_END: begin
+                fill_last_ms <= next_fill_ms + {27'd0, fill_reps};
+                fill_tail    <= tail_gap;
+            end
+
+            SQ_FILL_CLAMP: fill_delta <= clamp_delta(fill_tail);
+
+            SQ_FILL_TUNE: begin
+                fill_late <= tune_late;
+                fill_tune <= tune_early ? RETUNE_INDEX : tail_tune;
+            end
+
+            SQ_FILL_DONE: begin
+                hist_last_ms <= {hist_last_ms[95:0], fill_last_ms};
+                hist_delay   <= {hist_delay[35:0], fill_delay};
+            end
+
+            SQ_CLOSE: begin
+                close_word      <= close_r[close_step[1:0]];
+                close_word_slot <= close_step[1:0];
+                close_due       <= $signed(horizon - close_word) >= 32'sd0;
+                close_slot      <= close_word_slot;
+            end
+
+            SQ_PREP: begin
+                prep_lead        <= grp_now_ms[7:0] - grp_issued[7:0];
+                prep_now_next    <= grp_now_ms + 32'd1;
+                prep_issued_next <= grp_issued + 32'd1;
+                prep_seq         <= cur_seq[grp*8 +: 8];
+            end
+
+            SQ_PREP_TEST: grp_next_ms <= prep_gap ? prep_issued_next : prep_now_next;
+
+            SQ_SCAN: begin
+                scan_id   <= scan_r[1:0];
+                scan_reps <= reps_r[scan_r[1:0]];
+                scan_win  <= grp_next_ms - start_r[scan_r[1:0]];
+            end
+
+            SQ_ACT: begin
+                for (dg = 0; dg < 2; dg = dg + 1) begin
+                    if (grp == dg[0]) begin
+                        if (grp_arm && !grp_stale) begin
+                            arm_delay[dg*12 +: 12]      <= delay_r[hit_id];
+                            arm_record[dg*2 +: 2]       <= hit_id;
+                            arm_last[dg]                <= hit && hit_last;
+                            arm_stream_valid[dg*4 +: 4] <= stream_valid[dg*4 +: 4];
+                        end
+                        retire_record[dg*2 +: 2] <= hit_id;
+                        retire_last[dg]          <= hit_last;
+                        if ((grp_arm || grp_catch || grp_tick) && !grp_stale)
+                            issued_ms[dg*32 +: 32] <= grp_next_ms;
+                    end
+                end
+            end
+
+            // a retire of either group comes from this state in its cycle
+            SQ_EVENT_ACT: begin
+                if (event_take) begin
+                    retire_record[other*2 +: 2] <= event_record;
+                    retire_last[other]          <= event_last;
+                end else begin
+                    retire_record[event_group*2 +: 2] <= event_record;
+                    retire_last[event_group]          <= event_last;
+                end
+            end
+
+            SQ_ISSUE: begin
+                for (dg = 0; dg < 2; dg = dg + 1) begin
+                    if (act_issue && grp == dg[0]) begin
+                        guard_index[dg]             <= act_tune;
+                        retune_freq[dg*32 +: 32]    <= act_freq;
+                        retune_drift[dg*32 +: 32]   <= act_drift;
+                        retune_n_apply[dg*12 +: 12] <= act_tune;
+                    end
+                    if (act_take && grp == dg[0]) begin
+                        cur_freq[dg*32 +: 32]         <= act_freq;
+                        cur_drift[dg*32 +: 32]        <= act_drift;
+                        cur_retune_ms[dg*32 +: 32]    <= act_tune_ms;
+                        cur_retune_index[dg*12 +: 12] <= act_tune;
+                        cur_seq[dg*8 +: 8]            <= act_seq;
+                    end
+                end
+            end
+
+            SQ_LOAD: begin
+                if (apply_load) begin
+                    act_period   <= new_period;
+                    act_last     <= new_last;
+                    act_sequence <= new_sequence;
+                end
+            end
+
+            default: ;
+        endcase
     end
 
     // record fields are written only while their record is being filled

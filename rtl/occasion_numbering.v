@@ -37,54 +37,52 @@ module occasion_numbering (
     wire [31:0] ref_next = ref_a ? next_a : next_b;
     wire        ref_mark = (ref_a & mark[0]) | (ref_b & mark[1]);
 
+    // A group's number is read only while its numbered bit is set, which is
+    // set with the first write, so the numbers and the step carry no reset.
+    always @(posedge clk) begin
+        step_value  <= ref_next;
+        step_lead   <= ref_next - occasion_ms;
+        apply_ahead <= !step_lead[31] && step_lead != 32'd0;
+        apply_value <= step_value;
+
+        next_a <= numbered[0] ? group_ms[31:0] + 32'd1 : nearest;
+        next_b <= numbered[1] ? group_ms[63:32] + 32'd1 : nearest;
+        if (mark[0])
+            group_ms[31:0] <= next_a;
+        if (mark[1])
+            group_ms[63:32] <= next_b;
+    end
+
     // phase_end is phase >= MS_CYCLES - 1, registered from the phase a cycle before
     wire        free_step = !step_mark && !ref_a && !ref_b && phase_end;
 
     always @(posedge clk) begin
         if (rst) begin
             occasion_ms <= 32'd0;
-            group_ms    <= 64'd0;
             numbered    <= 2'b00;
             group_tick  <= 2'b00;
             ms_tick     <= 1'b0;
             phase       <= 17'd0;
             phase_end   <= 1'b0;
             mark        <= 2'b00;
-            next_a      <= 32'd0;
-            next_b      <= 32'd0;
             ref_a       <= 1'b0;
             ref_b       <= 1'b0;
             late_half   <= 1'b0;
             step_mark   <= 1'b0;
-            step_value  <= 32'd0;
-            step_lead   <= 32'd0;
             apply_mark  <= 1'b0;
-            apply_ahead <= 1'b0;
-            apply_value <= 32'd0;
         end else begin
             late_half   <= (phase >= HALF_MS);
             phase_end   <= !apply_mark && !free_step && (phase >= MS_CYCLES - 17'd2);
             step_mark   <= ref_mark;
-            step_value  <= ref_next;
-            step_lead   <= ref_next - occasion_ms;
             apply_mark  <= step_mark;
-            apply_ahead <= !step_lead[31] && step_lead != 32'd0;
-            apply_value <= step_value;
 
             mark   <= ms_marker & group_locked;
-            next_a <= numbered[0] ? group_ms[31:0] + 32'd1 : nearest;
-            next_b <= numbered[1] ? group_ms[63:32] + 32'd1 : nearest;
             ref_a  <= group_locked[0];
             ref_b  <= ~group_locked[0] & group_locked[1];
 
             group_tick <= mark;
             ms_tick    <= 1'b0;
-
-            if (mark[0])
-                group_ms[31:0] <= next_a;
-            if (mark[1])
-                group_ms[63:32] <= next_b;
-            numbered <= (numbered | mark) & group_locked;
+            numbered   <= (numbered | mark) & group_locked;
 
             // occasion_ms never steps back, even if the new reference runs behind
             if (apply_mark) begin

@@ -567,49 +567,48 @@ module regfile #(
     reg        read_ram_next;
     reg        read_next;
     reg        read_last;
-    integer    g;
 
     always @(posedge clk) begin
         if (rst) begin
-            for (g = 0; g < 4; g = g + 1)
-                read_group[g] <= 32'd0;
-            read_word     <= 32'd0;
-            unit_word     <= 32'd0;
             read_ram      <= 1'b0;
             read_ram_next <= 1'b0;
             read_next     <= 1'b0;
             read_last     <= 1'b0;
-            bus_rdata     <= 32'd0;
         end else begin
-            if (read_strobe) begin
+            if (read_strobe)
                 read_ram <= in_ram && !sweeping;
-                read_group[0] <= ({32{r_id}}            & ID_VALUE) |
-                                 ({32{r_build}}         & {16'd0, FORMAT, BUILD_OFFSETS}) |
-                                 ({32{r_status}}        & {25'd0, schedule_running, pll_locked, group_valid, link_locked}) |
-                                 ({32{r_irq_status}}    & {24'd0, irq_status});
-                read_group[1] <= ({32{r_occasion_ms}}   & occasion_ms) |
-                                 ({32{r_commit_status}} & {commit_status[31:4], commit_status[3] | write_refused,
-                                                           commit_status[2:0]}) |
-                                 ({32{r_dropped}}       & dropped_count) |
-                                 ({32{r_readout_state}} & {29'd0, readout_cut, readout_refused, readout_busy});
-                read_group[2] <= ({32{r_link_a_errors}} & link_a_errors) |
-                                 ({32{r_link_a_resync}} & link_a_resyncs) |
-                                 ({32{r_link_b_errors}} & link_b_errors) |
-                                 ({32{r_link_b_resync}} & link_b_resyncs);
-                read_group[3] <= ({32{r_reports_sent}}  & reports_sent) |
-                                 ({32{r_lane_status}}   & {28'd0, lane_check_valid, lane_check_running}) |
-                                 ({32{r_lane_counts_a}} & lane_counts_a) |
-                                 ({32{r_lane_counts_b}} & lane_counts_b);
-            end
-
             read_next     <= read_strobe;
             read_last     <= read_next;
             read_ram_next <= read_ram;
-            read_word     <= read_group[0] | read_group[1] | read_group[2] | read_group[3];
-            unit_word     <= unit_rdata;
-            if (read_last)
-                bus_rdata <= (read_ram_next ? ram_data : read_word) | unit_word;
         end
+    end
+
+    // The read words carry no reset. Every read loads all four groups at its
+    // strobe, and bus_rdata is loaded only in the last cycle of a read.
+    always @(posedge clk) begin
+        if (read_strobe) begin
+            read_group[0] <= ({32{r_id}}            & ID_VALUE) |
+                             ({32{r_build}}         & {16'd0, FORMAT, BUILD_OFFSETS}) |
+                             ({32{r_status}}        & {25'd0, schedule_running, pll_locked, group_valid, link_locked}) |
+                             ({32{r_irq_status}}    & {24'd0, irq_status});
+            read_group[1] <= ({32{r_occasion_ms}}   & occasion_ms) |
+                             ({32{r_commit_status}} & {commit_status[31:4], commit_status[3] | write_refused,
+                                                       commit_status[2:0]}) |
+                             ({32{r_dropped}}       & dropped_count) |
+                             ({32{r_readout_state}} & {29'd0, readout_cut, readout_refused, readout_busy});
+            read_group[2] <= ({32{r_link_a_errors}} & link_a_errors) |
+                             ({32{r_link_a_resync}} & link_a_resyncs) |
+                             ({32{r_link_b_errors}} & link_b_errors) |
+                             ({32{r_link_b_resync}} & link_b_resyncs);
+            read_group[3] <= ({32{r_reports_sent}}  & reports_sent) |
+                             ({32{r_lane_status}}   & {28'd0, lane_check_valid, lane_check_running}) |
+                             ({32{r_lane_counts_a}} & lane_counts_a) |
+                             ({32{r_lane_counts_b}} & lane_counts_b);
+        end
+        read_word <= read_group[0] | read_group[1] | read_group[2] | read_group[3];
+        unit_word <= unit_rdata;
+        if (read_last)
+            bus_rdata <= (read_ram_next ? ram_data : read_word) | unit_word;
     end
 
 endmodule

@@ -57,14 +57,27 @@ module spi_slave #(
 
     wire [5:0] count_next = count + 6'd1;
 
+    // The shift registers carry no reset. A frame shifts in its own address
+    // before it is decoded, and read data goes out only with the read bit.
+    always @(posedge clk) begin
+        if (read_wait[READ_LATENCY-1])
+            read_hold <= bus_rdata;
+        if (state == SHIFT && !cs_high && sclk_rise) begin
+            shift_in <= {shift_in[29:0], mosi_sync[2]};
+            if (next_is_first_data)
+                read_shift <= {read_hold[30:0], 1'b0};
+            else if (next_is_data)
+                read_shift <= {read_shift[30:0], 1'b0};
+            if (next_is_last)
+                bus_wdata <= {shift_in[30:0], mosi_sync[2]};
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             state      <= WAIT_HIGH;
             count      <= 6'd0;
-            shift_in   <= 31'd0;
             read       <= 1'b0;
-            read_hold  <= 32'd0;
-            read_shift <= 32'd0;
             read_wait  <= {READ_LATENCY{1'b0}};
             read_issue <= 1'b0;
             next_is_address    <= 1'b0;
@@ -73,7 +86,6 @@ module spi_slave #(
             next_is_last       <= 1'b0;
             spi_miso   <= 1'b0;
             bus_addr   <= 15'd0;
-            bus_wdata  <= 32'd0;
             bus_we     <= 1'b0;
             bus_re     <= 1'b0;
         end else begin
@@ -81,8 +93,6 @@ module spi_slave #(
             read_issue <= 1'b0;
             bus_re     <= read_issue;
             read_wait  <= {read_wait[READ_LATENCY-2:0], bus_re};
-            if (read_wait[READ_LATENCY-1])
-                read_hold <= bus_rdata;
 
             case (state)
                 // a frame that began in reset is skipped whole
@@ -107,7 +117,6 @@ module spi_slave #(
                         spi_miso <= 1'b0;
                         state    <= IDLE;
                     end else if (sclk_rise) begin
-                        shift_in <= {shift_in[29:0], mosi_sync[2]};
                         count    <= count_next;
                         next_is_address    <= count_next == 6'd15;
                         next_is_first_data <= count_next == 6'd23;
@@ -122,20 +131,16 @@ module spi_slave #(
                         end
 
                         // miso moves on the rising edge, half a period ahead of the host sample
-                        if (next_is_first_data) begin
-                            read_shift <= {read_hold[30:0], 1'b0};
-                            spi_miso   <= read & read_hold[31];
-                        end else if (next_is_data) begin
-                            read_shift <= {read_shift[30:0], 1'b0};
-                            spi_miso   <= read & read_shift[31];
-                        end else begin
+                        if (next_is_first_data)
+                            spi_miso <= read & read_hold[31];
+                        else if (next_is_data)
+                            spi_miso <= read & read_shift[31];
+                        else
                             spi_miso <= 1'b0;
-                        end
 
                         if (next_is_last) begin
-                            bus_we    <= ~read;
-                            bus_wdata <= {shift_in[30:0], mosi_sync[2]};
-                            state     <= HOLD;
+                            bus_we <= ~read;
+                            state  <= HOLD;
                         end
                     end
                 end
