@@ -6,13 +6,9 @@ module reset_tree #(
   output [BRANCHES-1:0] rst
 );
 
-  reg [1:0] stages;
+  wire root;
 
-  always @(posedge clk or posedge arst)
-    if (arst)
-      stages <= 2'b11;
-    else
-      stages <= {stages[0], 1'b0};
+  reset_sync synchronizer (.clk(clk), .arst(arst), .rst(root));
 
   // One flop per branch, each placed by its own loads, so that every release
   // is a timed net of a few hundred loads in general routing. keep stops
@@ -31,7 +27,7 @@ module reset_tree #(
         if (arst)
           copy <= 1'b1;
         else
-          copy <= stages[1];
+          copy <= root;
 
       assign rst[b] = copy;
     end
