@@ -400,3 +400,83 @@ runs did not cover.
      - ``tests/test_memory_log.py`` and release 1.3
        (``runs/2026-12-23-release-1.3/``), whose two targets ran side by side
        with at most 26.4 GiB of the 47 GB machine in use.
+   * - 34
+     - Release 1.3 carried the DSP, transmit and link resets on primary
+       clock networks. nextpnr gives such a net no delay and the network's
+       insertion delay is paid once by a reset read as data, so the release
+       to 554 to 9,064 pins was timed by no analysis.
+     - high
+     - Each reset leaves its synchronizer through one flop per unit in
+       general routing (``reset_tree``), data path registers leave the
+       reset, and the routed design is checked for non-clock nets on
+       primary networks and for the worst release of every domain.
+     - ``tests/test_check_globals.py``, ``tests/test_reset_paths.py`` and
+       ``make globals`` and ``make resets`` on the routed design, both seen
+       failing on release 1.3 (``runs/2026-12-24-reset-release/``). The
+       whole device with the reset tree has not yet routed to a legal
+       state (``runs/2026-12-24-closure/``), so this row is open.
+   * - 35
+     - The identity ROM, bound below row 22, was a second fixed cell on the
+       register bus. It drew the register read path, the flash bridge and
+       the MDIO master down and to the left and pushed the occasion
+       controller into the middle of the die, where the bin store's read
+       buses cross.
+     - high
+     - None yet. The proposed fix reads the identity words from kept LUTs
+       that the placer puts beside the register bus. The ROM on row 22
+       beside the register file, with the report FIFO on row 46, was tried
+       and not adopted.
+     - Bisection of ``b7d0bc2`` to ``4720637`` on seed 3
+       (``runs/2026-12-24-controller-cause/``) and the runs of
+       ``runs/2026-12-24-closure/``. This row is open.
+   * - 36
+     - The search's round-robin drain picked the queue in the cycle of use
+       through two 8-bit subtract chains, seven LUT levels, and the search
+       array missed its third above the clock out of context on two of six
+       runs.
+     - medium
+     - The pick is a register computed a cycle ahead from each queue's next
+       flags, in the same order.
+     - ``make ooc`` (every run of the search array and zone search above
+       150 MHz), ``tests/unit/test_search.py`` and the cycle-by-cycle
+       comparison of ``runs/2026-12-24-search-pick.md``.
+   * - 37
+     - The routed endpoint analysis propagated no arrival through a DCCA,
+       so a reset read as data through its primary network was missing and
+       a seed was refused.
+     - low
+     - The DCCA is passed like a LUT with nextpnr's own delay.
+     - ``tests/test_routed_endpoints.py`` (a routed case with a DCCA into a
+       carry chain, failing on the old analysis).
+   * - 38
+     - ``link_reset`` had a synchronous reset on ``dsp_clk``, which does not
+       run until its PLL locks, so the link domain left power-on with
+       unknown control state.
+     - medium
+     - ``link_reset`` is set asynchronously by the DSP reset.
+     - ``make -C tests/unit/link_dev link`` (four-state run, no unknown
+       control output after reset).
+   * - 39
+     - The host module wrote a beam whose reported timing is not unique, or
+       whose aliases meet, without a word.
+     - low
+     - The host module refuses such a beam unless the caller asks for it,
+       and names the failing point and its readings.
+     - ``make host-test`` and ``test_ambiguous_timing_asked_where_the_rule_fails``
+       in ``make top``.
+   * - 40
+     - The control block took 6,270 LUT sites out of context against 1,800
+       in the customer's table. Writes through the group number as an
+       index built a feedback multiplexer on every bit of the retune words
+       (about 600 LUTs), and the commit check kept a 112-flop copy of the
+       schedule.
+     - low
+     - Each group's fields are written under their own enable, the commit
+       check reads the schedule from the register file, which refuses
+       writes to it while a check runs, and data registers that are written
+       before they are read leave the reset.
+     - ``runs/2026-12-24-lut-sites.md`` (5,576 sites, equivalence of two of
+       the three changes proved by yosys, ``make top``, ``make ooc``) and
+       ``runs/2026-12-24-control-resets.md``. At 23 offsets seed 3 routes
+       better with the control files before these changes
+       (``runs/2026-12-24-closure/``).
