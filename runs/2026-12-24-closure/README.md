@@ -22,7 +22,7 @@ cores, so the wall-clock times are not comparable with the release runs.
 | identity on row 22 | the floorplan with the identity ROM beside the register file on row 22 and the report FIFO on row 46 | | |
 | control resets | `01bc57b`: everything above with the control block's data resets removed | fabric, 5,208 DSP reset pins | as released, and identity on row 22 |
 | primary resets, old search | `d4e5860` with the primary-network resets and `rtl/zone_search.v` of `ede0f3d` | primary networks | as released |
-| primary resets, old control | `d4e5860` with the primary-network resets and the control files of `ede0f3d` | primary networks | as released |
+| primary resets, old control | `d4e5860` with the primary-network resets and the control files of `ede0f3d` | primary networks | as released; spoiled, see below |
 
 The identity-on-row-22 floorplan was run as a trial and is not in
 `flow/floorplan.py`.
@@ -65,12 +65,13 @@ and 1,528). Seed 3 met every clock at both grids.
 | primary resets, identity on row 22 | 23, 3 | 1,502 | 553 | 891 | 2,435 | 50: 6,341, 2,609 |
 | primary resets, identity on row 22 | 23, 1 | 1,565 | 553 | 1,083 | 1,958 | 52: 6,577, 2,736 |
 | primary resets, old search | 23, 3 | 1,604 | 557 | 803 | 822 | 43: 907, 110 |
-| primary resets, old control | 23, 3 | 1,566 | 572 | 418 | - | 76: 100, 108 |
 
-A dash at iteration 40 means that the run was stopped before it, or that
-the router restarted its count (the old-control run went from 228 overused
-wires at iteration 26 into a second count that fell to 74 to 109 by its
-iterations 50 to 76).
+A dash at iteration 40 means that the run was stopped before it. The run
+with the old control files is left out of the table: a first build of that
+variant, which was meant to be stopped, went on with a mixed set of control
+files and routed into the same folder, so its log holds the lines of two
+runs (one at 418 overused wires at iteration 20, the other at 1,125, and
+9,508 at the last line) and neither can be told apart.
 
     tree 21 seed 3        iter=20 wires=1429833 overused=826 overuse=826 tmgfail=0
                           iter=60 wires=1447291 overused=1261 overuse=1264 tmgfail=593
@@ -93,16 +94,15 @@ the reset branches and the nets around them.
 
 With the resets on primary networks as in release 1.3, the commits after
 it route at 21 offsets but keep the router busy on failing arcs for
-hundreds of iterations (seed 3 still at 6,925 overused wires at iteration
-1,004), and diverge at 23 offsets. The two runs with one part of the change
-undone at 23 offsets, seed 3, point at the control block: with the control
-files of `ede0f3d` the seed routes down to about 100 overused wires, while
-with the search of `ede0f3d` it turns upward from iteration 30. The control
-block's changes cut 694 LUT sites and were checked equivalent or by the
-tests (`runs/2026-12-24-lut-sites.md`), so their effect is on where the
-placer puts the controller, which `runs/2026-12-24-controller-cause/` shows
-to sit near a tipping point since the identity ROM moved it. One seed per
-variant does not separate that from chance.
+hundreds of iterations until the overuse rises again (seed 3 at 6,925
+overused wires at iteration 1,004), and diverge at 23 offsets. With the
+search of `ede0f3d` instead of the new drain, seed 3 at 23 offsets still
+turns upward from iteration 30, so the drain alone does not cause it. The
+run that was to test the control files was spoiled (above), so the change
+after release 1.3 that costs the 23-offset routing is not isolated. The
+occasion controller sits near a tipping point since the identity ROM moved
+it (`runs/2026-12-24-controller-cause/`), and one seed per variant does
+not separate a cause from chance.
 
 Moving the identity ROM beside the register file on row 22 gave the best
 iteration 20 and 40 figures of any variant at 21 offsets on seed 3 (232
@@ -116,5 +116,6 @@ gain, and at 23 offsets neither seed gained. It is not adopted.
   reset tree has not been measured on the full device.
 - Most variants ran one or two seeds, and several were stopped early to
   free processors. The 23-offset variants of the first tree were not run.
-- The control block changes were not bisected further, and no region or
-  floorplan line for the controller was tried on the current commit.
+- The control block changes were not tested apart (the run above was
+  spoiled), and no region or floorplan line for the controller was tried
+  on the current commit.
