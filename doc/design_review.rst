@@ -477,6 +477,6 @@ runs did not cover.
        before they are read leave the reset.
      - ``runs/2026-12-24-lut-sites.md`` (5,576 sites, equivalence of two of
        the three changes proved by yosys, ``make top``, ``make ooc``) and
-       ``runs/2026-12-24-control-resets.md``. Their effect on the routing of
-       the whole device was not tested apart
-       (``runs/2026-12-24-closure/``).
+       ``runs/2026-12-24-control-resets.md``. At 23 offsets the control files
+       before these changes route better in the first 40 router iterations
+       on two seeds and diverge later as well (``runs/2026-12-24-closure/``).

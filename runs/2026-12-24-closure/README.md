@@ -22,7 +22,7 @@ cores, so the wall-clock times are not comparable with the release runs.
 | identity on row 22 | the floorplan with the identity ROM beside the register file on row 22 and the report FIFO on row 46 | | |
 | control resets | `01bc57b`: everything above with the control block's data resets removed | fabric, 5,208 DSP reset pins | as released, and identity on row 22 |
 | primary resets, old search | `d4e5860` with the primary-network resets and `rtl/zone_search.v` of `ede0f3d` | primary networks | as released |
-| primary resets, old control | `d4e5860` with the primary-network resets and the control files of `ede0f3d` | primary networks | as released; spoiled, see below |
+| primary resets, old control | `d4e5860` with the primary-network resets and the control files of `ede0f3d` | primary networks | as released |
 
 The identity-on-row-22 floorplan was run as a trial and is not in
 `flow/floorplan.py`.
@@ -65,13 +65,15 @@ and 1,528). Seed 3 met every clock at both grids.
 | primary resets, identity on row 22 | 23, 3 | 1,502 | 553 | 891 | 2,435 | 50: 6,341, 2,609 |
 | primary resets, identity on row 22 | 23, 1 | 1,565 | 553 | 1,083 | 1,958 | 52: 6,577, 2,736 |
 | primary resets, old search | 23, 3 | 1,604 | 557 | 803 | 822 | 43: 907, 110 |
+| primary resets, old control | 23, 3 | 1,252 | 558 | 418 | 152 | 135: 5,005, 5,183 |
+| primary resets, old control | 23, 1 | 1,717 | 563 | 613 | 356 | 92: 5,334, 4,651 |
 
-A dash at iteration 40 means that the run was stopped before it. The run
-with the old control files is left out of the table: a first build of that
-variant, which was meant to be stopped, went on with a mixed set of control
-files and routed into the same folder, so its log holds the lines of two
-runs (one at 418 overused wires at iteration 20, the other at 1,125, and
-9,508 at the last line) and neither can be told apart.
+A dash at iteration 40 means that the run was stopped before it. The
+first run with the old control files was left out: a build meant to be
+stopped went on and routed into the same folder, so its log held the
+lines of two runs. The figures above are of a clean rerun into a folder of
+its own, whose seed 3 repeats one of the two interleaved runs line for
+line.
 
     tree 21 seed 3        iter=20 wires=1429833 overused=826 overuse=826 tmgfail=0
                           iter=60 wires=1447291 overused=1261 overuse=1264 tmgfail=593
@@ -97,12 +99,15 @@ it route at 21 offsets but keep the router busy on failing arcs for
 hundreds of iterations until the overuse rises again (seed 3 at 6,925
 overused wires at iteration 1,004), and diverge at 23 offsets. With the
 search of `ede0f3d` instead of the new drain, seed 3 at 23 offsets still
-turns upward from iteration 30, so the drain alone does not cause it. The
-run that was to test the control files was spoiled (above), so the change
-after release 1.3 that costs the 23-offset routing is not isolated. The
-occasion controller sits near a tipping point since the identity ROM moved
-it (`runs/2026-12-24-controller-cause/`), and one seed per variant does
-not separate a cause from chance.
+turns upward from iteration 30, so the drain alone does not cause it. With
+the control files of `ede0f3d`, seeds 3 and 1 route better at first (418
+and 613 overused wires at iteration 20, 152 and 356 at 40, against 1,022
+and 945, then 1,312 and 1,276 with the new control files) but turn upward
+as well by iterations 135 and 92. So the control block changes cost part
+of the early routing at 23 offsets, and no single change after release 1.3
+explains the divergence. The occasion controller sits near a tipping
+point since the identity ROM moved it (`runs/2026-12-24-controller-cause/`),
+and one or two seeds a variant do not separate a cause from chance.
 
 Moving the identity ROM beside the register file on row 22 gave the best
 iteration 20 and 40 figures of any variant at 21 offsets on seed 3 (232
@@ -116,6 +121,5 @@ gain, and at 23 offsets neither seed gained. It is not adopted.
   reset tree has not been measured on the full device.
 - Most variants ran one or two seeds, and several were stopped early to
   free processors. The 23-offset variants of the first tree were not run.
-- The control block changes were not tested apart (the run above was
-  spoiled), and no region or floorplan line for the controller was tried
-  on the current commit.
+- No region or floorplan line for the controller was tried on the current
+  commit.
