@@ -470,11 +470,11 @@ Host SPI port
 The host clock is at most 10 MHz and is oversampled at 112.5 MHz through
 three flops, which adds 17.8 to 26.7 ns of latency. The host changes MOSI on
 the falling edge, so MOSI is stable 50 ns before and after the rising edge
-and is sampled with a margin of more than 20 ns. MISO changes about 5
-``dsp_clk`` cycles (44 ns) after the synchronized rising edge, at most 71 ns
-after the edge at the pin, and the host samples it on the next rising edge
-100 ns after the first. With 10 ns of pad and board delay (*assumed*) the
-host sees 19 ns of setup.
+and is sampled with a margin of more than 20 ns. MISO is registered on the
+next ``dsp_clk`` edge, 26.7 to 35.6 ns after the edge at the pin, and the
+host samples it on the next rising edge 100 ns after the first. With 10 ns of
+pad and board delay (*assumed*) the host sees 54 ns of setup and at least
+27 ns of hold.
 
 Reference clock
 ~~~~~~~~~~~~~~~

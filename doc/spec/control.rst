@@ -32,17 +32,18 @@ Quantity                                Value
 ``spi_cs_n`` high between frames        at least 45 ns
 ``spi_cs_n`` low to first rising edge   at least 45 ns
 ``spi_mosi`` setup and hold             20 ns around the rising edge
-``spi_miso`` change                     5 ``dsp_clk`` cycles (44 ns) after
-                                        the rising edge, plus pad delay
+``spi_miso`` change                     3 to 4 ``dsp_clk`` cycles
+                                        (27 to 36 ns) after the rising
+                                        edge at the pin, plus pad delay
 ======================================  ==================================
 
 ``spi_miso`` moves after the rising edge that ends the previous bit, not after
 the falling edge, because the synchronizers delay the slave's view of the
-clock by four cycles. At 10 MHz it is stable for about 45 ns before the next
-rising edge. It is 0 outside the data bits of a read. ``spi_miso`` is driven
-only while ``spi_cs_n`` is low. The output enable follows the pin directly and
-not through the synchronizers, so the port releases the line as soon as chip
-select rises.
+clock by three cycles. At 10 MHz it is stable for at least 64 ns before the
+next rising edge. It is 0 outside the data bits of a read. ``spi_miso`` is
+driven only while ``spi_cs_n`` is low. The output enable follows the pin
+directly and not through the synchronizers, so the port releases the line as
+soon as chip select rises.
 
 Reset
 ~~~~~
