@@ -81,9 +81,17 @@ Schedule checks
 ~~~~~~~~~~~~~~~
 
 The windows are compared on the decimated-sample time line
-``2560 ms + delay``. The checks examine one cycle of the sequence from the
-first occasion under the new settings, in increasing occasion number, and at
-each occasion in the order of their codes. The first failure is reported.
+``2560 ms + delay``. A length of 0 is accepted without any check. Otherwise
+the schedule check (6) comes first and reports occasion 0 and beam 0. The
+search for the first occasion under the new settings, ``q0``, then checks the
+beam (5) of every occasion it reaches, including the occasions it skips. The
+other checks run over occasions ``q0`` to ``q0 + length + 3`` in increasing
+number. At occasion ``q`` they check the beam of ``q`` (5, for the first
+``length`` occasions), then order, spacing and settling from occasion
+``q - 1`` to ``q`` (1 to 3, for ``q0 + 1`` to ``q0 + length``, so the last
+pair reaches into the next cycle of the sequence), then the record of
+occasion ``q - 4`` (4, from ``q0 + 4``). The first failure is reported with
+its occasion ``q`` and the beam of ``q``.
 
 ====  ==========  ===========================================================
 Code  Check       Rule
