@@ -61,9 +61,9 @@ Registers
 
 Addresses are 15-bit word addresses and every register is 32 bits. Unused bits
 read as zero, unmapped addresses read as zero and writes to them are ignored.
-Every register resets to zero in a ``dsp_clk`` reset. A read returns the value
-at the 16th rising edge of its SPI frame, and a write takes effect after the
-56th.
+A write-only (WO) register reads as zero. Every register resets to zero in a
+``dsp_clk`` reset. A read returns the value at the 16th rising edge of its SPI
+frame, and a write takes effect after the 56th.
 
 General
 ~~~~~~~

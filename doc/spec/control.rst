@@ -79,13 +79,13 @@ Signal         Width  Dir   Meaning
 Register copies
 ~~~~~~~~~~~~~~~
 
-Every register the host writes is also kept in the second half of the beam
-table EBR, and host reads of those registers come from it. Only the read-only
-registers are multiplexed in logic. A write that the register refuses (a
-shadow write during a commit check, a network write while the MAC is enabled)
-leaves the copy unchanged as well, so a read always returns the value in use.
-The host read takes the EBR read port for one cycle, and the commit checks
-repeat their read in the next cycle.
+Every read-write register of the register file is also kept in the second
+half of the beam table EBR, and host reads of those registers come from it.
+Only the read-only registers are multiplexed in logic. A write that the
+register refuses (a shadow write during a commit check, a network write while
+the MAC is enabled) leaves the copy unchanged as well, so a read always
+returns the value in use. The host read takes the EBR read port for one
+cycle, and the commit checks repeat their read in the next cycle.
 
 The register bus also reaches the MDIO master for the PHY (specified under
 Ethernet), the lane checks of the two link groups (Link receiver) and the
