@@ -232,10 +232,12 @@ numbered),
 This is the word ``facc[55:24]`` that the oscillator would hold at the first
 sample of millisecond ``m`` had it run on, because ``facc`` starts at
 ``f 2^24`` and adds ``d`` per sample. The drift is replayed unchanged, and
-before any retune both words are zero. The replay is applied at index
-``RETUNE_MIN_INDEX`` of that millisecond with the phase cleared, so the
-replayed frequency lags the running value by the drift of 384 link samples,
-0.13 Hz at a Doppler rate of 10 kHz/s. The elapsed time saturates at 65,535
+before any retune both words are zero. The replay is applied with the phase
+cleared at index ``RETUNE_MIN_INDEX`` of the group's first millisecond after
+the relock, which is ``m`` or ``m + 1``. Until the next retune the replayed
+frequency therefore lags the running value by the drift of 384 link samples,
+or of one millisecond more when it is applied in ``m + 1`` (0.13 Hz or
+10.1 Hz at a Doppler rate of 10 kHz/s). The elapsed time saturates at 65,535
 ms, which is far longer than a period and its repetitions, so it only
 matters when the schedule has stopped. The answer comes within 40 cycles (38
 measured), or 80 when both groups ask at once.
