@@ -220,6 +220,6 @@ must not stay active longer than the part allows (``tRAS`` maximum, 100 us
 readout FIFO are still sent. Before capture resumes every tag is cleared in a
 sweep of 2,048 cycles, so each block captured before the reset is flagged
 if it is read. A ``dsp_clk`` reset stops the capture feed and clears a
-request that has not crossed yet. An ``eth_tx_clk`` reset pauses readout,
-the rest of a datagram that was cut is dropped, and the next one is sent
-whole.
+request that has not crossed yet. An ``eth_tx_clk`` reset pauses readout.
+The datagram whose frame is cut is dropped or sent again whole. No other
+datagram is lost, repeated or reordered.

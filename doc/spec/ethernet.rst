@@ -168,8 +168,11 @@ partner discards it for its length or its frame check sequence. After the
 release, the rest of a report that was cut is removed from the FIFO, the
 reports queued behind it are sent whole, and the transmitter keeps the
 12-byte gap before its first frame. The report FIFO and the frame counter are
-not reset. The readout source is in the same domain and is reset with it, so
-it restarts at a datagram boundary.
+not reset. The readout source is in the same domain and is reset with it.
+The datagram whose frame is cut is dropped or sent again whole. No other
+datagram is lost, repeated or reordered. The cut datagram is sent again if
+the transmitter had not yet taken its first sample word, so one without
+samples, whose single beat is taken when its frame starts, is always dropped.
 
 A ``dsp_clk`` reset flushes the report FIFO, including reports that are
 queued but not yet sent, because the merge may have left a report half
