@@ -81,9 +81,17 @@ Schedule checks
 ~~~~~~~~~~~~~~~
 
 The windows are compared on the decimated-sample time line
-``2560 ms + delay``. The checks examine one cycle of the sequence from the
-first occasion under the new settings, in increasing occasion number, and at
-each occasion in the order of their codes. The first failure is reported.
+``2560 ms + delay``. A length of 0 is accepted without any check. Otherwise
+the schedule check (6) comes first and reports occasion 0 and beam 0. The
+search for the first occasion under the new settings, ``q0``, then checks the
+beam (5) of every occasion it reaches, including the occasions it skips. The
+other checks run over occasions ``q0`` to ``q0 + length + 3`` in increasing
+number. At occasion ``q`` they check the beam of ``q`` (5, for the first
+``length`` occasions), then order, spacing and settling from occasion
+``q - 1`` to ``q`` (1 to 3, for ``q0 + 1`` to ``q0 + length``, so the last
+pair reaches into the next cycle of the sequence), then the record of
+occasion ``q - 4`` (4, from ``q0 + 4``). The first failure is reported with
+its occasion ``q`` and the beam of ``q``.
 
 ====  ==========  ===========================================================
 Code  Check       Rule
@@ -224,10 +232,12 @@ numbered),
 This is the word ``facc[55:24]`` that the oscillator would hold at the first
 sample of millisecond ``m`` had it run on, because ``facc`` starts at
 ``f 2^24`` and adds ``d`` per sample. The drift is replayed unchanged, and
-before any retune both words are zero. The replay is applied at index
-``RETUNE_MIN_INDEX`` of that millisecond with the phase cleared, so the
-replayed frequency lags the running value by the drift of 384 link samples,
-0.13 Hz at a Doppler rate of 10 kHz/s. The elapsed time saturates at 65,535
+before any retune both words are zero. The replay is applied with the phase
+cleared at index ``RETUNE_MIN_INDEX`` of the group's first millisecond after
+the relock, which is ``m`` or ``m + 1``. Until the next retune the replayed
+frequency therefore lags the running value by the drift of 384 link samples,
+or of one millisecond more when it is applied in ``m + 1`` (0.13 Hz or
+10.1 Hz at a Doppler rate of 10 kHz/s). The elapsed time saturates at 65,535
 ms, which is far longer than a period and its repetitions, so it only
 matters when the schedule has stopped. The answer comes within 40 cycles (38
 measured), or 80 when both groups ask at once.
