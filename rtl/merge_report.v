@@ -226,11 +226,12 @@ module merge_report #(
             start_ms <= report_start_ms;
             beam <= report_beam;
             repetitions <= report_repetitions;
-            streams <= rec_streams_all[8*result_record +: 8];
+            // a record closed before any window was claimed keeps the fill values of its summary
+            streams <= result_no_data ? 8'd0 : rec_streams_all[8*result_record +: 8];
             threshold <= report_threshold;
             step <= rec_step[4*result_record +: 4];
             residual_low <= step_less >> 1;
-            flags <= {5'd0, dropped_pending, rec_streams_any_invalid[result_record],
+            flags <= {5'd0, dropped_pending, rec_streams_any_invalid[result_record] | result_no_data,
                       result_no_data};
             dropped_pending <= occasion_dropped;
             product_root <= 1'b0;

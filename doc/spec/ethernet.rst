@@ -43,7 +43,8 @@ Offset  Bytes  Field
 32      12n    entries
 ======  =====  ================================================================
 
-Each entry is 12 bytes.
+A report with the no data flag has byte 18 zero and flag bit 1 set. Each
+entry is 12 bytes.
 
 ======  =====  ================================================================
 Offset  Bytes  Field

@@ -137,7 +137,7 @@ def test_no_data_only_without_accumulation():
     invalid = {(ms, stream) for ms in (1, 2) for stream in range(detector.STREAMS)}
     result, _ = run_case(129, 15, 2, -5, 4, 3.0, repetitions=2, invalid=invalid)
     assert result.flags == report.FLAG_NO_DATA | report.FLAG_STREAM_INVALID
-    assert result.entries == [] and result.noise == (0, 0)
+    assert result.streams == 0 and result.entries == [] and result.noise == (0, 0)
 
 
 def test_invalid_group_is_left_out():

@@ -23,8 +23,11 @@ PROFILE_MAX = correlation.PROFILE_MAX
 
 
 class Case:
-    def __init__(self, name, beam, profiles, valid, number, start_ms, beam_number, rounds=1, dropped=False):
+    def __init__(self, name, beam, profiles, valid, number, start_ms, beam_number, rounds=1, dropped=False,
+                 summary=None):
         self.name = name
+        # streams and invalid flag held by the stream summary, when not those of the windows
+        self.summary = summary
         self.beam = beam
         self.profiles = profiles
         self.valid = np.asarray(valid, dtype=bool)
@@ -138,6 +141,10 @@ def cases(offsets, seed):
     beam = detector.Beam(root0=5, root1=9, ncs=26, step=4, repetitions=2, threshold=256, mask=0xFFFF)
     result.append(Case("no_data", beam, None, np.zeros((2, 8), dtype=bool), 55, 56, 15, dropped=True))
 
+    # closed with no window claimed, so the summary still holds its fill values
+    beam = detector.Beam(root0=129, root1=700, ncs=26, step=2, repetitions=1, threshold=256, mask=0xFFFF)
+    result.append(Case("closed", beam, None, np.zeros((1, 8), dtype=bool), 57, 60, 3, summary=(0xFF, 0)))
+
     # peak exactly on the threshold in root 0 and one count below it in root 1
     beam = detector.Beam(root0=3, root1=836, ncs=0, step=2, repetitions=1, threshold=offsets * 256, mask=0b11)
     bins = offsets * 1024
@@ -178,7 +185,7 @@ def write_case(folder, case_list, offsets, seed):
         v0, v1 = beam.roots_v
         fields = [record, v0, v1, beam.ncs, beam.step, beam.repetitions, beam.threshold, beam.mask >> 32,
                   beam.mask & 0xFFFFFFFF, case.beam_number, case.number & 0xFFFFFFFF, case.start_ms & 0xFFFFFFFF,
-                  value.streams, int(not np.all(case.valid)), int(case.dropped)]
+                  *(case.summary or (value.streams, int(not np.all(case.valid)))), int(case.dropped)]
         occasion_lines.append(" ".join(f"{f:x}" for f in fields))
         parts = [] if case.profiles is None else split(rng, case.profiles, case.rounds)
         bases = []

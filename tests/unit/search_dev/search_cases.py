@@ -155,7 +155,7 @@ def build(offsets, seed):
     o.notes.append("split zone tie")
     occasions.append(o)
 
-    # no data, with an invalid stream and a drop before it
+    # no data, with streams left in the summary and a drop before it
     o = Occasion(ncs=13, step=2, roots=(129, 700), mask=(1 << 64) - 1, jobs=[],
                  streams_all=0x0F, any_invalid=1, options=SERIAL | DROP)
     o.notes.append("no data")
@@ -214,6 +214,7 @@ def expected_report(occasion, offsets, dropped):
         flags |= FLAG_STREAM_INVALID
     entries = []
     noise = (0, 0)
+    streams = occasion.streams_all
     if occasion.jobs:
         result = search.search(occasion.profiles(), occasion.roots_v, occasion.ncs, occasion.step,
                                occasion.mask, offsets)
@@ -222,9 +223,11 @@ def expected_report(occasion, offsets, dropped):
             entries.append(Entry(preamble=c.preamble, root=c.root, frequency=c.frequency,
                                  residual=c.residual, timing=c.timing, t=c.t, peak=c.peak))
     else:
-        flags |= FLAG_NO_DATA
+        # a report without data names no stream, whatever the summary holds
+        flags |= FLAG_NO_DATA | FLAG_STREAM_INVALID
+        streams = 0
     report = Report(occasion=occasion.number, start_ms=occasion.start_ms, beam=occasion.beam,
-                    repetitions=occasion.repetitions, streams=occasion.streams_all, flags=flags,
+                    repetitions=occasion.repetitions, streams=streams, flags=flags,
                     noise=noise, offsets=offsets, step=occasion.step, entries=entries)
     return words(encode(report))
 
