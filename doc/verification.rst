@@ -633,6 +633,19 @@ and cut-frame paths). The unit benches are not merged into this figure.
 Unit testbenches
 ----------------
 
+Resets between clock edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit bench (``tests/unit/mac_dev``) asserts the ``eth_tx_clk`` reset
+1.3 ns after an edge of a cycle that takes a report word, and the capture
+bench (``tests/unit/capture``) asserts the ``sdram_clk`` reset 1 ns after an
+edge of a cycle that writes the readout FIFO and the ``eth_tx_clk`` reset
+inside a datagram. Simulation has no routing skew, so both benches check the
+rule of the specification (Clocks and resets) itself: the accepts of
+``eth_tx``, the readout FIFO writes and the pops of the readout output stages
+change only at a rising edge of their clock. A transfer at the first edge of
+a reset is allowed, and none after it.
+
 Lane check
 ~~~~~~~~~~
 

@@ -114,10 +114,12 @@ module eth_tx (
     wire       payload_next = (half_index == header_end || slot_payload) && half_index != payload_end;
     wire       pad_next     = (half_index == payload_end || slot_pad) && half_index != data_end;
 
-    // a readout datagram without samples is one beat, taken when its frame starts.
-    // the reset is synchronous, so it also masks the accepts of the cycle in which it arrives.
-    assign report_ready = take_report && !rst;
-    assign rdo_ready    = (take_readout || (start_readout && rdo_words == 9'd0)) && !rst;
+    // A readout datagram without samples is one beat, taken when its frame starts.
+    // The accepts come from flops that the reset clears at a clock edge. The reset
+    // itself is kept out of them, because it can assert between edges and the report
+    // and readout stages that take them are outside it.
+    assign report_ready = take_report;
+    assign rdo_ready    = take_readout || (start_readout && rdo_words == 9'd0);
 
     wire        source_valid = source_report ? report_valid : rdo_valid;
     wire        source_last  = source_report ? report_last  : rdo_last;

@@ -394,7 +394,7 @@ module readout_reader (
     wire [2:0]  credits_next = credits - {2'b00, issue} + {2'b00, push};
     wire [2:0]  stream   = stream_queue[2:0];
     wire [9:0]  location = {time_index, stream[1:0]} + (stream[2] ? high_base : 10'd0);
-    wire        copy_go  = copy_state == COPY_ROOM && !desc_full && !data_full && !rst;
+    wire        copy_go  = copy_state == COPY_ROOM && !desc_full && !data_full;
 
     assign release_side = copy_state == COPY_DESC && !desc_full && copy_index == LAST_COPY;
 
@@ -518,9 +518,12 @@ module readout_reader (
             endcase
         end
 
-    assign data_write = push && !rst;
+    // The writes come from flops that rst clears at a clock edge. rst itself is
+    // kept out of them, because it can assert between edges and the FIFO and
+    // datagram_number are outside it.
+    assign data_write = push;
     assign data_word  = {copy_seq, out0};
-    assign desc_write = copy_state == COPY_DESC && !desc_full && !rst;
+    assign desc_write = copy_state == COPY_DESC && !desc_full;
     assign desc_word  = {copy_index, copy_seq, copy_flags, copy_words, copy_sample, stream_mask, copy_block};
 
 endmodule

@@ -149,10 +149,17 @@ module readout_tx (
             cost = 13'd16;
     end
 
+    // The output stages are outside rst, which can assert between clock edges, so
+    // their pops are held by a copy of it taken at an edge.
+    reg paused;
+
+    always @(posedge clk)
+        paused <= rst;
+
     assign rdo_valid = offered && !rst;
     assign rdo_data  = word[31:0];
-    assign head_drop = !rst && (spare_copy || (beat && first_beat));
-    assign word_take = !rst && (stale_due || (beat && with_words));
+    assign head_drop = !paused && (spare_copy || (beat && first_beat));
+    assign word_take = !paused && (stale_due || (beat && with_words));
 
     always @(posedge clk)
         if (flush)

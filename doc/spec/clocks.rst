@@ -86,6 +86,14 @@ shows full on its write side while its read side is in reset and empty on its
 read side while its write side is in reset. The SPI port ignores a
 transaction that began while ``dsp_clk`` was in reset.
 
+Every reset can assert between clock edges. A register that keeps its value
+through a reset therefore never takes a strobe that changes when that reset
+asserts, because routing delays would let some of its flops take the change
+at an edge and others not. Such a strobe comes from flops that the reset
+clears at an edge, or it is masked by a copy of the reset taken at an edge of
+the register's clock. A transfer offered by those flops still completes at
+the first edge of the reset.
+
 Link clock loss and return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

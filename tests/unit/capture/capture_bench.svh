@@ -41,7 +41,7 @@
     always @(posedge sdram_clk) sdram_cycle <= sdram_cycle + 1;
     always @(posedge eth_clk) eth_cycle <= eth_cycle + 1;
 
-    // resets, each synchronous to its own clock
+    // resets, each asserted between edges of its own clock and released at an edge
 
     reg dsp_rst = 1'b1;
     reg sdram_rst = 1'b1;
@@ -90,8 +90,9 @@
     integer     model_refreshes;
 
     wire        rdo_valid;
+    // the MAC's accept comes from a flop that its reset clears at an edge
     reg         ready_level = 1'b0;
-    wire        rdo_ready = ready_level & ~eth_rst;
+    wire        rdo_ready = ready_level;
     wire [31:0] rdo_data;
     wire        rdo_last;
     wire [8:0]  rdo_words;
@@ -701,8 +702,28 @@
             end
             default: next_ready = 1'b1;
         endcase
-        ready_level <= next_ready;
+        ready_level <= next_ready && !eth_rst;
     end
+
+    // The readout FIFO writes and the pops of the readout output stages reach
+    // registers that the reset of their own domain does not clear, so they
+    // change only at a rising edge of their clock.
+    realtime sdram_edge = 0.0;
+    realtime eth_edge = 0.0;
+
+    always @(posedge sdram_clk)
+        sdram_edge = $realtime;
+
+    always @(posedge eth_clk)
+        eth_edge = $realtime;
+
+    always @(dut.store.reader.data_write or dut.store.reader.desc_write or dut.store.reader.copy_go)
+        if ($realtime != sdram_edge)
+            fail("a readout FIFO write changed between sdram_clk edges");
+
+    always @(dut.transmit.word_take or dut.transmit.head_drop)
+        if ($realtime != eth_edge)
+            fail("a readout output stage pop changed between eth_tx_clk edges");
 
     // controller port: capture rows, read bursts and capture priority
 
@@ -833,10 +854,15 @@
         $fdisplay(log_file, "READY %0.3f", $realtime);
     endtask
 
-    task automatic pulse_sdram_reset(input integer cycles);
+    // 1 ns after an edge, clear of the forwarded clock, and in a cycle that
+    // writes the readout FIFO when at_push is set
+    task automatic pulse_sdram_reset(input integer cycles, input bit at_push = 1'b0);
         realtime asserted;
-        @(posedge sdram_clk);
-        sdram_rst <= 1'b1;
+        do begin
+            @(posedge sdram_clk);
+            #1.0;
+        end while (at_push && !dut.store.reader.push);
+        sdram_rst = 1'b1;
         asserted = $realtime;
         capture_disturbed();
         repeat (cycles) @(posedge sdram_clk);
@@ -861,7 +887,8 @@
     task automatic pulse_eth_reset(input integer cycles);
         realtime asserted;
         @(posedge eth_clk);
-        eth_rst <= 1'b1;
+        #(0.4 * ETH_PERIOD);
+        eth_rst = 1'b1;
         asserted = $realtime;
         repeat (cycles) @(posedge eth_clk);
         eth_rst <= 1'b0;

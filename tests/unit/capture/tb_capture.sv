@@ -160,7 +160,7 @@ module tb_capture;
         ready_mode = READY_ALWAYS;
         request(4000, 3, 8'hff);
         wait_us(1000.0);
-        pulse_sdram_reset(14);
+        pulse_sdram_reset(14, 1'b1);
         request(4000, 2, 8'h03);
         wait (!readout_busy);
         wait_us(50.0);

@@ -42,8 +42,8 @@ MUTANTS = {
         "wire        stale = !offered && head_here && head_words != 9'd0 && word_here && !word_matches;",
         "wire        stale = 1'b0;", "reset_eth"),
     "descriptor_taken_at_offer": (
-        "readout_tx.v", "assign head_drop = !rst && (spare_copy || (beat && first_beat));",
-        "assign head_drop = !rst && (spare_copy || offer);", "reset_eth"),
+        "readout_tx.v", "assign head_drop = !paused && (spare_copy || (beat && first_beat));",
+        "assign head_drop = !paused && (spare_copy || offer);", "reset_eth"),
     "three_descriptor_copies": (
         "readout_reader.v", "localparam [2:0] LAST_COPY = 3'd4;",
         "localparam [2:0] LAST_COPY = 3'd2;", "rate"),

@@ -322,9 +322,15 @@ module tb_mac;
         end
     end
 
-    // no transfer in reset, and no unknown control output outside it
+    // No transfer in reset, and no unknown control output outside it. The
+    // accepts of the transmitter come from flops, which still show their state
+    // at the first edge of its reset.
     integer port_faults = 0;
     integer unknown_faults = 0;
+    reg     eth_rst_seen = 1'b1;
+
+    always @(posedge eth_clk)
+        eth_rst_seen <= eth_rst;
 
     always @(posedge dsp_clk) begin
         if (dsp_rst && rpt_ready) begin
@@ -336,7 +342,7 @@ module tb_mac;
     end
 
     always @(posedge eth_clk) begin
-        if (eth_rst && (rdo_ready || report_ready || arp_sent)) begin
+        if ((eth_rst_seen && (rdo_ready || report_ready)) || (eth_rst && arp_sent)) begin
             port_faults = port_faults + 1;
             $fdisplay(log, "port_fault eth %b%b%b %0d", rdo_ready, report_ready, arp_sent, eth_cycle);
         end
@@ -344,6 +350,21 @@ module tb_mac;
                           report_sent, arp_sent, tx_en, tx_er, tx_data} === 1'bx)
             unknown_faults = unknown_faults + 1;
     end
+
+    // The accepts reach report_path and the readout source, which the transmit
+    // reset does not clear, so they change only at clock edges, also when the
+    // reset asserts between edges.
+    integer  strobe_faults = 0;
+    realtime eth_edge = 0.0;
+
+    always @(posedge eth_clk)
+        eth_edge = $realtime;
+
+    always @(report_ready or rdo_ready)
+        if ($realtime != eth_edge) begin
+            strobe_faults = strobe_faults + 1;
+            $fdisplay(log, "strobe_fault %0d", eth_cycle);
+        end
 
     // scenario helpers
     task wait_eth;
@@ -373,11 +394,18 @@ module tb_mac;
         end
     endtask
 
+    // the reset asserts between edges, in a cycle that takes a report word when in_take is set
     task reset_eth;
         input integer cycles;
+        input         in_take;
         begin
             @(posedge eth_clk);
-            #1.3 eth_rst = 1'b1;
+            #1.3;
+            while (in_take && !mac.take_report) begin
+                @(posedge eth_clk);
+                #1.3;
+            end
+            eth_rst = 1'b1;
             $fdisplay(log, "eth_reset %0d", eth_cycle);
             wait_eth(cycles);
             eth_rst <= 1'b0;
@@ -403,7 +431,7 @@ module tb_mac;
             $fdisplay(log, "receiver %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", rx_frames, rx_good, rx_fcs,
                       rx_format, rx_checksum, rx_length, rx_coding, rx_gap, rx_timing, rx_unknown);
             $fdisplay(log, "counted %0d %0d", reports_sent, counted);
-            $fdisplay(log, "faults %0d %0d", port_faults, unknown_faults);
+            $fdisplay(log, "faults %0d %0d %0d", port_faults, unknown_faults, strobe_faults);
             $fdisplay(log, "done %0d", eth_cycle);
             $fclose(log);
             $finish;
@@ -446,7 +474,7 @@ module tb_mac;
         wait_eth(40);
         $fdisplay(log, "expect_absent report 6");
         $fdisplay(log, "expect_error 1");
-        reset_eth(20);
+        reset_eth(20, 1'b1);
         write_report(8, -1);
         wait_idle;
 
@@ -517,7 +545,7 @@ module tb_mac;
         write_report(19, -1);
         wait_eth(10);
         $fdisplay(log, "expect_error 1");
-        reset_eth(3);
+        reset_eth(3, 1'b0);
         wait_idle;
 
         // ARP reply on an idle link
@@ -553,7 +581,7 @@ module tb_mac;
         request_arp(48'h123456789ABC, 32'h7F000001);
         wait_frame_bytes(30);
         $fdisplay(log, "expect_error 1");
-        reset_eth(4);
+        reset_eth(4, 1'b0);
         request_arp(48'hCBA987654321, 32'h7F000002);
         write_report(22, -1);
         wait_arp;

@@ -270,7 +270,8 @@ def check_run(folder, payloads, readouts):
     assert len(sent_cycles) == len(sent_reports)
 
     faults = next(e for e in events if e[0] == "faults")
-    assert faults[1:] == ["0", "0"], f"transfers in reset, unknown outputs: {faults[1:]}"
+    assert faults[1:] == ["0", "0", "0"], \
+        f"transfers in reset, unknown outputs, accepts changed between edges: {faults[1:]}"
 
     return dict(frames=len(frames), reports=len(sent_reports), readouts=len(sent_readouts),
                 replies=len(replies), errors=bad, max_wait=max(waits), smallest_gap=min(gaps),
