@@ -543,12 +543,14 @@ module corr_engine #(
       tag_read <= 3'd0;
     end else if (fft_out_valid) begin
       frame_active <= !fft_out_last;
-      if (frame_first) begin
-        frame_tag <= tag_head;
+      if (frame_first)
         tag_read <= tag_read + 1'b1;
-      end
     end
   end
+
+  always @(posedge clk)
+    if (frame_first)
+      frame_tag <= tag_head;
 
   // power re^2 + im^2
   reg               power_valid_1;

@@ -119,6 +119,59 @@ module engine_array #(
   reg       back_last_rep;
 
   always @(posedge clk) begin
+    front_launch <= front_go;
+    front_start <= front_launch;
+    back_launch <= back_go;
+    back_start <= back_launch;
+    bins_release <= 8'd0;
+
+    // a released stream comes back only after its ready has dropped
+    released <= released & ready;
+
+    arrived <= arrivals != 8'd0;
+    if (arrivals != 8'd0) begin
+      arrived_stream <= arrival;
+      queued[arrival] <= 1'b1;
+    end
+    if (arrived) begin
+      queue[tail[2:0]] <= {arrived_stream, ready_record[2*arrived_stream +: 2],
+                           ready_valid[arrived_stream], ready_last_rep[arrived_stream]};
+      tail <= tail + 1'b1;
+    end
+
+    front_work <= (front_next != tail) && (front_lead <= 4'd1);
+    back_work <= back_next != front_done;
+    front_entry <= queue[front_next[2:0]];
+    back_entry <= queue[back_next[2:0]];
+
+    if (front_settle != 2'd0)
+      front_settle <= front_settle - 1'b1;
+    if (front_finished)
+      front_busy <= 1'b0;
+    if (front_go) begin
+      front_busy <= 1'b1;
+      front_settle <= 2'd3;
+      front_next <= front_next + 1'b1;
+      {front_stream, front_record, front_valid, front_last_rep} <= front_entry;
+    end
+
+    if (back_settle != 2'd0)
+      back_settle <= back_settle - 1'b1;
+    if (back_finished) begin
+      back_busy <= 1'b0;
+      bins_release[back_stream] <= 1'b1;
+      queued[back_stream] <= 1'b0;
+      released[back_stream] <= 1'b1;
+      head <= head + 1'b1;
+    end
+    if (back_go) begin
+      back_busy <= 1'b1;
+      back_settle <= 2'd3;
+      back_next <= back_next + 1'b1;
+      {back_stream, back_record, back_valid, back_last_rep} <= back_entry;
+    end
+
+    // last, so that only the control registers take the reset
     if (rst) begin
       tail <= 4'd0;
       head <= 4'd0;
@@ -138,58 +191,6 @@ module engine_array #(
       back_start <= 1'b0;
       back_settle <= 2'd0;
       bins_release <= 8'd0;
-    end else begin
-      front_launch <= front_go;
-      front_start <= front_launch;
-      back_launch <= back_go;
-      back_start <= back_launch;
-      bins_release <= 8'd0;
-
-      // a released stream comes back only after its ready has dropped
-      released <= released & ready;
-
-      arrived <= arrivals != 8'd0;
-      if (arrivals != 8'd0) begin
-        arrived_stream <= arrival;
-        queued[arrival] <= 1'b1;
-      end
-      if (arrived) begin
-        queue[tail[2:0]] <= {arrived_stream, ready_record[2*arrived_stream +: 2],
-                             ready_valid[arrived_stream], ready_last_rep[arrived_stream]};
-        tail <= tail + 1'b1;
-      end
-
-      front_work <= (front_next != tail) && (front_lead <= 4'd1);
-      back_work <= back_next != front_done;
-      front_entry <= queue[front_next[2:0]];
-      back_entry <= queue[back_next[2:0]];
-
-      if (front_settle != 2'd0)
-        front_settle <= front_settle - 1'b1;
-      if (front_finished)
-        front_busy <= 1'b0;
-      if (front_go) begin
-        front_busy <= 1'b1;
-        front_settle <= 2'd3;
-        front_next <= front_next + 1'b1;
-        {front_stream, front_record, front_valid, front_last_rep} <= front_entry;
-      end
-
-      if (back_settle != 2'd0)
-        back_settle <= back_settle - 1'b1;
-      if (back_finished) begin
-        back_busy <= 1'b0;
-        bins_release[back_stream] <= 1'b1;
-        queued[back_stream] <= 1'b0;
-        released[back_stream] <= 1'b1;
-        head <= head + 1'b1;
-      end
-      if (back_go) begin
-        back_busy <= 1'b1;
-        back_settle <= 2'd3;
-        back_next <= back_next + 1'b1;
-        {back_stream, back_record, back_valid, back_last_rep} <= back_entry;
-      end
     end
   end
 

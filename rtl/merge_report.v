@@ -203,139 +203,102 @@ module merge_report #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      state <= IDLE;
-      cand_addr <= 6'd0;
+    rec_free <= 1'b0;
+    result_release <= 1'b0;
+    if (word_taken)
       word_valid <= 1'b0;
-      rec_free <= 1'b0;
-      result_release <= 1'b0;
-      dropped_pending <= 1'b0;
-    end else begin
-      rec_free <= 1'b0;
-      result_release <= 1'b0;
-      if (word_taken)
-        word_valid <= 1'b0;
-      if (occasion_dropped)
-        dropped_pending <= 1'b1;
+    if (occasion_dropped)
+      dropped_pending <= 1'b1;
 
-      case (state)
-        IDLE: begin
-          if (result_valid) begin
-            record <= result_record;
-            occasion <= report_occasion;
-            start_ms <= report_start_ms;
-            beam <= report_beam;
-            repetitions <= report_repetitions;
-            // a record closed before any window was claimed keeps the fill values of its summary
-            streams <= result_no_data ? 8'd0 : rec_streams_all[8*result_record +: 8];
-            threshold <= report_threshold;
-            step <= rec_step[4*result_record +: 4];
-            residual_low <= step_less >> 1;
-            flags <= {5'd0, dropped_pending, rec_streams_any_invalid[result_record] | result_no_data,
-                      result_no_data};
-            dropped_pending <= occasion_dropped;
-            product_root <= 1'b0;
-            product_count <= 5'd0;
-            product_phase <= 1'b0;
-            product_high <= 35'd0;
-            product_low <= report_threshold;
-            product_noise <= result_noise0;
-            state <= PRODUCT;
-          end
+    case (state)
+      IDLE: begin
+        if (result_valid) begin
+          record <= result_record;
+          occasion <= report_occasion;
+          start_ms <= report_start_ms;
+          beam <= report_beam;
+          repetitions <= report_repetitions;
+          // a record closed before any window was claimed keeps the fill values of its summary
+          streams <= result_no_data ? 8'd0 : rec_streams_all[8*result_record +: 8];
+          threshold <= report_threshold;
+          step <= rec_step[4*result_record +: 4];
+          residual_low <= step_less >> 1;
+          flags <= {5'd0, dropped_pending, rec_streams_any_invalid[result_record] | result_no_data,
+                    result_no_data};
+          dropped_pending <= occasion_dropped;
+          product_root <= 1'b0;
+          product_count <= 5'd0;
+          product_phase <= 1'b0;
+          product_high <= 35'd0;
+          product_low <= report_threshold;
+          product_noise <= result_noise0;
+          state <= PRODUCT;
         end
+      end
 
-        PRODUCT: begin
-          if (product_count == 5'd16) begin
-            if (product_root) begin
-              limit_above_1 <= (product_high[34:25] != 10'd0);
-              limit_1 <= product_high[24:2];
-              limit_exact_1 <= ({product_high[1:0], product_low} == 18'd0);
-            end else begin
-              limit_above_0 <= (product_high[34:25] != 10'd0);
-              limit_0 <= product_high[24:2];
-              limit_exact_0 <= ({product_high[1:0], product_low} == 18'd0);
-            end
-            product_root <= 1'b1;
-            product_count <= 5'd0;
-            product_phase <= 1'b0;
-            product_high <= 35'd0;
-            product_low <= threshold;
-            product_noise <= result_noise1;
-            preamble <= 6'd0;
-            count <= 7'd0;
-            if (product_root)
-              state <= SCAN_READ;
-          end else if (!product_phase) begin
-            product_sum_low <= sum_low[17:0];
-            product_carry <= sum_low[18];
-            product_phase <= 1'b1;
+      PRODUCT: begin
+        if (product_count == 5'd16) begin
+          if (product_root) begin
+            limit_above_1 <= (product_high[34:25] != 10'd0);
+            limit_1 <= product_high[24:2];
+            limit_exact_1 <= ({product_high[1:0], product_low} == 18'd0);
           end else begin
-            product_high <= {1'b0, sum_high, product_sum_low[17:1]};
-            product_low <= {product_sum_low[0], product_low[15:1]};
-            product_count <= product_count + 1'b1;
-            product_phase <= 1'b0;
+            limit_above_0 <= (product_high[34:25] != 10'd0);
+            limit_0 <= product_high[24:2];
+            limit_exact_0 <= ({product_high[1:0], product_low} == 18'd0);
           end
+          product_root <= 1'b1;
+          product_count <= 5'd0;
+          product_phase <= 1'b0;
+          product_high <= 35'd0;
+          product_low <= threshold;
+          product_noise <= result_noise1;
+          preamble <= 6'd0;
+          count <= 7'd0;
+          if (product_root)
+            state <= SCAN_READ;
+        end else if (!product_phase) begin
+          product_sum_low <= sum_low[17:0];
+          product_carry <= sum_low[18];
+          product_phase <= 1'b1;
+        end else begin
+          product_high <= {1'b0, sum_high, product_sum_low[17:1]};
+          product_low <= {product_sum_low[0], product_low[15:1]};
+          product_count <= product_count + 1'b1;
+          product_phase <= 1'b0;
         end
+      end
 
-        SCAN_READ: begin
-          cand_addr <= preamble;
-          last_preamble <= (preamble == 6'd63);
-          table_delay <= 1'b1;
-          table_for_entry <= 1'b0;
-          state <= TABLE_WAIT;
-        end
+      SCAN_READ: begin
+        cand_addr <= preamble;
+        last_preamble <= (preamble == 6'd63);
+        table_delay <= 1'b1;
+        table_for_entry <= 1'b0;
+        state <= TABLE_WAIT;
+      end
 
-        TABLE_WAIT: begin
-          table_delay <= 1'b0;
-          if (!table_delay)
-            state <= table_for_entry ? ENTRY_TAKE : SCAN_TAKE;
-        end
+      TABLE_WAIT: begin
+        table_delay <= 1'b0;
+        if (!table_delay)
+          state <= table_for_entry ? ENTRY_TAKE : SCAN_TAKE;
+      end
 
-        SCAN_TAKE: begin
-          entry <= cand_data;
-          entry_valid <= cand_valid;
-          state <= SCAN_ROOT;
-        end
+      SCAN_TAKE: begin
+        entry <= cand_data;
+        entry_valid <= cand_valid;
+        state <= SCAN_ROOT;
+      end
 
-        SCAN_ROOT: begin
-          limit_above <= entry_root ? limit_above_1 : limit_above_0;
-          limit <= entry_root ? limit_1 : limit_0;
-          limit_exact <= entry_root ? limit_exact_1 : limit_exact_0;
-          scaled <= 23'd0;
-          scale_bit <= 3'd4;
-          if (entry_valid) begin
-            state <= SCAN_SCALE;
-          end else begin
-            detected <= {1'b0, detected[63:1]};
-            if (last_preamble) begin
-              header_word <= 3'd0;
-              state <= HEADER;
-            end else begin
-              preamble <= preamble + 1'b1;
-              state <= SCAN_READ;
-            end
-          end
-        end
-
-        // peak * OFFSETS by shift and add over the bits of OFFSETS
-        SCAN_SCALE: begin
-          scaled <= {scaled[21:0], 1'b0} + (OFFSET_COUNT[scale_bit] ? {5'd0, entry_peak} : 23'd0);
-          scale_bit <= scale_bit - 1'b1;
-          if (scale_bit == 3'd0)
-            state <= SCAN_TEST;
-        end
-
-        SCAN_TEST: begin
-          hit <= !limit_above && (scaled > limit || (scaled == limit && limit_exact));
-          state <= SCAN_MARK;
-        end
-
-        // one shift per preamble, 64 in all, so bit p holds preamble p after
-        // the scan and the flags need no clear
-        SCAN_MARK: begin
-          detected <= {hit, detected[63:1]};
-          if (hit)
-            count <= count + 1'b1;
+      SCAN_ROOT: begin
+        limit_above <= entry_root ? limit_above_1 : limit_above_0;
+        limit <= entry_root ? limit_1 : limit_0;
+        limit_exact <= entry_root ? limit_exact_1 : limit_exact_0;
+        scaled <= 23'd0;
+        scale_bit <= 3'd4;
+        if (entry_valid) begin
+          state <= SCAN_SCALE;
+        end else begin
+          detected <= {1'b0, detected[63:1]};
           if (last_preamble) begin
             header_word <= 3'd0;
             state <= HEADER;
@@ -344,108 +307,146 @@ module merge_report #(
             state <= SCAN_READ;
           end
         end
+      end
 
-        HEADER: begin
-          if (word_free) begin
-            word_valid <= 1'b1;
-            word_data <= header;
-            word_last <= (header_word == 3'd7) && (count == 7'd0);
-            header_word <= header_word + 1'b1;
-            preamble <= 6'd0;
-            if (header_word == 3'd7)
-              state <= (count == 7'd0) ? FREE : ENTRY_READ;
-          end
+      // peak * OFFSETS by shift and add over the bits of OFFSETS
+      SCAN_SCALE: begin
+        scaled <= {scaled[21:0], 1'b0} + (OFFSET_COUNT[scale_bit] ? {5'd0, entry_peak} : 23'd0);
+        scale_bit <= scale_bit - 1'b1;
+        if (scale_bit == 3'd0)
+          state <= SCAN_TEST;
+      end
+
+      SCAN_TEST: begin
+        hit <= !limit_above && (scaled > limit || (scaled == limit && limit_exact));
+        state <= SCAN_MARK;
+      end
+
+      // one shift per preamble, 64 in all, so bit p holds preamble p after
+      // the scan and the flags need no clear
+      SCAN_MARK: begin
+        detected <= {hit, detected[63:1]};
+        if (hit)
+          count <= count + 1'b1;
+        if (last_preamble) begin
+          header_word <= 3'd0;
+          state <= HEADER;
+        end else begin
+          preamble <= preamble + 1'b1;
+          state <= SCAN_READ;
         end
+      end
 
-        ENTRY_READ: begin
-          cand_addr <= preamble;
-          if (detected[0]) begin
-            table_delay <= 1'b1;
-            table_for_entry <= 1'b1;
-            state <= TABLE_WAIT;
-          end else begin
-            detected <= {1'b0, detected[63:1]};
-            preamble <= preamble + 1'b1;
-          end
+      HEADER: begin
+        if (word_free) begin
+          word_valid <= 1'b1;
+          word_data <= header;
+          word_last <= (header_word == 3'd7) && (count == 7'd0);
+          header_word <= header_word + 1'b1;
+          preamble <= 6'd0;
+          if (header_word == 3'd7)
+            state <= (count == 7'd0) ? FREE : ENTRY_READ;
         end
+      end
 
-        ENTRY_TAKE: begin
-          entry <= cand_data;
+      ENTRY_READ: begin
+        cand_addr <= preamble;
+        if (detected[0]) begin
+          table_delay <= 1'b1;
+          table_for_entry <= 1'b1;
+          state <= TABLE_WAIT;
+        end else begin
           detected <= {1'b0, detected[63:1]};
-          count <= count - 1'b1;
-          state <= ENTRY_INDEX;
+          preamble <= preamble + 1'b1;
         end
+      end
 
-        ENTRY_INDEX: begin
-          offset <= $signed({1'b0, offset_index}) - $signed({1'b0, HALF});
-          fraction_high <= {entry_t[0], 9'd0} + {entry_t[1:0], 8'd0} + {entry_t[3:0], 6'd0};
-          fraction_low <= {entry_t[7:0], 2'd0} + {entry_t[8:0], 1'b0} + entry_t;
-          state <= ENTRY_SCALE;
-        end
+      ENTRY_TAKE: begin
+        entry <= cand_data;
+        detected <= {1'b0, detected[63:1]};
+        count <= count - 1'b1;
+        state <= ENTRY_INDEX;
+      end
 
-        // The product is summed over two states. The high pair is added on
-        // the first timing cycle and then zeroed, so the later cycles add nothing.
-        ENTRY_SCALE: begin
-          scaled_offset <= offset_term_0 + offset_term_1;
-          scaled_high <= offset_term_2 + offset_term_3;
-          residual <= $signed({1'b0, entry[22:20]}) - $signed(residual_low);
-          timing_numerator <= {entry_count, fraction_high + fraction_low};
-          timing_rest <= 10'd0;
-          timing_count <= 5'd20;
-          state <= ENTRY_TIMING;
-        end
+      ENTRY_INDEX: begin
+        offset <= $signed({1'b0, offset_index}) - $signed({1'b0, HALF});
+        fraction_high <= {entry_t[0], 9'd0} + {entry_t[1:0], 8'd0} + {entry_t[3:0], 6'd0};
+        fraction_low <= {entry_t[7:0], 2'd0} + {entry_t[8:0], 1'b0} + entry_t;
+        state <= ENTRY_SCALE;
+      end
 
-        ENTRY_TIMING: begin
-          scaled_offset <= scaled_offset + scaled_high;
-          scaled_high <= 8'sd0;
-          timing_rest <= timing_fits ? timing_less : timing_trial[9:0];
-          timing <= {timing[8:0], timing_fits};
-          timing_numerator <= {timing_numerator[18:0], 1'b0};
-          timing_count <= timing_count - 1'b1;
-          if (timing_count == 5'd1)
-            state <= ENTRY_FIELDS;
-        end
+      // The product is summed over two states. The high pair is added on
+      // the first timing cycle and then zeroed, so the later cycles add nothing.
+      ENTRY_SCALE: begin
+        scaled_offset <= offset_term_0 + offset_term_1;
+        scaled_high <= offset_term_2 + offset_term_3;
+        residual <= $signed({1'b0, entry[22:20]}) - $signed(residual_low);
+        timing_numerator <= {entry_count, fraction_high + fraction_low};
+        timing_rest <= 10'd0;
+        timing_count <= 5'd20;
+        state <= ENTRY_TIMING;
+      end
 
-        // f = o step - D
-        ENTRY_FIELDS: begin
-          frequency <= scaled_offset - {{4{residual[3]}}, residual};
-          entry_word <= 2'd0;
-          state <= ENTRY_WORDS;
-        end
+      ENTRY_TIMING: begin
+        scaled_offset <= scaled_offset + scaled_high;
+        scaled_high <= 8'sd0;
+        timing_rest <= timing_fits ? timing_less : timing_trial[9:0];
+        timing <= {timing[8:0], timing_fits};
+        timing_numerator <= {timing_numerator[18:0], 1'b0};
+        timing_count <= timing_count - 1'b1;
+        if (timing_count == 5'd1)
+          state <= ENTRY_FIELDS;
+      end
 
-        ENTRY_WORDS: begin
-          if (word_free) begin
-            word_valid <= 1'b1;
-            entry_word <= entry_word + 1'b1;
-            case (entry_word)
-              2'd0: word_data <= {2'd0, preamble, 7'd0, entry_root, frequency,
-                                  {4{residual[3]}}, residual};
-              2'd1: word_data <= {6'd0, timing, 6'd0, entry_t};
-              default: word_data <= {14'd0, entry_peak};
-            endcase
-            word_last <= (entry_word == 2'd2) && (count == 7'd0);
-            if (entry_word == 2'd2) begin
-              preamble <= preamble + 1'b1;
-              state <= (count == 7'd0) ? FREE : ENTRY_READ;
-            end
+      // f = o step - D
+      ENTRY_FIELDS: begin
+        frequency <= scaled_offset - {{4{residual[3]}}, residual};
+        entry_word <= 2'd0;
+        state <= ENTRY_WORDS;
+      end
+
+      ENTRY_WORDS: begin
+        if (word_free) begin
+          word_valid <= 1'b1;
+          entry_word <= entry_word + 1'b1;
+          case (entry_word)
+            2'd0: word_data <= {2'd0, preamble, 7'd0, entry_root, frequency,
+                                {4{residual[3]}}, residual};
+            2'd1: word_data <= {6'd0, timing, 6'd0, entry_t};
+            default: word_data <= {14'd0, entry_peak};
+          endcase
+          word_last <= (entry_word == 2'd2) && (count == 7'd0);
+          if (entry_word == 2'd2) begin
+            preamble <= preamble + 1'b1;
+            state <= (count == 7'd0) ? FREE : ENTRY_READ;
           end
         end
+      end
 
-        // the search ORs cand_addr into its own table reads
-        FREE: begin
-          cand_addr <= 6'd0;
-          if (!word_valid && !spare_valid && !rpt_valid) begin
-            rec_free <= 1'b1;
-            rec_free_id <= record;
-            result_release <= 1'b1;
-            state <= SETTLE;
-          end
+      // the search ORs cand_addr into its own table reads
+      FREE: begin
+        cand_addr <= 6'd0;
+        if (!word_valid && !spare_valid && !rpt_valid) begin
+          rec_free <= 1'b1;
+          rec_free_id <= record;
+          result_release <= 1'b1;
+          state <= SETTLE;
         end
+      end
 
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      default: begin
+        state <= IDLE;
+      end
+    endcase
+
+    // last, so that only the control registers take the reset
+    if (rst) begin
+      state <= IDLE;
+      cand_addr <= 6'd0;
+      word_valid <= 1'b0;
+      rec_free <= 1'b0;
+      result_release <= 1'b0;
+      dropped_pending <= 1'b0;
     end
   end
 

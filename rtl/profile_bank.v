@@ -272,13 +272,15 @@ module profile_bank #(
       busy <= 16'd0;
     end else begin
       filled <= filled & ~done_mask;
-      if (acc_valid_1 && acc_first_1) begin
+      if (acc_valid_1 && acc_first_1)
         filled[acc_slot_1] <= 1'b1;
-        filled_record[acc_slot_1] <= acc_record_1;
-      end
       busy <= (busy & ~done_mask) | ending;
     end
   end
+
+  always @(posedge clk)
+    if (acc_valid_1 && acc_first_1)
+      filled_record[acc_slot_1] <= acc_record_1;
 
   // ended occasions waiting for the search
   reg [17:0] queue [0:3];
@@ -294,14 +296,16 @@ module profile_bank #(
       queue_write <= 3'd0;
       queue_read <= 3'd0;
     end else begin
-      if (end_strobe) begin
-        queue[queue_write[1:0]] <= {end_record, ended};
+      if (end_strobe)
         queue_write <= queue_write + 1'b1;
-      end
       if (occ_pop && occ_valid)
         queue_read <= queue_read + 1'b1;
     end
   end
+
+  always @(posedge clk)
+    if (end_strobe)
+      queue[queue_write[1:0]] <= {end_record, ended};
 
 `ifndef SYNTHESIS
   // an address comes back only after the other hypotheses of the engine

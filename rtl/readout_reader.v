@@ -163,6 +163,14 @@ module readout_reader (
     wire        release_side;
 
     always @(posedge clk)
+        if (hand) begin
+            held_block[fill_side]  <= block;
+            held_sample[fill_side] <= state == EMPTY ? 12'd0 : sample;
+            held_words[fill_side]  <= state == EMPTY ? 9'd0 : datagram_words;
+            held_flags[fill_side]  <= {last, overwritten};
+        end
+
+    always @(posedge clk)
         if (rst) begin
             state          <= IDLE;
             busy           <= 1'b0;
@@ -207,10 +215,6 @@ module readout_reader (
                 buffer_full[copy_side] <= 1'b0;
             if (hand) begin
                 buffer_full[fill_side] <= 1'b1;
-                held_block[fill_side]  <= block;
-                held_sample[fill_side] <= state == EMPTY ? 12'd0 : sample;
-                held_words[fill_side]  <= state == EMPTY ? 9'd0 : datagram_words;
-                held_flags[fill_side]  <= {last, overwritten};
                 fill_side              <= !fill_side;
             end
 

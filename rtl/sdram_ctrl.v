@@ -104,7 +104,7 @@ module sdram_ctrl #(
   wire        idle = state == S_IDLE;
 
   assign req_ready = idle & (refresh_owed == 3'd0) & ~rst;
-  assign wr_next   = fetch & ~rst;
+  assign wr_next   = fetch;
 
   wire        accept = req_valid & req_ready & (req_length != 10'd0);
   wire [9:0]  fetch_after = fetch_left - {9'd0, fetch};

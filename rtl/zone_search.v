@@ -153,9 +153,7 @@ module zone_search #(
   wire        divide_done = !divide_busy && !divide_start;
 
   always @(posedge clk) begin
-    if (rst) begin
-      divide_busy <= 1'b0;
-    end else if (divide_busy) begin
+    if (divide_busy) begin
       divide_rest <= divide_fits ? divide_less : divide_trial[9:0];
       divide_quotient <= {divide_quotient[9:0], divide_fits};
       divide_numerator <= {divide_numerator[9:0], 1'b0};
@@ -170,6 +168,8 @@ module zone_search #(
       divide_rest <= 10'd0;
       divide_quotient <= 11'd0;
     end
+    if (rst)
+      divide_busy <= 1'b0;
   end
 
   // tracker set-up, c = v D mod 839 from the smallest residual up
@@ -249,6 +249,201 @@ module zone_search #(
   reg  [3:0]  noise_carry;
 
   always @(posedge clk) begin
+    occ_pop <= 4'd0;
+    rd_en <= 4'd0;
+    divide_start <= 1'b0;
+    load <= 1'b0;
+
+    case (state)
+      // the front pair is searched while the back pair finishes its last bin set
+      IDLE: begin
+        if (queued[1:0] == 2'b11) begin
+          occ_pop <= 4'b0011;
+          result_record <= queued_record[1:0];
+          slots[31:0] <= queued_slots[31:0];
+          root_0_used <= |(queued_slots[31:0] & ROOT_SLOTS_0[31:0]);
+          root_1_used <= |(queued_slots[31:0] & ROOT_SLOTS_1[31:0]);
+          front_used <= (queued_slots[31:0] != 32'd0);
+          pass <= 1'b0;
+          ncs <= search_ncs;
+          ncs_zero <= (search_ncs == 10'd0);
+          step <= rec_step[4*queued_record[1:0] +: 4];
+          mask <= search_mask;
+          root_v0 <= rec_v0[10*queued_record[1:0] +: 10];
+          root_v1 <= rec_v1[10*queued_record[1:0] +: 10];
+          root <= 1'b0;
+          state <= SHIFTS;
+        end
+      end
+
+      SHIFTS: begin
+        residual_used <= ~(8'hff << step);
+        if (ncs_zero) begin
+          shifts <= 10'd1;
+          base_span <= 11'd839;
+          state <= ROOT;
+        end else begin
+          divide_start <= 1'b1;
+          divide_start_numerator <= 11'd839;
+          divide_start_divisor <= ncs;
+          state <= SHIFTS_WAIT;
+        end
+      end
+
+      SHIFTS_WAIT: begin
+        if (divide_done) begin
+          shifts <= divide_quotient[9:0];
+          base_span <= {1'b0, ncs} + {1'b0, divide_rest};
+          state <= ROOT;
+        end
+      end
+
+      ROOT: begin
+        base <= root ? {1'b0, shifts} : 11'd0;
+        base_plus_1 <= (root ? {1'b0, shifts} : 11'd0) + 11'd1;
+        base_plus_2 <= (root ? {1'b0, shifts} : 11'd0) + 11'd2;
+        base_count_last <= base_span[9:0] - 10'd1;
+        zone_count_last <= ncs - 10'd1;
+        top <= (root ? {1'b0, shifts} : 11'd0) + {1'b0, shifts} - 11'd1;
+        top_is_base <= (shifts == 10'd1);
+        top_before_base <= (shifts == 10'd2);
+        zone_end_less <= ncs - 10'd2;
+        base_end_less <= base_span[9:0] - 10'd2;
+        zone_single <= (ncs == 10'd1);
+        base_single <= (base_span == 11'd1);
+        has_tail <= !ncs_zero;
+        root_v <= root ? root_v1 : root_v0;
+        phase <= 10'd0;
+        negate_count <= step_less[3:1];
+        negate_wait <= 1'b1;
+        tracker <= 3'd0;
+        round <= root ? FIRST_ROUND_1 : 4'd0;
+        round_fresh <= 1'b1;
+        issue_t <= 10'd0;
+        if (!root_used) begin
+          if (root)
+            state <= pass ? FINISH : BACK;
+          root <= !root;
+        end else begin
+          state <= NEGATE;
+        end
+      end
+
+      NEGATE: begin
+        negate_wait <= !negate_wait;
+        if (!negate_wait) begin
+          if (negate_count != 3'd0) begin
+            phase <= phase_down;
+            negate_count <= negate_count - 1'b1;
+          end else begin
+            state <= COMPARE;
+          end
+        end
+      end
+
+      COMPARE: begin
+        in_base <= ncs_zero || ({1'b0, phase} < base_span);
+        zone_span <= 11'd839 - {1'b0, phase} + {1'b0, ncs} - 11'd1;
+        state <= CLASSIFY;
+      end
+
+      // zone 0 and the tail start at the phase itself, a zone k at k Ncs + c - 839
+      CLASSIFY: begin
+        if (in_base) begin
+          load <= 1'b1;
+          load_index <= tracker;
+          load_zone <= base;
+          load_count <= phase;
+          load_past <= !ncs_zero && (phase >= ncs);
+          phase <= phase_up;
+          tracker <= tracker + 1'b1;
+          state <= ({1'b0, tracker} == step_less) ? RUN : COMPARE;
+        end else begin
+          divide_start <= 1'b1;
+          divide_start_numerator <= zone_span;
+          divide_start_divisor <= ncs;
+          state <= ZONE;
+        end
+      end
+
+      ZONE: begin
+        if (divide_done) begin
+          load <= 1'b1;
+          load_index <= tracker;
+          load_zone <= base + divide_quotient;
+          load_count <= zone_offset;
+          load_past <= 1'b0;
+          phase <= phase_up;
+          tracker <= tracker + 1'b1;
+          state <= ({1'b0, tracker} == step_less) ? RUN : COMPARE;
+        end
+      end
+
+      RUN: begin
+        round_fresh <= 1'b0;
+        drain_count <= DRAIN_CYCLES;
+        if (!stall && !load && !start && !round_fresh) begin
+          if (round_active == 4'd0) begin
+            if (round_final)
+              state <= DRAIN;
+            round <= round + 1'b1;
+            round_fresh <= 1'b1;
+          end else begin
+            rd_en <= round_active;
+            rd_slot <= round;
+            rd_slot_select <= 16'd1 << round;
+            rd_addr <= issue_t;
+            issue_t <= issue_t + 1'b1;
+            if (issue_t == 10'd1023) begin
+              if (round_final)
+                state <= DRAIN;
+              round <= round + 1'b1;
+              round_fresh <= 1'b1;
+            end
+          end
+        end
+      end
+
+      // every bin of the root through the trackers, the queues and the noise sum
+      DRAIN: begin
+        drain_count <= drain_count - 1'b1;
+        if (drain_count == 4'd0) begin
+          state <= root ? (pass ? FINISH : BACK) : ROOT;
+          root <= !root;
+        end
+      end
+
+      BACK: begin
+        if (queued[3:2] == 2'b11) begin
+          occ_pop <= 4'b1100;
+          slots[63:32] <= queued_slots[63:32];
+          root_0_used <= |(queued_slots[63:32] & ROOT_SLOTS_0[63:32]);
+          root_1_used <= |(queued_slots[63:32] & ROOT_SLOTS_1[63:32]);
+          result_no_data <= !front_used && (queued_slots[63:32] == 32'd0);
+          pass <= 1'b1;
+          state <= ROOT;
+        end
+      end
+
+      // nothing refills the queues here, so the flag may be a cycle late
+      FINISH: begin
+        if (drained_late) begin
+          result_valid <= 1'b1;
+          result_noise0 <= noise_0;
+          result_noise1 <= noise_1;
+          state <= HOLD;
+        end
+      end
+
+      default: begin
+        if (result_release) begin
+          result_valid <= 1'b0;
+          state <= IDLE;
+        end
+      end
+    endcase
+
+    // last, so that only the control registers take the reset
     if (rst) begin
       state <= IDLE;
       occ_pop <= 4'd0;
@@ -256,200 +451,6 @@ module zone_search #(
       divide_start <= 1'b0;
       load <= 1'b0;
       result_valid <= 1'b0;
-    end else begin
-      occ_pop <= 4'd0;
-      rd_en <= 4'd0;
-      divide_start <= 1'b0;
-      load <= 1'b0;
-
-      case (state)
-        // the front pair is searched while the back pair finishes its last bin set
-        IDLE: begin
-          if (queued[1:0] == 2'b11) begin
-            occ_pop <= 4'b0011;
-            result_record <= queued_record[1:0];
-            slots[31:0] <= queued_slots[31:0];
-            root_0_used <= |(queued_slots[31:0] & ROOT_SLOTS_0[31:0]);
-            root_1_used <= |(queued_slots[31:0] & ROOT_SLOTS_1[31:0]);
-            front_used <= (queued_slots[31:0] != 32'd0);
-            pass <= 1'b0;
-            ncs <= search_ncs;
-            ncs_zero <= (search_ncs == 10'd0);
-            step <= rec_step[4*queued_record[1:0] +: 4];
-            mask <= search_mask;
-            root_v0 <= rec_v0[10*queued_record[1:0] +: 10];
-            root_v1 <= rec_v1[10*queued_record[1:0] +: 10];
-            root <= 1'b0;
-            state <= SHIFTS;
-          end
-        end
-
-        SHIFTS: begin
-          residual_used <= ~(8'hff << step);
-          if (ncs_zero) begin
-            shifts <= 10'd1;
-            base_span <= 11'd839;
-            state <= ROOT;
-          end else begin
-            divide_start <= 1'b1;
-            divide_start_numerator <= 11'd839;
-            divide_start_divisor <= ncs;
-            state <= SHIFTS_WAIT;
-          end
-        end
-
-        SHIFTS_WAIT: begin
-          if (divide_done) begin
-            shifts <= divide_quotient[9:0];
-            base_span <= {1'b0, ncs} + {1'b0, divide_rest};
-            state <= ROOT;
-          end
-        end
-
-        ROOT: begin
-          base <= root ? {1'b0, shifts} : 11'd0;
-          base_plus_1 <= (root ? {1'b0, shifts} : 11'd0) + 11'd1;
-          base_plus_2 <= (root ? {1'b0, shifts} : 11'd0) + 11'd2;
-          base_count_last <= base_span[9:0] - 10'd1;
-          zone_count_last <= ncs - 10'd1;
-          top <= (root ? {1'b0, shifts} : 11'd0) + {1'b0, shifts} - 11'd1;
-          top_is_base <= (shifts == 10'd1);
-          top_before_base <= (shifts == 10'd2);
-          zone_end_less <= ncs - 10'd2;
-          base_end_less <= base_span[9:0] - 10'd2;
-          zone_single <= (ncs == 10'd1);
-          base_single <= (base_span == 11'd1);
-          has_tail <= !ncs_zero;
-          root_v <= root ? root_v1 : root_v0;
-          phase <= 10'd0;
-          negate_count <= step_less[3:1];
-          negate_wait <= 1'b1;
-          tracker <= 3'd0;
-          round <= root ? FIRST_ROUND_1 : 4'd0;
-          round_fresh <= 1'b1;
-          issue_t <= 10'd0;
-          if (!root_used) begin
-            if (root)
-              state <= pass ? FINISH : BACK;
-            root <= !root;
-          end else begin
-            state <= NEGATE;
-          end
-        end
-
-        NEGATE: begin
-          negate_wait <= !negate_wait;
-          if (!negate_wait) begin
-            if (negate_count != 3'd0) begin
-              phase <= phase_down;
-              negate_count <= negate_count - 1'b1;
-            end else begin
-              state <= COMPARE;
-            end
-          end
-        end
-
-        COMPARE: begin
-          in_base <= ncs_zero || ({1'b0, phase} < base_span);
-          zone_span <= 11'd839 - {1'b0, phase} + {1'b0, ncs} - 11'd1;
-          state <= CLASSIFY;
-        end
-
-        // zone 0 and the tail start at the phase itself, a zone k at k Ncs + c - 839
-        CLASSIFY: begin
-          if (in_base) begin
-            load <= 1'b1;
-            load_index <= tracker;
-            load_zone <= base;
-            load_count <= phase;
-            load_past <= !ncs_zero && (phase >= ncs);
-            phase <= phase_up;
-            tracker <= tracker + 1'b1;
-            state <= ({1'b0, tracker} == step_less) ? RUN : COMPARE;
-          end else begin
-            divide_start <= 1'b1;
-            divide_start_numerator <= zone_span;
-            divide_start_divisor <= ncs;
-            state <= ZONE;
-          end
-        end
-
-        ZONE: begin
-          if (divide_done) begin
-            load <= 1'b1;
-            load_index <= tracker;
-            load_zone <= base + divide_quotient;
-            load_count <= zone_offset;
-            load_past <= 1'b0;
-            phase <= phase_up;
-            tracker <= tracker + 1'b1;
-            state <= ({1'b0, tracker} == step_less) ? RUN : COMPARE;
-          end
-        end
-
-        RUN: begin
-          round_fresh <= 1'b0;
-          drain_count <= DRAIN_CYCLES;
-          if (!stall && !load && !start && !round_fresh) begin
-            if (round_active == 4'd0) begin
-              if (round_final)
-                state <= DRAIN;
-              round <= round + 1'b1;
-              round_fresh <= 1'b1;
-            end else begin
-              rd_en <= round_active;
-              rd_slot <= round;
-              rd_slot_select <= 16'd1 << round;
-              rd_addr <= issue_t;
-              issue_t <= issue_t + 1'b1;
-              if (issue_t == 10'd1023) begin
-                if (round_final)
-                  state <= DRAIN;
-                round <= round + 1'b1;
-                round_fresh <= 1'b1;
-              end
-            end
-          end
-        end
-
-        // every bin of the root through the trackers, the queues and the noise sum
-        DRAIN: begin
-          drain_count <= drain_count - 1'b1;
-          if (drain_count == 4'd0) begin
-            state <= root ? (pass ? FINISH : BACK) : ROOT;
-            root <= !root;
-          end
-        end
-
-        BACK: begin
-          if (queued[3:2] == 2'b11) begin
-            occ_pop <= 4'b1100;
-            slots[63:32] <= queued_slots[63:32];
-            root_0_used <= |(queued_slots[63:32] & ROOT_SLOTS_0[63:32]);
-            root_1_used <= |(queued_slots[63:32] & ROOT_SLOTS_1[63:32]);
-            result_no_data <= !front_used && (queued_slots[63:32] == 32'd0);
-            pass <= 1'b1;
-            state <= ROOT;
-          end
-        end
-
-        // nothing refills the queues here, so the flag may be a cycle late
-        FINISH: begin
-          if (drained_late) begin
-            result_valid <= 1'b1;
-            result_noise0 <= noise_0;
-            result_noise1 <= noise_1;
-            state <= HOLD;
-          end
-        end
-
-        default: begin
-          if (result_release) begin
-            result_valid <= 1'b0;
-            state <= IDLE;
-          end
-        end
-      endcase
     end
   end
 

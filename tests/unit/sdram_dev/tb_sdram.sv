@@ -171,6 +171,12 @@ module tb_sdram;
   integer read_head = 0, read_tail = 0;
   integer fetched = 0, delivered = 0;
 
+  // the reset as the design took it at the previous edge
+  reg rst_seen = 1'b0;
+
+  always @(posedge clk)
+    rst_seen <= rst;
+
   // reads go to this buffer instead of the queue while capturing
   reg         capturing = 1'b0;
   reg  [31:0] captured [0:511];
@@ -205,7 +211,8 @@ module tb_sdram;
 
     if (!rst && ((^{req_ready, wr_next, rd_valid, ready, refreshes}) === 1'bx))
       fail("unknown control output");
-    if (rst && (req_ready || wr_next || rd_valid))
+    // wr_next comes from a flop, which still shows its state at the first edge of the reset
+    if ((rst && (req_ready || rd_valid)) || (rst_seen && wr_next))
       fail("transfer offered in reset");
   end
 
@@ -233,11 +240,6 @@ module tb_sdram;
   end
 
   // pins in reset: inhibit, masks high, data released
-  reg rst_seen = 1'b0;
-
-  always @(posedge clk)
-    rst_seen <= rst;
-
   always @(negedge clk)
     if (rst_seen) begin
       if (sdram_cs_n !== 1'b1 || sdram_dqm !== 4'hf)
