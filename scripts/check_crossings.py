@@ -6,9 +6,6 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from docutils import nodes
-from docutils.core import publish_doctree
-
 ROOT = Path(__file__).resolve().parent.parent
 
 CROSSING_MODULES = {"async_fifo", "cdc_handshake"}
@@ -36,7 +33,12 @@ class CheckError(Exception):
 
 # documents
 
+# docutils is imported where the documents are read, so that the netlist
+# classes below also serve check_reset_strobes.py, which reads no document
 def section_tables(path, title):
+    from docutils import nodes
+    from docutils.core import publish_doctree
+
     text = Path(path).read_text()
     doctree = publish_doctree(text, source_path=str(path), settings_overrides={
         "report_level": 5, "halt_level": 5, "doctitle_xform": False})
@@ -57,6 +59,8 @@ def entry_text(entry):
 
 
 def entry_literals(entry):
+    from docutils import nodes
+
     return [node.astext() for node in entry.traverse(nodes.literal)]
 
 
@@ -184,6 +188,7 @@ class Design:
 
         self.names = defaultdict(list)
         self.name_source = {}
+        self.name_line = {}
         for name, net in module.get("netnames", {}).items():
             if net.get("hide_name"):
                 continue
@@ -193,6 +198,7 @@ class Design:
                     full = name if len(net["bits"]) == 1 else f"{name}[{index}]"
                     self.names[bit].append(full)
                     self.name_source[full] = source_file(source)
+                    self.name_line[full] = source_line(source)
 
         self.driver = {}
         self.sinks = defaultdict(list)
