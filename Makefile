@@ -16,9 +16,9 @@ STAGE := $(PYTHON) scripts/stage.py
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs mutants crossings lint model-test host-test pins flow-test unit top synth pack pnr golden endpoints ooc crossing-delays hold globals resets loss loss-check flash-image long rate-sdram smoke coverage release release-steps release-grid release-grid-steps clean FORCE
+.PHONY: test docs mutants crossings reset-strobes lint model-test host-test pins flow-test unit top synth pack pnr golden endpoints ooc crossing-delays hold globals resets loss loss-check flash-image long rate-sdram smoke coverage release release-steps release-grid release-grid-steps clean FORCE
 
-test: docs lint pins flow-test model-test host-test unit top synth pack mutants
+test: docs lint pins flow-test model-test host-test unit top synth reset-strobes pack mutants
 
 docs:
 	$(PYTHON) scripts/check_docs.py
@@ -35,7 +35,8 @@ pins:
 flow-test:
 	$(PYTHON) -m pytest -q tests/test_local_constants.py tests/test_flash_image.py tests/test_hold_check.py \
 	    tests/test_routed_endpoints.py tests/test_hold_report.py tests/test_identity.py tests/test_pnr_seeds.py \
-	    tests/test_memory_log.py tests/test_check_globals.py tests/test_reset_paths.py
+	    tests/test_memory_log.py tests/test_check_globals.py tests/test_reset_paths.py \
+	    tests/test_check_reset_strobes.py
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -105,6 +106,10 @@ ooc:
 
 crossings: $(NETLIST)
 	$(PYTHON) scripts/check_crossings.py $(NETLIST) --json $(SYNTH_DIR)/crossings.json
+
+# an asynchronously asserted reset may gate only the strobes of registers it also clears
+reset-strobes: $(NETLIST)
+	$(PYTHON) scripts/check_reset_strobes.py $(NETLIST)
 
 endpoints:
 	$(PYTHON) scripts/routed_endpoints.py --margin 0.5 $(foreach seed,$(SEEDS),build/pnr-$(OFFSETS)/seed$(seed)) \

@@ -192,6 +192,33 @@ on the way, so the quasi-static rule accepts every path from ``registers``
 into ``eth_tx_clk`` that is not synchronized, and the report lists them by
 source line and capture register.
 
+Reset strobes
+~~~~~~~~~~~~~
+
+A domain reset is asserted asynchronously, so a strobe gated by it may fall
+at any point of a register's cycle and reach its flops at different times.
+``scripts/check_reset_strobes.py`` (``make reset-strobes``) follows every
+reset net of the synthesized netlist (``reset_sync`` and ``reset_tree``
+outputs and every other net that reaches an asynchronous reset) through logic
+to the data, enable, synchronous reset and write inputs of flops, RAM and
+multipliers. The assertion is asynchronous to a register when a flop of
+another clock, a pin or the lock of another PLL can set the reset. The
+power-on counter and the lock of the register's own PLL do not count, and
+neither does a flop on the register's own clock.
+
+Such a register passes only when the same assertion also clears it. Its own
+asynchronous reset may be the same net, another branch of the same
+``reset_tree`` or a reset made from it, on any clock, because they all assert
+together. A synchronous reset also clears it when, with the reset asserted,
+its next state no longer depends on itself or on another register that the
+reset reaches and leaves alone, because a wrong capture at the assertion is
+then replaced at the next edge. RAM is never cleared, and the input of a
+``sync_bits`` or ``reset_sync`` flop is a synchronizer. Copies of one reset
+on two clocks release apart, and the release into the other clock is a
+crossing of the check above. ``tests/test_check_reset_strobes.py`` runs the
+check on netlists that ``tests/cases/reset_strobes/generate.py`` synthesizes
+from ``strobes.v`` in the same folder.
+
 Routed delays
 ~~~~~~~~~~~~~
 
