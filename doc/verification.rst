@@ -72,7 +72,8 @@ Clocks and links
 has its own forwarded clock of 245.76 MHz with a frequency offset in ppm, and
 link B can swing between two offsets that change at every marker. Group B
 starts at a set skew after group A, which places its markers that far behind
-A's.
+A's, or ahead of them when the skew is negative. In a case with idle links
+neither source starts, so no link clock runs at all.
 
 A link source reads one line of the generator's link file per sample period
 (frame word, then data lanes 0 to 7) and shifts each word out most
@@ -146,6 +147,11 @@ Command                                Action
 ``poll``                               mismatch and ``poll`` a time-out
 ``capture_ms``                         read ``OCCASION_MS`` 300 us after a
                                        link A marker and keep it as the base
+``capture_step NS``                    read ``OCCASION_MS`` until it steps,
+                                       for at most ``NS``, and keep the new
+                                       value as the base (idle links)
+``at_ms K PS``                         wait until ``K`` ms plus a delay after
+                                       the step that ``capture_step`` saw
 ``write_ms ADDR K``                    write base plus ``K``
 ``stop``, ``resume``, ``dropout``      link clock faults
 ``flip``, ``slip``                     frame word faults, armed for a sample
@@ -173,6 +179,13 @@ each report with ``prach.frontend.frontend_fixed`` and
   first marker. Group B's number is that of the link A marker nearest to its
   own, as the specification gives it. At a skew of exactly 0.5 ms both
   pairings are tried and the better one is kept for the whole run.
+* With idle links the base is the value of ``OCCASION_MS`` after a step,
+  which ``capture_step`` places halfway between the register reads on
+  either side of it (within 3 us). Millisecond ``k`` then starts ``k`` ms
+  after that step, since the free-running count steps every 112,500
+  ``dsp_clk`` cycles. Every window is invalid and every occasion is closed,
+  so its report must carry the ``no data`` flag, and its latency is taken
+  from the start of the second millisecond after its last one.
 * A record is filled when the group that runs ahead reaches the millisecond
   before the occasion. Occasions under a commit are those whose fill comes
   after the commit has finished and before the next accepted commit, and
@@ -187,9 +200,11 @@ each report with ``prach.frontend.frontend_fixed`` and
   invalid. A window that starts after the return but was armed before it (at
   the group's marker before the window) may go either way, because the
   occasion timing arms windows with the streams valid at the arm point while
-  the clock section uses every window that starts after the return. Windows
-  within 20 us of either edge may also go either way. Each uncertain stretch
-  turns valid at most once, and every such choice is computed.
+  the clock section uses every window that starts after the return. A case
+  that sets ``used_after_return`` in its checks holds the clock section's
+  rule instead, and such a window must be used. Windows within 20 us of
+  either edge may also go either way. Each uncertain stretch turns valid at
+  most once, and every such choice is computed.
 * A ``dsp_clk`` reset ends an epoch. Reports of occasions that were still
   open at the reset are optional, and the set-up that follows starts a new
   epoch with a new base.
@@ -295,6 +310,18 @@ Case                       Stimulus and checks
                            lie three apart, so the candidate queues fill unevenly
                            and the search stalls. Preambles at hypotheses +11 and
                            -11 (110 kHz either side)
+``w_relock_ahead``         link B stopped 300 us after its marker two milliseconds
+                           before the first occasion and back 250 us later, its
+                           markers 9 ns ahead of A's, the commit 30 us after a
+                           link A marker. The first occasion's report must have
+                           streams ``0xFF``, bit 1 of its flags clear, and equal
+                           the model with all eight windows
+``w_relock_behind``        the same with B's markers 0.2 ms behind A's, so that B
+                           relocks after A's marker has stepped ``occasion_ms``
+``x_no_link``              no link clock, and a schedule committed two
+                           milliseconds ahead of ``OCCASION_MS``. Every occasion is
+                           closed, and the first report must have streams
+                           ``0x00``, flags ``0x03``, no entries and noise sums 0
 =========================  =========================================================
 
 A case with ``bringup`` set follows the start-up sequence step by step
@@ -358,20 +385,24 @@ Field                       Content
 ==========================  ==================================================
 ``offsets``                 build parameter, 21 or 23
 ``ms``                      length of the stimulus and of the run
-``links``                   ``a_ppm``, ``b_ppm``, ``b_swing_ppm`` and
-                            ``skew_ms``
+``links``                   ``a_ppm``, ``b_ppm``, ``b_swing_ppm``,
+                            ``skew_ms`` (negative for group B ahead), and
+                            ``idle`` for a run in which no link starts
 ``doppler``                 frequency and drift applied to every stream
 ``lane_delays``             taps written for each group
 ``beams``                   beam fields, with ``doppler_hz`` and
                             ``drift_hz_s`` turned into the oscillator words,
                             and ``delay_after`` to place a beam at
                             ``WINDOW_SPACING_MIN`` after another
-``schedule``                period, start and sequence of the first commit
+``schedule``                period, start and sequence of the first commit,
+                            and ``commit_at``, a point (link, marker,
+                            microseconds) at which that commit is written
 ``preambles``               beam, preamble index, timing, frequency offset,
                             SNR and milliseconds of each preamble
 ``events``                  timed host writes, commits, faults and resets
-``checks``                  counter changes, engine load and frames cut on
-                            purpose
+``checks``                  counter changes, engine load, frames cut on
+                            purpose, ``reports`` (fields of named reports)
+                            and ``used_after_return``
 ``bringup``                 set-up by the start-up sequence of the interface
                             document
 ``allow_ambiguous_timing``  beams that fail the unique-timing or apart point
@@ -396,7 +427,9 @@ both    roots 129 and 700 (or 401), ``Ncs`` 26,     ``a_preambles``,
         step 2 or 3, three or four preambles        ``c_alternating``,
                                                     ``u_bringup``
 both    roots 25 and 139, ``Ncs`` 26, step 1        ``b_back_to_back``
-timing  roots 129 and 700, ``Ncs`` 26, step 2, two  the other 17 cases
+both    roots 17 and 559, ``Ncs`` 38, step 1, all   ``w_relock_ahead``,
+        44 preambles                                ``w_relock_behind``
+timing  roots 129 and 700, ``Ncs`` 26, step 2, two  the other 18 cases
         preambles
 ======  ==========================================  ==========================
 
@@ -431,6 +464,9 @@ counters                 changes of the link error, resync and ``DROPPED``
 engine load              the busiest correlation engine's transforms in one
                          link A millisecond, counted at ``out_last`` of every
                          inverse ``fft_r22sdf``
+report fields            each report named in ``reports`` arrives, and its
+                         streams, flags (in the bits of ``flags_mask``),
+                         number of entries and noise sums are as given
 run                      the command script reaches its end, no poll times
                          out and no ``expect`` fails
 =======================  =====================================================
@@ -480,6 +516,10 @@ Test                                        Altered input
 ``test_x_check_catches_planted_unknown``    an LED output driven unknown
 ``test_coverage_script_rejects_bad_data``   a coverage file that is not one
 ==========================================  ==================================
+
+The report field check is given reports made with the model's encoder
+instead, and must fail a no-data report with streams ``0xFF`` and flags
+``0x01`` (``test_report_field_check_catches_claimed_streams``).
 
 Four-state run
 ~~~~~~~~~~~~~~

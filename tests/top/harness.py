@@ -37,6 +37,9 @@ SAMPLE_TICKS = 32
 DECIMATION_LINK = 12
 LATENCY_LIMIT_NS = 2.0e6
 RESYNC_LIMIT_NS = 10.0e6
+# with no link running, occasion_ms steps every 112,500 dsp_clk cycles
+FREE_MS_NS = 1.0e6
+STEP_WAIT_NS = 2.0e6
 TOLERANCE = 0.02
 
 # the host module's register map, with each array under its name at its first address
@@ -192,7 +195,13 @@ def load_case(name):
     case.setdefault("allow_ambiguous_timing", False)
     if not isinstance(case["allow_ambiguous_timing"], bool):
         raise CaseError("allow_ambiguous_timing must be true or false")
+    if not isinstance(case.get("links", {}).get("idle", False), bool):
+        raise CaseError("links idle must be true or false")
     return case
+
+
+def links_idle(case):
+    return case.get("links", {}).get("idle", False)
 
 
 def parse_mask(value):
@@ -265,8 +274,9 @@ def generate_streams(case, beams, pairing):
 # command script
 
 class Script:
-    def __init__(self):
+    def __init__(self, idle=False):
         self.lines = []
+        self.idle = idle
         self.port = ScriptPort(self)
 
     def add(self, *words):
@@ -315,7 +325,10 @@ class ScriptTransport(registers.Transport):
             return bytes(registers.FRAME_BYTES)
         if address == REGISTERS["OCCASION_MS"]:
             self.script.mark("epoch")
-            self.script.add("capture_ms")
+            if self.script.idle:
+                self.script.add("capture_step", int(STEP_WAIT_NS))
+            else:
+                self.script.add("capture_ms")
             return bytes(registers.FRAME_BYTES)
         self.script.add("read", f"{address:04x}")
         return self.answers.get(address, 0).to_bytes(registers.FRAME_BYTES, "big")
@@ -386,12 +399,18 @@ def initial_setup(script, case, state, schedule=None):
     schedule = schedule or case["schedule"]
     network_setup(script)
     lane_delays(script, case)
-    script.poll(REGISTERS["STATUS"], 0xF, 0xF, 4e6)
+    if script.idle:
+        # both PLLs locked and neither link locked nor valid
+        script.poll(REGISTERS["STATUS"], 0x3F, 0x30, 4e6)
+    else:
+        script.poll(REGISTERS["STATUS"], 0xF, 0xF, 4e6)
     script.port.read("OCCASION_MS")
     for number, beam in state.shadow_beams.items():
         write_beam(script, case, int(number), beam, unchecked=state.beam_check_expected)
     write_schedule(script, schedule)
-    state.shadow_schedule = dict(schedule)
+    state.shadow_schedule = {k: schedule[k] for k in ("period", "start", "sequence")}
+    if "commit_at" in schedule:
+        at(script, schedule["commit_at"])
     state.request_commit(script, f"setup{len(state.commits)}", case.get("initial_expect", "accepted")
                          if not state.commits else "accepted")
     script.mark("baseline")
@@ -486,7 +505,10 @@ def counters_of(case):
 
 def at(script, point):
     group, ms, offset_us = point
-    script.add("at_marker", group, int(ms), int(round(offset_us * 1e6)))
+    if script.idle:
+        script.add("at_ms", int(ms), int(round(offset_us * 1e6)))
+    else:
+        script.add("at_marker", group, int(ms), int(round(offset_us * 1e6)))
 
 
 @dataclass
@@ -522,9 +544,19 @@ def identity_words(offsets):
     return {"VERSION": IDENTITY_VERSION, "SOURCE": IDENTITY_COMMIT, "IMAGE": (offsets << 8) | IDENTITY_FLAGS}
 
 
+LINK_EVENTS = ("stop", "resume", "dropout", "resync", "flip", "slip")
+
+
 def build_script(case, beams):
     timing = case_timing(case)
-    script = Script()
+    idle = links_idle(case)
+    if idle:
+        # A dsp_clk reset is refused as well, because the time line follows the first capture only.
+        refused = [event["do"] for event in case["events"] if event["do"] in LINK_EVENTS
+                   or event["do"] in ("reset", "reset_sweep") and event["domain"] in (0, 1, DOMAIN_DSP)]
+        if refused or case.get("bringup"):
+            raise CaseError(f"case {case['name']}: {', '.join(refused) or 'bringup'} needs a running link")
+    script = Script(idle)
     state = State(beams, case["events"])
     initial = case.get("initial_expect")
     state.beam_check_expected |= isinstance(initial, dict) and initial.get("check") == "beam"
@@ -536,9 +568,10 @@ def build_script(case, beams):
             sample = LEAD_IN + LINK_MS * event["ms"] + event["sample"]
             extra = event.get("mask", "0008") if event["do"] == "flip" else event.get("bits", 2)
             script.add(event["do"], event["group"], sample, extra)
-    script.add("start", "a", int(timing.start_ns * 1000))
-    script.add("start_after", "b", FIRST_B_MARKER, int(round(timing.skew_ms * 1e9)), LEAD_IN,
-               int(round(timing.ppm["b"] * 1000)))
+    if not idle:
+        script.add("start", "a", int(timing.start_ns * 1000))
+        script.add("start_after", "b", FIRST_B_MARKER, int(round(timing.skew_ms * 1e9)), LEAD_IN,
+                   int(round(timing.ppm["b"] * 1000)))
     if case.get("bringup"):
         bringup_setup(script, case, state)
     else:
@@ -644,7 +677,7 @@ def build_script(case, beams):
             raise CaseError(f"unknown event {kind}")
         script.mark("event_done", number, kind)
 
-    script.add("at_marker", "a", case["ms"], 0)
+    at(script, ("a", case["ms"], 0))
     script.mark("final")
     final = ["LINK_A_ERRORS", "LINK_A_RESYNCS", "LINK_B_ERRORS", "LINK_B_RESYNCS", "REPORTS_SENT", "DROPPED"]
     for name in final + [n for n in counters_of(case) if n not in final] + ["STATUS"]:
@@ -964,7 +997,8 @@ def dsp_restart(script, case, state, event):
     # registers return to their reset values, so the host sets everything up again
     script.poll(REGISTERS["ID"], 0xFFFFFFFF, ID_VALUE, 1e6)
     script.expect(REGISTERS["SCHED_LENGTH"], 0xFFFFFFFF, 0)
-    schedule = dict(case["schedule"], start=event["restart_start"])
+    schedule = {k: case["schedule"][k] for k in ("period", "sequence")}
+    schedule["start"] = event["restart_start"]
     initial_setup(script, case, state, schedule)
 
 
@@ -1080,11 +1114,20 @@ def pattern_overlap(spans, group, start, stop):
 
 
 class Timeline:
-    def __init__(self, log, timing):
+    def __init__(self, log, timing, idle=False):
         self.log = log
         self.quarter = {g: log.periods.get(g, 4 * timing.quarter(g)) / 4.0 for g in "ab"}
+        # with no link running, millisecond 0 starts at the step of occasion_ms that the capture saw
+        self.origin = None
+        if idle:
+            steps = [stamp for stamp, kind, _ in log.lines if kind == "base"]
+            if not steps:
+                raise CaseError("no step of occasion_ms was captured")
+            self.origin = steps[0]
 
     def sample_time(self, group, ms, index):
+        if self.origin is not None:
+            return self.origin + ms * FREE_MS_NS + index * SAMPLE_TICKS * QUARTER_NS
         markers = self.log.markers[group]
         if not markers:
             raise CaseError(f"no marker of link {group} was sent")
@@ -1252,12 +1295,14 @@ def outages_from_log(log, case):
 
 
 def expected_reports(case, log, state, timing, streams, pairing_choice, accepted):
-    timeline = Timeline(log, timing)
+    idle = links_idle(case)
+    timeline = Timeline(log, timing, idle)
     end_time = log.lines[-1][0]
     epochs = epochs_from_log(log, state, timing, pairing_choice)
     outages = outages_from_log(log, case)
     spans = pattern_spans(log)
     margin = 20e3
+    used_after_return = case["checks"].get("used_after_return", False)
     expected = []
     for epoch in epochs:
         occasions = occasions_of_epoch(epoch, accepted, timeline, epoch.stop)
@@ -1289,6 +1334,9 @@ def expected_reports(case, log, state, timing, streams, pairing_choice, accepted
                     # a window is armed, with the streams valid then, after the marker before it
                     armed = timeline.marker(group, ms - 1 - epoch.first_ms[group])
                     windows = {(ms, 4 * group_index + s) for s in range(4)}
+                    if idle:
+                        fixed |= windows
+                        continue
                     for number, outage in enumerate(outages):
                         if outage.group != group:
                             continue
@@ -1301,12 +1349,17 @@ def expected_reports(case, log, state, timing, streams, pairing_choice, accepted
                         # go either way
                         if stop > outage.begin + margin and start < outage.valid - margin:
                             fixed |= windows
+                        elif used_after_return and start > outage.valid + margin:
+                            tolerant = tolerant or retune_time < outage.begin
                         else:
                             maybe.setdefault(number, []).append((start, windows))
                             tolerant = tolerant or retune_time < outage.begin
             if sum(len(v) for v in maybe.values()) > 8:
                 raise CaseError(f"occasion {occasion.number} has too many uncertain windows")
             window_end = max(ends)
+            if idle:
+                # no window is taken, so the controller closes the occasion two milliseconds after its last
+                window_end = timeline.marker("a", occasion.start_ms + beam.repetitions + 1 - epoch.first_ms["a"])
             deadline = window_end + LATENCY_LIMIT_NS
             if window_end > epoch.stop:
                 continue
@@ -1502,6 +1555,41 @@ def compare(result, expected, datagrams, epochs, cut=0):
     for item in missing:
         result.failures.append(f"no report of occasion {item.occasion.number} (start {item.occasion.start_ms})")
     result.reports = len(reports)
+
+
+def check_report_fields(result, datagrams, case):
+    # fields of named reports, checked besides the model comparison
+    wanted = case["checks"].get("reports", [])
+    if not wanted:
+        return
+    decoded = []
+    for datagram in datagrams:
+        if datagram.kind == "report":
+            try:
+                decoded.append(host_datagrams.decode_report(datagram.payload))
+            except host_datagrams.DatagramError:
+                pass
+    for want in wanted:
+        number = want["occasion"]
+        found = [r for r in decoded if r.occasion == number]
+        if not found:
+            result.failures.append(f"report of occasion {number}: not received, so its fields were not checked")
+            continue
+        got = found[0]
+        problems = []
+        if "streams" in want and got.streams != parse_mask(want["streams"]):
+            problems.append(f"streams {got.streams:#04x}, expected {parse_mask(want['streams']):#04x}")
+        if "flags" in want:
+            mask = parse_mask(want.get("flags_mask", "0xFF"))
+            if got.flags & mask != parse_mask(want["flags"]):
+                problems.append(f"flags {got.flags:#04x}, expected {parse_mask(want['flags']):#04x} in bits "
+                                f"{mask:#04x}")
+        if "entries" in want and len(got.entries) != want["entries"]:
+            problems.append(f"{len(got.entries)} entries, expected {want['entries']}")
+        if "noise" in want and list(got.noise) != list(want["noise"]):
+            problems.append(f"noise sums {list(got.noise)}, expected {list(want['noise'])}")
+        result.lines.append(f"  report of occasion {number}: fields {'MISMATCH' if problems else 'ok'}")
+        result.failures += [f"report of occasion {number}: {problem}" for problem in problems]
 
 
 def engine_load(result, log, timeline, case, check):
@@ -2317,6 +2405,7 @@ def evaluate(prepared, code, output, wall):
             result.lines.append(f"  group b paired with link a millisecond {pairing} at the tie")
         if not trial.reports:
             result.failures.append("no report was received")
+        check_report_fields(result, allowed(datagrams, case), case)
         engine_load(result, log, timeline, case, case["checks"].get("engine_load"))
         check_resync(result, log)
         check_sweeps(result, log, case)
@@ -2449,7 +2538,7 @@ def run_case(name, stub=False, tamper=None, folder=None, coverage=False):
     code, output, wall = simulate(prepared, binary, extra=extra)
     mark = time.time()
     result = evaluate(prepared, code, output, {"build": build_time, "simulation": wall})
-    if stub and prepared["case"]["checks"].get("link_words", True):
+    if stub and prepared["case"]["checks"].get("link_words", True) and not links_idle(prepared["case"]):
         check_link_words(result, prepared)
     result.wall["model"] = model_time + time.time() - mark
     result.wall["total"] = time.time() - began

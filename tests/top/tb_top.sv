@@ -320,6 +320,41 @@ module tb_top;
         $fwrite(log_fd, "%0.3f base %0d %0d\n", $realtime, value, index);
     endtask
 
+    // With no link running, occasion_ms is read until it steps, and the new value is the base.
+    // The step is logged halfway between the register samples of the last two reads.
+    realtime step_time = -1.0;
+
+    task automatic capture_step(input longint timeout_ns);
+        logic [31:0] first_value, value;
+        realtime     limit, sampled, last_sampled;
+        limit = $realtime + real'(timeout_ns);
+        sampled = $realtime + 48.0 * spi.half_period;
+        spi.read(ADDR_OCCASION_MS, first_value);
+        value = first_value;
+        while (value == first_value && $realtime < limit) begin
+            last_sampled = sampled;
+            sampled = $realtime + 48.0 * spi.half_period;
+            spi.read(ADDR_OCCASION_MS, value);
+        end
+        if (value == first_value) begin
+            $fwrite(log_fd, "%0.3f error occasion_ms did not step\n", $realtime);
+            failures++;
+        end
+        step_time = (last_sampled + sampled) / 2.0;
+        base = value;
+        $fwrite(log_fd, "%0.3f base %0d 0\n", step_time, value);
+    endtask
+
+    // a time on the free-running millisecond grid of capture_step
+    task automatic wait_ms(input longint ms, input longint offset_ps);
+        realtime target;
+        target = step_time + real'(ms) * 1.0e6 + real'(offset_ps) / 1000.0;
+        if (step_time < 0.0 || target < $realtime)
+            $fwrite(log_fd, "%0.3f late ms %0d %0d\n", $realtime, ms, offset_ps);
+        else
+            #(target - $realtime);
+    endtask
+
     task automatic poll(input logic [14:0] address, input logic [31:0] mask, input logic [31:0] value,
                         input longint timeout_ns);
         logic [31:0] data;
@@ -585,6 +620,14 @@ module tb_top;
                 end
                 "capture_ms":
                     capture_ms();
+                "capture_step": begin
+                    count = $sscanf(line, "%s %d", command, first);
+                    capture_step(first);
+                end
+                "at_ms": begin
+                    count = $sscanf(line, "%s %d %d", command, first, second);
+                    wait_ms(first, second);
+                end
                 "stop", "resume": begin
                     count = $sscanf(line, "%s %s", command, group);
                     link_stop(group, command == "stop");

@@ -325,6 +325,40 @@ def test_receive_check_catches_wrong_reply_field(receive_stub_run):
     assert any("sender protocol address differs" in f for f in result.failures), result.summary()
 
 
+# checks of report fields, on datagrams made here
+
+def report_datagram(streams, flags, occasion=0):
+    payload = harness.report.encode(harness.report.Report(occasion=occasion, start_ms=3, beam=0, repetitions=1,
+                                                          streams=streams, flags=flags, noise=(0, 0), offsets=21,
+                                                          step=2))
+    return harness.Datagram(1.0e6, 0, payload, "report", [])
+
+
+def test_report_field_check_catches_claimed_streams():
+    case = {"checks": {"reports": [{"occasion": 0, "streams": "0x00", "flags": "0x03", "entries": 0,
+                                    "noise": [0, 0]}]}}
+    result = harness.Result("fields")
+    harness.check_report_fields(result, [report_datagram(0x00, 0x03)], case)
+    assert not result.failures, result.summary()
+    result = harness.Result("fields")
+    harness.check_report_fields(result, [report_datagram(0xFF, 0x01)], case)
+    assert result.failures == ["report of occasion 0: streams 0xff, expected 0x00",
+                               "report of occasion 0: flags 0x01, expected 0x03 in bits 0xff"], result.summary()
+    result = harness.Result("fields")
+    harness.check_report_fields(result, [report_datagram(0x00, 0x03, occasion=1)], case)
+    assert any("not received" in f for f in result.failures), result.summary()
+
+
+def test_report_field_check_masks_flags():
+    case = {"checks": {"reports": [{"occasion": 0, "streams": "0xFF", "flags": "0x00", "flags_mask": "0x02"}]}}
+    result = harness.Result("fields")
+    harness.check_report_fields(result, [report_datagram(0xFF, 0x04)], case)
+    assert not result.failures, result.summary()
+    result = harness.Result("fields")
+    harness.check_report_fields(result, [report_datagram(0x0F, 0x02)], case)
+    assert len(result.failures) == 2, result.summary()
+
+
 # checks of the board parts, on logs written here
 
 def log_of(tmp_path, text):

@@ -83,6 +83,17 @@ module prach_top #(
     reg       eth_cut = 1'b0;
     wire      a_valid, b_valid;
 
+    // occasion_ms runs free until link A's first marker
+    reg [31:0] free_ms = 32'd0;
+    reg [16:0] free_cycles = 17'd0;
+
+    always @(posedge dsp_clk)
+        if (free_cycles == 17'd112499) begin
+            free_cycles <= 17'd0;
+            free_ms     <= free_ms + 32'd1;
+        end else
+            free_cycles <= free_cycles + 17'd1;
+
     // lane check
     reg [1:0]  check_start = 2'b00;
     reg [15:0] check_length = 16'd0;
@@ -182,7 +193,7 @@ module prach_top #(
                 15'h0228: register_read = b_check_counts;
                 15'h0310: register_read = 32'd0;
                 15'h0311: register_read = {mdio_data, 14'd0, mdio_refused, mdio_busy};
-                15'h0006: register_read = a_markers;
+                15'h0006: register_read = a_markers != 32'd0 ? a_markers : free_ms;
                 15'h0014: register_read = commit_status;
                 15'h0220: register_read = {a_marker_errors, a_bad};
                 15'h0221: register_read = a_resyncs;
