@@ -71,7 +71,7 @@ module occasion_numbering (
             step_mark   <= 1'b0;
             apply_mark  <= 1'b0;
         end else begin
-            late_half   <= (phase >= HALF_MS);
+            late_half   <= !apply_mark && !free_step && (phase >= HALF_MS);
             phase_end   <= !apply_mark && !free_step && (phase >= MS_CYCLES - 17'd2);
             step_mark   <= ref_mark;
             apply_mark  <= step_mark;
