@@ -7,7 +7,6 @@ module occasion_ctrl #(
 
     input  wire [1:0]    ms_marker,
     input  wire [1:0]    group_locked,
-    input  wire [7:0]    stream_valid,
 
     input  wire [10:0]   sched_period,
     input  wire [31:0]   sched_start,
@@ -55,7 +54,6 @@ module occasion_ctrl #(
     output reg  [23:0]   arm_delay,
     output reg  [3:0]    arm_record,
     output reg  [1:0]    arm_last,
-    output reg  [7:0]    arm_stream_valid,
     output reg  [1:0]    retire_valid,
     output reg  [3:0]    retire_record,
     output reg  [1:0]    retire_last,
@@ -392,6 +390,7 @@ module occasion_ctrl #(
     reg          grp_tick;
     reg          grp_catch;
     reg          grp_stale;
+    reg          grp_back;
     reg  [31:0]  grp_next_ms;
     reg  [2:0]   scan_r;
     reg  [3:0]   scan_missed;
@@ -488,6 +487,8 @@ module occasion_ctrl #(
     reg          found_ahead_low;
     reg          found_hit;
     reg          found_last;
+    reg          found_hit_back;
+    reg          found_last_back;
     reg  [3:0]   found_row;
     reg  [3:0]   found_column;
     wire         found_due    = found_open && found_zero && (found_low == found_late);
@@ -516,6 +517,14 @@ module occasion_ctrl #(
 
     wire [31:0]  grp_now_ms = numbered[grp] ? group_ms[grp*32 +: 32] : occasion_ms;
     wire [31:0]  grp_issued = issued_ms[grp*32 +: 32];
+
+    // An unnumbered group passes occasion_ms, not the scanned ms after it,
+    // because its first marker after lock can still follow the reference
+    // marker, be numbered occasion_ms and need the arm for the next ms. Its
+    // lead counts from occasion_ms - 1, the borrow entering as the carry.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0]   lead_sum   = {grp_now_ms[7:0], 1'b1} + {~grp_issued[7:0], numbered[grp]};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // group numbers and issued windows stay within a few ms of each other, so
     // eight bits of their difference are enough
@@ -650,6 +659,7 @@ module occasion_ctrl #(
             grp_tick         <= 1'b0;
             grp_catch        <= 1'b0;
             grp_stale        <= 1'b0;
+            grp_back         <= 1'b0;
             scan_r           <= 3'd0;
             scan_step        <= 1'b0;
             scan_missed      <= 4'd0;
@@ -887,6 +897,7 @@ module occasion_ctrl #(
                     grp_issue   <= prep_numbered;
                     grp_arm     <= pending_marker[grp] && !prep_gap;
                     grp_tick    <= pending_tick[grp] && !prep_numbered && !prep_gap;
+                    grp_back    <= !prep_numbered && !prep_gap;
                     if (!prep_gap) begin
                         pending_marker[grp] <= 1'b0;
                         pending_tick[grp]   <= 1'b0;
@@ -919,10 +930,10 @@ module occasion_ctrl #(
                                 newest_id    <= found_id;
                             end
                         end
-                        if (found_hit) begin
+                        if (grp_back ? found_hit_back : found_hit) begin
                             hit      <= 1'b1;
                             hit_id   <= found_id;
-                            hit_last <= found_last;
+                            hit_last <= grp_back ? found_last_back : found_last;
                         end
                     end
                     if (scan_r == 3'd6)
@@ -1098,6 +1109,10 @@ module occasion_ctrl #(
         found_ahead_low <= !scan_win[31] && scan_win[0];
         found_hit       <= rec_valid[scan_id] && (scan_win[31:5] == 27'd0) && (scan_win[4:0] < scan_reps);
         found_last      <= scan_win[4:0] == scan_reps - 5'd1;
+        // the same for the ms before, which an unnumbered group passes
+        found_hit_back  <= rec_valid[scan_id] && (scan_win[31:5] == 27'd0) && (scan_win[4:0] != 5'd0) &&
+                           (scan_win[4:0] <= scan_reps);
+        found_last_back <= scan_win[4:0] == scan_reps;
         found_row       <= filled_before[scan_id*4 +: 4];
         found_column    <= {filled_before[{2'd3, scan_id}], filled_before[{2'd2, scan_id}],
                             filled_before[{2'd1, scan_id}], filled_before[{2'd0, scan_id}]};
@@ -1162,7 +1177,7 @@ module occasion_ctrl #(
             end
 
             SQ_PREP: begin
-                prep_lead        <= grp_now_ms[7:0] - grp_issued[7:0];
+                prep_lead        <= lead_sum[8:1];
                 prep_now_next    <= grp_now_ms + 32'd1;
                 prep_issued_next <= grp_issued + 32'd1;
                 prep_seq         <= cur_seq[grp*8 +: 8];
@@ -1183,12 +1198,11 @@ module occasion_ctrl #(
                             arm_delay[dg*12 +: 12]      <= delay_r[hit_id];
                             arm_record[dg*2 +: 2]       <= hit_id;
                             arm_last[dg]                <= hit && hit_last;
-                            arm_stream_valid[dg*4 +: 4] <= stream_valid[dg*4 +: 4];
                         end
                         retire_record[dg*2 +: 2] <= hit_id;
                         retire_last[dg]          <= hit_last;
                         if ((grp_arm || grp_catch || grp_tick) && !grp_stale)
-                            issued_ms[dg*32 +: 32] <= grp_next_ms;
+                            issued_ms[dg*32 +: 32] <= grp_next_ms - {31'd0, grp_back};
                     end
                 end
             end

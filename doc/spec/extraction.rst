@@ -30,13 +30,13 @@ marker and counts up by one on every later stream-0 entry, wrapping after
 entry raises ``ms_marker[g]`` for one cycle.
 
 The occasion timing presents the arm of the next millisecond (``arm_valid``,
-``arm_delay``, ``arm_record``, ``arm_last``, ``arm_stream_valid``) before
-that millisecond's marker, and the window rings take it when they read the
-marker. The window starts on the stream-0 entry with ``n = delay``. When the
-window ends, every stream of the group reports a finished window with the
-record, the last-repetition flag and a valid flag. A stream's window is valid
-when its bit of ``arm_stream_valid`` is set and ``group_valid[g]`` stayed high
-from the start to the end of the window.
+``arm_delay``, ``arm_record``, ``arm_last``) before that millisecond's marker,
+and the window rings take it, with the stream mask ``arm_stream_valid``, when
+they read the marker. The design holds the mask high. The window starts on
+the stream-0 entry with ``n = delay``. When the window ends, every stream of
+the group reports a finished window with the record, the last-repetition flag
+and a valid flag. A stream's window is valid when its bit of the mask is set
+and ``group_valid[g]`` stayed high from the start to the end of the window.
 
 Every arm taken at a marker and every retired window give exactly one
 finished window per stream, so that an occasion always ends. The following

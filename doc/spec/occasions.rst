@@ -137,13 +137,17 @@ Windows
 
 After the marker of its millisecond ``m``, each locked group is given the arm
 for millisecond ``m + 1``: whether a window starts in it, its delay, the
-record, whether it is the last window of the occasion and the streams of the
-group that are valid at that time. The arm is set within 100 cycles of the
-marker (65 measured with a fill at the same marker) and holds until the same
-point after the next marker. When the horizon jumps and two occasions are
-filled at one marker, the second fill waits for the inverses of the first and
-the arm comes within 1,000 cycles. A group that loses lock has its arm
-cleared at once.
+record and whether it is the last window of the occasion. The arm is set
+within 100 cycles of the marker (65 measured with a fill at the same marker)
+and holds until the same point after the next marker. When the horizon jumps
+and two occasions are filled at one marker, the second fill waits for the
+inverses of the first and the arm comes within 1,000 cycles. A group that
+loses lock has its arm cleared at once.
+
+The arm carries no stream validity. The window ring starts a window only
+while ``group_valid[g]`` is high, and reports the four streams of the window
+valid when ``group_valid[g]`` stays high from the marker that takes the arm to
+the end of the window.
 
 Retired windows
 ~~~~~~~~~~~~~~~
@@ -156,12 +160,20 @@ controller strobes ``retire_valid[g]`` with ``retire_record`` and
 streams as invalid.
 
 The controller keeps for each group the newest millisecond it has passed,
-that is armed, retired or left out. A locked group passes a millisecond when
-it is armed after a marker. An unnumbered group is given no arm, and at
-every step of ``occasion_ms`` it passes millisecond ``occasion_ms + 1``.
-A group is given no arm for a millisecond it has already passed, so after
-relock it takes only arms for later milliseconds. A millisecond that the
-group's number skips is passed before the next arm is given.
+that is armed, retired or left out. A locked group passes millisecond
+``m + 1`` when it is armed after its marker of ``m``. An unnumbered group is
+given no arm, and at every step of ``occasion_ms`` to ``m`` it passes
+millisecond ``m``, whose arm it can no longer take. A millisecond that a
+group has not passed before the one it passes next, such as one that its
+number skips, is passed first, on its own. A group is given no arm for a
+millisecond it has already passed.
+
+The first marker of a group after relock is numbered ``n``, which is
+``occasion_ms`` or ``occasion_ms + 1``. The group has passed no millisecond
+after ``n`` by then, because an unnumbered group passes none after
+``occasion_ms``. It passes the milliseconds up to ``n`` that are left and is
+armed for ``n + 1``, whether its marker comes before or after the marker of
+the reference group.
 
 A window is retired only when a group has taken a window of the same
 occasion. Until then no data of the occasion has reached the engines, so the
@@ -171,8 +183,8 @@ from the pass that sets it until the marker that takes it.
 ========================================  ====================================
 Event                                     Window retired
 ========================================  ====================================
-an unnumbered group passes a millisecond  that window, if the occasion has a
-                                          taken window
+a group passes a millisecond without an   that window, if the occasion has a
+arm                                       taken window
 a group loses lock holding an arm         the window of that arm, if the
                                           occasion has a taken window
 the first window of an occasion is taken  the other group's window of the same
@@ -244,12 +256,10 @@ Signal                   Width      Dir   Meaning
 ``ms_marker``            2          in    strobe, first sample of a group's
                                           millisecond, from the window rings
 ``group_locked``         2          in    group framing locked
-``stream_valid``         8          in    streams valid, four per group
 ``arm_valid``            2          out   a window starts in the next ms
 ``arm_delay``            2 x 12     out   its delay
 ``arm_record``           2 x 2      out   its record
 ``arm_last``             2          out   last window of the occasion
-``arm_stream_valid``     2 x 4      out   valid streams of the group
 ``retire_valid``         2          out   strobe, window below retired
 ``retire_record``        2 x 2      out   its record
 ``retire_last``          2          out   last window of the occasion

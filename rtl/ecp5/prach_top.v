@@ -516,7 +516,6 @@ module prach_top #(
     wire [23:0]  arm_delay;
     wire [3:0]   arm_record;
     wire [1:0]   arm_last;
-    wire [7:0]   arm_stream_valid;
     wire [1:0]   retire_valid;
     wire [3:0]   retire_record;
     wire [1:0]   retire_last;
@@ -529,7 +528,6 @@ module prach_top #(
         .rst               (dsp_rst[DSP_OCCASIONS]),
         .ms_marker         (ms_marker),
         .group_locked      (group_locked),
-        .stream_valid      ({{4{group_valid[1]}}, {4{group_valid[0]}}}),
         .sched_period      (sched_period),
         .sched_start       (sched_start),
         .sched_length      (sched_length),
@@ -572,7 +570,6 @@ module prach_top #(
         .arm_delay         (arm_delay),
         .arm_record        (arm_record),
         .arm_last          (arm_last),
-        .arm_stream_valid  (arm_stream_valid),
         .retire_valid      (retire_valid),
         .retire_record     (retire_record),
         .retire_last       (retire_last),
@@ -616,7 +613,8 @@ module prach_top #(
         .arm_delay        (arm_delay),
         .arm_record       (arm_record),
         .arm_last         (arm_last),
-        .arm_stream_valid (arm_stream_valid),
+        // every stream of an armed group, which group_valid then judges
+        .arm_stream_valid (8'hff),
         .retire_valid     (retire_valid),
         .retire_record    (retire_record),
         .retire_last      (retire_last),

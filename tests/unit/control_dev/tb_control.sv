@@ -58,7 +58,6 @@ module tb_control;
     reg         readout_busy   = 1'b0;
     reg  [1:0]  ms_marker      = 2'b00;
     reg  [1:0]  group_locked   = 2'b00;
-    reg  [7:0]  stream_valid   = 8'hff;
     reg         rec_free       = 1'b0;
     reg  [1:0]  rec_free_id    = 2'd0;
     reg  [1:0]  retune_ack     = 2'b00;
@@ -110,7 +109,6 @@ module tb_control;
     wire [23:0]  arm_delay;
     wire [3:0]   arm_record;
     wire [1:0]   arm_last;
-    wire [7:0]   arm_stream_valid;
     wire [1:0]   retune_req;
     wire [63:0]  retune_freq;
     wire [63:0]  retune_drift;
@@ -139,7 +137,7 @@ module tb_control;
         .board_ip (board_ip), .host_ip (host_ip), .report_port (report_port), .readout_port (readout_port),
         .readout_first (readout_first), .readout_count (readout_count), .readout_mask (readout_mask),
         .capture_freeze (capture_freeze), .readout_req (readout_req), .readout_busy (readout_busy),
-        .ms_marker (ms_marker), .group_locked (group_locked), .stream_valid (stream_valid),
+        .ms_marker (ms_marker), .group_locked (group_locked),
         .occasion_ms (occasion_ms), .occasion_dropped (occasion_dropped),
         .rec_valid (rec_valid), .rec_fill (rec_fill), .rec_fill_id (rec_fill_id),
         .rec_free (rec_free), .rec_free_id (rec_free_id),
@@ -150,7 +148,6 @@ module tb_control;
         .report_start_ms (report_start_ms), .report_beam (report_beam),
         .report_repetitions (report_repetitions), .report_threshold (report_threshold),
         .arm_valid (arm_valid), .arm_delay (arm_delay), .arm_record (arm_record), .arm_last (arm_last),
-        .arm_stream_valid (arm_stream_valid),
         .retune_req (retune_req), .retune_freq (retune_freq), .retune_drift (retune_drift),
         .retune_n_apply (retune_n_apply), .retune_ack (retune_ack),
         .replay_req (replay_req), .replay_valid (replay_valid), .replay_freq (replay_freq),
@@ -340,6 +337,31 @@ module tb_control;
     reg [3:0]    arm_capture_rec;
     reg [1:0]    arm_capture_last;
     reg [1:0]    arm_capture_numbered;
+
+    // windows of each fill per group, taken by the ring at a marker or retired
+    integer      taken   [0:1][0:1023];
+    integer      retired [0:1][0:1023];
+
+    initial begin : clear_windows
+        integer g;
+        integer f;
+        for (g = 0; g < 2; g = g + 1)
+            for (f = 0; f < 1024; f = f + 1) begin
+                taken[g][f]   = 0;
+                retired[g][f] = 0;
+            end
+    end
+
+    always @(posedge clk) begin : window_monitor
+        integer g;
+        for (g = 0; g < 2; g = g + 1) begin
+            if (ms_marker[g] && arm_valid[g])
+                taken[g][record_fill[arm_record[g*2 +: 2]]] = taken[g][record_fill[arm_record[g*2 +: 2]]] + 1;
+            if (dut.occasions.retire_valid[g])
+                retired[g][record_fill[dut.occasions.retire_record[g*2 +: 2]]] =
+                    retired[g][record_fill[dut.occasions.retire_record[g*2 +: 2]]] + 1;
+        end
+    end
 
     // report model: a record is freed a fixed time after its last window ends
     integer free_at   [0:3];
@@ -712,6 +734,7 @@ module tb_control;
             "settling":    test_settling;
             "transition":  test_transition;
             "relock":      test_relock;
+            "relock_phase": test_relock_phase;
             "records":     test_records;
             "record_rule": test_record_rule;
             "retune":      test_retune;

@@ -650,6 +650,123 @@
             else
                 expect_equal("group A number after relock", arm_log_ms[a], b_before + 1);
             check_arms(0);
+            check_windows(occasion_ms - 1);
+            check_read("DROPPED", 15'h0015, 32'd0);
+        end
+    endtask
+
+    // every occasion that has ended got each window of both groups once, taken or retired,
+    // unless no window of it was taken and it was closed
+    task automatic check_windows(input [31:0] before_ms);
+        integer f;
+        integer g;
+        begin
+            for (f = 0; f < fills; f = f + 1) begin
+                if (fill_start[f] + fill_reps[f] <= before_ms) begin
+                    for (g = 0; g < 2; g = g + 1) begin
+                        checks = checks + 1;
+                        if (taken[0][f] + taken[1][f] == 0 && retired[g][f] != 0) begin
+                            $display("ERROR group %0d occasion %0d: %0d windows retired, none taken", g, fill_q[f],
+                                     retired[g][f]);
+                            errors = errors + 1;
+                        end else if (taken[0][f] + taken[1][f] != 0 && taken[g][f] + retired[g][f] != fill_reps[f]) begin
+                            $display("ERROR group %0d occasion %0d: %0d windows taken and %0d retired, %0d expected",
+                                     g, fill_q[f], taken[g][f], retired[g][f], fill_reps[f]);
+                            errors = errors + 1;
+                        end
+                    end
+                end
+            end
+        end
+    endtask
+
+    // A group returns with its first marker `offset` cycles after a marker of the other group,
+    // or before it when negative. Its number is then that of the other's nearest marker, and it
+    // takes every window of the milliseconds after it.
+    task automatic relock(input integer g, input integer offset);
+        integer    a;
+        integer    first;
+        integer    f;
+        integer    near;
+        integer    after;
+        reg [31:0] last_ms;
+        begin
+            @(posedge ms_marker[g]);
+            wait_cycles(MS_CYCLES / 3);
+            stop_group(g);
+            wait_ms(3);
+            @(posedge ms_marker[1 - g]);
+            @(negedge clk);
+            first = arms;
+            marker_count[g] = MS_CYCLES + offset - 1;
+            marker_run[g]   = 1'b1;
+
+            // framing locks a few cycles before its marker reaches the controller
+            wait_cycles(MS_CYCLES + offset - 8);
+            group_locked[g] = 1'b1;
+            wait_ms(7);
+
+            for (a = first; a < arms && arm_log_group[a] != g[0]; a = a + 1)
+                ;
+            checks = checks + 1;
+            if (a >= arms) begin
+                fail("group never relocked");
+            end else begin
+                near = -1;
+                for (f = first; f < arms; f = f + 1)
+                    if (arm_log_group[f] != g[0] && arm_log_cycle[f] - arm_log_cycle[a] < MS_CYCLES / 2 &&
+                        arm_log_cycle[a] - arm_log_cycle[f] < MS_CYCLES / 2)
+                        near = f;
+                checks = checks + 1;
+                if (near < 0) begin
+                    fail("no marker of the other group near the first marker");
+                end else begin
+                    expect_equal("first marker after the other's", arm_log_cycle[a] - arm_log_cycle[near], offset);
+                    expect_equal("number after relock", arm_log_ms[a], arm_log_ms[near]);
+                end
+                for (f = 0; f < fills; f = f + 1) begin
+                    last_ms = fill_start[f] + fill_reps[f] - 1;
+                    if (last_ms > arm_log_ms[a] && last_ms + 1 < occasion_ms) begin
+                        after = (fill_start[f] > arm_log_ms[a]) ? fill_reps[f] : last_ms - arm_log_ms[a];
+                        $display("t=%0d group %0d offset %0d relocked at ms %0d, occasion %0d at ms %0d: %0d taken, %0d retired",
+                                 cycle, g, offset, arm_log_ms[a], fill_q[f], fill_start[f], taken[g][f], retired[g][f]);
+                        expect_equal("windows taken after the return", taken[g][f], after);
+                    end
+                end
+            end
+        end
+    endtask
+
+    task automatic test_relock_phase;
+        reg [31:0] now;
+        reg [31:0] status;
+        begin
+            start_groups(22500);
+            simple_beam(0, 300, 2);
+            spi_read(15'h0006, now);
+            set_schedule(2, now + 5, 1);
+            set_sequence(0, 0);
+            commit(status);
+            expect_status("commit", status, 0, 0, 0);
+            wait_ms(6);
+
+            // B 0.2 ms behind A, a cycle ahead of it, close behind it and far either side
+            relock(1, 22500);
+            relock(1, -1);
+            relock(1, 1);
+            relock(1, 3);
+            relock(1, 4);
+            relock(1, 5);
+            relock(1, 8);
+            relock(1, 40000);
+            relock(1, -40000);
+
+            // the reference group returns behind B and ahead of it
+            relock(0, 22500);
+            relock(0, -22500);
+
+            check_arms(0);
+            check_windows(occasion_ms - 1);
             check_read("DROPPED", 15'h0015, 32'd0);
         end
     endtask
@@ -720,6 +837,7 @@
                 fail("occasion_ms did not run free");
             spi_read(15'h0015, status);
             expect_equal("no drops without links", status, dropped);
+            check_windows(occasion_ms - 1);
         end
     endtask
 
