@@ -197,12 +197,12 @@ each report with ``prach.frontend.frontend_fixed`` and
   to fail at the later one.
 * A group fault (clock stop, dropout, slip, link reset) lasts until the poll
   of ``STATUS`` sees the group valid again. Windows that overlap the fault are
-  invalid. A window that starts after the return but was armed before it (at
-  the group's marker before the window) may go either way, because the
-  occasion timing arms windows with the streams valid at the arm point while
-  the clock section uses every window that starts after the return. A case
-  that sets ``used_after_return`` in its checks holds the clock section's
-  rule instead, and such a window must be used. Windows within 20 us of
+  invalid. A window that starts after the return may go either way, because
+  the harness does not follow the marker at which the group locks again, and
+  a window in that millisecond is not used (specification, Clocks and
+  resets). A case that sets ``used_after_return`` in its checks has no window
+  in that millisecond, and every window that starts after the return must be
+  used. Windows within 20 us of
   either edge may also go either way. Each uncertain stretch turns valid at
   most once, and every such choice is computed.
 * A ``dsp_clk`` reset ends an epoch. Reports of occasions that were still

@@ -48,7 +48,13 @@ module link_rx #(
 
   // The link reset is the synchronizer's last flop in general routing, so its
   // release to the receiver and the front end is timed.
-  reset_sync link_reset_sync (.clk(link_clk), .arst(link_reset), .rst(link_rst));
+  // The release runs on a primary clock network. In general routing the
+  // resets of the whole design did not route on the full device.
+  wire link_rst_local;
+
+  reset_sync link_reset_sync (.clk(link_clk), .arst(link_reset), .rst(link_rst_local));
+
+  DCCA link_reset_global (.CLKI(link_rst_local), .CE(1'b1), .CLKO(link_rst));
 
   // The toggle has no reset, so the DSP side sees the clock while the
   // link domain is held in reset.

@@ -10,27 +10,23 @@ module reset_tree #(
 
   reset_sync synchronizer (.clk(clk), .arst(arst), .rst(root));
 
-  // One flop per branch, each placed by its own loads, so that every release
-  // is a timed net of a few hundred loads in general routing. keep stops
-  // synthesis from merging the branches back into one net.
-  genvar b;
-  generate
-    for (b = 0; b < BRANCHES; b = b + 1) begin : branch
-      // each branch is taken synchronously by its unit and also clears the
-      // crossing FIFOs and handshakes asynchronously
-      /* verilator lint_off SYNCASYNCNET */
-      reg copy;
-      /* verilator lint_on SYNCASYNCNET */
+  // One release flop drives a primary clock network that reaches every unit
+  // of the domain. In general routing, one flop per unit, the resets of the
+  // whole design did not route on the full device.
+  /* verilator lint_off SYNCASYNCNET */
+  reg release_flop;
+  /* verilator lint_on SYNCASYNCNET */
 
-      (* keep *)
-      always @(posedge clk or posedge arst)
-        if (arst)
-          copy <= 1'b1;
-        else
-          copy <= root;
+  always @(posedge clk or posedge arst)
+    if (arst)
+      release_flop <= 1'b1;
+    else
+      release_flop <= root;
 
-      assign rst[b] = copy;
-    end
-  endgenerate
+  wire network;
+
+  DCCA primary (.CLKI(release_flop), .CE(1'b1), .CLKO(network));
+
+  assign rst = {BRANCHES{network}};
 
 endmodule

@@ -33,12 +33,14 @@ counter, the lock of the PLL that makes the clock, and a bit of the reset
 control register. A host reset bit is a pulse of 16 ``dsp_clk`` cycles made
 by logic outside every reset but the power-on one.
 
-Every reset is carried in general routing, so that its release to each
-register is a timed path. The ``dsp_clk`` and ``eth_tx_clk`` resets leave
-their synchronizer through one more flop per unit (``reset_tree``), which
-asserts with the source and releases a cycle after the synchronizer. Every
-unit of the domain therefore leaves reset in the same cycle, three cycles
-after the source is released. The table gives the branches.
+The ``dsp_clk`` and ``eth_tx_clk`` resets leave their synchronizer through
+one more flop (``reset_tree``), which asserts with the source and releases a
+cycle after the synchronizer, three cycles after the source is released.
+That flop and the synchronizer of each link reset drive a primary clock
+network through a DCCA, so every unit of a domain leaves reset in the same
+cycle. The ``sdram_clk``, ``eth_rx_clk`` and control resets are carried in
+general routing. The units still take the DSP and transmit resets as one
+input each, in the branches below.
 
 ===============  =========  ====================================================
 Domain           Branches   Units, one branch each
@@ -51,12 +53,13 @@ Domain           Branches   Units, one branch each
                             counters, MDIO master, capture, flash bridge
 ``eth_tx_clk``   2          MAC transmit with RGMII transmit and the ARP reply
                             handshake, readout transmit of the capture path
-link A, link B   1 each     the synchronizer's last flop drives the receiver,
-                            the front end and the link side of the handshakes
+link A, link B   1 each     the receiver, the front end and the link side of
+                            the handshakes
 ===============  =========  ====================================================
 
-No net other than a clock is carried on a primary clock network, which
-``make globals`` checks on the routed design.
+nextpnr gives a net on a primary clock network no delay, so the release of
+these four resets is not timed. ``make globals`` and ``make resets`` report
+them on the routed design.
 
 ==============  ==============================================================
 Domain reset    Effect on the other domains

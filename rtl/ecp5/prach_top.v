@@ -115,8 +115,8 @@ module prach_top #(
 
     reset_sync control_reset (.clk(dsp_clk), .arst(por | ~dsp_locked), .rst(control_rst));
 
-    // The DSP and transmit resets are distributed by a flop per unit in general
-    // routing, not on a primary clock network, so that every release is timed.
+    // The DSP and transmit resets reach their units over primary clock networks,
+    // one branch per unit.
     reset_tree #(.BRANCHES(20)) dsp_reset (
         .clk  (dsp_clk),
         .arst (por | ~dsp_locked | domain_reset[5]),

@@ -1344,9 +1344,9 @@ def expected_reports(case, log, state, timing, streams, pairing_choice, accepted
                             if armed > outage.valid and retune_time < outage.begin:
                                 tolerant = True
                             continue
-                        # the specification arms a window at the marker before it (occasions) but also
-                        # uses every window that starts after the return (clocks), so such a window may
-                        # go either way
+                        # a window in the millisecond of the relock marker is not used, and that
+                        # marker is not followed here, so a later window may go either way unless
+                        # the case rules it out
                         if stop > outage.begin + margin and start < outage.valid - margin:
                             fixed |= windows
                         elif used_after_return and start > outage.valid + margin:
