@@ -33,8 +33,10 @@ def run_seed(args, seed):
                "--log", os.path.join(out, "nextpnr.log")]
     if args.timing_ripup:
         command.append("--tmg-ripup")
-    if args.pre_place:
-        command += ["--pre-place", args.pre_place]
+    for script in args.pre_place:
+        command += ["--pre-place", script]
+    for script in args.pre_route:
+        command += ["--pre-route", script]
     if args.allow_fail:
         command.append("--timing-allow-fail")
     with open(os.path.join(out, "command.txt"), "w") as f:
@@ -204,7 +206,8 @@ def main():
     parser.add_argument("--router", default="router2")
     parser.add_argument("--timing-ripup", action=argparse.BooleanOptionalAction, default=True,
                         help="let router2 rip up and reroute critical nets")
-    parser.add_argument("--pre-place")
+    parser.add_argument("--pre-place", action="append", default=[])
+    parser.add_argument("--pre-route", action="append", default=[])
     parser.add_argument("--allow-fail", action="store_true")
     parser.add_argument("--time-limit", type=float, metavar="MINUTES",
                         help="stop a seed that runs longer, which then counts as not met")
