@@ -17,9 +17,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from routed_endpoints import Analysis, Disagreement, analyse  # noqa: E402
 
 # the flops that release a domain's logic: reset tree branches, reset synchronizer outputs
-# and their copies from flow/reset_fanout.py
-RESET_NET = re.compile(r"^(?:(?:dsp_rst|eth_tx_rst|eth_rx_rst|sdram_rst|sdram_cold|control_rst|link_rst)(?:\[\d+\])?"
-                       r"|group\[\d\]\.receiver\.link_rst)(?:\$fanout\d+)?$")
+RESET_NET = re.compile(r"^(?:dsp_rst|eth_tx_rst|eth_rx_rst|sdram_rst|sdram_cold|control_rst|link_rst)(?:\[\d+\])?$"
+                       r"|^group\[\d\]\.receiver\.link_rst$")
 CLOCK_NAMES = {"dsp_clk": "dsp_clk", "eth_tx_clk": "eth_tx_clk", "eth_rx_clk": "eth_rx_clk",
                "sdram_clk": "sdram_clk", "link_clk[0]": "link_a_clk", "link_clk[1]": "link_b_clk"}
 
