@@ -406,15 +406,17 @@ runs did not cover.
        insertion delay is paid once by a reset read as data, so the release
        to 554 to 9,064 pins was timed by no analysis.
      - high
-     - Each reset leaves its synchronizer through one flop per unit in
-       general routing (``reset_tree``), data path registers leave the
-       reset, and the routed design is checked for non-clock nets on
-       primary networks and for the worst release of every domain.
+     - None in the image. Four arrangements in general routing (one flop
+       per unit, copies per 48 loads, and two that keep the release nets
+       from the placer) did not route on the full device, so the resets are
+       on primary networks again. The routed design is checked for
+       non-clock nets on primary networks and for the worst release of
+       every domain.
      - ``tests/test_check_globals.py``, ``tests/test_reset_paths.py`` and
        ``make globals`` and ``make resets`` on the routed design, both seen
-       failing on release 1.3 (``runs/2026-12-24-reset-release/``). The
-       whole device with the reset tree has not yet routed to a legal
-       state (``runs/2026-12-24-closure/``), so this row is open.
+       failing on release 1.3 (``runs/2026-12-24-reset-release/``), and the
+       runs of ``runs/2026-12-24-closure/`` and
+       ``runs/2026-12-25-reset-routing/``. This row is open.
    * - 35
      - The identity ROM, bound below row 22, was a second fixed cell on the
        register bus. It drew the register read path, the flash bridge and
@@ -480,3 +482,46 @@ runs did not cover.
        ``runs/2026-12-24-control-resets.md``. At 23 offsets the control files
        before these changes route better in the first 40 router iterations
        on two seeds and diverge later as well (``runs/2026-12-24-closure/``).
+   * - 41
+     - A group returning after a clock loss was armed for its first
+       millisecond with the streams valid at the arm, before it had settled,
+       so the first window after every relock was reported invalid. A group
+       whose first marker followed the reference group's marker had passed
+       the next millisecond before it was numbered and lost that window too.
+     - high
+     - The ring judges a window's streams by the group's validity while the
+       window runs, and an unnumbered group passes ``occasion_ms`` instead
+       of the millisecond after it, so it is armed for the millisecond after
+       its first marker.
+     - Top-level cases ``w_relock_ahead`` and ``w_relock_behind`` (both
+       failing before the fix), the ``relock_phase`` scenario of the control
+       bench.
+   * - 42
+     - A first marker that came exactly four ``dsp_clk`` cycles after a step
+       of ``occasion_ms`` read the half-millisecond phase of the step before
+       and was numbered one too high, so the group ran a millisecond off the
+       other until it lost lock again.
+     - medium
+     - The half-phase flag clears with the phase at the step.
+     - ``relock_phase`` scenario of the control bench (offset of four
+       cycles), failing before the fix.
+   * - 43
+     - The report of an occasion closed with no link up carried streams
+       ``0xFF`` and flag bit 1 clear, so a host reading byte 18 took an empty
+       report for a full one.
+     - medium
+     - A no-data report carries streams 0 and flag bit 1.
+     - Top-level case ``x_no_link`` and the closed case of
+       ``tests/unit/test_search.py``, both failing before the fix.
+   * - 44
+     - The transmit and readout strobes into the report path's output
+       stage and the readout FIFOs were masked with their domain reset,
+       which asserts between clock edges, while those registers are outside
+       that reset. A skewed assertion could take one word of two and leave
+       every later report frame two words off.
+     - high
+     - Those strobes come from flops that the reset clears at an edge, or
+       are masked by a copy of the reset taken at an edge, and data
+       registers no longer take a reset through their enables.
+     - ``make reset-strobes`` (32 findings before the fix, 0 after), the
+       transmit and capture benches that assert the reset between edges.

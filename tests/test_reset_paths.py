@@ -23,7 +23,7 @@ def routed(name, global_reset):
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     netlist = folder / "resets.json"
-    script = (f"read_verilog {CASES / 'resets.v'} {ROOT / 'rtl/reset_tree.v'} {ROOT / 'rtl/reset_sync.v'}; "
+    script = (f"read_verilog {CASES / 'resets.v'} {ROOT / 'rtl/reset_sync.v'}; "
               f"chparam -set GLOBAL_RESET {int(global_reset)} resets_top; "
               f"synth_ecp5 -nowidelut -top resets_top -json {netlist}")
     result = subprocess.run([tool("yosys"), "-q", "-p", script], capture_output=True, text=True, timeout=120)

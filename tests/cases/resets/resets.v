@@ -10,7 +10,26 @@ module resets_top #(
   wire [1:0] dsp_rst;
   wire [1:0] tree;
 
-  reset_tree #(.BRANCHES(2)) dsp_reset (.clk(dsp_clk), .arst(arst), .rst(tree));
+  wire root;
+
+  reset_sync dsp_reset (.clk(dsp_clk), .arst(arst), .rst(root));
+
+  // one release flop per branch in general routing
+  genvar b;
+  generate
+    for (b = 0; b < 2; b = b + 1) begin : branch
+      reg copy;
+
+      (* keep *)
+      always @(posedge dsp_clk or posedge arst)
+        if (arst)
+          copy <= 1'b1;
+        else
+          copy <= root;
+
+      assign tree[b] = copy;
+    end
+  endgenerate
 
   generate
     if (GLOBAL_RESET) begin : carried
