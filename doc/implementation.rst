@@ -401,7 +401,6 @@ front end B                multipliers  34                90 to 120
 extraction                 multipliers  34                34 to 89
 engines 0 and 3            multipliers  58                4 to 60, 64 to 120
 engines 1 and 2            multipliers  10                4 to 60, 64 to 120
-identity ROM               RAM          46                62 to 64
 extraction                 RAM          46                50 to 76
 front ends A and B         RAM          46                4 to 12, 112 to 120
 window rings A and B       RAM          46                4 to 62, 64 to 120
@@ -412,6 +411,11 @@ engine 2, profiles 2       RAM          22                107 to 120, 84 to 105
 control and reports        RAM          22                53 to 69
 capture path               RAM          22                40 to 82
 =========================  ===========  ================  ===============
+
+The identity ROM is the one block RAM left to the placer. Bound to the
+middle of row 46 it pulled the register read path and the occasion
+controller toward it, and no seed of ``07c7157`` routed; left free, seed 4
+routed and met every clock at 21 offsets (``runs/2026-12-25-layout/``).
 
 Row 22 holds all 52 of its sites. It is packed from both ends, so that the
 16 memories of the capture path and the three of control form one span

@@ -18,11 +18,6 @@ FLOORPLAN = [
     ("engines.engine[1].", "MULT18X18D", 10, 4, 60),
     ("engines.engine[2].", "MULT18X18D", 10, 64, 120),
 
-    # Row 22 is full at both grids. The identity ROM takes the middle of row
-    # 46 before the extraction memories, because at the bottom edge its bus
-    # copy pulled the register read path, the flash bridge and the receive
-    # counters down with it.
-    ("identity.", "DP16KD", 46, 62, 64),
     ("extract.", "DP16KD", 46, 50, 76),
     ("group[0].", "DP16KD", 46, 4, 12),
     ("group[1].", "DP16KD", 46, 112, 120),
@@ -85,6 +80,11 @@ for prefix, kind, row, first, last in FLOORPLAN:
         bound.add(name)
     print(f"floorplan: {len(members)} {kind} of {prefix} in row {row} columns {first} to {last}")
 
-left = [name for name, cell in cells if name not in bound]
+# The identity ROM is left to the placer. Bound to a site, it pulled the
+# register read path and the occasion controller toward it and the design
+# did not route.
+PLACED_FREELY = ("identity.",)
+
+left = [name for name, cell in cells if name not in bound and not name.startswith(PLACED_FREELY)]
 if left:
     raise RuntimeError(f"floorplan: {len(left)} blocks without a site, first {left[0]}")

@@ -42,7 +42,8 @@ The test command, which `.ci/run` calls:
 It checks the documents, lints the RTL, checks the pin plan against the
 Trellis database, runs the model tests, the tests of the host module, the
 unit testbenches and the top-level testbench (which drives the image through
-the host module), synthesizes the whole design, packs it for the device,
+the host module), synthesizes the whole design, checks the netlist for strobes gated by an
+asynchronously asserted reset (`make reset-strobes`), packs it for the device,
 and applies the planted faults of `tests/mutants.csv`, each of which its check
 must catch. The tools are Yosys, nextpnr-ecp5, Verilator, Icarus Verilog and
 Python 3, with pytest, NumPy and docutils installed by `.ci/run` into
@@ -189,17 +190,42 @@ Every item is in the known issues.
 
 The commits after `0a0d30f` carry the changes below, each with the run or
 test that gives its figures. No seed of the whole device has routed to a
-legal state on them yet, so the current commit has no clock figures
-(Known issues, Closure after release 1.3).
+legal state on them, so the current commit has no clock figures (Known
+issues, Closure after release 1.3).
 
-- Reset release: the DSP and transmit resets leave their synchronizer
-  through one flop per unit (`rtl/reset_tree.v`, 20 and 2 branches), and
-  each link reset is its synchronizer's own flop, all in general routing,
-  so that nextpnr times every release. `make globals` fails when a net
-  that is not a clock uses a primary clock network, and `make resets`
-  gives the worst routed release of every domain. Both are in the release
-  targets and were seen failing on the routed netlist of release 1.3
-  (`runs/2026-12-24-reset-release/`).
+- Layout of `07c7157` (RTL of the current commit), `make pnr` at both
+  grids with the release flags (`runs/2026-12-25-layout/`): no seed routed.
+  At 21 offsets seeds 3 and 4 came down to 59 and 73 overused wires at
+  router iteration 60, and seed 3 to 17 without the rip-up, then every seed
+  turned upward; at 23 offsets every seed turned upward by iteration 40. So
+  this commit has no clock figures, and the checks after routing fail for
+  want of a routed seed. `make crossings` (0 errors) and `make
+  reset-strobes` (0 findings) pass at both grids.
+- Window after a relock: a returning group takes every window of the
+  milliseconds after its first marker, whichever group's marker comes
+  first, and the ring judges a window's streams by the group's validity
+  while the window runs (top-level cases `w_relock_ahead` and
+  `w_relock_behind`, which failed before with streams `0x0F`). A first
+  marker four `dsp_clk` cycles after a step of `occasion_ms` is numbered
+  correctly (`relock_phase` of the control bench).
+- A report closed with no link up carries streams 0 and flag bit 1 (case
+  `x_no_link`, which failed before with streams `0xFF` and flags `0x01`).
+- No register takes a strobe gated by a reset that asserts between its clock
+  edges and does not clear it: the transmit, readout and capture strobes come
+  from flops, and data registers of the search, merge, engine scheduler and
+  readout reader take no reset through their enables. `make reset-strobes`
+  (`scripts/check_reset_strobes.py`, in `make test`) finds 32 such inputs on
+  `180546a` and none now.
+- Resets: with the resets in general routing no seed routed in four
+  arrangements (one flop per unit, copies per 48 loads, and two that keep
+  the release nets from the placer; `runs/2026-12-24-reset-release/`,
+  `runs/2026-12-25-reset-routing/`). The DSP, transmit and link resets are
+  on primary clock networks again, each through one release flop, and `make
+  globals` and `make resets` report them on the routed design.
+- The specification gives the `spi_miso` timing (27 to 36 ns after the
+  rising edge at the pin), the order and occasion of the commit checks,
+  reads of write-only registers (zero), the lag of a replayed frequency and
+  the readout datagram cut by an `eth_tx_clk` reset as the image has them.
 - Data path registers of the engines, transforms, extraction, bin store,
   window rings and flash bridge are out of the DSP reset, which cuts the
   reset pins of an engine from 559 to 444 and of the flash bridge from 587
@@ -236,12 +262,13 @@ legal state on them yet, so the current commit has no clock figures
 | Item | Reason |
 | --- | --- |
 | Closure, release 1.3 | In release 1.3 (`0a0d30f`, `runs/2026-12-23-release-1.3/`) the committed seed 3 meets every clock at both grids (`dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23), but no second seed does, so the bar of the committed seed and one other is missed at both grids: seed 2 at 21 offsets and seeds 1 and 4 at 23 miss `dsp_clk` at 110.85 to 112.26 MHz, and seeds 1 and 4 at 21 and 2 at 23 were stopped at 90 minutes with their overuse rising in the router. The release reproduces run 11 of `runs/2026-12-23-closure-2/` seed for seed. The cause of the margin lost since `b7d0bc2` (`runs/2026-12-23-margin-cause/`) is congestion in the middle of the die, where the occasion controller sits above the bin store. Three attempts have missed the bar: the endpoint fixes of runs 7 to 11 (the committed seed's margin rose from 91 to 250 ps at 21 offsets, no second seed), the bin store with one select register (diverged at 23 offsets, run 9), and the occasion controller held in a region (run 12: three seeds routed and seed 2 met with 650 ps at 21 offsets, every seed diverged at 23). The closest endpoints left are the bin store words into the engines' first register, the search's `update_valid`, table word and queue `pop_copy`, and the register read into the flash bridge. Releases 1.0 and 1.1 on `b7d0bc2` met the bar. |
-| Closure after release 1.3 | No seed of the current commit has routed to a legal state (`runs/2026-12-24-closure/`). With the resets in general routing every seed tried turned upward in the router at both grids, before and after 43% of the DSP reset pins were removed. With the resets on primary networks as in release 1.3, the search and control changes after it route at 21 offsets with a long tail of failing arcs and diverge at 23, also with the search of `ede0f3d` and, later in the router, with the control files of `ede0f3d`, which route better in the first 40 iterations; no single change explains it. The occasion controller sits near a tipping point since the identity ROM moved it (`runs/2026-12-24-controller-cause/`), and holding the ROM beside the register file on row 22 was tried and not adopted. The figures rest on one or two seeds a variant, and no run finished, so the current commit has no clock figures. |
+| Closure after release 1.3 | No seed of the current commit routes to a legal state (`runs/2026-12-25-layout/`). With the resets on primary networks as in release 1.3, the seeds at 21 offsets come down to a few dozen overused wires and then turn upward, with or without the timing-driven rip-up, and at 23 offsets every seed turns upward by router iteration 40, where release 1.3 had 36 overused wires. The same held for the commits between (`runs/2026-12-24-closure/`): the search and control changes after release 1.3 route at 21 offsets with a long tail of failing arcs and diverge at 23, also with the search of `ede0f3d` and, later in the router, with the control files of `ede0f3d`; no single change explains it. The occasion controller sits near a tipping point since the identity ROM moved it (`runs/2026-12-24-controller-cause/`), and the ROM beside the register file on row 22 was tried and not adopted. The resets in general routing did not route in four arrangements (Reset release). |
 | Release 1.3 steps | Both release targets ran as one command each from clean clones of `0a0d30f`, side by side, and both failed as the bar, `make hold` and `make ooc` fail (`runs/2026-12-23-release-1.3/`). `make release-grid OFFSETS=23` took 122 minutes and `make release` 227, with 26.4 GiB of the 47 GB machine in use at the peak. The release 1.2 failure of the netlist smoke test for lack of memory did not recur: it passed all 23 tests in one run with two builds at a time. `make endpoints` fails at both grids, since the stopped seeds have no routed delays, and at 21 offsets it refuses seed 2, whose `eth_tx_clk` worst path by its own analysis (6.867 ns) differs from nextpnr's (7.053 ns); the difference was a path through the transmit reset's DCCA that the analysis did not propagate, fixed in `2b2569d` (`runs/2026-12-24-endpoint-analysis.md`). |
 | Margins | The smallest margins of the committed seed 3 in release 1.3 (`0a0d30f`) are 250 ps on `dsp_clk` at 21 offsets (bin store to `engine[0]`'s `bin_word`) and 200 ps at 23 (the search's `bin`), against the 250 ps aimed at for every clock; every other clock has more. The other seeds' smallest `dsp_clk` margins are -53 ps (21, seed 2), -133 and -20 ps (23, seeds 1 and 4), and the stopped seeds have none. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
 | Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604` and of release 1.3 on `0a0d30f`, every seed at 23 with the controller region of run 12). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
 | Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 3 of release 1.3 (`0a0d30f`) the smallest slack is 0.359 ns at 21 offsets and 0.317 ns at 23, and 248 and 259 endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-23-release-1.3/`), so `make hold` fails. The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
-| Reset release | The DSP, transmit and link resets are carried in general routing since `1d25117`, so nextpnr times every release, and `make globals` and `make resets` check the routed design. On the commits that followed no seed has yet routed to a legal state with the reset tree: at 21 offsets every seed's overuse turned upward between router iterations 30 and 60 (`runs/2026-12-24-reset-release/`). The fabric reset adds about 35,000 routed wires and raised the placer's timing cost by about 60%. Three changes have been made against it so far: the DSP reset split into 20 branches, the occasion control branch (3,388 pins) tried on a primary network again to find its share (no better), and the data path registers taken out of the reset (control block 4,091 to 1,261 reset pins, an engine 559 to 444, the flash bridge 587 to 311). Release 1.3 (`0a0d30f`) carries the resets on primary networks, untimed. |
+| Reset release | The DSP, transmit and link resets are carried on primary clock networks, each from one release flop through a DCCA, as in release 1.3. nextpnr gives such a net no delay, so their release to every register is timed by no analysis, and `make globals` and `make resets` fail on the routed design. Four arrangements in general routing did not route on the full device: one flop per unit (`1d25117`, also with 43% fewer reset pins), copies of each release flop per 48 loads, the release flop taken off its net during placement, and eight loads a net shown to the placer (`runs/2026-12-24-reset-release/`, `runs/2026-12-25-reset-routing/`). The last two gave placements with the wire length of release 1.3, and the router still turned upward on every seed, with and without the rip-up, so the 8,000 release loads appear not to fit the general routing left at 83 to 85% of the logic cells. |
+| Window in the relock millisecond | A returning group takes every window of the milliseconds after its first marker. A window in the millisecond of that marker is not used even when the group is valid before it starts, because its arm was given at the marker before, when the group was not yet numbered, and the ring starts a window only when the group is valid at the marker that takes the arm. The group is valid about 25 us after that marker, so only a window of that millisecond is lost. The top-level harness lets such a window go either way, because it does not follow the relock marker. |
 | RGMII receive timing | The budget has 0.38 ns of setup and hold margin on the data sheet window, which assumes that the 39 taps nextpnr writes for `SCLK_CENTERED` are the factory setting. That, the tap size and the board skew are assumed, no tool times the pad-to-register path, and the board check of the implementation document has not been run. The top-level bench's RGMII source gives 2 ns of valid data on each side, so receive timing is checked only by `tests/unit/test_rgmii_rx.py`. |
 | PHY setup | The MDIO writes of the receive clock delay are those of a DP83867-class PHY, which is assumed. The MDIO PHY model stores the extended registers but models no autonegotiation, RGMII mode or reset timing. |
 | Lane taps | The tap procedure needs a training pattern from the radio boards and lane skews within 0.5 ns, both assumed. The sweep is shown on the skewed-lane unit bench; the top-level case `u_bringup` writes stored taps and confirms them with one lane check. The 25 ps tap of the models is assumed. |
