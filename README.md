@@ -190,17 +190,22 @@ Every item is in the known issues.
 
 The commits after `0a0d30f` carry the changes below, each with the run or
 test that gives its figures. No seed of the whole device has routed to a
-legal state on them, so the current commit has no clock figures (Known
-issues, Closure after release 1.3).
+legal state on them at 23 offsets, and at 21 offsets one seed of four has
+(Known issues, Closure after release 1.3).
 
-- Layout of `07c7157` (RTL of the current commit), `make pnr` at both
-  grids with the release flags (`runs/2026-12-25-layout/`): no seed routed.
-  At 21 offsets seeds 3 and 4 came down to 59 and 73 overused wires at
-  router iteration 60, and seed 3 to 17 without the rip-up, then every seed
-  turned upward; at 23 offsets every seed turned upward by iteration 40. So
-  this commit has no clock figures, and the checks after routing fail for
-  want of a routed seed. `make crossings` (0 errors) and `make
-  reset-strobes` (0 findings) pass at both grids.
+- Layout of the current RTL (netlists of `07c7157`) at both grids with the
+  release flags (`runs/2026-12-25-layout/`). With the identity ROM bound to
+  row 46 no seed routed: at 21 offsets seeds 3 and 4 came down to 59 and 73
+  overused wires at router iteration 60 and then turned upward, and at 23
+  offsets every seed turned upward by iteration 40. Router heat maps put
+  the last overuse around the bin store, and with the ROM deleted seed 3
+  routed and met every clock at 21 offsets, so `2054ab1` leaves the ROM to
+  the placer. With that floorplan seed 4 at 21 offsets meets every clock,
+  setup and hold as nextpnr reports them (`dsp_clk` 114.86 MHz, 182 ps;
+  links 151.77 and 136.46, `sdram_clk` 106.18, `eth_tx_clk` 142.84,
+  `eth_rx_clk` 136.69), and its 1,947 crossing bits pass. Seeds 3, 1 and 2
+  at 21 offsets and all four at 23 did not route. `make crossings` (0
+  errors) and `make reset-strobes` (0 findings) pass at both grids.
 - Window after a relock: a returning group takes every window of the
   milliseconds after its first marker, whichever group's marker comes
   first, and the ring judges a window's streams by the group's validity
@@ -262,11 +267,12 @@ issues, Closure after release 1.3).
 | Item | Reason |
 | --- | --- |
 | Closure, release 1.3 | In release 1.3 (`0a0d30f`, `runs/2026-12-23-release-1.3/`) the committed seed 3 meets every clock at both grids (`dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23), but no second seed does, so the bar of the committed seed and one other is missed at both grids: seed 2 at 21 offsets and seeds 1 and 4 at 23 miss `dsp_clk` at 110.85 to 112.26 MHz, and seeds 1 and 4 at 21 and 2 at 23 were stopped at 90 minutes with their overuse rising in the router. The release reproduces run 11 of `runs/2026-12-23-closure-2/` seed for seed. The cause of the margin lost since `b7d0bc2` (`runs/2026-12-23-margin-cause/`) is congestion in the middle of the die, where the occasion controller sits above the bin store. Three attempts have missed the bar: the endpoint fixes of runs 7 to 11 (the committed seed's margin rose from 91 to 250 ps at 21 offsets, no second seed), the bin store with one select register (diverged at 23 offsets, run 9), and the occasion controller held in a region (run 12: three seeds routed and seed 2 met with 650 ps at 21 offsets, every seed diverged at 23). The closest endpoints left are the bin store words into the engines' first register, the search's `update_valid`, table word and queue `pop_copy`, and the register read into the flash bridge. Releases 1.0 and 1.1 on `b7d0bc2` met the bar. |
-| Closure after release 1.3 | No seed of the current commit routes to a legal state (`runs/2026-12-25-layout/`). With the resets on primary networks as in release 1.3, the seeds at 21 offsets come down to a few dozen overused wires and then turn upward, with or without the timing-driven rip-up, and at 23 offsets every seed turns upward by router iteration 40, where release 1.3 had 36 overused wires. The same held for the commits between (`runs/2026-12-24-closure/`): the search and control changes after release 1.3 route at 21 offsets with a long tail of failing arcs and diverge at 23, also with the search of `ede0f3d` and, later in the router, with the control files of `ede0f3d`; no single change explains it. The occasion controller sits near a tipping point since the identity ROM moved it (`runs/2026-12-24-controller-cause/`), and the ROM beside the register file on row 22 was tried and not adopted. The resets in general routing did not route in four arrangements (Reset release). |
+| Closure after release 1.3 | On the current RTL (`runs/2026-12-25-layout/`), with the identity ROM left to the placer, seed 4 at 21 offsets routes and meets every clock (`dsp_clk` 182 ps), seeds 3, 1 and 2 turn upward in the router, and at 23 offsets every seed turns upward by router iteration 40, where release 1.3 had 36 overused wires. The committed seed is now 4, and the bar of the committed seed and one other is not met at either grid. The last overuse sits on the bin store's nets on row 70 (router heat maps of seed 3), as in `runs/2026-12-23-margin-cause/`. The ROM bound to row 46 was one cause: with it no seed routed, and with it deleted seed 3 at 21 offsets met every clock. The search and control changes after release 1.3 cost routing as well (`runs/2026-12-24-closure/`), and no single one explains it. The resets in general routing did not route in four arrangements (Reset release). |
 | Release 1.3 steps | Both release targets ran as one command each from clean clones of `0a0d30f`, side by side, and both failed as the bar, `make hold` and `make ooc` fail (`runs/2026-12-23-release-1.3/`). `make release-grid OFFSETS=23` took 122 minutes and `make release` 227, with 26.4 GiB of the 47 GB machine in use at the peak. The release 1.2 failure of the netlist smoke test for lack of memory did not recur: it passed all 23 tests in one run with two builds at a time. `make endpoints` fails at both grids, since the stopped seeds have no routed delays, and at 21 offsets it refuses seed 2, whose `eth_tx_clk` worst path by its own analysis (6.867 ns) differs from nextpnr's (7.053 ns); the difference was a path through the transmit reset's DCCA that the analysis did not propagate, fixed in `2b2569d` (`runs/2026-12-24-endpoint-analysis.md`). |
 | Margins | The smallest margins of the committed seed 3 in release 1.3 (`0a0d30f`) are 250 ps on `dsp_clk` at 21 offsets (bin store to `engine[0]`'s `bin_word`) and 200 ps at 23 (the search's `bin`), against the 250 ps aimed at for every clock; every other clock has more. The other seeds' smallest `dsp_clk` margins are -53 ps (21, seed 2), -133 and -20 ps (23, seeds 1 and 4), and the stopped seeds have none. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
 | Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604` and of release 1.3 on `0a0d30f`, every seed at 23 with the controller region of run 12). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
 | Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 3 of release 1.3 (`0a0d30f`) the smallest slack is 0.359 ns at 21 offsets and 0.317 ns at 23, and 248 and 259 endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-23-release-1.3/`), so `make hold` fails. The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
+| Endpoint analysis on seed 4 | `scripts/routed_endpoints.py` (and `scripts/reset_paths.py`, which runs it first) refuses the routed seed 4 at 21 offsets of the current RTL: its worst `dsp_clk` path, 8.838 ns from the write side of a bin store distributed RAM through its read port to `bin_memory.memory[4].a_q`, is 132 ps longer than nextpnr's 8.706 ns. Both are within the 8.888 ns period. The cause of the difference was not traced (`runs/2026-12-25-layout/`). |
 | Reset release | The DSP, transmit and link resets are carried on primary clock networks, each from one release flop through a DCCA, as in release 1.3. nextpnr gives such a net no delay, so their release to every register is timed by no analysis, and `make globals` and `make resets` fail on the routed design. Four arrangements in general routing did not route on the full device: one flop per unit (`1d25117`, also with 43% fewer reset pins), copies of each release flop per 48 loads, the release flop taken off its net during placement, and eight loads a net shown to the placer (`runs/2026-12-24-reset-release/`, `runs/2026-12-25-reset-routing/`). The last two gave placements with the wire length of release 1.3, and the router still turned upward on every seed, with and without the rip-up, so the 8,000 release loads appear not to fit the general routing left at 83 to 85% of the logic cells. |
 | Window in the relock millisecond | A returning group takes every window of the milliseconds after its first marker. A window in the millisecond of that marker is not used even when the group is valid before it starts, because its arm was given at the marker before, when the group was not yet numbered, and the ring starts a window only when the group is valid at the marker that takes the arm. The group is valid about 25 us after that marker, so only a window of that millisecond is lost. The top-level harness lets such a window go either way, because it does not follow the relock marker. |
 | RGMII receive timing | The budget has 0.38 ns of setup and hold margin on the data sheet window, which assumes that the 39 taps nextpnr writes for `SCLK_CENTERED` are the factory setting. That, the tap size and the board skew are assumed, no tool times the pad-to-register path, and the board check of the implementation document has not been run. The top-level bench's RGMII source gives 2 ns of valid data on each side, so receive timing is checked only by `tests/unit/test_rgmii_rx.py`. |
@@ -277,7 +283,7 @@ issues, Closure after release 1.3).
 | LUT counts above the customer's table | Out of context on `4ac3bc0`, counting carry cells as two sites and distributed RAM as six: one engine takes 6,161 LUT sites against 5,200, the extraction with rings and bin store about 7,600 against 6,500, the search array 7,737 against 4,500 and the control block 6,239 against 1,800. The control block takes 5,576 sites on `1d283c6` and the search array 7,920 at 21 offsets and 8,056 at 23 on `ede0f3d`, by function in `runs/2026-12-24-lut-sites.md`; the capture path took about 3,400 with the SDRAM controller about 300 against 1,800 on `77c33c7`. The whole device takes 69,945 of 83,640 LUT sites at 21 offsets and 71,424 at 23 (`runs/2026-12-22-release/`). The design was neither padded nor cut to match. |
 | Block RAM | The capture path uses 16 DP16KD (capture FIFOs, row buffers, tags, reorder buffer, readout FIFO) against 4 in the table; the device uses 151 of 208, and row 22 of the floorplan is full at both grids. |
 | Extraction EBR | The 2,048-point core uses 8 EBR (its 63-word delay line among them) where the plan left 6 beside the 40 ring EBR. |
-| Netlist smoke | `make smoke` passed in release 1.3 (`0a0d30f`): 23 tests in 79 minutes, `a_preambles` on the 21-offset and `v_uneven_queues` on the 23-offset netlist equal to their RTL runs, the extraction and search faults caught. It runs two cases only, because a netlist build takes about 20 minutes and 4.8 GB. |
+| Netlist smoke | On the current RTL (`make smoke` on the netlists of `07c7157`, 58 minutes) 22 of 23 tests pass: `a_preambles` on the 21-offset and `v_uneven_queues` on the 23-offset netlist equal their RTL runs and the extraction fault is caught, but the planted fault in the search (the clock enable of the drain pointer inverted, `search.search.above_load_LUT4_Z`) is no longer caught: `v_uneven_queues` on the faulty netlist gives the same reports at the same times as the RTL. It was caught in release 1.3. The search and merge lost their data-register resets since (reset strobes), which may change the timing that the case relied on; the cause was not traced, and the test stays in as a miss. A netlist build takes about 20 minutes and 4.8 GB, so it runs two cases only. |
 | Link group bench | Since `78a3a7a` the four-state run of `make -C tests/unit/link_dev link` shows no unknown control output. The `lint` target of that Makefile still fails on the three empty `out_valid_early` connections of `rtl/frontend.v` (`PINCONNECTEMPTY`, which `make lint` waives and that target does not). The bench is not part of `make unit`. |
 | Engine development bench | `tests/unit/engine_dev/run.py engine --fft rtl` stops with `slot 3 started while busy` at 74,032 on `6e03890` and on `c9e9f6c` alike, with byte-identical logs. The bench is not part of `make unit`, whose engine tests pass, and the cause was not looked into. |
 | Control block reset change | During the removal of the control block's data resets, `record_check` evaluated inside the clocked block cleared `unit_record` in Verilator although its inputs matched the passing run; written as a continuous assignment (`record_ok`) it passes. The same logic was kept, and the simulator behaviour behind it was not traced. The MDIO master's 63-bit shift register still takes the reset. |

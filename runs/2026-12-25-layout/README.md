@@ -91,18 +91,74 @@ seed 3 with the release flags:
 
 This repeats the finding of `runs/2026-12-24-controller-cause/` on the
 current netlist: the ROM bound to row 46 costs the 21-offset layout its
-routing. FLOORPLAN_RESULT
+routing.
+
+## Identity ROM left to the placer
+
+`2054ab1` drops the ROM's binding from `flow/floorplan.py`, so the placer
+puts it beside its logic. The same netlists were placed and routed again
+with that floorplan and the release flags, four seeds a grid:
+
+| Grid, seed | Placer timing cost | Wire length | At 20 | At 40 | At 60 | Result |
+| --- | --- | --- | --- | --- | --- | --- |
+| 21, 4 | 1,288 | 539,612 | 351 | 59 | 19 | routed at iteration 220, every clock met |
+| 21, 3 | 1,774 | 536,756 | 399 | 97 | 63 | iteration 305: 1,431 overused, 1,660 failing arcs, stopped |
+| 21, 1 | 1,012 | 529,933 | 527 | 309 | 516 | iteration 93: 6,367, stopped |
+| 21, 2 | 1,662 | 545,248 | 419 | 380 | 704 | iteration 88: 5,646, stopped |
+| 23, 3 | 1,575 | 558,587 | 921 | 1,511 | 7,171 | iteration 61: 7,865, stopped |
+| 23, 1 | 2,049 | 559,676 | 1,058 | 2,140 | - | iteration 56: 7,672, stopped |
+| 23, 2 | 1,280 | 548,320 | 2,638 | 8,738 | - | iteration 41: 9,550, stopped |
+| 23, 4 | 1,371 | 557,387 | 1,782 | 6,277 | - | iteration 46: 9,627, stopped |
+
+Seed 4 at 21 offsets, MHz (nextpnr after routing, no allow-fail option):
+
+| `dsp_clk` | link A | link B | `sdram_clk` | `eth_tx_clk` | `eth_rx_clk` |
+| --- | --- | --- | --- | --- | --- |
+| 114.86 | 151.77 | 136.46 | 106.18 | 142.84 | 136.69 |
+
+Targets: `dsp_clk` 112.51, links 122.94, `sdram_clk` 100, Ethernet 125.
+The `dsp_clk` margin is 182 ps (worst path 8.706 ns, from
+`registers.address_in` to `registers.in_ram`). The stopped seeds were ended
+by hand once their overuse had turned upward, before the 90-minute limit,
+to free processors. The netlists are those of `07c7157`, whose RTL is the
+landed one; only the identity words stamped into the ROM differ from a
+build of the landed commit. The 23-offset grid gained at iterations 20 and
+40 on two seeds but still diverged on all four.
+
+On seed 4, from the routed design:
+
+    scripts/crossing_delays.py   1947 crossing bits, 0 failed
+    scripts/check_globals.py     FAIL dsp_rst[0]: driven by dsp_reset.primary (DCCA), not a clock, reaches 4849 TRELLIS_FF.LSR, ...
+                                 FAIL eth_tx_rst[0], link_rst[0], link_rst[1] likewise
+    scripts/routed_endpoints.py  $glbnet$dsp_clk: worst path 8.838 ns here, 8.706 ns by nextpnr
+    scripts/reset_paths.py       the same refusal, since it runs that analysis first
+
+The endpoint analysis starts its worst path at the write side of a
+distributed RAM of the bin store (`bin_memory.memory[4]`) and runs through
+the read port to `a_q`. nextpnr's worst path is 132 ps shorter, so the
+analysis refuses the seed; the cause of the difference was not traced. Both
+figures are below the 8.888 ns period.
+
+The hold analysis of `make hold` (nextpnr's SDF of seed 4 and
+`scripts/hold_report.py`) gives a smallest hold slack of 0.317 ns
+(`sdram_clk`) and 0.359 ns on the other clocks, and 288 endpoints whose
+slack does not cover the assumed skew of their class (0.5 ns across spines
+or quadrants): 152 on `dsp_clk`, 50 and 66 on the links, 19 on `sdram_clk`
+and 1 on `eth_tx_clk`. So `make hold` fails on its assumed figures, as in
+release 1.3 (248 and 259 endpoints); nextpnr's own hold check passes.
 
 ## Checks after routing
 
-Without a routed seed, `make endpoints`, `make crossing-delays`, `make
-hold`, `make globals`, `make resets` and `make flash-image` cannot run and
-fail. `make crossings` (0 errors) and `make reset-strobes` (0 findings) pass
-at both grids on the synthesized netlists.
+With the ROM bound, no seed routed, so the checks after routing had nothing
+to read. With the ROM free, seed 4 at 21 offsets gives the figures above.
+`make crossings` (0 errors) and `make reset-strobes` (0 findings) pass at
+both grids on the synthesized netlists.
 
 ## Not run or not checked
 
-- The golden image was not placed and routed, because the primary image of
-  the committed seed did not route.
+- The golden image was not placed and routed, and `make flash-image` was not
+  run. The committed seed of the Makefile (3) did not route at either grid.
+- `make pnr` itself was not rerun on `2054ab1`; its figures are those of the
+  runs above with that commit's floorplan.
 - `make ooc`, `make long`, `make rate-sdram` and `make loss` were not run
   on this commit.
