@@ -258,9 +258,18 @@ legal state on them at 23 offsets, and at 21 offsets one seed of four has
   `allow_ambiguous_timing=True`, with an error that names the point and
   its readings (`doc/host.rst`). Every top-level case asks for it, because
   none of their beams meets the rule at its grid.
-- CI (`.ci/run` with `make test`, empty `HOME`) passes from fresh clones of
-  `01bc57b` in 41.5 minutes (2,491 s), with up to seventeen place and route
-  processes beside it, and of `3c1097e` in 20.7 minutes (1,244 s) with two.
+- Verification of the current RTL: `make top` 50 passed (the three new
+  cases among them), `make unit` 400, model 263, host module 136, flow 120,
+  `make crossings` 0 errors and `make reset-strobes` 0 findings at both
+  grids, line coverage 97.7% of 6,027 lines (`make coverage`, lowest
+  `lane_check.v` 89.1% and `fft_twiddle.v` 89.9%), and `make smoke` 22 of
+  23 (Known issues, Netlist smoke). `make ooc`, `make long`, `make
+  rate-sdram` and `make loss` were not run on it.
+- CI (`.ci/run` with `make test`, empty `HOME`) passes from a fresh clone of
+  `2054ab1` in 22.8 minutes (1,365 s), with the seven planted faults
+  caught, while the coverage run shared the machine. Earlier: `01bc57b` in
+  41.5 minutes with up to seventeen place and route processes beside it,
+  `3c1097e` in 20.7 minutes.
 
 ### Known issues
 

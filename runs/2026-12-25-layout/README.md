@@ -125,6 +125,8 @@ landed one; only the identity words stamped into the ROM differ from a
 build of the landed commit. The 23-offset grid gained at iterations 20 and
 40 on two seeds but still diverged on all four.
 
+![placement at 21 offsets, seed 4, identity ROM free](placement-2054ab1-21-seed4.png)
+
 On seed 4, from the routed design:
 
     scripts/crossing_delays.py   1947 crossing bits, 0 failed
