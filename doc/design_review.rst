@@ -424,13 +424,15 @@ runs did not cover.
        controller into the middle of the die, where the bin store's read
        buses cross.
      - high
-     - None yet. The proposed fix reads the identity words from kept LUTs
-       that the placer puts beside the register bus. The ROM on row 22
-       beside the register file, with the report FIFO on row 46, was tried
-       and not adopted.
+     - The ROM is left to the placer instead of bound to a site. The ROM on
+       row 22 beside the register file, with the report FIFO on row 46, was
+       tried and not adopted.
      - Bisection of ``b7d0bc2`` to ``4720637`` on seed 3
-       (``runs/2026-12-24-controller-cause/``) and the runs of
-       ``runs/2026-12-24-closure/``. This row is open.
+       (``runs/2026-12-24-controller-cause/``), the runs of
+       ``runs/2026-12-24-closure/`` and ``runs/2026-12-25-layout/`` (bound
+       to row 46 no seed routed; deleted, seed 3 met every clock at 21
+       offsets; free, seed 4 did). At 23 offsets no seed routes either way,
+       so the row stays open for that grid.
    * - 36
      - The search's round-robin drain picked the queue in the cycle of use
        through two 8-bit subtract chains, seven LUT levels, and the search
