@@ -238,7 +238,7 @@ legal state on them at 23 offsets, and at 21 offsets one seed of four has
 - The occasion controller was pushed into the middle of the die by the
   identity ROM, a second fixed cell on the register bus below row 22
   (`runs/2026-12-24-controller-cause/`, bisection of `b7d0bc2` to
-  `4720637` on seed 3).
+  `4720637` on seed 3). Since `2054ab1` the ROM is left to the placer.
 - The search's round-robin drain picks a cycle ahead, and the search array
   meets 150 MHz out of context on every seed at both grids (158.3 to 169.0
   MHz, from 145.10 and 147.58, `runs/2026-12-24-search-pick.md`).
