@@ -197,13 +197,9 @@ each report with ``prach.frontend.frontend_fixed`` and
   to fail at the later one.
 * A group fault (clock stop, dropout, slip, link reset) lasts until the poll
   of ``STATUS`` sees the group valid again. Windows that overlap the fault are
-  invalid. A window that starts after the return may go either way, because
-  the harness does not follow the marker at which the group locks again, and
-  a window in that millisecond is not used (specification, Clocks and
-  resets). A case that sets ``used_after_return`` in its checks has no window
-  in that millisecond, and every window that starts after the return must be
-  used. Windows within 20 us of
-  either edge may also go either way. Each uncertain stretch turns valid at
+  invalid, and every window that starts after the return must be used,
+  including one in the millisecond of the marker at which the group locks
+  again. Windows within 20 us of either edge may go either way. Each uncertain stretch turns valid at
   most once, and every such choice is computed.
 * A ``dsp_clk`` reset ends an epoch. Reports of occasions that were still
   open at the reset are optional, and the set-up that follows starts a new
@@ -228,101 +224,106 @@ Cases
 Each case is a JSON file in ``tests/cases/top/`` and one pytest test. Times
 are in link A milliseconds from its first marker.
 
-=========================  =========================================================
-Case                       Stimulus and checks
-=========================  =========================================================
-``a_preambles``            three preambles at different indices, timings and
-                           offsets over two repetitions, link clocks at +35 and
-                           -42 ppm, group B 0.25 ms behind
-``b_back_to_back``         back-to-back occasions at ``WINDOW_SPACING_MIN``, taken
-                           from the specification, with both groups closing
-                           together. One sample less is rejected first (spacing,
-                           occasion 1, beam 1)
-``c_alternating``          two beams every millisecond with different roots, steps
-                           and thresholds. Beam 0 is written while in use, which
-                           changes nothing until the commit, and later occasions
-                           use the new values
-``d_rejected``             an order violation and a beam with step 9 are rejected
-                           and leave the running schedule alone, then a delay drop
-                           from 2,000 to 100 samples with an idle millisecond is
-                           accepted and runs
-``e_full_load``            23 offsets, an occasion every millisecond on all
-                           streams, link B swinging by 50 ppm each millisecond
-                           around a 25 ns skew, so the group closes swap order. The
-                           busiest engine must reach 96 transforms per millisecond
-``f_clock_loss``           link A stopped for 0.5 ms in a seven-repetition occasion
-                           with 35 kHz Doppler, 100 kHz/s drift and lane delays.
-                           Group A must be valid within 10 ms and its later windows
-                           used
-``g_flip``                 one flipped frame bit in a link A window, group skew
-                           0.5 ms. ``LINK_A_ERRORS`` rises by one, no resync, no
-                           window lost
-``h_resets_link``          a link A reset and three link B resets in mid-traffic,
-                           each with a register write right after the reset write
-``h_resets_other``         an ``eth_tx_clk`` reset inside a report frame (one frame
-                           cut, its report lost), ``eth_rx_clk`` and ``sdram_clk``
-                           resets, then 24 ``dsp_clk`` resets with a write swept
-                           across the release in 9 ns steps, and a new set-up
-``j_link_faults``          a 500 ns dropout on link B and a two-bit slip on link A,
-                           each group invalid and valid again within 10 ms
-``k_links_restart``        both clocks lost before the last of three repetitions
-                           and back about 1 ms later. The occasion reports on the
-                           first two and frees its record, and the next occasion
-                           runs on all streams
-``l_period_20``            a 20 ms period, link A returning 1 ms after the first
-                           window of a four-repetition occasion. Group A is valid
-                           again without waiting for the next occasion
-``m_readout_live``         readout during capture on Doppler-shifted streams, a
-                           refused request during it, requests with no blocks and
-                           with an empty mask, and a block still being written
-``n_readout_freeze``       readout with capture frozen, halves written at and
-                           during the freeze flagged, and the freeze released
-                           during the readout
-``o_readout_reports``      a report every millisecond with readout back to back
-                           at its cap. SDRAM reads of readout at most 50 MB/s over
-                           any window of four datagrams or more, at least 45 MB/s
-                           over the run, and every report within 2 ms
-``p_arp_receive``          ARP requests answered byte for byte, frames for other
-                           addresses and protocols dropped, bad check sequence,
-                           ``RX_ER`` and short frames counted as errors, and a
-                           request while a reply is pending dropped
-``q_mdio``                 MDIO reads and writes, an absent PHY, a refused command,
-                           a PHY reset through ``PHY_CTRL`` and the PHY interrupt
-``r_flash``                page programs, a read, an erase and CRC checks of the
-                           slot, then every command the bridge must refuse
-``s_resets_eth_rx``        ``eth_rx_clk`` resets in the last bytes of a frame, with
-                           an ARP request starting during the pulse or 0 to 6
-                           cycles after it
-``t_resets_sdram``         an ``sdram_clk`` reset in the middle of an eight-stream
-                           readout with capture running, the readout cut, and the
-                           next request served after the SDRAM is initialized
-``u_bringup``              the start-up sequence of the interface document from
-                           reset to the first two reports, in place of the usual
-                           set-up. The lane check runs on the training pattern of
-                           both link sources, and the MAC is enabled after the
-                           commit
-``v_identity``             ``VERSION``, ``SOURCE`` and ``IMAGE`` read back the words
-                           the bench builds into the identity ROM, before and after
-                           the schedule starts and after a write to ``IMAGE``, and
-                           0x000A, 0x0017 and 0x0107 read their own values
-``v_uneven_queues``        23 offsets, ``Ncs`` 3, step 8 and all 64 preambles
-                           enabled on root 280 (inverse 3), whose residual phases
-                           lie three apart, so the candidate queues fill unevenly
-                           and the search stalls. Preambles at hypotheses +11 and
-                           -11 (110 kHz either side)
-``w_relock_ahead``         link B stopped 300 us after its marker two milliseconds
-                           before the first occasion and back 250 us later, its
-                           markers 9 ns ahead of A's, the commit 30 us after a
-                           link A marker. The first occasion's report must have
-                           streams ``0xFF``, bit 1 of its flags clear, and equal
-                           the model with all eight windows
-``w_relock_behind``        the same with B's markers 0.2 ms behind A's, so that B
-                           relocks after A's marker has stepped ``occasion_ms``
-``x_no_link``              no link clock, and a schedule committed two
-                           milliseconds ahead of ``OCCASION_MS``. Every occasion is
-                           closed, and the first report must have streams
-                           ``0x00``, flags ``0x03``, no entries and noise sums 0
-=========================  =========================================================
+===========================  =========================================================
+Case                         Stimulus and checks
+===========================  =========================================================
+``a_preambles``              three preambles at different indices, timings and
+                             offsets over two repetitions, link clocks at +35 and
+                             -42 ppm, group B 0.25 ms behind
+``b_back_to_back``           back-to-back occasions at ``WINDOW_SPACING_MIN``, taken
+                             from the specification, with both groups closing
+                             together. One sample less is rejected first (spacing,
+                             occasion 1, beam 1)
+``c_alternating``            two beams every millisecond with different roots, steps
+                             and thresholds. Beam 0 is written while in use, which
+                             changes nothing until the commit, and later occasions
+                             use the new values
+``d_rejected``               an order violation and a beam with step 9 are rejected
+                             and leave the running schedule alone, then a delay drop
+                             from 2,000 to 100 samples with an idle millisecond is
+                             accepted and runs
+``e_full_load``              23 offsets, an occasion every millisecond on all
+                             streams, link B swinging by 50 ppm each millisecond
+                             around a 25 ns skew, so the group closes swap order. The
+                             busiest engine must reach 96 transforms per millisecond
+``f_clock_loss``             link A stopped for 0.5 ms in a seven-repetition occasion
+                             with 35 kHz Doppler, 100 kHz/s drift and lane delays.
+                             Group A must be valid within 10 ms and its later windows
+                             used
+``g_flip``                   one flipped frame bit in a link A window, group skew
+                             0.5 ms. ``LINK_A_ERRORS`` rises by one, no resync, no
+                             window lost
+``h_resets_link``            a link A reset and three link B resets in mid-traffic,
+                             each with a register write right after the reset write
+``h_resets_other``           an ``eth_tx_clk`` reset inside a report frame (one frame
+                             cut, its report lost), ``eth_rx_clk`` and ``sdram_clk``
+                             resets, then 24 ``dsp_clk`` resets with a write swept
+                             across the release in 9 ns steps, and a new set-up
+``j_link_faults``            a 500 ns dropout on link B and a two-bit slip on link A,
+                             each group invalid and valid again within 10 ms
+``k_links_restart``          both clocks lost before the last of three repetitions
+                             and back about 1 ms later. The occasion reports on the
+                             first two and frees its record, and the next occasion
+                             runs on all streams
+``l_period_20``              a 20 ms period, link A returning 1 ms after the first
+                             window of a four-repetition occasion. Group A is valid
+                             again without waiting for the next occasion
+``m_readout_live``           readout during capture on Doppler-shifted streams, a
+                             refused request during it, requests with no blocks and
+                             with an empty mask, and a block still being written
+``n_readout_freeze``         readout with capture frozen, halves written at and
+                             during the freeze flagged, and the freeze released
+                             during the readout
+``o_readout_reports``        a report every millisecond with readout back to back
+                             at its cap. SDRAM reads of readout at most 50 MB/s over
+                             any window of four datagrams or more, at least 45 MB/s
+                             over the run, and every report within 2 ms
+``p_arp_receive``            ARP requests answered byte for byte, frames for other
+                             addresses and protocols dropped, bad check sequence,
+                             ``RX_ER`` and short frames counted as errors, and a
+                             request while a reply is pending dropped
+``q_mdio``                   MDIO reads and writes, an absent PHY, a refused command,
+                             a PHY reset through ``PHY_CTRL`` and the PHY interrupt
+``r_flash``                  page programs, a read, an erase and CRC checks of the
+                             slot, then every command the bridge must refuse
+``s_resets_eth_rx``          ``eth_rx_clk`` resets in the last bytes of a frame, with
+                             an ARP request starting during the pulse or 0 to 6
+                             cycles after it
+``t_resets_sdram``           an ``sdram_clk`` reset in the middle of an eight-stream
+                             readout with capture running, the readout cut, and the
+                             next request served after the SDRAM is initialized
+``u_bringup``                the start-up sequence of the interface document from
+                             reset to the first two reports, in place of the usual
+                             set-up. The lane check runs on the training pattern of
+                             both link sources, and the MAC is enabled after the
+                             commit
+``v_identity``               ``VERSION``, ``SOURCE`` and ``IMAGE`` read back the words
+                             the bench builds into the identity ROM, before and after
+                             the schedule starts and after a write to ``IMAGE``, and
+                             0x000A, 0x0017 and 0x0107 read their own values
+``v_uneven_queues``          23 offsets, ``Ncs`` 3, step 8 and all 64 preambles
+                             enabled on root 280 (inverse 3), whose residual phases
+                             lie three apart, so the candidate queues fill unevenly
+                             and the search stalls. Preambles at hypotheses +11 and
+                             -11 (110 kHz either side)
+``w_relock_ahead``           link B stopped 300 us after its marker two milliseconds
+                             before the first occasion and back 250 us later, its
+                             markers 9 ns ahead of A's, the commit 30 us after a
+                             link A marker. The first occasion's report must have
+                             streams ``0xFF``, bit 1 of its flags clear, and equal
+                             the model with all eight windows
+``w_relock_behind``          the same with B's markers 0.2 ms behind A's, so that B
+                             relocks after A's marker has stepped ``occasion_ms``
+``w_relock_marker_ahead``    as ``w_relock_ahead``, but B stops in the millisecond
+                             before the first occasion and relocks at its marker of
+                             the occasion's millisecond, whose window (delay 1,200)
+                             it must take late with all four streams valid
+``w_relock_marker_behind``   the same with B's markers 0.2 ms behind A's
+``x_no_link``                no link clock, and a schedule committed two
+                             milliseconds ahead of ``OCCASION_MS``. Every occasion is
+                             closed, and the first report must have streams
+                             ``0x00``, flags ``0x03``, no entries and noise sums 0
+===========================  =========================================================
 
 A case with ``bringup`` set follows the start-up sequence step by step
 instead of the usual set-up. Its MDIO writes are read from the table of the
@@ -401,8 +402,7 @@ Field                       Content
                             SNR and milliseconds of each preamble
 ``events``                  timed host writes, commits, faults and resets
 ``checks``                  counter changes, engine load, frames cut on
-                            purpose, ``reports`` (fields of named reports)
-                            and ``used_after_return``
+                            purpose and ``reports`` (fields of named reports)
 ``bringup``                 set-up by the start-up sequence of the interface
                             document
 ``allow_ambiguous_timing``  beams that fail the unique-timing or apart point
@@ -428,7 +428,9 @@ both    roots 129 and 700 (or 401), ``Ncs`` 26,     ``a_preambles``,
                                                     ``u_bringup``
 both    roots 25 and 139, ``Ncs`` 26, step 1        ``b_back_to_back``
 both    roots 17 and 559, ``Ncs`` 38, step 1, all   ``w_relock_ahead``,
-        44 preambles                                ``w_relock_behind``
+        44 preambles                                ``w_relock_behind``,
+                                                    ``w_relock_marker_ahead``,
+                                                    ``w_relock_marker_behind``
 timing  roots 129 and 700, ``Ncs`` 26, step 2, two  the other 18 cases
         preambles
 ======  ==========================================  ==========================

@@ -54,6 +54,7 @@ module occasion_ctrl #(
     output reg  [23:0]   arm_delay,
     output reg  [3:0]    arm_record,
     output reg  [1:0]    arm_last,
+    output reg  [1:0]    arm_late,
     output reg  [1:0]    retire_valid,
     output reg  [3:0]    retire_record,
     output reg  [1:0]    retire_last,
@@ -391,6 +392,7 @@ module occasion_ctrl #(
     reg          grp_catch;
     reg          grp_stale;
     reg          grp_back;
+    reg          grp_late;
     reg  [31:0]  grp_next_ms;
     reg  [2:0]   scan_r;
     reg  [3:0]   scan_missed;
@@ -518,12 +520,13 @@ module occasion_ctrl #(
     wire [31:0]  grp_now_ms = numbered[grp] ? group_ms[grp*32 +: 32] : occasion_ms;
     wire [31:0]  grp_issued = issued_ms[grp*32 +: 32];
 
-    // An unnumbered group passes occasion_ms, not the scanned ms after it,
-    // because its first marker after lock can still follow the reference
-    // marker, be numbered occasion_ms and need the arm for the next ms. Its
-    // lead counts from occasion_ms - 1, the borrow entering as the carry.
+    // An unnumbered group passes occasion_ms - 1, two before the scanned ms,
+    // because its first marker after lock can still be numbered occasion_ms
+    // and take its window of that ms late. Its lead counts from
+    // occasion_ms - 2, the second borrow entering as the missing carry.
+    wire [7:0]   grp_lead_ms = numbered[grp] ? group_ms[grp*32 +: 8] : occasion_ms[7:0] - 8'd1;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [8:0]   lead_sum   = {grp_now_ms[7:0], 1'b1} + {~grp_issued[7:0], numbered[grp]};
+    wire [8:0]   lead_sum   = {grp_lead_ms, 1'b1} + {~grp_issued[7:0], numbered[grp]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     // group numbers and issued windows stay within a few ms of each other, so
@@ -660,6 +663,7 @@ module occasion_ctrl #(
             grp_catch        <= 1'b0;
             grp_stale        <= 1'b0;
             grp_back         <= 1'b0;
+            grp_late         <= 1'b0;
             scan_r           <= 3'd0;
             scan_step        <= 1'b0;
             scan_missed      <= 4'd0;
@@ -676,6 +680,7 @@ module occasion_ctrl #(
             hit_id           <= 2'd0;
             hit_last         <= 1'b0;
             arm_valid        <= 2'b00;
+            arm_late         <= 2'b00;
             retire_valid     <= 2'b00;
             retune_req       <= 2'b00;
             cur_valid        <= 2'b00;
@@ -689,6 +694,7 @@ module occasion_ctrl #(
             occasion_close   <= 1'b0;
             retune_req       <= 2'b00;
             retire_valid     <= 2'b00;
+            arm_late         <= 2'b00;
 
             if (rec_free)
                 rec_valid[rec_free_id] <= 1'b0;
@@ -890,9 +896,12 @@ module occasion_ctrl #(
                     state          <= SQ_PREP_TEST;
                 end
 
-                // a millisecond the group skipped is passed first, on its own
+                // A millisecond the group skipped is passed first, on its own. The
+                // ms of a group's first marker after lock is passed by a late arm,
+                // early enough in the ms that the arm never meets the next marker.
                 SQ_PREP_TEST: begin
                     grp_catch   <= prep_gap;
+                    grp_late    <= prep_gap && prep_numbered && prep_lead == 8'd1 && !position[grp][11];
                     grp_stale   <= prep_stale;
                     grp_issue   <= prep_numbered;
                     grp_arm     <= pending_marker[grp] && !prep_gap;
@@ -984,6 +993,9 @@ module occasion_ctrl #(
                             end else if (grp_arm) begin
                                 arm_valid[gs] <= hit;
                                 arm_held[gs]  <= hit;
+                            end else if (grp_late && hit) begin
+                                arm_late[gs]     <= 1'b1;
+                                take_pending[gs] <= 1'b1;
                             end else if ((grp_catch || grp_tick) && !grp_stale && hit && rec_live[hit_id]) begin
                                 retire_valid[gs] <= 1'b1;
                             end
@@ -1109,10 +1121,10 @@ module occasion_ctrl #(
         found_ahead_low <= !scan_win[31] && scan_win[0];
         found_hit       <= rec_valid[scan_id] && (scan_win[31:5] == 27'd0) && (scan_win[4:0] < scan_reps);
         found_last      <= scan_win[4:0] == scan_reps - 5'd1;
-        // the same for the ms before, which an unnumbered group passes
-        found_hit_back  <= rec_valid[scan_id] && (scan_win[31:5] == 27'd0) && (scan_win[4:0] != 5'd0) &&
-                           (scan_win[4:0] <= scan_reps);
-        found_last_back <= scan_win[4:0] == scan_reps;
+        // the same for the ms two before, which an unnumbered group passes
+        found_hit_back  <= rec_valid[scan_id] && (scan_win[31:5] == 27'd0) && (scan_win[4:1] != 4'd0) &&
+                           (scan_win[4:0] <= scan_reps + 5'd1);
+        found_last_back <= scan_win[4:0] == scan_reps + 5'd1;
         found_row       <= filled_before[scan_id*4 +: 4];
         found_column    <= {filled_before[{2'd3, scan_id}], filled_before[{2'd2, scan_id}],
                             filled_before[{2'd1, scan_id}], filled_before[{2'd0, scan_id}]};
@@ -1194,15 +1206,20 @@ module occasion_ctrl #(
             SQ_ACT: begin
                 for (dg = 0; dg < 2; dg = dg + 1) begin
                     if (grp == dg[0]) begin
-                        if (grp_arm && !grp_stale) begin
+                        if ((grp_arm && !grp_stale) || (grp_late && hit)) begin
                             arm_delay[dg*12 +: 12]      <= delay_r[hit_id];
                             arm_record[dg*2 +: 2]       <= hit_id;
                             arm_last[dg]                <= hit && hit_last;
                         end
+                        if (grp_late && hit) begin
+                            take_record[dg*2 +: 2] <= hit_id;
+                            take_last[dg]          <= hit_last;
+                            take_ms[dg*8 +: 8]     <= grp_next_ms[7:0];
+                        end
                         retire_record[dg*2 +: 2] <= hit_id;
                         retire_last[dg]          <= hit_last;
                         if ((grp_arm || grp_catch || grp_tick) && !grp_stale)
-                            issued_ms[dg*32 +: 32] <= grp_next_ms - {31'd0, grp_back};
+                            issued_ms[dg*32 +: 32] <= grp_next_ms - {30'd0, grp_back, 1'b0};
                     end
                 end
             end

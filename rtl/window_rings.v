@@ -6,6 +6,7 @@ module window_rings (
   input  wire [69:0]  fifo_rd_data,
   input  wire [1:0]   fifo_rd_empty,
 
+  input  wire [1:0]   group_locked,
   input  wire [1:0]   group_valid,
   output reg  [1:0]   ms_marker,
 
@@ -13,6 +14,7 @@ module window_rings (
   input  wire [23:0]  arm_delay,
   input  wire [3:0]   arm_record,
   input  wire [1:0]   arm_last,
+  input  wire [1:0]   arm_late,
   input  wire [7:0]   arm_stream_valid,
   input  wire [1:0]   retire_valid,
   input  wire [3:0]   retire_record,
@@ -173,7 +175,9 @@ module window_rings (
       reg         control_marker;
       reg         control_closing;
       reg         valid_now;
+      reg         locked_now;
       reg         armed;
+      reg         armed_late;
       reg  [11:0] armed_delay;
       reg  [1:0]  armed_record;
       reg         armed_last;
@@ -189,6 +193,7 @@ module window_rings (
         control_marker <= marker;
         control_closing <= closing;
         valid_now <= group_valid[g];
+        locked_now <= group_locked[g];
         armed <= arm_valid[g];
         armed_delay <= arm_delay[12*g +: 12];
         armed_record <= arm_record[2*g +: 2];
@@ -209,8 +214,10 @@ module window_rings (
         if (rst) begin
           control_synced <= 1'b0;
           retiring <= 1'b0;
+          armed_late <= 1'b0;
         end else begin
           retiring <= retire_valid[g];
+          armed_late <= arm_late[g];
           if (control_marker)
             control_synced <= 1'b1;
         end
@@ -230,19 +237,29 @@ module window_rings (
       // The pending start counts the stream-0 entries down from the delay
       // instead of comparing the index of the head. remaining wraps like the
       // index, and a delay past the last index is never reached.
+      // A late arm counts from the index already reached. index is the head's
+      // copy, which the control stage has caught up with whenever a late arm
+      // can come, so its start is still ahead only when the delay is larger.
       reg  [11:0] remaining;
       reg         reachable;
       reg         pending_due;
+      wire [11:0] late_remaining = armed_delay - index;
+      wire        late_ahead = armed_delay > index && armed_delay <= LAST_INDEX;
 
       always @(posedge clk) begin
         if (control_marker) begin
           remaining <= armed_delay;
           reachable <= armed_delay <= LAST_INDEX;
+        end else if (armed_late) begin
+          remaining <= late_remaining;
+          reachable <= late_ahead;
         end else if (control_first) begin
           remaining <= (remaining == 12'd0) ? LAST_INDEX : remaining - 1'b1;
         end
         if (control_marker)
           pending_due <= armed_delay == 12'd1;
+        else if (armed_late)
+          pending_due <= late_ahead && late_remaining == 12'd1;
         else if (control_first)
           pending_due <= reachable && remaining == 12'd2;
         else
@@ -260,14 +277,20 @@ module window_rings (
       reg         active_last;
       reg  [3:0]  active_streams;
 
+      // An arm waits while the group is locked, and a window whose start comes
+      // while group_valid is low is reported at once without being written.
+      // A late arm that finds its start passed is reported the same way. It
+      // comes only after a marker that took no arm, so nothing is pending then.
       wire due = control_marker ? armed_zero : pending_due;
       wire start_hit = control_first && (control_synced | control_marker) && candidate && due;
       wire start = start_hit & valid_now & ~active;
       wire refused = start_hit & valid_now & active;
+      wire early = start_hit & ~valid_now & ~active;
+      wire late_missed = armed_late & ~control_marker & ~late_ahead;
       wire abort = active & ~valid_now;
       wire finish = active & valid_now & control_closing & count_last;
       wire expire_old = control_marker & pending;
-      wire expire = pending & ~valid_now & ~active & ~control_marker;
+      wire expire = pending & ~locked_now & ~active & ~control_marker & ~start_hit;
       wire overwrite = active & control_closing & count_overwrite;
 
       // The flag takes its next state on the data input, with only rst as a
@@ -283,8 +306,10 @@ module window_rings (
           next_block <= 3'd0;
         end else begin
           if (control_marker)
-            pending <= armed & ~(start_hit & valid_now);
-          else if (start_hit & valid_now)
+            pending <= armed & ~(start_hit & (valid_now | ~active));
+          else if (armed_late)
+            pending <= late_ahead;
+          else if (start_hit & (valid_now | ~active))
             pending <= 1'b0;
           else if (expire)
             pending <= 1'b0;
@@ -316,7 +341,7 @@ module window_rings (
       end
 
       always @(posedge clk) begin
-        if (control_marker) begin
+        if (control_marker | armed_late) begin
           pending_record <= armed_record;
           pending_last <= armed_last;
           pending_streams <= armed_streams;
@@ -356,7 +381,7 @@ module window_rings (
           overwrite_q <= 1'b0;
         end else begin
           first_push <= expire_old | retire_now;
-          second_push <= abort | finish | expire | refused;
+          second_push <= abort | finish | expire | refused | early | late_missed;
           overwrite_q <= overwrite;
         end
         if (expire_old)
@@ -369,6 +394,8 @@ module window_rings (
           second_event <= {block, active_record, active_last, active_streams};
         else if (expire)
           second_event <= {3'd0, pending_record, pending_last, 4'd0};
+        else if (late_missed)
+          second_event <= {3'd0, armed_record, armed_last, 4'd0};
         else
           second_event <= {3'd0, candidate_record, candidate_last, 4'd0};
       end

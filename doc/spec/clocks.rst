@@ -111,11 +111,10 @@ releases the link reset. The DSP domain then replays every link-domain setting
 over the elapsed time, and the drift) and waits for the acknowledgment.
 
 The group's streams are valid again once the replay is acknowledged, framing
-has relocked and ``SETTLE`` decimated samples have passed. Framing relocks at
-a marker of the group, and the group takes every window of the milliseconds
-after that marker, whichever group's marker comes first. A window in the
-millisecond of the relock marker is not used, because its arm is given after
-the group's marker before it. The group resynchronizes within
+has relocked and ``SETTLE`` decimated samples have passed, and every window
+that starts after that point is used. Framing relocks at a marker of the
+group, and the window of that marker's millisecond is taken with a late arm
+(Occasions, Windows). The group resynchronizes within
 ``RESYNC_LIMIT = 10 ms`` of the clock's return, with a target of 4 ms.
 
 Clock crossings

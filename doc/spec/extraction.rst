@@ -32,21 +32,31 @@ entry raises ``ms_marker[g]`` for one cycle.
 The occasion timing presents the arm of the next millisecond (``arm_valid``,
 ``arm_delay``, ``arm_record``, ``arm_last``) before that millisecond's marker,
 and the window rings take it, with the stream mask ``arm_stream_valid``, when
-they read the marker. The design holds the mask high. The window starts on
-the stream-0 entry with ``n = delay``. When the window ends, every stream of
-the group reports a finished window with the record, the last-repetition flag
-and a valid flag. A stream's window is valid when its bit of the mask is set
-and ``group_valid[g]`` stayed high from the start to the end of the window.
+they read the marker. The design holds the mask high. A late arm
+(``arm_late[g]``, see Occasions, Windows) is taken from the same outputs at
+once, in the millisecond already running. It comes only after a marker that
+took no arm, so no other arm waits then. The window starts on the stream-0
+entry with ``n = delay``, or for a late arm on that entry if it is still to
+come. When the window ends, every stream of the group reports a finished
+window with the record, the last-repetition flag and a valid flag. A
+stream's window is valid when its bit of the mask is set and
+``group_valid[g]`` is high at the start and stays high to the end of the
+window.
 
-Every arm taken at a marker and every retired window give exactly one
-finished window per stream, so that an occasion always ends. The following
-cases give a window that is reported invalid.
+An arm waits for its start while ``group_locked[g]`` is high, whatever
+``group_valid[g]`` does in the meantime. Every arm taken at a marker or late
+and every retired window give exactly one finished window per stream, so
+that an occasion always ends. The following cases give a window that is
+reported invalid.
 
 ==============================================  ==============================
 Case                                            Report
 ==============================================  ==============================
 ``group_valid[g]`` falls during the window      at once, the window stops
-``group_valid[g]`` is low while an arm waits    at once, no window is written
+``group_valid[g]`` is low at the start index    at the start index, no window
+                                                is written
+``group_locked[g]`` falls while an arm waits    at once, no window is written
+a late arm comes on or after its start index    at once, no window is written
 the next marker arrives before the arm started  at that marker
 the start index is reached while the previous   at the start index, the
 window still runs                               running window continues

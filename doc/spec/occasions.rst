@@ -152,10 +152,21 @@ and two occasions are filled at one marker, the second fill waits for the
 inverses of the first and the arm comes within 1,000 cycles. A group that
 loses lock has its arm cleared at once.
 
-The arm carries no stream validity. The window ring starts a window only
-while ``group_valid[g]`` is high, and reports the four streams of the window
-valid when ``group_valid[g]`` stays high from the marker that takes the arm to
-the end of the window.
+A group that locks again has no arm for the millisecond of its first marker,
+because that arm would have come with the marker before. If a window of a
+record starts in that millisecond, the controller puts it on the arm outputs
+after the marker and strobes ``arm_late[g]`` (within 100 cycles of the
+marker), and the window ring takes it at once, against the decimated index
+already reached. ``arm_valid[g]`` stays low for it. A late arm is given only
+while fewer than 2,048 samples of the millisecond have passed, so it never
+meets the next marker, and otherwise the window is passed without an arm.
+
+The arm carries no stream validity. An arm waits for its start index while
+the group is locked, and a window is started only when ``group_valid[g]`` is
+high at its start index. Its four streams are reported valid when
+``group_valid[g]`` stays high from the start to the end of the window. A
+group that locks again is valid ``SETTLE`` samples after its first marker, so
+its window in that millisecond is used when it starts later than that.
 
 Retired windows
 ~~~~~~~~~~~~~~~
@@ -168,25 +179,26 @@ controller strobes ``retire_valid[g]`` with ``retire_record`` and
 streams as invalid.
 
 The controller keeps for each group the newest millisecond it has passed,
-that is armed, retired or left out. A locked group passes millisecond
-``m + 1`` when it is armed after its marker of ``m``. An unnumbered group is
-given no arm, and at every step of ``occasion_ms`` to ``m`` it passes
-millisecond ``m``, whose arm it can no longer take. A millisecond that a
-group has not passed before the one it passes next, such as one that its
-number skips, is passed first, on its own. A group is given no arm for a
-millisecond it has already passed.
+that is armed, taken late, retired or left out. A locked group passes
+millisecond ``m + 1`` when it is armed after its marker of ``m``. An
+unnumbered group is given no arm, and at every step of ``occasion_ms`` to
+``m`` it passes millisecond ``m - 1``, because its first marker will be
+numbered ``m`` or later. A millisecond that a group has not passed before the
+one it passes next, such as one that its number skips, is passed first, on
+its own. A group is given no arm for a millisecond it has already passed.
 
 The first marker of a group after relock is numbered ``n``, which is
 ``occasion_ms`` or ``occasion_ms + 1``. The group has passed no millisecond
-after ``n`` by then, because an unnumbered group passes none after
-``occasion_ms``. It passes the milliseconds up to ``n`` that are left and is
-armed for ``n + 1``, whether its marker comes before or after the marker of
-the reference group.
+from ``n`` on by then, because an unnumbered group passes none after
+``occasion_ms - 1``. It passes the milliseconds before ``n`` that are left,
+takes its window of ``n`` with a late arm, and is armed for ``n + 1``,
+whether its marker comes before or after the marker of the reference group.
 
 A window is retired only when a group has taken a window of the same
 occasion. Until then no data of the occasion has reached the engines, so the
 window is left out and the occasion can still be closed. A group holds an arm
-from the pass that sets it until the marker that takes it.
+from the pass that sets it until the marker that takes it. A late arm is
+taken when it is given.
 
 ========================================  ====================================
 Event                                     Window retired
@@ -201,8 +213,14 @@ the first window of an occasion is taken  the other group's window of the same
 ========================================  ====================================
 
 A group that loses lock in the middle of an occasion therefore reports its
-windows as invalid until it is armed again after the relock, and an arm set
-before the loss is never taken after it.
+windows as invalid until it is valid again after the relock, and an arm set
+before the loss is never taken after it. An unnumbered group's window of
+millisecond ``m`` is retired at the step of ``occasion_ms`` to ``m + 1``.
+A window ends at least 0.8 ms after its marker, so the retire comes at most
+0.2 ms after the reference group's window of ``m`` has ended. While a group
+is down, its report and the freeing of its record can therefore come up to
+0.2 ms later than `Report latency and records`_ derives, and an occasion
+that then finds no free record is dropped and counted.
 
 Retune
 ~~~~~~
@@ -270,6 +288,8 @@ Signal                   Width      Dir   Meaning
 ``arm_delay``            2 x 12     out   its delay
 ``arm_record``           2 x 2      out   its record
 ``arm_last``             2          out   last window of the occasion
+``arm_late``             2          out   strobe, take the arm above now,
+                                          for the current ms
 ``retire_valid``         2          out   strobe, window below retired
 ``retire_record``        2 x 2      out   its record
 ``retire_last``          2          out   last window of the occasion

@@ -516,6 +516,7 @@ module prach_top #(
     wire [23:0]  arm_delay;
     wire [3:0]   arm_record;
     wire [1:0]   arm_last;
+    wire [1:0]   arm_late;
     wire [1:0]   retire_valid;
     wire [3:0]   retire_record;
     wire [1:0]   retire_last;
@@ -570,6 +571,7 @@ module prach_top #(
         .arm_delay         (arm_delay),
         .arm_record        (arm_record),
         .arm_last          (arm_last),
+        .arm_late          (arm_late),
         .retire_valid      (retire_valid),
         .retire_record     (retire_record),
         .retire_last       (retire_last),
@@ -607,12 +609,14 @@ module prach_top #(
         .fifo_rd_en       (fifo_rd_en),
         .fifo_rd_data     (fifo_rd_data),
         .fifo_rd_empty    (fifo_rd_empty),
+        .group_locked     (group_locked),
         .group_valid      (group_valid),
         .ms_marker        (ms_marker),
         .arm_valid        (arm_valid),
         .arm_delay        (arm_delay),
         .arm_record       (arm_record),
         .arm_last         (arm_last),
+        .arm_late         (arm_late),
         // every stream of an armed group, which group_valid then judges
         .arm_stream_valid (8'hff),
         .retire_valid     (retire_valid),

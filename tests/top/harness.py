@@ -1302,7 +1302,6 @@ def expected_reports(case, log, state, timing, streams, pairing_choice, accepted
     outages = outages_from_log(log, case)
     spans = pattern_spans(log)
     margin = 20e3
-    used_after_return = case["checks"].get("used_after_return", False)
     expected = []
     for epoch in epochs:
         occasions = occasions_of_epoch(epoch, accepted, timeline, epoch.stop)
@@ -1344,12 +1343,10 @@ def expected_reports(case, log, state, timing, streams, pairing_choice, accepted
                             if armed > outage.valid and retune_time < outage.begin:
                                 tolerant = True
                             continue
-                        # a window in the millisecond of the relock marker is not used, and that
-                        # marker is not followed here, so a later window may go either way unless
-                        # the case rules it out
+                        # a window that starts after the group is valid again must be used
                         if stop > outage.begin + margin and start < outage.valid - margin:
                             fixed |= windows
-                        elif used_after_return and start > outage.valid + margin:
+                        elif start > outage.valid + margin:
                             tolerant = tolerant or retune_time < outage.begin
                         else:
                             maybe.setdefault(number, []).append((start, windows))
