@@ -199,8 +199,9 @@ each report with ``prach.frontend.frontend_fixed`` and
   of ``STATUS`` sees the group valid again. Windows that overlap the fault are
   invalid, and every window that starts after the return must be used,
   including one in the millisecond of the marker at which the group locks
-  again. Windows within 20 us of either edge may go either way. Each uncertain stretch turns valid at
-  most once, and every such choice is computed.
+  again. Windows within 20 us of either edge may go either way. Each
+  uncertain stretch turns valid at most once, and every such choice is
+  computed.
 * A ``dsp_clk`` reset ends an epoch. Reports of occasions that were still
   open at the reset are optional, and the set-up that follows starts a new
   epoch with a new base.
@@ -216,7 +217,9 @@ are derotated by the replayed oscillator words. The specification gives the
 replayed frequency but not the phase, nor the sample at which the words take
 effect, so those reports are compared with a tolerance of 2% on the noise sums
 and the peaks. Index, root slot, offset, residual, timing and delay index
-stay exact, and a missing drift advance moves the peaks by much more.
+stay exact, and a missing drift advance moves the peaks by much more. A beam
+with zero frequency and drift is replayed exactly, so its reports are
+compared exactly.
 
 Cases
 -----

@@ -423,8 +423,6 @@ module occasion_ctrl #(
     reg  [1:0]   take_last;
     reg  [15:0]  take_ms;
     reg  [1:0]   lost_pending;
-    reg  [3:0]   lost_record;
-    reg  [1:0]   lost_last;
     integer      ag;
     integer      gs;
 
@@ -545,8 +543,8 @@ module occasion_ctrl #(
     reg          event_group;
     reg          event_take;
     wire         other = ~event_group;
-    wire [1:0]   event_record = event_take ? take_record[event_group*2 +: 2] : lost_record[event_group*2 +: 2];
-    wire         event_last   = event_take ? take_last[event_group] : lost_last[event_group];
+    wire [1:0]   event_record = take_record[event_group*2 +: 2];
+    wire         event_last   = take_last[event_group];
     wire [7:0]   other_lead   = issued_ms[other*32 +: 8] - take_ms[event_group*8 +: 8];
     wire         other_owes   = issued_valid[other] &&
                                 ((!other_lead[7] && other_lead != 8'd0) ||
@@ -884,8 +882,6 @@ module occasion_ctrl #(
                         end
                     end else begin
                         lost_pending[event_group] <= 1'b0;
-                        if (event_live)
-                            retire_valid[event_group] <= 1'b1;
                     end
                     state <= SQ_IDLE;
                 end
@@ -1098,9 +1094,6 @@ module occasion_ctrl #(
                 take_record[dg*2 +: 2] <= arm_record[dg*2 +: 2];
                 take_last[dg]          <= arm_last[dg];
                 take_ms[dg*8 +: 8]     <= issued_ms[dg*32 +: 8];
-            end else if (arm_held[dg] && !arm_valid[dg]) begin
-                lost_record[dg*2 +: 2] <= arm_record[dg*2 +: 2];
-                lost_last[dg]          <= arm_last[dg];
             end
         end
 
@@ -1224,14 +1217,15 @@ module occasion_ctrl #(
                 end
             end
 
-            // a retire of either group comes from this state in its cycle
+            // A lost arm's millisecond counts as not passed again, so the group
+            // takes that window late if it relocks in it, or retires it once it
+            // passes it unnumbered. A retire of the other group comes from here.
             SQ_EVENT_ACT: begin
                 if (event_take) begin
                     retire_record[other*2 +: 2] <= event_record;
                     retire_last[other]          <= event_last;
                 end else begin
-                    retire_record[event_group*2 +: 2] <= event_record;
-                    retire_last[event_group]          <= event_last;
+                    issued_ms[event_group*32 +: 32] <= issued_ms[event_group*32 +: 32] - 32'd1;
                 end
             end
 

@@ -198,15 +198,16 @@ A window is retired only when a group has taken a window of the same
 occasion. Until then no data of the occasion has reached the engines, so the
 window is left out and the occasion can still be closed. A group holds an arm
 from the pass that sets it until the marker that takes it. A late arm is
-taken when it is given.
+taken when it is given. A group that loses lock while it holds an arm has
+not passed that arm's millisecond after all, so the window is taken late if
+the group relocks in that millisecond and is otherwise retired when the
+group passes it unnumbered.
 
 ========================================  ====================================
 Event                                     Window retired
 ========================================  ====================================
 a group passes a millisecond without an   that window, if the occasion has a
 arm                                       taken window
-a group loses lock holding an arm         the window of that arm, if the
-                                          occasion has a taken window
 the first window of an occasion is taken  the other group's window of the same
                                           millisecond, if that group has
                                           passed it and does not hold its arm
@@ -214,9 +215,9 @@ the first window of an occasion is taken  the other group's window of the same
 
 A group that loses lock in the middle of an occasion therefore reports its
 windows as invalid until it is valid again after the relock, and an arm set
-before the loss is never taken after it. An unnumbered group's window of
-millisecond ``m`` is retired at the step of ``occasion_ms`` to ``m + 1``.
-A window ends at least 0.8 ms after its marker, so the retire comes at most
+before the loss is never taken after it at a marker. An unnumbered group's
+window of millisecond ``m`` is retired at the step of ``occasion_ms`` to
+``m + 1``. A window ends at least 0.8 ms after its marker, so the retire comes at most
 0.2 ms after the reference group's window of ``m`` has ended. While a group
 is down, its report and the freeing of its record can therefore come up to
 0.2 ms later than `Report latency and records`_ derives, and an occasion

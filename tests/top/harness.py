@@ -1319,6 +1319,8 @@ def expected_reports(case, log, state, timing, streams, pairing_choice, accepted
             ends = []
             fixed, maybe = set(), {}
             tolerant = False
+            # a replayed oscillator lags the running one, except at zero frequency and drift
+            lagging = beam.freq != 0 or beam.drift != 0
             for group_index, group in enumerate("ab"):
                 retune_ms, retune_n = detector.retune_index(
                     [replace(o, start_ms=o.start_ms - epoch.first_ms[group]) for o in occasions], index)
@@ -1341,16 +1343,16 @@ def expected_reports(case, log, state, timing, streams, pairing_choice, accepted
                             continue
                         if stop < outage.begin - margin or armed > outage.valid + margin:
                             if armed > outage.valid and retune_time < outage.begin:
-                                tolerant = True
+                                tolerant = tolerant or lagging
                             continue
                         # a window that starts after the group is valid again must be used
                         if stop > outage.begin + margin and start < outage.valid - margin:
                             fixed |= windows
                         elif start > outage.valid + margin:
-                            tolerant = tolerant or retune_time < outage.begin
+                            tolerant = tolerant or (lagging and retune_time < outage.begin)
                         else:
                             maybe.setdefault(number, []).append((start, windows))
-                            tolerant = tolerant or retune_time < outage.begin
+                            tolerant = tolerant or (lagging and retune_time < outage.begin)
             if sum(len(v) for v in maybe.values()) > 8:
                 raise CaseError(f"occasion {occasion.number} has too many uncertain windows")
             window_end = max(ends)
