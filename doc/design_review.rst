@@ -492,9 +492,10 @@ runs did not cover.
        the next millisecond before it was numbered and lost that window too.
      - high
      - The ring judges a window's streams by the group's validity while the
-       window runs, and an unnumbered group passes ``occasion_ms`` instead
-       of the millisecond after it, so it is armed for the millisecond after
-       its first marker.
+       window runs, and an unnumbered group passes no millisecond that its
+       first marker can still be numbered, so it is armed for the
+       millisecond after that marker (row 45 adds the window of the
+       marker's own millisecond).
      - Top-level cases ``w_relock_ahead`` and ``w_relock_behind`` (both
        failing before the fix), the ``relock_phase`` scenario of the control
        bench.
@@ -527,3 +528,22 @@ runs did not cover.
        registers no longer take a reset through their enables.
      - ``make reset-strobes`` (32 findings before the fix, 0 after), the
        transmit and capture benches that assert the reset between edges.
+   * - 45
+     - A group that relocked at its marker of millisecond ``n`` held no arm
+       for ``n``, because that arm comes with the marker before, so its
+       window of ``n`` was retired although the group is valid ``SETTLE``
+       samples after the marker. An arm lost with the lock also left its
+       millisecond counted as passed, so the other group's first take of
+       that millisecond retired the window.
+     - high
+     - At the first marker after lock the controller gives the window of
+       that millisecond as a late arm (``arm_late``), which the ring takes
+       at once against the index reached. An arm waits while the group is
+       locked and starts only if the group is valid at its start index. An
+       unnumbered group passes ``occasion_ms - 1``, and a lost arm's
+       millisecond counts as not passed.
+     - Top-level cases ``w_relock_marker_ahead`` and
+       ``w_relock_marker_behind`` (streams ``0x0F`` before the fix), and the
+       harness rule that every window starting after a return is used, under
+       which ``h_resets_link`` and ``j_link_faults`` failed with the late arm
+       alone (``runs/2026-12-25-relock-marker.md``).
