@@ -206,13 +206,18 @@ legal state on them at 23 offsets, and at 21 offsets one seed of four has
   `eth_rx_clk` 136.69), and its 1,947 crossing bits pass. Seeds 3, 1 and 2
   at 21 offsets and all four at 23 did not route. `make crossings` (0
   errors) and `make reset-strobes` (0 findings) pass at both grids.
-- Window after a relock: a returning group takes every window of the
-  milliseconds after its first marker, whichever group's marker comes
-  first, and the ring judges a window's streams by the group's validity
-  while the window runs (top-level cases `w_relock_ahead` and
-  `w_relock_behind`, which failed before with streams `0x0F`). A first
-  marker four `dsp_clk` cycles after a step of `occasion_ms` is numbered
-  correctly (`relock_phase` of the control bench).
+- Window after a relock: a returning group takes its window of the
+  millisecond of its first marker with a late arm (`arm_late`) and is armed
+  for every millisecond after it, whichever group's marker comes first, and
+  a window is started only if the group is valid at its start index. An arm
+  lost with the lock no longer counts its millisecond as passed. The
+  top-level harness requires every window that starts after a return to be
+  used. Cases `w_relock_marker_ahead` and `w_relock_marker_behind`, and
+  under that rule `f_clock_loss`, `h_resets_link` and `j_link_faults`, fail
+  on `c1adea8` and pass on `903c43c`, as do `w_relock_ahead` and
+  `w_relock_behind` (`runs/2026-12-25-relock-marker.md`). A first marker four `dsp_clk`
+  cycles after a step of `occasion_ms` is numbered correctly
+  (`relock_phase` of the control bench).
 - A report closed with no link up carries streams 0 and flag bit 1 (case
   `x_no_link`, which failed before with streams `0xFF` and flags `0x01`).
 - No register takes a strobe gated by a reset that asserts between its clock
@@ -283,7 +288,6 @@ legal state on them at 23 offsets, and at 21 offsets one seed of four has
 | Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 3 of release 1.3 (`0a0d30f`) the smallest slack is 0.359 ns at 21 offsets and 0.317 ns at 23, and 248 and 259 endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-23-release-1.3/`), so `make hold` fails. The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
 | Endpoint analysis on seed 4 | `scripts/routed_endpoints.py` (and `scripts/reset_paths.py`, which runs it first) refuses the routed seed 4 at 21 offsets of the current RTL: its worst `dsp_clk` path, 8.838 ns from the write side of a bin store distributed RAM through its read port to `bin_memory.memory[4].a_q`, is 132 ps longer than nextpnr's 8.706 ns. Both are within the 8.888 ns period. The cause of the difference was not traced (`runs/2026-12-25-layout/`). |
 | Reset release | The DSP, transmit and link resets are carried on primary clock networks, each from one release flop through a DCCA, as in release 1.3. nextpnr gives such a net no delay, so their release to every register is timed by no analysis, and `make globals` and `make resets` fail on the routed design. Four arrangements in general routing did not route on the full device: one flop per unit (`1d25117`, also with 43% fewer reset pins), copies of each release flop per 48 loads, the release flop taken off its net during placement, and eight loads a net shown to the placer (`runs/2026-12-24-reset-release/`, `runs/2026-12-25-reset-routing/`). The last two gave placements with the wire length of release 1.3, and the router still turned upward on every seed, with and without the rip-up, so the 8,000 release loads appear not to fit the general routing left at 83 to 85% of the logic cells. |
-| Window in the relock millisecond | A returning group takes every window of the milliseconds after its first marker. A window in the millisecond of that marker is not used even when the group is valid before it starts, because its arm was given at the marker before, when the group was not yet numbered, and the ring starts a window only when the group is valid at the marker that takes the arm. The group is valid about 25 us after that marker, so only a window of that millisecond is lost. The top-level harness lets such a window go either way, because it does not follow the relock marker. |
 | RGMII receive timing | The budget has 0.38 ns of setup and hold margin on the data sheet window, which assumes that the 39 taps nextpnr writes for `SCLK_CENTERED` are the factory setting. That, the tap size and the board skew are assumed, no tool times the pad-to-register path, and the board check of the implementation document has not been run. The top-level bench's RGMII source gives 2 ns of valid data on each side, so receive timing is checked only by `tests/unit/test_rgmii_rx.py`. |
 | PHY setup | The MDIO writes of the receive clock delay are those of a DP83867-class PHY, which is assumed. The MDIO PHY model stores the extended registers but models no autonegotiation, RGMII mode or reset timing. |
 | Lane taps | The tap procedure needs a training pattern from the radio boards and lane skews within 0.5 ns, both assumed. The sweep is shown on the skewed-lane unit bench; the top-level case `u_bringup` writes stored taps and confirms them with one lane check. The 25 ps tap of the models is assumed. |
