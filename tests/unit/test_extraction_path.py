@@ -29,6 +29,10 @@ WINDOW = detector.WINDOW
 OVERWRITE_SAMPLES = 448
 # first stream of a window ready for the engines after the window ends (X of the spacing derivation)
 FIRST_STREAM_CYCLES = 4224
+# an invalid window is ready within four extractions of other streams after its report
+REPORT_SLACK = 10000
+# group_valid and group_locked follow the FIFO write side, up to two samples ahead of the ring
+REPORT_EARLY = 200
 
 
 class Group:
@@ -74,49 +78,89 @@ class Group:
 
 
 class Plan:
-    """Windows of both groups, group_valid gaps and late releases.
+    """Windows of both groups, group_valid and group_locked gaps, late arms and late releases.
 
-    arms: (group, ms) to (delay, record, last, stream bits). invalid: group to a range of local
-    indices with group_valid low. holds: (stream, occurrence) to the local index of its group
-    before which the bin set is not released.
+    arms: (group, ms) to (delay, record, last, stream bits), taken at the marker of ms. late: (group, ms)
+    to the same and the decimated index of ms at which the late arm comes. invalid and unlocked: group
+    to a list of ranges of local indices with group_valid or group_locked low. holds: (stream,
+    occurrence) to the local index of its group before which the bin set is not released.
     """
 
-    def __init__(self, groups, arms, invalid=None, holds=None):
+    def __init__(self, groups, arms, invalid=None, holds=None, late=None, unlocked=None):
         self.groups = groups
         self.arms = arms
+        self.late = late or {}
         self.invalid = invalid or {}
+        self.unlocked = unlocked or {}
         self.holds = holds or {}
+        for key in self.late:
+            assert key not in self.arms, f"late arm of {key} after a marker that took an arm"
+
+    def window_cases(self, group):
+        """Each window of a group with how it ends: case, start if written, valid, report index."""
+        source = self.groups[group]
+        low_valid = self.invalid.get(group, [])
+        low_locked = self.unlocked.get(group, [])
+
+        def first_low(ranges, begin, end):
+            falls = [max(low, begin) for low, high in ranges if low < end and high > begin]
+            return min(falls) if falls else None
+
+        def falls_in(ranges, begin, end):
+            falls = [low for low, high in ranges if begin <= low < end]
+            return min(falls) if falls else None
+
+        cases = []
+        running_end = -1
+        for ms in sorted({m for g, m in list(self.arms) + list(self.late) if g == group}):
+            late = (group, ms) in self.late
+            delay, record, last, bits = (self.late[(group, ms)][:4] if late else self.arms[(group, ms)])
+            start = source.local(ms, delay)
+            waiting_from = source.local(ms, self.late[(group, ms)][4] if late else 0)
+            next_marker = source.local(ms + 1, 0) if ms + 1 < len(source.lengths) else source.length
+            assert first_low(low_locked, waiting_from, waiting_from + 1) is None, "arm given while unlocked"
+            if late and start is not None:
+                assert abs(start - waiting_from) >= 3, "late arm too close to its start index"
+            deadline = start if start is not None else next_marker
+            unlock = falls_in(low_locked, waiting_from + 1, deadline)
+            started = False
+            if late and start is not None and start <= waiting_from:
+                case, reported = "missed", waiting_from
+            elif unlock is not None:
+                case, reported = "unlocked", unlock
+            elif start is None:
+                case, reported = "marker", next_marker
+            elif start < running_end:
+                case, reported = "running", start
+            elif first_low(low_valid, start, start + 1) is not None:
+                case, reported = "invalid start", start
+            else:
+                dipped = first_low(low_valid, waiting_from, start) is not None
+                case, started = ("resumed" if dipped else "window"), True
+                fall = first_low(low_valid, start, start + WINDOW)
+                reported = start + WINDOW if fall is None else fall
+                running_end = reported
+            valid_group = started and reported == start + WINDOW
+            cases.append(dict(ms=ms, delay=delay, record=record, last=last, bits=bits,
+                              case=("late " if late else "") + case, start=start if started else None,
+                              valid=valid_group, reported=reported))
+        return cases
 
     def windows(self):
         """Expected bin sets of every stream in order: record, valid, last and the window samples."""
         result = {s: [] for s in range(8)}
         for group, source in enumerate(self.groups):
-            low, high = self.invalid.get(group, (-1, -1))
-            running_end = -1
-            for ms in sorted(m for g, m in self.arms if g == group):
-                delay, record, last, bits = self.arms[(group, ms)]
-                start = source.local(ms, delay)
-                waiting_from = source.local(ms, 0)
-                # each window is queued when it is reported, which is not always in arm order
-                if start is None:
-                    case, started, reported = "marker", False, source.local(ms + 1, 0)
-                elif low <= start and high > waiting_from:
-                    case, started, reported = "waiting", False, max(low, waiting_from)
-                elif start < running_end:
-                    case, started, reported = "running", False, start
-                else:
-                    case, started, reported = "window", True, start + WINDOW
-                    running_end = start + WINDOW
-                    if low < start + WINDOW and high > start:
-                        reported = max(low, start)
-                valid_group = started and not (low < start + WINDOW and high > start)
+            for window in self.window_cases(group):
+                start = window["start"]
                 for local in range(4):
                     stream = 4 * group + local
-                    valid = bool(bits >> local & 1) and valid_group
-                    samples = source.samples[local, start:start + WINDOW] if started else None
-                    result[stream].append(dict(group=group, ms=ms, delay=delay, record=record, last=last,
-                                               valid=valid, start=start if started else None, case=case,
-                                               reported=reported, samples=samples))
+                    samples = source.samples[local, start:start + WINDOW] if start is not None else None
+                    result[stream].append(dict(group=group, ms=window["ms"], delay=window["delay"],
+                                               record=window["record"], last=window["last"],
+                                               valid=bool(window["bits"] >> local & 1) and window["valid"],
+                                               start=start, case=window["case"], reported=window["reported"],
+                                               samples=samples))
+        # each window is queued when it is reported, which is not always in arm order
         for windows in result.values():
             windows.sort(key=lambda w: w["reported"])
         # the window behind a held bin set waits until the next one of its group has written 448 samples
@@ -140,8 +184,12 @@ class Plan:
             lines.append(f"E {group} {len(words)} 0 0 0 0")
         for (group, ms), (delay, record, last, bits) in sorted(self.arms.items()):
             lines.append(f"A {group} {ms} {delay} {record} {last} {bits}")
-        for group, (low, high) in self.invalid.items():
-            lines.append(f"V {group} {low} {high} 0 0 0")
+        for (group, ms), (delay, record, last, bits, index) in sorted(self.late.items()):
+            lines.append(f"L {group} {self.groups[group].local(ms, index)} {delay} {record} {last} {bits}")
+        for letter, ranges in (("V", self.invalid), ("U", self.unlocked)):
+            for group, spans in sorted(ranges.items()):
+                for low, high in spans:
+                    lines.append(f"{letter} {group} {low} {high} 0 0 0")
         for (stream, occurrence), until in self.holds.items():
             lines.append(f"H {stream} {occurrence} {until} 0 0 0")
         (folder / "plan.txt").write_text("\n".join(lines) + "\n")
@@ -163,12 +211,12 @@ def main_plan():
     }
     start = groups[1].local(4, 512 + 1000)
     holds = {(1, 0): groups[0].local(3, 8600 - 3 * MS), (3, 1): groups[0].local(5, 14000 - 5 * MS)}
-    return Plan(groups, arms, invalid={1: (start, start + 200)}, holds=holds)
+    return Plan(groups, arms, invalid={1: [(start, start + 200)]}, holds=holds)
 
 
 def edge_plan():
-    """The largest delay, a start while the window before still runs, group_valid low while an arm
-    waits, an early marker before the start index, and both groups closing together."""
+    """The largest delay, a start while the window before still runs, group_valid low for a while
+    as an arm waits, an early marker before the start index, and both groups closing together."""
     rng = np.random.default_rng(31)
     groups = [Group(rng, 2400, [MS] * 5 + [2000, MS, MS]), Group(rng, 1000, [MS] * 8)]
     arms = {
@@ -183,11 +231,46 @@ def edge_plan():
         (1, 5): (300, 0, 1, 0xF),
     }
     waiting = groups[0].local(3, 10)
-    return Plan(groups, arms, invalid={0: (waiting, waiting + 140)})
+    return Plan(groups, arms, invalid={0: [(waiting, waiting + 140)]})
+
+
+def late_plan():
+    """Late arms before, on and after their start index and while the window before still runs,
+    group_valid low at the start index and group_locked falling while an arm waits, in both groups,
+    group B taking its first window late."""
+    rng = np.random.default_rng(47)
+    groups = [Group(rng, 2400, [MS] * 10), Group(rng, 1000, [MS] * 10)]
+    a, b = groups[0].local, groups[1].local
+    arms = {
+        (0, 1): (100, 0, 0, 0xF),
+        (0, 7): (800, 1, 0, 0xF),
+        (0, 9): (500, 3, 1, 0xF),
+        (1, 2): (400, 1, 0, 0x7),
+        (1, 3): (2100, 2, 0, 0xF),
+        (1, 6): (600, 0, 0, 0xF),
+        (1, 9): (100, 2, 1, 0xF),
+    }
+    late = {
+        (0, 2): (1200, 1, 0, 0xF, 3),
+        (0, 3): (500, 0, 0, 0xF, 3),
+        (0, 4): (1200, 2, 0, 0xF, 3),
+        (0, 5): (0, 3, 0, 0xF, 5),
+        (0, 6): (1000, 0, 1, 0xF, 1500),
+        (0, 8): (2000, 2, 0, 0xF, 3),
+        (1, 0): (900, 0, 0, 0xF, 2),
+        (1, 5): (20, 3, 0, 0xF, 30),
+        (1, 7): (1000, 1, 1, 0xB, 3),
+    }
+    invalid = {
+        0: [(a(1, 2300), a(2, 700)), (a(3, 1000), a(4, 1500)), (a(6, 2400), a(7, 300)), (a(8, 900), a(8, 1400))],
+        1: [(0, b(0, 300)), (b(2, 20), b(2, 450)), (b(6, 300), b(7, 900))],
+    }
+    unlocked = {0: [(a(8, 900), a(8, 1100))], 1: [(0, b(0, 0) - 3), (b(6, 300), b(6, 320))]}
+    return Plan(groups, arms, invalid=invalid, late=late, unlocked=unlocked)
 
 
 class ExtractionRun:
-    KINDS = "MCXDHTYNLK"
+    KINDS = "MCXDHTYNLKZ"
 
     def __init__(self, path):
         self.events = {kind: [] for kind in self.KINDS}
@@ -344,14 +427,35 @@ def compare_taps(run, plan):
                                 f"expected {stream} {n} {word:08x}")
                 break
         low = sum(1 for row in got if row[5] == 0)
-        span = plan.invalid.get(group)
-        wanted = 4 * (span[1] - span[0]) if span else 0
+        spans = plan.invalid.get(group, [])
+        wanted = 4 * sum(max(0, min(high, source.length) - max(low, first)) for low, high in spans)
         if abs(low - wanted) > 8:
             problems.append(f"group {group}: {low} tap entries with group_valid low, about {wanted} expected")
     return problems
 
 
-PLANS = {"main": main_plan, "edges": edge_plan}
+def compare_report_times(run, plan, expected, slack=REPORT_SLACK):
+    """Invalid windows become ready soon after the entry at which they are reported."""
+    problems = []
+    got = run.bin_sets()
+    taps = {g: [row[0] for row in run.events["T"] if row[1] == g and row[2] == 0] for g in range(2)}
+    for stream in range(8):
+        for have, want in zip(got[stream], expected[stream]):
+            if want["start"] is not None:
+                continue
+            group = want["group"]
+            position = want["reported"] - plan.groups[group].local(0, 0)
+            if not 0 <= position < len(taps[group]):
+                problems.append(f"stream {stream} window of ms {want['ms']}: no tap entry at its report")
+                continue
+            cycle = taps[group][position]
+            if not cycle - REPORT_EARLY <= have["cycle"] <= cycle + slack:
+                problems.append(f"stream {stream} {want['case']} window of ms {want['ms']} delay {want['delay']}: "
+                                f"ready at {have['cycle']}, reported at {cycle}")
+    return problems
+
+
+PLANS = {"main": main_plan, "edges": edge_plan, "late": late_plan}
 
 
 @pytest.fixture(scope="module")
@@ -416,7 +520,9 @@ def test_markers(extraction_run):
 def test_bins_match_model(extraction_run):
     expected = extraction_run["expected"]
     cases = {w["case"] for ws in expected.values() for w in ws}
-    wanted = {"main": {"window", "overwritten"}, "edges": {"window", "running", "waiting", "marker"}}
+    wanted = {"main": {"window", "overwritten"}, "edges": {"window", "running", "resumed", "marker"},
+              "late": {"window", "resumed", "invalid start", "unlocked", "late resumed", "late invalid start",
+                       "late missed", "late unlocked", "late running"}}
     assert cases >= wanted[extraction_run["name"]], f"the plan gives only {sorted(cases)}"
     assert sum(w["valid"] for ws in expected.values() for w in ws) >= 12
     assert compare_bins(extraction_run["run"], expected) == []
@@ -438,6 +544,18 @@ def test_first_stream_ready(extraction_run):
     assert delays, "no window was taken while extraction was idle"
     print(f"window end to ready bins: {min(delays)} to {max(delays)} cycles")
     assert max(delays) <= FIRST_STREAM_CYCLES
+
+
+def test_late_arms_given(extraction_run):
+    plan, run = extraction_run["plan"], extraction_run["run"]
+    for group, source in enumerate(plan.groups):
+        given = [row[2] for row in run.events["Z"] if row[1] == group]
+        wanted = sorted(source.local(ms, entry[4]) for (g, ms), entry in plan.late.items() if g == group)
+        assert given == wanted, f"group {group}: late arms at {given}, planned at {wanted}"
+
+
+def test_report_times(extraction_run):
+    assert compare_report_times(extraction_run["run"], extraction_run["plan"], extraction_run["expected"]) == []
 
 
 def test_capture_tap(extraction_run):
@@ -500,6 +618,15 @@ def test_compare_catches_faults(extraction_run):
     assert max(first_stream_delays(late)) > FIRST_STREAM_CYCLES, "late bins pass the latency check"
 
     plan = extraction_run["plan"]
+    assert compare_report_times(run, plan, expected) == []
+    for case, shift in (("late invalid start", -400), ("late missed", 400), ("late unlocked", 400),
+                        ("invalid start", -300), ("unlocked", 400), ("marker", -400)):
+        moved = {s: [dict(w) for w in ws] for s, ws in expected.items()}
+        window = next((w for ws in moved.values() for w in ws if w["case"] == case), None)
+        if window is not None:
+            window["reported"] += shift
+            assert compare_report_times(run, plan, moved) != [], f"a {case} window reported {shift} samples off passes"
+
     assert compare_taps(run, plan) == []
     samples = plan.groups[1].samples
     samples[2, 3000] += 1

@@ -5,6 +5,8 @@ module tb_extraction_path;
   localparam ENTRIES_MAX = 1 << 17;
   localparam PLAN_MS = 16;
   localparam HOLDS_MAX = 16;
+  localparam RANGES_MAX = 8;
+  localparam LATE_MAX = 8;
   localparam TAIL = 20000;
 
   // one FIFO entry per 112,500 / (4 x 2,560) cycles on average
@@ -20,13 +22,15 @@ module tb_extraction_path;
   wire [1:0]   fifo_rd_en;
   wire [69:0]  fifo_rd_data;
   wire [1:0]   fifo_rd_empty;
+  reg  [1:0]   group_locked = 2'b11;
   reg  [1:0]   group_valid = 2'b11;
   wire [1:0]   ms_marker;
-  reg  [1:0]   arm_valid = 2'b00;
-  reg  [23:0]  arm_delay = 24'd0;
-  reg  [3:0]   arm_record = 4'd0;
-  reg  [1:0]   arm_last = 2'b00;
-  reg  [7:0]   arm_stream_valid = 8'd0;
+  wire [1:0]   arm_valid;
+  wire [23:0]  arm_delay;
+  wire [3:0]   arm_record;
+  wire [1:0]   arm_last;
+  reg  [1:0]   arm_late = 2'b00;
+  wire [7:0]   arm_stream_valid;
   wire [7:0]   win_done;
   wire [15:0]  win_record;
   wire [7:0]   win_last_rep;
@@ -75,13 +79,18 @@ module tb_extraction_path;
     .fifo_rd_en(fifo_rd_en),
     .fifo_rd_data(fifo_rd_data),
     .fifo_rd_empty(fifo_rd_empty),
+    .group_locked(group_locked),
     .group_valid(group_valid),
     .ms_marker(ms_marker),
     .arm_valid(arm_valid),
     .arm_delay(arm_delay),
     .arm_record(arm_record),
     .arm_last(arm_last),
+    .arm_late(arm_late),
     .arm_stream_valid(arm_stream_valid),
+    .retire_valid(2'b00),
+    .retire_record(4'd0),
+    .retire_last(2'b00),
     .win_done(win_done),
     .win_record(win_record),
     .win_last_rep(win_last_rep),
@@ -153,7 +162,8 @@ module tb_extraction_path;
     .rd_data(rd_data)
   );
 
-  // plan: entries per group, arms per millisecond, group_valid gaps, late releases
+  // plan: entries per group, arms per millisecond, late arms, group_valid and group_locked gaps,
+  // late releases
   reg [34:0] entries [0:2*ENTRIES_MAX-1];
   integer    entry_count [0:1];
   integer    plan_valid [0:1][0:PLAN_MS-1];
@@ -161,8 +171,18 @@ module tb_extraction_path;
   integer    plan_record [0:1][0:PLAN_MS-1];
   integer    plan_last [0:1][0:PLAN_MS-1];
   integer    plan_streams [0:1][0:PLAN_MS-1];
-  integer    invalid_from [0:1];
-  integer    invalid_to [0:1];
+  integer    invalid_from [0:1][0:RANGES_MAX-1];
+  integer    invalid_to [0:1][0:RANGES_MAX-1];
+  integer    invalid_count [0:1];
+  integer    unlocked_from [0:1][0:RANGES_MAX-1];
+  integer    unlocked_to [0:1][0:RANGES_MAX-1];
+  integer    unlocked_count [0:1];
+  integer    late_at [0:1][0:LATE_MAX-1];
+  integer    late_delay [0:1][0:LATE_MAX-1];
+  integer    late_record [0:1][0:LATE_MAX-1];
+  integer    late_last [0:1][0:LATE_MAX-1];
+  integer    late_streams [0:1][0:LATE_MAX-1];
+  integer    late_count [0:1];
   integer    hold_stream [0:HOLDS_MAX-1];
   integer    hold_occurrence [0:HOLDS_MAX-1];
   integer    hold_until [0:HOLDS_MAX-1];
@@ -178,8 +198,9 @@ module tb_extraction_path;
       $fatal(1);
     end
     for (g = 0; g < 2; g = g + 1) begin
-      invalid_from[g] = -1;
-      invalid_to[g] = -1;
+      invalid_count[g] = 0;
+      unlocked_count[g] = 0;
+      late_count[g] = 0;
       for (m = 0; m < PLAN_MS; m = m + 1)
         plan_valid[g][m] = 0;
     end
@@ -207,8 +228,22 @@ module tb_extraction_path;
           plan_streams[a0][a1] = a5;
         end
         "V": begin
-          invalid_from[a0] = a1;
-          invalid_to[a0] = a2;
+          invalid_from[a0][invalid_count[a0]] = a1;
+          invalid_to[a0][invalid_count[a0]] = a2;
+          invalid_count[a0] = invalid_count[a0] + 1;
+        end
+        "U": begin
+          unlocked_from[a0][unlocked_count[a0]] = a1;
+          unlocked_to[a0][unlocked_count[a0]] = a2;
+          unlocked_count[a0] = unlocked_count[a0] + 1;
+        end
+        "L": begin
+          late_at[a0][late_count[a0]] = a1;
+          late_delay[a0][late_count[a0]] = a2;
+          late_record[a0][late_count[a0]] = a3;
+          late_last[a0][late_count[a0]] = a4;
+          late_streams[a0][late_count[a0]] = a5;
+          late_count[a0] = late_count[a0] + 1;
         end
         "H": begin
           hold_stream[holds] = a0;
@@ -223,6 +258,11 @@ module tb_extraction_path;
       endcase
     end
     $fclose(file);
+    for (g = 0; g < 2; g = g + 1)
+      if (invalid_count[g] > RANGES_MAX || unlocked_count[g] > RANGES_MAX || late_count[g] > LATE_MAX) begin
+        $display("tb_extraction_path: plan of group %0d has too many ranges or late arms", g);
+        $fatal(1);
+      end
     $readmemh({folder, "/entries_a.hex"}, entries, 0, entry_count[0] - 1);
     $readmemh({folder, "/entries_b.hex"}, entries, ENTRIES_MAX, ENTRIES_MAX + entry_count[1] - 1);
     log_file = $fopen({folder, "/extraction.log"}, "w");
@@ -278,14 +318,36 @@ module tb_extraction_path;
             $fdisplay(log_file, "ERROR group %0d FIFO holds %0d entries at %0d", q, produced[q] - consumed[q], cycle);
             errors = errors + 1;
           end
-          group_valid[q] <= !(produced[q] / 4 >= invalid_from[q] && produced[q] / 4 < invalid_to[q]);
+          group_valid[q] <= !in_ranges(produced[q] / 4, q, 0);
+          group_locked[q] <= !in_ranges(produced[q] / 4, q, 1);
         end
       end
     end
   endgenerate
 
+  function automatic bit in_ranges(input integer sample, input integer group, input integer locked);
+    integer k;
+    begin
+      in_ranges = 1'b0;
+      if (locked != 0) begin
+        for (k = 0; k < unlocked_count[group]; k = k + 1)
+          if (sample >= unlocked_from[group][k] && sample < unlocked_to[group][k])
+            in_ranges = 1'b1;
+      end else begin
+        for (k = 0; k < invalid_count[group]; k = k + 1)
+          if (sample >= invalid_from[group][k] && sample < invalid_to[group][k])
+            in_ranges = 1'b1;
+      end
+    end
+  endfunction
+
   // occasion timing: the arm of the next millisecond, a few cycles after each marker
   integer ms_count [0:1];
+  reg [1:0]  next_valid = 2'b00;
+  reg [23:0] next_delay = 24'd0;
+  reg [3:0]  next_record = 4'd0;
+  reg [1:0]  next_last = 2'b00;
+  reg [7:0]  next_streams = 8'd0;
 
   initial begin
     ms_count[0] = -1;
@@ -308,16 +370,43 @@ module tb_extraction_path;
         end
         if (countdown == 1) begin
           if (next < PLAN_MS && plan_valid[q][next] != 0) begin
-            arm_valid[q] <= 1'b1;
-            arm_delay[12*q +: 12] <= plan_delay[q][next][11:0];
-            arm_record[2*q +: 2] <= plan_record[q][next][1:0];
-            arm_last[q] <= plan_last[q][next] != 0;
-            arm_stream_valid[4*q +: 4] <= plan_streams[q][next][3:0];
+            next_valid[q] <= 1'b1;
+            next_delay[12*q +: 12] <= plan_delay[q][next][11:0];
+            next_record[2*q +: 2] <= plan_record[q][next][1:0];
+            next_last[q] <= plan_last[q][next] != 0;
+            next_streams[4*q +: 4] <= plan_streams[q][next][3:0];
           end else begin
-            arm_valid[q] <= 1'b0;
+            next_valid[q] <= 1'b0;
           end
         end
       end
+
+      // late arm once the ring has read every entry of its sample, on the arm outputs for one
+      // cycle with arm_valid low
+      integer late_next = 0;
+      reg [11:0] late_delay_now = 12'd0;
+      reg [1:0]  late_record_now = 2'd0;
+      reg        late_last_now = 1'b0;
+      reg [3:0]  late_streams_now = 4'd0;
+
+      always @(posedge clk) begin
+        arm_late[q] <= 1'b0;
+        if (!rst && late_next < late_count[q] && consumed[q] >= 4 * late_at[q][late_next] + 4) begin
+          arm_late[q] <= 1'b1;
+          late_delay_now <= late_delay[q][late_next][11:0];
+          late_record_now <= late_record[q][late_next][1:0];
+          late_last_now <= late_last[q][late_next] != 0;
+          late_streams_now <= late_streams[q][late_next][3:0];
+          $fdisplay(log_file, "Z %0d %0d %0d", cycle, q, consumed[q] / 4 - 1);
+          late_next <= late_next + 1;
+        end
+      end
+
+      assign arm_valid[q] = next_valid[q] & ~arm_late[q];
+      assign arm_delay[12*q +: 12] = arm_late[q] ? late_delay_now : next_delay[12*q +: 12];
+      assign arm_record[2*q +: 2] = arm_late[q] ? late_record_now : next_record[2*q +: 2];
+      assign arm_last[q] = arm_late[q] ? late_last_now : next_last[q];
+      assign arm_stream_valid[4*q +: 4] = arm_late[q] ? late_streams_now : next_streams[4*q +: 4];
     end
   endgenerate
 

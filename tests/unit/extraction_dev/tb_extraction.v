@@ -127,9 +127,9 @@ module tb_extraction;
   window_rings rings (
     .clk(clk), .rst(rst),
     .fifo_rd_en(fifo_rd_en), .fifo_rd_data(fifo_rd_data), .fifo_rd_empty(fifo_rd_empty),
-    .group_valid(group_valid), .ms_marker(ms_marker),
+    .group_locked(2'b11), .group_valid(group_valid), .ms_marker(ms_marker),
     .arm_valid(arm_valid), .arm_delay(arm_delay), .arm_record(arm_record),
-    .arm_last(arm_last), .arm_stream_valid(arm_stream_valid),
+    .arm_last(arm_last), .arm_late(2'b00), .arm_stream_valid(arm_stream_valid),
     .win_done(win_done), .win_record(win_record), .win_last_rep(win_last_rep),
     .win_valid(win_valid), .win_block(win_block), .win_take(win_take), .win_dropped(win_dropped),
     .ring_stream(ring_stream), .ring_block(ring_block), .ring_sample(ring_sample), .ring_data(ring_data),

@@ -69,8 +69,9 @@ module tb_quiet;
   wire [7:0] win_done, win_take, bins_held, bins_ready;
   wire claim, write, complete;
   window_rings rings (.clk(clk), .rst(rst), .fifo_rd_en(fifo_rd_en), .fifo_rd_data(70'd0),
-    .fifo_rd_empty(2'b11), .group_valid(2'b11), .ms_marker(ms_marker), .arm_valid(2'b00),
-    .arm_delay(24'd0), .arm_record(4'd0), .arm_last(2'b00), .arm_stream_valid(8'd0),
+    .fifo_rd_empty(2'b11), .group_locked(2'b11), .group_valid(2'b11), .ms_marker(ms_marker),
+    .arm_valid(2'b00), .arm_delay(24'd0), .arm_record(4'd0), .arm_last(2'b00), .arm_late(2'b00),
+    .arm_stream_valid(8'd0),
     .retire_valid(2'b00), .retire_record(4'd0), .retire_last(2'b00),
     .win_done(win_done), .win_record(), .win_last_rep(), .win_valid(), .win_block(),
     .win_take(win_take), .win_dropped(win_dropped), .ring_stream(3'd0), .ring_block(3'd0),
