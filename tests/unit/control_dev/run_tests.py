@@ -13,8 +13,8 @@ RTL = [
     "rtl/occasion_check.v", "rtl/occasion_replay.v", "rtl/modinv839.v",
     "tests/unit/control_dev/control_block.v",
 ]
-SCENARIOS = ["registers", "resets", "accept", "reject", "settling", "transition", "relock", "relock_phase", "records",
-             "record_rule", "retune"]
+SCENARIOS = ["registers", "resets", "accept", "reject", "settling", "transition", "relock", "relock_phase", "late_arm",
+             "records", "record_rule", "retune"]
 CONFIGURATIONS = {
     "offsets21": {"OFFSETS": 21, "SETTLE_OVERRIDE": 0, "tests": SCENARIOS},
     "offsets23": {"OFFSETS": 23, "SETTLE_OVERRIDE": 0, "tests": ["reject", "record_rule", "settling", "accept", "transition"]},

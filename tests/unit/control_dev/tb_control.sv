@@ -109,6 +109,7 @@ module tb_control;
     wire [23:0]  arm_delay;
     wire [3:0]   arm_record;
     wire [1:0]   arm_last;
+    wire [1:0]   arm_late;
     wire [1:0]   retune_req;
     wire [63:0]  retune_freq;
     wire [63:0]  retune_drift;
@@ -148,6 +149,7 @@ module tb_control;
         .report_start_ms (report_start_ms), .report_beam (report_beam),
         .report_repetitions (report_repetitions), .report_threshold (report_threshold),
         .arm_valid (arm_valid), .arm_delay (arm_delay), .arm_record (arm_record), .arm_last (arm_last),
+        .arm_late (arm_late),
         .retune_req (retune_req), .retune_freq (retune_freq), .retune_drift (retune_drift),
         .retune_n_apply (retune_n_apply), .retune_ack (retune_ack),
         .replay_req (replay_req), .replay_valid (replay_valid), .replay_freq (replay_freq),
@@ -338,9 +340,34 @@ module tb_control;
     reg [1:0]    arm_capture_last;
     reg [1:0]    arm_capture_numbered;
 
-    // windows of each fill per group, taken by the ring at a marker or retired
+    // windows of each fill per group, taken by the ring at a marker or late, or retired
     integer      taken   [0:1][0:1023];
     integer      retired [0:1][0:1023];
+
+    // late arms and retires as they are given
+    integer      lates = 0;
+    reg          late_log_group  [0:1023];
+    integer      late_log_cycle  [0:1023];
+    integer      late_log_marker [0:1023];
+    reg [31:0]   late_log_ms     [0:1023];
+    reg          late_log_valid  [0:1023];
+    reg [11:0]   late_log_delay  [0:1023];
+    reg          late_log_last   [0:1023];
+    integer      late_log_fill   [0:1023];
+    integer      retires = 0;
+    reg          retire_log_group [0:4095];
+    integer      retire_log_cycle [0:4095];
+    integer      retire_log_fill  [0:4095];
+
+    // cycle at which occasion_ms took each value, by its low 12 bits
+    integer      step_cycle [0:4095];
+    reg [31:0]   step_seen = 32'd0;
+
+    always @(posedge clk) begin
+        if (occasion_ms != step_seen)
+            step_cycle[occasion_ms[11:0]] = cycle;
+        step_seen <= occasion_ms;
+    end
 
     initial begin : clear_windows
         integer g;
@@ -355,11 +382,28 @@ module tb_control;
     always @(posedge clk) begin : window_monitor
         integer g;
         for (g = 0; g < 2; g = g + 1) begin
-            if (ms_marker[g] && arm_valid[g])
+            if ((ms_marker[g] && arm_valid[g]) || arm_late[g])
                 taken[g][record_fill[arm_record[g*2 +: 2]]] = taken[g][record_fill[arm_record[g*2 +: 2]]] + 1;
             if (dut.occasions.retire_valid[g])
                 retired[g][record_fill[dut.occasions.retire_record[g*2 +: 2]]] =
                     retired[g][record_fill[dut.occasions.retire_record[g*2 +: 2]]] + 1;
+            if (arm_late[g]) begin
+                late_log_group[lates]  = g[0];
+                late_log_cycle[lates]  = cycle;
+                late_log_marker[lates] = last_marker[g];
+                late_log_ms[lates]     = dut.occasions.group_ms[g*32 +: 32];
+                late_log_valid[lates]  = arm_valid[g];
+                late_log_delay[lates]  = arm_delay[g*12 +: 12];
+                late_log_last[lates]   = arm_last[g];
+                late_log_fill[lates]   = record_fill[arm_record[g*2 +: 2]];
+                lates = lates + 1;
+            end
+            if (dut.occasions.retire_valid[g]) begin
+                retire_log_group[retires] = g[0];
+                retire_log_cycle[retires] = cycle;
+                retire_log_fill[retires]  = record_fill[dut.occasions.retire_record[g*2 +: 2]];
+                retires = retires + 1;
+            end
         end
     end
 
@@ -735,6 +779,7 @@ module tb_control;
             "transition":  test_transition;
             "relock":      test_relock;
             "relock_phase": test_relock_phase;
+            "late_arm":    test_late_arm;
             "records":     test_records;
             "record_rule": test_record_rule;
             "retune":      test_retune;

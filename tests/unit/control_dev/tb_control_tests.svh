@@ -682,13 +682,17 @@
 
     // A group returns with its first marker `offset` cycles after a marker of the other group,
     // or before it when negative. Its number is then that of the other's nearest marker, and it
-    // takes every window of the milliseconds after it.
+    // takes every window from the millisecond of that marker on, the first one late.
     task automatic relock(input integer g, input integer offset);
         integer    a;
         integer    first;
+        integer    first_late;
         integer    f;
+        integer    l;
         integer    near;
         integer    after;
+        integer    window_now;
+        integer    given;
         reg [31:0] last_ms;
         begin
             @(posedge ms_marker[g]);
@@ -698,6 +702,7 @@
             @(posedge ms_marker[1 - g]);
             @(negedge clk);
             first = arms;
+            first_late = lates;
             marker_count[g] = MS_CYCLES + offset - 1;
             marker_run[g]   = 1'b1;
 
@@ -724,16 +729,245 @@
                     expect_equal("first marker after the other's", arm_log_cycle[a] - arm_log_cycle[near], offset);
                     expect_equal("number after relock", arm_log_ms[a], arm_log_ms[near]);
                 end
+                window_now = 0;
                 for (f = 0; f < fills; f = f + 1) begin
                     last_ms = fill_start[f] + fill_reps[f] - 1;
-                    if (last_ms > arm_log_ms[a] && last_ms + 1 < occasion_ms) begin
-                        after = (fill_start[f] > arm_log_ms[a]) ? fill_reps[f] : last_ms - arm_log_ms[a];
+                    if (fill_start[f] <= arm_log_ms[a] && last_ms >= arm_log_ms[a])
+                        window_now = 1;
+                    if (last_ms >= arm_log_ms[a] && last_ms + 1 < occasion_ms) begin
+                        after = (fill_start[f] >= arm_log_ms[a]) ? fill_reps[f] : last_ms - arm_log_ms[a] + 1;
                         $display("t=%0d group %0d offset %0d relocked at ms %0d, occasion %0d at ms %0d: %0d taken, %0d retired",
                                  cycle, g, offset, arm_log_ms[a], fill_q[f], fill_start[f], taken[g][f], retired[g][f]);
                         expect_equal("windows taken after the return", taken[g][f], after);
                     end
                 end
+                given = 0;
+                for (l = first_late; l < lates; l = l + 1)
+                    if (late_log_group[l] == g[0])
+                        given = given + 1;
+                expect_equal("late arms at the return", given, window_now);
             end
+        end
+    endtask
+
+    // stop a group a third of a millisecond after its marker of ms
+    task automatic stop_in(input integer g, input [31:0] ms);
+        reg found;
+        begin
+            found = 1'b0;
+            while (!found) begin
+                @(posedge ms_marker[g]);
+                wait_cycles(4);
+                found = dut.occasions.group_ms[g*32 +: 32] == ms;
+            end
+            wait_cycles(MS_CYCLES / 3 - 4);
+            stop_group(g);
+        end
+    endtask
+
+    // A stopped group locks again with its first marker `offset` cycles after the other group's
+    // marker of ms, or before it when negative, so that the marker is numbered ms.
+    task automatic relock_in(input integer g, input [31:0] ms, input integer offset);
+        begin
+            while (occasion_ms != ms - 2)
+                @(posedge clk);
+            @(posedge ms_marker[1 - g]);
+            @(negedge clk);
+            marker_count[g] = MS_CYCLES + offset - 1;
+            marker_run[g]   = 1'b1;
+            wait_cycles(MS_CYCLES + offset - 8);
+            group_locked[g] = 1'b1;
+            @(posedge ms_marker[g]);
+        end
+    endtask
+
+    // late arm of group g after its first marker, numbered ms, with the window of fill f
+    task automatic check_late(input integer g, input [31:0] ms, input integer f, input integer from_late,
+                              input integer from_retire, input integer from_arm);
+        integer l;
+        integer r;
+        integer a;
+        integer given;
+        integer strobe;
+        integer next_arm;
+        begin
+            given = 0;
+            strobe = -1;
+            for (l = from_late; l < lates; l = l + 1)
+                if (late_log_group[l] == g[0]) begin
+                    given = given + 1;
+                    strobe = l;
+                end
+            expect_equal("late arms of the relock", given, 1);
+            if (strobe >= 0) begin
+                $display("t=%0d group %0d late arm %0d cycles after its marker of ms %0d, delay %0d, occasion %0d",
+                         late_log_cycle[strobe], g, late_log_cycle[strobe] - late_log_marker[strobe],
+                         late_log_ms[strobe], late_log_delay[strobe], fill_q[late_log_fill[strobe]]);
+                expect_equal("late arm ms", late_log_ms[strobe], ms);
+                expect_equal("late arm fill", late_log_fill[strobe], f);
+                expect_equal("late arm delay", late_log_delay[strobe], fill_delay[f]);
+                expect_equal("late arm last", late_log_last[strobe], ms == fill_start[f] + fill_reps[f] - 1);
+                expect_equal("arm_valid with the late arm", late_log_valid[strobe], 1'b0);
+                checks = checks + 1;
+                if (late_log_cycle[strobe] - late_log_marker[strobe] > 100 ||
+                    late_log_cycle[strobe] < late_log_marker[strobe])
+                    fail("late arm not within 100 cycles after the marker");
+                for (r = from_retire; r < retires; r = r + 1)
+                    if (retire_log_group[r] == g[0] && retire_log_fill[r] == f &&
+                        retire_log_cycle[r] > late_log_cycle[strobe]) begin
+                        $display("ERROR t=%0d group %0d occasion %0d retired after the late arm", retire_log_cycle[r],
+                                 g, fill_q[f]);
+                        errors = errors + 1;
+                    end
+            end
+
+            // the arm for the next millisecond at the following marker
+            next_arm = -1;
+            for (a = from_arm; a < arms; a = a + 1)
+                if (arm_log_group[a] == g[0] && arm_log_ms[a] == ms + 1 && next_arm < 0)
+                    next_arm = a;
+            checks = checks + 1;
+            if (next_arm < 0) begin
+                fail("no marker after the relock marker");
+            end else begin
+                expect_equal("arm after the late arm", arm_log_valid[next_arm], ms + 1 < fill_start[f] + fill_reps[f]);
+                if (ms + 1 < fill_start[f] + fill_reps[f]) begin
+                    expect_equal("arm after the late arm, delay", arm_log_delay[next_arm], fill_delay[f]);
+                    expect_equal("arm after the late arm, fill", arm_log_fill[next_arm], f);
+                    expect_equal("arm after the late arm, last", arm_log_last[next_arm],
+                                 ms + 1 == fill_start[f] + fill_reps[f] - 1);
+                end
+            end
+        end
+    endtask
+
+    // fill whose occasion starts in ms
+    function automatic integer fill_at(input [31:0] ms);
+        integer f;
+        begin
+            fill_at = -1;
+            for (f = 0; f < fills; f = f + 1)
+                if (fill_start[f] == ms)
+                    fill_at = f;
+        end
+    endfunction
+
+    task automatic test_late_arm;
+        reg [31:0] now;
+        reg [31:0] status;
+        reg [31:0] first_start;
+        reg [31:0] start;
+        integer    f;
+        integer    k;
+        integer    r;
+        integer    found;
+        integer    step;
+        integer    from_late;
+        integer    from_retire;
+        integer    from_arm;
+        begin
+            // B behind A, occasions of four windows every 6 ms
+            start_groups(22500);
+            simple_beam(0, 1200, 4);
+            spi_read(15'h0006, now);
+            set_schedule(6, now + 5, 1);
+            set_sequence(0, 0);
+            commit(status);
+            expect_status("commit", status, 0, status[31:16], 0);
+            first_start = now + 5 + 6 * status[31:16];
+
+            // B relocks with its marker ahead of A's in the second window of an occasion
+            start = first_start + 6;
+            stop_in(1, start - 2);
+            from_late = lates;
+            from_retire = retires;
+            from_arm = arms;
+            relock_in(1, start + 1, -22500);
+            wait_cycles(2 * MS_CYCLES + 100);
+            f = fill_at(start);
+            checks = checks + 1;
+            if (f < 0) begin
+                fail("occasion of the first relock not filled");
+            end else begin
+                check_late(1, start + 1, f, from_late, from_retire, from_arm);
+                expect_equal("ahead: windows retired", retired[1][f], 1);
+                expect_equal("ahead: windows taken", taken[1][f], 3);
+            end
+
+            // B relocks with its marker behind A's in the last window of the next occasion
+            start = start + 6;
+            stop_in(1, start - 2);
+            from_late = lates;
+            from_retire = retires;
+            from_arm = arms;
+            relock_in(1, start + 3, 22500);
+            wait_cycles(MS_CYCLES + 100);
+            f = fill_at(start);
+            checks = checks + 1;
+            if (f < 0) begin
+                fail("occasion of the second relock not filled");
+            end else begin
+                check_late(1, start + 3, f, from_late, from_retire, from_arm);
+                expect_equal("behind: windows retired", retired[1][f], 3);
+                expect_equal("behind: windows taken", taken[1][f], 1);
+            end
+
+            // B down over a whole occasion. Its window of ms m is retired at the step of
+            // occasion_ms to m + 1. It returns in a millisecond without a window.
+            start = start + 12;
+            stop_in(1, start - 2);
+            from_late = lates;
+            from_retire = retires;
+            from_arm = arms;
+            relock_in(1, start + 5, 22500);
+            wait_cycles(MS_CYCLES + 100);
+            f = fill_at(start);
+            checks = checks + 1;
+            if (f < 0) begin
+                fail("occasion of the third relock not filled");
+            end else begin
+                expect_equal("down: windows retired", retired[1][f], 4);
+                expect_equal("down: windows taken", taken[1][f], 0);
+                k = 0;
+                for (r = from_retire; r < retires; r = r + 1)
+                    if (retire_log_group[r] == 1'b1 && retire_log_fill[r] == f) begin
+                        if (k < 4) begin
+                            step = step_cycle[(start + k + 1) & 32'hfff];
+                            $display("t=%0d group 1 window of ms %0d retired %0d cycles after the step to ms %0d",
+                                     retire_log_cycle[r], start + k, retire_log_cycle[r] - step, start + k + 1);
+                            checks = checks + 1;
+                            if (retire_log_cycle[r] < step || retire_log_cycle[r] >= step + 1000) begin
+                                $display("ERROR group 1 window of ms %0d not retired at the step of occasion_ms to %0d",
+                                         start + k, start + k + 1);
+                                errors = errors + 1;
+                            end
+                        end
+                        k = k + 1;
+                    end
+                expect_equal("down: retire strobes", k, 4);
+                for (r = from_late; r < lates; r = r + 1)
+                    if (late_log_group[r] == 1'b1) begin
+                        $display("ERROR t=%0d late arm of group 1 for ms %0d, which has no window", late_log_cycle[r],
+                                 late_log_ms[r]);
+                        errors = errors + 1;
+                    end
+                checks = checks + 1;
+                found = -1;
+                for (r = from_arm; r < arms; r = r + 1)
+                    if (arm_log_group[r] == 1'b1 && arm_log_ms[r] == start + 6 && found < 0)
+                        found = r;
+                if (found < 0) begin
+                    fail("no marker of B in the occasion after its return");
+                end else begin
+                    expect_equal("arm after the return", arm_log_valid[found], 1'b1);
+                    expect_equal("arm after the return, fill", arm_log_fill[found], fill_at(start + 6));
+                end
+            end
+
+            wait_ms(6);
+            check_arms(0);
+            check_windows(occasion_ms - 1);
+            check_read("DROPPED", 15'h0015, 32'd0);
         end
     endtask
 
