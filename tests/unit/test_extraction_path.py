@@ -239,12 +239,13 @@ def late_plan():
     group_valid low at the start index and group_locked falling while an arm waits, in both groups,
     group B taking its first window late."""
     rng = np.random.default_rng(47)
-    groups = [Group(rng, 2400, [MS] * 10), Group(rng, 1000, [MS] * 10)]
+    groups = [Group(rng, 2400, [MS] * 11), Group(rng, 1000, [MS] * 10)]
     a, b = groups[0].local, groups[1].local
     arms = {
         (0, 1): (100, 0, 0, 0xF),
         (0, 7): (800, 1, 0, 0xF),
-        (0, 9): (500, 3, 1, 0xF),
+        (0, 9): (400, 3, 1, 0xF),
+        (0, 10): (0, 0, 1, 0xF),
         (1, 2): (400, 1, 0, 0x7),
         (1, 3): (2100, 2, 0, 0xF),
         (1, 6): (600, 0, 0, 0xF),
@@ -262,7 +263,8 @@ def late_plan():
         (1, 7): (1000, 1, 1, 0xB, 3),
     }
     invalid = {
-        0: [(a(1, 2300), a(2, 700)), (a(3, 1000), a(4, 1500)), (a(6, 2400), a(7, 300)), (a(8, 900), a(8, 1400))],
+        0: [(a(1, 2300), a(2, 700)), (a(3, 1000), a(4, 1500)), (a(6, 2400), a(7, 300)), (a(8, 900), a(8, 1400)),
+            (a(9, 2500), a(10, 100))],
         1: [(0, b(0, 300)), (b(2, 20), b(2, 450)), (b(6, 300), b(7, 900))],
     }
     unlocked = {0: [(a(8, 900), a(8, 1100))], 1: [(0, b(0, 0) - 3), (b(6, 300), b(6, 320))]}
