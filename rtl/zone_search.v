@@ -661,10 +661,10 @@ module zone_search #(
   wire [7:0] blocked_next;
   wire [7:0] pick_next = eligible_next & ~blocked_next;
 
-  // keep holds one enable net for the pointer and the look-ahead, so that the drain
-  // fault of the netlist smoke test, which inverts its LUT, acts on both
-  (* keep *)
-  wire       above_load = (pick != 8'd0);
+  // The pointer's enable is a flop equal to pick != 0, since eligible_next is nonzero
+  // exactly when pick_next is. As a LUT of pick it was folded into the look-ahead by
+  // synthesis, where the netlist drain fault that inverts it went unseen.
+  reg        above_load;
 
   // the lowest eligible queue above the pointer, else the lowest of all
   genvar r;
@@ -681,10 +681,21 @@ module zone_search #(
   endgenerate
 
   always @(posedge clk)
-    if (rst || clear)
+    if (rst || clear) begin
       pick <= 8'd0;
-    else
+      above_load <= 1'b0;
+    end else begin
       pick <= pick_next;
+      above_load <= (eligible_next != 8'd0);
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && above_load != (pick != 8'd0)) begin
+      $display("%m: pointer enable differs from the pick at %0t", $time);
+      $fatal(1);
+    end
+`endif
 
   genvar d;
   genvar k;

@@ -341,11 +341,23 @@ def drivers(module, bit):
                    for port, direction in cell.get("port_directions", {}).items() if direction == "output")]
 
 
+def loads(module, bit):
+    return [(name, port) for name, cell in module["cells"].items()
+            for port, direction in cell.get("port_directions", {}).items()
+            if direction == "input" and bit in cell["connections"][port]]
+
+
 def drain_pointer_enable(design, instance):
-    # The round-robin pointer of the drain (above) is loaded only while a queue is
-    # eligible. Its flops share one clock enable, made by a single LUT, and that LUT is
-    # the one inverted. The pointer then loads only while no queue is eligible, when the
-    # value it takes is zero, so the drain always serves the lowest residual first.
+    # The round-robin pointer of the drain (above) loads only while a queue is
+    # picked. Its flops share one clock enable, held in a flop of its own, and the
+    # LUT that loads that flop is the one inverted. The pointer then loads only
+    # while no queue is picked, when its next value is zero, so it stays at zero and
+    # the drain always serves the lowest eligible residual first.
+    #
+    # An enable made by a LUT is refused. The look-ahead pick reads the enable as
+    # well, and synthesis is free to rebuild a LUT's function from its inputs there,
+    # so inverting that LUT can leave the look-ahead untouched. No logic can see
+    # through a flop, so every reader takes the inverted value.
     module = design["modules"][TOP]
     pointer = module["netnames"].get(f"{instance}.above")
     if pointer is None:
@@ -358,9 +370,16 @@ def drain_pointer_enable(design, instance):
     enables = {tuple(cell["connections"].get("CE", ["1"])) for cell in flops}
     if len(enables) != 1 or not isinstance(next(iter(enables))[0], int):
         raise SmokeError(f"the flops of {instance}.above do not share one clock enable net")
+
     found = drivers(module, next(iter(enables))[0])
+    if len(found) != 1 or found[0][1]["type"] != "TRELLIS_FF" or not found[0][0].startswith(instance + "."):
+        raise SmokeError(f"the clock enable of {instance}.above is not held in one flop under {instance}")
+    enable_input = found[0][1]["connections"]["DI"][0]
+    found = drivers(module, enable_input) if isinstance(enable_input, int) else []
     if len(found) != 1 or found[0][1]["type"] != "LUT4" or not found[0][0].startswith(instance + "."):
-        raise SmokeError(f"the clock enable of {instance}.above is not made by one LUT4 under {instance}")
+        raise SmokeError(f"the enable flop of {instance}.above is not loaded by one LUT4 under {instance}")
+    if len(loads(module, enable_input)) != 1:
+        raise SmokeError(f"the LUT4 that loads the enable of {instance}.above drives other logic as well")
     return found[0][0]
 
 

@@ -18,13 +18,13 @@ PARALLEL = int(os.environ.get("SMOKE_PARALLEL", "4"))
 # one case for each grid, offsets 21 and 23
 CASES = [("a_preambles", 21), ("v_uneven_queues", 23)]
 
-# Each fault inverts one LUT4. In search.search it is the clock enable of the drain's
-# round-robin pointer, so the pointer stays at zero and the eight candidate queues are
-# drained in fixed priority, residual 0 first. The same entries reach the candidate
-# table and the reports keep their contents, but in v_uneven_queues the queues of the
-# later residuals fill up, the reads stall longer and every report leaves later than
-# on the RTL. In extract.transform it is the first LUT4 by name. The last field is a
-# failure that must be among those of the run.
+# Each fault inverts one LUT4. In search.search it is the LUT that loads the flop
+# holding the clock enable of the drain's round-robin pointer, so the pointer stays at
+# zero and the eight candidate queues are drained in fixed priority, residual 0 first.
+# The same entries reach the candidate table and the reports keep their contents, but
+# in v_uneven_queues the queues of the later residuals fill up, the reads stall longer
+# and every report leaves later than on the RTL. In extract.transform it is the first
+# LUT4 by name. The last field is a failure that must be among those of the run.
 PLANTED = [("search.search", "v_uneven_queues", 23, "on the netlist"),
            ("extract.transform", "a_preambles", 21, "")]
 
@@ -88,32 +88,41 @@ def test_frame_difference_is_found(netlist):
     assert smoke_netlist.frame_differences(netlist, list(FRAMES))
 
 
-def drain_netlist(enable_driver="LUT4", shared=True):
-    # the drain pointer of a small netlist, two live bits and one constant
+def drain_netlist(held=True, loader="LUT4", shared=True, other_load=False):
+    # the drain pointer of a small netlist, two live bits and one constant, and its
+    # enable held in a flop (net 6) that a LUT loads through net 5
+    def cell(kind, connections, outputs, init="1100111111111111"):
+        parameters = {"INIT": init} if kind != "TRELLIS_FF" else {}
+        directions = {port: "output" if port in outputs else "input" for port in connections}
+        return {"type": kind, "parameters": parameters, "port_directions": directions, "connections": connections}
+
+    enable = 6 if held else 5
     cells = {
-        "search.search.a_LUT4_Z": {"type": "LUT4", "parameters": {"INIT": "0000000000000001"},
-                                   "port_directions": {"Z": "output"}, "connections": {"Z": [7]}},
-        "search.search.enable": {"type": enable_driver, "parameters": {"INIT": "1100111111111111"},
-                                 "port_directions": {"Z": "output"}, "connections": {"Z": [5]}},
-        "search.search.above_1": {"type": "TRELLIS_FF", "parameters": {}, "port_directions": {"Q": "output"},
-                                  "connections": {"CE": [5], "DI": [8], "Q": [2]}},
-        "search.search.above_2": {"type": "TRELLIS_FF", "parameters": {}, "port_directions": {"Q": "output"},
-                                  "connections": {"CE": [5 if shared else 7], "DI": [9], "Q": [3]}},
+        "search.search.a_LUT4_Z": cell("LUT4", {"A": [2], "Z": [7]}, ["Z"], "0000000000000001"),
+        "search.search.load_LUT4_Z": cell(loader, {"A": [3], "Z": [5]}, ["Z"]),
+        "search.search.above_1": cell("TRELLIS_FF", {"CE": [enable], "DI": [8], "Q": [2]}, ["Q"]),
+        "search.search.above_2": cell("TRELLIS_FF", {"CE": [enable if shared else 7], "DI": [9], "Q": [3]}, ["Q"]),
     }
+    if held:
+        cells["search.search.above_load_TRELLIS_FF_Q"] = cell("TRELLIS_FF", {"DI": [5], "Q": [6]}, ["Q"])
+    if other_load:
+        cells["search.search.b_LUT4_Z"] = cell("LUT4", {"A": [5], "Z": [10]}, ["Z"])
     netnames = {"search.search.above": {"bits": ["0", 2, 3]}}
     return {"modules": {smoke_netlist.TOP: {"cells": cells, "netnames": netnames}}}
 
 
-def test_drain_fault_inverts_pointer_enable():
+def test_drain_fault_inverts_the_lut_that_loads_the_enable():
     design = drain_netlist()
-    assert smoke_netlist.plant_fault(design, "search.search") == "search.search.enable"
-    cell = design["modules"][smoke_netlist.TOP]["cells"]["search.search.enable"]
+    assert smoke_netlist.plant_fault(design, "search.search") == "search.search.load_LUT4_Z"
+    cell = design["modules"][smoke_netlist.TOP]["cells"]["search.search.load_LUT4_Z"]
     assert cell["parameters"]["INIT"] == "0011000000000000"
 
 
 @pytest.mark.parametrize("design", [
     drain_netlist(shared=False),
-    drain_netlist(enable_driver="CCU2C"),
+    drain_netlist(held=False),
+    drain_netlist(loader="CCU2C"),
+    drain_netlist(other_load=True),
     {"modules": {smoke_netlist.TOP: {"cells": {}, "netnames": {}}}},
 ])
 def test_drain_fault_without_its_lut_is_refused(design):
