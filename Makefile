@@ -67,7 +67,9 @@ NETLIST := $(SYNTH_DIR)/$(TOP).json
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) rtl/generated/prach_params.vh flow/synth.tcl
+# The stage is asked on every run and compares content, because a netlist
+# copied or restored with a new time stamp must not pass for a current one.
+$(NETLIST): $(RTL) rtl/generated/prach_params.vh flow/synth.tcl FORCE
 	mkdir -p $(SYNTH_DIR)
 	OFFSETS=$(OFFSETS) SYNTH_DIR=$(SYNTH_DIR) $(STAGE) synth-$(OFFSETS) --in $(RTL) \
 	    rtl/generated/prach_params.vh flow/synth.tcl --out $@ -- \
