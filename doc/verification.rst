@@ -566,22 +566,27 @@ extraction fault       21        ``a_preambles`` fails
 =====================  ========  ==========================================
 
 A planted fault inverts one LUT4 of the netlist. The extraction fault is the
-first LUT4 by name under ``extract.transform``. The drain fault is the LUT4
-that makes the clock enable of ``above``, the round-robin pointer of the
-candidate drain in ``search.search``. It is found from the flops of that
-register, and the run fails when the pointer's flops do not share one
-enable made by one LUT4, so the choice follows the drain through other
-changes to the netlist. Inverted, the enable loads the pointer only while no
-queue is eligible, when its next value is zero, so the drain always serves
-the lowest residual first. The same entries reach the candidate table, which
-does not depend on the drain order, so the reports keep their contents. The
-later residuals' queues fill instead, the reads of a round stall longer and
-each report of ``v_uneven_queues`` leaves later. With the fault written into
-a copy of ``rtl/zone_search.v`` (``pick`` taken from the lowest eligible
-queue alone), both reports of ``v_uneven_queues`` matched the model in RTL
-simulation and left 12.9 us later (latency 1.110 ms instead of 1.097 ms).
-The search bench of ``tests/unit/search_dev/pace.py`` run on that copy at
-21 offsets gave these longest back passes over its clustered roots.
+first LUT4 by name under ``extract.transform``. The drain fault inverts the
+clock enable of ``above``, the round-robin pointer of the candidate drain in
+``search.search``. The enable is the flop ``above_load``, and the LUT4
+inverted is the one that loads it. It is found from the flops of the
+pointer, and the run fails unless they share one enable held in one flop,
+loaded by one LUT4 that drives nothing else, so the choice follows the drain
+through other changes to the netlist. An enable made by a LUT4 is refused,
+because the look-ahead pick reads the enable too and synthesis can rebuild a
+LUT's function from its inputs there, which leaves the inverted LUT without
+effect on the pick. Inverted, the enable loads the pointer only while no
+queue is picked, when its next value is zero, so the drain always serves
+the lowest eligible residual first. The same entries reach the candidate
+table, which does not depend on the drain order, so the reports keep their
+contents. The later residuals' queues fill instead, the reads of a round
+stall longer and each report of ``v_uneven_queues`` leaves later. With
+``above_load`` loaded inverted in a copy of ``rtl/zone_search.v``, both
+reports of ``v_uneven_queues`` matched the model in RTL simulation and left
+12.904 and 12.912 us later (latency 1.110 ms instead of 1.097 ms). The
+search bench of ``tests/unit/search_dev/pace.py``, run at 21 offsets on a
+copy whose pick took the lowest eligible queue alone, gave these longest
+back passes over its clustered roots.
 
 =====  ================  ================
 Ncs    Round-robin       Fixed priority
@@ -594,33 +599,31 @@ Ncs    Round-robin       Fixed priority
 The runs go side by side in one pytest session, each netlist bench built
 while the RTL reference of its case runs, and at most four simulations at
 once (``SMOKE_PARALLEL``). The checks of the comparison and of the fault's
-choice are tested on made-up input: a frame shifted by 8 ns, changed in one
-byte or in its status, or missing is reported, and a pointer with two
-enables, an enable made by a carry cell or a netlist without the pointer is
-refused.
+choice are tested on made-up input. A frame shifted by 8 ns, changed in one
+byte or in its status, or missing is reported. A pointer with two enables,
+an enable made by a LUT4, an enable flop loaded by a carry cell or by a LUT4
+with other loads, and a netlist without the pointer are refused.
 
-On commit ``7bf7269``, ``make smoke`` gave 23 passed in 33 minutes, with
-four simulations side by side on 15 cores shared with other runs. The four
-netlist benches had been built beforehand by single runs of the same script
-(17 to 19 minutes each, side by side, at a load average of 60 to 95), so
-the 33 minutes hold no bench build. Synthesis of both grids took 5 minutes,
-side by side.
+On commit ``dc8cca5``, ``make smoke`` with ``SMOKE_PARALLEL=2`` gave 25
+passed in 106 minutes on 15 cores shared with other runs (load average 30
+to 70), the four netlist benches built within the session. Synthesis of
+both grids took 16 minutes side by side.
 
-===========================================  =======  ===========  ==========
-Run                                          Result   Simulation   Latency
-===========================================  =======  ===========  ==========
-``a_preambles``, 21-offset netlist           pass     1,624 s      0.810 ms
-``v_uneven_queues``, 23-offset netlist       pass     1,392 s      1.097 ms
-drain fault, ``v_uneven_queues``             caught   1,410 s      1.110 ms
-extraction fault, ``a_preambles``            caught   1,520 s      no report
-===========================================  =======  ===========  ==========
+======================================  ======  =======  ==========  =========
+Run                                     Result  Build    Simulation  Latency
+======================================  ======  =======  ==========  =========
+``a_preambles``, 21-offset netlist      pass    2,078 s  2,050 s     0.810 ms
+``v_uneven_queues``, 23-offset netlist  pass    2,030 s  1,859 s     1.097 ms
+drain fault, ``v_uneven_queues``        caught  956 s    1,124 s     1.110 ms
+extraction fault, ``a_preambles``       caught  902 s    1,230 s     no report
+======================================  ======  =======  ==========  =========
 
 Both cases gave every report equal to the model and every frame at the
 RTL's time with its bytes. Under the drain fault both reports still equalled
 the model, and the two frames ended 12.904 us and 12.912 us after the RTL's,
-exactly as in the RTL run with the fault written into the copy. Under the
-extraction fault no report was sent. The RTL runs of the two cases took 206
-and 380 s. ``v_uneven_queues`` also passes ``make top`` alone (3.4 minutes).
+exactly as in the RTL run with ``above_load`` loaded inverted. Under the
+extraction fault no report was sent. The RTL runs of the two cases took 337
+and 252 s.
 
 
 The table gives the results of ``make top`` in the release run of commit

@@ -263,8 +263,19 @@ legal state on them at 23 offsets, and at 21 offsets one seed of four has
   `make crossings` 0 errors and `make reset-strobes` 0 findings at both
   grids, line coverage 97.7% of 6,027 lines (`make coverage`, lowest
   `lane_check.v` 89.1% and `fft_twiddle.v` 89.9%), and `make smoke` 22 of
-  23 (Known issues, Netlist smoke). `make ooc`, `make long`, `make
-  rate-sdram` and `make loss` were not run on it.
+  23 on `07c7157`, the drain fault missed (next item). `make ooc`, `make
+  long`, `make rate-sdram` and `make loss` were not run on it.
+- The clock enable of the search's drain pointer (`above_load`) is a flop
+  equal to `pick != 0`. Made by a LUT, synthesis folded it into the
+  look-ahead pick, so the netlist drain fault only held the pointer at zero
+  and `v_uneven_queues` ran as on the RTL. `make smoke` now inverts the LUT
+  that loads the flop and passes 25 of 25 on `dc8cca5` (106 minutes), with
+  both reports of the drain fault 12.904 and 12.912 us late as on the RTL
+  (`runs/2026-12-25-smoke-drain-fault.md`). The search benches, `make
+  lint`, `make flow-test` and the RTL runs of `a_preambles`,
+  `v_uneven_queues`, `e_full_load`, `b_back_to_back` and `h_resets_other`
+  pass on it; `make top` in full and the whole-device layout were not run
+  (Known issues, Search after the enable flop).
 - CI (`.ci/run` with `make test`, empty `HOME`) passes from a fresh clone of
   `2054ab1` in 22.8 minutes (1,365 s), with the seven planted faults
   caught, while the coverage run shared the machine. Earlier: `01bc57b` in
@@ -276,7 +287,7 @@ legal state on them at 23 offsets, and at 21 offsets one seed of four has
 | Item | Reason |
 | --- | --- |
 | Closure, release 1.3 | In release 1.3 (`0a0d30f`, `runs/2026-12-23-release-1.3/`) the committed seed 3 meets every clock at both grids (`dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23), but no second seed does, so the bar of the committed seed and one other is missed at both grids: seed 2 at 21 offsets and seeds 1 and 4 at 23 miss `dsp_clk` at 110.85 to 112.26 MHz, and seeds 1 and 4 at 21 and 2 at 23 were stopped at 90 minutes with their overuse rising in the router. The release reproduces run 11 of `runs/2026-12-23-closure-2/` seed for seed. The cause of the margin lost since `b7d0bc2` (`runs/2026-12-23-margin-cause/`) is congestion in the middle of the die, where the occasion controller sits above the bin store. Three attempts have missed the bar: the endpoint fixes of runs 7 to 11 (the committed seed's margin rose from 91 to 250 ps at 21 offsets, no second seed), the bin store with one select register (diverged at 23 offsets, run 9), and the occasion controller held in a region (run 12: three seeds routed and seed 2 met with 650 ps at 21 offsets, every seed diverged at 23). The closest endpoints left are the bin store words into the engines' first register, the search's `update_valid`, table word and queue `pop_copy`, and the register read into the flash bridge. Releases 1.0 and 1.1 on `b7d0bc2` met the bar. |
-| Closure after release 1.3 | On the current RTL (`runs/2026-12-25-layout/`), with the identity ROM left to the placer, seed 4 at 21 offsets routes and meets every clock (`dsp_clk` 182 ps), seeds 3, 1 and 2 turn upward in the router, and at 23 offsets every seed turns upward by router iteration 40, where release 1.3 had 36 overused wires. The committed seed is now 4, and the bar of the committed seed and one other is not met at either grid. The last overuse sits on the bin store's nets on row 70 (router heat maps of seed 3), as in `runs/2026-12-23-margin-cause/`. The ROM bound to row 46 was one cause: with it no seed routed, and with it deleted seed 3 at 21 offsets met every clock. The search and control changes after release 1.3 cost routing as well (`runs/2026-12-24-closure/`), and no single one explains it. The resets in general routing did not route in four arrangements (Reset release). |
+| Closure after release 1.3 | On the current RTL (`runs/2026-12-25-layout/`), with the identity ROM left to the placer, seed 4 at 21 offsets routes and meets every clock (`dsp_clk` 182 ps), seeds 3, 1 and 2 turn upward in the router, and at 23 offsets every seed turns upward by router iteration 40, where release 1.3 had 36 overused wires. The committed seed is now 4, and the bar of the committed seed and one other is not met at either grid. The last overuse sits on the bin store's nets on row 70 (router heat maps of seed 3), as in `runs/2026-12-23-margin-cause/`. The ROM bound to row 46 was one cause: with it no seed routed, and with it deleted seed 3 at 21 offsets met every clock. The search and control changes after release 1.3 cost routing as well (`runs/2026-12-24-closure/`), and no single one explains it. These runs are on the netlists of `07c7157`, and the enable flop of the search drain (`91d34f1`) changes the netlist, so they were not repeated on it. The resets in general routing did not route in four arrangements (Reset release). |
 | Release 1.3 steps | Both release targets ran as one command each from clean clones of `0a0d30f`, side by side, and both failed as the bar, `make hold` and `make ooc` fail (`runs/2026-12-23-release-1.3/`). `make release-grid OFFSETS=23` took 122 minutes and `make release` 227, with 26.4 GiB of the 47 GB machine in use at the peak. The release 1.2 failure of the netlist smoke test for lack of memory did not recur: it passed all 23 tests in one run with two builds at a time. `make endpoints` fails at both grids, since the stopped seeds have no routed delays, and at 21 offsets it refuses seed 2, whose `eth_tx_clk` worst path by its own analysis (6.867 ns) differs from nextpnr's (7.053 ns); the difference was a path through the transmit reset's DCCA that the analysis did not propagate, fixed in `2b2569d` (`runs/2026-12-24-endpoint-analysis.md`). |
 | Margins | The smallest margins of the committed seed 3 in release 1.3 (`0a0d30f`) are 250 ps on `dsp_clk` at 21 offsets (bin store to `engine[0]`'s `bin_word`) and 200 ps at 23 (the search's `bin`), against the 250 ps aimed at for every clock; every other clock has more. The other seeds' smallest `dsp_clk` margins are -53 ps (21, seed 2), -133 and -20 ps (23, seeds 1 and 4), and the stopped seeds have none. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
 | Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604` and of release 1.3 on `0a0d30f`, every seed at 23 with the controller region of run 12). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
@@ -292,7 +303,8 @@ legal state on them at 23 offsets, and at 21 offsets one seed of four has
 | LUT counts above the customer's table | Out of context on `4ac3bc0`, counting carry cells as two sites and distributed RAM as six: one engine takes 6,161 LUT sites against 5,200, the extraction with rings and bin store about 7,600 against 6,500, the search array 7,737 against 4,500 and the control block 6,239 against 1,800. The control block takes 5,576 sites on `1d283c6` and the search array 7,920 at 21 offsets and 8,056 at 23 on `ede0f3d`, by function in `runs/2026-12-24-lut-sites.md`; the capture path took about 3,400 with the SDRAM controller about 300 against 1,800 on `77c33c7`. The whole device takes 69,945 of 83,640 LUT sites at 21 offsets and 71,424 at 23 (`runs/2026-12-22-release/`). The design was neither padded nor cut to match. |
 | Block RAM | The capture path uses 16 DP16KD (capture FIFOs, row buffers, tags, reorder buffer, readout FIFO) against 4 in the table; the device uses 151 of 208, and row 22 of the floorplan is full at both grids. |
 | Extraction EBR | The 2,048-point core uses 8 EBR (its 63-word delay line among them) where the plan left 6 beside the 40 ring EBR. |
-| Netlist smoke | On the current RTL (`make smoke` on the netlists of `07c7157`, 58 minutes) 22 of 23 tests pass: `a_preambles` on the 21-offset and `v_uneven_queues` on the 23-offset netlist equal their RTL runs and the extraction fault is caught, but the planted fault in the search (the clock enable of the drain pointer inverted, `search.search.above_load_LUT4_Z`) is no longer caught: `v_uneven_queues` on the faulty netlist gives the same reports at the same times as the RTL. It was caught in release 1.3. The search and merge lost their data-register resets since (reset strobes), which may change the timing that the case relied on; the cause was not traced, and the test stays in as a miss. A netlist build takes about 20 minutes and 4.8 GB, so it runs two cases only. |
+| Netlist smoke | A netlist bench build takes 15 to 35 minutes and about 4.8 GB, so the smoke test runs two cases only. The drain fault is planted only where the pointer's enable is held in a flop, because synthesis rebuilds an enable made by a LUT inside the look-ahead pick, where an inverted LUT has no effect (`runs/2026-12-25-smoke-drain-fault.md`). |
+| Search after the enable flop | On `dc8cca5` the search array meets 150 MHz out of context on 8 of 9 runs (seeds 1 to 3 at 21 offsets, 1 to 6 at 23) and misses at 146.91 MHz at 23 offsets on seed 3, on the merge's noise sum (`noise_1` to `noise_0`, 5.16 ns of 6.81 ns in routing). On `c1adea8` all 9 met, and at 23 offsets the array is now about 9 MHz slower on average over the six seeds. `zone_search` alone meets on all six runs before and after, and no worst path passes the enable. The whole device was not placed and routed on `dc8cca5`. |
 | Link group bench | Since `78a3a7a` the four-state run of `make -C tests/unit/link_dev link` shows no unknown control output. The `lint` target of that Makefile still fails on the three empty `out_valid_early` connections of `rtl/frontend.v` (`PINCONNECTEMPTY`, which `make lint` waives and that target does not). The bench is not part of `make unit`. |
 | Engine development bench | `tests/unit/engine_dev/run.py engine --fft rtl` stops with `slot 3 started while busy` at 74,032 on `6e03890` and on `c9e9f6c` alike, with byte-identical logs. The bench is not part of `make unit`, whose engine tests pass, and the cause was not looked into. |
 | Control block reset change | During the removal of the control block's data resets, `record_check` evaluated inside the clocked block cleared `unit_record` in Verilator although its inputs matched the passing run; written as a continuous assignment (`record_ok`) it passes. The same logic was kept, and the simulator behaviour behind it was not traced. The MDIO master's 63-bit shift register still takes the reset. |
