@@ -9,7 +9,7 @@
 # is the top edge, link A enters on the left and link B on the right.
 
 FLOORPLAN = [
-    # prefix, cell type, row, first and last column
+    # name pattern, cell type, row, first and last column
     ("group[0].", "MULT18X18D", 34, 4, 33),
     ("group[1].", "MULT18X18D", 34, 90, 120),
     ("extract.", "MULT18X18D", 34, 34, 89),
@@ -23,7 +23,11 @@ FLOORPLAN = [
     ("group[1].", "DP16KD", 46, 112, 120),
     ("rings.group[0].", "DP16KD", 46, 4, 62),
     ("rings.group[1].", "DP16KD", 46, 64, 120),
-    ("bin_memory.", "DP16KD", 70, 40, 84),
+    # The im halves of the stream memories fill the left of the bin store's
+    # span and the re halves the right, so that each quarter of the engines'
+    # stream select gathers from eight neighbouring memories, not sixteen.
+    ("bin_memory.*.im_cells", "DP16KD", 70, 44, 62),
+    ("bin_memory.*.re_cells", "DP16KD", 70, 64, 84),
     ("engines.engine[0].", "DP16KD", 70, 4, 39),
     ("search.engine[0].", "DP16KD", 70, 4, 39),
     ("engines.engine[3].", "DP16KD", 70, 85, 120),
@@ -39,6 +43,21 @@ FLOORPLAN = [
     ("reports.", "DP16KD", 22, 53, 69),
     ("capture_path.", "DP16KD", 22, 40, 82),
 ]
+
+
+# a pattern is a name prefix, in which * stands for any text
+def matches(name, pattern):
+    first, *rest = pattern.split("*")
+    if not name.startswith(first):
+        return False
+    position = len(first)
+    for part in rest:
+        position = name.find(part, position)
+        if position < 0:
+            return False
+        position += len(part)
+    return True
+
 
 free = {}
 for bel in ctx.getBels():
@@ -56,7 +75,7 @@ cells.sort(key=lambda entry: entry[0])
 bound = set()
 for prefix, kind, row, first, last in FLOORPLAN:
     members = [(name, cell) for name, cell in cells
-               if name.startswith(prefix) and cell.type == kind and name not in bound]
+               if matches(name, prefix) and cell.type == kind and name not in bound]
     sites = sorted(site for site in free.get((kind, row), []) if first <= site[0] <= last)
     centre = (first + last) / 2
     # fill from the middle of the span outwards, then keep name order along x
