@@ -513,11 +513,12 @@ module corr_engine #(
   wire [9:0]         fft_out_index;
   wire               fft_out_last;
 
-  // At 21 offsets the 63-word delay line of the transform is a block RAM.
-  // At 23 offsets the four added profile memories take those block RAM
-  // sites of the floorplan's row 22, and the line stays in distributed RAM
-  // with registered banks.
-  localparam LINE_BLOCK_ABOVE = (OFFSETS > 21) ? 64 : 32;
+  // The 63-word delay line of the transform is a block RAM, except in
+  // engines 1 and 2 at 23 offsets, because the grown profile banks leave
+  // no site for it on their row of the floorplan. The distributed line
+  // costs about 330 cells an engine, which engines 0 and 3 would add beside
+  // the bin store.
+  localparam LINE_BLOCK_ABOVE = (OFFSETS > 21 && (ENGINE == 1 || ENGINE == 2)) ? 64 : 32;
 
   fft_r22sdf #(.LOG2N(10), .INVERSE(1), .SCALE(CORR_SCALE), .BLOCK_ABOVE(LINE_BLOCK_ABOVE)) transform (
     .clk(clk),
