@@ -404,7 +404,8 @@ engines 1 and 2            multipliers  10                4 to 60, 64 to 120
 extraction                 RAM          46                50 to 76
 front ends A and B         RAM          46                4 to 12, 112 to 120
 window rings A and B       RAM          46                4 to 62, 64 to 120
-bin store                  RAM          70                40 to 84
+bin store, im memories     RAM          70                44 to 62
+bin store, re memories     RAM          70                64 to 84
 engines and profiles 0, 3  RAM          70                4 to 39, 85 to 120
 engine 1, profiles 1       RAM          22                4 to 13, 15 to 37
 engine 2, profiles 2       RAM          22                107 to 120, 84 to 105
@@ -421,9 +422,24 @@ Row 22 holds all 52 of its sites. It is packed from both ends, so that the
 16 memories of the capture path and the three of control form one span
 below the SDRAM pins. At 21 offsets each engine's transform takes six
 memories, its 63-word delay line among them. At 23 offsets the profile
-banks of engines 1 and 2 take one more memory each, and the engines keep
-that delay line in distributed RAM with registered banks (``corr_engine``,
-``LINE_BLOCK_ABOVE``), so that the row holds 52 again. With the capture memories left to take free sites
+banks of engines 1 and 2 take one more memory each, and these two engines
+keep that delay line in distributed RAM with registered banks
+(``corr_engine``, ``LINE_BLOCK_ABOVE``), so that the row holds 52 again.
+Engines 0 and 3 keep it in block RAM at both grids, because row 70 has
+room for it and the distributed line adds about 330 logic cells to an
+engine. Next to the bin store those cells were part of the overuse on
+which the 23-offset router diverged (``runs/2026-12-25-layout-23/``).
+
+The bin store's eight stream memories each take two block RAMs, one for
+the imaginary and one for the real half of the word. The imaginary halves
+are placed on the left of the span and the real halves on the right. Each
+quarter of an engine's stream select then gathers its bits from eight
+neighbouring memories, and its select copy drives logic on one side only.
+With the two halves of each memory side by side, every quarter gathered
+across all sixteen, and the select and read nets of the bin store were the
+most overused of the design.
+
+With the capture memories left to take free sites
 anywhere in the row, the capture FIFO of group A landed at x = 18 to 22,
 60 columns from its writer, and the routed ``sdram_clk`` missed on three
 seeds of four.
