@@ -2,9 +2,9 @@ PYTHON ?= python3
 OFFSETS ?= 21
 RELEASE := 1.3
 # The first seed is the committed one, whose placement the images are built
-# from. Seed 4 is the only seed of the current netlists that met every clock
-# (21 offsets, runs/2026-12-25-layout); none routed at 23 offsets.
-SEEDS ?= 4 3 1 2
+# from. Seeds 3 and 2 of the current netlists meet every clock at both grids
+# (runs/2026-12-25-layout-23).
+SEEDS ?= 3 4 1 2
 # a seed whose router has not converged by then is stopped and counts as not met
 PNR_TIME_LIMIT ?= 90
 JOBS ?= 15

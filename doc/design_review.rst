@@ -431,8 +431,8 @@ runs did not cover.
        (``runs/2026-12-24-controller-cause/``), the runs of
        ``runs/2026-12-24-closure/`` and ``runs/2026-12-25-layout/`` (bound
        to row 46 no seed routed; deleted, seed 3 met every clock at 21
-       offsets; free, seed 4 did). At 23 offsets no seed routes either way,
-       so the row stays open for that grid.
+       offsets; free, seed 4 did). At 23 offsets the grid routed again only
+       with the changes of row 45.
    * - 36
      - The search's round-robin drain picked the queue in the cycle of use
        through two 8-bit subtract chains, seven LUT levels, and the search
@@ -527,3 +527,20 @@ runs did not cover.
        registers no longer take a reset through their enables.
      - ``make reset-strobes`` (32 findings before the fix, 0 after), the
        transmit and capture benches that assert the reset between edges.
+   * - 45
+     - At 23 offsets every seed diverged in the router. The overuse sat on
+       the bin store on row 70 and the area above it, first on the bin
+       store's stream select and read nets, whose eight memories per select
+       quarter were spread over the whole span, then on the zone search,
+       the merge and engines 0 and 3. Those two engines carried their
+       transform delay line in distributed RAM at 23 offsets (about 330
+       logic cells each) beside the bin store, although their row had free
+       block RAM sites.
+     - high
+     - The bin store's imaginary-half memories are placed on the left of its
+       span and the real halves on the right, and engines 0 and 3 keep the
+       delay line in block RAM at both grids. Swapping engines 1 and 2, so
+       that the engines of one memory port share a side, was tried and
+       made the routing worse.
+     - ``runs/2026-12-25-layout-23/``: seeds 3 and 2 meet every clock at
+       both grids, ``make unit`` and ``make top``.

@@ -434,9 +434,10 @@ The bin store's eight stream memories each take two block RAMs, one for
 the imaginary and one for the real half of the word. The imaginary halves
 are placed on the left of the span and the real halves on the right. Each
 quarter of an engine's stream select then gathers its bits from eight
-neighbouring memories, and its select copy drives logic on one side only.
-With the two halves of each memory side by side, every quarter gathered
-across all sixteen, and the select and read nets of the bin store were the
+neighbouring memories on one side, and its select copy drives logic on
+that side only. With the two halves of each memory side by side, every
+quarter gathered from memories across the whole span, and the select and
+read nets of the bin store were the
 most overused of the design.
 
 With the capture memories left to take free sites

@@ -25,7 +25,7 @@ FLOORPLAN = [
     ("rings.group[1].", "DP16KD", 46, 64, 120),
     # The im halves of the stream memories fill the left of the bin store's
     # span and the re halves the right, so that each quarter of the engines'
-    # stream select gathers from eight neighbouring memories, not sixteen.
+    # stream select gathers from one side only, not from across the row.
     ("bin_memory.*.im_cells", "DP16KD", 70, 44, 62),
     ("bin_memory.*.re_cells", "DP16KD", 70, 64, 84),
     ("engines.engine[0].", "DP16KD", 70, 4, 39),

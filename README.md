@@ -189,9 +189,10 @@ Every item is in the known issues.
 ### Since release 1.3
 
 The commits after `0a0d30f` carry the changes below, each with the run or
-test that gives its figures. No seed of the whole device has routed to a
-legal state on them at 23 offsets, and at 21 offsets one seed of four has
-(Known issues, Closure after release 1.3).
+test that gives its figures. With the bin store halves and the engines'
+delay lines of `713eaad`, seeds 3 and 2 meet every clock at both grids,
+and seed 3 is the committed seed again (Known issues, Closure after
+release 1.3).
 
 - Layout of the current RTL (netlists of `07c7157`) at both grids with the
   release flags (`runs/2026-12-25-layout/`). With the identity ROM bound to
@@ -221,6 +222,18 @@ legal state on them at 23 offsets, and at 21 offsets one seed of four has
   readout reader take no reset through their enables. `make reset-strobes`
   (`scripts/check_reset_strobes.py`, in `make test`) finds 32 such inputs on
   `180546a` and none now.
+- Layout at both grids with the release flags, one process per seed
+  (`runs/2026-12-25-layout-23/`). The bin store's imaginary-half memories
+  are placed on the left of its span and the real halves on the right
+  (`68b44fe`), and engines 0 and 3 keep their transform delay line in block
+  RAM at 23 offsets as at 21 (`713eaad`, 639 logic cells fewer beside the
+  bin store). Seeds 3 and 2 then meet every clock at both grids: `dsp_clk`
+  114.10 and 113.78 MHz at 23 offsets and 114.53 and 119.75 at 21, with
+  1,947 crossing bits passing on each. Seed 1 routes at both grids and
+  misses `dsp_clk` (111.91 and 111.86 MHz), seed 4 misses it by 9 ps at
+  21 offsets (112.40) and diverged at 23. `make unit` (400) and `make top`
+  (50) pass on `713eaad`. The netlists of `713eaad` at 21 offsets equal
+  those of `07c7157`.
 - Resets: with the resets in general routing no seed routed in four
   arrangements (one flop per unit, copies per 48 loads, and two that keep
   the release nets from the placer; `runs/2026-12-24-reset-release/`,
@@ -276,10 +289,10 @@ legal state on them at 23 offsets, and at 21 offsets one seed of four has
 | Item | Reason |
 | --- | --- |
 | Closure, release 1.3 | In release 1.3 (`0a0d30f`, `runs/2026-12-23-release-1.3/`) the committed seed 3 meets every clock at both grids (`dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23), but no second seed does, so the bar of the committed seed and one other is missed at both grids: seed 2 at 21 offsets and seeds 1 and 4 at 23 miss `dsp_clk` at 110.85 to 112.26 MHz, and seeds 1 and 4 at 21 and 2 at 23 were stopped at 90 minutes with their overuse rising in the router. The release reproduces run 11 of `runs/2026-12-23-closure-2/` seed for seed. The cause of the margin lost since `b7d0bc2` (`runs/2026-12-23-margin-cause/`) is congestion in the middle of the die, where the occasion controller sits above the bin store. Three attempts have missed the bar: the endpoint fixes of runs 7 to 11 (the committed seed's margin rose from 91 to 250 ps at 21 offsets, no second seed), the bin store with one select register (diverged at 23 offsets, run 9), and the occasion controller held in a region (run 12: three seeds routed and seed 2 met with 650 ps at 21 offsets, every seed diverged at 23). The closest endpoints left are the bin store words into the engines' first register, the search's `update_valid`, table word and queue `pop_copy`, and the register read into the flash bridge. Releases 1.0 and 1.1 on `b7d0bc2` met the bar. |
-| Closure after release 1.3 | On the current RTL (`runs/2026-12-25-layout/`), with the identity ROM left to the placer, seed 4 at 21 offsets routes and meets every clock (`dsp_clk` 182 ps), seeds 3, 1 and 2 turn upward in the router, and at 23 offsets every seed turns upward by router iteration 40, where release 1.3 had 36 overused wires. The committed seed is now 4, and the bar of the committed seed and one other is not met at either grid. The last overuse sits on the bin store's nets on row 70 (router heat maps of seed 3), as in `runs/2026-12-23-margin-cause/`. The ROM bound to row 46 was one cause: with it no seed routed, and with it deleted seed 3 at 21 offsets met every clock. The search and control changes after release 1.3 cost routing as well (`runs/2026-12-24-closure/`), and no single one explains it. The resets in general routing did not route in four arrangements (Reset release). |
+| Closure after release 1.3 | On `713eaad` with the floorplan of `68b44fe` (`runs/2026-12-25-layout-23/`), seeds 3 and 2 meet every clock at both grids, so the bar of the committed seed and one other is met with seed 3 as the committed seed. Seed 1 routes at both grids and misses `dsp_clk` (111.91 and 111.86 MHz), seed 4 misses it by 9 ps at 21 offsets and diverged at 23. Seed 4, which met alone before the change (`runs/2026-12-25-layout/`), is therefore lost at 21 offsets. The `dsp_clk` margins of the meeting seeds are 157 and 537 ps at 21 offsets (seeds 3 and 2) and 124 and 99 ps at 23, three of them below the 250 ps aimed at, and their worst paths are in the merge and the zone search beside the bin store. The golden image, `make hold`, `make globals`, `make resets` and `make endpoints` were not run on these seeds, and `make pnr` was not run as one command. |
 | Release 1.3 steps | Both release targets ran as one command each from clean clones of `0a0d30f`, side by side, and both failed as the bar, `make hold` and `make ooc` fail (`runs/2026-12-23-release-1.3/`). `make release-grid OFFSETS=23` took 122 minutes and `make release` 227, with 26.4 GiB of the 47 GB machine in use at the peak. The release 1.2 failure of the netlist smoke test for lack of memory did not recur: it passed all 23 tests in one run with two builds at a time. `make endpoints` fails at both grids, since the stopped seeds have no routed delays, and at 21 offsets it refuses seed 2, whose `eth_tx_clk` worst path by its own analysis (6.867 ns) differs from nextpnr's (7.053 ns); the difference was a path through the transmit reset's DCCA that the analysis did not propagate, fixed in `2b2569d` (`runs/2026-12-24-endpoint-analysis.md`). |
 | Margins | The smallest margins of the committed seed 3 in release 1.3 (`0a0d30f`) are 250 ps on `dsp_clk` at 21 offsets (bin store to `engine[0]`'s `bin_word`) and 200 ps at 23 (the search's `bin`), against the 250 ps aimed at for every clock; every other clock has more. The other seeds' smallest `dsp_clk` margins are -53 ps (21, seed 2), -133 and -20 ps (23, seeds 1 and 4), and the stopped seeds have none. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
-| Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604` and of release 1.3 on `0a0d30f`, every seed at 23 with the controller region of run 12). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
+| Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604` and of release 1.3 on `0a0d30f`, every seed at 23 with the controller region of run 12, seed 4 at 23 of `713eaad`). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
 | Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 3 of release 1.3 (`0a0d30f`) the smallest slack is 0.359 ns at 21 offsets and 0.317 ns at 23, and 248 and 259 endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-23-release-1.3/`), so `make hold` fails. The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
 | Endpoint analysis on seed 4 | `scripts/routed_endpoints.py` (and `scripts/reset_paths.py`, which runs it first) refuses the routed seed 4 at 21 offsets of the current RTL: its worst `dsp_clk` path, 8.838 ns from the write side of a bin store distributed RAM through its read port to `bin_memory.memory[4].a_q`, is 132 ps longer than nextpnr's 8.706 ns. Both are within the 8.888 ns period. The cause of the difference was not traced (`runs/2026-12-25-layout/`). |
 | Reset release | The DSP, transmit and link resets are carried on primary clock networks, each from one release flop through a DCCA, as in release 1.3. nextpnr gives such a net no delay, so their release to every register is timed by no analysis, and `make globals` and `make resets` fail on the routed design. Four arrangements in general routing did not route on the full device: one flop per unit (`1d25117`, also with 43% fewer reset pins), copies of each release flop per 48 loads, the release flop taken off its net during placement, and eight loads a net shown to the placer (`runs/2026-12-24-reset-release/`, `runs/2026-12-25-reset-routing/`). The last two gave placements with the wire length of release 1.3, and the router still turned upward on every seed, with and without the rip-up, so the 8,000 release loads appear not to fit the general routing left at 83 to 85% of the logic cells. |
@@ -307,7 +320,7 @@ legal state on them at 23 offsets, and at 21 offsets one seed of four has
 | --- | --- |
 | Pin and bank plan | `doc/pins.rst`, checked against the Trellis database by `make pins`; `constraints/prach.lpf` |
 | Clock and reset plan | `doc/spec/clocks.rst` (clocks, resets of each domain alone, crossing table) and `doc/implementation.rst` (Clock nets, Clock crossings) |
-| Floorplan | `doc/implementation.rst` (Floorplan: block RAM and multiplier rows by unit, bound by `flow/floorplan.py`), with the placement of the committed seed of each release in `runs/2026-12-22-release/` and `runs/2026-12-23-closure/` (release 1.2, seed 1), and of release 1.3 in `runs/2026-12-23-closure-2/` (seed 3, the same placement in `runs/2026-12-23-release-1.3/`). The current commit has no routed placement yet (`runs/2026-12-24-closure/`). |
+| Floorplan | `doc/implementation.rst` (Floorplan: block RAM and multiplier rows by unit, bound by `flow/floorplan.py`), with the placement of the committed seed of each release in `runs/2026-12-22-release/` and `runs/2026-12-23-closure/` (release 1.2, seed 1), and of release 1.3 in `runs/2026-12-23-closure-2/` (seed 3, the same placement in `runs/2026-12-23-release-1.3/`). The current commit's placement at 23 offsets, seed 3, is in `runs/2026-12-25-layout-23/`. |
 | External interface budgets | `doc/implementation.rst` (External interface timing: link lanes, RGMII transmit, host SPI port, reference clock), `doc/impl/ethernet_rx.rst` (RGMII receive timing), `doc/impl/sdram.rst` and `doc/impl/flash.rst`; assumed figures are marked in each table |
 | Register interface | `doc/interface.rst` (Registers, Concurrent requests) |
 | Start-up sequence | `doc/interface.rst` (Start-up sequence) and `doc/spec/link.rst` (Lane check, Lane tap procedure) |
