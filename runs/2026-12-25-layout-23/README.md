@@ -128,6 +128,22 @@ wrote before routing. In the block x = 56 to 79, y = 60 to 79 the merge
 and the occasion commit check are now the largest units after the bin
 store (1,290 and 602 cells on seed 3), and engine 3 has 251.
 
+## The delay line change alone
+
+The netlist of `713eaad` at 23 offsets was also run with the floorplan of
+`2054ab1`, without the bin store halves:
+
+| Seed | Timing cost, wire length | At 20 | At 40 | At 60 | Result |
+| --- | --- | --- | --- | --- | --- |
+| 3 | 1,676, 552,022 | 424 | 116 | 42 | routed at 184, every clock met, `dsp_clk` 112.76 MHz (20 ps) |
+| 2 | 1,539, 553,065 | 1,143 | 3,355 | - | 44: 5,124, stopped |
+| 1 | 1,249, 552,643 | 1,970 | - | - | 35: 6,112, stopped |
+| 4 | 1,457, 561,261 | 2,595 | - | - | 31: 5,892, stopped |
+
+The delay line change alone routes one seed with 20 ps to spare. With the
+bin store halves as well, seeds 3 and 2 route by iteration 93 with 124 and
+99 ps, so both changes are needed.
+
 ## Runs on a stale netlist
 
 The netlists first found in the build folder were not those of the landed
@@ -166,9 +182,11 @@ netlist, which led to the second change.
 - Seed 4, the committed seed before this change and the only one that met
   at 21 offsets, misses `dsp_clk` by 9 ps there now and diverged at 23.
   Seed 1 misses `dsp_clk` by 48 ps (23) and 52 ps (21).
-- The two changes were not separated on the landed netlist. The RTL change
-  was run alone, without the bin store halves, on seed 3 only (see the
-  isolation run below).
+- The bin store halves were not run alone on the landed netlist at 23
+  offsets. At 21 offsets they are the only change.
+- The message of `68b44fe` compares 212 overused wires at iteration 20 of
+  seed 4 at 21 offsets, taken on the stale netlist, with 351 on the landed
+  one. On the landed netlist that seed has 286.
 - `make globals`, `make resets`, `make endpoints`, the golden image,
   `make flash-image`, `make smoke`, `make coverage`, `make long`, `make
   loss` and `make ooc` were not run on these commits. The hold analysis ran
