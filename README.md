@@ -289,7 +289,7 @@ release 1.3).
 | Item | Reason |
 | --- | --- |
 | Closure, release 1.3 | In release 1.3 (`0a0d30f`, `runs/2026-12-23-release-1.3/`) the committed seed 3 meets every clock at both grids (`dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23), but no second seed does, so the bar of the committed seed and one other is missed at both grids: seed 2 at 21 offsets and seeds 1 and 4 at 23 miss `dsp_clk` at 110.85 to 112.26 MHz, and seeds 1 and 4 at 21 and 2 at 23 were stopped at 90 minutes with their overuse rising in the router. The release reproduces run 11 of `runs/2026-12-23-closure-2/` seed for seed. The cause of the margin lost since `b7d0bc2` (`runs/2026-12-23-margin-cause/`) is congestion in the middle of the die, where the occasion controller sits above the bin store. Three attempts have missed the bar: the endpoint fixes of runs 7 to 11 (the committed seed's margin rose from 91 to 250 ps at 21 offsets, no second seed), the bin store with one select register (diverged at 23 offsets, run 9), and the occasion controller held in a region (run 12: three seeds routed and seed 2 met with 650 ps at 21 offsets, every seed diverged at 23). The closest endpoints left are the bin store words into the engines' first register, the search's `update_valid`, table word and queue `pop_copy`, and the register read into the flash bridge. Releases 1.0 and 1.1 on `b7d0bc2` met the bar. |
-| Closure after release 1.3 | On `713eaad` with the floorplan of `68b44fe` (`runs/2026-12-25-layout-23/`), seeds 3 and 2 meet every clock at both grids, so the bar of the committed seed and one other is met with seed 3 as the committed seed. Seed 1 routes at both grids and misses `dsp_clk` (111.91 and 111.86 MHz), seed 4 misses it by 9 ps at 21 offsets and diverged at 23. Seed 4, which met alone before the change (`runs/2026-12-25-layout/`), is therefore lost at 21 offsets. The `dsp_clk` margins of the meeting seeds are 157 and 537 ps at 21 offsets (seeds 3 and 2) and 124 and 99 ps at 23, three of them below the 250 ps aimed at, and their worst paths are in the merge and the zone search beside the bin store. The golden image, `make hold`, `make globals`, `make resets` and `make endpoints` were not run on these seeds, and `make pnr` was not run as one command. |
+| Closure after release 1.3 | On `713eaad` with the floorplan of `68b44fe` (`runs/2026-12-25-layout-23/`), seeds 3 and 2 meet every clock at both grids, so with seed 3 as the committed seed the runs meet the bar of the committed seed and one other. Seed 1 routes at both grids and misses `dsp_clk` (111.91 and 111.86 MHz), seed 4 misses it by 9 ps at 21 offsets and diverged at 23. Seed 4, which met alone before the change (`runs/2026-12-25-layout/`), is therefore lost at 21 offsets. The `dsp_clk` margins of the meeting seeds are 157 and 537 ps at 21 offsets (seeds 3 and 2) and 124 and 99 ps at 23, three of them below the 250 ps aimed at, and their worst paths are in the merge and the zone search beside the bin store. The hold analysis of `make hold` on seed 3 fails on its assumed skew as before (227 endpoints at 23 offsets, 219 at 21). The golden image, `make globals`, `make resets` and `make endpoints` were not run on these seeds, and `make pnr` was not run as one command. |
 | Release 1.3 steps | Both release targets ran as one command each from clean clones of `0a0d30f`, side by side, and both failed as the bar, `make hold` and `make ooc` fail (`runs/2026-12-23-release-1.3/`). `make release-grid OFFSETS=23` took 122 minutes and `make release` 227, with 26.4 GiB of the 47 GB machine in use at the peak. The release 1.2 failure of the netlist smoke test for lack of memory did not recur: it passed all 23 tests in one run with two builds at a time. `make endpoints` fails at both grids, since the stopped seeds have no routed delays, and at 21 offsets it refuses seed 2, whose `eth_tx_clk` worst path by its own analysis (6.867 ns) differs from nextpnr's (7.053 ns); the difference was a path through the transmit reset's DCCA that the analysis did not propagate, fixed in `2b2569d` (`runs/2026-12-24-endpoint-analysis.md`). |
 | Margins | The smallest margins of the committed seed 3 in release 1.3 (`0a0d30f`) are 250 ps on `dsp_clk` at 21 offsets (bin store to `engine[0]`'s `bin_word`) and 200 ps at 23 (the search's `bin`), against the 250 ps aimed at for every clock; every other clock has more. The other seeds' smallest `dsp_clk` margins are -53 ps (21, seed 2), -133 and -20 ps (23, seeds 1 and 4), and the stopped seeds have none. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
 | Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604` and of release 1.3 on `0a0d30f`, every seed at 23 with the controller region of run 12, seed 4 at 23 of `713eaad`). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
