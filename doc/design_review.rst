@@ -432,7 +432,7 @@ runs did not cover.
        ``runs/2026-12-24-closure/`` and ``runs/2026-12-25-layout/`` (bound
        to row 46 no seed routed; deleted, seed 3 met every clock at 21
        offsets; free, seed 4 did). At 23 offsets the grid routed again only
-       with the changes of row 45.
+       with the changes of row 46.
    * - 36
      - The search's round-robin drain picked the queue in the cycle of use
        through two 8-bit subtract chains, seven LUT levels, and the search
