@@ -109,10 +109,12 @@ record.
 ## Status
 
 The current release is 1.3, built from `0a0d30f` at both grids
-(`runs/2026-12-23-release-1.3/`). The lists under Met and Open give its
-figures. The changes on main since then, with the commit of each figure,
-are under Since release 1.3, and the known issues name the commit of
-every figure they give.
+(`runs/2026-12-23-release-1.3/`). Main has moved on since, and `9a54e7d`
+was signed off with every step of both release targets from two fresh
+clones (`runs/2026-12-25-signoff/`). The lists under Met and Open give the
+figures of that sign-off. The later commits change documents and run
+records only. The changes since release 1.3 are under Since release 1.3,
+and the known issues name the commit of every figure they give.
 
 ### Met
 
@@ -123,76 +125,84 @@ every figure they give.
   the report path and ARP replies over RGMII, Ethernet receive with its
   delay cells and counters, the MDIO master, the SDRAM controller with
   capture and readout, and the flash update bridge.
-- The committed seed 3 meets every clock, setup and hold as nextpnr-ecp5
-  0.11.1 reports them after routing, at both grids: `dsp_clk` 115.77 MHz
-  at 21 offsets and 115.10 at 23 against 112.5 (250 and 200 ps), the link
-  clocks 132.89 to 142.73 against 122.88, `sdram_clk` 121.95 and 117.50
-  against 100, `eth_tx_clk` 149.23 and 150.94 and `eth_rx_clk` 175.96 and
-  177.27 against 125. No allow-fail or allow-unconstrained option is used.
+- 23 offsets: the committed seed 3 and seed 2 meet every clock, setup and
+  hold as nextpnr-ecp5 0.11.1 reports them after routing, which is the
+  release bar: `dsp_clk` 112.64 and 115.74 MHz against 112.51, the link
+  clocks 140.23 to 152.86 against 122.94, `sdram_clk` 113.83 and 131.96
+  against 100, `eth_tx_clk` 157.36 and 141.44 and `eth_rx_clk` 159.16 and
+  140.83 against 125. No allow-fail or allow-unconstrained option is used.
   The golden build of seed 3 meets as well, and the flash image with both
-  identities passes `scripts/check_flash_image.py` (2,280,061 bytes).
+  identities passes `scripts/check_flash_image.py` (2,284,697 bytes an
+  image).
+- 21 offsets: seed 1 meets every clock, setup and hold (`dsp_clk` 113.65
+  MHz).
 - Clock crossings: `make crossings` finds 0 errors at both grids, and the
-  routed delays of all 1,942 crossing bits of seed 3 pass at both grids.
-- `make test` in both clones: 263 model, 109 host module, 53 pin, 101
-  flow, 400 unit and 44 top-level tests, the document and lint checks, the
-  synthesis and pack of the grid, and the seven planted faults of
-  `tests/mutants.csv` (one of them in the pin constraints), each caught.
+  routed delays of all 1,947 crossing bits of seed 3 pass at both grids.
+- `make test` in the 21-offset clone: 53 pin, 263 model, 136 host module,
+  120 flow, 413 unit and 52 top-level tests, the document and lint checks,
+  the synthesis and pack, `make reset-strobes` (0 findings), and the seven
+  planted faults of `tests/mutants.csv` (one of them in the pin
+  constraints), each caught. `make test OFFSETS=23` in the other clone
+  gives the same counts with the 23-offset synthesis and pack.
   The top-level bench drives the image through the host module, and every
   report equals the model, every readout datagram that is not flagged
   equals the model's decimated samples, and the SDRAM, MDIO PHY and flash
-  models report no error.
+  models report no error. Every window that starts after a group is valid
+  again is used, including the one in the millisecond of its relock marker.
 - Pin plan: 127 balls, every port with its pin and I/O standard, checked
   bank by bank against the Trellis database (`doc/pins.rst`).
-- Detection loss (`make loss`, one run of 121 minutes): all seven
-  configurations meet 0.5 dB on detection (largest loss 0.041 dB), and
-  `step1` meets it on timing-correct detection as well.
-- Netlist smoke test (`make smoke`): 23 tests in one run, `a_preambles` on
-  the 21-offset and `v_uneven_queues` on the 23-offset netlist equal to
-  their RTL runs, and its planted faults caught.
-- Line coverage of `rtl/` by the top-level cases (`make coverage`): 97.6%
-  of 6,088 lines (target 90%), the lowest files `prach_top.v` (85.7%),
-  `lane_check.v` (89.1%) and `fft_twiddle.v` (89.9%).
+- Detection loss (`make loss`, 176 minutes with 8 jobs at low priority, on
+  the `model/` tree of `9a54e7d`): all seven configurations meet 0.5 dB on
+  detection (largest loss 0.041 dB), and `step1` meets it on
+  timing-correct detection as well.
+- Netlist smoke test (`make smoke`): 25 tests in 67 minutes,
+  `a_preambles` on the 21-offset and `v_uneven_queues` on the 23-offset
+  netlist equal to their RTL runs, the drain fault caught by reports 13 us
+  late (1.110 against 1.097 ms) and the extraction fault by no report.
+- Line coverage of `rtl/` by the 28 top-level cases: 97.7% of 6,048 lines
+  (target 90%), the lowest files `lane_check.v` (89.1%) and
+  `fft_twiddle.v` (89.9%).
 - Full load for 20 ms at 23 offsets with readout at its cap (`make long`):
   20 reports equal to the model, the worst 1.162 ms after its last
   repetition (limit 2 ms), 96 transforms in the busiest millisecond, 960
   readout datagrams equal to the model at 50.2 MB/s of SDRAM reads.
 - Capture and readout over one ring wrap, 853 ms (`make rate-sdram`):
   verdict pass, 135.25 of 280 MB/s, worst capture FIFO fill 116 of 1,024,
-  no SDRAM model error.
-- Out of context (`make ooc`), every unit but the search array meets a
-  third above its clock on seeds 1 to 3.
+  41,440 datagrams, no SDRAM model error.
+- Out of context (`make ooc`), every unit meets a third above its clock on
+  seeds 1 to 3 but the search array at 23 offsets on seed 3.
 - RGMII receive: the five inputs pass DELAYG cells in `SCLK_CENTERED`
   mode, and the budget has 0.38 ns of setup and hold margin at the pins on
   the data sheet window and the RGMII-ID figures (`doc/impl/ethernet_rx.rst`).
-- The peak memory of both release targets side by side was 26.4 GiB of
-  47 GB.
 
 ### Open
 
-- No seed other than the committed one meets every clock, so the bar of
-  the committed seed and one other is not met at either grid: seed 2 at 21
-  offsets and seeds 1 and 4 at 23 miss `dsp_clk` by 0.02 to 0.13 ns, and
-  the other three seeds were stopped at 90 minutes with their overuse
-  rising.
-- `make hold` fails against its assumed skew figures (248 and 259
-  endpoints).
-- The search array misses its third above the clock out of context on two
-  of six runs (145.10 and 147.58 MHz against 150).
-- `make endpoints` fails, because the stopped seeds have no routed delays
-  and seed 2 at 21 offsets was refused.
+- 21 offsets: the committed seed 3 misses `dsp_clk` by 58 ps (111.78 MHz)
+  and seed 4 by 75 ps (111.57), both on the merge of the search, and seed 2
+  was stopped at 90 minutes with its overuse rising, so the bar of the
+  committed seed and one other is not met. The golden build of seed 3
+  misses the same way, so `make golden` and `make flash-image` fail at 21
+  offsets.
+- At 23 offsets seeds 1 and 4 were stopped at 90 minutes.
+- `make hold` fails against its assumed skew figures (297 endpoints at 21
+  offsets and 298 at 23), while nextpnr's own hold check passes.
+- The search array misses its third above the clock out of context at 23
+  offsets on seed 3 (146.91 MHz against 150).
+- `make endpoints` fails at both grids, because the stopped seeds have no
+  routed delays, and at 23 offsets it refuses seed 3 on `link_clk[0]`
+  (6.646 ns by its analysis, 6.542 by nextpnr), so `make resets` stops
+  there as well.
 - The four resets on primary clock networks (`dsp_rst`, `eth_tx_rst`,
-  `link_rst[0]` and `link_rst[1]`) release 554 to 9,064 pins through paths
-  that no analysis times.
+  `link_rst[0]` and `link_rst[1]`) release 552 to 5,123 pins through paths
+  that no analysis times (`make globals` and `make resets` fail).
 
 Every item is in the known issues.
 
 ### Since release 1.3
 
 The commits after `0a0d30f` carry the changes below, each with the run or
-test that gives its figures. With the bin store halves and the engines'
-delay lines of `713eaad`, seeds 3 and 2 meet every clock at both grids,
-and seed 3 is the committed seed again (Known issues, Closure after
-release 1.3).
+test that gives its figures. The sign-off of `9a54e7d`
+(`runs/2026-12-25-signoff/`) covers all of them together.
 
 - Layout of the current RTL (netlists of `07c7157`) at both grids with the
   release flags (`runs/2026-12-25-layout/`). With the identity ROM bound to
@@ -238,7 +248,8 @@ release 1.3).
   misses `dsp_clk` (111.91 and 111.86 MHz), seed 4 misses it by 9 ps at
   21 offsets (112.40) and diverged at 23. `make unit` (400) and `make top`
   (50) pass on `713eaad`. The netlists of `713eaad` at 21 offsets equal
-  those of `07c7157`.
+  those of `07c7157`. On the netlists of `9a54e7d` the bar holds at 23
+  offsets and is lost at 21 (Known issues, Closure after release 1.3).
 - Resets: with the resets in general routing no seed routed in four
   arrangements (one flop per unit, copies per 48 loads, and two that keep
   the release nets from the placer; `runs/2026-12-24-reset-release/`,
@@ -276,13 +287,6 @@ release 1.3).
   `allow_ambiguous_timing=True`, with an error that names the point and
   its readings (`doc/host.rst`). Every top-level case asks for it, because
   none of their beams meets the rule at its grid.
-- Verification of the current RTL: `make top` 50 passed (the three new
-  cases among them), `make unit` 400, model 263, host module 136, flow 120,
-  `make crossings` 0 errors and `make reset-strobes` 0 findings at both
-  grids, line coverage 97.7% of 6,027 lines (`make coverage`, lowest
-  `lane_check.v` 89.1% and `fft_twiddle.v` 89.9%), and `make smoke` 22 of
-  23 on `07c7157`, the drain fault missed (next item). `make ooc`, `make
-  long`, `make rate-sdram` and `make loss` were not run on it.
 - The clock enable of the search's drain pointer (`above_load`) is a flop
   equal to `pick != 0`. Made by a LUT, synthesis folded it into the
   look-ahead pick, so the netlist drain fault only held the pointer at zero
@@ -292,7 +296,7 @@ release 1.3).
   (`runs/2026-12-25-smoke-drain-fault.md`). The search benches, `make
   lint`, `make flow-test` and the RTL runs of `a_preambles`,
   `v_uneven_queues`, `e_full_load`, `b_back_to_back` and `h_resets_other`
-  pass on it; `make top` in full and the whole-device layout were not run
+  pass on it, and the sign-off of `9a54e7d` repeats every step with it
   (Known issues, Search after the enable flop).
 - CI (`.ci/run` with `make test`, empty `HOME`) passes from a fresh clone of
   `2054ab1` in 22.8 minutes (1,365 s), with the seven planted faults
@@ -305,12 +309,13 @@ release 1.3).
 | Item | Reason |
 | --- | --- |
 | Closure, release 1.3 | In release 1.3 (`0a0d30f`, `runs/2026-12-23-release-1.3/`) the committed seed 3 meets every clock at both grids (`dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23), but no second seed does, so the bar of the committed seed and one other is missed at both grids: seed 2 at 21 offsets and seeds 1 and 4 at 23 miss `dsp_clk` at 110.85 to 112.26 MHz, and seeds 1 and 4 at 21 and 2 at 23 were stopped at 90 minutes with their overuse rising in the router. The release reproduces run 11 of `runs/2026-12-23-closure-2/` seed for seed. The cause of the margin lost since `b7d0bc2` (`runs/2026-12-23-margin-cause/`) is congestion in the middle of the die, where the occasion controller sits above the bin store. Three attempts have missed the bar: the endpoint fixes of runs 7 to 11 (the committed seed's margin rose from 91 to 250 ps at 21 offsets, no second seed), the bin store with one select register (diverged at 23 offsets, run 9), and the occasion controller held in a region (run 12: three seeds routed and seed 2 met with 650 ps at 21 offsets, every seed diverged at 23). The closest endpoints left are the bin store words into the engines' first register, the search's `update_valid`, table word and queue `pop_copy`, and the register read into the flash bridge. Releases 1.0 and 1.1 on `b7d0bc2` met the bar. |
-| Closure after release 1.3 | On `713eaad` with the floorplan of `68b44fe` (`runs/2026-12-25-layout-23/`), seeds 3 and 2 meet every clock at both grids, so with seed 3 as the committed seed the runs meet the bar of the committed seed and one other. Seed 1 routes at both grids and misses `dsp_clk` (111.91 and 111.86 MHz), seed 4 misses it by 9 ps at 21 offsets and diverged at 23. Seed 4, which met alone before the change (`runs/2026-12-25-layout/`), is therefore lost at 21 offsets. The `dsp_clk` margins of the meeting seeds are 157 and 537 ps at 21 offsets (seeds 3 and 2) and 124 and 99 ps at 23, three of them below the 250 ps aimed at, and their worst paths are in the merge and the zone search beside the bin store. The hold analysis of `make hold` on seed 3 fails on its assumed skew as before (227 endpoints at 23 offsets, 219 at 21). The golden image, `make globals`, `make resets` and `make endpoints` were not run on these seeds, and `make pnr` was not run as one command. |
+| Closure after release 1.3 | On `713eaad` with the floorplan of `68b44fe` (`runs/2026-12-25-layout-23/`) seeds 3 and 2 met every clock at both grids. The sign-off of `9a54e7d` (`runs/2026-12-25-signoff/`), whose netlist adds the late arm and the drain flop (306 LUT4 at 21 offsets), meets the bar at 23 offsets (seeds 3 and 2) but not at 21: the committed seed 3 misses `dsp_clk` by 58 ps (111.78 MHz) and seed 4 by 75 ps (111.57), seed 1 meets (113.65) and seed 2 was stopped at 90 minutes. The worst paths of both missing seeds are in the merge of the search, on nets stretched across the block beside the bin store (seed 3: the merge state into the `detected` clock enable through a LUT placed 34 columns away, 8.01 of 8.95 ns in routing; seed 4: `header_word` into `word_data`, 5.42 ns on one net). The golden build of seed 3 gives the same placement, so `make golden` and `make flash-image` fail at 21 offsets. Release 1.3 met the committed seed alone at both grids. No change was made after the sign-off, so the next attempt is open: the merge's wide enables and the word path registered once more, or the merge held beside its memories. | |
 | Release 1.3 steps | Both release targets ran as one command each from clean clones of `0a0d30f`, side by side, and both failed as the bar, `make hold` and `make ooc` fail (`runs/2026-12-23-release-1.3/`). `make release-grid OFFSETS=23` took 122 minutes and `make release` 227, with 26.4 GiB of the 47 GB machine in use at the peak. The release 1.2 failure of the netlist smoke test for lack of memory did not recur: it passed all 23 tests in one run with two builds at a time. `make endpoints` fails at both grids, since the stopped seeds have no routed delays, and at 21 offsets it refuses seed 2, whose `eth_tx_clk` worst path by its own analysis (6.867 ns) differs from nextpnr's (7.053 ns); the difference was a path through the transmit reset's DCCA that the analysis did not propagate, fixed in `2b2569d` (`runs/2026-12-24-endpoint-analysis.md`). |
-| Margins | The smallest margins of the committed seed 3 in release 1.3 (`0a0d30f`) are 250 ps on `dsp_clk` at 21 offsets (bin store to `engine[0]`'s `bin_word`) and 200 ps at 23 (the search's `bin`), against the 250 ps aimed at for every clock; every other clock has more. The other seeds' smallest `dsp_clk` margins are -53 ps (21, seed 2), -133 and -20 ps (23, seeds 1 and 4), and the stopped seeds have none. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
+| Sign-off steps | The sign-off of `9a54e7d` ran the commands of `make release` and `make release-grid OFFSETS=23` from two fresh clones, started by a shell script in an order that let the tests, the netlist smoke test, `make long` and `make rate-sdram` run at low priority beside place and route, not by the two targets themselves, whose fixed order takes about 230 minutes (`runs/2026-12-25-signoff/`). `make loss` ran from a clone of `c1adea8`, whose `model/` tree and loss target equal those of `9a54e7d`. The failing steps are those of Open. |
+| Margins | In the sign-off of `9a54e7d` the smallest `dsp_clk` margins of the seeds that meet are 10 ps on the committed seed 3 and 248 ps on seed 2 at 23 offsets, and 89 ps on seed 1 at 21, against the 250 ps aimed at. Every other clock has at least 0.9 ns. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. | |
 | Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604` and of release 1.3 on `0a0d30f`, every seed at 23 with the controller region of run 12, seed 4 at 23 of `713eaad`). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
-| Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 3 of release 1.3 (`0a0d30f`) the smallest slack is 0.359 ns at 21 offsets and 0.317 ns at 23, and 248 and 259 endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-23-release-1.3/`), so `make hold` fails. The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
-| Endpoint analysis on seed 4 | `scripts/routed_endpoints.py` (and `scripts/reset_paths.py`, which runs it first) refuses the routed seed 4 at 21 offsets of the current RTL: its worst `dsp_clk` path, 8.838 ns from the write side of a bin store distributed RAM through its read port to `bin_memory.memory[4].a_q`, is 132 ps longer than nextpnr's 8.706 ns. Both are within the 8.888 ns period. The cause of the difference was not traced (`runs/2026-12-25-layout/`). |
+| Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 3 of the sign-off of `9a54e7d` the smallest slack is 0.359 ns at 21 offsets and 0.317 ns at 23, and 297 and 298 endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-25-signoff/`), so `make hold` fails, as in every release (248 and 259 in release 1.3). The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
+| Endpoint analysis | In the sign-off of `9a54e7d`, `scripts/routed_endpoints.py` (and `scripts/reset_paths.py`, which runs it first) refuses the committed seed 3 at 23 offsets: its worst `link_clk[0]` path is 6.646 ns by its own analysis and 6.542 ns by nextpnr. Both are within the 8.134 ns period. At 21 offsets it agrees with nextpnr on every routed seed. On the current RTL before the sign-off it refused seed 4 at 21 offsets on a bin store distributed RAM path (8.838 against 8.706 ns, `runs/2026-12-25-layout/`). Neither difference was traced. | |
 | Reset release | The DSP, transmit and link resets are carried on primary clock networks, each from one release flop through a DCCA, as in release 1.3. nextpnr gives such a net no delay, so their release to every register is timed by no analysis, and `make globals` and `make resets` fail on the routed design. Four arrangements in general routing did not route on the full device: one flop per unit (`1d25117`, also with 43% fewer reset pins), copies of each release flop per 48 loads, the release flop taken off its net during placement, and eight loads a net shown to the placer (`runs/2026-12-24-reset-release/`, `runs/2026-12-25-reset-routing/`). The last two gave placements with the wire length of release 1.3, and the router still turned upward on every seed, with and without the rip-up, so the 8,000 release loads appear not to fit the general routing left at 83 to 85% of the logic cells. |
 | RGMII receive timing | The budget has 0.38 ns of setup and hold margin on the data sheet window, which assumes that the 39 taps nextpnr writes for `SCLK_CENTERED` are the factory setting. That, the tap size and the board skew are assumed, no tool times the pad-to-register path, and the board check of the implementation document has not been run. The top-level bench's RGMII source gives 2 ns of valid data on each side, so receive timing is checked only by `tests/unit/test_rgmii_rx.py`. |
 | PHY setup | The MDIO writes of the receive clock delay are those of a DP83867-class PHY, which is assumed. The MDIO PHY model stores the extended registers but models no autonegotiation, RGMII mode or reset timing. |
