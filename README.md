@@ -326,7 +326,7 @@ test that gives its figures. The sign-off of `9a54e7d`
 | Block RAM | The capture path uses 16 DP16KD (capture FIFOs, row buffers, tags, reorder buffer, readout FIFO) against 4 in the table; the device uses 151 of 208, and row 22 of the floorplan is full at both grids. |
 | Extraction EBR | The 2,048-point core uses 8 EBR (its 63-word delay line among them) where the plan left 6 beside the 40 ring EBR. |
 | Netlist smoke | A netlist bench build takes 15 to 35 minutes and about 4.8 GB, so the smoke test runs two cases only. The drain fault is planted only where the pointer's enable is held in a flop, because synthesis rebuilds an enable made by a LUT inside the look-ahead pick, where an inverted LUT has no effect (`runs/2026-12-25-smoke-drain-fault.md`). |
-| Search after the enable flop | On `dc8cca5` the search array meets 150 MHz out of context on 8 of 9 runs (seeds 1 to 3 at 21 offsets, 1 to 6 at 23) and misses at 146.91 MHz at 23 offsets on seed 3, on the merge's noise sum (`noise_1` to `noise_0`, 5.16 ns of 6.81 ns in routing). On `c1adea8` all 9 met, and at 23 offsets the array is now about 9 MHz slower on average over the six seeds. `zone_search` alone meets on all six runs before and after, and no worst path passes the enable. The whole device was not placed and routed on `dc8cca5`. |
+| Search after the enable flop | On `dc8cca5` the search array meets 150 MHz out of context on 8 of 9 runs (seeds 1 to 3 at 21 offsets, 1 to 6 at 23) and misses at 146.91 MHz at 23 offsets on seed 3, on the merge's noise sum (`noise_1` to `noise_0`, 5.16 ns of 6.81 ns in routing). On `c1adea8` all 9 met, and at 23 offsets the array is now about 9 MHz slower on average over the six seeds. `zone_search` alone meets on all six runs before and after, and no worst path passes the enable. The sign-off of `9a54e7d` repeats the miss (146.91 MHz, `search_array` at 23 offsets, seed 3), and its whole-device worst paths are in the merge of the search (Closure after release 1.3). |
 | Link group bench | Since `78a3a7a` the four-state run of `make -C tests/unit/link_dev link` shows no unknown control output. The `lint` target of that Makefile still fails on the three empty `out_valid_early` connections of `rtl/frontend.v` (`PINCONNECTEMPTY`, which `make lint` waives and that target does not). The bench is not part of `make unit`. |
 | Engine development bench | `tests/unit/engine_dev/run.py engine --fft rtl` stops with `slot 3 started while busy` at 74,032 on `6e03890` and on `c9e9f6c` alike, with byte-identical logs. The bench is not part of `make unit`, whose engine tests pass, and the cause was not looked into. |
 | Control block reset change | During the removal of the control block's data resets, `record_check` evaluated inside the clocked block cleared `unit_record` in Verilator although its inputs matched the passing run; written as a continuous assignment (`record_ok`) it passes. The same logic was kept, and the simulator behaviour behind it was not traced. The MDIO master's 63-bit shift register still takes the reset. |
