@@ -218,10 +218,9 @@ windows as invalid until it is valid again after the relock, and an arm set
 before the loss is never taken after it at a marker. An unnumbered group's
 window of millisecond ``m`` is retired at the step of ``occasion_ms`` to
 ``m + 1``. A window ends at least 0.8 ms after its marker, so the retire comes at most
-0.2 ms after the reference group's window of ``m`` has ended. While a group
-is down, its report and the freeing of its record can therefore come up to
-0.2 ms later than `Report latency and records`_ derives, and an occasion
-that then finds no free record is dropped and counted.
+0.2 ms after the reference group's window of ``m`` has ended. The report
+waits for the engines, which finish the reference group's window later than
+that, so neither the report nor its record is delayed.
 
 Retune
 ~~~~~~

@@ -339,11 +339,18 @@ Signal                        Width       Dir   Meaning
 Search time
 ~~~~~~~~~~~
 
-The front pass reads 12 rounds at 21 offsets and 13 at 23, the back pass 10
-and 12, each of 1,024 cycles, and a pass adds about 250 cycles for the start
-states and the drains. At 1,028 cycles per transform the back pair ends its
-occasion 10,280 cycles after the front pair at 21 offsets (11,308 at 23), so
-the front pass is still running for about 2,300 cycles. The report builder
-adds about 830 cycles for a full scan of 64 preambles and one cycle per word.
-A report is therefore queued within 13,830 cycles (0.12 ms) of the back
-pair's occasion end at 21 offsets and 15,830 cycles (0.14 ms) at 23 offsets.
+The front pass reads 12 rounds at both grids and the back pass 10 at 21
+offsets and 12 at 23. A round takes 1,025 cycles (1,024 reads and one to
+start it), a round with no filled slot two, and a pass adds up to about 260
+cycles for the start states and the drains. ``Ncs`` from 1 to 6 lengthens a
+round by up to 216 cycles (`Candidates`_). At 1,028 cycles per transform the
+back pair ends its occasion 10,280 cycles after the front pair at 21 offsets
+(11,308 at 23), so the front pass is still running for about 2,300 cycles at
+21 offsets and 1,300 at 23.
+
+The report builder takes 66 cycles for the two threshold products, 12 for
+each preamble of the scan, one for each header word and 30 for each entry,
+because of the 20-step timing divider. With the hand-over this is 2,766
+cycles for 64 entries. A report of 64 entries is therefore queued about
+15,600 cycles (0.14 ms) after the back pair's occasion end at 21 offsets and
+16,600 cycles (0.15 ms) at 23, when ``Ncs`` is 0 or at least 7.

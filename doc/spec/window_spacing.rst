@@ -3,10 +3,10 @@ Minimum window spacing
 
 The commit checks use three derived figures. ``WINDOW_SPACING_MIN`` is the
 shortest start-to-start distance between consecutive windows of a stream,
-``REPORT_LATENCY`` bounds the time from the end of an occasion's last window
-to its report, and ``GROUP_SKEW`` is the largest offset between the two
-groups' milliseconds. The RTL computes the first two from ``OFFSETS``. One
-decimated sample is 112.5 / 2.56 = 43.95 ``dsp_clk`` cycles.
+``REPORT_LATENCY`` is the time that the record rule allows for the report
+after an occasion's last window, and ``GROUP_SKEW`` is the largest offset
+between the two groups' milliseconds. The RTL computes the first two from
+``OFFSETS``. One decimated sample is 112.5 / 2.56 = 43.95 ``dsp_clk`` cycles.
 
 =====================================  ===============  ===============
 Quantity                               21 offsets       23 offsets
@@ -17,7 +17,7 @@ other engines per stream (``B``)       10,560 cycles    11,616 cycles
 busiest engine per window (``8 A``)    92,928 cycles    101,376 cycles
 first stream extracted (``X``)         4,224 cycles     4,224 cycles
 ``WINDOW_SPACING_MIN``                 2,115 samples    2,307 samples
-``REPORT_LATENCY``                     2,604 samples    2,820 samples
+report allowance (``REPORT_LATENCY``)  2,604 samples    2,820 samples
 ``GROUP_SKEW``                         1,280 samples    1,280 samples
 =====================================  ===============  ===============
 
@@ -78,18 +78,46 @@ values.
 Report latency and records
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The report of an occasion is queued at most ``X + 9 A`` plus 5,625 cycles
-(0.05 ms for the merge, alias resolution, detection and report framing) after
-the later group's last window ends, which is ``REPORT_LATENCY``. A record is
-filled when the earlier group reaches the millisecond before the occasion,
-and freed by the report after the later group, so the two groups add
-``GROUP_SKEW`` to its life. The record of occasion ``q`` is then free before
-occasion ``q + 4`` is filled when
+Let ``E`` and ``L`` be the ends of the earlier and the later group's last
+windows of an occasion, with ``L - E`` at most ``GROUP_SKEW``. The four
+streams of a group are extracted 2,048 cycles apart, which is less than
+``A``, and engines 2 and 3 run one stream behind with ``B <= A``. The front
+pair therefore finishes its last stream no later than
+``max(E + X + 8 A, L + X + 4 A)``, and the engines finish all eight streams
+no later than
+
+``max(E + X + 9 A, L + X + 5 A)``.
+
+The report is queued at most ``M`` after this bound. The front search pass
+starts one transform latency (about 1,100 cycles) after the front pair has
+finished its last stream. The back pass and the report builder follow it
+directly, because the front pass is longer than ``B``. With the passes ``F``
+and ``K`` and the report builder ``R`` of `Search time`_,
+``M = 1100 + F + K + R - A``. At 64 entries this is 15,300 cycles at 21
+offsets and 16,300 at 23 when ``Ncs`` is 0 or at least 7, and at most 20,100
+and 21,500 with the slower rounds of ``Ncs`` from 1 to 6. A report is therefore queued at most ``X + 9 A + M``
+after the later group's last window ends, which is 1.10 ms at 21 offsets and
+1.20 ms at 23, or 1.15 ms and 1.24 ms with ``Ncs`` from 1 to 6.
+
+A record is filled when the earlier group reaches the millisecond before the
+occasion and freed when the report is queued. The commit check takes
+``REPORT_LATENCY`` as ``X + 9 A`` plus 5,625 cycles, rounded up to samples,
+and keeps the record of occasion ``q`` free before occasion ``q + 4`` is
+filled with the rule
 
 ``2560 (4 period - repetitions) >= delay + 2048 + GROUP_SKEW + REPORT_LATENCY``.
 
-At period 1 and one repetition this allows delays up to 1,748 samples at 21
-offsets and 1,532 at 23. ``GROUP_SKEW`` assumes that both radio boards keep
+The rule holds whenever the report is queued by
+``E + GROUP_SKEW + REPORT_LATENCY``. The bound above meets this when ``M`` is
+at most ``GROUP_SKEW`` plus 5,625 cycles (61,875 cycles) and, because
+``L <= E + GROUP_SKEW``, when ``M`` is at most ``4 A`` plus 5,625 cycles
+(52,089 at 21 offsets and 56,313 at 23). Both leave more than 30,000 cycles.
+Note that a report can come later than ``REPORT_LATENCY`` after the later
+group's window when the two groups are close together, and the unused part
+of ``GROUP_SKEW`` then covers the difference.
+
+At period 1 and one repetition the rule allows delays up to 1,748 samples at
+21 offsets and 1,532 at 23. ``GROUP_SKEW`` assumes that both radio boards keep
 the skew fixed at lock, as they share the gateway's time reference. A larger
 skew can only cost records, which are then dropped and counted.
 
@@ -97,16 +125,23 @@ Model
 ^^^^^
 
 An event model of the extraction order, the single-buffered bin store, the
-engine stagger and the ring (``tests/unit/control_dev/spacing_model.py``)
-runs runs of minimum spacing, constant delays and 300 random schedules that
-meet the rule, at group skews from -1,280 to 1,280 samples.
+engine stagger, the ring and the two search passes
+(``tests/unit/control_dev/spacing_model.py``) runs runs of minimum spacing,
+constant delays and 300 random schedules that meet the rule, at group skews
+from -1,280 to 1,280 samples. It takes the slower rounds of ``Ncs = 1`` and
+reports of 64 entries. The report latency is counted from the later group's
+last window, and the record slack is the time left before
+``E + GROUP_SKEW + REPORT_LATENCY``.
 
-=========  =======================  ===========================
-Offsets    Smallest ring slack      Largest report latency
-=========  =======================  ===========================
-21         243.0 samples            2,603.1 samples
-23         410.7 samples            2,819.3 samples
-=========  =======================  ===========================
+=========  ===================  ======================  ===================
+Offsets    Smallest ring slack  Largest report latency  Smallest record
+                                                        slack
+=========  ===================  ======================  ===================
+21         243.0 samples        2,931.9 samples         729.4 samples
+23         410.7 samples        3,180.6 samples         792.8 samples
+=========  ===================  ======================  ===================
 
-With 100 samples less spacing at 21 offsets the model overwrites a window
-(slack of -156.3 samples).
+The largest latency equals the bound ``X + 9 A + M``, which the engines reach
+at zero skew. With 100 samples less spacing at 21 offsets the model overwrites
+a window (slack of -156.3 samples), and with a group skew of 2,100 samples it
+misses the record rule by 90.6 samples.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the minimum window spacing and report latency on an event model of extraction and engines."""
+"""Check window spacing, report latency and the record rule on an event model of extraction, engines and search."""
 import argparse
 import random
 import sys
@@ -9,28 +9,56 @@ WINDOW = 2048
 SLACK = 512
 TRANSFORM = 1056
 FIRST_STREAM = 4224
-MERGE = 5625
+RECORD_EXTRA = 5625
+GROUP_SKEW = 1280
+
+# search and report, with the slowest rounds (Ncs = 1) and 64 entries
+PIPELINE = 1100
+ROUND = 1241
+EMPTY_ROUND = 2
+PASS_SETUP = 260
+REPORT = 2766
+
+
+def search_pass(offsets, engines):
+    cycles = PASS_SETUP
+    for root in range(2):
+        first = 0 if root == 0 else offsets // 4
+        last = (offsets - 1) // 4 if root == 0 else (2 * offsets - 1) // 4
+        for slot in range(first, last + 1):
+            owned = [4 * slot + engine for engine in engines]
+            read = any(root * offsets <= h < (root + 1) * offsets for h in owned)
+            cycles += ROUND if read else EMPTY_ROUND
+    return cycles
 
 
 def derived(offsets):
     hypotheses = 2 * offsets
     stream_cycles = -(-hypotheses // 4) * TRANSFORM
     spacing = -(-(8 * stream_cycles * 256) // 11250)
-    latency = -(-((FIRST_STREAM + 9 * stream_cycles + MERGE) * 256) // 11250)
-    return stream_cycles, spacing, latency
+    record_term = -(-((FIRST_STREAM + 9 * stream_cycles + RECORD_EXTRA) * 256) // 11250)
+    search = PIPELINE + search_pass(offsets, (0, 1)) + search_pass(offsets, (2, 3)) + REPORT - stream_cycles
+    bound = (FIRST_STREAM + 9 * stream_cycles + search) / CYCLES_PER_SAMPLE
+    return stream_cycles, spacing, record_term, bound
 
 
 def run(windows, skew, offsets):
     hypotheses = 2 * offsets
     busy_cycles = -(-hypotheses // 4) * TRANSFORM
     light_cycles = (hypotheses // 4) * TRANSFORM
+    front_pass = search_pass(offsets, (0, 1))
+    back_pass = search_pass(offsets, (2, 3))
+    _, _, record_term, _ = derived(offsets)
+    allowance = (GROUP_SKEW + record_term) * CYCLES_PER_SAMPLE
     starts_of = [0.0, float(skew)]
     extractor_free = 0.0
     bins_free = [0.0] * 8
     engines_front = 0.0
     engines_back = 0.0
+    search_free = 0.0
     worst_slack = float("inf")
     worst_latency = 0.0
+    worst_record = float("inf")
     for number, (ms, delay) in enumerate(windows):
         start = [(2560 * ms + delay + offset) * CYCLES_PER_SAMPLE for offset in starts_of]
         end = [value + WINDOW * CYCLES_PER_SAMPLE for value in start]
@@ -63,9 +91,15 @@ def run(windows, skew, offsets):
             engines_front = max(engines_front, ready) + busy_cycles
             engines_back = max(engines_back, engines_front) + light_cycles
             bins_free[s] = engines_back
-        latency = engines_back + TRANSFORM + MERGE - max(end)
-        worst_latency = max(worst_latency, latency)
-    return worst_slack / CYCLES_PER_SAMPLE, worst_latency / CYCLES_PER_SAMPLE
+
+        # front pass, back pass, report builder
+        front_done = max(search_free, engines_front + PIPELINE) + front_pass
+        report = max(front_done, engines_back + PIPELINE) + back_pass + REPORT
+        search_free = report
+        worst_latency = max(worst_latency, report - max(end))
+        worst_record = min(worst_record, min(end) + allowance - report)
+    return (worst_slack / CYCLES_PER_SAMPLE, worst_latency / CYCLES_PER_SAMPLE,
+            worst_record / CYCLES_PER_SAMPLE)
 
 
 def patterns(spacing, count, seed):
@@ -95,24 +129,29 @@ def main():
     parser.add_argument("--offsets", type=int, nargs="+", default=[21, 23])
     parser.add_argument("--spacing", type=int, help="spacing to test instead of the derived one")
     parser.add_argument("--count", type=int, default=300)
+    parser.add_argument("--skews", type=int, nargs="+", default=[0, 320, 640, 960, 1280, -640, -1280],
+                        help="group skews in samples")
     args = parser.parse_args()
 
-    skews = (0, 320, 640, 960, 1280, -640, -1280)
     failed = False
-    print("offsets  spacing  latency  ring slack  worst latency")
+    print("offsets  spacing    bound  ring slack  worst latency  record slack")
     for offsets in args.offsets:
-        _, spacing, latency = derived(offsets)
+        _, spacing, _, bound = derived(offsets)
         tested = args.spacing if args.spacing else spacing
         slack = float("inf")
         worst = 0.0
-        for skew in skews:
+        record = float("inf")
+        for skew in args.skews:
             for windows in patterns(tested, args.count, offsets):
-                pattern_slack, pattern_latency = run(windows, skew, offsets)
+                pattern_slack, pattern_latency, pattern_record = run(windows, skew, offsets)
                 slack = min(slack, pattern_slack)
                 worst = max(worst, pattern_latency)
-        ok = slack > 0 and worst <= latency
+                record = min(record, pattern_record)
+        # the engines reach the bound exactly at zero skew, so allow for float rounding
+        ok = slack > 0 and worst <= bound + 1e-6 and record >= 0
         failed |= not ok
-        print(f"{offsets:7d}  {tested:7d}  {latency:7d}  {slack:10.1f}  {worst:13.1f}  {'PASS' if ok else 'FAIL'}")
+        print(f"{offsets:7d}  {tested:7d}  {bound:7.1f}  {slack:10.1f}  {worst:13.1f}  {record:12.1f}  "
+              f"{'PASS' if ok else 'FAIL'}")
     print("RESULT", "FAIL" if failed else "PASS")
     return 1 if failed else 0
 
