@@ -95,9 +95,10 @@ directly, because the front pass is longer than ``B``. With the passes ``F``
 and ``K`` and the report builder ``R`` of `Search time`_,
 ``M = 1100 + F + K + R - A``. At 64 entries this is 15,300 cycles at 21
 offsets and 16,300 at 23 when ``Ncs`` is 0 or at least 7, and at most 20,100
-and 21,500 with the slower rounds of ``Ncs`` from 1 to 6. A report is therefore queued at most ``X + 9 A + M``
-after the later group's last window ends, which is 1.10 ms at 21 offsets and
-1.20 ms at 23, or 1.15 ms and 1.24 ms with ``Ncs`` from 1 to 6.
+and 21,500 with the slower rounds of ``Ncs`` from 1 to 6. A report is
+therefore queued at most ``X + 9 A + M`` after the later group's last window
+ends, which is 1.10 ms at 21 offsets and 1.20 ms at 23, or 1.15 ms and
+1.24 ms with ``Ncs`` from 1 to 6.
 
 A record is filled when the earlier group reaches the millisecond before the
 occasion and freed when the report is queued. The commit check takes
