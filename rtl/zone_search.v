@@ -246,7 +246,8 @@ module zone_search #(
   reg  [3:0]  drain_count;
   reg  [33:0] noise_0;
   reg  [33:0] noise_1;
-  reg  [3:0]  noise_carry;
+  reg  [3:0]  noise_carry_0;
+  reg  [3:0]  noise_carry_1;
 
   always @(posedge clk) begin
     occ_pop <= 4'd0;
@@ -585,24 +586,25 @@ module zone_search #(
     bin_t <= pair_t;
   end
 
-  // noise sums of both roots over both pairs, split at bit 17
-  wire [16:0] noise_now = root ? noise_1[16:0] : noise_0[16:0];
-  wire [20:0] noise_low = {4'd0, noise_now} + {1'b0, bin_valid ? bin_sum : 20'd0};
+  // Noise sums of both roots over both pairs, split at bit 17. Each root has its
+  // own adder with the bins gated at its input, so no select sits in the loop
+  // from a sum back to itself.
+  wire [19:0] noise_add_0 = (bin_valid && !root) ? bin_sum : 20'd0;
+  wire [19:0] noise_add_1 = (bin_valid && root) ? bin_sum : 20'd0;
+  wire [20:0] noise_low_0 = {4'd0, noise_0[16:0]} + {1'b0, noise_add_0};
+  wire [20:0] noise_low_1 = {4'd0, noise_1[16:0]} + {1'b0, noise_add_1};
 
   always @(posedge clk) begin
     if (rst || clear) begin
       noise_0 <= 34'd0;
       noise_1 <= 34'd0;
-      noise_carry <= 4'd0;
+      noise_carry_0 <= 4'd0;
+      noise_carry_1 <= 4'd0;
     end else begin
-      noise_carry <= noise_low[20:17];
-      if (root) begin
-        noise_1[16:0] <= noise_low[16:0];
-        noise_1[33:17] <= noise_1[33:17] + {13'd0, noise_carry};
-      end else begin
-        noise_0[16:0] <= noise_low[16:0];
-        noise_0[33:17] <= noise_0[33:17] + {13'd0, noise_carry};
-      end
+      noise_carry_0 <= noise_low_0[20:17];
+      noise_carry_1 <= noise_low_1[20:17];
+      noise_0 <= {noise_0[33:17] + {13'd0, noise_carry_0}, noise_low_0[16:0]};
+      noise_1 <= {noise_1[33:17] + {13'd0, noise_carry_1}, noise_low_1[16:0]};
     end
   end
 
@@ -822,9 +824,6 @@ module zone_search #(
       reg  [3:0]  read_pointer;
       reg  [3:0]  read_next;
       reg  [4:0]  level;
-      reg         occupied;
-      reg         single;
-      reg         double;
       reg  [49:0] front;
       // each queue registers its own copy of its grant, beside its RAM
       reg         pop;
@@ -837,11 +836,37 @@ module zone_search #(
           pop <= pick[d];
       wire [4:0]  level_next = level + {4'd0, entry_valid} - {4'd0, pop};
 
-      // at least one and at least two entries next cycle, from the flags of this one
-      wire        remains = occupied && !(single && pop);
-      wire        remains_two = entry_valid ? remains : (occupied && !single && !(double && pop));
+      // The level is also held as a thermometer code, at_least[k] set while the
+      // queue holds k entries or more. The occupancy flags, the stall and the
+      // pick's flags select from it by the push and pop, without the adder of
+      // the binary level. The pick's flags, at least one and at least two
+      // entries next cycle, are registered a cycle ahead.
+      reg  [FIFO_DEPTH:1] at_least;
+      reg         one_next;
+      reg         two_next;
+      wire        push_next = push && !clear;
+      wire [6:0]  level_from = {at_least[5:1], 2'b11};
+      wire [2:0]  step_now = 3'd1 - {2'd0, entry_valid} + {2'd0, pop};
+      wire [2:0]  step_both = step_now + 3'd1 - {2'd0, push_next} + {2'd0, pick[d]};
 
-      assign eligible_next[d] = pick[d] ? remains_two : (entry_valid || remains);
+      always @(posedge clk)
+        if (rst || clear) begin
+          at_least <= {FIFO_DEPTH{1'b0}};
+          one_next <= 1'b0;
+          two_next <= 1'b0;
+        end else begin
+          if (entry_valid && !pop)
+            at_least <= {at_least[FIFO_DEPTH-1:1], 1'b1};
+          else if (pop && !entry_valid)
+            at_least <= {1'b0, at_least[FIFO_DEPTH:2]};
+          one_next <= level_from[step_both];
+          two_next <= level_from[step_both + 3'd1];
+        end
+
+      wire        occupied = at_least[1];
+      wire        single = at_least[1] && !at_least[2];
+
+      assign eligible_next[d] = pick[d] ? two_next : one_next;
       wire [49:0] entry_word = {entry_preamble, best, entry_round, best_engine, best_t, best_count};
 
       // The head is read a cycle ahead into front, from the pointer it will
@@ -851,7 +876,7 @@ module zone_search #(
       // after a pop, or none without one.
       wire        front_written = entry_valid && (pop ? single : !occupied);
 
-      // The queue RAM is split in four banks of 12 to 14 bits. Each bank reads
+      // The queue RAM is split in four banks of 12 to 15 bits. Each bank reads
       // through its own copy of pop and of the read pointers, because a single
       // read address loaded 52 RAM inputs and its routing took over 4 ns.
       wire [49:0] head;
@@ -905,9 +930,6 @@ module zone_search #(
           read_pointer <= 4'd0;
           read_next <= 4'd1;
           level <= 5'd0;
-          occupied <= 1'b0;
-          single <= 1'b0;
-          double <= 1'b0;
         end else begin
           if (entry_valid)
             write_pointer <= write_pointer + 1'b1;
@@ -916,15 +938,12 @@ module zone_search #(
             read_next <= read_next + 1'b1;
           end
           level <= level_next;
-          occupied <= (level_next != 5'd0);
-          single <= (level_next == 5'd1);
-          double <= (level_next == 5'd2);
         end
       end
 
       assign entries_valid[d] = entry_valid;
       assign fifo_nonempty[d] = occupied;
-      assign fifo_stall[d] = (level_next >= STALL_LEVEL);
+      assign fifo_stall[d] = level_from[step_now + STALL_LEVEL[2:0]];
       assign fifo_heads[50*d +: 50] = granted[d] ? front : 50'd0;
 
 `ifndef SYNTHESIS
@@ -939,6 +958,14 @@ module zone_search #(
       always @(posedge clk)
         if (!rst && entry_valid && level == FIFO_DEPTH && !pop) begin
           $display("%m: emission queue overflow at %0t", $time);
+          $fatal(1);
+        end
+
+      always @(posedge clk)
+        if (!rst && (one_next != (level_next != 5'd0) || two_next != (level_next > 5'd1) ||
+                     fifo_stall[d] != (level_next >= STALL_LEVEL) ||
+                     at_least != ~({FIFO_DEPTH{1'b1}} << level))) begin
+          $display("%m: registered queue flags differ from the level at %0t", $time);
           $fatal(1);
         end
 
@@ -1127,7 +1154,7 @@ module zone_search #(
   always @(posedge clk)
     if (!rst && state == DRAIN && drain_count == 4'd0 &&
         (line_valid != {READ_DELAY{1'b0}} || in_valid || pair_valid || bin_valid || run_valid ||
-         entries_valid != 8'd0 || noise_carry != 4'd0)) begin
+         entries_valid != 8'd0 || noise_carry_0 != 4'd0 || noise_carry_1 != 4'd0)) begin
       $display("%m: bins still in flight at the end of the drain at %0t", $time);
       $fatal(1);
     end
