@@ -227,6 +227,7 @@ module zone_search #(
   reg [3:0]  round_active;
   reg        round_final;
   reg [9:0]  issue_t;
+  reg        issue_last;
   reg        stall;
 
   // engines of the round, registered, so a new round waits one cycle for them
@@ -321,6 +322,7 @@ module zone_search #(
         round <= root ? FIRST_ROUND_1 : 4'd0;
         round_fresh <= 1'b1;
         issue_t <= 10'd0;
+        issue_last <= 1'b0;
         if (!root_used) begin
           if (root)
             state <= pass ? FINISH : BACK;
@@ -395,7 +397,8 @@ module zone_search #(
             rd_slot_select <= 16'd1 << round;
             rd_addr <= issue_t;
             issue_t <= issue_t + 1'b1;
-            if (issue_t == 10'd1023) begin
+            issue_last <= (issue_t == 10'd1022);
+            if (issue_last) begin
               if (round_final)
                 state <= DRAIN;
               round <= round + 1'b1;
@@ -876,9 +879,11 @@ module zone_search #(
       // after a pop, or none without one.
       wire        front_written = entry_valid && (pop ? single : !occupied);
 
-      // The queue RAM is split in four banks of 12 to 15 bits. Each bank reads
-      // through its own copy of pop and of the read pointers, because a single
-      // read address loaded 52 RAM inputs and its routing took over 4 ns.
+      // The queue RAM is split in four banks of 12 to 14 bits. Each bank reads
+      // through its own copy of the read address, because a single read address
+      // loaded 52 RAM inputs and its routing took over 4 ns. The address counts
+      // the picks, so it already points past this cycle's pop and no select
+      // sits between the register and the RAM.
       wire [49:0] head;
       wire [49:0] stored;
 
@@ -887,32 +892,28 @@ module zone_search #(
         localparam integer WIDTH = (k == 3) ? 14 : 12;
 
         reg [WIDTH-1:0] cells [0:FIFO_DEPTH-1];
-        reg             pop_copy;
-        reg [3:0]       pointer_copy;
-        reg [3:0]       next_copy;
+        reg [3:0]       read_address;
 
         (* keep *)
-        always @(posedge clk) begin
-          if (rst || clear) begin
-            pop_copy <= 1'b0;
-            pointer_copy <= 4'd0;
-            next_copy <= 4'd1;
-          end else begin
-            pop_copy <= pick[d];
-            if (pop_copy) begin
-              pointer_copy <= next_copy;
-              next_copy <= next_copy + 1'b1;
-            end
-          end
-        end
+        always @(posedge clk)
+          if (rst || clear)
+            read_address <= 4'd0;
+          else
+            read_address <= read_address + {3'd0, pick[d]};
 
         always @(posedge clk)
           if (entry_valid)
             cells[write_pointer] <= entry_word[LOW +: WIDTH];
 
-        assign head[LOW +: WIDTH] = cells[pop_copy ? next_copy : pointer_copy];
+        assign head[LOW +: WIDTH] = cells[read_address];
 `ifndef SYNTHESIS
         assign stored[LOW +: WIDTH] = cells[read_pointer];
+
+        always @(posedge clk)
+          if (!rst && read_address != read_pointer + {3'd0, pop}) begin
+            $display("%m: bank read address differs from the queue at %0t", $time);
+            $fatal(1);
+          end
 `else
         assign stored[LOW +: WIDTH] = {WIDTH{1'b0}};
 `endif
@@ -1046,9 +1047,9 @@ module zone_search #(
     table_hit <= table_valid[table_read];
   end
 
-  // The table is held in four banks of 11 to 12 bits, each read and written
-  // through its own copy of the addresses. One read address of 200 loads
-  // reached the far LUT RAM cells in up to 6 ns.
+  // The table is held in four banks of 11 to 12 bits, each written through its
+  // own copy of the address and each half of a bank read through its own. One
+  // read address of 200 loads reached the far LUT RAM cells in up to 6 ns.
   reg        update_valid;
   reg [5:0]  update_preamble;
   reg [46:0] update_entry;
@@ -1060,21 +1061,28 @@ module zone_search #(
       localparam integer LOW = 12 * b;
       localparam integer WIDTH = (b == 3) ? 11 : 12;
 
-      reg [WIDTH-1:0] cells [0:63];
-      reg [5:0]       read_copy;
+      reg [WIDTH-1:0] cells_low [0:31];
+      reg [WIDTH-1:0] cells_high [0:31];
+      reg [5:0]       read_low;
+      reg [4:0]       read_high;
       reg [5:0]       write_copy;
 
       (* keep *)
       always @(posedge clk) begin
-        read_copy <= head[49:44] | cand_addr;
+        read_low <= head[49:44] | cand_addr;
+        read_high <= head[48:44] | cand_addr[4:0];
         write_copy <= check_preamble;
       end
 
       always @(posedge clk)
-        if (update_valid)
-          cells[write_copy] <= update_entry[LOW +: WIDTH];
+        if (update_valid && !write_copy[5])
+          cells_low[write_copy[4:0]] <= update_entry[LOW +: WIDTH];
 
-      assign table_now[LOW +: WIDTH] = cells[read_copy];
+      always @(posedge clk)
+        if (update_valid && write_copy[5])
+          cells_high[write_copy[4:0]] <= update_entry[LOW +: WIDTH];
+
+      assign table_now[LOW +: WIDTH] = read_low[5] ? cells_high[read_high] : cells_low[read_low[4:0]];
     end
   endgenerate
 
@@ -1156,6 +1164,12 @@ module zone_search #(
         (line_valid != {READ_DELAY{1'b0}} || in_valid || pair_valid || bin_valid || run_valid ||
          entries_valid != 8'd0 || noise_carry_0 != 4'd0 || noise_carry_1 != 4'd0)) begin
       $display("%m: bins still in flight at the end of the drain at %0t", $time);
+      $fatal(1);
+    end
+
+  always @(posedge clk)
+    if (!rst && state == RUN && issue_last != (issue_t == 10'd1023)) begin
+      $display("%m: last issue flag differs from the bin index at %0t", $time);
       $fatal(1);
     end
 
