@@ -2,9 +2,9 @@ PYTHON ?= python3
 OFFSETS ?= 21
 RELEASE := 1.3
 # The first seed is the committed one, whose placement the images are built
-# from. Seeds 3 and 2 of the current netlists meet every clock at both grids
-# (runs/2026-12-25-layout-23).
-SEEDS ?= 3 4 1 2
+# from. On the current netlists seeds 1, 3 and 4 meet every clock at 21
+# offsets and seeds 1 and 2 at 23 (runs/2026-12-25-signoff-53c831d).
+SEEDS ?= 1 3 4 2
 # a seed whose router has not converged by then is stopped and counts as not met
 PNR_TIME_LIMIT ?= 90
 JOBS ?= 15
