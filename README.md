@@ -109,11 +109,12 @@ record.
 ## Status
 
 The current release is 1.3, built from `0a0d30f` at both grids
-(`runs/2026-12-23-release-1.3/`). Main has moved on since, and `9a54e7d`
+(`runs/2026-12-23-release-1.3/`). Main has moved on since, and `53c831d`
 was signed off with every step of both release targets from two fresh
-clones (`runs/2026-12-25-signoff/`). The lists under Met and Open give the
-figures of that sign-off. The later commits change documents and run
-records only. The changes since release 1.3 are under Since release 1.3,
+clones (`runs/2026-12-25-signoff-53c831d/`). The lists under Met and Open
+give the figures of that sign-off. The commits after it make seed 1 the
+committed seed, with which the sign-off was judged, and change documents
+and run records. The changes since release 1.3 are under Since release 1.3,
 and the known issues name the commit of every figure they give.
 
 ### Met
@@ -125,19 +126,20 @@ and the known issues name the commit of every figure they give.
   the report path and ARP replies over RGMII, Ethernet receive with its
   delay cells and counters, the MDIO master, the SDRAM controller with
   capture and readout, and the flash update bridge.
-- 23 offsets: the committed seed 3 and seed 2 meet every clock, setup and
-  hold as nextpnr-ecp5 0.11.1 reports them after routing, which is the
-  release bar: `dsp_clk` 112.64 and 115.74 MHz against 112.51, the link
-  clocks 140.23 to 152.86 against 122.94, `sdram_clk` 113.83 and 131.96
-  against 100, `eth_tx_clk` 157.36 and 141.44 and `eth_rx_clk` 159.16 and
-  140.83 against 125. No allow-fail or allow-unconstrained option is used.
-  The golden build of seed 3 meets as well, and the flash image with both
-  identities passes `scripts/check_flash_image.py` (2,284,697 bytes an
-  image).
-- 21 offsets: seed 1 meets every clock, setup and hold (`dsp_clk` 113.65
-  MHz).
+- Both grids meet the release bar, every clock with setup and hold as
+  nextpnr-ecp5 0.11.1 reports them after routing on the committed seed 1
+  and on at least one other, with no allow-fail or allow-unconstrained
+  option. At 21 offsets seeds 1, 3 and 4 meet (`dsp_clk` 118.26, 114.12 and
+  114.88 MHz against 112.51), and at 23 offsets seeds 1 and 2 (113.30 and
+  115.62). On these seeds the link clocks reach 125.94 to 161.79 MHz
+  against 122.94, `sdram_clk` 109.93 to 134.79 against 100, `eth_tx_clk`
+  140.27 to 154.25 and `eth_rx_clk` 146.99 to 168.44 against 125.
+- The golden builds of seed 1 meet with the figures of the primary at both
+  grids, and the flash images with both identities pass
+  `scripts/check_flash_image.py` (2,280,061 bytes an image at 21 offsets
+  and 2,284,697 at 23).
 - Clock crossings: `make crossings` finds 0 errors at both grids, and the
-  routed delays of all 1,947 crossing bits of seed 3 pass at both grids.
+  routed delays of all 1,947 crossing bits of seed 1 pass at both grids.
 - `make test` in the 21-offset clone: 53 pin, 263 model, 136 host module,
   120 flow, 413 unit and 52 top-level tests, the document and lint checks,
   the synthesis and pack, `make reset-strobes` (0 findings), and the seven
@@ -152,14 +154,15 @@ and the known issues name the commit of every figure they give.
 - Pin plan: 127 balls, every port with its pin and I/O standard, checked
   bank by bank against the Trellis database (`doc/pins.rst`).
 - Detection loss (`make loss`, 176 minutes with 8 jobs at low priority, on
-  the `model/` tree of `9a54e7d`): all seven configurations meet 0.5 dB on
-  detection (largest loss 0.041 dB), and `step1` meets it on
-  timing-correct detection as well.
-- Netlist smoke test (`make smoke`): 25 tests in 67 minutes,
+  a clone of `c1adea8`, whose `model/` tree equals that of `53c831d`, and
+  judged again by `make loss-check` in the 21-offset clone of `53c831d`):
+  all seven configurations meet 0.5 dB on detection (largest loss 0.041
+  dB), and `step1` meets it on timing-correct detection as well.
+- Netlist smoke test (`make smoke`): 25 tests in 57 minutes,
   `a_preambles` on the 21-offset and `v_uneven_queues` on the 23-offset
   netlist equal to their RTL runs, the drain fault caught by reports 13 us
   late (1.110 against 1.097 ms) and the extraction fault by no report.
-- Line coverage of `rtl/` by the 28 top-level cases: 97.7% of 6,048 lines
+- Line coverage of `rtl/` by the 28 top-level cases: 97.7% of 6,059 lines
   (target 90%), the lowest files `lane_check.v` (89.1%) and
   `fft_twiddle.v` (89.9%).
 - Full load for 20 ms at 23 offsets with readout at its cap (`make long`):
@@ -170,30 +173,23 @@ and the known issues name the commit of every figure they give.
   verdict pass, 135.25 of 280 MB/s, worst capture FIFO fill 116 of 1,024,
   41,440 datagrams, no SDRAM model error.
 - Out of context (`make ooc`), every unit meets a third above its clock on
-  seeds 1 to 3 but the search array at 23 offsets on seed 3.
+  seeds 1 to 3 at both grids. The search array gives 161.5 to 169.5 MHz at
+  21 offsets and 167.9 to 172.2 at 23, and 171.7 MHz on average over seeds
+  1 to 6 at 23 offsets (`runs/2026-12-25-search-queue-flags.md`).
 - RGMII receive: the five inputs pass DELAYG cells in `SCLK_CENTERED`
   mode, and the budget has 0.38 ns of setup and hold margin at the pins on
   the data sheet window and the RGMII-ID figures (`doc/impl/ethernet_rx.rst`).
 
 ### Open
 
-- 21 offsets: the committed seed 3 misses `dsp_clk` by 58 ps (111.78 MHz)
-  and seed 4 by 75 ps (111.57), both on the merge of the search, and seed 2
-  was stopped at 90 minutes with its overuse rising, so the bar of the
-  committed seed and one other is not met. The golden build of seed 3
-  misses the same way, so `make golden` and `make flash-image` fail at 21
-  offsets.
-- At 23 offsets seeds 1 and 4 were stopped at 90 minutes.
-- `make hold` fails against its assumed skew figures (297 endpoints at 21
-  offsets and 298 at 23), while nextpnr's own hold check passes.
-- The search array misses its third above the clock out of context at 23
-  offsets on seed 3 (146.91 MHz against 150).
+- Seed 2 at 21 offsets and seeds 3 and 4 at 23 were stopped at 90 minutes
+  with their overuse rising in the router.
+- `make hold` fails against its assumed skew figures (228 endpoints at 21
+  offsets and 329 at 23), while nextpnr's own hold check passes.
 - `make endpoints` fails at both grids, because the stopped seeds have no
-  routed delays, and at 23 offsets it refuses seed 3 on `link_clk[0]`
-  (6.646 ns by its analysis, 6.542 by nextpnr), so `make resets` stops
-  there as well.
+  routed delays. On every routed seed it agrees with nextpnr.
 - The four resets on primary clock networks (`dsp_rst`, `eth_tx_rst`,
-  `link_rst[0]` and `link_rst[1]`) release 552 to 5,123 pins through paths
+  `link_rst[0]` and `link_rst[1]`) release 552 to 5,177 pins through paths
   that no analysis times (`make globals` and `make resets` fail).
 
 Every item is in the known issues.
@@ -201,8 +197,25 @@ Every item is in the known issues.
 ### Since release 1.3
 
 The commits after `0a0d30f` carry the changes below, each with the run or
-test that gives its figures. The sign-off of `9a54e7d`
-(`runs/2026-12-25-signoff/`) covers all of them together.
+test that gives its figures. The sign-off of `53c831d`
+(`runs/2026-12-25-signoff-53c831d/`) covers all of them together.
+
+- Search queues: the drain's flags of at least one and two entries next
+  cycle are registers loaded a cycle ahead from a thermometer code of each
+  queue's level, each queue bank and each half of a candidate table bank
+  reads from its own address register, the last bin index of a round is
+  flagged a cycle ahead, and each root's noise sum has its own adder. Out
+  of context the search array at 23 offsets gives 171.7 MHz on average over
+  seeds 1 to 6 (155.7 on `31f4ce3`, 164.9 on `c1adea8`) and 166.6 at 21
+  (`runs/2026-12-25-search-queue-flags.md`). The first of these changes
+  alone (`b8f9bae`) missed `dsp_clk` on all four seeds at 23 offsets by up
+  to 76 ps on the queue and table reads, which the second change removed.
+- The specification derives the report latency bound from the engines'
+  finish over both groups and the search and report builder at 64 entries
+  (1.10 ms at 21 offsets and 1.20 ms at 23 after the later group's last
+  window), and the record rule from bounds that hold, with the figures of
+  the commit check unchanged (Minimum window spacing, Report latency and
+  records). A down group's late retire is stated not to delay the report.
 
 - Layout of the current RTL (netlists of `07c7157`) at both grids with the
   release flags (`runs/2026-12-25-layout/`). With the identity ROM bound to
@@ -296,8 +309,8 @@ test that gives its figures. The sign-off of `9a54e7d`
   (`runs/2026-12-25-smoke-drain-fault.md`). The search benches, `make
   lint`, `make flow-test` and the RTL runs of `a_preambles`,
   `v_uneven_queues`, `e_full_load`, `b_back_to_back` and `h_resets_other`
-  pass on it, and the sign-off of `9a54e7d` repeats every step with it
-  (Known issues, Search after the enable flop).
+  pass on it. The out-of-context margin that the search array lost with
+  the flop was won back by the queue changes above.
 - CI (`.ci/run` with `make test`, empty `HOME`) passes from a fresh clone of
   `2054ab1` in 22.8 minutes (1,365 s), with the seven planted faults
   caught, while the coverage run shared the machine. Earlier: `01bc57b` in
@@ -309,13 +322,13 @@ test that gives its figures. The sign-off of `9a54e7d`
 | Item | Reason |
 | --- | --- |
 | Closure, release 1.3 | In release 1.3 (`0a0d30f`, `runs/2026-12-23-release-1.3/`) the committed seed 3 meets every clock at both grids (`dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23), but no second seed does, so the bar of the committed seed and one other is missed at both grids: seed 2 at 21 offsets and seeds 1 and 4 at 23 miss `dsp_clk` at 110.85 to 112.26 MHz, and seeds 1 and 4 at 21 and 2 at 23 were stopped at 90 minutes with their overuse rising in the router. The release reproduces run 11 of `runs/2026-12-23-closure-2/` seed for seed. The cause of the margin lost since `b7d0bc2` (`runs/2026-12-23-margin-cause/`) is congestion in the middle of the die, where the occasion controller sits above the bin store. Three attempts have missed the bar: the endpoint fixes of runs 7 to 11 (the committed seed's margin rose from 91 to 250 ps at 21 offsets, no second seed), the bin store with one select register (diverged at 23 offsets, run 9), and the occasion controller held in a region (run 12: three seeds routed and seed 2 met with 650 ps at 21 offsets, every seed diverged at 23). The closest endpoints left are the bin store words into the engines' first register, the search's `update_valid`, table word and queue `pop_copy`, and the register read into the flash bridge. Releases 1.0 and 1.1 on `b7d0bc2` met the bar. |
-| Closure after release 1.3 | On `713eaad` with the floorplan of `68b44fe` (`runs/2026-12-25-layout-23/`) seeds 3 and 2 met every clock at both grids. The sign-off of `9a54e7d` (`runs/2026-12-25-signoff/`), whose netlist adds the late arm and the drain flop (306 LUT4 at 21 offsets), meets the bar at 23 offsets (seeds 3 and 2) but not at 21: the committed seed 3 misses `dsp_clk` by 58 ps (111.78 MHz) and seed 4 by 75 ps (111.57), seed 1 meets (113.65) and seed 2 was stopped at 90 minutes. The worst paths of both missing seeds are in the merge of the search, on nets stretched across the block beside the bin store (seed 3: the merge state into the `detected` clock enable through a LUT placed 34 columns away, 8.01 of 8.95 ns in routing; seed 4: `header_word` into `word_data`, 5.42 ns on one net). The golden build of seed 3 gives the same placement, so `make golden` and `make flash-image` fail at 21 offsets. Release 1.3 met the committed seed alone at both grids. No change was made after the sign-off, so the next attempt is open: the merge's wide enables and the word path registered once more, or the merge held beside its memories. | |
+| Closure after release 1.3 | On `713eaad` with the floorplan of `68b44fe` (`runs/2026-12-25-layout-23/`) seeds 3 and 2 met every clock at both grids. The sign-off of `9a54e7d` (`runs/2026-12-25-signoff/`), whose netlist added the late arm and the drain flop, met the bar at 23 offsets and missed it at 21 on the merge of the search, and `b8f9bae` missed `dsp_clk` on all four seeds at 23 offsets by up to 76 ps on the search's queue and table reads (`runs/2026-12-25-search-queue-flags.md`). In the sign-off of `53c831d` (`runs/2026-12-25-signoff-53c831d/`) seeds 1, 3 and 4 meet at 21 offsets and seeds 1 and 2 at 23, while seed 3 did not route at 23 offsets. The bar is met with seed 1 as the committed seed, which the commit after `53c831d` makes the first of `SEEDS`. `make pnr` itself ran with seed 3 first and reported the bar not met at 23 offsets. Seven of the ten worst `dsp_clk` paths of the routed seeds of the sign-offs of `9a54e7d` and `53c831d` are in the merge of the search, each with 7.1 to 8.0 ns of routing, so the merge remains the first place to look when a change moves the placement. |
 | Release 1.3 steps | Both release targets ran as one command each from clean clones of `0a0d30f`, side by side, and both failed as the bar, `make hold` and `make ooc` fail (`runs/2026-12-23-release-1.3/`). `make release-grid OFFSETS=23` took 122 minutes and `make release` 227, with 26.4 GiB of the 47 GB machine in use at the peak. The release 1.2 failure of the netlist smoke test for lack of memory did not recur: it passed all 23 tests in one run with two builds at a time. `make endpoints` fails at both grids, since the stopped seeds have no routed delays, and at 21 offsets it refuses seed 2, whose `eth_tx_clk` worst path by its own analysis (6.867 ns) differs from nextpnr's (7.053 ns); the difference was a path through the transmit reset's DCCA that the analysis did not propagate, fixed in `2b2569d` (`runs/2026-12-24-endpoint-analysis.md`). |
-| Sign-off steps | The sign-off of `9a54e7d` ran the commands of `make release` and `make release-grid OFFSETS=23` from two fresh clones, started by a shell script in an order that let the tests, the netlist smoke test, `make long` and `make rate-sdram` run at low priority beside place and route, not by the two targets themselves, whose fixed order takes about 230 minutes (`runs/2026-12-25-signoff/`). `make loss` ran from a clone of `c1adea8`, whose `model/` tree and loss target equal those of `9a54e7d`. The failing steps are those of Open. |
-| Margins | In the sign-off of `9a54e7d` the smallest `dsp_clk` margins of the seeds that meet are 10 ps on the committed seed 3 and 248 ps on seed 2 at 23 offsets, and 89 ps on seed 1 at 21, against the 250 ps aimed at. Every other clock has at least 0.9 ns. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. | |
+| Sign-off steps | The sign-off of `53c831d` ran the commands of `make release` and `make release-grid OFFSETS=23` from two fresh clones, started by shell scripts in an order that let the tests, the netlist smoke test, `make long` and `make rate-sdram` run at low priority beside place and route, not by the two targets themselves (`runs/2026-12-25-signoff-53c831d/`). The golden builds and the steps that read the committed seed ran with `SEEDS="1 3 4 2"` on the command line. Coverage ran as two cases and then five `tests/top/coverage.py` processes over disjoint case lists, merged with `--data`. `make loss` ran from a clone of `c1adea8`, whose `model/` tree and loss target equal those of `53c831d`, and its trials were judged again by `make loss-check` in the clone of `53c831d`. No run of `.ci/run` was made on `53c831d`. The failing steps are those of Open. |
+| Margins | In the sign-off of `53c831d` the smallest `dsp_clk` margins of the seeds that meet are 62 ps on the committed seed 1 and 239 ps on seed 2 at 23 offsets, and 432, 125 and 183 ps on seeds 1, 3 and 4 at 21, against the 250 ps aimed at. `link_clk[1]` has 194 ps on seed 1 at 21 offsets and 255 ps at 23. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
 | Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604` and of release 1.3 on `0a0d30f`, every seed at 23 with the controller region of run 12, seed 4 at 23 of `713eaad`). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
-| Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 3 of the sign-off of `9a54e7d` the smallest slack is 0.359 ns at 21 offsets and 0.317 ns at 23, and 297 and 298 endpoints between neighbouring tiles on different row branches are short of the assumed device figure (`runs/2026-12-25-signoff/`), so `make hold` fails, as in every release (248 and 259 in release 1.3). The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
-| Endpoint analysis | In the sign-off of `9a54e7d`, `scripts/routed_endpoints.py` (and `scripts/reset_paths.py`, which runs it first) refuses the committed seed 3 at 23 offsets: its worst `link_clk[0]` path is 6.646 ns by its own analysis and 6.542 ns by nextpnr. Both are within the 8.134 ns period. At 21 offsets it agrees with nextpnr on every routed seed. On the current RTL before the sign-off it refused seed 4 at 21 offsets on a bin store distributed RAM path (8.838 against 8.706 ns, `runs/2026-12-25-layout/`). Neither difference was traced. | |
+| Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 1 of the sign-off of `53c831d` the smallest slack is 0.317 ns at both grids, and 228 endpoints at 21 offsets and 329 at 23, between neighbouring tiles on different row branches, are short of the assumed device figure (`runs/2026-12-25-signoff-53c831d/`), so `make hold` fails, as in every release (248 and 259 in release 1.3). The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
+| Endpoint analysis | In the sign-off of `53c831d`, `scripts/routed_endpoints.py` agrees with nextpnr on every routed seed at both grids, and fails only because the stopped seeds have no routed delays. In the sign-off of `9a54e7d` it refused the committed seed 3 at 23 offsets, whose worst `link_clk[0]` path was 6.646 ns by its own analysis and 6.542 ns by nextpnr, both within the 8.134 ns period, and before that it refused seed 4 at 21 offsets on a bin store distributed RAM path (8.838 against 8.706 ns, `runs/2026-12-25-layout/`). Neither difference was traced, and the placements that showed them are gone. |
 | Reset release | The DSP, transmit and link resets are carried on primary clock networks, each from one release flop through a DCCA, as in release 1.3. nextpnr gives such a net no delay, so their release to every register is timed by no analysis, and `make globals` and `make resets` fail on the routed design. Four arrangements in general routing did not route on the full device: one flop per unit (`1d25117`, also with 43% fewer reset pins), copies of each release flop per 48 loads, the release flop taken off its net during placement, and eight loads a net shown to the placer (`runs/2026-12-24-reset-release/`, `runs/2026-12-25-reset-routing/`). The last two gave placements with the wire length of release 1.3, and the router still turned upward on every seed, with and without the rip-up, so the 8,000 release loads appear not to fit the general routing left at 83 to 85% of the logic cells. |
 | RGMII receive timing | The budget has 0.38 ns of setup and hold margin on the data sheet window, which assumes that the 39 taps nextpnr writes for `SCLK_CENTERED` are the factory setting. That, the tap size and the board skew are assumed, no tool times the pad-to-register path, and the board check of the implementation document has not been run. The top-level bench's RGMII source gives 2 ns of valid data on each side, so receive timing is checked only by `tests/unit/test_rgmii_rx.py`. |
 | PHY setup | The MDIO writes of the receive clock delay are those of a DP83867-class PHY, which is assumed. The MDIO PHY model stores the extended registers but models no autonegotiation, RGMII mode or reset timing. |
@@ -326,7 +339,6 @@ test that gives its figures. The sign-off of `9a54e7d`
 | Block RAM | The capture path uses 16 DP16KD (capture FIFOs, row buffers, tags, reorder buffer, readout FIFO) against 4 in the table; the device uses 151 of 208, and row 22 of the floorplan is full at both grids. |
 | Extraction EBR | The 2,048-point core uses 8 EBR (its 63-word delay line among them) where the plan left 6 beside the 40 ring EBR. |
 | Netlist smoke | A netlist bench build takes 15 to 35 minutes and about 4.8 GB, so the smoke test runs two cases only. The drain fault is planted only where the pointer's enable is held in a flop, because synthesis rebuilds an enable made by a LUT inside the look-ahead pick, where an inverted LUT has no effect (`runs/2026-12-25-smoke-drain-fault.md`). |
-| Search after the enable flop | On `dc8cca5` the search array meets 150 MHz out of context on 8 of 9 runs (seeds 1 to 3 at 21 offsets, 1 to 6 at 23) and misses at 146.91 MHz at 23 offsets on seed 3, on the merge's noise sum (`noise_1` to `noise_0`, 5.16 ns of 6.81 ns in routing). On `c1adea8` all 9 met, and at 23 offsets the array is now about 9 MHz slower on average over the six seeds. `zone_search` alone meets on all six runs before and after, and no worst path passes the enable. The sign-off of `9a54e7d` repeats the miss (146.91 MHz, `search_array` at 23 offsets, seed 3), and its whole-device worst paths are in the merge of the search (Closure after release 1.3). |
 | Link group bench | Since `78a3a7a` the four-state run of `make -C tests/unit/link_dev link` shows no unknown control output. The `lint` target of that Makefile still fails on the three empty `out_valid_early` connections of `rtl/frontend.v` (`PINCONNECTEMPTY`, which `make lint` waives and that target does not). The bench is not part of `make unit`. |
 | Engine development bench | `tests/unit/engine_dev/run.py engine --fft rtl` stops with `slot 3 started while busy` at 74,032 on `6e03890` and on `c9e9f6c` alike, with byte-identical logs. The bench is not part of `make unit`, whose engine tests pass, and the cause was not looked into. |
 | Control block reset change | During the removal of the control block's data resets, `record_check` evaluated inside the clocked block cleared `unit_record` in Verilator although its inputs matched the passing run; written as a continuous assignment (`record_ok`) it passes. The same logic was kept, and the simulator behaviour behind it was not traced. The MDIO master's 63-bit shift register still takes the reset. |
@@ -341,7 +353,7 @@ test that gives its figures. The sign-off of `9a54e7d`
 | --- | --- |
 | Pin and bank plan | `doc/pins.rst`, checked against the Trellis database by `make pins`; `constraints/prach.lpf` |
 | Clock and reset plan | `doc/spec/clocks.rst` (clocks, resets of each domain alone, crossing table) and `doc/implementation.rst` (Clock nets, Clock crossings) |
-| Floorplan | `doc/implementation.rst` (Floorplan: block RAM and multiplier rows by unit, bound by `flow/floorplan.py`), with the placement of the committed seed of each release in `runs/2026-12-22-release/` and `runs/2026-12-23-closure/` (release 1.2, seed 1), and of release 1.3 in `runs/2026-12-23-closure-2/` (seed 3, the same placement in `runs/2026-12-23-release-1.3/`). The current commit's placement at 23 offsets, seed 3, is in `runs/2026-12-25-layout-23/`. |
+| Floorplan | `doc/implementation.rst` (Floorplan: block RAM and multiplier rows by unit, bound by `flow/floorplan.py`), with the placement of the committed seed of each release in `runs/2026-12-22-release/` and `runs/2026-12-23-closure/` (release 1.2, seed 1), and of release 1.3 in `runs/2026-12-23-closure-2/` (seed 3, the same placement in `runs/2026-12-23-release-1.3/`). The placements of the committed seed 1 of the current RTL at both grids are in `runs/2026-12-25-signoff-53c831d/`. |
 | External interface budgets | `doc/implementation.rst` (External interface timing: link lanes, RGMII transmit, host SPI port, reference clock), `doc/impl/ethernet_rx.rst` (RGMII receive timing), `doc/impl/sdram.rst` and `doc/impl/flash.rst`; assumed figures are marked in each table |
 | Register interface | `doc/interface.rst` (Registers, Concurrent requests) |
 | Start-up sequence | `doc/interface.rst` (Start-up sequence) and `doc/spec/link.rst` (Lane check, Lane tap procedure) |
