@@ -312,10 +312,10 @@ test that gives its figures. The sign-off of `53c831d`
   pass on it. The out-of-context margin that the search array lost with
   the flop was won back by the queue changes above.
 - CI (`.ci/run` with `make test`, empty `HOME`) passes from a fresh clone of
-  `2054ab1` in 22.8 minutes (1,365 s), with the seven planted faults
-  caught, while the coverage run shared the machine. Earlier: `01bc57b` in
-  41.5 minutes with up to seventeen place and route processes beside it,
-  `3c1097e` in 20.7 minutes.
+  `bd8ef38` in 20.4 minutes (1,226 s) on an otherwise idle machine, with
+  the seven planted faults caught. Earlier: `2054ab1` in 22.8 minutes while
+  the coverage run shared the machine, `01bc57b` in 41.5 minutes with up to
+  seventeen place and route processes beside it, `3c1097e` in 20.7 minutes.
 
 ### Known issues
 
@@ -324,7 +324,7 @@ test that gives its figures. The sign-off of `53c831d`
 | Closure, release 1.3 | In release 1.3 (`0a0d30f`, `runs/2026-12-23-release-1.3/`) the committed seed 3 meets every clock at both grids (`dsp_clk` 115.77 MHz at 21 offsets and 115.10 at 23), but no second seed does, so the bar of the committed seed and one other is missed at both grids: seed 2 at 21 offsets and seeds 1 and 4 at 23 miss `dsp_clk` at 110.85 to 112.26 MHz, and seeds 1 and 4 at 21 and 2 at 23 were stopped at 90 minutes with their overuse rising in the router. The release reproduces run 11 of `runs/2026-12-23-closure-2/` seed for seed. The cause of the margin lost since `b7d0bc2` (`runs/2026-12-23-margin-cause/`) is congestion in the middle of the die, where the occasion controller sits above the bin store. Three attempts have missed the bar: the endpoint fixes of runs 7 to 11 (the committed seed's margin rose from 91 to 250 ps at 21 offsets, no second seed), the bin store with one select register (diverged at 23 offsets, run 9), and the occasion controller held in a region (run 12: three seeds routed and seed 2 met with 650 ps at 21 offsets, every seed diverged at 23). The closest endpoints left are the bin store words into the engines' first register, the search's `update_valid`, table word and queue `pop_copy`, and the register read into the flash bridge. Releases 1.0 and 1.1 on `b7d0bc2` met the bar. |
 | Closure after release 1.3 | On `713eaad` with the floorplan of `68b44fe` (`runs/2026-12-25-layout-23/`) seeds 3 and 2 met every clock at both grids. The sign-off of `9a54e7d` (`runs/2026-12-25-signoff/`), whose netlist added the late arm and the drain flop, met the bar at 23 offsets and missed it at 21 on the merge of the search, and `b8f9bae` missed `dsp_clk` on all four seeds at 23 offsets by up to 76 ps on the search's queue and table reads (`runs/2026-12-25-search-queue-flags.md`). In the sign-off of `53c831d` (`runs/2026-12-25-signoff-53c831d/`) seeds 1, 3 and 4 meet at 21 offsets and seeds 1 and 2 at 23, while seed 3 did not route at 23 offsets. The bar is met with seed 1 as the committed seed, which the commit after `53c831d` makes the first of `SEEDS`. `make pnr` itself ran with seed 3 first and reported the bar not met at 23 offsets. Seven of the ten worst `dsp_clk` paths of the routed seeds of the sign-offs of `9a54e7d` and `53c831d` are in the merge of the search, each with 7.1 to 8.0 ns of routing, so the merge remains the first place to look when a change moves the placement. |
 | Release 1.3 steps | Both release targets ran as one command each from clean clones of `0a0d30f`, side by side, and both failed as the bar, `make hold` and `make ooc` fail (`runs/2026-12-23-release-1.3/`). `make release-grid OFFSETS=23` took 122 minutes and `make release` 227, with 26.4 GiB of the 47 GB machine in use at the peak. The release 1.2 failure of the netlist smoke test for lack of memory did not recur: it passed all 23 tests in one run with two builds at a time. `make endpoints` fails at both grids, since the stopped seeds have no routed delays, and at 21 offsets it refuses seed 2, whose `eth_tx_clk` worst path by its own analysis (6.867 ns) differs from nextpnr's (7.053 ns); the difference was a path through the transmit reset's DCCA that the analysis did not propagate, fixed in `2b2569d` (`runs/2026-12-24-endpoint-analysis.md`). |
-| Sign-off steps | The sign-off of `53c831d` ran the commands of `make release` and `make release-grid OFFSETS=23` from two fresh clones, started by shell scripts in an order that let the tests, the netlist smoke test, `make long` and `make rate-sdram` run at low priority beside place and route, not by the two targets themselves (`runs/2026-12-25-signoff-53c831d/`). The golden builds and the steps that read the committed seed ran with `SEEDS="1 3 4 2"` on the command line. Coverage ran as two cases and then five `tests/top/coverage.py` processes over disjoint case lists, merged with `--data`. `make loss` ran from a clone of `c1adea8`, whose `model/` tree and loss target equal those of `53c831d`, and its trials were judged again by `make loss-check` in the clone of `53c831d`. No run of `.ci/run` was made on `53c831d`. The failing steps are those of Open. |
+| Sign-off steps | The sign-off of `53c831d` ran the commands of `make release` and `make release-grid OFFSETS=23` from two fresh clones, started by shell scripts in an order that let the tests, the netlist smoke test, `make long` and `make rate-sdram` run at low priority beside place and route, not by the two targets themselves (`runs/2026-12-25-signoff-53c831d/`). The golden builds and the steps that read the committed seed ran with `SEEDS="1 3 4 2"` on the command line. Coverage ran as two cases and then five `tests/top/coverage.py` processes over disjoint case lists, merged with `--data`. `make loss` ran from a clone of `c1adea8`, whose `model/` tree and loss target equal those of `53c831d`, and its trials were judged again by `make loss-check` in the clone of `53c831d`. `.ci/run` passes on `bd8ef38`, which has the sources of `53c831d`, in 20.4 minutes. The failing steps are those of Open. |
 | Margins | In the sign-off of `53c831d` the smallest `dsp_clk` margins of the seeds that meet are 62 ps on the committed seed 1 and 239 ps on seed 2 at 23 offsets, and 432, 125 and 183 ps on seeds 1, 3 and 4 at 21, against the 250 ps aimed at. `link_clk[1]` has 194 ps on seed 1 at 21 offsets and 255 ps at 23. Any change to the design moves every placement, so these margins hold only for the netlists that were routed. |
 | Router rip-up | With `--tmg-ripup`, router2 reroutes the failing nets after each pass. On placements that cannot meet `dsp_clk` it runs to its 1,500-iteration limit, and on some seeds the overuse rises again with the failing arcs until the seed is stopped (seeds 2 and 4 at 23 offsets of `4720637`, seeds 1 and 4 at 21 and seed 2 at 23 of `31b6604` and of release 1.3 on `0a0d30f`, every seed at 23 with the controller region of run 12, seed 4 at 23 of `713eaad`). `make pnr` stops such a seed after 90 minutes and counts it as not met. The heat maps of `runs/2026-12-23-margin-cause/` place the overuse at the turn in the middle of the die, half of it on the bin store's nets. |
 | Hold against clock skew | nextpnr-ecp5 gives nets on global clock networks no routing delay, so its own hold check includes no clock skew. `make hold` computes the hold slack of every endpoint from the tool's minimum delays and compares it with the skew of the clock branches that feed the pair. Both skew figures are assumed (0.5 ns across spines or quadrants, 0.1 ns within a row branch), because the data sheet table is not in the stored references (searched again for the primary clock skew of the ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, without a match), and the tool's clock tree has a flat 50 ps per pip, so it cannot give the skew itself. On the committed seed 1 of the sign-off of `53c831d` the smallest slack is 0.317 ns at both grids, and 228 endpoints at 21 offsets and 329 at 23, between neighbouring tiles on different row branches, are short of the assumed device figure (`runs/2026-12-25-signoff-53c831d/`), so `make hold` fails, as in every release (248 and 259 in release 1.3). The edge clock to `CLKDIVF` transfer inside the `IDDRX2F` cells is not timed, and 131 I/O logic inputs have no hold figure in the Trellis database. |
